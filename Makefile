@@ -1,0 +1,31 @@
+# Yalu-MBU build: RTL to placed database, sign-off and hand-off views.
+
+BUILD_DIR ?= build/flow
+NUM_THREADS ?= 4
+NUM_LANES ?= 8
+SIGNOFF_CONFIG := signoff/yalu_mbu.toml
+SIGNOFF_OUT := build/signoff
+
+export BUILD_DIR NUM_THREADS NUM_LANES
+
+.PHONY: all ci ci-function ci-flow ci-early signoff clean FORCE
+
+all: place
+
+include $(sort $(wildcard mk/*.mk))
+
+# CONTINUOUS INTEGRATION
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+ci-flow: gplace
+
+ci-early: gplace
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_1_gplace.odb
+
+clean:
+	rm -rf $(BUILD_DIR) build/sim build/model $(SIGNOFF_OUT)
+
+FORCE:

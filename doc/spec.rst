@@ -1,0 +1,692 @@
+Yalu-MBU specification
+======================
+
+Yalu-MBU is the multicast message batching unit of the graph-analytics NIC. Software sends
+tagged updates on a 128-bit valid/ready stream. For each update we look up its multicast
+group, walk the group's destination list and append one 64-bit copy of the update to a
+batch buffer of every destination endpoint. Batches that are full, or whose age has
+expired, leave on a 256-bit valid/ready stream to the transmit pipeline. A four-phase
+register port on its own clock loads the tables, sets the configuration and reads the
+counters.
+
+The NIC carries four instances, one per fabric port, and everything here is per instance.
+The block is built flat as one level, ``yalu_mbu``, in ASAP7 with 21 SRAM macros, about
+52,000 cells and a core clock of 943 ps (1.06 GHz). The bit layout of every port, word and
+register is in the interface document.
+
+Function
+--------
+
+Updates and groups
+~~~~~~~~~~~~~~~~~~
+
+- An update carries a 24-bit group ID, a 30-bit vertex key, a 2-bit reduction op, a 32-bit
+  value and a 16-bit tag. The unit never interprets the key, op or value.
+- Each instance serves a window of 512 groups, named by ``GROUP_BASE``. The ingress compares
+  group ID [23:9] with ``GROUP_BASE`` at the handshake and stores the result with the
+  update. An update outside the window is accepted, dropped and counted as a group miss.
+  Because the check is made once, at the handshake, a later change of ``GROUP_BASE`` never
+  affects an update that has already been accepted.
+- Group ID [8:0] indexes the group table, one 256x64 macro holding two 32-bit descriptors
+  per word. A descriptor gives a valid bit, the list's first line and its destination count
+  (1 to 4,096).
+- A descriptor that is invalid, has a count of 0 or above 4,096, or describes a list that
+  would run past line 1,023 is a list error. The update is dropped and counted.
+
+Destinations
+~~~~~~~~~~~~
+
+- The adjacency lists are held in four 256x128 macros, 1,024 lines of eight 16-bit entries.
+  A list starts on a line boundary. Destination ``i`` is entry ``i mod 8`` of line
+  ``first + i / 8``.
+- An entry whose bit 15 is clear is skipped, so software can remove a destination without
+  repacking the list.
+- An entry names an 8-bit endpoint ``e``. Endpoint ``e`` lives in bank ``e[2:0]`` at slot
+  ``e[7:3]``, so consecutive endpoints are spread over the eight banks.
+
+Lanes and crossbar
+~~~~~~~~~~~~~~~~~~
+
+- The expander reads one line a cycle. It packs the line's valid entries in entry order and
+  rotates them onto the lanes that follow the last lane used. At a fan-out of four,
+  consecutive updates therefore alternate between lanes 0 to 3 and lanes 4 to 7.
+- A lane word is 88 bits: bank, slot and the 80-bit payload (key, op, value, tag).
+- Every lane has a six-entry FIFO in the lane column. The expander holds a credit for every
+  FIFO entry, so it never pushes into a full FIFO and nothing behind it can stop a line
+  half-way. Section `Lane FIFO depth`_ derives the depth.
+- The crossbar has one round-robin arbiter per bank over the lanes whose head word names
+  that bank. The winner is popped and written into the bank's two-entry grant FIFO in the
+  bank's channel. The head of that FIFO is the registered lane grant. A head word names one
+  bank only, so two banks never pop the same lane.
+
+Queue banks
+~~~~~~~~~~~
+
+- Each of the eight banks serves 32 endpoints. Each slot has two batch buffers of eight
+  64-bit entries {op, key, value}, held in the bank's pair of 256x64 macros.
+- Entry ``k`` of buffer ``u`` of slot ``s`` lives in macro ``k[0]`` at word ``{s, u, k[2:1]}``.
+  Appends to one slot therefore alternate between the two macros.
+- The append decision closes in one cycle from the registered lane grant. In that cycle the
+  bank matches the grant's {slot, tag} against its duplicate window, reads the slot's fill
+  count and buffer states, and takes one of three outcomes.
+
+  - A duplicate is dropped and counted, and the grant retires.
+  - A stall leaves the grant in place, because the slot's active buffer is sealed or
+    draining and both buffers are busy. The cycle counts as a stall cycle.
+  - An append writes entry ``k`` (the fill count) into the active buffer, and the fill count
+    becomes ``k + 1``. The buffer seals when ``k`` is at least ``LAST_ENTRY`` (7), or when
+    the slot's age expires in this cycle.
+
+- The window includes the previous cycle's append and the fill count is updated in the same
+  cycle, so back-to-back appends to one slot land in consecutive entries.
+- A sealed buffer joins the bank's sealed list, and the slot's other buffer becomes the
+  active one. While that buffer is still sealed or draining, appends to the slot stall.
+- The write is registered beside the macro and reaches it one edge later. Each macro is
+  arbitrated on its own. The pending append write wins its macro, and a drain read takes
+  whichever macro the write leaves free.
+
+Egress
+~~~~~~
+
+- Egress engine ``r`` serves banks ``2r`` and ``2r + 1`` (bank row ``r``). Each engine holds
+  two batches and takes the next sealed batch whenever one of its two buffers is free, so it
+  reads one batch while the other waits for the output.
+- A bank offers its sealed buffers in seal order per slot and round robin between slots. It
+  frees a buffer when the last read of it has been issued.
+- The output takes complete batches round robin over the engines, the older one first inside
+  an engine, and sends each batch's beats back to back. A beat carries four entries, so a
+  full batch is two beats.
+- Order between endpoints is free. Order between two updates to one endpoint is free too,
+  because their copies can travel on different lanes and one lane can wait behind another
+  bank (R13). The reference model compares each endpoint's entries as a set.
+
+Register port and tables
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``CONTROL``, ``GROUP_BASE`` and ``AGE_LIMIT`` live in the reg_clk domain. ``CONTROL`` bit 0
+  (ENABLE) crosses to the ingress through a synchronizer. ``GROUP_BASE`` and ``AGE_LIMIT``
+  reach shadow registers in the core through a load handshake that the register side
+  repeats as long as it is out of reset, so the shadows are reloaded after a reset of
+  either domain.
+- A write to ``GROUP_BASE`` or ``AGE_LIMIT`` is acknowledged only after a load that started
+  after the write has completed in the core. Software that writes ``GROUP_BASE`` and then
+  sets ENABLE therefore never opens the ingress on the old window (S4).
+- A table access takes its macro in the stage that owns it. A group table access holds the
+  lookup stage, for one cycle on a read and two on a write, which is a read-modify-write of
+  the 64-bit word. An adjacency access holds the expander between two line reads, for one
+  cycle or two. A list walk never shares a cycle with a table access (R8).
+
+Units
+-----
+
+Data moves west to east through these units, one module per file.
+
+================  ==========================  ==================================================
+Unit              Instance                    Job
+================  ==========================  ==================================================
+``ingress``       ``u_ingress``               two-entry skid buffer, group window check, update
+                                              and miss counters
+``group_lookup``  ``u_group_lookup``          group table macro ``u_table``, descriptor check,
+                                              list error counter
+``expander``      ``u_expander``              adjacency macros ``u_adjacency_0`` to ``3``,
+                                              line walk, rotation, lane credits
+``lane_fifo``     ``g_lane[l].u_lane_fifo``   six entries of 88 bits, each behind its own
+                                              clock gate
+``crossbar``      ``u_crossbar``              per bank a round-robin arbiter, a
+                                              ``NUM_LANES``:1 multiplexer and a two-entry
+                                              grant FIFO
+``queue_bank``    ``g_bank[b].u_bank``        append loop, duplicate window, slot state, age
+                                              seal, sealed list, drain reads, macros
+                                              ``u_queue_0`` and ``u_queue_1``, five counters
+``egress``        ``u_egress``                four drain engines of two batches each, output
+                                              stage, three counters
+``reg_port``      ``u_reg_port``              reg_clk side of the register port,
+                                              configuration registers, load handshake
+``core_access``   ``u_core_access``           core side of the register port, shadows, table
+                                              and counter access
+================  ==========================  ==================================================
+
+Memories
+~~~~~~~~
+
+All 21 macros are the kit's single-port ``fakeram_256x64`` (16.72 x 42 um) and
+``fakeram_256x128`` (16.72 x 84 um), each behind a wrapper (``sram_256x64``,
+``sram_256x128``). They have no write mask, so a partial write is a read-modify-write, and
+their pins are all on M4 along one edge.
+
+=====================================  ========  =====  ==================================
+Use                                    Macro     Count  Instances
+=====================================  ========  =====  ==================================
+group table, 512 descriptors           256x64    1      ``u_group_lookup/u_table``
+adjacency lists, 1,024 lines           256x128   4      ``u_expander/u_adjacency_0`` to
+                                                        ``3``
+batch buffers, two per bank            256x64    16     ``g_bank[b].u_bank/u_queue_0``
+                                                        and ``u_queue_1``
+=====================================  ========  =====  ==================================
+
+Cycle table
+-----------
+
+Edges are core_clk rising edges counted from the ingress handshake, without contention.
+
+====  ==========================================================================
+Edge  Step
+====  ==========================================================================
+0     ingress handshake, update registered with its window check
+1     group table address sampled by the macro
+2     descriptor registered and checked
+3     adjacency address sampled by the macro, one credit taken on every lane
+4     line registered with the mask of entries inside the count and with bit 15 set
+5     lane words rotated and registered for the run to the lane column, unused
+      credits returned
+6     lane FIFOs written (an empty FIFO shows the new head at once)
+7     arbitration on the heads, lane grant registered in the bank's channel, entry
+      popped
+8     append decided, write registered beside the macro
+9     entry written into the queue macro
+====  ==========================================================================
+
+The first destination is written at edge 9, one cycle inside the requirement of ten.
+
+Throughput
+----------
+
+The sustained rate is one update a cycle at a fan-out of four. That is four appends a cycle,
+half an append a cycle for each bank and each lane, and four entries a cycle out of egress.
+An egress beat carries four entries, so with full batches the output runs exactly at its
+capacity and has no spare cycle. The output must therefore never idle while a complete batch
+waits, and the egress idle counter records every cycle in which it does.
+
+Full-rate bound (R14). One update a cycle at a fan-out of four needs lists that start on a
+line, destinations spread over the banks, and:
+
+- each endpoint receiving at most one append every two cycles, and
+- each bank row receiving at most one append a cycle on average.
+
+An endpoint that receives an append every cycle keeps each of its two macros busy every
+other cycle, so its sealed buffer drains no faster than the other one fills, and the slot
+stalls. A bank row above one append a cycle on average needs its engine to take more than
+one batch every eight cycles, while its reads share the two banks' macros with those
+appends, so the engine falls behind and the banks stall. A stream to one hot group breaks
+the first condition and runs below one update a cycle (test=hot_group). The README repeats
+this bound.
+
+Bursts of eight destinations a cycle (a full line to eight banks) pass at one word per lane
+per cycle.
+
+The workload run (test=workload) sends lists of four destinations in four different banks,
+endpoints otherwise random, with ``in_valid`` and ``out_ready`` held high. It prints
+``FIGURE updates_per_cycle X``, counted as handshakes over cycles in a window of at least
+16,384 cycles that starts once the batch store has reached steady state. The egress idle
+counter, read over the register port at both ends of the window, must not move in it. The
+specification's limit for this figure is at least 1.0.
+
+Lane FIFO depth
+---------------
+
+A credit is taken at the line's address sample (edge 3), one on every lane, before the
+line's valid bits are known. When the words are rotated and registered (edge 5), the credit
+of every lane that gets no word is returned. A lane that does get a word has its credit back
+after the pop. The pop (edge 7 at the earliest) is registered on its way to the expander
+and adds to the count at edge 8. The check that every lane holds a credit is itself a
+register, so the returned credit can be taken again at the sample of edge 9.
+
+- A credit whose lane gets a word is out for the samples at edges 3 to 8, six in all. Six
+  entries therefore carry exactly one word per lane per cycle, with nothing to spare. Four
+  carry at most 0.67 (R10, which counted five samples, found 0.8).
+- A credit whose lane gets no word is back in the count at edge 5, so it is out for the
+  samples at edges 3, 4 and 5 only.
+- At a fan-out of four each lane gets a word from every second line and has on average
+  0.5 x 6 + 0.5 x 3 = 4.5 credits out, well within six.
+- At the burst rate every lane has six credits out. A burst runs at one word per lane per
+  cycle as long as no head loses an arbitration round, and each lost round costs one
+  sample.
+- Counting the registered pop directly in the check would shorten the loop to five samples
+  and leave one entry of slack for bursts.
+
+Taking a credit on every lane, and returning the unused ones early, is what keeps the count
+exact (S1). Taking credits only for the lanes that the line will use is not possible at
+edge 3, because the valid bits and the start lane (which depends on the previous lines'
+valid bits) are known only at edges 4 and 5. A credit that is never returned leaks, and
+at one leak per line the expander stops for good within 48 lines.
+
+A FIFO entry is occupied only between its write and its pop, a part of the interval that
+its credit covers, so a FIFO can never overflow.
+
+Egress buffering
+----------------
+
+At a fan-out of four each bank row receives one append a cycle, so each engine must send
+one full batch every eight cycles. The four engines share one beat a cycle, so that is also
+each engine's share of the output. Moving one batch out of a bank takes these steps.
+
+- Four reads on each macro of the pair, in cycles that the appends leave free. Each macro
+  takes one append every four cycles at this rate, so the four reads take about five cycles.
+- Two to three cycles from the last read to the entry registered in the egress zone.
+- Two beats at the output, after a wait for its turn among the four engines.
+
+With one batch at a time these steps add to more than eight cycles, and cycle models gave
+0.77 to 0.94 updates a cycle (R1). With two batches per engine, the reads of the next batch
+overlap the wait and the beats of the current one, so each engine needs only the larger of
+the two, which fits in eight cycles. Each engine holds 2 x 8 x 64 = 1,024 bits, 4,096 for
+the four.
+
+A buffer is freed when its last read is issued, not when the batch leaves, so the slot can
+fill it again without waiting for the output.
+
+The time from a seal to the batch's last beat with ``out_ready`` held high is not fixed
+here. It is measured by the workload run (see `Figures from runs`_).
+
+Age seal
+--------
+
+A slot's active buffer ages from its first append. ``AGE_LIMIT`` is given in core cycles and
+only its bits [12:5] are used, ``L = AGE_LIMIT[12:5]``. The age is counted by a free-running
+5-bit phase shared in the bank and an 8-bit counter per slot.
+
+- The phase visits slot ``s`` when it equals ``s``, once every 32 cycles.
+- The first append to a buffer (entry 0) clears the slot's counter. A visit to a slot whose
+  active buffer is filling increments the counter, which saturates at 255.
+- When the counter, after its increment, is at least ``L`` and ``L`` is not 0, the buffer is
+  sealed by age in that cycle. This happens whether or not an append to the slot is decided
+  in the same cycle. Such an append lands in the buffer and is part of the aged batch.
+- A seal that both the full and the age terms ask for counts as a full seal, and the batch
+  is not marked aged.
+
+With ``AGE_LIMIT = 32L`` the seal decision falls 32L - 31 to 32L cycles after the decision
+cycle of the buffer's first append. ``L = 0`` disables the age seal, and so do values of
+``AGE_LIMIT`` below 32. The reset value 0x1000 gives ``L = 128``, a seal 4,065 to 4,096 cycles
+after the first append. The longest setting, ``L = 255``, gives 8,129 to 8,160 cycles. The
+testbench checks both ends of the window (test=age).
+
+The seal compares "at least", so a buffer whose counter already passes a newly loaded, lower
+``L`` seals at its next visit.
+
+Duplicate window
+----------------
+
+Each bank keeps a window of its last eight appends, each as {slot, tag}, the previous
+cycle's append included. A grant that matches a valid entry is a duplicate. Dropped
+duplicates do not enter the window.
+
+Entries expire by a shared tick every 1,024 cycles. A tick marks every entry old and
+removes the entries that were already old, so an entry lives between 1,024 and 2,048 cycles
+(S3). An entry also leaves the window when eight newer appends of the bank have pushed it
+out. The interface document gives the outcome that this produces at the window's edge.
+
+Tag reuse. The window compares only {slot, tag}, so a different update that reuses a tag
+for the same endpoint within the window is dropped as a duplicate. Software must therefore
+not send two different updates with one tag to one endpoint less than 2,048 core cycles
+apart at their appends. Tags numbered in sequence satisfy this with a wide margin. A tag
+comes back after 65,536 updates, and fewer than a hundred updates fit between the ingress
+and the banks. So at least 65,000 updates, one a cycle at most, enter between the earlier
+copy's append and the later update's handshake.
+
+Clocks and crossings
+--------------------
+
+``core_clk`` (943 ps) and ``reg_clk`` (4 ns) are asynchronous. Only the register port and
+the configuration cross between them.
+
+================================================  ===========  ================================
+Signal                                            Direction    Crossing
+================================================  ===========  ================================
+``xfer_req``, ``load_req``, ``control_enable``    reg to core  three-stage synchronizer
+``xfer_ack``, ``load_ack``                        core to reg  two-stage synchronizer
+``xfer_addr``, ``xfer_write``, ``xfer_wdata``     reg to core  none, held while ``xfer_req`` is
+                                                               high
+``load_group_base``, ``load_age_limit``           reg to core  none, held while ``load_req`` is
+                                                               high
+``xfer_rdata``                                    core to reg  none, held while ``xfer_ack`` is
+                                                               high
+================================================  ===========  ================================
+
+- Request and acknowledge are level flags. Each side starts a new transfer only when it sees
+  the other side's flag low.
+- The held address, write data and read data registers have no reset. They load only when a
+  transfer starts (address, data) or completes (read data), so a reset of either side never
+  changes what the other side is reading.
+- The register side captures the read data on its synchronized acknowledge, at least two
+  reg_clk edges after the core has loaded it.
+- We use three stages into core_clk because its period at the slow corner leaves little
+  settling time per stage, and two into reg_clk. Every synchronizer is an instance of the
+  ``synchronizer`` wrapper, and its flops have no reset. Where a synchronized value matters
+  during reset, its output is ANDed with the destination's internal reset.
+- The held buses are bounded by ``set_max_delay -ignore_clock_latency`` of one destination
+  period, with ``set_false_path -hold``. The flag that qualifies them passes at least two
+  destination edges later, so one period is enough. There are no clock groups, no
+  multicycle paths and no false paths inside one clock.
+
+Resets
+------
+
+Structure
+~~~~~~~~~
+
+Each domain has one ``reset_synchronizer``. Its two flops with an asynchronous clear
+(``DFFASRHQNx1``) fall with the pin and release on the domain's clock. Their output,
+replaced by the pin itself when ``scan_mode`` is high, drives only the port gates:
+``in_ready`` and ``out_valid`` for the core, ``reg_ack`` for the register side. It then
+passes through two ordinary flops to give the domain's internal reset, which is the
+synchronous reset of every other flop and the override of every clock gate (S2). Every flop
+of a domain therefore takes its reset at one timed edge, and a table write is either issued
+from a consistent set of registers or not at all.
+
+The ports close as soon as the pin falls and stay closed until their own registers, which
+are held in reset, assert them again after the internal reset has ended. No port completes
+a transfer at an edge where the logic behind it is in reset (R9).
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 8 cycles of its own domain's clock, with that clock
+running. The testbench uses exactly this length.
+
+=====================================================================  ========  =======
+Step                                                                   core_clk  reg_clk
+=====================================================================  ========  =======
+reset synchronizer, two stages                                         2         2
+retiming flops to the internal reset                                   2         2
+clock gate latch, which must pass the override before the reset edge   1         1
+flush of the data synchronizers                                        3         2
+minimum length, one figure for both domains                            8         8
+=====================================================================  ========  =======
+
+We count the steps in series. The asynchronous clear acts without an edge, and the internal
+reset stays low for four more edges after the pin rises, so the figure holds margin.
+
+The other side's longest access does not have to fit in this length. Each side restarts
+from the levels that it sees after its reset, the held registers are never cleared, and the
+core drops a transfer whose request falls while it works on it.
+
+- The core copies the address, direction and write data when it accepts a request, and it
+  accepts one only when it is out of reset, idle, has loaded its shadows and sees its own
+  acknowledge low.
+- If the request falls while the core performs the access, the core finishes the access
+  but gives no acknowledge. A table write is then complete at its own address.
+- After a core reset, the core sees ``xfer_req`` still high and its acknowledge low, and
+  performs the access again from the held address and data. A write is performed a second
+  time with the same data, so the table ends in the same state. A read returns fresh data.
+- If the register side had already taken the acknowledge just before the core's reset, the
+  repeat is a stale one. The register side's request then stays low for at least two
+  reg_clk cycles (8 ns) before the next access, while it completes the handshake with the
+  requester, so the core sees it fall and drops the repeat without an acknowledge.
+- After a register-side reset, the request stays low for at least 36 ns before the next
+  access can start. The core finishes any access that it had accepted without an
+  acknowledge, and the register side starts the next one only when it sees the acknowledge
+  low. A late acknowledge therefore never answers
+  a later access.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- ``in_ready`` and ``out_valid`` fall at once.
+- The pipeline, lane FIFOs, credits, grant FIFOs, batch state, duplicate windows, egress,
+  counters, shadows and the loaded flag are cleared. Updates in flight are lost.
+- Table contents are kept.
+- Register accesses that need the core wait with ``reg_ack`` low until the core is out of
+  reset and has loaded its shadows. Configuration accesses go on, apart from writes to
+  ``GROUP_BASE`` and ``AGE_LIMIT``, which wait for their load.
+- After the reset the core keeps the ingress closed until the first shadow load has
+  completed, so it never checks an update against a cleared ``GROUP_BASE`` (R3).
+
+A core reset that cuts a batch. When a reset arrives after a batch's first beat,
+``out_valid`` falls at once and no beat with ``out_last`` follows. The batch is lost. The
+transmit pipeline must discard any batch that it has open when ``core_rst_n`` is asserted.
+The first beat after the reset starts a new batch.
+
+Register-port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``reg_ack`` falls at once. ``CONTROL``, ``GROUP_BASE`` and ``AGE_LIMIT`` return to their
+  reset values, so ENABLE is 0.
+- The ingress closes once ENABLE has crossed, within the bound that the interface document
+  gives for ``CONTROL``. Everything accepted before is still delivered.
+- Accepted updates keep the window check made at their handshake. When the register side
+  reloads the shadows with the reset values, only ``AGE_LIMIT`` affects them. Buffers still
+  filling then age by the default ``L = 128`` (S5).
+- An access that the core had already accepted completes at its held address.
+
+Both resets
+~~~~~~~~~~~
+
+Both resets together, overlapping or in either order, return the unit to its power-up
+state except for the tables. After both have ended the register side loads the default
+shadows, the core marks them loaded, and the ingress stays closed until software sets
+ENABLE. The testbench applies both at the minimum length from a random state and in each
+cycle of a register transfer (test=reset_xfer).
+
+Clock gating
+------------
+
+Clock gates are instances of the ``clock_gate`` wrapper around the kit's ICG cell. The
+wrapper ORs the domain's internal reset into the enable, so gated flops see their
+synchronous reset (R4), and ``scan_en`` drives the test enable. We gate these groups.
+
+- each lane FIFO entry
+- groups of slot state in each bank
+- SRAM write holding registers
+- egress batch buffers
+- the configuration shadows
+
+Counters and control state are not gated.
+
+Scan
+----
+
+- Every flop is a scan flop with a synchronous reset, or without reset, except the two
+  asynchronous-clear flops of each reset synchronizer.
+- Those four flops stay off the chains. The kit's only flop with an asynchronous clear,
+  ``DFFASRHQNx1``, has no scan pins, and ``scan_mode`` bypasses them with the reset pin, so
+  the tester drives each domain's reset directly (R6). The two retiming flops behind them
+  are ordinary scan flops.
+- There are 16 chains, 15 on core_clk and 1 on reg_clk, so no chain changes clock. No chain
+  ends on a synchronizer's first stage.
+- Shift mode runs both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high. The scan
+  ports have 4.0 ns in and out, 40% of the shift period.
+- The kit's scan flops (``SDFH``) have no Liberty test cell, so our own script swaps the
+  flops after synthesis and stitches the chains by location after placement. The flow lifts
+  the platform's don't-use on ``SDF*`` and ``ICG*``.
+
+Timing
+------
+
+Targets are at SS, 0.63 V, 100 C with 5% OCV, and 10% on the typical-only SRAM views. Hold is
+checked at FF and SS. The core clock has 28 ps of setup and 10 ps of hold uncertainty.
+
+The SRAM views have typical timing only (218 ps from clock to output, 50 ps of setup and
+hold), so every timing figure on a path through a macro, at any corner, is an estimate. That
+includes the cycle table's macro stages and the hold margin at the macro pins.
+
+Port budgets count from the mean clock arrival at the port registers. The time left inside
+is the period less the outside delay and the setup uncertainty.
+
+================================  ============  ==================  ===========
+Ports (func mode)                 Clock         Outside             Left inside
+================================  ============  ==================  ===========
+``in_valid``, ``in_data``         core_clk      input 420 ps        495 ps
+``in_ready``                      core_clk      output 470 ps       445 ps
+``out_*`` except ``out_ready``    core_clk      output 380 ps       535 ps
+``out_ready``                     core_clk      input 430 ps        485 ps
+``reg_*``                         reg_clk       1.8 ns in and out   2.17 ns
+every port (shift mode)           both, 10 ns   4.0 ns in and out   5.97 ns
+================================  ============  ==================  ===========
+
+- Every input port reaches a register through little logic. ``in_ready`` is two registered
+  terms ANDed with the port gate, so it does not depend on ``in_valid``.
+  ``out_valid`` does not depend on ``out_ready``.
+- ``out_ready`` enables the 270-bit output stage, so it fans out widely inside its 485 ps.
+- Long paths are cut in the RTL. Wires from the lane column to the expander, from a bank
+  channel to egress, and from the banks to ``core_access`` start and end at registers.
+- The SRAM inputs need about 50 ps of hold at every corner, so the channels keep room for
+  hold buffers next to the macro pins.
+
+Vt policy. LVT is the first flavour, for flops and clock buffers among others. SLVT is used
+only where slack needs it, on at most 32% of cells. RVT is free for recovery.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of about 1.6:1, with a keep-out of about a tenth of it in the
+north-east corner for the chip's eFuse bank. Its size follows from a starting utilization of
+48%, defined as (standard-cell area + macro area) / (core area - keep-out area).
+
+- Macros: 17 of 16.72 x 42 um and 4 of 16.72 x 84 um, 11,938 + 5,618 = 17,556 um2.
+- Cells: 10,000 um2, the first estimate for about 53,000 cells.
+- At 48% the core less the keep-out is 27,556 / 0.48 = 57,408 um2. With the keep-out a
+  tenth, the core is 63,787 um2, about 319 x 200 um at 1.6:1.
+
+We use a first cut of 315 x 197 um (62,055 um2) with a keep-out of 58 x 105 um
+(6,090 um2, 9.8%), which gives 49.2% on the same estimate. The width budget below is drawn
+for it.
+
+The final outline is fixed at RTL freeze from the area of the synthesized scan netlist. That
+synthesis has not been run. The floorplan script applies the same rule to the netlist that
+it is given, counting every flop at the size of its scan version, and sets the keep-out's
+width to the egress zone's. It prints the outline, keep-out and utilization that it chooses.
+Note that the cell figure is probably low. The state that this specification names comes to
+about 24,000 flops, about 8,900 um2 of ``SDFHx1`` alone (an estimate from register widths).
+At 13,000 um2 of cells the outline would be about 336 x 210 um.
+
+Width budget
+~~~~~~~~~~~~
+
+Data flows west to east, and the columns follow it.
+
+===============  ==========================================================  ==========
+Column           Contents                                                    Width (um)
+===============  ==========================================================  ==========
+west group       adjacency macros in two columns of two (2 x 16.72), the     75
+                 expander channel between them, ingress and lookup in the
+                 29 um strip below them
+transport band   lane word registers on their way east, group table          25
+                 (16.72) at its foot on the south edge, pins facing west
+bank column 0    banks 0, 2, 4 and 6, two macros (2 x 16.72) around a 30 um  63.4
+                 channel
+lane column      eight lane FIFOs, crossbar arbiters and multiplexers        30
+bank column 1    banks 1, 3, 5 and 7                                         63.4
+egress           four engines and the output stage, south of the keep-out    58.2
+total                                                                        315
+===============  ==========================================================  ==========
+
+The first width budget gave 55 um to egress and left 4 um spare. Column 1's east macros end
+at 256.9 um, so a 60 um keep-out would overlap them by about 2 um. We give the spare to
+egress and make the keep-out 58 um wide and 105 um high. Egress then has 58 x 92 um below
+it.
+
+Heights. The adjacency macros stack to 168 um against the north edge, leaving 29 um for
+ingress and lookup. The bank columns are four rows of 42 um, 168 um flush with the south
+edge, leaving a 29 um strip to the north.
+
+Channels
+~~~~~~~~
+
+- Each bank is a mirrored pair, MY on the west and R0 on the east, with the pins facing a
+  channel of at least 30 um that holds the bank's logic. The four channels of a column join
+  into one north-south channel. Bank ``b`` sits at row ``b / 2`` in column ``b % 2``.
+- The channel width comes from the bank's logic. At the first estimate's 0.19 um2 a cell,
+  a bank's 3,250 cells take 613 um2, which at 48% needs 1,277 um2, or 30.4 um over a 42 um
+  row. Counted from its flops (about 1,400 scan flops a bank), the logic is nearer 790 um2,
+  63% of a 30 um channel. So 30 um is the floor, and the first placement shows whether the
+  channels must widen. Widening both columns by 5 um costs 10 um of outline width.
+- Each macro brings 139 signal pins on M4 to the channel edge, with 875 M4 tracks along its
+  42 um.
+- Each bank's arbiter and grant register sit in its channel on the side nearest the lane
+  column, so the grant and pop loop crosses one macro.
+- Egress engine ``r`` sits south of the keep-out, and the north row's engine is placed first.
+- Macros sit flush with the core edge or at least 15 um from it, on the placement grid, in
+  R0 and MY only.
+- For the channel-usage target, a macro channel is every global-routing cell whose centre
+  lies between facing macro edges less than 60 um apart, or between a macro and the core
+  edge less than 30 um apart. The specification's limit is at most 1% of those cells above
+  90% of their tracks.
+
+Over a macro only M5 to M7 are free, and M6 (64 nm pitch, 656 tracks over a 42 um row) is
+the only east-west layer there. Lane grants to column 1 and drain data from column 0 cross
+the macros on M6, spread over all four rows (R11). Drain data is 148 wires a bank (two
+entries with index and valid, and the batch handshake). The keep-out blocks every layer, so
+all eight banks' drain data must cross column 1's east macros in the 92 um below it, which
+has 1,437 M6 tracks. With about 1,184 drain wires that is about 82%, the tightest margin in
+the floorplan (an estimate). Global routing with the channel-usage script, which has not
+been run, will measure it.
+
+.. code-block:: text
+
+    north                                                   x (um)
+    +------+-----+------+-----+-----------+------+-----------+--------+
+    |      |     |      |     |Q | b6 | Q |      |Q | b7 | Q |keep-out|
+    | ADJ1 | ex- | ADJ3 | tra-|--+----+---| lane |--+----+---|58 x 105|
+    |      | pan-|      | ns- |Q | b4 | Q | FIFOs|Q | b5 | Q |(eFuse) |
+    | ADJ0 | der | ADJ2 | port|--+----+---| and  |--+----+---+--------+
+    |      |     |      |     |Q | b2 | Q | arbi-|Q | b3 | Q | egress |
+    |------+-----+------|     |--+----+---| ters |--+----+---| engines|
+    | ingress, lookup   | GT  |Q | b0 | Q |      |Q | b1 | Q |        |
+    +-------------------+-----+-----------+------+-----------+--------+
+    0                  75    100        163.4  193.4       256.9    315
+    west: in_*          south: reg_*, clocks, resets, scan_*    east: out_*
+
+Power
+-----
+
+- The grid has M1 and M2 rails, M5 straps over the standard-cell areas tied to the M8 and M9
+  mesh, and a macro grid on M5 over each macro's M4 power pins. M6 stays free of straps over
+  the macros. Signals route on M1 to M7.
+- Static IR drop is at most 3% per rail at the workload's power, taking 2.0 mW for each
+  256x64 and 3.5 mW for each 256x128 macro, 48 mW together.
+- The 16 queue macros put 32 mW on the two bank columns (about 0.021 mm2), about 1.5 W/mm2
+  from the macros alone (R12).
+- The feeds model the NIC's bumps on a 50 um pitch for each rail, each spread over the M9
+  strap under its 16 um pad. The integration notes state this assumption.
+- The IR check on the placed design has not been run. Its result per rail goes in the run
+  records.
+
+ECO readiness
+-------------
+
+The base ships without the small-batch mode, but the layout is built for it.
+
+- ``CONTROL`` bit 1 is reserved for small batches. In the base it reads 0 and ignores writes.
+- The ECO adds that bit in ``reg_port``, a three-stage synchronizer into core_clk, and its
+  fan-out to every bank, where ``LAST_ENTRY`` becomes 3 while the bit is set.
+- The seal term compares "at least" ``LAST_ENTRY`` in the base RTL. A buffer that already
+  holds four to seven entries when the bit rises therefore seals on its next append (R7).
+- Each bank's seal compare stays a small named cone beside its queue macros. Each bank
+  channel and the register block keep white space for the new cells.
+- The new flops are scan flops that join existing clock leaves and chains. Up to 150 cells
+  may be added and 600 moved.
+- The ECO is a scripted stage on the routed base database, proved equivalent to the patched
+  RTL, with a ``[frozen]`` table for macros, clock tree and base cells.
+
+Model checking
+--------------
+
+The bank's batch-buffer life cycle (append, seal by size or by age, drain, free, duplicate
+window) is checked in Murphi at two slots and two-entry buffers: one model of the messages
+between a bank and its egress engine, and one of the append pipeline cycle by cycle.
+``make model`` runs them outside CI. They have not been run yet. Their results, the
+decisions that they force and what each model leaves out belong in this section.
+
+Figures from runs
+-----------------
+
+These figures come from runs that have not been made yet. Each is filled in from the run
+named.
+
+=====================================================  ============================  ===========
+Figure                                                 Run                           Value
+=====================================================  ============================  ===========
+cell count, by unit                                    first synthesis               not run yet
+``NUM_LANES`` (6 to 8, nearest 52,000 cells)           first synthesis               8 until then
+``updates_per_cycle``                                  test=workload                 not run yet
+drain latency, seal to last beat (cycles)              test=workload                 not run yet
+outline and keep-out at RTL freeze                     scan netlist synthesis at     not run yet
+                                                       freeze
+scan chain lengths                                     scan stitching after          not run yet
+                                                       placement
+M6 usage over column 1's east macros, channel usage    global routing with the       not run yet
+                                                       channel-usage script
+static IR drop per rail                                sign-off IR check             not run yet
+=====================================================  ============================  ===========
