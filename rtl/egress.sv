@@ -1,0 +1,310 @@
+// Egress with four drain engines and the registered output stage of the transmit stream.
+module egress
+  import yalu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic port_enable,
+
+  // BANK DRAIN
+  input  logic [NUM_BANKS-1:0]      batch_valid,
+  input  logic [NUM_BANKS-1:0][4:0] batch_slot,
+  input  logic [NUM_BANKS-1:0][3:0] batch_count,
+  input  logic [NUM_BANKS-1:0]      batch_aged,
+  output logic [NUM_BANKS-1:0]      batch_take,
+  input  logic [NUM_BANKS-1:0][1:0] entry_valid,
+  input  logic [NUM_BANKS-1:0][1:0][2:0] entry_index,
+  input  entry_t [NUM_BANKS-1:0][1:0] entry_data,
+
+  // TRANSMIT STREAM
+  output logic         out_valid,
+  output logic [255:0] out_data,
+  output logic [7:0]   out_endpoint,
+  output logic [3:0]   out_keep,
+  output logic         out_last,
+  output logic         out_aged,
+  input  logic         out_ready,
+
+  // COUNTERS
+  input  logic [2:0]   count_select,
+  output logic [31:0]  count_value
+);
+
+  localparam int NUM_BUFFERS = 2 * NUM_ENGINES;
+
+  // ENGINES
+  logic [NUM_ENGINES-1:0][1:0]      buffer_pick;
+  logic [NUM_ENGINES-1:0][1:0]      buffer_picked;
+  logic [NUM_ENGINES-1:0][1:0]      buffer_ready;
+  logic [NUM_ENGINES-1:0][1:0]      buffer_loaded;
+  logic [NUM_ENGINES-1:0]           older_buffer;
+  logic [NUM_ENGINES-1:0][1:0]      buffer_bank;
+  logic [NUM_ENGINES-1:0][1:0][4:0] buffer_slot;
+  logic [NUM_ENGINES-1:0][1:0][3:0] buffer_count;
+  logic [NUM_ENGINES-1:0][1:0]      buffer_aged;
+  entry_t [NUM_ENGINES-1:0][1:0][BATCH_ENTRIES-1:0] buffer_entry;
+  logic                             load_first;
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
+    egress_engine u_engine (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .batch_valid    (batch_valid[2*engine +: 2]),
+      .batch_slot     (batch_slot[2*engine +: 2]),
+      .batch_count    (batch_count[2*engine +: 2]),
+      .batch_aged     (batch_aged[2*engine +: 2]),
+      .batch_take     (batch_take[2*engine +: 2]),
+      .entry_valid    (entry_valid[2*engine +: 2]),
+      .entry_index    (entry_index[2*engine +: 2]),
+      .entry_data     (entry_data[2*engine +: 2]),
+      .buffer_pick    (buffer_pick[engine]),
+      .buffer_picked  (buffer_picked[engine]),
+      .drain          (load_first),
+      .buffer_ready   (buffer_ready[engine]),
+      .buffer_loaded  (buffer_loaded[engine]),
+      .older_buffer   (older_buffer[engine]),
+      .buffer_bank    (buffer_bank[engine]),
+      .buffer_slot    (buffer_slot[engine]),
+      .buffer_count   (buffer_count[engine]),
+      .buffer_aged    (buffer_aged[engine]),
+      .buffer_entry   (buffer_entry[engine])
+    );
+  end
+
+  // OUTPUT STAGE STATE
+  // The second beat of a batch waits in a staging register, so the buffer is free as soon
+  // as the first beat leaves it. That saves a cycle in every buffer's turnaround.
+  logic         out_valid_q;
+  logic         out_last_q;
+  logic [255:0] second_data;
+  logic [3:0]   second_keep;
+  logic         pick_valid;
+  logic [1:0]   pick_engine;
+  logic [NUM_BUFFERS-1:0] pick_select;   // one-hot copy of the pick
+  logic [1:0]   round_robin;
+
+  logic advance;
+  logic continuing;
+
+  assign advance = !out_valid_q | out_ready;
+  assign continuing = out_valid_q & !out_last_q;
+  assign load_first = advance & !continuing & pick_valid;
+
+  // PICKED BATCH
+  // The picked buffer is read through an AND-OR over a one-hot select, which keeps the
+  // 512-bit beat multiplexer small and shallow.
+  logic [3:0]   pick_count;
+  logic [4:0]   pick_slot;
+  logic         pick_aged;
+  logic         pick_bank;
+  logic [3:0]   first_keep;
+  logic [3:0]   next_second_keep;
+  logic [255:0] first_data;
+  logic [255:0] next_second_data;
+
+  logic [255:0] first_term [NUM_BUFFERS];
+  logic [255:0] second_term [NUM_BUFFERS];
+  logic [10:0]  field_term [NUM_BUFFERS];
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_select_engine
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_select_buffer
+      localparam int INDEX = 2 * engine + buffer;
+
+      assign first_term[INDEX] = {buffer_entry[engine][buffer][3], buffer_entry[engine][buffer][2],
+                                  buffer_entry[engine][buffer][1], buffer_entry[engine][buffer][0]}
+                               & {256{pick_select[INDEX]}};
+      assign second_term[INDEX] = {buffer_entry[engine][buffer][7], buffer_entry[engine][buffer][6],
+                                   buffer_entry[engine][buffer][5], buffer_entry[engine][buffer][4]}
+                                & {256{pick_select[INDEX]}};
+      assign field_term[INDEX] = {buffer_count[engine][buffer], buffer_slot[engine][buffer],
+                                  buffer_aged[engine][buffer], buffer_bank[engine][buffer]}
+                               & {11{pick_select[INDEX]}};
+    end
+  end
+
+  always_comb begin
+    first_data = '0;
+    next_second_data = '0;
+    {pick_count, pick_slot, pick_aged, pick_bank} = '0;
+    for (int index = 0; index < NUM_BUFFERS; index++) begin
+      first_data = first_data | first_term[index];
+      next_second_data = next_second_data | second_term[index];
+      {pick_count, pick_slot, pick_aged, pick_bank} = {pick_count, pick_slot, pick_aged, pick_bank}
+                                                    | field_term[index];
+    end
+  end
+
+  always_comb begin
+    case (pick_count)
+      4'd1: first_keep = 4'b0001;
+      4'd2: first_keep = 4'b0011;
+      4'd3: first_keep = 4'b0111;
+      default: first_keep = 4'b1111;
+    endcase
+  end
+
+  always_comb begin
+    case (pick_count)
+      4'd5: next_second_keep = 4'b0001;
+      4'd6: next_second_keep = 4'b0011;
+      4'd7: next_second_keep = 4'b0111;
+      default: next_second_keep = 4'b1111;
+    endcase
+  end
+
+  assign buffer_picked = pick_select;
+
+  // NEXT BATCH
+  // The next batch is chosen a cycle ahead, so a new batch follows a last beat at once.
+  logic [NUM_ENGINES-1:0] engine_ready;
+  logic [NUM_ENGINES-1:0] engine_buffer;
+  logic       pick_open;
+  logic       chosen_valid;
+  logic [1:0] chosen_engine;
+  logic [1:0] candidate;
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_candidate
+    assign engine_ready[engine] = |buffer_ready[engine];
+    assign engine_buffer[engine] = (buffer_ready[engine] == 2'b11) ? older_buffer[engine]
+                                                                   : buffer_ready[engine][1];
+  end
+
+  always_comb begin
+    chosen_valid = 1'b0;
+    chosen_engine = '0;
+    for (int step = 1; step <= NUM_ENGINES; step++) begin
+      candidate = round_robin + 2'(step);
+      if (!chosen_valid && engine_ready[candidate]) begin
+        chosen_valid = 1'b1;
+        chosen_engine = candidate;
+      end
+    end
+  end
+
+  assign pick_open = !pick_valid | load_first;
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_pick
+    assign buffer_pick[engine][0] = pick_open & chosen_valid & (chosen_engine == 2'(engine))
+                                  & !engine_buffer[engine];
+    assign buffer_pick[engine][1] = pick_open & chosen_valid & (chosen_engine == 2'(engine))
+                                  & engine_buffer[engine];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_engine <= '0;
+      pick_select <= '0;
+      round_robin <= '0;
+    end else if (pick_open) begin
+      pick_valid <= chosen_valid;
+      pick_select <= buffer_pick;
+      if (chosen_valid) begin
+        pick_engine <= chosen_engine;
+        round_robin <= chosen_engine;
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_last_q <= 1'b0;
+      out_keep <= '0;
+      out_aged <= 1'b0;
+      out_endpoint <= '0;
+    end else if (advance) begin
+      out_valid_q <= continuing | pick_valid;
+      if (continuing) begin
+        out_last_q <= 1'b1;
+        out_keep <= second_keep;
+      end else if (pick_valid) begin
+        out_last_q <= (pick_count <= 4'd4);
+        out_keep <= first_keep;
+        out_aged <= pick_aged;
+        out_endpoint <= {pick_slot, pick_engine, pick_bank};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && continuing) begin
+      out_data <= second_data;
+    end else if (load_first) begin
+      out_data <= first_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_first) begin
+      second_data <= next_second_data;
+      second_keep <= next_second_keep;
+    end
+  end
+
+  assign out_valid = out_valid_q & port_enable;
+  assign out_last = out_last_q;
+
+  // COUNTERS
+  // Events are registered before they are counted, because out_ready arrives late in the
+  // cycle and must not reach the counters' carry chains.
+  logic waiting;
+  logic beat_event;
+  logic batch_event;
+  logic idle_event;
+  logic [31:0] batch_total;
+  logic [31:0] beat_total;
+  logic [31:0] idle_total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      beat_event <= 1'b0;
+      batch_event <= 1'b0;
+      idle_event <= 1'b0;
+    end else begin
+      waiting <= (|buffer_loaded) | pick_valid;
+      beat_event <= out_valid & out_ready;
+      batch_event <= out_valid & out_ready & out_last_q;
+      idle_event <= !out_valid & waiting;
+    end
+  end
+
+  event_counter u_batch_counter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (batch_event),
+    .value       (batch_total)
+  );
+
+  event_counter u_beat_counter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (beat_event),
+    .value       (beat_total)
+  );
+
+  event_counter u_idle_counter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (idle_event),
+    .value       (idle_total)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_value <= '0;
+    end else begin
+      case (count_select)
+        3'd3: count_value <= batch_total;
+        3'd4: count_value <= beat_total;
+        3'd5: count_value <= idle_total;
+        default: count_value <= '0;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,233 @@
+// Drain engine that loads batches from one pair of banks into two batch buffers.
+module egress_engine
+  import yalu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // BANK PAIR
+  input  logic [1:0]      batch_valid,
+  input  logic [1:0][4:0] batch_slot,
+  input  logic [1:0][3:0] batch_count,
+  input  logic [1:0]      batch_aged,
+  output logic [1:0]      batch_take,
+  input  logic [1:0][1:0] entry_valid,
+  input  logic [1:0][1:0][2:0] entry_index,
+  input  entry_t [1:0][1:0] entry_data,
+
+  // OUTPUT STAGE
+  input  logic [1:0]      buffer_pick,      // batch chosen as the next one to send
+  input  logic [1:0]      buffer_picked,    // batch waiting as the next one to send
+  input  logic            drain,            // picked batch moves to the output register
+  output logic [1:0]      buffer_ready,     // complete after this edge, not yet chosen
+  output logic [1:0]      buffer_loaded,    // complete, not yet chosen
+  output logic            older_buffer,
+  output logic [1:0]      buffer_bank,
+  output logic [1:0][4:0] buffer_slot,
+  output logic [1:0][3:0] buffer_count,
+  output logic [1:0]      buffer_aged,
+  output entry_t [1:0][BATCH_ENTRIES-1:0] buffer_entry
+);
+
+  typedef enum logic [1:0] {
+    BUFFER_FREE,
+    BUFFER_TAKING,
+    BUFFER_LOADING,
+    BUFFER_HELD
+  } buffer_state_t;
+
+  buffer_state_t state [2];
+  logic [1:0][BATCH_ENTRIES-1:0] arrived;
+  logic [1:0][BATCH_ENTRIES-1:0] needed;
+  logic [1:0][BATCH_ENTRIES-1:0] write_enable;
+  logic [1:0] complete;
+  logic [1:0] open;
+  logic [1:0] target;
+
+  // ARRIVAL REGISTERS
+  // Drain data comes from the far bank channels, so it is registered here before any logic.
+  logic [1:0][1:0]      arrival_valid;
+  logic [1:0][1:0][2:0] arrival_index;
+  entry_t [1:0][1:0]    arrival_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= '0;
+    end else begin
+      arrival_valid <= entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_index <= entry_index;
+    arrival_data <= entry_data;
+  end
+
+  // TAKE
+  // The picked buffer can be taken again at the edge that moves its first beat out, because
+  // the new batch's first entry is written several cycles later. That drain is known only
+  // late in the cycle (out_ready), so the take is prepared both ways and the drain selects.
+  logic [1:0] free;
+  logic [1:0] free_after_drain;
+  logic [1:0] eligible;
+  logic       take_bank;
+  logic       last_bank;
+  logic       younger_buffer;
+  logic [1:0] take_now;
+  logic [1:0] take_after_drain;
+  logic [1:0] take;
+  logic       allocate_buffer;
+
+  assign free[0] = (state[0] == BUFFER_FREE);
+  assign free[1] = (state[1] == BUFFER_FREE);
+  assign free_after_drain[0] = free[0] | ((state[0] == BUFFER_HELD) & buffer_picked[0]);
+  assign free_after_drain[1] = free[1] | ((state[1] == BUFFER_HELD) & buffer_picked[1]);
+
+  // In the cycle of a take, batch_valid still shows the batch being taken, so that bank is skipped
+  assign eligible = batch_valid & ~batch_take;
+  assign take_bank = (eligible == 2'b11) ? !last_bank : eligible[1];
+
+  assign take_now[0] = (|free) & eligible[0] & !take_bank;
+  assign take_now[1] = (|free) & eligible[1] & take_bank;
+  assign take_after_drain[0] = (|free_after_drain) & eligible[0] & !take_bank;
+  assign take_after_drain[1] = (|free_after_drain) & eligible[1] & take_bank;
+
+  assign take = drain ? take_after_drain : take_now;
+  assign allocate_buffer = drain ? !free_after_drain[0] : !free[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_take <= '0;
+      last_bank <= 1'b0;
+      younger_buffer <= 1'b0;
+    end else begin
+      batch_take <= take;
+      if (|take) begin
+        last_bank <= take_bank;
+        younger_buffer <= allocate_buffer;
+      end
+    end
+  end
+
+  assign older_buffer = !younger_buffer;
+
+  // ENTRY STEERING
+  // Entries of one bank arrive in batch order, so they go to the older open buffer of that bank.
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_steer
+    for (genvar entry = 0; entry < BATCH_ENTRIES; entry++) begin : g_needed
+      assign needed[buffer][entry] = (buffer_count[buffer] > 4'(entry));
+    end
+
+    assign complete[buffer] = &(arrived[buffer] | ~needed[buffer]);
+    assign open[buffer] = (state[buffer] == BUFFER_LOADING) & !complete[buffer];
+  end
+
+  assign target[0] = open[0] & !(open[1] & (buffer_bank[1] == buffer_bank[0]) & older_buffer);
+  assign target[1] = open[1] & !(open[0] & (buffer_bank[0] == buffer_bank[1]) & !older_buffer);
+
+  // Port m of a bank carries the entries with index[0] = m
+  logic [1:0][1:0]      source_valid;
+  logic [1:0][1:0][2:0] source_index;
+  entry_t [1:0][1:0]    source_data;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_write
+    assign source_valid[buffer] = buffer_bank[buffer] ? arrival_valid[1] : arrival_valid[0];
+    assign source_index[buffer] = buffer_bank[buffer] ? arrival_index[1] : arrival_index[0];
+    assign source_data[buffer] = buffer_bank[buffer] ? arrival_data[1] : arrival_data[0];
+
+    for (genvar entry = 0; entry < BATCH_ENTRIES; entry++) begin : g_entry
+      localparam int PORT = entry % 2;
+
+      assign write_enable[buffer][entry] = target[buffer]
+                                         & source_valid[buffer][PORT]
+                                         & (source_index[buffer][PORT][2:1] == 2'(entry / 2));
+    end
+  end
+
+  // BUFFER STATE
+  logic [1:0] handshake;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_state
+    assign handshake[buffer] = buffer_bank[buffer] ? batch_valid[1] : batch_valid[0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[buffer] <= BUFFER_FREE;
+      end else begin
+        case (state[buffer])
+          BUFFER_FREE: begin
+            if ((|take) && (allocate_buffer == 1'(buffer))) begin
+              state[buffer] <= BUFFER_TAKING;
+            end
+          end
+          BUFFER_TAKING: begin
+            if (handshake[buffer]) begin
+              state[buffer] <= BUFFER_LOADING;
+            end else begin
+              state[buffer] <= BUFFER_FREE;
+            end
+          end
+          BUFFER_LOADING: begin
+            if (buffer_pick[buffer]) begin
+              state[buffer] <= BUFFER_HELD;
+            end
+          end
+          BUFFER_HELD: begin
+            if ((|take) && (allocate_buffer == 1'(buffer))) begin
+              state[buffer] <= BUFFER_TAKING;
+            end else if (drain && buffer_picked[buffer]) begin
+              state[buffer] <= BUFFER_FREE;
+            end
+          end
+          default: begin
+            state[buffer] <= BUFFER_FREE;
+          end
+        endcase
+      end
+    end
+
+    // Batch fields are only read while the state says the buffer is in use
+    always_ff @(posedge clk) begin
+      if ((|take) && (allocate_buffer == 1'(buffer))) begin
+        buffer_bank[buffer] <= take_bank;
+      end
+
+      if (state[buffer] == BUFFER_TAKING) begin
+        buffer_slot[buffer] <= buffer_bank[buffer] ? batch_slot[1] : batch_slot[0];
+        buffer_count[buffer] <= buffer_bank[buffer] ? batch_count[1] : batch_count[0];
+        buffer_aged[buffer] <= buffer_bank[buffer] ? batch_aged[1] : batch_aged[0];
+        arrived[buffer] <= '0;
+      end else begin
+        arrived[buffer] <= arrived[buffer] | write_enable[buffer];
+      end
+    end
+
+    assign buffer_ready[buffer] = (state[buffer] == BUFFER_LOADING)
+                                & (&(arrived[buffer] | write_enable[buffer] | ~needed[buffer]));
+    assign buffer_loaded[buffer] = (state[buffer] == BUFFER_LOADING) & complete[buffer];
+  end
+
+  // BATCH BUFFERS
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    for (genvar entry = 0; entry < BATCH_ENTRIES; entry++) begin : g_entry
+      logic   entry_clk;
+      entry_t stored;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (write_enable[buffer][entry]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= source_data[buffer][entry % 2];
+      end
+
+      assign buffer_entry[buffer][entry] = stored;
+    end
+  end
+
+endmodule
