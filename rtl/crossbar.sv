@@ -1,0 +1,100 @@
+// Lane-to-bank crossbar with a round-robin arbiter and a two-entry grant FIFO per bank.
+module crossbar
+  import yalu_pkg::*;
+#(
+  parameter int NUM_LANES = 8
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [NUM_LANES-1:0]          head_valid,
+  input  lane_word_t [NUM_LANES-1:0]    head_word,
+  output logic [NUM_LANES-1:0]          lane_pop,
+  output logic [NUM_BANKS-1:0]          grant_valid,
+  output grant_word_t [NUM_BANKS-1:0]   grant_word,
+  input  logic [NUM_BANKS-1:0]          grant_retire
+);
+
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0] lane_grant;
+
+  // POPS
+  always_comb begin
+    lane_pop = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      lane_pop = lane_pop | lane_grant[bank];
+    end
+  end
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    logic [NUM_LANES-1:0] request;
+    logic                 head_loaded;
+    logic                 second_valid;
+    logic                 room;             // free entry by the registered count
+    logic                 write;
+    logic                 retire;
+    logic [$bits(grant_word_t)-1:0] selected;
+    grant_word_t          incoming;
+    grant_word_t          head;
+    grant_word_t          second;
+
+    // ARBITRATION
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_request
+      assign request[lane] = head_valid[lane] & (head_word[lane].bank == 3'(bank));
+    end
+
+    assign room = ~second_valid;
+
+    round_robin_arbiter #(
+      .WIDTH (NUM_LANES)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (request),
+      .enable  (room),
+      .grant   (lane_grant[bank])
+    );
+
+    always_comb begin
+      selected = '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (lane_grant[bank][lane]) begin
+          selected = selected | {head_word[lane].slot, head_word[lane].payload};
+        end
+      end
+    end
+
+    assign incoming = selected;
+    assign write = |lane_grant[bank];
+    assign retire = grant_retire[bank];
+
+    // GRANT FIFO
+    // The word registers ignore the late grant in their load condition and only the retire
+    // picks the head source. An entry loaded without a grant stays invalid.
+    always_ff @(posedge clk) begin
+      if (retire) begin
+        head <= second_valid ? second : incoming;
+      end else if (!head_loaded) begin
+        head <= incoming;
+      end
+      if (head_loaded & ~second_valid) begin
+        second <= incoming;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_loaded <= 1'b0;
+        second_valid <= 1'b0;
+      end else if (retire) begin
+        head_loaded <= second_valid | write;
+        second_valid <= 1'b0;
+      end else begin
+        head_loaded <= head_loaded | write;
+        second_valid <= second_valid | (write & head_loaded);
+      end
+    end
+
+    assign grant_valid[bank] = head_loaded;
+    assign grant_word[bank] = head;
+  end
+
+endmodule
