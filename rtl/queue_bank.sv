@@ -1,0 +1,462 @@
+// Queue bank: append loop, duplicate window, batch state, age seal and drain reads.
+module queue_bank
+  import yalu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // LANE GRANT
+  input  logic        grant_valid,
+  input  grant_word_t grant_word,
+  output logic        grant_retire,
+
+  // CONFIGURATION
+  input  logic [7:0]  age_limit,          // seal after this many 32-cycle visits, 0 disables
+
+  // DRAIN
+  output logic        batch_valid,
+  output logic [4:0]  batch_slot,
+  output logic [3:0]  batch_count,
+  output logic        batch_aged,
+  input  logic        batch_take,
+  output logic [1:0]  entry_valid,
+  output logic [1:0][2:0] entry_index,
+  output entry_t [1:0] entry_data,
+
+  // COUNTERS
+  input  logic [2:0]  count_select,
+  output logic [31:0] count_value
+);
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] FILL = 2'd1;
+  localparam logic [1:0] SEALED = 2'd2;
+  localparam logic [1:0] DRAIN = 2'd3;
+  localparam int GROUPS = NUM_SLOTS / 8;
+
+  // SLOT STATE
+  logic [NUM_SLOTS-1:0][1:0][1:0] buffer_state;
+  logic [NUM_SLOTS-1:0][1:0][3:0] buffer_fill;
+  logic [NUM_SLOTS-1:0][1:0]      buffer_aged;
+  logic [NUM_SLOTS-1:0]           active;        // buffer that takes the next append
+  logic [NUM_SLOTS-1:0]           older;         // buffer sealed first, when both are sealed
+  logic [NUM_SLOTS-1:0][7:0]      age;
+
+  // SHARED TIMEBASE
+  // The low five bits name the slot visited for ageing; the wrap ages the window.
+  logic [9:0] timebase;
+  logic       window_tick;
+  logic [4:0] visit_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timebase <= '0;
+    end else begin
+      timebase <= timebase + 10'd1;
+    end
+  end
+
+  assign window_tick = &timebase;
+  assign visit_slot = timebase[4:0];
+
+  // DUPLICATE WINDOW
+  logic [WINDOW_ENTRIES-1:0]       window_valid;
+  logic [WINDOW_ENTRIES-1:0]       window_old;
+  logic [WINDOW_ENTRIES-1:0][4:0]  window_slot;
+  logic [WINDOW_ENTRIES-1:0][15:0] window_tag;
+  logic [WINDOW_ENTRIES-1:0]       window_match;
+  logic                            duplicate;
+
+  for (genvar entry = 0; entry < WINDOW_ENTRIES; entry++) begin : g_window_match
+    assign window_match[entry] = window_valid[entry] & (window_slot[entry] == grant_word.slot) & (window_tag[entry] == grant_word.payload.tag);
+  end
+
+  assign duplicate = |window_match;
+
+  // APPEND DECISION
+  logic [4:0] slot;
+  logic       buffer;
+  logic [1:0] state;
+  logic [2:0] index;
+  logic       stall;
+  logic       append;
+  logic       seal_full;
+  logic       seal_age;
+  logic       seal;
+  logic       visit_expired;
+  logic       idle_age_seal;
+  logic [7:0] visit_age_next;
+
+  assign slot = grant_word.slot;
+  assign buffer = active[slot];
+  assign state = buffer_state[slot][buffer];
+  assign index = buffer_fill[slot][buffer][2:0];
+  assign stall = state[1];
+  assign append = grant_valid & ~duplicate & ~stall;
+  assign grant_retire = grant_valid & (duplicate | ~stall);
+
+  // Seal compare, kept as a small cone beside the macros
+  assign seal_full = index >= 3'(LAST_ENTRY);
+
+  // Visit of one slot: its active buffer ages by one step
+  assign visit_age_next = (age[visit_slot] == 8'hff) ? 8'hff : age[visit_slot] + 8'd1;
+  assign visit_expired = (age_limit != 8'd0) & (buffer_state[visit_slot][active[visit_slot]] == FILL) & (visit_age_next >= age_limit);
+  assign seal_age = visit_expired & (visit_slot == slot);
+  assign seal = append & (seal_full | seal_age);
+
+  // An age seal with no append to the visited slot takes the slot state this cycle
+  assign idle_age_seal = visit_expired & ~(append & (visit_slot == slot));
+
+  // WRITE REGISTER
+  logic        write_valid;
+  logic        write_macro;
+  logic [7:0]  write_address;
+  entry_t      write_data;
+  logic        write_clock;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (append),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= append;
+    end
+  end
+
+  always_ff @(posedge write_clock) begin
+    if (append) begin
+      write_macro <= index[0];
+      write_address <= {slot, buffer, index[2:1]};
+      write_data <= '{op: grant_word.payload.op, key: grant_word.payload.key, value: grant_word.payload.value};
+    end
+  end
+
+  // SEALED BATCH OFFER
+  logic [NUM_SLOTS-1:0] has_sealed;
+  logic [NUM_SLOTS-1:0] offer_request;
+  logic [NUM_SLOTS-1:0] offer_grant;
+  logic [4:0]           offer_pick;
+  logic                 offer_any;
+  logic                 offer_buffer_pick;
+  logic                 offer_buffer;
+  logic                 offer_load;
+  logic                 take;
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_has_sealed
+    assign has_sealed[s] = (buffer_state[s][0] == SEALED) | (buffer_state[s][1] == SEALED);
+  end
+
+  // Slots whose active buffer is half full or blocked are drained first, so that a
+  // sealed batch rarely holds up the next append to its slot
+  logic [NUM_SLOTS-1:0] urgent;
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_urgent
+    assign urgent[s] = has_sealed[s] & (buffer_fill[s][active[s]][2] | buffer_state[s][active[s]][1]);
+  end
+  assign offer_request = (|urgent) ? urgent : has_sealed;
+
+  round_robin_arbiter #(
+    .WIDTH (NUM_SLOTS)
+  ) u_offer_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (offer_request),
+    .enable  (offer_load),
+    .grant   (offer_grant)
+  );
+
+  always_comb begin
+    offer_pick = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (offer_grant[s]) begin
+        offer_pick = 5'(s);
+      end
+    end
+  end
+
+  assign offer_any = |offer_request;
+
+  // The older buffer of a slot leaves first
+  always_comb begin
+    if ((buffer_state[offer_pick][0] == SEALED) && (buffer_state[offer_pick][1] == SEALED)) begin
+      offer_buffer_pick = older[offer_pick];
+    end else begin
+      offer_buffer_pick = (buffer_state[offer_pick][1] == SEALED);
+    end
+  end
+
+  // DRAIN STATE
+  logic       drain_active;
+  logic [4:0] drain_slot;
+  logic       drain_buffer;
+  logic [1:0][2:0] reads_left;
+  logic [1:0][1:0] read_word;
+  logic [1:0] read_issue;
+  logic [1:0] macro_written;
+  logic       last_read;
+
+  assign take = batch_valid & batch_take;
+
+  // The next batch is offered once every read of the current one is issued
+  assign offer_load = offer_any & (~batch_valid | take) & (~drain_active | last_read) & ~take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_valid <= 1'b0;
+      batch_slot <= '0;
+      batch_count <= '0;
+      batch_aged <= 1'b0;
+      offer_buffer <= 1'b0;
+    end else if (take) begin
+      batch_valid <= 1'b0;
+    end else if (offer_load) begin
+      batch_valid <= 1'b1;
+      batch_slot <= offer_pick;
+      batch_count <= buffer_fill[offer_pick][offer_buffer_pick];
+      batch_aged <= buffer_aged[offer_pick][offer_buffer_pick];
+      offer_buffer <= offer_buffer_pick;
+    end
+  end
+
+  // MACRO ARBITRATION
+  // A pending append write owns its macro; a drain read takes whichever macro it leaves free.
+  for (genvar macro = 0; macro < 2; macro++) begin : g_read
+    assign macro_written[macro] = write_valid & (write_macro == macro[0]);
+    assign read_issue[macro] = drain_active & (reads_left[macro] != 3'd0) & ~macro_written[macro];
+  end
+
+  assign last_read = drain_active & ((reads_left[0] - {2'd0, read_issue[0]}) == 3'd0) & ((reads_left[1] - {2'd0, read_issue[1]}) == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_active <= 1'b0;
+      drain_slot <= '0;
+      drain_buffer <= 1'b0;
+      reads_left <= '0;
+      read_word <= '0;
+    end else if (take) begin
+      drain_active <= 1'b1;
+      drain_slot <= batch_slot;
+      drain_buffer <= offer_buffer;
+      reads_left[0] <= 3'((batch_count + 4'd1) >> 1);
+      reads_left[1] <= 3'(batch_count >> 1);
+      read_word <= '0;
+    end else begin
+      if (last_read) begin
+        drain_active <= 1'b0;
+      end
+      for (int macro = 0; macro < 2; macro++) begin
+        if (read_issue[macro]) begin
+          reads_left[macro] <= reads_left[macro] - 3'd1;
+          read_word[macro] <= read_word[macro] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // QUEUE MACROS
+  entry_t [1:0] read_data;
+  logic   [1:0] read_pending;
+  logic   [1:0][2:0] read_index;
+  logic   [1:0] macro_enable;
+  logic   [1:0][7:0] macro_address;
+
+  for (genvar macro = 0; macro < 2; macro++) begin : g_macro_port
+    assign macro_enable[macro] = macro_written[macro] | read_issue[macro];
+    assign macro_address[macro] = macro_written[macro] ? write_address : {drain_slot, drain_buffer, read_word[macro]};
+  end
+
+  sram_256x64 u_queue_0 (
+    .clk   (clk),
+    .ce    (macro_enable[0]),
+    .we    (macro_written[0]),
+    .addr  (macro_address[0]),
+    .wdata (write_data),
+    .rdata (read_data[0])
+  );
+
+  sram_256x64 u_queue_1 (
+    .clk   (clk),
+    .ce    (macro_enable[1]),
+    .we    (macro_written[1]),
+    .addr  (macro_address[1]),
+    .wdata (write_data),
+    .rdata (read_data[1])
+  );
+
+  // READ DATA TO EGRESS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= '0;
+      entry_valid <= '0;
+    end else begin
+      read_pending <= read_issue;
+      entry_valid <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 2; macro++) begin
+      if (read_issue[macro]) begin
+        read_index[macro] <= {read_word[macro], macro[0]};
+      end
+      if (read_pending[macro]) begin
+        entry_index[macro] <= read_index[macro];
+        entry_data[macro] <= read_data[macro];
+      end
+    end
+  end
+
+  // SLOT STATE UPDATE
+  logic [GROUPS-1:0] group_enable;
+  logic [GROUPS-1:0] group_clock;
+  logic              release_buffer;
+
+  assign release_buffer = last_read;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_slot_group
+    assign group_enable[group] = (grant_valid & (slot[4:3] == 2'(group))) | (visit_slot[4:3] == 2'(group)) | (take & (batch_slot[4:3] == 2'(group))) | (release_buffer & (drain_slot[4:3] == 2'(group)));
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (group_enable[group]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clock[group])
+    );
+
+    for (genvar member = 0; member < 8; member++) begin : g_slot
+      localparam logic [4:0] S = 5'(group * 8 + member);
+      logic [1:0][1:0] state_q;
+      logic [1:0][3:0] fill_q;
+      logic [1:0]      aged_q;
+      logic            active_q;
+      logic            older_q;
+      logic [7:0]      age_q;
+
+      assign buffer_state[S] = state_q;
+      assign buffer_fill[S] = fill_q;
+      assign buffer_aged[S] = aged_q;
+      assign active[S] = active_q;
+      assign older[S] = older_q;
+      assign age[S] = age_q;
+
+      always_ff @(posedge group_clock[group]) begin
+        if (!rst_n) begin
+          state_q <= {FREE, FREE};
+          fill_q <= '0;
+          aged_q <= '0;
+          active_q <= 1'b0;
+          older_q <= 1'b0;
+          age_q <= '0;
+        end else begin
+          // Ageing at the slot's visit
+          if ((visit_slot == S) && (state_q[active_q] == FILL)) begin
+            age_q <= visit_age_next;
+          end
+
+          // Append, with the seal that it may carry
+          if (append && (slot == S)) begin
+            fill_q[buffer] <= {1'b0, index} + 4'd1;
+            if (state == FREE) begin
+              age_q <= '0;
+            end
+            if (seal) begin
+              state_q[buffer] <= SEALED;
+              aged_q[buffer] <= ~seal_full;
+              active_q <= ~buffer;
+              older_q <= (state_q[~buffer] == SEALED) ? ~buffer : buffer;
+            end else begin
+              state_q[buffer] <= FILL;
+            end
+          end
+
+          // Age seal of a slot that has no append this cycle
+          if (idle_age_seal && (visit_slot == S)) begin
+            state_q[active_q] <= SEALED;
+            aged_q[active_q] <= 1'b1;
+            active_q <= ~active_q;
+            older_q <= (state_q[~active_q] == SEALED) ? ~active_q : active_q;
+          end
+
+          // Drain start and release
+          if (take && (batch_slot == S)) begin
+            state_q[offer_buffer] <= DRAIN;
+          end
+          if (release_buffer && (drain_slot == S)) begin
+            state_q[drain_buffer] <= FREE;
+            fill_q[drain_buffer] <= '0;
+            aged_q[drain_buffer] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // WINDOW UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_valid <= '0;
+      window_old <= '0;
+    end else begin
+      if (append) begin
+        window_valid <= {window_valid[WINDOW_ENTRIES-2:0] & ~(window_old[WINDOW_ENTRIES-2:0] & {(WINDOW_ENTRIES-1){window_tick}}), 1'b1};
+        window_old <= {window_old[WINDOW_ENTRIES-2:0] | {(WINDOW_ENTRIES-1){window_tick}}, 1'b0};
+      end else if (window_tick) begin
+        window_valid <= window_valid & ~window_old;
+        window_old <= '1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append) begin
+      window_slot <= {window_slot[WINDOW_ENTRIES-2:0], slot};
+      window_tag <= {window_tag[WINDOW_ENTRIES-2:0], grant_word.payload.tag};
+    end
+  end
+
+  // COUNTERS
+  // Events are registered first, which keeps the counters' carry off the decision path
+  logic [4:0] event_q;
+  logic [4:0][31:0] counter;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_q <= '0;
+    end else begin
+      event_q[0] <= append;
+      event_q[1] <= grant_valid & duplicate;
+      event_q[2] <= seal & seal_full;
+      event_q[3] <= (seal & ~seal_full) | idle_age_seal;
+      event_q[4] <= grant_valid & ~duplicate & stall;
+    end
+  end
+
+  for (genvar number = 0; number < 5; number++) begin : g_counter
+    event_counter u_counter (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .event_pulse (event_q[number]),
+      .value       (counter[number])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_value <= '0;
+    end else if (count_select < 3'd5) begin
+      count_value <= counter[count_select];
+    end else begin
+      count_value <= '0;
+    end
+  end
+
+endmodule
