@@ -35,7 +35,7 @@ module egress
 
   // ENGINES
   logic [NUM_ENGINES-1:0][1:0]      buffer_pick;
-  logic [NUM_ENGINES-1:0][1:0]      buffer_picked;
+  logic [NUM_ENGINES-1:0][1:0]      buffer_release;
   logic [NUM_ENGINES-1:0][1:0]      buffer_ready;
   logic [NUM_ENGINES-1:0][1:0]      buffer_loaded;
   logic [NUM_ENGINES-1:0]           older_buffer;
@@ -44,7 +44,6 @@ module egress
   logic [NUM_ENGINES-1:0][1:0][3:0] buffer_count;
   logic [NUM_ENGINES-1:0][1:0]      buffer_aged;
   entry_t [NUM_ENGINES-1:0][1:0][BATCH_ENTRIES-1:0] buffer_entry;
-  logic                             load_first;
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     egress_engine u_engine (
@@ -60,8 +59,7 @@ module egress
       .entry_index    (entry_index[2*engine +: 2]),
       .entry_data     (entry_data[2*engine +: 2]),
       .buffer_pick    (buffer_pick[engine]),
-      .buffer_picked  (buffer_picked[engine]),
-      .drain          (load_first),
+      .buffer_release (buffer_release[engine]),
       .buffer_ready   (buffer_ready[engine]),
       .buffer_loaded  (buffer_loaded[engine]),
       .older_buffer   (older_buffer[engine]),
@@ -73,24 +71,26 @@ module egress
     );
   end
 
-  // OUTPUT STAGE STATE
-  // The second beat of a batch waits in a staging register, so the buffer is free as soon
-  // as the first beat leaves it. That saves a cycle in every buffer's turnaround.
-  logic         out_valid_q;
-  logic         out_last_q;
-  logic [255:0] second_data;
-  logic [3:0]   second_keep;
+  // SEND STATE
+  // Beats enter the output stage when its skid register is empty, a registered condition,
+  // so out_ready never reaches the pick or the engines. A two-beat batch leaves its buffer
+  // whole with the first beat, and the second beat waits in a staging register. Holding
+  // the buffer until the second beat would add a cycle to every buffer's turnaround, which
+  // the sustained rate cannot spare.
   logic         pick_valid;
   logic [1:0]   pick_engine;
-  logic [NUM_BUFFERS-1:0] pick_select;   // one-hot copy of the pick
+  logic [NUM_BUFFERS-1:0] pick_select;       // one-hot copy of the pick
   logic [1:0]   round_robin;
 
-  logic advance;
-  logic continuing;
+  logic         second_valid;
+  logic [255:0] second_data;
+  logic [3:0]   second_keep;
+  logic         second_aged;
+  logic [7:0]   second_endpoint;
 
-  assign advance = !out_valid_q | out_ready;
-  assign continuing = out_valid_q & !out_last_q;
-  assign load_first = advance & !continuing & pick_valid;
+  logic         skid_valid;
+  logic         push;
+  logic         push_first;
 
   // PICKED BATCH
   // The picked buffer is read through an AND-OR over a one-hot select, which keeps the
@@ -99,6 +99,8 @@ module egress
   logic [4:0]   pick_slot;
   logic         pick_aged;
   logic         pick_bank;
+  logic         pick_single;
+  logic [7:0]   pick_endpoint;
   logic [3:0]   first_keep;
   logic [3:0]   next_second_keep;
   logic [255:0] first_data;
@@ -154,10 +156,47 @@ module egress
     endcase
   end
 
-  assign buffer_picked = pick_select;
+  assign pick_single = (pick_count <= 4'd4);
+  assign pick_endpoint = {pick_slot, pick_engine, pick_bank};
+
+  // NEXT BEAT
+  // A staged second beat goes before the next batch.
+  logic [255:0] beat_data;
+  logic [3:0]   beat_keep;
+  logic         beat_last;
+  logic         beat_aged;
+  logic [7:0]   beat_endpoint;
+
+  assign beat_data = second_valid ? second_data : first_data;
+  assign beat_keep = second_valid ? second_keep : first_keep;
+  assign beat_last = second_valid | pick_single;
+  assign beat_aged = second_valid ? second_aged : pick_aged;
+  assign beat_endpoint = second_valid ? second_endpoint : pick_endpoint;
+
+  assign push = (second_valid | pick_valid) & !skid_valid;
+  assign push_first = push & !second_valid;
+  assign buffer_release = pick_select & {NUM_BUFFERS{push_first}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else if (push) begin
+      second_valid <= !second_valid & !pick_single;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_first && !pick_single) begin
+      second_data <= next_second_data;
+      second_keep <= next_second_keep;
+      second_aged <= pick_aged;
+      second_endpoint <= pick_endpoint;
+    end
+  end
 
   // NEXT BATCH
-  // The next batch is chosen a cycle ahead, so a new batch follows a last beat at once.
+  // The next batch is chosen as the current one leaves its buffer, so a new batch follows
+  // a last beat at once.
   logic [NUM_ENGINES-1:0] engine_ready;
   logic [NUM_ENGINES-1:0] engine_buffer;
   logic       pick_open;
@@ -183,7 +222,7 @@ module egress
     end
   end
 
-  assign pick_open = !pick_valid | load_first;
+  assign pick_open = !pick_valid | push_first;
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_pick
     assign buffer_pick[engine][0] = pick_open & chosen_valid & (chosen_engine == 2'(engine))
@@ -208,6 +247,21 @@ module egress
     end
   end
 
+  // OUTPUT STAGE
+  // The output register and a skid register behind it. A pushed beat goes to the skid only
+  // when the output register holds a beat that out_ready does not take, and pushing stops
+  // while the skid is full. out_ready reaches only these registers and the counter events.
+  logic         out_valid_q;
+  logic         out_last_q;
+  logic         advance;
+  logic [255:0] skid_data;
+  logic [3:0]   skid_keep;
+  logic         skid_last;
+  logic         skid_aged;
+  logic [7:0]   skid_endpoint;
+
+  assign advance = !out_valid_q | out_ready;
+
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -217,31 +271,45 @@ module egress
       out_aged <= 1'b0;
       out_endpoint <= '0;
     end else if (advance) begin
-      out_valid_q <= continuing | pick_valid;
-      if (continuing) begin
-        out_last_q <= 1'b1;
-        out_keep <= second_keep;
-      end else if (pick_valid) begin
-        out_last_q <= (pick_count <= 4'd4);
-        out_keep <= first_keep;
-        out_aged <= pick_aged;
-        out_endpoint <= {pick_slot, pick_engine, pick_bank};
+      out_valid_q <= skid_valid | push;
+      if (skid_valid) begin
+        out_last_q <= skid_last;
+        out_keep <= skid_keep;
+        out_aged <= skid_aged;
+        out_endpoint <= skid_endpoint;
+      end else if (push) begin
+        out_last_q <= beat_last;
+        out_keep <= beat_keep;
+        out_aged <= beat_aged;
+        out_endpoint <= beat_endpoint;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && continuing) begin
-      out_data <= second_data;
-    end else if (load_first) begin
-      out_data <= first_data;
+    if (advance && skid_valid) begin
+      out_data <= skid_data;
+    end else if (advance && push) begin
+      out_data <= beat_data;
+    end
+  end
+
+  // SKID REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid | push) & !advance;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_first) begin
-      second_data <= next_second_data;
-      second_keep <= next_second_keep;
+    if (push && !advance) begin
+      skid_data <= beat_data;
+      skid_keep <= beat_keep;
+      skid_last <= beat_last;
+      skid_aged <= beat_aged;
+      skid_endpoint <= beat_endpoint;
     end
   end
 

@@ -18,8 +18,7 @@ module egress_engine
 
   // OUTPUT STAGE
   input  logic [1:0]      buffer_pick,      // batch chosen as the next one to send
-  input  logic [1:0]      buffer_picked,    // batch waiting as the next one to send
-  input  logic            drain,            // picked batch moves to the output register
+  input  logic [1:0]      buffer_release,   // batch leaves for the output stage
   output logic [1:0]      buffer_ready,     // complete after this edge, not yet chosen
   output logic [1:0]      buffer_loaded,    // complete, not yet chosen
   output logic            older_buffer,
@@ -65,36 +64,26 @@ module egress_engine
   end
 
   // TAKE
-  // The picked buffer can be taken again at the edge that moves its first beat out, because
-  // the new batch's first entry is written several cycles later. That drain is known only
-  // late in the cycle (out_ready), so the take is prepared both ways and the drain selects.
+  // A buffer can be taken again in the cycle in which its batch leaves for the output stage,
+  // because the new batch's first entry is written several cycles later.
   logic [1:0] free;
-  logic [1:0] free_after_drain;
   logic [1:0] eligible;
   logic       take_bank;
   logic       last_bank;
   logic       younger_buffer;
-  logic [1:0] take_now;
-  logic [1:0] take_after_drain;
   logic [1:0] take;
   logic       allocate_buffer;
 
-  assign free[0] = (state[0] == BUFFER_FREE);
-  assign free[1] = (state[1] == BUFFER_FREE);
-  assign free_after_drain[0] = free[0] | ((state[0] == BUFFER_HELD) & buffer_picked[0]);
-  assign free_after_drain[1] = free[1] | ((state[1] == BUFFER_HELD) & buffer_picked[1]);
+  assign free[0] = (state[0] == BUFFER_FREE) | buffer_release[0];
+  assign free[1] = (state[1] == BUFFER_FREE) | buffer_release[1];
 
   // In the cycle of a take, batch_valid still shows the batch being taken, so that bank is skipped
   assign eligible = batch_valid & ~batch_take;
   assign take_bank = (eligible == 2'b11) ? !last_bank : eligible[1];
 
-  assign take_now[0] = (|free) & eligible[0] & !take_bank;
-  assign take_now[1] = (|free) & eligible[1] & take_bank;
-  assign take_after_drain[0] = (|free_after_drain) & eligible[0] & !take_bank;
-  assign take_after_drain[1] = (|free_after_drain) & eligible[1] & take_bank;
-
-  assign take = drain ? take_after_drain : take_now;
-  assign allocate_buffer = drain ? !free_after_drain[0] : !free[0];
+  assign take[0] = (|free) & eligible[0] & !take_bank;
+  assign take[1] = (|free) & eligible[1] & take_bank;
+  assign allocate_buffer = !free[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,7 +165,7 @@ module egress_engine
           BUFFER_HELD: begin
             if ((|take) && (allocate_buffer == 1'(buffer))) begin
               state[buffer] <= BUFFER_TAKING;
-            end else if (drain && buffer_picked[buffer]) begin
+            end else if (buffer_release[buffer]) begin
               state[buffer] <= BUFFER_FREE;
             end
           end
