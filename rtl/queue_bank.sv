@@ -79,6 +79,7 @@ module queue_bank
   logic       buffer;
   logic [1:0] state;
   logic [2:0] index;
+  logic [3:0] slot_fill;
   logic       stall;
   logic       append;
   logic       seal_full;
@@ -88,10 +89,31 @@ module queue_bank
   logic       idle_age_seal;
   logic [7:0] visit_age_next;
 
+  // PER-SLOT VIEWS
+  logic [NUM_SLOTS-1:0][1:0] active_state;
+  logic [NUM_SLOTS-1:0][3:0] active_fill;
+  logic [NUM_SLOTS-1:0]      sealed_buffer;   // buffer to offer next
+  logic [NUM_SLOTS-1:0][3:0] sealed_count;
+  logic [NUM_SLOTS-1:0]      sealed_aged;
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_view
+    logic both_sealed;
+
+    assign active_state[s] = active[s] ? buffer_state[s][1] : buffer_state[s][0];
+    assign active_fill[s] = active[s] ? buffer_fill[s][1] : buffer_fill[s][0];
+
+    // The older buffer of a slot leaves first
+    assign both_sealed = (buffer_state[s][0] == SEALED) & (buffer_state[s][1] == SEALED);
+    assign sealed_buffer[s] = both_sealed ? older[s] : (buffer_state[s][1] == SEALED);
+    assign sealed_count[s] = sealed_buffer[s] ? buffer_fill[s][1] : buffer_fill[s][0];
+    assign sealed_aged[s] = sealed_buffer[s] ? buffer_aged[s][1] : buffer_aged[s][0];
+  end
+
   assign slot = grant_word.slot;
   assign buffer = active[slot];
-  assign state = buffer_state[slot][buffer];
-  assign index = buffer_fill[slot][buffer][2:0];
+  assign state = active_state[slot];
+  assign slot_fill = active_fill[slot];
+  assign index = slot_fill[2:0];
   assign stall = state[1];
   assign append = grant_valid & ~duplicate & ~stall;
   assign grant_retire = grant_valid & (duplicate | ~stall);
@@ -101,7 +123,7 @@ module queue_bank
 
   // Visit of one slot: its active buffer ages by one step
   assign visit_age_next = (age[visit_slot] == 8'hff) ? 8'hff : age[visit_slot] + 8'd1;
-  assign visit_expired = (age_limit != 8'd0) & (buffer_state[visit_slot][active[visit_slot]] == FILL) & (visit_age_next >= age_limit);
+  assign visit_expired = (age_limit != 8'd0) & (active_state[visit_slot] == FILL) & (visit_age_next >= age_limit);
   assign seal_age = visit_expired & (visit_slot == slot);
   assign seal = append & (seal_full | seal_age);
 
@@ -135,7 +157,7 @@ module queue_bank
     if (append) begin
       write_macro <= index[0];
       write_address <= {slot, buffer, index[2:1]};
-      write_data <= '{op: grant_word.payload.op, key: grant_word.payload.key, value: grant_word.payload.value};
+      write_data <= {grant_word.payload.op, grant_word.payload.key, grant_word.payload.value};
     end
   end
 
@@ -158,7 +180,7 @@ module queue_bank
   // sealed batch rarely holds up the next append to its slot
   logic [NUM_SLOTS-1:0] urgent;
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_urgent
-    assign urgent[s] = has_sealed[s] & (buffer_fill[s][active[s]][2] | buffer_state[s][active[s]][1]);
+    assign urgent[s] = has_sealed[s] & (active_fill[s][2] | active_state[s][1]);
   end
   assign offer_request = (|urgent) ? urgent : has_sealed;
 
@@ -183,14 +205,7 @@ module queue_bank
 
   assign offer_any = |offer_request;
 
-  // The older buffer of a slot leaves first
-  always_comb begin
-    if ((buffer_state[offer_pick][0] == SEALED) && (buffer_state[offer_pick][1] == SEALED)) begin
-      offer_buffer_pick = older[offer_pick];
-    end else begin
-      offer_buffer_pick = (buffer_state[offer_pick][1] == SEALED);
-    end
-  end
+  assign offer_buffer_pick = sealed_buffer[offer_pick];
 
   // DRAIN STATE
   logic       drain_active;
@@ -219,8 +234,8 @@ module queue_bank
     end else if (offer_load) begin
       batch_valid <= 1'b1;
       batch_slot <= offer_pick;
-      batch_count <= buffer_fill[offer_pick][offer_buffer_pick];
-      batch_aged <= buffer_aged[offer_pick][offer_buffer_pick];
+      batch_count <= sealed_count[offer_pick];
+      batch_aged <= sealed_aged[offer_pick];
       offer_buffer <= offer_buffer_pick;
     end
   end
