@@ -1,0 +1,143 @@
+# PLATFORM
+set design_name yalu_mbu
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site_name asap7sc7p5t
+set vt_flavors {L R SL}
+set macro_masters {fakeram_256x64 fakeram_256x128}
+
+# Analysis runs at the slow corner only. The macros ship a typical view alone.
+set lib_corner SS
+set func_sdc constraints/func.sdc
+
+# The platform's list without SDF* and ICG*, which the scan flops and clock gates need
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# ROUTING LAYERS
+# M8 and M9 carry the power mesh only. M1 is left to cell pins and rails.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Clock wires are estimated on M5, because the platform's average of 51 ohm/um is
+# nearly three times the resistance of the layer that the tree actually uses.
+set clock_wire_layer M5
+
+# M8 and M9 have no resistance in the platform, which stops the power analysis
+# (PSM-0021). Values are those of the extraction rules.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# FLOORPLAN: OUTLINE
+set target_utilization 0.48
+set aspect_ratio 1.6
+set utilization_tolerance 0.01
+set aspect_tolerance 0.1
+
+# Die to core margin: a common step of the row grid (0.27) and the M4 track grid (0.048)
+set core_margin 2.16
+
+# The keep-out for the eFuse bank takes a tenth of the outline in the north-east
+# corner, as wide as the egress zone under it.
+set keepout_fraction 0.10
+set keepout_gap 2.16
+
+# FLOORPLAN: MACROS
+# Macro origins are kept on a grid that holds the site (0.054), the rows (0.27) and
+# the M4 and M5 tracks (0.048), so every macro pin lands on an M4 track.
+set macro_step_x 0.432
+set macro_step_y 2.16
+set macro_edge_clearance 15.0
+
+# The macro heights (84 and 42 um) are not multiples of the 0.27 um row, so a macro
+# flush with the north edge stands 0.24 um below it. Anything closer than one row
+# counts as flush.
+set flush_tolerance 0.27
+
+# Ingress and lookup sit under the adjacency stack, and the 130 ingress pins need
+# about 25 um of the west edge there.
+set min_ingress_height 25.92
+
+# West to east, the plan's width budget: adjacency columns and the expander channel
+# between them, the lane transport band with the group table at its foot, bank
+# column 0, the lane column, bank column 1 and the egress zone. Channels grow or
+# shrink in proportion when the outline moves with the cell area.
+set expander_channel 41.56
+set transport_band 25.0
+set bank_channel 30.0
+set lane_column 30.0
+set egress_zone 55.0
+
+# A 42 um queue macro takes a 43.2 um row, the next step of the macro grid, so the
+# 1.2 um gap between rows holds no standard-cell row.
+set bank_row_pitch 43.2
+set bank_rows 4
+set min_bank_channel 30.0
+
+# Instance patterns, matched against full instance names, flat or hierarchical
+set adjacency_pattern {u_expander.*u_adjacency_([0-9]+)}
+set table_pattern {u_group_lookup.*u_table}
+set queue_pattern {g_bank\\?\[([0-9]+)\\?\].*u_bank.*u_queue_([0-9]+)}
+
+# FLOORPLAN: ROWS AND TAPS
+# Taps every 25 um in a row (staggered by row), and every row end gets one, so no
+# site lies more than 30 um from a tap. Rows are kept 2.16 um from macros.
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set tap_limit 30.0
+set row_halo 2.16
+set min_row_width 2.16
+
+# FLOORPLAN: PINS
+# Pins alternate between two layers of the edge's direction. On the south edge the
+# M5 positions avoid the M5 power straps.
+set pins_west {in_*}
+set pins_east {out_*}
+set pins_south_register {reg_*}
+set pins_south_core {core_clk core_rst_n scan_*}
+set scan_chains 16
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_length 0.48
+set pin_min_tracks 4
+
+# POWER GRID
+# Rails and M5 straps as in the platform's grid. The M8 and M9 mesh uses 1.6 um straps
+# (M8 allows 2.0), and each net has an M9 strap every 25.6 um, so every bump of a
+# rail's 50 um pitch lands on one of its straps.
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch_m8 21.6
+set mesh_pitch_m9 25.6
+set mesh_offset 4.0
+
+# Four VDD and VSS pairs over each macro's M4 supply pins
+set macro_strap_width 0.12
+set macro_strap_spacing 0.384
+set macro_strap_pitch 4.32
+set macro_strap_offset 1.2
+set macro_halo 1.0
+
+# Over a macro the stack from M5 to M8 keeps two rows of cuts. A full stack under a
+# 1.6 um M8 strap would close 24 of the M6 tracks that cross the macro, and M6 is the
+# only east-west layer there. Two rows carry a macro's few milliamperes with ease.
+set macro_stack_rows 2
+
+# Cut pitches that the deck needs: V6 in the M5 to M8 stacks, V8 between M8 and M9
+set stack_cut_pitch 0.078
+set mesh_cut_pitch 0.114
+
+# PLACEMENT
+# One site of padding on each side of a cell leaves room for the hold buffers that
+# the SRAM inputs will need in the channels.
+set place_density 0.62
+set place_pad 1
+
+# Nets with more sinks than this are split before placement, 32 sinks a buffer
+set split_threshold 256
+set split_size 32
+set split_buffer BUFx4_ASAP7_75t_L

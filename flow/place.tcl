@@ -1,0 +1,209 @@
+set start_ms [clock milliseconds]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
+
+# The stage runs as two sessions. Stitching edits the database behind the timer's
+# back, and a timer that has seen the unstitched netlist (timing-driven global
+# placement) then crashes in repair_design, so the second half starts afresh from
+# the global placement checkpoint.
+set step [expr {[info exists ::env(PLACE_STEP)] ? $::env(PLACE_STEP) : "global"}]
+if {$step ni {global detail}} {
+  error "PLACE_STEP must be global or detail, not $step"
+}
+read_db $build_dir/[expr {$step eq "global" ? "4_pdn.odb" : "5_1_gplace.odb"}]
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+read_sdc $func_sdc
+set block [ord::get_db_block]
+set_placement_padding -global -left $place_pad -right $place_pad
+
+if {$step eq "global"} {
+
+  # HIGH-FANOUT NETS
+  # The resizer's Steiner trees grow with the square of the pin count, and a net with a
+  # pin on every flop (scan_en, the synchronous reset) holds it for hours. Such nets
+  # are split first into a tree of buffers, each driving a run of sinks in name order,
+  # which keeps a unit's registers together; the placer then pulls each buffer to its
+  # sinks, and the resizer sizes the tree.
+  set split_master [[ord::get_db] findMaster $split_buffer]
+  set split_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $split_threshold} continue
+    set named {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend named [list [[$iterm getInst] getName] $iterm]
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          set clocked 1
+        }
+      }
+    }
+    if {$clocked || [llength $named] <= $split_threshold} continue
+    set sinks [lmap sink [lsort -dictionary -index 0 $named] {lindex $sink 1}]
+    set stem [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+    set level 0
+    set leaves 0
+    while {[llength $sinks] > $split_size} {
+      set inputs {}
+      for {set first 0} {$first < [llength $sinks]} {incr first $split_size} {
+        set name split_${stem}_${level}_[expr {$first / $split_size}]
+        set buffer [odb::dbInst_create $block $split_master $name]
+        set output [odb::dbNet_create $block $name]
+        [$buffer findITerm Y] connect $output
+        foreach iterm [lrange $sinks $first [expr {$first + $split_size - 1}]] {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        lappend inputs [$buffer findITerm A]
+        incr leaves
+      }
+      set sinks $inputs
+      incr level
+    }
+    foreach iterm $sinks {
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    puts "PLACE split [$net getName]: $leaves buffers in $level levels"
+    incr split_count $leaves
+  }
+  puts "PLACE $split_count buffers added on high-fanout nets"
+
+  # GLOBAL PLACEMENT
+  global_placement -timing_driven -routability_driven -density $place_density
+
+  # Buffers that the timing-driven repair adds late can stay where their Steiner
+  # point fell, inside the keep-out. Each goes just outside the nearest keep-out edge.
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    set keepout [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      set box [$inst getBBox]
+      if {[$box xMax] <= [$keepout xMin] || [$box yMax] <= [$keepout yMin] ||
+          [$box xMin] >= [$keepout xMax] || [$box yMin] >= [$keepout yMax]} continue
+      if {[$box xMax] - [$keepout xMin] < [$box yMax] - [$keepout yMin]} {
+        $inst setLocation [expr {[$keepout xMin] - [$box getDX]}] [$box yMin]
+      } else {
+        $inst setLocation [$box xMin] [expr {[$keepout yMin] - [$box getDY]}]
+      }
+      incr moved
+    }
+  }
+  puts "PLACE $moved cells moved out of the keep-out"
+  write_db $build_dir/5_1_gplace.odb
+  stage_done global_placement $start_ms
+  exit
+}
+
+# SCAN CHAINS
+if {[file exists flow/scan_stitch.tcl]} {
+  source flow/scan_stitch.tcl
+} else {
+  puts "PLACE flow/scan_stitch.tcl does not exist: the scan chains are NOT stitched"
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+write_db $build_dir/5_place.odb
+stage_done place $start_ms
+
+# REPORTS
+estimate_parasitics -placement
+set report_file $build_dir/5_place.timing.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1 > $report_file
+report_tns -digits 1 >> $report_file
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report_file
+report_design_area
+
+# LAYOUT PICTURE
+# KLayout draws the outline, keep-out, macros with their pin edges and the cells
+# coloured by unit from a plain list of boxes.
+set boxes_file $build_dir/5_place.boxes.txt
+set boxes [open $boxes_file w]
+set die [$block getDieArea]
+puts $boxes "outline - [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $boxes "keepout - [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    puts $boxes "macro [$inst getOrient] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    continue
+  }
+  if {![regexp {^(g_bank|g_lane|u_[a-z_]+)} [$inst getName] -> unit]} {
+    set unit other
+  }
+  puts $boxes "cell $unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $boxes "pin - [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+}
+close $boxes
+
+set picture $build_dir/5_place.png
+set script_file $build_dir/5_place.picture.py
+set script [open $script_file w]
+puts $script {
+import pya
+colors = {"outline": 0x909090, "keepout": 0xff3030, "macro": 0x585858, "pin_edge": 0xffd700, "pin": 0x00e5ff,
+          "u_ingress": 0x1f77b4, "u_group_lookup": 0x17becf, "u_expander": 0xff7f0e, "g_lane": 0x2ca02c,
+          "u_crossbar": 0xb5e61d, "g_bank": 0xd62728, "u_egress": 0x9467bd, "u_reg_port": 0x8c564b,
+          "u_core_access": 0xe377c2, "other": 0x7f7f7f}
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("TOP")
+layers = {}
+def shapes(name):
+    if name not in layers:
+        layers[name] = (len(layers) + 1, layout.layer(len(layers) + 1, 0))
+    return top.shapes(layers[name][1])
+for line in open(boxes):
+    kind, tag, x1, y1, x2, y2 = line.split()
+    box = pya.Box(int(x1), int(y1), int(x2), int(y2))
+    if kind == "cell":
+        shapes(tag if tag in colors else "other").insert(box)
+    elif kind == "macro":
+        shapes("macro").insert(box)
+        edge = pya.Box(box.left, box.bottom, box.left + 700, box.top) if tag == "R0" else pya.Box(box.right - 700, box.bottom, box.right, box.top)
+        shapes("pin_edge").insert(edge)
+    elif kind == "pin":
+        shapes("pin").insert(box.enlarged(250, 250))
+    else:
+        shapes(kind).insert(box)
+view = pya.LayoutView()
+view.show_layout(layout, False)
+view.set_config("background-color", "#000000")
+view.clear_layers()
+units = [name for name in layers if name not in ("outline", "keepout", "macro", "pin_edge", "pin")]
+for name in units + ["macro", "pin_edge", "keepout", "pin", "outline"]:
+    if name not in layers:
+        continue
+    node = pya.LayerPropertiesNode()
+    node.source = "%d/0" % layers[name][0]
+    node.fill_color = colors.get(name, colors["other"])
+    node.frame_color = colors.get(name, colors["other"])
+    node.dither_pattern = {"keepout": 5, "outline": 1}.get(name, 0)
+    node.name = name
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
+view.zoom_fit()
+view.save_image(picture, 1600, 1040)
+}
+close $script
+exec klayout -zz -r $script_file -rd boxes=$boxes_file -rd picture=$picture 2>@1
+puts "PLACE layout picture $picture"
