@@ -351,19 +351,22 @@ module expander
     end
   end
 
-  logic [127:0] access_old;
-  logic [127:0] access_merged;
+  logic [127:0]     access_old;
+  logic [3:0][31:0] access_words;
+  logic [3:0][31:0] access_merged;
 
   assign access_old = macro_line[access_line[9:8]];
+  assign access_words = access_old;
 
-  always_comb begin
-    access_merged = access_old;
-    access_merged[32*access_pair +: 32] = adjacency_wdata;
+  // Pairs are picked word by word: a variable part-select here was read wrongly by the
+  // synthesis front end, which dropped the written pair
+  for (genvar pair = 0; pair < 4; pair++) begin : g_merge
+    assign access_merged[pair] = (access_pair == 2'(pair)) ? adjacency_wdata : access_words[pair];
   end
 
   always_ff @(posedge clk) begin
     if (access_state == ACCESS_CAPTURE) begin
-      adjacency_rdata <= access_old[32*access_pair +: 32];
+      adjacency_rdata <= access_words[access_pair];
     end
   end
 
