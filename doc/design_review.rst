@@ -7,7 +7,7 @@ budgets, and reported only faults that they could show with a failing case (R1 t
 second review of the revised plan gave five more cases (S1 to S5). The plan was fixed for
 each finding, and this table keeps the result.
 
-None of the tests or runs named below has been run yet. The bench runs are
+The status column says what has been run, and where. The bench runs are
 ``test=workload``, ``test=burst``, ``test=hot_group``, ``test=tables``, ``test=duplicates``,
 ``test=age``, ``test=errors``, ``test=core_reset``, ``test=reg_reset``, ``test=reset_xfer``,
 ``test=config`` and ``test=random``.
@@ -31,7 +31,7 @@ None of the tests or runs named below has been run yet. The bench runs are
        is arbitrated on its own, and a buffer is freed at its last read.
      - test=workload, which needs ``updates_per_cycle`` of 1.0 over at least 16,384 steady
        cycles with the egress idle counter unchanged
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)
    * - R2
      - At 315 x 197 um the west column stacked two 84 um adjacency macros and the 42 um group
        table, 210 um in a 197 um core.
@@ -39,7 +39,7 @@ None of the tests or runs named below has been run yet. The bench runs are
      - The group table moved to the south edge at the foot of the transport band, pins
        facing the lookup logic. The width budget was redone.
      - first floorplan in CI, with the floorplan check and ``signoff --early``
-     - not run yet
+     - floorplan check and ``signoff --early`` pass (run R05)
    * - R3
      - With ``GROUP_BASE`` = 5, a reset of either domain alone left the register and the
        core's copy at 5 and 0. Updates were dropped as group misses, and readback
@@ -49,7 +49,7 @@ None of the tests or runs named below has been run yet. The bench runs are
        reset the ingress stays closed until the first load.
      - test=core_reset and test=reg_reset, with non-default ``GROUP_BASE`` and ``AGE_LIMIT``,
        checking for no new misses and seals at the programmed age
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)
    * - R4
      - Gated slot state got no clock edge in reset. A slot with both buffers sealed stayed
        busy after a core reset had emptied the sealed list, so the next update to it stalled
@@ -59,7 +59,7 @@ None of the tests or runs named below has been run yet. The bench runs are
        length covers the gate's latch.
      - test=core_reset, with both buffers of a slot sealed and an update to it in the first
        cycle after the reset, and the bench on the netlist from all ones in sign-off
-     - not run yet
+     - test=core_reset passes; gate-level runs not run yet
    * - R5
      - A core reset between the core's read and the register side's capture cleared the held
        read data. A register-side reset in mid-write cleared the held address and data, so
@@ -69,7 +69,7 @@ None of the tests or runs named below has been run yet. The bench runs are
        starts or completes. The register side captures on its synchronized acknowledge.
      - test=reset_xfer, with each reset at its minimum length in every cycle of a read and of
        a write
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)
    * - R6
      - The kit's only flop with an asynchronous clear has no scan pins, so synchronizers
        with a clear, the ECO's included, could never join a chain. The kit has no test
@@ -80,7 +80,7 @@ None of the tests or runs named below has been run yet. The bench runs are
        script swaps and stitches, and the don't-use is lifted.
      - netlist query after scan insertion, and scan shift simulation through every chain,
        including the one with the ECO's synchronizer
-     - not run yet
+     - scan swap and stitch in run R05; shift simulation not run yet
    * - R7
      - The seal compared the appended index for equality with ``LAST_ENTRY``. When the ECO's
        bit rose over a buffer of five entries, indices 5 to 7 never equalled 3, the index
@@ -99,7 +99,7 @@ None of the tests or runs named below has been run yet. The bench runs are
        (two cycles for a descriptor write) or the expander between two lines.
      - test=tables, with writes and reads into the macro of an active multi-line walk under
        full traffic, every copy and readback checked
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)
    * - R9
      - With ``core_rst_n`` falling 300 ps after an edge, ``in_ready`` was still high at the
        next edge, so the sender counted a handshake that the resetting skid buffer lost.
@@ -110,7 +110,7 @@ None of the tests or runs named below has been run yet. The bench runs are
        a batch is cut.
      - test=core_reset and test=reg_reset, with resets at random offsets within a cycle of a
        handshake and of a two-beat batch
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)
    * - R10
      - Lane credits were out for 5 cycles, from the line's address sample to the pop, so
        four-entry FIFOs carried at most 0.8 words a lane per cycle. Random traffic with two
@@ -118,7 +118,7 @@ None of the tests or runs named below has been run yet. The bench runs are
      - medium
      - Six-entry lane FIFOs, with the credit loop derived in the specification.
      - test=burst (eight appends a cycle once the FIFOs have filled) and test=random
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)
    * - R11
      - With each bank a mirrored pair around its own channel and the rows abutting, the lane
        spine faced only macro backs. Rows 1 and 2 needed about 630 of 656 M6 tracks over
@@ -128,7 +128,7 @@ None of the tests or runs named below has been run yet. The bench runs are
        between the two, grant registers sit in the bank channels, and crossings are spread
        over all four rows.
      - global routing with the channel-usage script, with M6 usage over the macros
-     - not run yet
+     - not run yet (no global route)
    * - R12
      - The 16 queue macros put 32 mW on about 0.02 mm2. Scaling the kit's measured case gave
        about 3.6% per rail, and a grid with nothing between M2 and M8 added about 1.2%.
@@ -136,7 +136,7 @@ None of the tests or runs named below has been run yet. The bench runs are
      - M5 straps over the cell areas tied to the M8 and M9 mesh, M6 free over the macros,
        and a fixed feed model of bumps on a 50 um pitch per rail.
      - sign-off IR check with those feeds on the first placed design, per rail
-     - not run yet
+     - not run yet (no IR run)
    * - R13
      - Two updates to endpoint 10 on lanes 3 and 4 left in the wrong order when lane 3
        waited behind a word for bank 5.
@@ -144,7 +144,7 @@ None of the tests or runs named below has been run yet. The bench runs are
      - No hardware change. Order between updates to one endpoint is free, as the interface
        document states, and the reference model compares each endpoint's entries as a set.
      - the directed case in test=random, and the set comparison in every run
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)
    * - R14
      - A stream to one group at one update a cycle gives each endpoint an append every
        cycle, so a sealed buffer is read only from the macro that the append leaves free.
@@ -153,7 +153,7 @@ None of the tests or runs named below has been run yet. The bench runs are
      - No hardware change. The specification states the full-rate bound, and the README
        repeats it.
      - test=hot_group, a single-group stream checked against the stated bound
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be), 0.80 updates a cycle
    * - S1
      - Credits were taken at the address sample for the lanes that a line would use, but
        the valid bits come a cycle later. A full line with one removed entry leaked one
@@ -164,7 +164,7 @@ None of the tests or runs named below has been run yet. The bench runs are
        that get no word are returned when the words are rotated.
      - test=burst with more than 48 consecutive lines that have a removed entry, and
        test=random with removed entries
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)
    * - S2
      - The reset synchronizer's asynchronous fall reached synchronous resets and gate
        enables untimed. In a descriptor read-modify-write, some flops could reset one edge
@@ -176,7 +176,7 @@ None of the tests or runs named below has been run yet. The bench runs are
      - sign-off timing, in which the internal reset is an ordinary timed path, and
        test=reset_xfer with the neighbouring descriptor checked. RTL simulation alone
        cannot show the fault.
-     - not run yet
+     - RTL fixed; test=reset_xfer passes, timing of the retimed reset not judged yet
    * - S3
      - The duplicate window held the last eight appends however old. A new update that
        reused a tag for the same endpoint, after traffic had gone to other banks, was
@@ -185,7 +185,7 @@ None of the tests or runs named below has been run yet. The bench runs are
      - Window entries expire between 1,024 and 2,048 cycles after their append. The
        specification gives the tag-reuse rule for software.
      - test=duplicates, with copies at both edges of the window and a reused tag after it
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)
    * - S4
      - A ``GROUP_BASE`` write landing just after a repeat load with the old value had started
        reached the core about 28 ns later. A ``CONTROL`` write 16 ns after it opened the
@@ -195,7 +195,7 @@ None of the tests or runs named below has been run yet. The bench runs are
        started after it has completed.
      - test=config, with ``GROUP_BASE`` and then ENABLE written back to back while
        ``in_valid`` is high, and no group miss
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)
    * - S5
      - The window check came after the skid buffer. A register-port reset reloaded the
        default ``GROUP_BASE``, and two accepted updates waiting behind a 4,096-entry walk
@@ -205,4 +205,4 @@ None of the tests or runs named below has been run yet. The bench runs are
        update.
      - test=reg_reset, with the reset pulsed while accepted updates wait behind a long walk,
        and both delivered
-     - not run yet
+     - bench passes (signoff ``--only bench``, commit 2ea38be)

@@ -515,7 +515,7 @@ every port (shift mode)           both, 10 ns   4.0 ns in and out   5.97 ns
 - Every input port reaches a register through little logic. ``in_ready`` is two registered
   terms ANDed with the port gate, so it does not depend on ``in_valid``.
   ``out_valid`` does not depend on ``out_ready``.
-- ``out_ready`` enables the 270-bit output stage, so it fans out widely inside its 485 ps.
+- ``out_ready`` loads only the output register and the skid register behind it (270 bits each), so it fans out widely inside its 485 ps but reaches no engine.
 - Long paths are cut in the RTL. Wires from the lane column to the expander, from a bank
   channel to egress, and from the banks to ``core_access`` start and end at registers.
 - The SRAM inputs need about 50 ps of hold at every corner, so the channels keep room for
@@ -672,21 +672,27 @@ decisions that they force and what each model leaves out belong in this section.
 Figures from runs
 -----------------
 
-These figures come from runs that have not been made yet. Each is filled in from the run
-named.
+Each figure names the run that made it. The run records are in the runs folder.
 
-=====================================================  ============================  ===========
-Figure                                                 Run                           Value
-=====================================================  ============================  ===========
-cell count, by unit                                    first synthesis               not run yet
-``NUM_LANES`` (6 to 8, nearest 52,000 cells)           first synthesis               8 until then
-``updates_per_cycle``                                  test=workload                 not run yet
-drain latency, seal to last beat (cycles)              test=workload                 not run yet
-outline and keep-out at RTL freeze                     scan netlist synthesis at     not run yet
-                                                       freeze
-scan chain lengths                                     scan stitching after          not run yet
-                                                       placement
-M6 usage over column 1's east macros, channel usage    global routing with the       not run yet
-                                                       channel-usage script
-static IR drop per rail                                sign-off IR check             not run yet
-=====================================================  ============================  ===========
+=====================================================  ==============================  ======================
+Figure                                                 Run                             Value
+=====================================================  ==============================  ======================
+cell count                                             R05 synthesis                   131,401 (R01: 110,503
+                                                                                       with a first bank)
+``NUM_LANES``                                          R01                             8, see below
+``updates_per_cycle``                                  test=workload, commit 2ea38be   1.0000
+age seal decision to first beat, idle egress (cycles)  test=age, commit 2ea38be        9
+outline and keep-out                                   R05 floorplan (before freeze)   376.7 x 235.4 um,
+                                                                                       keep-out 60.5 x 146.9
+scan chain lengths                                     R05 stitch                      15 core_clk chains and
+                                                                                       one reg_clk chain
+M6 usage over column 1's east macros, channel usage    global routing                  not run yet
+static IR drop per rail                                sign-off IR check               not run yet
+=====================================================  ==============================  ======================
+
+The cell count is about 2.5 times the plan's estimate. The banks, the crossbar and egress
+hold more state than the estimate counted (run R01 gives the breakdown). ``NUM_LANES``
+stays 8: six or seven lanes would save about 6,000 cells, far short of the gap, and a full
+line would then need two cycles and a second set of credits, which the expander does not
+have; the requirement of bursts of eight destinations a cycle also needs eight lanes. The
+planned size is corrected to the measured count rather than padded or cut.

@@ -58,11 +58,13 @@ set min_ingress_height 25.92
 # West to east, the plan's width budget: adjacency columns and the expander channel
 # between them, the lane transport band with the group table at its foot, bank
 # column 0, the lane column, bank column 1 and the egress zone. Channels grow or
-# shrink in proportion when the outline moves with the cell area.
-set expander_channel 41.56
+# shrink in proportion when the outline moves with the cell area. The bank channels
+# are wider than the plan's 30 um: a bank synthesized to about 1,300 um2 with scan,
+# which a 30 um channel of one 43.2 um row could hold only at over 100% density.
+set expander_channel 35.0
 set transport_band 25.0
-set bank_channel 30.0
-set lane_column 30.0
+set bank_channel 50.0
+set lane_column 35.0
 set egress_zone 55.0
 
 # A 42 um queue macro takes a 43.2 um row, the next step of the macro grid, so the
@@ -135,6 +137,12 @@ set mesh_cut_pitch 0.114
 # One site of padding on each side of a cell leaves room for the hold buffers that
 # the SRAM inputs will need in the channels.
 set place_density 0.62
+
+# Timing-driven global placement rebuffers the whole netlist at each of its timing
+# points: 27 minutes at 118,000 cells on four threads, against 2.5 minutes without it,
+# and repair_design redoes that buffering after the stitch anyway. It stays off, so CI
+# can reach global placement in its time.
+set gpl_timing_driven 0
 set place_pad 1
 
 # Nets with more sinks than this are split before placement, 32 sinks a buffer

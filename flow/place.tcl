@@ -71,7 +71,11 @@ if {$step eq "global"} {
   puts "PLACE $split_count buffers added on high-fanout nets"
 
   # GLOBAL PLACEMENT
-  global_placement -timing_driven -routability_driven -density $place_density
+  if {$gpl_timing_driven} {
+    global_placement -timing_driven -routability_driven -density $place_density
+  } else {
+    global_placement -routability_driven -density $place_density
+  }
 
   # Buffers that the timing-driven repair adds late can stay where their Steiner
   # point fell, inside the keep-out. Each goes just outside the nearest keep-out edge.

@@ -1,0 +1,64 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with placement parasitics and
+ideal clocks until the clock tree exists. Hold, routing overflow and DRC are not run before
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - R01 first synthesis
+     - 20d6136 and an uncommitted bank
+     - synthesis
+     - +5.4 (no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 15,597 before scan
+   * - R02 first placement
+     - 39291df, same netlist
+     - placement
+     - -270.9
+     - -108.1
+     - not run
+     - placer 0.0996; trial global route 254
+     - not run
+     - 35,986 with macros
+   * - R03 workload rate
+     - 4b8ecef
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R04 Yosys reading of the RTL
+     - 2ea38be, fixed in 71b3382
+     - mutants (bench on the Yosys-read RTL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R05 placement
+     - 71b3382 RTL, this flow
+     - placement
+     - -419.9
+     - -1,691
+     - not run
+     - placer 127.8 (9.38% of tiles)
+     - not run
+     - 37,744 with macros
