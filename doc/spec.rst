@@ -91,8 +91,12 @@ Egress
 - Egress engine ``r`` serves banks ``2r`` and ``2r + 1`` (bank row ``r``). Each engine holds
   two batches and takes the next sealed batch whenever one of its two buffers is free, so it
   reads one batch while the other waits for the output.
-- A bank offers its sealed buffers in seal order per slot and round robin between slots. It
-  frees a buffer when the last read of it has been issued.
+- A bank offers its sealed buffers in seal order per slot. Between slots it serves first,
+  round robin, the slots whose active buffer is at least half full or is blocked (sealed or
+  draining), and the other slots round robin after them. A sealed batch therefore rarely
+  holds up the next append to its slot: without this priority the sustained workload lost
+  about one update in 200 to stalled grants (run R03). The bank offers the next batch as
+  soon as the current drain has issued its last read, and frees a buffer at that read.
 - The output takes complete batches round robin over the engines, the older one first inside
   an engine, and sends each batch's beats back to back. A beat carries four entries, so a
   full batch is two beats.
