@@ -42,7 +42,7 @@ alone reaches 0.80 updates a cycle (test=hot_group).
 - Cell count is 2.5 times the plan's estimate (runs/r01_first_synthesis.rst). `NUM_LANES`
   stays 8: six or seven lanes would lose destinations on full lines and miss the burst
   requirement.
-- Placed timing misses the period (runs/r05_place.rst). The issue of closing it, the clock
+- Placed timing misses the period (runs/r05_place.rst). Closing it, the clock
   trees, routing, GDS, the full `signoff run`, coverage, gate simulation and the ECO remain.
 - Every open sign-off item is listed in `signoff/pending` or `tb/pending`.
 
