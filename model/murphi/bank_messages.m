@@ -2,109 +2,155 @@ const
   NUM_SLOTS: 2;
   BATCH_ENTRIES: 2;
   LAST_ENTRY: 1;
-  LANE_DEPTH: 2;
+  HALF_FILL: 1;                 -- fill[2] of the eight-entry buffer, scaled
+  APPEND_SLOTS: NUM_SLOTS;      -- slots that receive appends
+  READ_HOLD: false;             -- write register holds drain reads
+  OTHER_BANK: false;            -- bank 1 offers batches
 
 type
   slot_t: 0..NUM_SLOTS-1;
+  slot_choice_t: 0..NUM_SLOTS;  -- last value stands for no slot
   buffer_t: 0..1;
   index_t: 0..BATCH_ENTRIES-1;
   count_t: 0..BATCH_ENTRIES;
   macro_t: 0..1;
-  read_t: 0..BATCH_ENTRIES+1;
-  lane_count_t: 0..LANE_DEPTH;
-  lane_position_t: 0..LANE_DEPTH-1;
-  engine_t: 0..1;
-  lap_t: 0..1;
-  turn_t: 0..1;
+  macro_choice_t: 0..2;         -- last value stands for no macro
+  word_t: 0..(BATCH_ENTRIES-1)/2;
+  reads_t: 0..(BATCH_ENTRIES+1)/2;
+  bank_t: 0..1;
 
   buffer_state_t: enum {FREE, FILL, SEALED, DRAIN};
-  engine_state_t: enum {IDLE, LOAD, READY};
+  engine_state_t: enum {IDLE, TAKING, LOADING, HELD};
 
-  -- BANK TABLES
+  -- BANK 0 TABLES
   batch_buffer_r: record
     state: buffer_state_t;
     fill: count_t;
     aged: boolean;
-    lap: lap_t;                 -- flips at every free, marks one use of the buffer
-    turn: turn_t;               -- seal number of the slot modulo 2
   end;
 
   slot_r: record
     active: buffer_t;
-    order: buffer_t;
-    next_turn: turn_t;          -- check only
+    older: buffer_t;
     buffers: array[buffer_t] of batch_buffer_r;
   end;
 
-  cell_r: record
-    full: boolean;
-    lap: lap_t;
-  end;
-
-  offer_r: record
+  batch_r: record
     valid: boolean;
     slot: slot_t;
     count: count_t;
     aged: boolean;
-    buffer: buffer_t;           -- bank side only
-    lap: lap_t;                 -- check only
-    turn: turn_t;               -- check only
+    buffer: buffer_t;           -- offer_buffer, bank side only
   end;
 
   drain_r: record
     active: boolean;
     slot: slot_t;
     buffer: buffer_t;
-    count: count_t;
-    next: array[macro_t] of read_t;
+    left: array[macro_t] of reads_t;
+    word: array[macro_t] of word_t;
+    dest: buffer_t;             -- check only
   end;
 
-  -- ENTRY LANES
+  -- ENTRY PATH
   entry_r: record
+    valid: boolean;
     index: index_t;
-    slot: slot_t;               -- check only
-    buffer: buffer_t;           -- check only
-    lap: lap_t;                 -- check only
+    dest: buffer_t;             -- check only, egress buffer of the batch
   end;
 
-  lane_r: record
-    count: lane_count_t;
-    queue: array[lane_position_t] of entry_r;
+  -- BANK 1, DRAIN SIDE ONLY
+  other_r: record
+    valid: boolean;             -- batch_valid
+    count: count_t;
+    active: boolean;
+    left: array[macro_t] of reads_t;
+    word: array[macro_t] of word_t;
+    dest: buffer_t;             -- check only
   end;
 
   -- EGRESS ENGINE
   engine_buffer_r: record
     state: engine_state_t;
-    slot: slot_t;
+    bank: bank_t;
     count: count_t;
+    aged: boolean;
     arrived: array[index_t] of boolean;
-    buffer: buffer_t;           -- check only
-    lap: lap_t;                 -- check only
   end;
 
 var
   slots: array[slot_t] of slot_r;
-  cells: array[slot_t] of array[buffer_t] of array[index_t] of cell_r;
-  offer: offer_r;
+  full: array[slot_t] of array[buffer_t] of array[index_t] of boolean;
+  write_valid: boolean;
+  write_macro: macro_t;
+  priority: array[slot_t] of boolean;
+  batch: batch_r;
   drain: drain_r;
-  take_wire: boolean;
-  lanes: array[macro_t] of lane_r;
-  view: offer_r;                -- batch offer as registered in the egress zone
-  took: boolean;                -- engine took the offer it still sees
-  engine: array[engine_t] of engine_buffer_r;
-  engine_older: engine_t;
-  expect_turn: array[slot_t] of turn_t;
+  pending: array[macro_t] of entry_r;
+  entry: array[macro_t] of entry_r;
+
+  other: other_r;
+  other_pending: array[macro_t] of entry_r;
+  other_entry: array[macro_t] of entry_r;
+
+  batch_take: array[bank_t] of boolean;
+  last_bank: bank_t;
+  younger_buffer: buffer_t;
+  arrival: array[bank_t] of array[macro_t] of entry_r;
+  engine: array[buffer_t] of engine_buffer_r;
+  picked: boolean;              -- pick_valid naming a buffer of this engine
+  picked_buffer: buffer_t;
+
+  -- CHECK ONLY
+  first_sealed: array[slot_t] of buffer_t;  -- defined while both buffers are sealed
+  take_dest: array[bank_t] of buffer_t;     -- defined while batch_take is high
+  later: buffer_t;                           -- engine buffer taken last
 
 -- FUNCTIONS
+function is_busy(state: buffer_state_t): boolean;
+begin
+  return state = SEALED | state = DRAIN;
+end;
+
 function stalled(s: slot_t): boolean;
 begin
-  return slots[s].buffers[slots[s].active].state = SEALED
-       | slots[s].buffers[slots[s].active].state = DRAIN;
+  return is_busy(slots[s].buffers[slots[s].active].state);
 end;
 
 function has_sealed(s: slot_t): boolean;
 begin
   return exists u: buffer_t do slots[s].buffers[u].state = SEALED end;
+end;
+
+function is_urgent(s: slot_t): boolean;
+var u: buffer_t;
+begin
+  u := slots[s].active;
+  return has_sealed(s)
+       & (is_busy(slots[s].buffers[u].state) | slots[s].buffers[u].fill >= HALF_FILL);
+end;
+
+function filling(s: slot_t): boolean;
+begin
+  return slots[s].buffers[slots[s].active].state = FILL;
+end;
+
+function complete(u: buffer_t): boolean;
+begin
+  return forall k: index_t do k >= engine[u].count | engine[u].arrived[k] end;
+end;
+
+function other_last_read(hold: macro_choice_t): boolean;
+begin
+  return other.active & forall m: macro_t do
+    other.left[m] = 0 | (other.left[m] = 1 & hold != m)
+  end;
+end;
+
+procedure clear_entry(var e: entry_r);
+begin
+  undefine e;
+  e.valid := false;
 end;
 
 procedure seal(s: slot_t; aged: boolean);
@@ -113,32 +159,13 @@ begin
   u := slots[s].active;
   slots[s].buffers[u].state := SEALED;
   slots[s].buffers[u].aged := aged;
-  slots[s].buffers[u].turn := slots[s].next_turn;
-  slots[s].next_turn := 1 - slots[s].next_turn;
   if slots[s].buffers[1 - u].state = SEALED then
-    slots[s].order := 1 - u;
+    slots[s].older := 1 - u;
+    first_sealed[s] := 1 - u;
   else
-    slots[s].order := u;
+    slots[s].older := u;
   endif;
   slots[s].active := 1 - u;
-end;
-
-procedure clear_view();
-begin
-  undefine view;
-  view.valid := false;
-end;
-
-procedure clear_offer();
-begin
-  undefine offer;
-  offer.valid := false;
-end;
-
-procedure clear_drain();
-begin
-  undefine drain;
-  drain.active := false;
 end;
 
 -- START
@@ -146,267 +173,568 @@ startstate
 begin
   for s: slot_t do
     slots[s].active := 0;
-    slots[s].order := 0;
-    slots[s].next_turn := 0;
+    slots[s].older := 0;
     for u: buffer_t do
       slots[s].buffers[u].state := FREE;
       slots[s].buffers[u].fill := 0;
-      slots[s].buffers[u].lap := 0;
-      undefine slots[s].buffers[u].aged;
-      undefine slots[s].buffers[u].turn;
+      slots[s].buffers[u].aged := false;
       for k: index_t do
-        cells[s][u][k].full := false;
-        undefine cells[s][u][k].lap;
+        full[s][u][k] := false;
       end;
     end;
-    expect_turn[s] := 0;
+    priority[s] := true;
+    undefine first_sealed[s];
   end;
-  clear_offer();
-  clear_drain();
-  take_wire := false;
+  later := 0;
+  undefine take_dest;
+  write_valid := false;
+  undefine write_macro;
+  undefine batch;
+  batch.valid := false;
+  undefine drain;
+  drain.active := false;
+  undefine other;
+  other.valid := false;
+  other.active := false;
   for m: macro_t do
-    undefine lanes[m];
-    lanes[m].count := 0;
-  end;
-  clear_view();
-  took := false;
-  for e: engine_t do
-    undefine engine[e];
-    engine[e].state := IDLE;
-  end;
-  engine_older := 0;
-end;
-
--- APPEND AND SEAL
-ruleset s: slot_t do
-  rule "append"
-    !stalled(s)
-  ==>
-  var u: buffer_t;
-      k: index_t;
-  begin
-    u := slots[s].active;
-    k := slots[s].buffers[u].fill;
-    if cells[s][u][k].full then
-      error "append overwrites an entry that was not read";
-    endif;
-    cells[s][u][k].full := true;
-    cells[s][u][k].lap := slots[s].buffers[u].lap;
-    slots[s].buffers[u].fill := k + 1;
-    slots[s].buffers[u].state := FILL;
-    if k >= LAST_ENTRY then
-      seal(s, false);
-    endif;
-  end;
-
-  rule "age seal"
-    slots[s].buffers[slots[s].active].state = FILL
-  ==>
-  begin
-    seal(s, true);
-  end;
-end;
-
--- BATCH OFFER
--- The next offer waits until every entry of the last batch has reached egress
--- and egress has seen batch_valid low. In the RTL both follow from timing: the
--- offer rises after the last entry_valid and stays low at least four cycles.
-ruleset s: slot_t do
-  rule "offer"
-    !offer.valid & !drain.active & has_sealed(s)
-    & lanes[0].count = 0 & lanes[1].count = 0 & !took
-  ==>
-  var u: buffer_t;
-  begin
-    u := slots[s].order;
-    if slots[s].buffers[u].state != SEALED then
-      u := 1 - u;
-    endif;
-    offer.valid := true;
-    offer.slot := s;
-    offer.buffer := u;
-    offer.count := slots[s].buffers[u].fill;
-    offer.aged := slots[s].buffers[u].aged;
-    offer.lap := slots[s].buffers[u].lap;
-    offer.turn := slots[s].buffers[u].turn;
-  end;
-end;
-
--- OFFER SEEN BY EGRESS
-rule "egress samples offer"
-  view != offer
-==>
-begin
-  if offer.valid then
-    view := offer;
-  else
-    clear_view();
-    took := false;
-  endif;
-end;
-
--- TAKE
-ruleset e: engine_t do
-  rule "egress takes"
-    view.valid & !took & engine[e].state = IDLE
-  ==>
-  begin
-    if take_wire then
-      error "second take while the first is in flight";
-    endif;
-    if view.turn != expect_turn[view.slot] then
-      error "younger batch of a slot offered first";
-    endif;
-    expect_turn[view.slot] := 1 - expect_turn[view.slot];
-    engine[e].state := LOAD;
-    engine[e].slot := view.slot;
-    engine[e].count := view.count;
-    engine[e].buffer := view.buffer;
-    engine[e].lap := view.lap;
-    for k: index_t do
-      engine[e].arrived[k] := false;
+    clear_entry(pending[m]);
+    clear_entry(entry[m]);
+    clear_entry(other_pending[m]);
+    clear_entry(other_entry[m]);
+    for b: bank_t do
+      clear_entry(arrival[b][m]);
     end;
-    if engine[1 - e].state = IDLE then
-      engine_older := e;
-    endif;
-    took := true;
-    take_wire := true;
   end;
+  for b: bank_t do
+    batch_take[b] := false;
+  end;
+  last_bank := 0;
+  younger_buffer := 0;
+  for u: buffer_t do
+    undefine engine[u];
+    engine[u].state := IDLE;
+  end;
+  picked := false;
+  undefine picked_buffer;
 end;
 
-rule "bank receives take"
-  take_wire
+-- CLOCK CYCLE
+-- Inputs of a cycle: an append to a slot, an age seal of a filling slot,
+-- bank 1's next offer and its write-register hold, the output stage's move of
+-- the batch it picked from this engine, and whether the output stage serves
+-- other engines while one buffer here is complete and the other is in use.
+ruleset append_slot: slot_choice_t; age_slot: slot_choice_t;
+        other_offer: count_t; other_hold: macro_choice_t;
+        send: boolean; wait: boolean do
+rule "cycle"
+  (append_slot < NUM_SLOTS -> append_slot < APPEND_SLOTS & !stalled(append_slot))
+  & (age_slot < NUM_SLOTS -> filling(age_slot))
+  & (other_offer > 0 -> OTHER_BANK & !other.valid & (!other.active | other_last_read(other_hold)))
+  & (other_hold < 2 -> READ_HOLD & other.active & other.left[other_hold] != 0)
+  & (send -> picked)
+  & (wait -> (!picked | send) & exists v: buffer_t do
+                engine[v].state = LOADING
+                & (engine[1 - v].state = TAKING | engine[1 - v].state = LOADING)
+              end)
 ==>
+var
+  append: boolean;
+  append_buffer: buffer_t;
+  append_index: index_t;
+  seal_full: boolean;
+  seal_age: boolean;
+  idle_age: boolean;
+  any_urgent: boolean;
+  request: array[slot_t] of boolean;
+  offer_any: boolean;
+  take: boolean;
+  issue: array[macro_t] of boolean;
+  last_read: boolean;
+  offer_load: boolean;
+  masked_any: boolean;
+  found: boolean;
+  winner: slot_t;
+  offer_buffer: buffer_t;
+  offer_count: count_t;
+  offer_aged: boolean;
+  other_take: boolean;
+  other_issue: array[macro_t] of boolean;
+  other_last: boolean;
+  free: array[buffer_t] of boolean;
+  free_after_send: array[buffer_t] of boolean;
+  eligible: array[bank_t] of boolean;
+  take_bank: bank_t;
+  take_any: boolean;
+  allocate: buffer_t;
+  open: array[buffer_t] of boolean;
+  target: array[buffer_t] of boolean;
+  write_enable: array[buffer_t] of array[index_t] of boolean;
+  ready_now: array[buffer_t] of boolean;
+  picking: boolean;
+  pick_buffer: buffer_t;
+  e: entry_r;
+  k: index_t;
+  s: slot_t;
+  u: buffer_t;
 begin
-  if !offer.valid then
-    error "take without an offer";
+  -- BANK 0 APPEND AND AGE SEAL
+  append := append_slot < NUM_SLOTS;
+  seal_full := false;
+  seal_age := false;
+  if append then
+    append_buffer := slots[append_slot].active;
+    append_index := slots[append_slot].buffers[append_buffer].fill;
+    seal_full := append_index >= LAST_ENTRY;
+    seal_age := age_slot = append_slot;
   endif;
-  if slots[offer.slot].buffers[offer.buffer].state != SEALED then
-    error "take of a buffer that is not sealed";
-  endif;
-  slots[offer.slot].buffers[offer.buffer].state := DRAIN;
-  drain.active := true;
-  drain.slot := offer.slot;
-  drain.buffer := offer.buffer;
-  drain.count := offer.count;
-  drain.next[0] := 0;
-  drain.next[1] := 1;
-  clear_offer();
-  take_wire := false;
-end;
+  idle_age := age_slot < NUM_SLOTS & !(append & age_slot = append_slot);
 
--- ENTRY READS
-ruleset m: macro_t do
-  rule "read issue"
-    drain.active & drain.next[m] < drain.count & lanes[m].count < LANE_DEPTH
-  ==>
-  var k: index_t;
-      s: slot_t;
-      u: buffer_t;
-  begin
-    k := drain.next[m];
-    s := drain.slot;
-    u := drain.buffer;
-    if slots[s].buffers[u].state != DRAIN then
-      error "read of a buffer that is not draining";
-    endif;
-    if !cells[s][u][k].full then
-      error "read of an entry that was not written";
-    endif;
-    if cells[s][u][k].lap != slots[s].buffers[u].lap then
-      error "read of an entry from another use of the buffer";
-    endif;
-    cells[s][u][k].full := false;
-    undefine cells[s][u][k].lap;
-    lanes[m].queue[lanes[m].count].index := k;
-    lanes[m].queue[lanes[m].count].slot := s;
-    lanes[m].queue[lanes[m].count].buffer := u;
-    lanes[m].queue[lanes[m].count].lap := slots[s].buffers[u].lap;
-    lanes[m].count := lanes[m].count + 1;
-    drain.next[m] := k + 2;
-
-    -- free at the last read issue
-    if drain.next[0] >= drain.count & drain.next[1] >= drain.count then
-      for j: index_t do
-        if cells[s][u][j].full then
-          error "buffer freed with an entry not read";
-        endif;
-      end;
-      slots[s].buffers[u].state := FREE;
-      slots[s].buffers[u].fill := 0;
-      slots[s].buffers[u].lap := 1 - slots[s].buffers[u].lap;
-      undefine slots[s].buffers[u].aged;
-      undefine slots[s].buffers[u].turn;
-      clear_drain();
+  -- BANK 0 OFFER
+  any_urgent := exists t: slot_t do is_urgent(t) end;
+  for t: slot_t do
+    if any_urgent then
+      request[t] := is_urgent(t);
+    else
+      request[t] := has_sealed(t);
     endif;
   end;
-end;
+  offer_any := exists t: slot_t do request[t] end;
+  take := batch.valid & batch_take[0];
 
--- ENTRY ARRIVAL AT EGRESS
-ruleset m: macro_t do
-  rule "egress receives entry"
-    lanes[m].count > 0
-  ==>
-  var entry: entry_r;
-      target: engine_t;
-  begin
-    entry := lanes[m].queue[0];
-    for p: lane_position_t do
-      if p < LANE_DEPTH - 1 then
-        lanes[m].queue[p] := lanes[m].queue[p + 1];
+  for m: macro_t do
+    issue[m] := false;
+    if drain.active then
+      issue[m] := drain.left[m] != 0 & !(write_valid & write_macro = m);
+    endif;
+  end;
+  last_read := false;
+  if drain.active then
+    last_read := forall m: macro_t do
+      drain.left[m] = 0 | (issue[m] & drain.left[m] = 1)
+    end;
+  endif;
+
+  offer_load := offer_any & !batch.valid & (!drain.active | last_read);
+  if offer_load then
+    masked_any := exists t: slot_t do request[t] & priority[t] end;
+    found := false;
+    for t: slot_t do
+      if !found & request[t] & (priority[t] | !masked_any) then
+        winner := t;
+        found := true;
       endif;
     end;
-    undefine lanes[m].queue[LANE_DEPTH - 1];
-    lanes[m].count := lanes[m].count - 1;
-
-    -- newest loading buffer
-    if engine[0].state != LOAD & engine[1].state != LOAD then
-      error "entry with no batch loading";
-    endif;
-    if engine[0].state = LOAD & engine[1].state = LOAD then
-      target := 1 - engine_older;
-    elsif engine[0].state = LOAD then
-      target := 0;
+    if slots[winner].buffers[0].state = SEALED & slots[winner].buffers[1].state = SEALED then
+      offer_buffer := slots[winner].older;
+    elsif slots[winner].buffers[1].state = SEALED then
+      offer_buffer := 1;
     else
-      target := 1;
+      offer_buffer := 0;
     endif;
+    offer_count := slots[winner].buffers[offer_buffer].fill;
+    offer_aged := slots[winner].buffers[offer_buffer].aged;
+  endif;
 
-    if entry.slot != engine[target].slot
-     | entry.buffer != engine[target].buffer
-     | entry.lap != engine[target].lap then
-      error "entry placed in another batch";
+  -- BANK 1
+  other_take := other.valid & batch_take[1];
+  other_last := other_last_read(other_hold);
+  for m: macro_t do
+    other_issue[m] := false;
+    if other.active then
+      other_issue[m] := other.left[m] != 0 & other_hold != m;
     endif;
-    if entry.index >= engine[target].count then
-      error "entry beyond the batch count";
+  end;
+
+  -- EGRESS TAKE
+  for v: buffer_t do
+    free[v] := engine[v].state = IDLE;
+    free_after_send[v] := free[v] | (engine[v].state = HELD & picked & picked_buffer = v);
+  end;
+  eligible[0] := batch.valid & !batch_take[0];
+  eligible[1] := other.valid & !batch_take[1];
+  if eligible[0] & eligible[1] then
+    take_bank := 1 - last_bank;
+  elsif eligible[1] then
+    take_bank := 1;
+  else
+    take_bank := 0;
+  endif;
+  if send then
+    take_any := (free_after_send[0] | free_after_send[1]) & eligible[take_bank];
+  else
+    take_any := (free[0] | free[1]) & eligible[take_bank];
+  endif;
+  if send then
+    if free_after_send[0] then allocate := 0; else allocate := 1; endif;
+  else
+    if free[0] then allocate := 0; else allocate := 1; endif;
+  endif;
+
+  -- EGRESS ENTRY STEERING
+  for v: buffer_t do
+    open[v] := engine[v].state = LOADING & !complete(v);
+  end;
+  for v: buffer_t do
+    target[v] := open[v];
+    if open[v] & open[1 - v] & engine[v].bank = engine[1 - v].bank
+       & younger_buffer = v then
+      target[v] := false;
     endif;
-    if engine[target].arrived[entry.index] then
-      error "entry arrived twice";
+    for j: index_t do
+      write_enable[v][j] := false;
+    end;
+  end;
+  for b: bank_t do
+    for m: macro_t do
+      if arrival[b][m].valid then
+        e := arrival[b][m];
+        if !exists v: buffer_t do target[v] & engine[v].bank = b end then
+          error "entry with no open buffer of its bank";
+        endif;
+        for v: buffer_t do
+          if target[v] & engine[v].bank = b then
+            if e.dest != v then
+              error "entry placed in another batch";
+            endif;
+            if e.index >= engine[v].count then
+              error "entry beyond the batch count";
+            endif;
+            if engine[v].arrived[e.index] then
+              error "entry arrived twice";
+            endif;
+            write_enable[v][e.index] := true;
+          endif;
+        end;
+      endif;
+    end;
+  end;
+
+  -- EGRESS OUTPUT
+  -- A buffer can be picked at the edge that writes its last entry
+  for v: buffer_t do
+    ready_now[v] := engine[v].state = LOADING
+                  & forall j: index_t do
+                      j >= engine[v].count | engine[v].arrived[j] | write_enable[v][j]
+                    end;
+  end;
+  picking := (!picked | send) & (ready_now[0] | ready_now[1])
+           & !(wait & !(ready_now[0] & ready_now[1]));
+  if picking then
+    if ready_now[0] & ready_now[1] then
+      pick_buffer := 1 - younger_buffer;
+    elsif ready_now[1] then
+      pick_buffer := 1;
+    else
+      pick_buffer := 0;
     endif;
-    engine[target].arrived[entry.index] := true;
-    if forall k: index_t do k >= engine[target].count | engine[target].arrived[k] end then
-      engine[target].state := READY;
+  endif;
+  if send then
+    u := picked_buffer;
+    if engine[u].state != HELD then
+      error "output takes a buffer that is not held";
+    endif;
+    if engine[1 - u].state != IDLE & later = u & engine[1 - u].bank = engine[u].bank then
+      error "batches of a bank sent out of take order";
+    endif;
+  endif;
+
+  -- BANK 0 QUEUE MACROS
+  if append then
+    if slots[append_slot].buffers[append_buffer].state = DRAIN
+       | slots[append_slot].buffers[append_buffer].state = SEALED then
+      error "append into a buffer that is not free or filling";
+    endif;
+    if full[append_slot][append_buffer][append_index] then
+      error "append overwrites an entry that was not read";
+    endif;
+    full[append_slot][append_buffer][append_index] := true;
+  endif;
+  for m: macro_t do
+    if issue[m] then
+      k := drain.word[m] * 2 + m;
+      if slots[drain.slot].buffers[drain.buffer].state != DRAIN then
+        error "read of a buffer that is not draining";
+      endif;
+      if !full[drain.slot][drain.buffer][k] then
+        error "read of an entry that was not written";
+      endif;
+      full[drain.slot][drain.buffer][k] := false;
+    endif;
+  end;
+  if last_read then
+    for j: index_t do
+      if full[drain.slot][drain.buffer][j] then
+        error "buffer freed with an entry not read";
+      endif;
+    end;
+  endif;
+
+  -- BANK 0 TAKE CHECKS
+  if take then
+    s := batch.slot;
+    u := batch.buffer;
+    if slots[s].buffers[u].state != SEALED then
+      error "take of a buffer that is not sealed";
+    endif;
+    if slots[s].buffers[0].state = SEALED & slots[s].buffers[1].state = SEALED
+       & u != first_sealed[s] then
+      error "younger batch of a slot offered first";
+    endif;
+  endif;
+
+  -- CASES THAT MUST OCCUR
+  if exists b: bank_t do exists m: macro_t do arrival[b][m].valid end end
+     & open[0] & open[1] & engine[0].bank = engine[1].bank then
+    cover "entry of the older batch while the next one of its bank loads" true;
+  endif;
+  if send & take_any & allocate = picked_buffer then
+    cover "buffer taken again as its batch moves out" true;
+  endif;
+  if offer_load & last_read then
+    cover "offer in the cycle of the last read" true;
+  endif;
+  if !drain.active & (entry[0].valid | entry[1].valid | pending[0].valid | pending[1].valid) then
+    cover "entries in flight after the buffer was freed" true;
+  endif;
+  if exists s: slot_t do stalled(s) end then
+    cover "append stalled" true;
+  endif;
+  if exists s: slot_t do forall v: buffer_t do slots[s].buffers[v].state = SEALED end end then
+    cover "both buffers of a slot sealed" true;
+  endif;
+  if exists v: buffer_t do engine[v].state = HELD & ready_now[1 - v] end then
+    cover "egress holds two complete batches" true;
+  endif;
+  if picking & exists j: index_t do write_enable[pick_buffer][j] end then
+    cover "buffer picked at the edge of its last entry" true;
+  endif;
+
+  -- EGRESS REGISTERS
+  for v: buffer_t do
+    if engine[v].state = TAKING then
+      if engine[v].bank = 0 then
+        if !batch.valid then
+          error "take of bank 0 without an offer";
+        endif;
+        engine[v].count := batch.count;
+        engine[v].aged := batch.aged;
+      else
+        if !other.valid then
+          error "take of bank 1 without an offer";
+        endif;
+        engine[v].count := other.count;
+      endif;
+      for j: index_t do
+        engine[v].arrived[j] := false;
+      end;
+      engine[v].state := LOADING;
+    else
+      for j: index_t do
+        if write_enable[v][j] then
+          engine[v].arrived[j] := true;
+        endif;
+      end;
+      if take_any & allocate = v then
+        if engine[v].state != IDLE & engine[v].state != HELD then
+          error "take into a buffer in use";
+        endif;
+        if engine[v].state = HELD & !(send & picked_buffer = v) then
+          error "take into a held buffer";
+        endif;
+        if exists m: macro_t do
+             (pending[m].valid & pending[m].dest = v)
+             | (entry[m].valid & entry[m].dest = v)
+             | (other_pending[m].valid & other_pending[m].dest = v)
+             | (other_entry[m].valid & other_entry[m].dest = v)
+             | exists b: bank_t do arrival[b][m].valid & arrival[b][m].dest = v end
+           end then
+          error "buffer taken while entries of its last batch are in flight";
+        endif;
+        undefine engine[v];
+        engine[v].state := TAKING;
+        engine[v].bank := take_bank;
+      elsif engine[v].state = LOADING & picking & pick_buffer = v then
+        engine[v].state := HELD;
+      elsif engine[v].state = HELD & send & picked_buffer = v then
+        undefine engine[v];
+        engine[v].state := IDLE;
+      endif;
+    endif;
+  end;
+  if send then
+    picked := false;
+    undefine picked_buffer;
+  endif;
+  if picking then
+    picked := true;
+    picked_buffer := pick_buffer;
+  endif;
+  for b: bank_t do
+    batch_take[b] := take_any & take_bank = b;
+  end;
+  if take_any then
+    last_bank := take_bank;
+    younger_buffer := allocate;
+    later := allocate;
+  endif;
+
+  for b: bank_t do
+    for m: macro_t do
+      clear_entry(arrival[b][m]);
+    end;
+  end;
+  arrival[0] := entry;
+  arrival[1] := other_entry;
+
+  -- BANK 0 ENTRY OUTPUT
+  for m: macro_t do
+    entry[m] := pending[m];
+    clear_entry(pending[m]);
+    if issue[m] then
+      pending[m].valid := true;
+      pending[m].index := drain.word[m] * 2 + m;
+      pending[m].dest := drain.dest;
+    endif;
+  end;
+
+  -- BANK 0 SLOT TABLE
+  if append then
+    s := append_slot;
+    u := append_buffer;
+    slots[s].buffers[u].fill := append_index + 1;
+    if seal_full | seal_age then
+      seal(s, !seal_full);
+    else
+      slots[s].buffers[u].state := FILL;
+    endif;
+  endif;
+  if idle_age then
+    seal(age_slot, true);
+  endif;
+  if take then
+    s := batch.slot;
+    u := batch.buffer;
+    slots[s].buffers[u].state := DRAIN;
+    undefine slots[s].buffers[u].fill;
+    undefine slots[s].buffers[u].aged;
+  endif;
+  if last_read then
+    s := drain.slot;
+    u := drain.buffer;
+    slots[s].buffers[u].state := FREE;
+    slots[s].buffers[u].fill := 0;
+    slots[s].buffers[u].aged := false;
+  endif;
+
+  -- BANK 0 DRAIN AND OFFER
+  if take then
+    drain.active := true;
+    drain.slot := batch.slot;
+    drain.buffer := batch.buffer;
+    drain.left[0] := (batch.count + 1) / 2;
+    drain.left[1] := batch.count / 2;
+    for m: macro_t do
+      if drain.left[m] != 0 then
+        drain.word[m] := 0;
+      else
+        undefine drain.word[m];
+      endif;
+    end;
+    drain.dest := take_dest[0];
+  elsif last_read then
+    undefine drain;
+    drain.active := false;
+  else
+    for m: macro_t do
+      if issue[m] then
+        drain.left[m] := drain.left[m] - 1;
+        if drain.left[m] != 0 then
+          drain.word[m] := drain.word[m] + 1;
+        else
+          undefine drain.word[m];
+        endif;
+      endif;
+    end;
+  endif;
+  if take then
+    undefine batch;
+    batch.valid := false;
+  elsif offer_load then
+    batch.valid := true;
+    batch.slot := winner;
+    batch.buffer := offer_buffer;
+    batch.count := offer_count;
+    batch.aged := offer_aged;
+  endif;
+  if offer_load then
+    for t: slot_t do
+      priority[t] := t > winner;
+    end;
+  endif;
+  write_valid := READ_HOLD & append;
+  if write_valid then
+    write_macro := append_index % 2;
+  else
+    undefine write_macro;
+  endif;
+
+  -- BANK 1 REGISTERS
+  for m: macro_t do
+    other_entry[m] := other_pending[m];
+    clear_entry(other_pending[m]);
+    if other_issue[m] then
+      other_pending[m].valid := true;
+      other_pending[m].index := other.word[m] * 2 + m;
+      other_pending[m].dest := other.dest;
+    endif;
+  end;
+  if other_take then
+    other.active := true;
+    other.left[0] := (other.count + 1) / 2;
+    other.left[1] := other.count / 2;
+    for m: macro_t do
+      if other.left[m] != 0 then
+        other.word[m] := 0;
+      else
+        undefine other.word[m];
+      endif;
+    end;
+    other.dest := take_dest[1];
+    other.valid := false;
+    undefine other.count;
+  elsif other_last then
+    other.active := false;
+    undefine other.left;
+    undefine other.word;
+    undefine other.dest;
+  else
+    for m: macro_t do
+      if other_issue[m] then
+        other.left[m] := other.left[m] - 1;
+        if other.left[m] != 0 then
+          other.word[m] := other.word[m] + 1;
+        else
+          undefine other.word[m];
+        endif;
+      endif;
+    end;
+  endif;
+  if other_offer > 0 then
+    other.valid := true;
+    other.count := other_offer;
+  endif;
+
+  -- CHECK ONLY
+  for b: bank_t do
+    undefine take_dest[b];
+    if take_any & take_bank = b then
+      take_dest[b] := allocate;
     endif;
   end;
 end;
-
--- OUTPUT
-ruleset e: engine_t do
-  rule "egress sends batch"
-    engine[e].state = READY & (engine_older = e | engine[1 - e].state = IDLE)
-  ==>
-  begin
-    undefine engine[e];
-    engine[e].state := IDLE;
-    engine_older := 1 - e;
-  end;
 end;
 
 -- PROPERTIES
-invariant "one filling buffer per slot"
-  forall s: slot_t do
-    !(slots[s].buffers[0].state = FILL & slots[s].buffers[1].state = FILL)
-  end;
-
 invariant "filling buffer is the active one"
   forall s: slot_t do
     slots[s].buffers[1 - slots[s].active].state != FILL
@@ -417,23 +745,28 @@ invariant "one draining buffer per bank"
     slots[s].buffers[u].state = DRAIN -> (drain.active & drain.slot = s & drain.buffer = u)
   end end;
 
-liveness "stalled append moves"
-  forall s: slot_t do !stalled(s) end;
+invariant "offered buffer is sealed"
+  batch.valid -> (!drain.active & slots[batch.slot].buffers[batch.buffer].state = SEALED);
 
-liveness "sealed batches leave"
-  forall s: slot_t do !has_sealed(s) end;
+invariant "picked buffer is held"
+  picked -> engine[picked_buffer].state = HELD;
 
-cover "append stalled"
-  exists s: slot_t do stalled(s) end;
+-- Every sealed batch can leave the bank and egress, which also frees every stalled append
+liveness "bank and egress empty"
+  !batch.valid & !drain.active & !other.valid & !other.active
+  & (forall s: slot_t do !has_sealed(s) end)
+  & (forall u: buffer_t do engine[u].state = IDLE end);
 
-cover "both buffers of a slot sealed"
-  exists s: slot_t do forall u: buffer_t do slots[s].buffers[u].state = SEALED end end;
+-- PAIR RUN CASES
+cover "read held off by the write register"
+  drain.active & write_valid & drain.left[write_macro] != 0;
 
-cover "egress holds two batches"
-  engine[0].state != IDLE & engine[1].state != IDLE;
+cover "both banks offer to a free buffer"
+  batch.valid & !batch_take[0] & other.valid & !batch_take[1]
+  & (engine[0].state = IDLE | engine[1].state = IDLE);
 
-cover "entries in flight after the buffer was freed"
-  !drain.active & (lanes[0].count > 0 | lanes[1].count > 0);
+cover "entries of both banks in one cycle"
+  (arrival[0][0].valid | arrival[0][1].valid) & (arrival[1][0].valid | arrival[1][1].valid);
 
-cover "offer while the egress loads another batch"
-  offer.valid & (engine[0].state = LOAD | engine[1].state = LOAD);
+cover "batches of both banks load together"
+  engine[0].state = LOADING & engine[1].state = LOADING & engine[0].bank != engine[1].bank;

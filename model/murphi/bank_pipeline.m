@@ -2,8 +2,10 @@ const
   NUM_SLOTS: 2;
   BATCH_ENTRIES: 2;
   LAST_ENTRY: 1;
+  HALF_FILL: 1;                 -- fill[2] of the eight-entry buffer, scaled
   WINDOW_ENTRIES: 1;
   NUM_TAGS: 2;
+  WAIT_CHECK: false;
 
 type
   slot_t: 0..NUM_SLOTS-1;
@@ -13,9 +15,10 @@ type
   index_t: 0..BATCH_ENTRIES-1;
   count_t: 0..BATCH_ENTRIES;
   macro_t: 0..1;
-  pair_t: 0..(BATCH_ENTRIES-1)/2;
+  word_t: 0..(BATCH_ENTRIES-1)/2;
   reads_t: 0..(BATCH_ENTRIES+1)/2;
   window_t: 0..WINDOW_ENTRIES-1;
+  turn_t: 0..1;
 
   buffer_state_t: enum {FREE, FILL, SEALED, DRAIN};
 
@@ -23,14 +26,16 @@ type
   batch_buffer_r: record
     state: buffer_state_t;
     fill: count_t;
+    aged: boolean;
   end;
 
   slot_r: record
     active: buffer_t;
-    order: buffer_t;
-    first_sealed: buffer_t;     -- check only, defined while both buffers are sealed
+    older: buffer_t;
     buffers: array[buffer_t] of batch_buffer_r;
   end;
+
+  slot_table_t: array[slot_t] of slot_r;
 
   -- REGISTERS
   grant_r: record
@@ -46,52 +51,55 @@ type
   end;
 
   write_r: record
-    target: array[macro_t] of boolean;
+    valid: boolean;
+    macro: macro_t;
     slot: slot_t;
     buffer: buffer_t;
-    pair: pair_t;
-  end;
-
-  pick_r: record
-    valid: boolean;
-    slot: slot_t;
+    word: word_t;
   end;
 
   batch_r: record
     valid: boolean;
     slot: slot_t;
-    buffer: buffer_t;
     count: count_t;
+    aged: boolean;
+    buffer: buffer_t;           -- offer_buffer
   end;
 
   drain_r: record
     active: boolean;
-    pending: array[macro_t] of boolean;
+    slot: slot_t;
+    buffer: buffer_t;
     left: array[macro_t] of reads_t;
-    pair: array[macro_t] of pair_t;
+    word: array[macro_t] of word_t;
+    turn: turn_t;               -- check only
   end;
 
-  entry_r: record
+  read_r: record
     valid: boolean;
     index: index_t;
+    turn: turn_t;               -- check only
   end;
 
-
 var
-  slots: array[slot_t] of slot_r;
+  slots: slot_table_t;
   grant: grant_r;
   window: array[window_t] of window_r;
   visit_slot: slot_t;
-  age_expire: boolean;
   write: write_r;
-  full: array[slot_t] of array[buffer_t] of array[index_t] of boolean;
-  pick: pick_r;
-  round_robin: slot_t;
+  priority: array[slot_t] of boolean;   -- round-robin mask of the offer arbiter
   batch: batch_r;
-  taken: boolean;               -- batch_take registered on arrival
+  batch_take: boolean;                   -- egress register
   drain: drain_r;
-  issued: array[macro_t] of entry_r;
-  entry: array[macro_t] of entry_r;
+  pending: array[macro_t] of read_r;     -- read_pending, read_index
+  entry: array[macro_t] of read_r;       -- entry_valid, entry_index
+
+  -- CHECK ONLY
+  full: array[slot_t] of array[buffer_t] of array[index_t] of boolean;
+  first_sealed: array[slot_t] of buffer_t;  -- defined while both buffers are sealed
+  take_turn: turn_t;
+  expect: array[turn_t] of array[index_t] of boolean;
+  passed: array[slot_t] of 0..NUM_SLOTS;    -- offers of other slots while this one waits
 
 -- FUNCTIONS
 function is_busy(state: buffer_state_t): boolean;
@@ -102,6 +110,14 @@ end;
 function has_sealed(s: slot_t): boolean;
 begin
   return exists u: buffer_t do slots[s].buffers[u].state = SEALED end;
+end;
+
+function is_urgent(s: slot_t): boolean;
+var u: buffer_t;
+begin
+  u := slots[s].active;
+  return has_sealed(s)
+       & (is_busy(slots[s].buffers[u].state) | slots[s].buffers[u].fill >= HALF_FILL);
 end;
 
 function grant_duplicate(): boolean;
@@ -121,34 +137,34 @@ begin
   return !grant.valid | grant_duplicate() | !grant_stalled();
 end;
 
--- Whether the slot visited next cycle can have a filling buffer by then
-function lookahead_may_fill(): boolean;
-var n: slot_t;
+function visit_filling(): boolean;
 begin
-  n := 1 - visit_slot;
-  return slots[n].buffers[slots[n].active].state = FILL | (grant.valid & grant.slot = n);
+  return slots[visit_slot].buffers[slots[visit_slot].active].state = FILL;
 end;
 
-procedure clear_entry(var e: entry_r);
+procedure clear_read(var r: read_r);
 begin
-  undefine e;
-  e.valid := false;
+  undefine r;
+  r.valid := false;
 end;
 
 -- START
 startstate
 begin
   for s: slot_t do
-    undefine slots[s];
     slots[s].active := 0;
-    slots[s].order := 0;
+    slots[s].older := 0;
     for u: buffer_t do
       slots[s].buffers[u].state := FREE;
       slots[s].buffers[u].fill := 0;
+      slots[s].buffers[u].aged := false;
       for k: index_t do
         full[s][u][k] := false;
       end;
     end;
+    priority[s] := true;
+    undefine first_sealed[s];
+    passed[s] := 0;
   end;
   undefine grant;
   grant.valid := false;
@@ -157,39 +173,39 @@ begin
     window[w].valid := false;
   end;
   visit_slot := 0;
-  age_expire := false;
   undefine write;
-  for m: macro_t do
-    write.target[m] := false;
-  end;
-  undefine pick;
-  pick.valid := false;
-  round_robin := 0;
+  write.valid := false;
   undefine batch;
   batch.valid := false;
-  taken := false;
+  batch_take := false;
   undefine drain;
   drain.active := false;
   for m: macro_t do
-    drain.pending[m] := false;
-    clear_entry(issued[m]);
-    clear_entry(entry[m]);
+    clear_read(pending[m]);
+    clear_read(entry[m]);
+  end;
+  take_turn := 0;
+  for t: turn_t do
+    for k: index_t do
+      expect[t][k] := false;
+    end;
   end;
 end;
 
 -- CLOCK CYCLE
 -- Inputs of a cycle: the next grant when the current one retires (or none),
--- window expiry, whether the age counter of the slot visited next reaches the
--- limit there, and the egress take.
+-- window expiry, whether the visited slot's age reaches the limit, and
+-- whether egress registers a take of the batch on offer.
 ruleset next_grant: grant_choice_t; expire: boolean;
         age_reached: boolean; take_in: boolean do
 rule "cycle"
   (!grant_retires() -> next_grant = NUM_SLOTS * NUM_TAGS)
-  & (take_in -> batch.valid)
   & (expire -> exists w: window_t do window[w].valid end)
-  & (age_reached -> lookahead_may_fill())
+  & (age_reached -> visit_filling())
+  & (take_in -> batch.valid & !batch_take)
 ==>
 var
+  old: slot_table_t;
   duplicate: boolean;
   stall: boolean;
   append: boolean;
@@ -197,22 +213,32 @@ var
   append_buffer: buffer_t;
   append_index: index_t;
   seal_full: boolean;
-  seal: array[slot_t] of boolean;
-  seal_order: array[slot_t] of buffer_t;
-  lookahead: slot_t;
-  next_age_fill: boolean;
+  seal_age: boolean;
+  seal: boolean;
+  idle_age_seal: boolean;
+  request: array[slot_t] of boolean;
+  any_urgent: boolean;
+  offer_any: boolean;
   take: boolean;
+  written: array[macro_t] of boolean;
   issue: array[macro_t] of boolean;
-  last_issue: boolean;
+  last_read: boolean;
   offer_load: boolean;
-  offer_buffer: buffer_t;
-  pick_now: boolean;
+  masked_any: boolean;
+  picked: boolean;
   winner: slot_t;
-  read_data: array[macro_t] of entry_r;
+  offer_buffer: buffer_t;
+  newest: turn_t;
+  changes: array[slot_t] of array[buffer_t] of 0..4;
   k: index_t;
   u: buffer_t;
+  s: slot_t;
 begin
+  old := slots;
+
   -- APPEND DECISION
+  duplicate := false;
+  stall := false;
   append := false;
   retire := false;
   seal_full := false;
@@ -221,260 +247,329 @@ begin
     stall := grant_stalled();
     append := !duplicate & !stall;
     retire := duplicate | !stall;
-    append_buffer := slots[grant.slot].active;
     if append then
+      append_buffer := slots[grant.slot].active;
       append_index := slots[grant.slot].buffers[append_buffer].fill;
       seal_full := append_index >= LAST_ENTRY;
     endif;
   endif;
 
-  -- SEALS
+  -- AGE VISIT
+  seal_age := age_reached & append & grant.slot = visit_slot;
+  seal := append & (seal_full | seal_age);
+  idle_age_seal := age_reached & !(append & grant.slot = visit_slot);
+
+  -- SEALED BATCH OFFER
+  any_urgent := exists t: slot_t do is_urgent(t) end;
   for t: slot_t do
-    seal[t] := false;
-    if age_expire & visit_slot = t then
-      if slots[t].buffers[slots[t].active].state != FILL then
-        error "age seal of a buffer that is not filling";
-      endif;
-      seal[t] := true;
-    endif;
-    if append & grant.slot = t & seal_full then
-      seal[t] := true;
-    endif;
-    if seal[t] then
-      u := slots[t].active;
-      if slots[t].buffers[1 - u].state = SEALED then
-        seal_order[t] := 1 - u;
-      else
-        seal_order[t] := u;
-      endif;
+    if any_urgent then
+      request[t] := is_urgent(t);
+    else
+      request[t] := has_sealed(t);
     endif;
   end;
+  offer_any := exists t: slot_t do request[t] end;
+  take := batch.valid & batch_take;
 
-  -- AGE LOOKAHEAD FOR THE NEXT VISIT
-  lookahead := 1 - visit_slot;
-  if append & grant.slot = lookahead & seal_full then
-    next_age_fill := false;
-  elsif append & grant.slot = lookahead & append_index = 0 then
-    next_age_fill := true;
-  else
-    next_age_fill := slots[lookahead].buffers[slots[lookahead].active].state = FILL;
-  endif;
-
-  -- DRAIN CONTROL
-  take := taken;
-  last_issue := false;
+  -- MACRO ARBITRATION
   for m: macro_t do
-    issue[m] := drain.pending[m] & !write.target[m];
+    written[m] := write.valid & write.macro = m;
+    issue[m] := false;
+    if drain.active then
+      issue[m] := drain.left[m] != 0 & !written[m];
+    endif;
   end;
+  last_read := false;
   if drain.active then
-    last_issue := forall m: macro_t do
-      !drain.pending[m] | (issue[m] & drain.left[m] = 1)
+    last_read := forall m: macro_t do
+      drain.left[m] = 0 | (issue[m] & drain.left[m] = 1)
     end;
   endif;
-  offer_load := pick.valid & !batch.valid & !drain.active
-              & !issued[0].valid & !issued[1].valid;
+
+  -- The next batch is offered once every read of the current one is issued
+  offer_load := offer_any & !batch.valid & (!drain.active | last_read);
   if offer_load then
-    offer_buffer := slots[pick.slot].order;
-    if slots[pick.slot].buffers[offer_buffer].state != SEALED then
-      offer_buffer := 1 - offer_buffer;
-    endif;
-    if slots[pick.slot].buffers[offer_buffer].state != SEALED then
-      error "picked slot has no sealed buffer";
-    endif;
-  endif;
-  pick_now := !pick.valid & !batch.valid & !taken & exists t: slot_t do has_sealed(t) end;
-  if pick_now then
-    if has_sealed(round_robin) then
-      winner := round_robin;
+    masked_any := exists t: slot_t do request[t] & priority[t] end;
+    picked := false;
+    for t: slot_t do
+      if !picked & request[t] & (priority[t] | !masked_any) then
+        winner := t;
+        picked := true;
+      endif;
+    end;
+    if old[winner].buffers[0].state = SEALED & old[winner].buffers[1].state = SEALED then
+      offer_buffer := old[winner].older;
+    elsif old[winner].buffers[1].state = SEALED then
+      offer_buffer := 1;
     else
-      winner := 1 - round_robin;
+      offer_buffer := 0;
+    endif;
+    if old[winner].buffers[offer_buffer].state != SEALED then
+      error "picked slot has no sealed buffer";
     endif;
   endif;
 
   -- QUEUE MACROS
   for m: macro_t do
-    clear_entry(read_data[m]);
-    if write.target[m] then
-      k := write.pair * 2 + m;
-      if slots[write.slot].buffers[write.buffer].state = DRAIN then
+    if written[m] & issue[m] then
+      error "read and write of one macro in one cycle";
+    endif;
+    if written[m] then
+      k := write.word * 2 + m;
+      if old[write.slot].buffers[write.buffer].state = DRAIN then
         error "write into a draining buffer";
       endif;
-      if slots[write.slot].buffers[write.buffer].state = FREE then
+      if old[write.slot].buffers[write.buffer].state = FREE then
         error "write into a free buffer";
       endif;
       if full[write.slot][write.buffer][k] then
         error "write over an entry that was not read";
       endif;
       full[write.slot][write.buffer][k] := true;
-    elsif issue[m] then
-      k := drain.pair[m] * 2 + m;
-      if slots[batch.slot].buffers[batch.buffer].state != DRAIN then
+    endif;
+    if issue[m] then
+      k := drain.word[m] * 2 + m;
+      if old[drain.slot].buffers[drain.buffer].state != DRAIN then
         error "read of a buffer that is not draining";
       endif;
-      if !full[batch.slot][batch.buffer][k] then
+      if !full[drain.slot][drain.buffer][k] then
         error "read of an entry that was not written";
       endif;
-      read_data[m].valid := true;
-      read_data[m].index := k;
-      full[batch.slot][batch.buffer][k] := false;
+      full[drain.slot][drain.buffer][k] := false;
     endif;
   end;
-  if last_issue then
+  if last_read then
     for j: index_t do
-      if full[batch.slot][batch.buffer][j] then
+      if full[drain.slot][drain.buffer][j] then
         error "buffer freed with an entry not read";
       endif;
     end;
   endif;
 
-  -- TAKE CHECKS
-  if take_in then
-    if exists m: macro_t do issued[m].valid | entry[m].valid end then
-      error "batch offered before the previous batch left the bank";
-    endif;
+  -- Round robin lets every other slot pass a waiting slot at most once
+  if WAIT_CHECK & offer_load then
+    for t: slot_t do
+      if t = winner | !has_sealed(t) then
+        passed[t] := 0;
+      else
+        passed[t] := passed[t] + 1;
+        if passed[t] >= NUM_SLOTS then
+          error "sealed batch waited through more offers than round robin allows";
+        endif;
+      endif;
+    end;
   endif;
+
+  -- TAKE CHECKS
   if take then
-    if slots[batch.slot].buffers[0].state = SEALED & slots[batch.slot].buffers[1].state = SEALED
-       & batch.buffer != slots[batch.slot].first_sealed then
+    if old[batch.slot].buffers[batch.buffer].state != SEALED then
+      error "take of a buffer that is not sealed";
+    endif;
+    if old[batch.slot].buffers[batch.buffer].fill != batch.count
+       | old[batch.slot].buffers[batch.buffer].aged != batch.aged then
+      error "offer does not match its buffer";
+    endif;
+    if old[batch.slot].buffers[0].state = SEALED & old[batch.slot].buffers[1].state = SEALED
+       & batch.buffer != first_sealed[batch.slot] then
       error "younger batch of a slot offered first";
+    endif;
+    if exists j: index_t do expect[take_turn][j] end then
+      error "entries of a batch two takes back still in flight";
     endif;
   endif;
 
+  -- ENTRIES SEEN BY EGRESS
+  newest := 1 - take_turn;
+  for m: macro_t do
+    if entry[m].valid then
+      if !expect[entry[m].turn][entry[m].index] then
+        error "entry that egress does not expect";
+      endif;
+      expect[entry[m].turn][entry[m].index] := false;
+      if entry[m].turn = newest & exists j: index_t do expect[1 - newest][j] end then
+        error "entry of a batch ahead of the previous batch";
+      endif;
+    endif;
+  end;
+
   -- CASES THAT MUST OCCUR
-  if append & (write.target[0] | write.target[1]) & write.slot = grant.slot then
+  if append & write.valid & write.slot = grant.slot then
     cover "back-to-back appends to one slot" true;
   endif;
-  if grant.valid & duplicate & (write.target[0] | write.target[1]) then
+  if grant.valid & duplicate & write.valid & write.slot = grant.slot then
     cover "duplicate of the previous cycle's append" true;
+  endif;
+  if grant.valid & duplicate & stall then
+    cover "duplicate of a stalled slot dropped" true;
   endif;
   if grant.valid & !duplicate & stall then
     cover "append stalled" true;
   endif;
-  if age_expire & append & grant.slot = visit_slot then
+  if seal_age & seal_full then
     cover "age seal and full seal together" true;
   endif;
-  if age_expire & append & grant.slot != visit_slot & seal_full then
+  if idle_age_seal & seal then
     cover "age seal and full seal of two slots" true;
   endif;
-  if append & grant.slot = lookahead & append_index = 0 then
-    cover "first append just before the visit" true;
+  if idle_age_seal & grant.valid & grant.slot = visit_slot then
+    cover "age seal of a slot with a stalled or dropped grant" true;
   endif;
-  if append & grant.slot = lookahead & seal_full then
-    cover "full seal just before the visit" true;
-  endif;
-  if exists m: macro_t do drain.pending[m] & write.target[m] end then
+  if exists m: macro_t do drain.active & drain.left[m] != 0 & written[m] end then
     cover "read held off by the write register" true;
   endif;
-  if pick.valid & !batch.valid & !drain.active & (issued[0].valid | issued[1].valid) then
-    cover "offer waits for reads in flight" true;
+  if offer_load & last_read then
+    cover "offer in the cycle of the last read" true;
   endif;
-  if take & seal[batch.slot] then
+  if offer_load & any_urgent & exists t: slot_t do has_sealed(t) & !request[t] end then
+    cover "urgent slot picked ahead of another sealed slot" true;
+  endif;
+  if take & seal & grant.slot = batch.slot then
     cover "take and seal in one slot" true;
   endif;
-  if take & slots[batch.slot].buffers[1 - batch.buffer].state = SEALED then
+  if take & old[batch.slot].buffers[1 - batch.buffer].state = SEALED then
     cover "take with both buffers of the slot sealed" true;
+  endif;
+  if last_read & append & grant.slot = drain.slot then
+    cover "append to a slot in the cycle of its last read" true;
+  endif;
+  if take & exists m: macro_t do entry[m].valid end then
+    cover "last entry leaves in the cycle of the next take" true;
+  endif;
+
+  -- SLOT TABLE
+  for t: slot_t do
+    for v: buffer_t do
+      changes[t][v] := 0;
+    end;
+  end;
+  if append then
+    s := grant.slot;
+    u := append_buffer;
+    slots[s].buffers[u].fill := append_index + 1;
+    changes[s][u] := changes[s][u] + 1;
+    if seal then
+      slots[s].buffers[u].state := SEALED;
+      slots[s].buffers[u].aged := !seal_full;
+      slots[s].active := 1 - u;
+      if old[s].buffers[1 - u].state = SEALED then
+        slots[s].older := 1 - u;
+        first_sealed[s] := 1 - u;
+      else
+        slots[s].older := u;
+      endif;
+    else
+      slots[s].buffers[u].state := FILL;
+    endif;
+  endif;
+  if idle_age_seal then
+    s := visit_slot;
+    u := old[s].active;
+    slots[s].buffers[u].state := SEALED;
+    slots[s].buffers[u].aged := true;
+    slots[s].active := 1 - u;
+    changes[s][u] := changes[s][u] + 1;
+    if old[s].buffers[1 - u].state = SEALED then
+      slots[s].older := 1 - u;
+      first_sealed[s] := 1 - u;
+    else
+      slots[s].older := u;
+    endif;
+  endif;
+  -- The RTL keeps the fill count and aged flag of a draining buffer, which nothing reads
+  if take then
+    s := batch.slot;
+    u := batch.buffer;
+    slots[s].buffers[u].state := DRAIN;
+    undefine slots[s].buffers[u].fill;
+    undefine slots[s].buffers[u].aged;
+    changes[s][u] := changes[s][u] + 1;
+    undefine first_sealed[s];
+  endif;
+  if last_read then
+    s := drain.slot;
+    u := drain.buffer;
+    slots[s].buffers[u].state := FREE;
+    slots[s].buffers[u].fill := 0;
+    slots[s].buffers[u].aged := false;
+    changes[s][u] := changes[s][u] + 1;
+  endif;
+  if exists t: slot_t do exists v: buffer_t do changes[t][v] > 1 end end then
+    error "two updates of one buffer in one cycle";
   endif;
 
   -- ENTRY OUTPUT REGISTERS
   for m: macro_t do
-    entry[m] := issued[m];
-    issued[m] := read_data[m];
+    entry[m] := pending[m];
+    clear_read(pending[m]);
+    if issue[m] then
+      pending[m].valid := true;
+      pending[m].index := drain.word[m] * 2 + m;
+      pending[m].turn := drain.turn;
+    endif;
   end;
 
   -- DRAIN REGISTERS
-  for m: macro_t do
-    if issue[m] then
-      drain.left[m] := drain.left[m] - 1;
-      drain.pending[m] := drain.left[m] != 0;
-      if drain.pending[m] then
-        drain.pair[m] := drain.pair[m] + 1;
-      else
-        undefine drain.left[m];
-        undefine drain.pair[m];
-      endif;
-    endif;
-  end;
-  if last_issue then
-    slots[batch.slot].buffers[batch.buffer].state := FREE;
-    undefine drain;
-    drain.active := false;
-    for m: macro_t do
-      drain.pending[m] := false;
-    end;
-  endif;
-  -- The RTL leaves the fill count stale here and reads a free buffer as empty
   if take then
-    slots[batch.slot].buffers[batch.buffer].state := DRAIN;
-    slots[batch.slot].buffers[batch.buffer].fill := 0;
-    undefine slots[batch.slot].first_sealed;
     drain.active := true;
+    drain.slot := batch.slot;
+    drain.buffer := batch.buffer;
     drain.left[0] := (batch.count + 1) / 2;
     drain.left[1] := batch.count / 2;
     for m: macro_t do
-      drain.pending[m] := drain.left[m] != 0;
-      if drain.pending[m] then
-        drain.pair[m] := 0;
+      if drain.left[m] != 0 then
+        drain.word[m] := 0;
       else
-        undefine drain.left[m];
-        undefine drain.pair[m];
+        undefine drain.word[m];
+      endif;
+    end;
+    drain.turn := take_turn;
+    for j: index_t do
+      expect[take_turn][j] := j < batch.count;
+    end;
+    take_turn := 1 - take_turn;
+  elsif last_read then
+    undefine drain;
+    drain.active := false;
+  else
+    for m: macro_t do
+      if issue[m] then
+        drain.left[m] := drain.left[m] - 1;
+        if drain.left[m] != 0 then
+          drain.word[m] := drain.word[m] + 1;
+        else
+          undefine drain.word[m];
+        endif;
       endif;
     end;
   endif;
 
   -- OFFER REGISTERS
-  taken := take_in;
-  if take_in then
-    batch.valid := false;
-  endif;
-  if last_issue then
+  if take then
     undefine batch;
     batch.valid := false;
+  elsif offer_load then
+    batch.valid := true;
+    batch.slot := winner;
+    batch.buffer := offer_buffer;
+    batch.count := old[winner].buffers[offer_buffer].fill;
+    batch.aged := old[winner].buffers[offer_buffer].aged;
   endif;
   if offer_load then
-    batch.valid := true;
-    batch.slot := pick.slot;
-    batch.buffer := offer_buffer;
-    batch.count := slots[pick.slot].buffers[offer_buffer].fill;
-    undefine pick;
-    pick.valid := false;
+    for t: slot_t do
+      priority[t] := t > winner;
+    end;
   endif;
-  if pick_now then
-    pick.valid := true;
-    pick.slot := winner;
-    round_robin := 1 - winner;
-  endif;
+  batch_take := take_in;
 
   -- WRITE REGISTER
-  for m: macro_t do
-    write.target[m] := false;
-  end;
+  undefine write;
+  write.valid := append;
   if append then
-    write.target[append_index % 2] := true;
+    write.macro := append_index % 2;
     write.slot := grant.slot;
     write.buffer := append_buffer;
-    write.pair := append_index / 2;
-  else
-    undefine write.slot;
-    undefine write.buffer;
-    undefine write.pair;
+    write.word := append_index / 2;
   endif;
-
-  -- SLOT TABLE
-  if append then
-    slots[grant.slot].buffers[append_buffer].fill := append_index + 1;
-    slots[grant.slot].buffers[append_buffer].state := FILL;
-  endif;
-  for t: slot_t do
-    if seal[t] then
-      u := slots[t].active;
-      slots[t].buffers[u].state := SEALED;
-      slots[t].order := seal_order[t];
-      if slots[t].buffers[1 - u].state = SEALED then
-        slots[t].first_sealed := 1 - u;
-      endif;
-      slots[t].active := 1 - u;
-    endif;
-  end;
 
   -- WINDOW
   if expire then
@@ -494,19 +589,17 @@ begin
     window[0].tag := grant.tag;
   endif;
 
-  -- AGE REGISTERS
-  visit_slot := lookahead;
-  age_expire := next_age_fill & age_reached;
+  -- AGE VISIT
+  visit_slot := (visit_slot + 1) % NUM_SLOTS;
 
   -- GRANT FROM THE CROSSBAR
   if retire | !grant.valid then
+    undefine grant;
+    grant.valid := false;
     if next_grant < NUM_SLOTS * NUM_TAGS then
       grant.valid := true;
       grant.slot := next_grant / NUM_TAGS;
       grant.tag := next_grant % NUM_TAGS;
-    else
-      undefine grant;
-      grant.valid := false;
     endif;
   endif;
 end;
@@ -528,11 +621,11 @@ invariant "filling buffer is the active one"
 
 invariant "one draining buffer per bank"
   forall s: slot_t do forall u: buffer_t do
-    slots[s].buffers[u].state = DRAIN -> (drain.active & batch.slot = s & batch.buffer = u)
+    slots[s].buffers[u].state = DRAIN -> (drain.active & drain.slot = s & drain.buffer = u)
   end end;
 
-invariant "one append per macro and cycle"
-  !(write.target[0] & write.target[1]);
+invariant "offered buffer is sealed"
+  batch.valid -> (!drain.active & slots[batch.slot].buffers[batch.buffer].state = SEALED);
 
 -- A batch left sealed for good would also stall the next append to its slot
 liveness "stalled append moves"

@@ -44,11 +44,11 @@ alone reaches 0.80 updates a cycle (test=hot_group).
   requirement.
 - Placed timing misses the period (runs/r05_place.rst). Closing it, the clock
   trees, routing, GDS, the full `signoff run`, coverage, gate simulation and the ECO remain.
-- The Murphi models in `model/murphi/` were written and checked against the first version of
-  the queue bank, with a registered take and an offer that waited for the last entry to leave.
-  The committed bank sees the take in its own cycle, offers the next batch at the last read
-  issue and drains blocked or half-full slots first; the models have not been rerun on that
-  behaviour yet.
+- The Murphi models (`make model`) now follow the committed bank and egress cycle by cycle.
+  Three runs pass; the fourth, a bound on how long a sealed batch waits, fails: while one
+  slot of a bank stays blocked or half full, a sealed batch of another slot of that bank is
+  never offered (model/murphi/README.rst, finding 5; seen at full size under one append a
+  cycle to one endpoint). The RTL is not fixed yet and no bench run covers the case.
 - Mutants: 24 of 30 caught against the bar of 85%; the survivors are listed in `tb/pending`
   and each needs a better test.
 - Every open sign-off item is listed in `tb/pending`.
