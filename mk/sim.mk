@@ -6,8 +6,11 @@ SIM_BENCH := model/yalu_model.sv tb/yalu_mbu_tb.sv
 SIM_PERIOD_NS := 0.943
 SIM_RUNS := test=workload test=burst test=hot_group test=tables test=duplicates test=age test=errors \
             test=core_reset test=reg_reset test=reset_xfer test=config test=random,seed=1
+
+# Same Verilator options and optimisation level as the sign-off bench build
 SIM_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-             -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --x-initial unique --x-assign unique --top-module $(SIM_TOP)
+             -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+             -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module $(SIM_TOP)
 
 .PHONY: sim sim-build
 
@@ -15,10 +18,11 @@ sim-build: $(SIM_DIR)/V$(SIM_TOP)
 
 $(SIM_DIR)/V$(SIM_TOP): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $(SIM_DIR)
-	verilator $(SIM_FLAGS) --Mdir $(SIM_DIR)/obj -o ../V$(SIM_TOP) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
-	  || { grep -m 5 '%Error' $(SIM_DIR)/build.log; exit 1; }
+	@echo "verilator: building $(SIM_TOP) into $(SIM_DIR)"
+	@verilator $(SIM_FLAGS) --Mdir $(SIM_DIR)/obj -o ../V$(SIM_TOP) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+	  > $(SIM_DIR)/build.log 2>&1 || { grep -m 5 '%Error' $(SIM_DIR)/build.log; exit 1; }
 
-# Each run goes from the repository root with the core period last, as sign-off runs it
+# Each run starts from the repository root with the core period added last, as sign-off runs it
 sim: $(SIM_DIR)/V$(SIM_TOP)
 	@failed=0; total=0; \
 	for run in $(SIM_RUNS); do \

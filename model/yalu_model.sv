@@ -258,17 +258,6 @@ package yalu_model;
       return total;
     endfunction
 
-    function int endpoint_outstanding(int endpoint);
-      int total;
-      total = 0;
-      foreach (pending[endpoint][i]) begin
-        if (pending[endpoint][i].received < pending[endpoint][i].minimum) begin
-          total += pending[endpoint][i].minimum - pending[endpoint][i].received;
-        end
-      end
-      return total;
-    endfunction
-
     function string missing_report(int limit);
       string text;
       int shown;

@@ -160,6 +160,20 @@ module yalu_mbu_tb;
     return {rand32(), rand32(), rand32(), rand32()};
   endfunction
 
+  // Every endpoint once, in an order that only the run's seed decides
+  function automatic void shuffled_endpoints(ref int pool[$]);
+    pool.delete();
+    for (int e = 0; e < NUM_ENDPOINTS; e++) pool.push_back(e);
+    for (int i = NUM_ENDPOINTS - 1; i > 0; i--) begin
+      int other;
+      int keep;
+      other = random_below(i + 1);
+      keep = pool[i];
+      pool[i] = pool[other];
+      pool[other] = keep;
+    end
+  endfunction
+
   function automatic real random_offset_ns(real period);
     return EDGE_GUARD_NS + (period - 2.5 * EDGE_GUARD_NS) * real'(random_below(10000)) / 10000.0;
   endfunction
@@ -739,7 +753,6 @@ module yalu_mbu_tb;
     last_progress = cycle;
   endtask
 
-  // ===========================================================================================
   // WORKLOAD
   task automatic test_workload();
     localparam int GROUPS = 64;
@@ -833,7 +846,6 @@ module yalu_mbu_tb;
     check_counters(STALLS_IGNORED);
   endtask
 
-  // ===========================================================================================
   // BURST
   task automatic test_burst();
     localparam int GROUPS = 32;
@@ -849,6 +861,10 @@ module yalu_mbu_tb;
     int sample_banks [2];
     real bank_rate;
     logic [31:0] idle;
+    logic [63:0] stream [32][16];
+    int seen [NUM_ENDPOINTS];
+    int earlier;
+    logic [127:0] data;
 
     set_group_base(15'(rand32()));
     set_age_limit(32'h0000);
@@ -897,10 +913,50 @@ module yalu_mbu_tb;
     drain("burst");
     read_counter(ADDR_UNIT_COUNTERS + 5, idle);
     check(idle == 0, $sformatf("egress idle counter reads %0d", idle));
+
+    // every slot of every bank with both buffers sealed while the egress is held
+    log_batches = 1'b1;
+    earlier = batch_log.size();
+    ready_percent = 0;
+    for (int round = 0; round < 16; round++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        data = make_update(groups[g]);
+        stream[g][round] = entry_of(data);
+        send(data);
+      end
+    end
+    wait_sent(2000);
+    tick(50);
+    drain("held burst");
+
+    // each slot's older batch leaves first
+    for (int e = 0; e < NUM_ENDPOINTS; e++) seen[e] = 0;
+    for (int i = earlier; i < batch_log.size(); i++) begin
+      int endpoint;
+      endpoint = batch_log[i].endpoint;
+      check(seen[endpoint] < 2, $sformatf("endpoint %0d got a third batch from a held burst of sixteen", endpoint));
+      for (int j = 0; j < 8; j++) begin
+        bit found;
+        found = 1'b0;
+        for (int k = 0; k < 8; k++) if (batch_log[i].entries[k] == stream[endpoint / 8][8 * seen[endpoint] + j]) found = 1'b1;
+        check(found, $sformatf("endpoint %0d: batch %0d does not hold updates %0d to %0d of its slot, so the newer sealed buffer left first",
+                               endpoint, seen[endpoint], 8 * seen[endpoint], 8 * seen[endpoint] + 7));
+      end
+      seen[endpoint]++;
+    end
+    for (int e = 0; e < NUM_ENDPOINTS; e++) check(seen[e] == 2, $sformatf("endpoint %0d got %0d batches", e, seen[e]));
+
+    // one slot at a time, one append every three cycles: the active buffer flips back without a stall
+    offer_gap = 2;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int round = 0; round < 24; round++) send(make_update(groups[g]));
+    end
+    wait_sent(4000);
+    offer_gap = 0;
+    drain("slots at one append every three cycles");
     check_counters(STALLS_NONE);
   endtask
 
-  // ===========================================================================================
   // HOT GROUP
   task automatic measure_rate(int groups[$], bit in_order, int warmup, int length, output real rate,
                               output logic [31:0] idle_moved);
@@ -966,7 +1022,6 @@ module yalu_mbu_tb;
     check_counters(STALLS_IGNORED);
   endtask
 
-  // ===========================================================================================
   // TABLES
   task automatic test_tables();
     localparam int WALK_GROUP = 'h0A1;
@@ -987,8 +1042,7 @@ module yalu_mbu_tb;
     set_age_limit(32'h0040);
 
     // distinct endpoints for every list
-    for (int e = 0; e < NUM_ENDPOINTS; e++) pool.push_back(e);
-    pool.shuffle();
+    shuffled_endpoints(pool);
 
     // three-line walk in macro 1 with two removed entries
     endpoints.delete();
@@ -1008,6 +1062,14 @@ module yalu_mbu_tb;
       program_pair(SCRATCH_LINE, p, rand32());
       program_pair(OTHER_SCRATCH_LINE, p, rand32());
     end
+
+    // lines and table words one address bit apart, so an address bit that sticks aliases two of them
+    for (int macro = 0; macro < 4; macro++) begin
+      program_pair(256 * macro + 'hFF, 0, rand32());
+      for (int bit_index = 0; bit_index < 8; bit_index++) program_pair(256 * macro + ('hFF ^ (1 << bit_index)), 0, rand32());
+    end
+    program_group_word('h1FE, rand32());
+    for (int bit_index = 0; bit_index < 8; bit_index++) program_group_word('h1FE ^ (2 << bit_index), rand32());
 
     set_control(1);
     ready_percent = 90;
@@ -1058,96 +1120,134 @@ module yalu_mbu_tb;
     check_counters(STALLS_IGNORED);
   endtask
 
-  // ===========================================================================================
   // DUPLICATES
+  function automatic void expect_each(int endpoints[$], int count);
+    foreach (endpoints[i]) model.expect_copies(endpoints[i], count);
+  endfunction
+
   task automatic test_duplicates();
     localparam int SETTLE = 24;
-    int target;
-    int target_other_bank;
-    int fillers [9];
-    int list_x;
-    int list_y;
+    int targets[$];
+    int fillers[$];
     int endpoints[$];
     logic [127:0] data;
     logic [15:0] tag;
     longint first_cycle;
     longint second_cycle;
+    int priority_endpoints [6];
+    int earlier;
+    int bank_order[$];
 
     set_group_base(15'(rand32()));
     set_age_limit(32'h0040);
+    log_batches = 1'b1;
 
-    target = endpoint_of(5, 2);
-    target_other_bank = endpoint_of(5, 6);
-    for (int k = 0; k < 9; k++) fillers[k] = endpoint_of(10 + k, 2);
-    list_x = endpoint_of(1, 0);
-    list_y = endpoint_of(2, 5);
-
-    program_list('h040, 'h060, '{target});
-    program_list('h041, 'h061, '{target_other_bank});
-    program_list('h042, 'h062, '{target, list_x, list_y, target});
-    for (int k = 0; k < 9; k++) program_list('h050 + k, 'h070 + k, '{fillers[k]});
+    // every list names one slot in all eight banks, so each step runs in every bank's window
+    for (int b = 0; b < 8; b++) targets.push_back(endpoint_of(5, b));
+    program_list('h040, 'h060, targets);
+    endpoints = targets;
+    for (int b = 0; b < 8; b++) endpoints.push_back(targets[(b + 3) % 8]);
+    program_list('h042, 'h062, endpoints);
+    for (int k = 0; k < 9; k++) begin
+      fillers.delete();
+      for (int b = 0; b < 8; b++) fillers.push_back(endpoint_of(10 + k, (b + k) % 8));
+      program_list('h050 + k, 'h070 + k, fillers);
+    end
+    for (int k = 0; k < 3; k++) priority_endpoints[k] = endpoint_of(1 + k, 5);
+    priority_endpoints[3] = endpoint_of(4, 4);
+    priority_endpoints[4] = endpoint_of(6, 4);
+    priority_endpoints[5] = endpoint_of(20, 4);
+    for (int k = 0; k < 6; k++) program_list('h044 + k, 'h064 + k, '{priority_endpoints[k]});
 
     set_control(1);
     ready_percent = 100;
 
     // same tag twice to one endpoint
     data = make_update('h040);
-    model.expect_copies(target, 1);
+    expect_each(targets, 1);
     send_and_settle(data, SETTLE);
-    model.expect_copies(target, 0);
+    expect_each(targets, 0);
     send_and_settle(with_tag(make_update('h040), data[103:88]), SETTLE);
 
-    // one list naming the endpoint twice
-    model.expect_copies(target, 1);
+    // one list naming each endpoint twice
+    expect_each(targets, 1);
     send_and_settle(make_update('h042), SETTLE);
 
-    // seven other appends to the bank keep the tag inside the window
+    // seven other appends to each bank keep the tag inside the window
     data = make_update('h040);
-    model.expect_copies(target, 1);
+    expect_each(targets, 1);
     send_and_settle(data, SETTLE);
     for (int k = 0; k < 7; k++) send_and_settle(make_update('h050 + k), SETTLE);
-    model.expect_copies(target, 0);
+    expect_each(targets, 0);
     send_and_settle(with_tag(make_update('h040), data[103:88]), SETTLE);
 
     // eight other appends push it out
     data = make_update('h040);
-    model.expect_copies(target, 1);
+    expect_each(targets, 1);
     send_and_settle(data, SETTLE);
     for (int k = 0; k < 8; k++) send_and_settle(make_update('h050 + k), SETTLE);
-    model.expect_copies(target, 1);
+    expect_each(targets, 1);
     send_and_settle(with_tag(make_update('h040), data[103:88]), SETTLE);
 
-    // same tag to the same slot of another bank, and to another slot of the same bank
-    data = make_update('h041);
+    // same tag to another slot of the same bank
+    data = make_update('h058);
     send_and_settle(data, SETTLE);
-    model.expect_copies(target, 1);
-    send_and_settle(with_tag(make_update('h040), data[103:88]), SETTLE);
-    data = make_update('h050);
-    send_and_settle(data, SETTLE);
-    model.expect_copies(target, 1);
+    expect_each(targets, 1);
     send_and_settle(with_tag(make_update('h040), data[103:88]), SETTLE);
 
     // expiry: still matched 1000 cycles later, never matched 2100 cycles later
     data = make_update('h040);
     tag = data[103:88];
-    model.expect_copies(target, 1);
+    expect_each(targets, 1);
     send_and_settle(data, 0);
     first_cycle = last_handshake_cycle;
     data = make_update('h040);
-    model.expect_copies(target, 1);
+    expect_each(targets, 1);
     send_and_settle(data, 0);
     second_cycle = last_handshake_cycle;
-    model.expect_copies(target, 0);
+    expect_each(targets, 0);
     send_at(with_tag(make_update('h040), tag), first_cycle + 1000);
-    model.expect_copies(target, 1);
+    expect_each(targets, 1);
     send_at(with_tag(make_update('h040), data[103:88]), second_cycle + 2100);
     tick(SETTLE);
+
+    drain("duplicate steps");
+
+    // a slot whose active buffer is at least half full is served before one that is less full
+    set_age_limit(32'h0000);
+    ready_percent = 0;
+    for (int k = 0; k < 48; k++) send(make_update('h044 + k % 3));
+    wait_sent(400);
+    tick(SETTLE);
+    earlier = batch_log.size();
+    for (int k = 0; k < 8; k++) send(make_update('h047));
+    for (int k = 0; k < 11; k++) send(make_update('h048));
+    for (int k = 0; k < 12; k++) send(make_update('h049));
+    wait_sent(400);
+    tick(SETTLE);
+    ready_percent = 100;
+    wait_batches(earlier + 9, 600);
+    tick(SETTLE);
+    check(batch_log.size() == earlier + 9, $sformatf("%0d batches left the held banks, expected 9", batch_log.size() - earlier));
+    bank_order.delete();
+    for (int b = earlier; b < earlier + 9; b++) begin
+      if (batch_log[b].endpoint % 8 == 4) bank_order.push_back(batch_log[b].endpoint);
+    end
+    info($sformatf("held bank 4 served endpoints %p", bank_order));
+    check(bank_order.size() == 3 && bank_order[0] == priority_endpoints[3],
+          "the batch on offer when the egress was released did not leave first");
+    check(bank_order.size() == 3 && bank_order[1] == priority_endpoints[5],
+          $sformatf("endpoint %0d with four entries in its active buffer was served after endpoint %0d with three",
+                    priority_endpoints[5], priority_endpoints[4]));
+    for (int k = 0; k < 5; k++) send(make_update('h048));
+    for (int k = 0; k < 4; k++) send(make_update('h049));
+    drain("priority");
+    set_age_limit(32'h0040);
 
     drain("duplicates");
     check_counters(STALLS_NONE);
   endtask
 
-  // ===========================================================================================
   // AGE
   task automatic age_single(int group, int endpoint, longint h, output longint gap);
     int earlier;
@@ -1226,7 +1326,6 @@ module yalu_mbu_tb;
     logic [31:0] stalls;
     logic [63:0] stream [64];
     int target;
-    int second_target;
     int early;
     int second_early;
     longint minimum_gap;
@@ -1240,9 +1339,8 @@ module yalu_mbu_tb;
 
     set_group_base(15'(rand32()));
     target = endpoint_of(9, 3);
-    second_target = endpoint_of(22, 6);
     program_list('h021, 'h0C0, '{target});
-    program_list('h022, 'h2C1, '{second_target});
+    for (int b = 0; b < 8; b++) program_list('h028 + b, 'h2C8 + b, '{endpoint_of((9 + 5 * b) % 32, b)});
     set_control(1);
     ready_percent = 100;
     log_batches = 1'b1;
@@ -1256,10 +1354,14 @@ module yalu_mbu_tb;
     $display("FIGURE age_seal_to_beat_cycles %0d", minimum_gap - 1 - APPEND_LATENCY);
     check(minimum_gap - 1 - APPEND_LATENCY <= AGE_OUTPUT_SLACK && minimum_gap - 1 - APPEND_LATENCY >= 1,
           $sformatf("first beat %0d cycles after the age seal decision", minimum_gap - 1 - APPEND_LATENCY));
-    age_sweep('h022, second_target, second_early, second_minimum_gap);
-    check(second_minimum_gap == minimum_gap,
-          $sformatf("endpoint %0d earliest gap %0d differs from endpoint %0d earliest gap %0d", second_target,
-                    second_minimum_gap, target, minimum_gap));
+
+    // the same span in every bank
+    for (int b = 0; b < 8; b++) begin
+      age_sweep('h028 + b, endpoint_of((9 + 5 * b) % 32, b), second_early, second_minimum_gap);
+      check(second_minimum_gap == minimum_gap,
+            $sformatf("bank %0d: earliest gap %0d differs from endpoint %0d earliest gap %0d", b, second_minimum_gap, target,
+                      minimum_gap));
+    end
 
     // exact earliest and latest seal cycles against a second append, L = 1
     age_pair('h021, target, residue_cycle(cycle + 4, early), 1, 1'b1);
@@ -1282,6 +1384,21 @@ module yalu_mbu_tb;
     age_pair('h021, target, residue_cycle(cycle + 4, early), 34, 1'b0);
     age_pair('h021, target, residue_cycle(cycle + 4, (early + 1) % 32), 64, 1'b1);
     age_pair('h021, target, residue_cycle(cycle + 4, (early + 1) % 32), 65, 1'b0);
+
+    // the age runs from the first append: a later append after the first visit does not restart it
+    for (int offset = 10; offset <= 30; offset += 20) begin
+      earlier = batch_log.size();
+      h = residue_cycle(cycle + 4, early);
+      send(make_update('h021), h);
+      send(make_update('h021), h + offset);
+      wait_sent(offset + 300);
+      wait_batches(earlier + 1, 400);
+      tick(8);
+      batch = batch_log[earlier];
+      check(batch_log.size() == earlier + 1 && batch.size == 2 && batch.aged && batch.first_cycle - h == minimum_gap + 32,
+            $sformatf("L 2, second append %0d cycles after the first: %0d batches, first beat %0d cycles after the first handshake, expected %0d",
+                      offset, batch_log.size() - earlier, batch.first_cycle - h, minimum_gap + 32));
+    end
 
     // full seal and age seal in one cycle count as a full seal
     set_age_limit(32'h0020);
@@ -1326,6 +1443,7 @@ module yalu_mbu_tb;
     check_counters(STALLS_NONE);
 
     // a held grant counts one stall cycle a cycle while both buffers and the egress are full
+    set_age_limit(32'h0000);
     ready_percent = 0;
     earlier = batch_log.size();
     for (int k = 0; k < 64; k++) begin
@@ -1356,7 +1474,6 @@ module yalu_mbu_tb;
     check_counters(STALLS_IGNORED);
   endtask
 
-  // ===========================================================================================
   // ERRORS
   task automatic test_errors();
     int pool[$];
@@ -1364,12 +1481,10 @@ module yalu_mbu_tb;
     int valid_groups[$];
     int error_groups[$];
     int kinds [8];
-    longint hold_start;
 
     set_group_base(15'(1 + random_below(32767)));
     set_age_limit(32'h0040);
-    for (int e = 0; e < NUM_ENDPOINTS; e++) pool.push_back(e);
-    pool.shuffle();
+    shuffled_endpoints(pool);
 
     // count 6 on a line whose entries 6 and 7 are valid: they must never be used
     endpoints = '{pool[0], -1, pool[1], pool[2], -1, pool[3], pool[4], pool[5]};
@@ -1426,7 +1541,6 @@ module yalu_mbu_tb;
       tick(400);
       ready_percent = 0;
       saw_backpressure = 1'b0;
-      hold_start = cycle;
       tick(1500);
       check(saw_backpressure, "ingress never pushed back while the egress was held off");
       ready_percent = 100;
@@ -1436,7 +1550,6 @@ module yalu_mbu_tb;
     check_counters(STALLS_SOME);
   endtask
 
-  // ===========================================================================================
   // CORE RESET
   task automatic test_core_reset();
     int pool[$];
@@ -1452,8 +1565,7 @@ module yalu_mbu_tb;
 
     set_group_base(15'h0005);
     set_age_limit(32'h0060);
-    for (int e = 0; e < NUM_ENDPOINTS; e++) pool.push_back(e);
-    pool.shuffle();
+    shuffled_endpoints(pool);
     stall_endpoint = pool.pop_front();
     probe_endpoint = pool.pop_front();
 
@@ -1544,7 +1656,6 @@ module yalu_mbu_tb;
     check_counters(STALLS_IGNORED);
   endtask
 
-  // ===========================================================================================
   // REGISTER-SIDE RESET
   task automatic test_reg_reset();
     int pool[$];
@@ -1555,8 +1666,7 @@ module yalu_mbu_tb;
 
     set_group_base(15'h1234);
     set_age_limit(32'h0000);
-    for (int e = 0; e < NUM_ENDPOINTS; e++) pool.push_back(e);
-    pool.shuffle();
+    shuffled_endpoints(pool);
     for (int j = 0; j < 16; j++) endpoints.push_back(pool.pop_front());
     program_list('h0C3, 'h0F0, endpoints);
 
@@ -1568,6 +1678,11 @@ module yalu_mbu_tb;
     feeding = 1'b1;
     tick(300);
 
+    // accepted updates wait behind a held egress while the shadows reload with the default base
+    ready_percent = 0;
+    saw_backpressure = 1'b0;
+    tick(300);
+    check(saw_backpressure, "ingress never pushed back while the egress was held");
     #(random_offset_ns(REG_PERIOD_NS));
     reg_reset_assert();
     fork
@@ -1583,6 +1698,7 @@ module yalu_mbu_tb;
     expect_read(ADDR_CONTROL, 32'h0000, "CONTROL after register reset");
     expect_read(ADDR_GROUP_TABLE + 16'h0C3, model.group_table['h0C3], "table after register reset");
     tick(200);
+    ready_percent = 90;
 
     // refill every endpoint to whole batches
     flush_ingress();
@@ -1599,7 +1715,6 @@ module yalu_mbu_tb;
     check_counters(STALLS_IGNORED);
   endtask
 
-  // ===========================================================================================
   // RESETS DURING REGISTER ACCESSES
   task automatic reset_trial(int kind, bit write, int target, int reset_cycle);
     logic [15:0] address;
@@ -1712,7 +1827,6 @@ module yalu_mbu_tb;
     readback_tables("final readback");
   endtask
 
-  // ===========================================================================================
   // CONFIGURATION
   task automatic test_config();
     logic [15:0] unmapped [14] = '{16'h0003, 16'h0004, 16'h00FF, 16'h0105, 16'h0106, 16'h0107, 16'h013F, 16'h0146,
@@ -1720,6 +1834,10 @@ module yalu_mbu_tb;
     int endpoints[$];
     logic [14:0] old_base;
     logic [14:0] new_base;
+    longint start_cycle;
+    longint control_cycles;
+    longint base_cycles;
+    longint age_cycles;
 
     // reset values
     expect_read(ADDR_CONTROL, 32'h0, "CONTROL reset value");
@@ -1728,6 +1846,21 @@ module yalu_mbu_tb;
     for (int c = 0; c < 8; c++) expect_read(ADDR_UNIT_COUNTERS + 16'(c), 0, "unit counter after reset");
     for (int c = 0; c < 8; c++) expect_read(ADDR_BANK_COUNTERS + 16'(8 * random_below(8) + c), 0, "bank counter after reset");
     foreach (unmapped[i]) expect_read(unmapped[i], 0, "unmapped address");
+
+    // a base or age write is acknowledged after a shadow load, which crosses both synchronizers
+    start_cycle = reg_cycle;
+    set_control(32'h0);
+    control_cycles = reg_cycle - start_cycle;
+    start_cycle = reg_cycle;
+    reg_write_word(ADDR_GROUP_BASE, 32'h0);
+    base_cycles = reg_cycle - start_cycle;
+    start_cycle = reg_cycle;
+    reg_write_word(ADDR_AGE_LIMIT, 32'(AGE_LIMIT_DEFAULT));
+    age_cycles = reg_cycle - start_cycle;
+    info($sformatf("CONTROL write %0d reg_clk cycles, GROUP_BASE write %0d, AGE_LIMIT write %0d", control_cycles, base_cycles,
+                   age_cycles));
+    check(base_cycles >= control_cycles + 2 && age_cycles >= control_cycles + 2,
+          "a GROUP_BASE or AGE_LIMIT write was acknowledged as fast as a CONTROL write, without waiting for its shadow load");
 
     // field widths
     set_control(32'hFFFF_FFFE);
@@ -1799,7 +1932,6 @@ module yalu_mbu_tb;
     check_counters(STALLS_IGNORED);
   endtask
 
-  // ===========================================================================================
   // RANDOM
   task automatic test_random();
     int segment_first [4] = '{'h020, 'h1A0, 'h2E0, 'h3FA};
@@ -1810,8 +1942,7 @@ module yalu_mbu_tb;
 
     set_group_base(15'(rand32()));
     set_age_limit(32'(32 * (1 + random_below(3))));
-    for (int e = 0; e < NUM_ENDPOINTS; e++) pool.push_back(e);
-    pool.shuffle();
+    shuffled_endpoints(pool);
     pool = pool[0:63];
 
     // six lines per segment, the last one ending at line 1023
@@ -1862,7 +1993,6 @@ module yalu_mbu_tb;
     check_counters(STALLS_IGNORED);
   endtask
 
-  // ===========================================================================================
   // MAIN
   initial begin
     int hash;
