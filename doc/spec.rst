@@ -93,9 +93,14 @@ Egress
   reads one batch while the other waits for the output.
 - A bank offers its sealed buffers in seal order per slot. Between slots it serves first,
   round robin, the slots whose active buffer is at least half full or is blocked (sealed or
-  draining), and the other slots round robin after them. A sealed batch therefore rarely
-  holds up the next append to its slot: without this priority the sustained workload lost
-  about one update in 200 to stalled grants (run R03). The bank offers the next batch as
+  draining). A sealed batch therefore rarely holds up the next append to its slot: without
+  this priority the sustained workload lost about one update in 200 to stalled grants (run
+  R03). After three such priority offers in a row, the next offer goes round robin over
+  every slot with a sealed batch, with a pointer of its own. A sealed batch is therefore
+  offered within 128 offers of its bank, however busy the other slots are. The Murphi model
+  of the append pipeline found that the priority alone could hold a sealed batch back for
+  good while one slot of the same bank stayed half full (run R06). An offer that alternated
+  the two kinds cost the workload one update in 2,000. The bank offers the next batch as
   soon as the current drain has issued its last read, and frees a buffer at that read.
 - The output takes complete batches round robin over the engines, the older one first inside
   an engine, and sends each batch's beats back to back. A beat carries four entries, so a

@@ -11,6 +11,7 @@ module crossbar
   output logic [NUM_LANES-1:0]          lane_pop,
   output logic [NUM_BANKS-1:0]          grant_valid,
   output grant_word_t [NUM_BANKS-1:0]   grant_word,
+  output logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] grant_select,   // grant slot, one-hot
   input  logic [NUM_BANKS-1:0]          grant_retire
 );
 
@@ -35,6 +36,9 @@ module crossbar
     grant_word_t          incoming;
     grant_word_t          head;
     grant_word_t          second;
+    logic [NUM_SLOTS-1:0] incoming_select;
+    logic [NUM_SLOTS-1:0] head_select;
+    logic [NUM_SLOTS-1:0] second_select;
 
     // ARBITRATION
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_request
@@ -63,6 +67,11 @@ module crossbar
     end
 
     assign incoming = selected;
+
+    // The slot is decoded here, ahead of the bank's one-cycle decision
+    for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_decode
+      assign incoming_select[slot] = incoming.slot == 5'(slot);
+    end
     assign write = |lane_grant[bank];
     assign retire = grant_retire[bank];
 
@@ -72,11 +81,14 @@ module crossbar
     always_ff @(posedge clk) begin
       if (retire) begin
         head <= second_valid ? second : incoming;
+        head_select <= second_valid ? second_select : incoming_select;
       end else if (!head_loaded) begin
         head <= incoming;
+        head_select <= incoming_select;
       end
       if (head_loaded & ~second_valid) begin
         second <= incoming;
+        second_select <= incoming_select;
       end
     end
 
@@ -95,6 +107,7 @@ module crossbar
 
     assign grant_valid[bank] = head_loaded;
     assign grant_word[bank] = head;
+    assign grant_select[bank] = head_select;
   end
 
 endmodule

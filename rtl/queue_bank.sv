@@ -9,6 +9,7 @@ module queue_bank
   // LANE GRANT
   input  logic        grant_valid,
   input  grant_word_t grant_word,
+  input  logic [NUM_SLOTS-1:0] grant_select,   // grant slot, one-hot
   output logic        grant_retire,
 
   // CONFIGURATION
@@ -85,6 +86,7 @@ module queue_bank
   logic       seal_full;
   logic       seal_age;
   logic       seal;
+  logic       seal_term;
   logic       visit_expired;
   logic       idle_age_seal;
   logic [7:0] visit_age_next;
@@ -109,23 +111,77 @@ module queue_bank
     assign sealed_aged[s] = sealed_buffer[s] ? buffer_aged[s][1] : buffer_aged[s][0];
   end
 
+  // The one-hot slot from the grant register selects the slot's state with an AND-OR
+  // tree, which keeps the binary slot's fan-out off the one-cycle decision.
   assign slot = grant_word.slot;
-  assign buffer = active[slot];
-  assign state = active_state[slot];
-  assign slot_fill = active_fill[slot];
+
+  always_comb begin
+    buffer = 1'b0;
+    state = '0;
+    slot_fill = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      buffer = buffer | (grant_select[s] & active[s]);
+      state = state | ({2{grant_select[s]}} & active_state[s]);
+      slot_fill = slot_fill | ({4{grant_select[s]}} & active_fill[s]);
+    end
+  end
+
   assign index = slot_fill[2:0];
   assign stall = state[1];
   assign append = grant_valid & ~duplicate & ~stall;
   assign grant_retire = grant_valid & (duplicate | ~stall);
 
+  // Each slot judges its own stall, so only the duplicate match is shared
+  logic [NUM_SLOTS-1:0] slot_append;
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot_append
+    assign slot_append[s] = grant_valid & grant_select[s] & ~duplicate & ~active_state[s][1];
+  end
+
   // Seal compare, kept as a small cone beside the macros
   assign seal_full = index >= 3'(LAST_ENTRY);
 
+  // VISIT LOOKAHEAD
+  // The next visit's age step and expiry are read from the slot registers a cycle early,
+  // which keeps the 32-way select, the increment and the compare off the decision. Only an
+  // append to that slot in the same cycle can change them, and the registered append
+  // flags correct for it. An AGE_LIMIT change therefore reaches the compare a cycle late.
+  logic [4:0] next_visit_slot;
+  logic [7:0] next_age;
+  logic [7:0] next_age_step;
+  logic       next_expired;
+  logic [7:0] ahead_age_step;
+  logic       ahead_expired;
+  logic       ahead_touched;     // the last cycle appended to this visit's slot
+  logic       ahead_sealed;
+  logic       ahead_fresh;       // and that append opened a free buffer
+
+  assign next_visit_slot = visit_slot + 5'd1;
+  assign next_age = age[next_visit_slot];
+  assign next_age_step = (next_age == 8'hff) ? 8'hff : next_age + 8'd1;
+  assign next_expired = (active_state[next_visit_slot] == FILL) & (next_age_step >= age_limit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_age_step <= '0;
+      ahead_expired <= 1'b0;
+      ahead_touched <= 1'b0;
+      ahead_sealed <= 1'b0;
+      ahead_fresh <= 1'b0;
+    end else begin
+      ahead_age_step <= next_age_step;
+      ahead_expired <= next_expired;
+      ahead_touched <= append & (slot == next_visit_slot);
+      ahead_sealed <= seal;
+      ahead_fresh <= state == FREE;
+    end
+  end
+
   // Visit of one slot: its active buffer ages by one step
-  assign visit_age_next = (age[visit_slot] == 8'hff) ? 8'hff : age[visit_slot] + 8'd1;
-  assign visit_expired = (age_limit != 8'd0) & (active_state[visit_slot] == FILL) & (visit_age_next >= age_limit);
+  assign visit_age_next = (ahead_touched & ahead_fresh) ? 8'd1 : ahead_age_step;
+  assign visit_expired = (age_limit != 8'd0) & (ahead_touched ? (~ahead_sealed & (ahead_fresh ? (age_limit == 8'd1) : ahead_expired)) : ahead_expired);
   assign seal_age = visit_expired & (visit_slot == slot);
-  assign seal = append & (seal_full | seal_age);
+  assign seal_term = seal_full | seal_age;
+  assign seal = append & seal_term;
 
   // An age seal with no append to the visited slot takes the slot state this cycle
   assign idle_age_seal = visit_expired & ~(append & (visit_slot == slot));
@@ -177,22 +233,51 @@ module queue_bank
   end
 
   // Slots whose active buffer is half full or blocked are drained first, so that a
-  // sealed batch rarely holds up the next append to its slot
+  // sealed batch rarely holds up the next append to its slot. Every fourth offer at
+  // the latest goes round robin over every sealed batch, with its own pointer, so a
+  // sealed batch waits at most 128 offers of its bank.
   logic [NUM_SLOTS-1:0] urgent;
+  logic [NUM_SLOTS-1:0] urgent_grant;
+  logic [NUM_SLOTS-1:0] fair_grant;
+  logic [1:0]           priority_run;       // priority offers since the last fair one
+  logic                 fair_offer;
+
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_urgent
     assign urgent[s] = has_sealed[s] & (active_fill[s][2] | active_state[s][1]);
   end
-  assign offer_request = (|urgent) ? urgent : has_sealed;
+
+  assign fair_offer = (priority_run == 2'd3) | ~(|urgent);
+  assign offer_request = has_sealed;
 
   round_robin_arbiter #(
     .WIDTH (NUM_SLOTS)
-  ) u_offer_arbiter (
+  ) u_urgent_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (offer_request),
-    .enable  (offer_load),
-    .grant   (offer_grant)
+    .request (urgent),
+    .enable  (offer_load & ~fair_offer),
+    .grant   (urgent_grant)
   );
+
+  round_robin_arbiter #(
+    .WIDTH (NUM_SLOTS)
+  ) u_fair_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (has_sealed),
+    .enable  (offer_load & fair_offer),
+    .grant   (fair_grant)
+  );
+
+  assign offer_grant = urgent_grant | fair_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_run <= '0;
+    end else if (offer_load) begin
+      priority_run <= fair_offer ? 2'd0 : priority_run + 2'd1;
+    end
+  end
 
   always_comb begin
     offer_pick = '0;
@@ -205,7 +290,20 @@ module queue_bank
 
   assign offer_any = |offer_request;
 
-  assign offer_buffer_pick = sealed_buffer[offer_pick];
+  // The one-hot grant selects the batch's fields with AND-OR trees
+  logic [3:0] offer_count;
+  logic       offer_aged;
+
+  always_comb begin
+    offer_buffer_pick = 1'b0;
+    offer_count = '0;
+    offer_aged = 1'b0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      offer_buffer_pick = offer_buffer_pick | (offer_grant[s] & sealed_buffer[s]);
+      offer_count = offer_count | ({4{offer_grant[s]}} & sealed_count[s]);
+      offer_aged = offer_aged | (offer_grant[s] & sealed_aged[s]);
+    end
+  end
 
   // DRAIN STATE
   logic       drain_active;
@@ -234,8 +332,8 @@ module queue_bank
     end else if (offer_load) begin
       batch_valid <= 1'b1;
       batch_slot <= offer_pick;
-      batch_count <= sealed_count[offer_pick];
-      batch_aged <= sealed_aged[offer_pick];
+      batch_count <= offer_count;
+      batch_aged <= offer_aged;
       offer_buffer <= offer_buffer_pick;
     end
   end
@@ -378,23 +476,23 @@ module queue_bank
           end
 
           // Append, with the seal that it may carry
-          if (append && (slot == S)) begin
-            fill_q[buffer] <= {1'b0, index} + 4'd1;
-            if (state == FREE) begin
+          if (slot_append[S]) begin
+            fill_q[active_q] <= {1'b0, fill_q[active_q][2:0]} + 4'd1;
+            if (state_q[active_q] == FREE) begin
               age_q <= '0;
             end
-            if (seal) begin
-              state_q[buffer] <= SEALED;
-              aged_q[buffer] <= ~seal_full;
-              active_q <= ~buffer;
-              older_q <= (state_q[~buffer] == SEALED) ? ~buffer : buffer;
+            if (seal_term) begin
+              state_q[active_q] <= SEALED;
+              aged_q[active_q] <= ~seal_full;
+              active_q <= ~active_q;
+              older_q <= (state_q[~active_q] == SEALED) ? ~active_q : active_q;
             end else begin
-              state_q[buffer] <= FILL;
+              state_q[active_q] <= FILL;
             end
           end
 
           // Age seal of a slot that has no append this cycle
-          if (idle_age_seal && (visit_slot == S)) begin
+          if (visit_expired && (visit_slot == S) && !slot_append[S]) begin
             state_q[active_q] <= SEALED;
             aged_q[active_q] <= 1'b1;
             active_q <= ~active_q;

@@ -249,6 +249,7 @@ module yalu_mbu
   // CROSSBAR
   logic [NUM_BANKS-1:0] grant_valid;
   grant_word_t [NUM_BANKS-1:0] grant_word;
+  logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] grant_select;
   logic [NUM_BANKS-1:0] grant_retire;
 
   crossbar #(
@@ -261,6 +262,7 @@ module yalu_mbu
     .lane_pop     (lane_pop),
     .grant_valid  (grant_valid),
     .grant_word   (grant_word),
+    .grant_select (grant_select),
     .grant_retire (grant_retire)
   );
 
@@ -281,6 +283,7 @@ module yalu_mbu
       .scan_en        (scan_en),
       .grant_valid    (grant_valid[bank]),
       .grant_word     (grant_word[bank]),
+      .grant_select   (grant_select[bank]),
       .grant_retire   (grant_retire[bank]),
       .age_limit      (age_limit),
       .batch_valid    (batch_valid[bank]),
