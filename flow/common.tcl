@@ -21,16 +21,36 @@ if {[[ord::get_db] getTech] eq "NULL"} {
 # LIBERTY
 source $platform_dir/liberty_suppressions.tcl
 set lib_dir $platform_dir/lib/NLDM
-foreach flavor $vt_flavors {
-  set tag ${flavor}VT
-  read_liberty $lib_dir/asap7sc7p5t_AO_${tag}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${tag}_${lib_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${tag}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_${lib_corner}_nldm_220123.lib
+
+proc read_cell_libraries {corner args} {
+  global vt_flavors macro_masters lib_dir
+  foreach flavor $vt_flavors {
+    set tag ${flavor}VT
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_AO_${tag}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_OA_${tag}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    read_liberty {*}$args $lib_dir/$master.lib
+  }
 }
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
+
+# A stage that sets stage_corners before sourcing this file gets one scene for each
+# corner, each with its own copy of the libraries. The macros' typical view goes into
+# every scene, so their arcs are timed at each corner.
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_cell_libraries $corner -corner $corner
+  }
+}
+
+if {[info exists stage_corners]} {
+  read_corner_libraries $stage_corners
+} else {
+  read_cell_libraries $lib_corner
 }
 
 # DESIGN SETTINGS
@@ -58,4 +78,52 @@ if {[ord::get_db_block] ne "NULL"} {
 proc stage_done {stage start_ms} {
   set seconds [expr {([clock milliseconds] - $start_ms) / 1000.0}]
   puts [format "STAGE %s done in %.1f s" $stage $seconds]
+}
+
+# Figures for the run record. Slack is in picoseconds, one line for each corner.
+proc timing_summary {} {
+  set lines {}
+  foreach scene [sta::scenes] {
+    lappend lines [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $scene \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  lappend lines "setup_violating_endpoints [sta::endpoint_violation_count max]"
+  lappend lines "hold_violating_endpoints [sta::endpoint_violation_count min]"
+  return $lines
+}
+
+proc design_summary {} {
+  set counts {CORE 0 CORE_WELLTAP 0 CORE_SPACER 0 BLOCK 0}
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    dict incr counts [$master getType]
+    if {[string match BUF* [$master getName]]} {
+      incr buffers
+    }
+  }
+  utl::redirectStringBegin
+  report_design_area
+  regexp {area ([0-9.]+) um\^2 ([0-9.]+)% utilization} [utl::redirectStringEnd] -> area utilization
+  return [list "cells [dict get $counts CORE] buffers $buffers taps [dict get $counts CORE_WELLTAP] fill [dict get $counts CORE_SPACER] macros [dict get $counts BLOCK]" \
+    "design_area_um2 $area utilization_pct $utilization"]
+}
+
+# Run time and peak memory head the stage's summary file
+proc write_summary {stage start_ms lines} {
+  global build_dir
+  set status [open /proc/self/status r]
+  regexp {VmHWM:\s+([0-9]+) kB} [read $status] -> peak_kb
+  close $status
+  set file [open $build_dir/$stage.summary.txt w]
+  puts $file [format "run_time_s %.1f" [expr {([clock milliseconds] - $start_ms) / 1000.0}]]
+  puts $file [format "peak_memory_mb %.0f" [expr {$peak_kb / 1024.0}]]
+  foreach line $lines {
+    puts $file $line
+  }
+  close $file
+  puts "SUMMARY $build_dir/$stage.summary.txt"
 }

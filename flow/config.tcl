@@ -65,7 +65,10 @@ set expander_channel 35.0
 set transport_band 25.0
 set bank_channel 50.0
 set lane_column 35.0
-set egress_zone 55.0
+# The egress zone is wider than the plan's 55 um. Egress synthesized to about 3,200 um2
+# with scan (four times the plan's estimate), and the keep-out above it takes the zone's
+# width, so a wider zone also keeps the keep-out above the second bank row.
+set egress_zone 62.0
 
 # A 42 um queue macro takes a 43.2 um row, the next step of the macro grid, so the
 # 1.2 um gap between rows holds no standard-cell row.
@@ -134,8 +137,6 @@ set stack_cut_pitch 0.078
 set mesh_cut_pitch 0.114
 
 # PLACEMENT
-# One site of padding on each side of a cell leaves room for the hold buffers that
-# the SRAM inputs will need in the channels.
 set place_density 0.62
 
 # Timing-driven global placement rebuffers the whole netlist at each of its timing
@@ -143,9 +144,79 @@ set place_density 0.62
 # and repair_design redoes that buffering after the stitch anyway. It stays off, so CI
 # can reach global placement in its time.
 set gpl_timing_driven 0
-set place_pad 1
+
+# No cell padding. A site on each side added half the area of a small cell, and a bank
+# with its grant FIFO (about 1,400 um2 with scan) then no longer fitted the channel
+# between its macros (GPL-0301). The density target leaves the room for hold buffers.
+set place_pad 0
+
+# Each bank's logic, the lane FIFOs and egress start global placement spread over their
+# zones of the floorplan, from a fixed random seed
+set zone_seed 7
+
+# Setup repair after legalization works on the worst paths only (no share of the TNS),
+# with no margin and a bounded number of passes: at 130,000 cells a repair of every
+# violating endpoint had not finished its first pass after 25 minutes.
+set place_setup_margin 0
+set place_repair_tns 0
+set place_repair_passes 200
 
 # Nets with more sinks than this are split before placement, 32 sinks a buffer
 set split_threshold 256
 set split_size 32
 set split_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+# LVT buffers, the flavour of the flops. The 5% derates act on the insertion delay, so
+# the tree takes a strong buffer and few levels: BUFx12 drives a leaf cluster of 30
+# registers over 50 um (the builder's choice here) in one stage, and the root takes
+# BUFx24 for the fan-out to the two bank columns. With the clock wires estimated on M5,
+# the 131,000-cell netlist got nine levels and 390 to 540 ps of insertion delay at SS.
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+
+# Macro clock pins are taken off the tree builder's nets and hung on the nearest leaf of
+# the same branch afterwards. Only these buffers are walked to find the branch. Within
+# the reach a macro pin joins the leaf net itself, which adds about 10 ps of wire delay
+# at SS (the wire's RC and the pin's 25 fF). Beyond it the macro gets a leaf buffer.
+set cts_buffer_pattern {BUFx*}
+set macro_clock_reach 20.0
+
+# Repair after the tree, at both corners. While the database is far from closure, setup
+# repair works on the worst endpoint alone, for a capped number of passes, and skips the
+# last sizing sweep over every failing endpoint: a pass takes one to two seconds at
+# 131,000 cells, and the 10,000 failing endpoints held the stage for hours. The hold
+# margin covers the few picoseconds by which extracted hold reads worse than the
+# placement estimate.
+set setup_margin 0
+set setup_repair_tns 0
+set setup_repair_passes 100
+set setup_last_gasp 0
+set hold_margin 8
+
+# ROUTING
+# Global-route reserve on each layer, against the platform's flat 0.25. The cells' own
+# M2 pins and wiring (99,000 um of shapes on the 131,000-cell netlist) and the landings
+# of its 513,000 pins take about a tenth of the M2 tracks in the rows, which the global
+# router does not see, so M2 keeps 0.25 plus that tenth. M6 and M7 are the only layers
+# open over the macros and carry the lane and drain buses across them; their wide pitch
+# leaves the detailed router little to detour, so they keep less.
+set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
+
+# Rip-up passes against overflow. A database that still overflows after them stops the
+# stage, unless congestion is allowed to look at it further.
+set groute_congestion_iterations 50
+set groute_allow_congestion 0
+
+# The router's own limit of search-and-repair passes
+set detail_route_iterations 64
+
+# FINISH
+# The platform's filler and decap cells, in the flavour of the flops. They go in before
+# detailed routing, because decap added after it can break spacing to the wires.
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set rcx_rules $platform_dir/rcx_patterns.rules
+set extraction_corners {SS TT FF}
+set shift_sdc constraints/shift.sdc
+

@@ -4,6 +4,15 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 read_verilog $build_dir/1_synth.v
 link_design $design_name
 
+# SYNTHESIS BUFFERS
+# ABC buffers a high-fanout net as a series chain of BUFx2 (five in a row on a bank's
+# slot bits in the first placements). Every synthesis buffer goes before the outline is
+# sized, and repair_design builds balanced trees once the cells are placed.
+set buffers_before [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]
+remove_buffers
+set buffers_after [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]
+puts "FLOORPLAN synthesis buffers removed: [expr {$buffers_before - $buffers_after}] of $buffers_before"
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]

@@ -47,7 +47,8 @@ if {$step eq "global"} {
       for {set first 0} {$first < [llength $sinks]} {incr first $split_size} {
         set name split_${stem}_${level}_[expr {$first / $split_size}]
         set buffer [odb::dbInst_create $block $split_master $name]
-        set output [odb::dbNet_create $block $name]
+        # An instance and a net may not share a name in the written Verilog
+        set output [odb::dbNet_create $block ${name}_y]
         [$buffer findITerm Y] connect $output
         foreach iterm [lrange $sinks $first [expr {$first + $split_size - 1}]] {
           $iterm disconnect
@@ -70,11 +71,76 @@ if {$step eq "global"} {
   }
   puts "PLACE $split_count buffers added on high-fanout nets"
 
+  # ZONES
+  # Each bank's logic and its grant FIFO go into the channel between its two queue
+  # macros, the lane FIFOs into the lane column and egress east of bank column 1, as
+  # the floorplan draws them. The zones are found from the placed macros. The top row's
+  # channels reach the core's north edge, and the other units stay unconstrained.
+  set core [$block getCoreArea]
+  set queue_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $queue_pattern [$inst getName] -> bank half]} {
+      dict set queue_boxes $bank $half [$inst getBBox]
+    }
+  }
+  set zones {}
+  set top_row [expr {[dict size $queue_boxes] - 2}]
+  dict for {bank halves} $queue_boxes {
+    set west [dict get $halves 0]
+    set east [dict get $halves 1]
+    set y_max [expr {$bank >= $top_row ? [$core yMax] : [$west yMax]}]
+    dict set zones bank_$bank [list [$west xMax] [$west yMin] [$east xMin] $y_max]
+  }
+  set column_0_east [[dict get $queue_boxes 0 1] xMax]
+  set column_1_west [[dict get $queue_boxes 1 0] xMin]
+  set column_1_east [[dict get $queue_boxes 1 1] xMax]
+  dict set zones lanes [list $column_0_east [$core yMin] $column_1_west [$core yMax]]
+  set keepout_bottom [$core yMax]
+  foreach blockage [$block getBlockages] {
+    set keepout_bottom [expr {min($keepout_bottom, [[$blockage getBBox] yMin])}]
+  }
+  dict set zones egress [list $column_1_east [$core yMin] [$core xMax] $keepout_bottom]
+
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(?:g_bank|u_crossbar\.g_bank)\\?\[([0-9]+)\\?\]\.} $name -> bank]} {
+      set zone bank_$bank
+    } elseif {[string match g_lane* $name]} {
+      set zone lanes
+    } elseif {[string match u_egress.* $name]} {
+      set zone egress
+    } else {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend members $zone $inst
+  }
+  dict for {zone box} $zones {
+    puts [format "PLACE zone %-8s %6d cells in (%.1f %.1f) (%.1f %.1f)" $zone [llength [dict get $members $zone]] \
+      {*}[lmap value $box {expr {$value / 1000.0}}]]
+  }
+
   # GLOBAL PLACEMENT
+  # The placer's regions count every fixed cell of the core against each region
+  # (GPL-0301 at 1,877% for the lane column), so the zones seed the placement instead.
+  # After the initial placement each member moves to a random point of its zone, and
+  # the Nesterov placement starts from there. The seed is fixed, so runs repeat.
+  global_placement -skip_nesterov_place
+  expr {srand($zone_seed)}
+  dict for {zone box} $zones {
+    lassign $box x_min y_min x_max y_max
+    foreach inst [dict get $members $zone] {
+      set box [$inst getBBox]
+      set x [expr {$x_min + int(rand() * max(0, $x_max - $x_min - [$box getDX]))}]
+      set y [expr {$y_min + int(rand() * max(0, $y_max - $y_min - [$box getDY]))}]
+      $inst setLocation $x $y
+    }
+  }
   if {$gpl_timing_driven} {
-    global_placement -timing_driven -routability_driven -density $place_density
+    global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
   } else {
-    global_placement -routability_driven -density $place_density
+    global_placement -skip_initial_place -routability_driven -density $place_density
   }
 
   # Buffers that the timing-driven repair adds late can stay where their Steiner
@@ -111,6 +177,13 @@ if {[file exists flow/scan_stitch.tcl]} {
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Placement parasitics at SS with ideal clocks. The passes are capped, because the
+# tree and global routing change the slack again and the next repair follows them.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns -max_passes $place_repair_passes
 detailed_placement
 check_placement -verbose
 write_db $build_dir/5_place.odb

@@ -71,13 +71,20 @@ if {![regexp {create_clock -name core_clk -period ([0-9.]+)} $sdc_text -> core_p
   error "no core_clk period in constraints/func.sdc"
 }
 
+# ABC sees no wires. Mapped against the full period it met every path with no margin
+# to spare and recovered area on the rest, which left 32-bit counters as ripple chains
+# and the arbiters' searches in series. It maps against 60% of the period instead, and
+# the rest is left for wires, clock skew and the resizer.
+set abc_delay_share 0.6
+set abc_delay [expr {round($core_period * $abc_delay_share)}]
+
 setundef -zero
 set abc_constraints $build_dir/1_synth.abc.constr
 set constraints_file [open $abc_constraints w]
 puts $constraints_file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints_file "set_load 3.898"
 close $constraints_file
-abc -D $core_period -constr $abc_constraints {*}$liberty_args {*}$dont_use_args \
+abc -D $abc_delay -constr $abc_constraints {*}$liberty_args {*}$dont_use_args \
   -script $::env(FLOW_HOME)/scripts/abc_speed.script
 splitnets
 opt_clean -purge

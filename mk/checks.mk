@@ -8,6 +8,7 @@ RTL_FILES := $(shell grep -o '"rtl/[^"]*"' design.json | tr -d '"')
 # Four-state power-up run in Icarus
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
+	@rm -f $(XCHECK_DIR)/xcheck.vvp $(XCHECK_DIR)/xcheck.log
 	iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s yalu_mbu_xcheck_tb tb/models/kit_cells.sv tb/models/fakeram_models.sv $(RTL_FILES) tests/xcheck/yalu_mbu_xcheck_tb.sv
 	vvp -n $(XCHECK_DIR)/xcheck.vvp | tee $(XCHECK_DIR)/xcheck.log
 	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
@@ -18,5 +19,6 @@ xcheck-bad:
 	@cp -r rtl $(XCHECK_DIR)/bad/rtl
 	patch -s -d $(XCHECK_DIR)/bad -p1 < tests/cases/xcheck_no_reset.patch
 	iverilog -g2012 -o $(XCHECK_DIR)/bad/xcheck.vvp -s yalu_mbu_xcheck_tb tb/models/kit_cells.sv tb/models/fakeram_models.sv $(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)) tests/xcheck/yalu_mbu_xcheck_tb.sv
+	@test -s $(XCHECK_DIR)/bad/xcheck.vvp || { echo "xcheck-bad: the bad copy did not build"; exit 1; }
 	vvp -n $(XCHECK_DIR)/bad/xcheck.vvp > $(XCHECK_DIR)/bad/xcheck.log || true
 	@if grep -q "^XCHECK PASS" $(XCHECK_DIR)/bad/xcheck.log; then echo "xcheck passed a design with an unreset valid register"; exit 1; else echo "xcheck fails on the bad input, as it must"; fi

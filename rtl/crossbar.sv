@@ -6,6 +6,7 @@ module crossbar
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [NUM_LANES-1:0]          head_valid,
   input  lane_word_t [NUM_LANES-1:0]    head_word,
   output logic [NUM_LANES-1:0]          lane_pop,
@@ -54,6 +55,7 @@ module crossbar
       .rst_n   (rst_n),
       .request (request),
       .enable  (room),
+      .pick    (),
       .grant   (lane_grant[bank])
     );
 
@@ -76,16 +78,28 @@ module crossbar
     assign retire = grant_retire[bank];
 
     // GRANT FIFO
-    // The word registers ignore the late grant in their load condition and only the retire
-    // picks the head source. An entry loaded without a grant stays invalid.
+    // The word registers ignore the late grant in their load condition. An entry loaded
+    // without a grant stays invalid. The bank's retire arrives late in the cycle, so it
+    // opens the head's clock gate instead of steering a multiplexer on every head bit.
+    logic head_load;
+    logic head_clock;
+
+    assign head_load = retire | ~head_loaded;
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      head <= second_valid ? second : incoming;
+      head_select <= second_valid ? second_select : incoming_select;
+    end
+
     always_ff @(posedge clk) begin
-      if (retire) begin
-        head <= second_valid ? second : incoming;
-        head_select <= second_valid ? second_select : incoming_select;
-      end else if (!head_loaded) begin
-        head <= incoming;
-        head_select <= incoming_select;
-      end
       if (head_loaded & ~second_valid) begin
         second <= incoming;
         second_select <= incoming_select;

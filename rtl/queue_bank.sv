@@ -140,11 +140,23 @@ module queue_bank
   // Seal compare, kept as a small cone beside the macros
   assign seal_full = index >= 3'(LAST_ENTRY);
 
+  // AGE LIMIT TESTS
+  // The zero and one tests of AGE_LIMIT are registered beside the lookahead below, which
+  // samples the limit in the same cycle, so the shared register's long wires stay off
+  // the decision. They load in every cycle, reset included.
+  logic       limit_enabled;
+  logic       limit_one;
+
+  always_ff @(posedge clk) begin
+    limit_enabled <= age_limit != 8'd0;
+    limit_one <= age_limit == 8'd1;
+  end
+
   // VISIT LOOKAHEAD
   // The next visit's age step and expiry are read from the slot registers a cycle early,
   // which keeps the 32-way select, the increment and the compare off the decision. Only an
   // append to that slot in the same cycle can change them, and the registered append
-  // flags correct for it. An AGE_LIMIT change therefore reaches the compare a cycle late.
+  // flags correct for it.
   logic [4:0] next_visit_slot;
   logic [7:0] next_age;
   logic [7:0] next_age_step;
@@ -178,7 +190,7 @@ module queue_bank
 
   // Visit of one slot: its active buffer ages by one step
   assign visit_age_next = (ahead_touched & ahead_fresh) ? 8'd1 : ahead_age_step;
-  assign visit_expired = (age_limit != 8'd0) & (ahead_touched ? (~ahead_sealed & (ahead_fresh ? (age_limit == 8'd1) : ahead_expired)) : ahead_expired);
+  assign visit_expired = limit_enabled & (ahead_touched ? (~ahead_sealed & (ahead_fresh ? limit_one : ahead_expired)) : ahead_expired);
   assign seal_age = visit_expired & (visit_slot == slot);
   assign seal_term = seal_full | seal_age;
   assign seal = append & seal_term;
@@ -220,7 +232,6 @@ module queue_bank
   // SEALED BATCH OFFER
   logic [NUM_SLOTS-1:0] has_sealed;
   logic [NUM_SLOTS-1:0] offer_request;
-  logic [NUM_SLOTS-1:0] offer_grant;
   logic [4:0]           offer_pick;
   logic                 offer_any;
   logic                 offer_buffer_pick;
@@ -237,8 +248,9 @@ module queue_bank
   // the latest goes round robin over every sealed batch, with its own pointer, so a
   // sealed batch waits at most 128 offers of its bank.
   logic [NUM_SLOTS-1:0] urgent;
-  logic [NUM_SLOTS-1:0] urgent_grant;
-  logic [NUM_SLOTS-1:0] fair_grant;
+  logic [NUM_SLOTS-1:0] urgent_pick;
+  logic [NUM_SLOTS-1:0] fair_pick;
+  logic [NUM_SLOTS-1:0] offer_next;      // slot of the next offer, one-hot
   logic [1:0]           priority_run;       // priority offers since the last fair one
   logic                 fair_offer;
 
@@ -256,7 +268,8 @@ module queue_bank
     .rst_n   (rst_n),
     .request (urgent),
     .enable  (offer_load & ~fair_offer),
-    .grant   (urgent_grant)
+    .pick    (urgent_pick),
+    .grant   ()
   );
 
   round_robin_arbiter #(
@@ -266,10 +279,12 @@ module queue_bank
     .rst_n   (rst_n),
     .request (has_sealed),
     .enable  (offer_load & fair_offer),
-    .grant   (fair_grant)
+    .pick    (fair_pick),
+    .grant   ()
   );
 
-  assign offer_grant = urgent_grant | fair_grant;
+  // The batch fields come from the pick, which does not wait for the load condition
+  assign offer_next = fair_offer ? fair_pick : urgent_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -282,15 +297,13 @@ module queue_bank
   always_comb begin
     offer_pick = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      if (offer_grant[s]) begin
-        offer_pick = 5'(s);
-      end
+      offer_pick = offer_pick | ({5{offer_next[s]}} & 5'(s));
     end
   end
 
   assign offer_any = |offer_request;
 
-  // The one-hot grant selects the batch's fields with AND-OR trees
+  // The one-hot pick selects the batch's fields with AND-OR trees
   logic [3:0] offer_count;
   logic       offer_aged;
 
@@ -299,9 +312,9 @@ module queue_bank
     offer_count = '0;
     offer_aged = 1'b0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      offer_buffer_pick = offer_buffer_pick | (offer_grant[s] & sealed_buffer[s]);
-      offer_count = offer_count | ({4{offer_grant[s]}} & sealed_count[s]);
-      offer_aged = offer_aged | (offer_grant[s] & sealed_aged[s]);
+      offer_buffer_pick = offer_buffer_pick | (offer_next[s] & sealed_buffer[s]);
+      offer_count = offer_count | ({4{offer_next[s]}} & sealed_count[s]);
+      offer_aged = offer_aged | (offer_next[s] & sealed_aged[s]);
     end
   end
 
@@ -477,7 +490,7 @@ module queue_bank
 
           // Append, with the seal that it may carry
           if (slot_append[S]) begin
-            fill_q[active_q] <= {1'b0, fill_q[active_q][2:0]} + 4'd1;
+            fill_q[active_q] <= {1'b0, active_fill[S][2:0]} + 4'd1;
             if (state_q[active_q] == FREE) begin
               age_q <= '0;
             end

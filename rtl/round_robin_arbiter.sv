@@ -6,6 +6,7 @@ module round_robin_arbiter #(
   input  logic             rst_n,
   input  logic [WIDTH-1:0] request,
   input  logic             enable,
+  output logic [WIDTH-1:0] pick,         // the next grant, whatever the enable
   output logic [WIDTH-1:0] grant
 );
 
@@ -31,7 +32,8 @@ module round_robin_arbiter #(
     end
   end
 
-  assign grant = enable ? ((|masked_request) ? masked_first : plain_first) : '0;
+  assign pick = (|masked_request) ? masked_first : plain_first;
+  assign grant = enable ? pick : '0;
 
   // PRIORITY UPDATE
   always_comb begin

@@ -257,6 +257,7 @@ module yalu_mbu
   ) u_crossbar (
     .clk          (core_clk),
     .rst_n        (core_sync_rst_n),
+    .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_word    (head_word),
     .lane_pop     (lane_pop),
