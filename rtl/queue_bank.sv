@@ -221,12 +221,11 @@ module queue_bank
     end
   end
 
+  // The gate opens on an append, and in reset, when write_valid stays low
   always_ff @(posedge write_clock) begin
-    if (append) begin
-      write_macro <= index[0];
-      write_address <= {slot, buffer, index[2:1]};
-      write_data <= {grant_word.payload.op, grant_word.payload.key, grant_word.payload.value};
-    end
+    write_macro <= index[0];
+    write_address <= {slot, buffer, index[2:1]};
+    write_data <= {grant_word.payload.op, grant_word.payload.key, grant_word.payload.value};
   end
 
   // SEALED BATCH OFFER
@@ -542,11 +541,12 @@ module queue_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (append) begin
-      window_slot <= {window_slot[WINDOW_ENTRIES-2:0], slot};
-      window_tag <= {window_tag[WINDOW_ENTRIES-2:0], grant_word.payload.tag};
-    end
+  // The window words shift on the write register's gated clock, so the late append
+  // opens one gate instead of steering 168 multiplexers. The gate also opens in reset,
+  // when the shifted words are not valid.
+  always_ff @(posedge write_clock) begin
+    window_slot <= {window_slot[WINDOW_ENTRIES-2:0], slot};
+    window_tag <= {window_tag[WINDOW_ENTRIES-2:0], grant_word.payload.tag};
   end
 
   // COUNTERS
