@@ -62,3 +62,21 @@ routing.
      - placer 127.8 (9.38% of tiles)
      - not run
      - 37,744 with macros
+   * - R06 drain bound
+     - 31c8e7a
+     - bench and Murphi model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R07 placement
+     - 08a51d3
+     - placement
+     - -141.6
+     - -100.7
+     - not run
+     - placer 87.8 (9.14% of tiles)
+     - not run
+     - 37,552 with macros
