@@ -80,3 +80,12 @@ routing.
      - placer 87.8 (9.14% of tiles)
      - not run
      - 37,552 with macros
+   * - R08 placement
+     - a62c733
+     - placement
+     - -48.3
+     - -5.9
+     - not run
+     - placer 112.2
+     - not run
+     - 37,076 with macros
