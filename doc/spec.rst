@@ -552,13 +552,21 @@ We use a first cut of 315 x 197 um (62,055 um2) with a keep-out of 58 x 105 um
 (6,090 um2, 9.8%), which gives 49.2% on the same estimate. The width budget below is drawn
 for it.
 
-The final outline is fixed at RTL freeze from the area of the synthesized scan netlist. That
-synthesis has not been run. The floorplan script applies the same rule to the netlist that
-it is given, counting every flop at the size of its scan version, and sets the keep-out's
-width to the egress zone's. It prints the outline, keep-out and utilization that it chooses.
-Note that the cell figure is probably low. The state that this specification names comes to
-about 24,000 flops, about 8,900 um2 of ``SDFHx1`` alone (an estimate from register widths).
-At 13,000 um2 of cells the outline would be about 336 x 210 um.
+The final outline is fixed at RTL freeze (commit a62c733) from the area of the synthesized
+scan netlist. The floorplan script applies the rule above to the netlist, counting every
+flop at the size of its scan version and removing the synthesis buffers, and steps the core
+height by the macro grid (2.16 um) until the utilization is at or under 48%. It sets the
+keep-out's width to the egress zone's and its height to a tenth of the outline.
+
+- Cells: 124,749 after synthesis, 114,015 after the 10,734 synthesis buffers are removed,
+  16,293 um2, and 18,206 um2 with 26,241 flops at their scan size. Macros: 17,556 um2. In all
+  35,762 um2 (run R08).
+- Core 365.5 x 226.8 um, die 369.8 x 231.1 um (1.600), keep-out 64.4 x 131.8 um (9.9% of
+  the outline), core less keep-out 74,827 um2, starting utilization 47.79%. One grid step
+  less gives a utilization over 48%.
+
+From freeze the core height (226.8 um) is a setting, and the floorplan check holds later
+netlists to 48% within one point.
 
 Width budget
 ~~~~~~~~~~~~
@@ -686,14 +694,14 @@ Each figure names the run that made it. The run records are in the runs folder.
 =====================================================  ==============================  ======================
 Figure                                                 Run                             Value
 =====================================================  ==============================  ======================
-cell count                                             R05 synthesis                   131,401 (R01: 110,503
-                                                                                       with a first bank)
+cell count                                             R08 synthesis                   124,749 (R05: 131,401,
+                                                                                       R01: 110,503)
 ``NUM_LANES``                                          R01                             8, see below
 ``updates_per_cycle``                                  test=workload, commit 2ea38be   1.0000
 age seal decision to first beat, idle egress (cycles)  test=age, commit 2ea38be        9
-outline and keep-out                                   R05 floorplan (before freeze)   376.7 x 235.4 um,
-                                                                                       keep-out 60.5 x 146.9
-scan chain lengths                                     R05 stitch                      15 core_clk chains and
+outline and keep-out                                   R08 floorplan (freeze)          369.8 x 231.1 um,
+                                                                                       keep-out 64.4 x 131.8
+scan chain lengths                                     R08 stitch                      15 core_clk chains and
                                                                                        one reg_clk chain
 M6 usage over column 1's east macros, channel usage    global routing                  not run yet
 static IR drop per rail                                sign-off IR check               not run yet

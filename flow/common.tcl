@@ -1,5 +1,9 @@
 source [file join [file dirname [file normalize [info script]]] config.tcl]
 
+# Settings of the stages after placement stand in a file of their own, so that a change
+# there redoes none of the earlier stages
+source [file join [file dirname [file normalize [info script]]] back_config.tcl]
+
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 file mkdir $build_dir

@@ -31,6 +31,11 @@ set aspect_ratio 1.6
 set utilization_tolerance 0.01
 set aspect_tolerance 0.1
 
+# RTL freeze (commit a62c733): the first outline at or under the target for the frozen
+# scan netlist, 369.792 x 231.120 um at 47.79% (run R08), is fixed by its core height.
+# The floorplan check holds later netlists to the target within the tolerance.
+set frozen_core_height 226.800
+
 # Die to core margin: a common step of the row grid (0.27) and the M4 track grid (0.048)
 set core_margin 2.16
 
@@ -165,58 +170,3 @@ set place_repair_passes 200
 set split_threshold 256
 set split_size 32
 set split_buffer BUFx4_ASAP7_75t_L
-
-# CLOCK TREE
-# LVT buffers, the flavour of the flops. The 5% derates act on the insertion delay, so
-# the tree takes a strong buffer and few levels: BUFx12 drives a leaf cluster of 30
-# registers over 50 um (the builder's choice here) in one stage, and the root takes
-# BUFx24 for the fan-out to the two bank columns. With the clock wires estimated on M5,
-# the 131,000-cell netlist got nine levels and 390 to 540 ps of insertion delay at SS.
-set cts_buffers {BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx24_ASAP7_75t_L
-
-# Macro clock pins are taken off the tree builder's nets and hung on the nearest leaf of
-# the same branch afterwards. Only these buffers are walked to find the branch. Within
-# the reach a macro pin joins the leaf net itself, which adds about 10 ps of wire delay
-# at SS (the wire's RC and the pin's 25 fF). Beyond it the macro gets a leaf buffer.
-set cts_buffer_pattern {BUFx*}
-set macro_clock_reach 20.0
-
-# Repair after the tree, at both corners. While the database is far from closure, setup
-# repair works on the worst endpoint alone, for a capped number of passes, and skips the
-# last sizing sweep over every failing endpoint: a pass takes one to two seconds at
-# 131,000 cells, and the 10,000 failing endpoints held the stage for hours. The hold
-# margin covers the few picoseconds by which extracted hold reads worse than the
-# placement estimate.
-set setup_margin 0
-set setup_repair_tns 0
-set setup_repair_passes 100
-set setup_last_gasp 0
-set hold_margin 8
-
-# ROUTING
-# Global-route reserve on each layer, against the platform's flat 0.25. The cells' own
-# M2 pins and wiring (99,000 um of shapes on the 131,000-cell netlist) and the landings
-# of its 513,000 pins take about a tenth of the M2 tracks in the rows, which the global
-# router does not see, so M2 keeps 0.25 plus that tenth. M6 and M7 are the only layers
-# open over the macros and carry the lane and drain buses across them; their wide pitch
-# leaves the detailed router little to detour, so they keep less.
-set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
-
-# Rip-up passes against overflow. A database that still overflows after them stops the
-# stage, unless congestion is allowed to look at it further.
-set groute_congestion_iterations 50
-set groute_allow_congestion 0
-
-# The router's own limit of search-and-repair passes
-set detail_route_iterations 64
-
-# FINISH
-# The platform's filler and decap cells, in the flavour of the flops. They go in before
-# detailed routing, because decap added after it can break spacing to the wires.
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-set rcx_rules $platform_dir/rcx_patterns.rules
-set extraction_corners {SS TT FF}
-set shift_sdc constraints/shift.sdc
-

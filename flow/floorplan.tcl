@@ -72,6 +72,12 @@ set channel_total [expr [join $channels +]]
 set adjacency_pitch [expr {$macro_step_y * ceil($adjacency_height / $macro_step_y)}]
 set adjacency_stack [expr {$adjacency_pitch + $adjacency_height + $macro_step_y}]
 set core_height [expr {$macro_step_y * ceil(($adjacency_stack + $min_ingress_height) / $macro_step_y)}]
+
+# From RTL freeze the core height is a setting, and only the utilization is computed
+set outline_frozen [info exists frozen_core_height]
+if {$outline_frozen} {
+  set core_height $frozen_core_height
+}
 while 1 {
   set die_height [expr {$core_height + 2 * $core_margin}]
   set core_width [snap [expr {$aspect_ratio * $die_height - 2 * $core_margin}] $macro_step_x]
@@ -94,7 +100,7 @@ while 1 {
   set keepout_height [snap [expr {$keepout_fraction * $die_width * $die_height / $keepout_width}] $macro_step_y]
   set keepout_core_area [expr {($keepout_width - $core_margin) * ($keepout_height - $core_margin)}]
   set utilization [expr {$planned_area / ($core_width * $core_height - $keepout_core_area)}]
-  if {$utilization <= $target_utilization} {
+  if {$outline_frozen || $utilization <= $target_utilization} {
     break
   }
   set core_height [expr {$core_height + $macro_step_y}]
