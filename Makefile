@@ -18,7 +18,7 @@ include $(sort $(wildcard mk/*.mk))
 ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 ci-flow: gplace
 

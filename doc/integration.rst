@@ -111,8 +111,10 @@ Power
   256x64 macros and 3.5 mW for each of the four 256x128 macros (48 mW of macro power per
   instance).
 - The block's sign-off feeds assume the NIC's bumps on a 50 um pitch for each rail, each
-  spread over the M9 strap under its 16 um pad. The chip's power plan must provide bumps at
-  that pitch over the block, or the block's IR result does not hold.
+  spread over the M9 strap under its 16 um pad. The VDD bumps form a square grid centred on
+  the block, and the VSS bumps a second grid offset from it by 25 um in x and in y. No bump
+  feeds the block through the keep-out. The chip's power plan must provide bumps at that
+  pitch and alignment over the block, or the block's IR result does not hold.
 - The 3% is the block's share from those bumps to its cells. Drops add between levels, so
   the chip's budget from the package to the bumps is set apart from it.
 - The bank array in the south-centre carries about 1.5 W/mm2 from its macros alone and is

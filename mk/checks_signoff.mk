@@ -1,0 +1,88 @@
+CHECKS_DIR := $(BUILD_DIR)/checks
+FINAL_ODB ?= $(BUILD_DIR)/6_final.odb
+SCAN_ODB ?= $(BUILD_DIR)/5_place.odb
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+CHANNEL_ODB ?= $(BUILD_DIR)/6_2_groute.odb
+VT_ODB ?= $(FINAL_ODB)
+PROJECT_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad check-scan check-scan-bad \
+                  check-channels check-channels-bad check-vt check-vt-bad
+
+.PHONY: check-scan check-scan-bad check-channels check-channels-bad check-vt check-vt-bad
+
+# BAD INPUTS
+# Each case in tests/cases/NAME_*.tcl writes a spoiled copy of a checkpoint (and may
+# write a spoiled chain list). The check must then fail, and its log must hold every
+# message of the case's 'expect:' lines.
+define bad_cases
+	@test -n "$(wildcard tests/cases/$(1)_*.tcl)" || { echo "no cases tests/cases/$(1)_*.tcl"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@for case in $(sort $(wildcard tests/cases/$(1)_*.tcl)); do \
+	  name=$$(basename $$case .tcl); \
+	  bad=$(CHECKS_DIR)/bad_$$name; \
+	  test -n "$$(sed -n 's/^# expect: //p' $$case)" || { echo "$$name: no 'expect:' line"; exit 1; }; \
+	  rm -rf $$bad $$bad.odb $$bad.chains; \
+	  CHECK_ODB=$(2) CHECK_CHAINS=$(SCAN_CHAINS) BAD_PREFIX=$$bad $(PNR_OPENROAD) $$case > $$bad.apply.log 2>&1 \
+	    || { echo "$$name: the case could not be applied, see $$bad.apply.log"; exit 1; }; \
+	  chains=$$(test -f $$bad.chains && echo $$bad.chains || echo $(SCAN_CHAINS)); \
+	  if $(3) > $$bad.log 2>&1; then \
+	    echo "$$name: the check passed a bad input, see $$bad.log"; exit 1; \
+	  fi; \
+	  sed -n 's/^# expect: //p' $$case | while read -r expect; do \
+	    grep -qF -- "$$expect" $$bad.log || { echo "$$name: the check failed without '$$expect', see $$bad.log"; exit 1; }; \
+	    echo "$$name: the check failed as expected ($$expect)"; \
+	  done || exit 1; \
+	done
+endef
+
+# SCAN
+# Netlist query of the chains and flops, then a shift simulation of the netlist
+check-scan: $(SCAN_ODB)
+	SCAN_ODB=$(SCAN_ODB) CHECK_CHAINS=$(SCAN_CHAINS) SCAN_DIR=$(CHECKS_DIR)/scan scripts/check_scan.sh
+
+check-scan-bad: $(SCAN_ODB)
+	$(call bad_cases,scan,$(SCAN_ODB),SCAN_ODB=$$bad.odb CHECK_CHAINS=$$chains SCAN_DIR=$$bad scripts/check_scan.sh)
+
+# CHANNELS
+check-channels: $(CHANNEL_ODB)
+	CHANNEL_ODB=$(CHANNEL_ODB) $(PNR_OPENROAD) scripts/check_channels.tcl
+
+check-channels-bad: $(CHANNEL_ODB)
+	$(call bad_cases,channels,$(CHANNEL_ODB),CHANNEL_ODB=$$bad.odb $(PNR_OPENROAD) scripts/check_channels.tcl)
+
+# THRESHOLD VOLTAGE MIX
+check-vt: $(VT_ODB)
+	VT_ODB=$(VT_ODB) $(PNR_OPENROAD) scripts/check_vt.tcl
+
+check-vt-bad: $(VT_ODB)
+	$(call bad_cases,vt,$(VT_ODB),VT_ODB=$$bad.odb $(PNR_OPENROAD) scripts/check_vt.tcl)
+
+# SIGN-OFF
+# Every stage is brought up to date, the sign-off command judges the final database,
+# and then every project check runs, whatever failed before it. The command exits 0
+# on an OPEN or PARTIAL verdict, so its last line is read instead.
+signoff:
+	$(MAKE) --no-print-directory place cts groute route finish gds views
+	@mkdir -p $(SIGNOFF_OUT)/checks
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
+	code=$$?; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/full.log | tail -n 1); \
+	echo "signoff run: $${verdict:-no verdict line} (exit $$code), log $(SIGNOFF_OUT)/full.log"; \
+	test "$$verdict" = "SIGNOFF PASS" -a $$code -eq 0 || failed="signoff"; \
+	summary=""; \
+	for check in $(PROJECT_CHECKS); do \
+	  log=$(SIGNOFF_OUT)/checks/$$check.log; \
+	  if $(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL_ODB) VT_ODB=$(FINAL_ODB) > $$log 2>&1; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed="$$failed $$check"; \
+	  fi; \
+	  summary="$$summary$$(printf '%-22s %-4s  %s' $$check $$result $$log)\n"; \
+	  echo "$$check: $$result"; \
+	done; \
+	echo; \
+	echo "SUMMARY"; \
+	printf '%-22s %-4s  %s\n' "signoff run" "$$(test "$$verdict" = "SIGNOFF PASS" && echo pass || echo FAIL)" "$${verdict:-no verdict line}"; \
+	printf "$$summary"; \
+	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
+	echo "make signoff PASSED"
