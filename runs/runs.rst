@@ -89,3 +89,12 @@ routing.
      - placer 112.2
      - not run
      - 37,076 with macros
+   * - R09 clock trees and global route
+     - a62c733 RTL, flow of this record
+     - global route
+     - -185.7
+     - -153.6
+     - SS -86.4, FF -61.0 (3,202 endpoints)
+     - 75 edges
+     - not run
+     - 39,205 with macros

@@ -1,6 +1,7 @@
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set database [expr {[info exists ::env(CHANNEL_ODB)] ? $::env(CHANNEL_ODB) : "$build_dir/6_2_groute.odb"}]
 source flow/config.tcl
+source flow/back_config.tcl
 
 set usage_limit 0.90
 set share_limit 0.01
