@@ -128,7 +128,8 @@ The status column says what has been run, and where. The bench runs are
        between the two, grant registers sit in the bank channels, and crossings are spread
        over all four rows.
      - global routing with the channel-usage script, with M6 usage over the macros
-     - not run yet (no global route)
+     - ``make check-channels`` on the R09 global route: 0.01% of the macro-channel routing
+       cells above 90% (limit 1%); M6 over the macros 1.89% of cells above 90%
    * - R12
      - The 16 queue macros put 32 mW on about 0.02 mm2. Scaling the kit's measured case gave
        about 3.6% per rail, and a grid with nothing between M2 and M8 added about 1.2%.

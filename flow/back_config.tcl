@@ -17,9 +17,9 @@ set macro_clock_reach 20.0
 # Repair after the tree, at both corners. While the database is far from closure, setup
 # repair works on the worst endpoint alone, for a capped number of passes, and skips the
 # last sizing sweep over every failing endpoint: a pass takes one to two seconds at
-# 131,000 cells, and the 10,000 failing endpoints held the stage for hours. The hold
-# margin covers the few picoseconds by which extracted hold reads worse than the
-# placement estimate.
+# 131,000 cells, so 10,000 failing endpoints would hold the stage for hours. The hold
+# margin covers the few picoseconds by which hold inside a block reads worse in flat
+# timing at the top than in the block alone.
 set setup_margin 0
 set setup_repair_tns 0
 set setup_repair_passes 100
@@ -42,14 +42,14 @@ set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 set groute_congestion_iterations 5
 set groute_allow_congestion 1
 
-# The router's own limit of search-and-repair passes
-set detail_route_iterations 10
+# Search-and-repair passes of the detailed router, its own default
+set detail_route_iterations 64
 
 # FINISH
-# The platform's filler and decap cells, in the flavour of the flops. They go in before
-# detailed routing, because decap added after it can break spacing to the wires.
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# The platform's filler and decap cells. They go in before detailed routing, because
+# decap added after it can break spacing to the wires. Each flavour's implant needs
+# fillers of its own beside it, so every flavour's set is placed.
+set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set rcx_rules $platform_dir/rcx_patterns.rules
 set extraction_corners {SS TT FF}
 set shift_sdc constraints/shift.sdc

@@ -84,6 +84,19 @@ proc stage_done {stage start_ms} {
   puts [format "STAGE %s done in %.1f s" $stage $seconds]
 }
 
+# Taps and fill, which the netlists leave out
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
 # Figures for the run record. Slack is in picoseconds, one line for each corner.
 proc timing_summary {} {
   set lines {}

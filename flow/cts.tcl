@@ -1,0 +1,136 @@
+set start_ms [clock milliseconds]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
+read_db $build_dir/5_place.odb
+set stage_corners {SS FF}
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead
+# of the registers around them, which costs hold buffers on every SRAM input. Their clock
+# pins are cut off here, before the timer sees the netlist, and joined to the register
+# tree after it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL"} continue
+    lappend macro_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "CTS [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+read_sdc $func_sdc
+
+# TREE
+# Clock gates are sinks of the tree above them, and each gated net gets a tree of its
+# own. The builder counts the delay of the tree under each gate into that sink, so gated
+# and free registers are balanced. Dummy loads are left out: with two corners loaded the
+# builder takes them from the fast corner's libraries, whose cells have no master in the
+# database, and stops (CTS-0118).
+repair_clock_inverters
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Each macro pin joins the leaf net whose clock buffer lies nearest to it, among those
+# that its old net now reaches through clock buffers alone, so it is clocked with the
+# registers beside it. A macro farther than macro_clock_reach from every such buffer gets
+# a leaf buffer of its own at its pin, fed from the net above that leaf, so that the long
+# wire is driven ahead of the leaf and does not make the macro late.
+proc clock_leaves {net_name} {
+  global cts_buffer_pattern
+  set block [ord::get_db_block]
+  set leaves {}
+  set nets [list [$block findNet $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match $cts_buffer_pattern [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers && $driver ne "NULL"} {
+      lappend leaves [list $driver $net]
+    }
+  }
+  return $leaves
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers 0
+foreach pin $macro_clock_pins {
+  lassign $pin iterm old_net
+  if {![info exists leaves($old_net)]} {
+    set leaves($old_net) [clock_leaves $old_net]
+  }
+  lassign [$iterm getAvgXY] -> x y
+  set best {}
+  foreach leaf $leaves($old_net) {
+    lassign [[lindex $leaf 0] getAvgXY] -> leaf_x leaf_y
+    set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance {*}$leaf]
+    }
+  }
+  if {$best eq ""} {
+    error "CTS no register on $old_net for [[$iterm getInst] getName]"
+  }
+  lassign $best distance driver leaf_net
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {$distance <= $macro_clock_reach} {
+    connect_pin [$leaf_net getName] $pin_name
+    puts [format "CTS %s on %s, %.1f um from its buffer" $pin_name [$leaf_net getName] $distance]
+    continue
+  }
+  set feed [[[$driver getInst] findITerm A] getNet]
+  connect_pin [$feed getName] $pin_name
+  insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $pin_name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_macro_$macro_buffers -net_name clknet_macro_$macro_buffers
+  puts [format "CTS %s on a buffer of its own fed from %s, %.1f um from the nearest leaf buffer" \
+    $pin_name [$feed getName] $distance]
+  incr macro_buffers
+}
+detailed_placement
+
+# TIMING WITH THE TREE
+# The port budgets now count from the registers' mean clock arrival, so the constraints
+# are read again once the clocks propagate.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $func_sdc
+
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+set before [timing_summary]
+puts "CTS before repair:\n[join $before \n]"
+
+# REPAIR
+set last_gasp [expr {$setup_last_gasp ? {} : {-skip_last_gasp}}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
+  {*}$last_gasp -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+write_db $build_dir/6_1_cts.odb
+stage_done cts $start_ms
+
+# REPORTS
+estimate_parasitics -placement
+set report_file $build_dir/6_1_cts.timing.rpt
+report_clock_skew -setup -digits 1 > $report_file
+report_clock_skew -hold -digits 1 >> $report_file
+foreach scene [sta::scenes] {
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_file
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_file
+}
+write_summary 6_1_cts $start_ms [concat [list "before_repair:"] $before [list "after_repair:"] [timing_summary] [design_summary]]

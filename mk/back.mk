@@ -1,0 +1,73 @@
+BACK_SETTINGS := flow/common.tcl flow/config.tcl flow/back_config.tcl
+BACK_OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
+VIEW_DIR = $(BUILD_DIR)/views
+
+# The detailed router held 34 GB on 4 threads and 41 GB on 8 at 152,000 cells and
+# 281,000 fillers, so the machine takes one routing run at a time
+ROUTE_THREADS ?= 8
+export ROUTE_THREADS
+
+# The SRAMs have one typical view, which serves every corner's model
+VIEW_CORNERS := SS TT FF
+
+.PHONY: cts groute route finish gds views
+
+cts: $(BUILD_DIR)/6_1_cts.odb
+groute: $(BUILD_DIR)/6_2_groute.odb
+route: $(BUILD_DIR)/6_3_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+views: $(VIEW_DIR)/views.done
+
+# CONTENT HASHES
+# As for the stages before placement: see stage_hash in mk/pnr.mk
+$(BUILD_DIR)/6_1_cts.hash: FORCE $(BUILD_DIR)/5_place.hash | $(BUILD_DIR)/5_place.odb
+	$(call stage_hash,flow/cts.tcl $(BACK_SETTINGS) constraints/func.sdc $(BUILD_DIR)/5_place.hash)
+
+$(BUILD_DIR)/6_2_groute.hash: FORCE $(BUILD_DIR)/6_1_cts.hash | $(BUILD_DIR)/6_1_cts.odb
+	$(call stage_hash,flow/groute.tcl $(BACK_SETTINGS) constraints/func.sdc $(BUILD_DIR)/6_1_cts.hash)
+
+$(BUILD_DIR)/6_3_route.hash: FORCE $(BUILD_DIR)/6_2_groute.hash | $(BUILD_DIR)/6_2_groute.odb
+	$(call stage_hash,flow/route.tcl $(BACK_SETTINGS) $(BUILD_DIR)/6_2_groute.hash)
+
+$(BUILD_DIR)/6_final.hash: FORCE $(BUILD_DIR)/6_3_route.hash | $(BUILD_DIR)/6_3_route.odb
+	$(call stage_hash,flow/finish.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/6_3_route.hash)
+
+$(BUILD_DIR)/6_gds.hash: FORCE $(BUILD_DIR)/6_final.hash | $(BUILD_DIR)/6_final.odb
+	$(call stage_hash,flow/gds.py $(BACK_SETTINGS) $(BUILD_DIR)/6_final.hash)
+
+$(BUILD_DIR)/6_views.hash: FORCE $(BUILD_DIR)/6_final.hash | $(BUILD_DIR)/6_final.odb
+	$(call stage_hash,flow/views.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/6_final.hash)
+
+# STAGES
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/6_1_cts.hash
+	$(BACK_OPENROAD) -log $(BUILD_DIR)/6_1_cts.log flow/cts.tcl
+
+# The router prints its overflow table only to the log
+$(BUILD_DIR)/6_2_groute.odb: $(BUILD_DIR)/6_2_groute.hash
+	$(BACK_OPENROAD) -log $(BUILD_DIR)/6_2_groute.log flow/groute.tcl
+	sed -n '/Final congestion report/,/^Total/p' $(BUILD_DIR)/6_2_groute.log >> $(BUILD_DIR)/6_2_groute.summary.txt
+
+$(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_3_route.hash
+	openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_DIR)/6_3_route.log flow/route.tcl
+
+# The database, DEF and parasitics come first, then one session for each mode reads
+# them, with each corner's parasitics under that corner
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash
+	FINISH_STEP=extract $(BACK_OPENROAD) -log $(BUILD_DIR)/6_final.log flow/finish.tcl || { rm -f $@; exit 1; }
+	FINISH_STEP=func $(BACK_OPENROAD) -log $(BUILD_DIR)/6_final.func.log flow/finish.tcl || { rm -f $@; exit 1; }
+	FINISH_STEP=shift $(BACK_OPENROAD) -log $(BUILD_DIR)/6_final.shift.log flow/finish.tcl || { rm -f $@; exit 1; }
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_gds.hash
+	$(PYTHON_EXE) flow/gds.py > $(BUILD_DIR)/6_gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/6_gds.log; exit 1; }
+	@tail -n 5 $(BUILD_DIR)/6_gds.log
+
+# A timing model is written in a session that holds its corner alone, since with several
+# loaded every model gets the slow corner's clock-to-output
+$(VIEW_DIR)/views.done: $(BUILD_DIR)/6_views.hash
+	@mkdir -p $(VIEW_DIR)
+	@rm -f $@
+	for step in netlist shift $(VIEW_CORNERS); do \
+	  VIEW_STEP=$$step $(BACK_OPENROAD) -log $(VIEW_DIR)/$$step.log flow/views.tcl || exit 1; \
+	done
+	touch $@
