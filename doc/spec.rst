@@ -14,6 +14,9 @@ The block is built flat as one level, ``yalu_mbu``, in ASAP7 with 21 SRAM macros
 52,000 cells and a core clock of 943 ps (1.06 GHz). The bit layout of every port, word and
 register is in the interface document.
 
+The RTL is frozen at commit a62c733. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
 Function
 --------
 
@@ -309,7 +312,9 @@ after the first append. The longest setting, ``L = 255``, gives 8,129 to 8,160 c
 testbench checks both ends of the window (test=age).
 
 The seal compares "at least", so a buffer whose counter already passes a newly loaded, lower
-``L`` seals at its next visit.
+``L`` seals at its next visit. The bank compares the next visit's counter with ``L`` one
+cycle ahead and corrects the result for an append to that slot in between, so a new ``L``
+counts from the visit after next.
 
 Duplicate window
 ----------------
