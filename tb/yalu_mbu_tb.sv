@@ -718,6 +718,7 @@ module yalu_mbu_tb;
     expect_counter(ADDR_UNIT_COUNTERS + 2, model.list_errors, "list errors");
     expect_counter(ADDR_UNIT_COUNTERS + 3, model.batches, "egress batches");
     expect_counter(ADDR_UNIT_COUNTERS + 4, model.beats, "egress beats");
+    expect_counter(ADDR_UNIT_COUNTERS + 5, 0, "egress idle cycles");
     stall_total = 0;
     for (int b = 0; b < 8; b++) begin
       logic [15:0] base;
@@ -862,6 +863,12 @@ module yalu_mbu_tb;
     real bank_rate;
     logic [31:0] idle;
     logic [63:0] stream [32][16];
+    logic [63:0] slot_entry [32];
+    longint slot_handshake [32];
+    longint first_gap [NUM_ENDPOINTS];
+    longint start_cycle;
+    int first_count [5] = '{8, 3, 3, 8, 3};
+    int second_count [5] = '{3, 8, 0, 3, 8};
     int seen [NUM_ENDPOINTS];
     int earlier;
     logic [127:0] data;
@@ -945,6 +952,118 @@ module yalu_mbu_tb;
       seen[endpoint]++;
     end
     for (int e = 0; e < NUM_ENDPOINTS; e++) check(seen[e] == 2, $sformatf("endpoint %0d got %0d batches", e, seen[e]));
+
+    // one aged batch in every slot while the egress is held, then offered round robin in slot order
+    set_age_limit(32'h0020);
+    ready_percent = 0;
+    earlier = batch_log.size();
+    for (int g = 0; g < GROUPS; g++) send(make_update(groups[g]));
+    wait_sent(400);
+    tick(150);
+    drain("aged batch in every slot");
+    check(batch_log.size() == earlier + NUM_ENDPOINTS,
+          $sformatf("%0d batches for one update to every endpoint", batch_log.size() - earlier));
+    for (int b = 0; b < 8; b++) begin
+      int order[$];
+      int descents;
+      for (int i = earlier; i < batch_log.size(); i++) if (batch_log[i].endpoint % 8 == b) order.push_back(batch_log[i].endpoint / 8);
+      // The first three can be picked before every slot has sealed
+      descents = 0;
+      for (int i = 4; i < order.size(); i++) if (order[i] < order[i - 1]) descents++;
+      if (b == 0) info($sformatf("bank 0 sent the aged batches of slots %p", order));
+      check(order.size() == 32 && descents <= 1, $sformatf("bank %0d sent its aged batches in slot order %p, not round robin", b, order));
+    end
+
+    // the age seal window of every slot of every bank with L = 2, then the same schedule with a second append
+    // 31 cycles after the first, which joins the batch and leaves its seal where it was
+    set_age_limit(32'h0040);
+    for (int pass = 0; pass < 2; pass++) begin
+      longint start;
+      earlier = batch_log.size();
+      start = residue_cycle(cycle + 8, 0);
+      for (int g = 0; g < GROUPS; g++) begin
+        data = make_update(groups[g]);
+        slot_entry[g] = entry_of(data);
+        slot_handshake[g] = start + 48 * g;
+        send(data, slot_handshake[g]);
+        if (pass == 1) send(make_update(groups[g]), slot_handshake[g] + 31);
+        wait_sent(200);
+        check(last_handshake_cycle == slot_handshake[g] + (pass == 1 ? 31 : 0), "idle unit delayed an update of the age window");
+      end
+      drain("age window of every slot");
+      check(batch_log.size() == earlier + NUM_ENDPOINTS, $sformatf("%0d batches for one line to every slot", batch_log.size() - earlier));
+      for (int i = earlier; i < batch_log.size(); i++) begin
+        int endpoint;
+        longint gap;
+        endpoint = batch_log[i].endpoint;
+        gap = batch_log[i].first_cycle - slot_handshake[endpoint / 8];
+        if (pass == 0) begin
+          // Eight banks can seal the same slot together, so a first beat may wait for the others' beats
+          check(batch_log[i].size == 1 && batch_log[i].aged && batch_log[i].entries[0] == slot_entry[endpoint / 8]
+                && gap > APPEND_LATENCY + 32 * 2 - 31 && gap <= APPEND_LATENCY + 32 * 2 + AGE_OUTPUT_SLACK + 8,
+                $sformatf("endpoint %0d, L 2: single update came out %0d cycles after its handshake as %0d entries, aged %0d (the seal must fall %0d to %0d cycles after the append)",
+                          endpoint, gap, batch_log[i].size, batch_log[i].aged, 32 * 2 - 31, 32 * 2));
+          first_gap[endpoint] = gap;
+        end else begin
+          // A restarted age would move the seal a whole visit later, while the wait for the other banks' beats
+          // can differ between the passes by up to eight beats
+          check(batch_log[i].size == 2 && batch_log[i].aged && gap >= first_gap[endpoint] - 15 && gap <= first_gap[endpoint] + 15,
+                $sformatf("endpoint %0d, L 2: with a second append 31 cycles later the batch came out after %0d cycles as %0d entries, a single update after %0d (the age runs from the first append)",
+                          endpoint, gap, batch_log[i].size, first_gap[endpoint]));
+        end
+      end
+    end
+
+    // both buffers of every slot sealed while the egress is held, one full and one aged, in either order and
+    // starting from either buffer
+    for (int variant = 0; variant < 5; variant++) begin
+      ready_percent = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int k = 0; k < first_count[variant]; k++) send(make_update(groups[g]));
+      end
+      wait_sent(400);
+      tick(first_count[variant] < 8 ? 100 : 0);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int k = 0; k < second_count[variant]; k++) send(make_update(groups[g]));
+      end
+      wait_sent(400);
+      tick(100);
+      drain("full and aged batch held in one slot");
+    end
+
+    // every slot's age count saturates, so after more than 256 visits with L = 0 the longest limit seals them all
+    set_age_limit(32'h0000);
+    earlier = batch_log.size();
+    for (int g = 0; g < GROUPS; g++) send(make_update(groups[g]));
+    wait_sent(400);
+    tick(256 * 32 + 100);
+    check(batch_log.size() == earlier, "a batch left with L = 0 before it was full");
+    set_age_limit(32'h1FE0);
+    start_cycle = cycle;
+    while (batch_log.size() < earlier + NUM_ENDPOINTS && cycle <= start_cycle + 32 + AGE_OUTPUT_SLACK + 2 * NUM_ENDPOINTS) tick();
+    check(batch_log.size() == earlier + NUM_ENDPOINTS,
+          $sformatf("%0d of %0d slots filling for more than 256 visits with L = 0 sealed soon after L = 255 was loaded, so the others' age counts did not saturate",
+                    batch_log.size() - earlier, NUM_ENDPOINTS));
+    set_age_limit(32'h0040);
+
+    // aged batches of five entries in both buffers of every slot, then both buffers filled again
+    for (int round = 0; round < 2; round++) begin
+      earlier = batch_log.size();
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int k = 0; k < 5; k++) send(make_update(groups[g]));
+      end
+      drain("aged batches of five");
+      for (int i = earlier; i < batch_log.size(); i++) begin
+        check(batch_log[i].size == 5 && batch_log[i].aged,
+              $sformatf("endpoint %0d: five updates in five cycles left as %0d entries, aged %0d", batch_log[i].endpoint,
+                        batch_log[i].size, batch_log[i].aged));
+      end
+    end
+    set_age_limit(32'h0000);
+    for (int k = 0; k < 16; k++) begin
+      for (int g = 0; g < GROUPS; g++) send(make_update(groups[g]));
+    end
+    drain("full batches after aged ones");
 
     // one slot at a time, one append every three cycles: the active buffer flips back without a stall
     offer_gap = 2;
@@ -1322,7 +1441,7 @@ module yalu_mbu_tb;
   endtask
 
   task automatic test_age();
-    localparam int STALL_HOLD = 600;
+    localparam int STALL_HOLD = 66000;            // the stall counter passes 2^16
     logic [31:0] stalls;
     logic [63:0] stream [64];
     int target;
@@ -1332,7 +1451,10 @@ module yalu_mbu_tb;
     longint second_minimum_gap;
     longint gap;
     longint h;
+    longint read_start;
+    longint read_end;
     int earlier;
+    int bank_early [8];
     logic [127:0] data;
     logic [127:0] last_data;
     batch_t batch;
@@ -1358,6 +1480,7 @@ module yalu_mbu_tb;
     // the same span in every bank
     for (int b = 0; b < 8; b++) begin
       age_sweep('h028 + b, endpoint_of((9 + 5 * b) % 32, b), second_early, second_minimum_gap);
+      bank_early[b] = second_early;
       check(second_minimum_gap == minimum_gap,
             $sformatf("bank %0d: earliest gap %0d differs from endpoint %0d earliest gap %0d", b, second_minimum_gap, target,
                       minimum_gap));
@@ -1438,6 +1561,17 @@ module yalu_mbu_tb;
     batch = batch_log[earlier];
     check(batch.size == 8 && !batch.aged, $sformatf("L = 0: batch of %0d entries, aged %0d", batch.size, batch.aged));
 
+    // the age count saturates, so after more than 256 visits with L = 0 the longest limit seals at the next visit
+    earlier = batch_log.size();
+    send_and_settle(make_update('h021), 256 * 32 + 100);
+    check(batch_log.size() == earlier, "a batch left with L = 0 before it was full");
+    set_age_limit(32'h1FE0);
+    h = cycle;
+    while (batch_log.size() == earlier && cycle <= h + 32 + AGE_OUTPUT_SLACK) tick();
+    check(batch_log.size() == earlier + 1 && batch_log[earlier].size == 1 && batch_log[earlier].aged,
+          $sformatf("a buffer filling for %0d visits with L = 0 did not seal within a visit of L = 255, so its age count did not saturate",
+                    (256 * 32 + 100) / 32));
+
     set_age_limit(32'h0020);
     drain("age");
     check_counters(STALLS_NONE);
@@ -1452,7 +1586,29 @@ module yalu_mbu_tb;
       send(data);
     end
     wait_sent(400);
-    tick(STALL_HOLD);
+    tick(50);
+
+    // Each read samples the count in one cycle of its access, so two reads of the held stall differ by at least
+    // the cycles between the accesses and at most the cycles from the first start to the second end
+    h = cycle + STALL_HOLD - 50;
+    read_start = cycle;
+    read_counter(ADDR_BANK_COUNTERS + 16'(8 * (target % 8) + 4), stalls);
+    read_end = cycle;
+    while (cycle < h) begin
+      logic [31:0] previous;
+      longint previous_start;
+      longint previous_end;
+      previous = stalls;
+      previous_start = read_start;
+      previous_end = read_end;
+      read_start = cycle;
+      read_counter(ADDR_BANK_COUNTERS + 16'(8 * (target % 8) + 4), stalls);
+      read_end = cycle;
+      check(longint'(stalls) - longint'(previous) >= read_start - previous_end
+            && longint'(stalls) - longint'(previous) <= read_end - previous_start,
+            $sformatf("stall count went from %0d to %0d between reads %0d to %0d cycles apart while the grant was held",
+                      previous, stalls, read_start - previous_end, read_end - previous_start));
+    end
     ready_percent = 100;
     drain("age stall");
 
@@ -1472,6 +1628,81 @@ module yalu_mbu_tb;
     check(stalls >= STALL_HOLD - 10 && stalls <= STALL_HOLD + 150,
           $sformatf("%0d stall cycles counted while one slot waited about %0d cycles", stalls, STALL_HOLD));
     check_counters(STALLS_IGNORED);
+
+    // slot 24 of bank 3 ages beside slot 9, which takes one update a cycle
+    age_beside_hot_slot('h021, target, 'h028 + target % 8, endpoint_of((9 + 5 * (target % 8)) % 32, target % 8),
+                        bank_early[target % 8]);
+    check_counters(STALLS_IGNORED);
+  endtask
+
+  // A single update ages in one slot while another slot of the same bank is kept at least half full or blocked
+  task automatic age_beside_hot_slot(int hot_group, int hot_endpoint, int aged_group, int aged_endpoint, int residue);
+    localparam int LIMIT = 4;
+    localparam int OFFER_BOUND = 128;         // offers of the bank before a sealed batch is offered, at most
+    localparam int OFFER_CYCLES = 16;
+    localparam int AHEAD_BATCHES = 4;
+    localparam int TWO_SLOT_OFFERS = 7;
+    logic [127:0] data;
+    logic [31:0] stalls_start;
+    logic [31:0] stalls_end;
+    longint h;
+    longint seal;
+    longint deadline;
+    int earlier;
+    int next;
+    int found;
+    int hot_batches;
+    batch_t batch;
+
+    set_age_limit(32'(32 * LIMIT));
+    read_counter(ADDR_BANK_COUNTERS + 16'(8 * (aged_endpoint % 8) + 4), stalls_start);
+    earlier = batch_log.size();
+    data = make_update(aged_group);
+    h = residue_cycle(cycle + 4, residue);
+    send_at(data, h);
+    feed_groups = '{hot_group};
+    feed_in_order = 1'b1;
+    feed_position = 0;
+    feeding = 1'b1;
+
+    // At this residue the age seal falls at the first edge of its window. At most four hot batches are ahead of
+    // the aged one then (on offer, in the engine's two buffers, in the output stage), and every later offer of
+    // the bank ends within 16 cycles. The hot slot writes its two macros in turn, so a drain issues its four
+    // reads per macro within 8 cycles, and the offer, the registered take and the take edge add three more.
+    seal = h + APPEND_LATENCY + 32 * LIMIT - 31;
+    deadline = seal + (AHEAD_BATCHES + OFFER_BOUND) * OFFER_CYCLES + AGE_OUTPUT_SLACK;
+    found = -1;
+    hot_batches = 0;
+    next = earlier;
+    while (found < 0 && cycle <= deadline) begin
+      tick();
+      while (found < 0 && next < batch_log.size()) begin
+        if (batch_log[next].endpoint == aged_endpoint) found = next;
+        else if (batch_log[next].endpoint == hot_endpoint && batch_log[next].first_cycle > seal) hot_batches++;
+        next++;
+      end
+    end
+    feeding = 1'b0;
+    if (found < 0) begin
+      fail($sformatf("aged batch of endpoint %0d not out %0d cycles after its seal at edge %0d, while endpoint %0d in the same bank took one update a cycle and sent %0d batches (bound: %0d offers of the bank)",
+                     aged_endpoint, deadline - seal, seal, hot_endpoint, hot_batches, OFFER_BOUND));
+      return;
+    end
+    batch = batch_log[found];
+    info($sformatf("aged batch of endpoint %0d out %0d cycles after its seal, behind %0d batches of endpoint %0d",
+                   aged_endpoint, batch.first_cycle - seal, hot_batches, hot_endpoint));
+    check(batch.size == 1 && batch.aged && batch.entries[0] == entry_of(data),
+          $sformatf("single update to endpoint %0d beside a hot slot came out as %0d entries, aged %0d", aged_endpoint,
+                    batch.size, batch.aged));
+
+    // With two slots holding sealed batches the second fair offer reaches the aged slot, so at most seven hot
+    // offers come first
+    check(hot_batches <= AHEAD_BATCHES + TWO_SLOT_OFFERS,
+          $sformatf("aged batch of endpoint %0d left behind %0d batches of endpoint %0d, more than %0d committed and %0d offers of the other slot",
+                    aged_endpoint, hot_batches, hot_endpoint, AHEAD_BATCHES, TWO_SLOT_OFFERS));
+    read_counter(ADDR_BANK_COUNTERS + 16'(8 * (aged_endpoint % 8) + 4), stalls_end);
+    check(stalls_end != stalls_start, $sformatf("endpoint %0d never stalled, so its slot was not kept busy", hot_endpoint));
+    drain("aged batch beside a hot slot");
   endtask
 
   // ERRORS
@@ -1923,6 +2154,20 @@ module yalu_mbu_tb;
     set_control(1);
     drain("base change");
     expect_read(ADDR_GROUP_BASE, 32'(new_base), "GROUP_BASE after traffic");
+
+    // base write with the ingress open: the core holds the new base once reg_ack rises
+    old_base = new_base;
+    new_base = old_base ^ 15'(1 + random_below(32767));
+    fork
+      set_group_base(new_base);
+      begin
+        wait (reg_ack === 1'b1);
+        model.group_base = new_base;
+        window = new_base;
+        for (int k = 0; k < 16; k++) send(make_update_in(new_base, k % 2 == 0 ? 'h033 : 'h034));
+      end
+    join
+    drain("base write with the ingress open");
 
     // the reserved small-batch bit changes nothing
     set_control(32'h3);

@@ -6,6 +6,7 @@ const
   APPEND_SLOTS: NUM_SLOTS;      -- slots that receive appends
   READ_HOLD: false;             -- write register holds drain reads
   OTHER_BANK: false;            -- bank 1 offers batches
+  PRIORITY_RUN: 3;              -- priority offers in a row before a fair offer
 
 type
   slot_t: 0..NUM_SLOTS-1;
@@ -18,6 +19,7 @@ type
   word_t: 0..(BATCH_ENTRIES-1)/2;
   reads_t: 0..(BATCH_ENTRIES+1)/2;
   bank_t: 0..1;
+  run_t: 0..PRIORITY_RUN;
 
   buffer_state_t: enum {FREE, FILL, SEALED, DRAIN};
   engine_state_t: enum {IDLE, TAKING, LOADING, HELD};
@@ -83,7 +85,9 @@ var
   full: array[slot_t] of array[buffer_t] of array[index_t] of boolean;
   write_valid: boolean;
   write_macro: macro_t;
-  priority: array[slot_t] of boolean;
+  priority: array[slot_t] of boolean;       -- round-robin mask of the priority offers
+  fair_priority: array[slot_t] of boolean;  -- round-robin mask of the fair offers
+  priority_run: run_t;
   batch: batch_r;
   drain: drain_r;
   pending: array[macro_t] of entry_r;
@@ -183,8 +187,10 @@ begin
       end;
     end;
     priority[s] := true;
+    fair_priority[s] := true;
     undefine first_sealed[s];
   end;
+  priority_run := 0;
   later := 0;
   undefine take_dest;
   write_valid := false;
@@ -245,7 +251,9 @@ var
   seal_age: boolean;
   idle_age: boolean;
   any_urgent: boolean;
+  fair_offer: boolean;
   request: array[slot_t] of boolean;
+  mask: array[slot_t] of boolean;
   offer_any: boolean;
   take: boolean;
   issue: array[macro_t] of boolean;
@@ -291,11 +299,14 @@ begin
 
   -- BANK 0 OFFER
   any_urgent := exists t: slot_t do is_urgent(t) end;
+  fair_offer := priority_run = PRIORITY_RUN | !any_urgent;
   for t: slot_t do
-    if any_urgent then
-      request[t] := is_urgent(t);
-    else
+    if fair_offer then
       request[t] := has_sealed(t);
+      mask[t] := fair_priority[t];
+    else
+      request[t] := is_urgent(t);
+      mask[t] := priority[t];
     endif;
   end;
   offer_any := exists t: slot_t do request[t] end;
@@ -316,10 +327,10 @@ begin
 
   offer_load := offer_any & !batch.valid & (!drain.active | last_read);
   if offer_load then
-    masked_any := exists t: slot_t do request[t] & priority[t] end;
+    masked_any := exists t: slot_t do request[t] & mask[t] end;
     found := false;
     for t: slot_t do
-      if !found & request[t] & (priority[t] | !masked_any) then
+      if !found & request[t] & (mask[t] | !masked_any) then
         winner := t;
         found := true;
       endif;
@@ -666,10 +677,16 @@ begin
     batch.count := offer_count;
     batch.aged := offer_aged;
   endif;
-  if offer_load then
+  if offer_load & fair_offer then
+    for t: slot_t do
+      fair_priority[t] := t > winner;
+    end;
+    priority_run := 0;
+  elsif offer_load then
     for t: slot_t do
       priority[t] := t > winner;
     end;
+    priority_run := priority_run + 1;
   endif;
   write_valid := READ_HOLD & append;
   if write_valid then

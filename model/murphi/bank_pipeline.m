@@ -6,6 +6,8 @@ const
   WINDOW_ENTRIES: 1;
   NUM_TAGS: 2;
   WAIT_CHECK: false;
+  PRIORITY_RUN: 3;              -- priority offers in a row before a fair offer
+  WAIT_BOUND: (PRIORITY_RUN + 1) * (NUM_SLOTS - 1) + PRIORITY_RUN;
 
 type
   slot_t: 0..NUM_SLOTS-1;
@@ -19,6 +21,7 @@ type
   reads_t: 0..(BATCH_ENTRIES+1)/2;
   window_t: 0..WINDOW_ENTRIES-1;
   turn_t: 0..1;
+  run_t: 0..PRIORITY_RUN;
 
   buffer_state_t: enum {FREE, FILL, SEALED, DRAIN};
 
@@ -87,7 +90,9 @@ var
   window: array[window_t] of window_r;
   visit_slot: slot_t;
   write: write_r;
-  priority: array[slot_t] of boolean;   -- round-robin mask of the offer arbiter
+  priority: array[slot_t] of boolean;   -- round-robin mask of the priority offers
+  fair_priority: array[slot_t] of boolean;  -- round-robin mask of the fair offers
+  priority_run: run_t;
   batch: batch_r;
   batch_take: boolean;                   -- egress register
   drain: drain_r;
@@ -99,7 +104,7 @@ var
   first_sealed: array[slot_t] of buffer_t;  -- defined while both buffers are sealed
   take_turn: turn_t;
   expect: array[turn_t] of array[index_t] of boolean;
-  passed: array[slot_t] of 0..NUM_SLOTS;    -- offers of other slots while this one waits
+  passed: array[slot_t] of 0..WAIT_BOUND + 1;  -- offers of other slots while this one waits
 
 -- FUNCTIONS
 function is_busy(state: buffer_state_t): boolean;
@@ -163,9 +168,11 @@ begin
       end;
     end;
     priority[s] := true;
+    fair_priority[s] := true;
     undefine first_sealed[s];
     passed[s] := 0;
   end;
+  priority_run := 0;
   undefine grant;
   grant.valid := false;
   for w: window_t do
@@ -218,6 +225,8 @@ var
   idle_age_seal: boolean;
   request: array[slot_t] of boolean;
   any_urgent: boolean;
+  fair_offer: boolean;
+  mask: array[slot_t] of boolean;
   offer_any: boolean;
   take: boolean;
   written: array[macro_t] of boolean;
@@ -260,12 +269,17 @@ begin
   idle_age_seal := age_reached & !(append & grant.slot = visit_slot);
 
   -- SEALED BATCH OFFER
+  -- After PRIORITY_RUN offers to urgent slots, and whenever no slot is urgent, the
+  -- offer goes round robin over every slot with a sealed buffer on its own mask
   any_urgent := exists t: slot_t do is_urgent(t) end;
+  fair_offer := priority_run = PRIORITY_RUN | !any_urgent;
   for t: slot_t do
-    if any_urgent then
-      request[t] := is_urgent(t);
-    else
+    if fair_offer then
       request[t] := has_sealed(t);
+      mask[t] := fair_priority[t];
+    else
+      request[t] := is_urgent(t);
+      mask[t] := priority[t];
     endif;
   end;
   offer_any := exists t: slot_t do request[t] end;
@@ -289,10 +303,10 @@ begin
   -- The next batch is offered once every read of the current one is issued
   offer_load := offer_any & !batch.valid & (!drain.active | last_read);
   if offer_load then
-    masked_any := exists t: slot_t do request[t] & priority[t] end;
+    masked_any := exists t: slot_t do request[t] & mask[t] end;
     picked := false;
     for t: slot_t do
-      if !picked & request[t] & (priority[t] | !masked_any) then
+      if !picked & request[t] & (mask[t] | !masked_any) then
         winner := t;
         picked := true;
       endif;
@@ -346,15 +360,16 @@ begin
     end;
   endif;
 
-  -- Round robin lets every other slot pass a waiting slot at most once
+  -- Every other slot passes a waiting slot at most once by a fair offer, and at
+  -- most PRIORITY_RUN priority offers come before each fair one
   if WAIT_CHECK & offer_load then
     for t: slot_t do
       if t = winner | !has_sealed(t) then
         passed[t] := 0;
       else
         passed[t] := passed[t] + 1;
-        if passed[t] >= NUM_SLOTS then
-          error "sealed batch waited through more offers than round robin allows";
+        if passed[t] > WAIT_BOUND then
+          error "sealed batch waited through more offers than the fair offers allow";
         endif;
       endif;
     end;
@@ -422,6 +437,9 @@ begin
   endif;
   if offer_load & any_urgent & exists t: slot_t do has_sealed(t) & !request[t] end then
     cover "urgent slot picked ahead of another sealed slot" true;
+  endif;
+  if offer_load & fair_offer & any_urgent & !is_urgent(winner) then
+    cover "fair offer to a slot that is not urgent" true;
   endif;
   if take & seal & grant.slot = batch.slot then
     cover "take and seal in one slot" true;
@@ -554,10 +572,16 @@ begin
     batch.count := old[winner].buffers[offer_buffer].fill;
     batch.aged := old[winner].buffers[offer_buffer].aged;
   endif;
-  if offer_load then
+  if offer_load & fair_offer then
+    for t: slot_t do
+      fair_priority[t] := t > winner;
+    end;
+    priority_run := 0;
+  elsif offer_load then
     for t: slot_t do
       priority[t] := t > winner;
     end;
+    priority_run := priority_run + 1;
   endif;
   batch_take := take_in;
 
