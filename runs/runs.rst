@@ -98,3 +98,12 @@ routing.
      - 75 edges
      - not run
      - 39,205 with macros
+   * - R10 detailed route
+     - 1762de0
+     - detailed route, killed at 80% of the first pass (out of memory)
+     - 
+     - 
+     - 
+     - 
+     - 30,093 in the first pass when killed
+     - 

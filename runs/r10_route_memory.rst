@@ -1,0 +1,45 @@
+R10: detailed route stopped by the machine's memory
+===================================================
+
+Run: ``make route BUILD_DIR=build/flow2`` (eight threads) on the R09 global route, with the
+back-end scripts that commit 1762de0 holds. ``flow/back_config.tcl`` was edited while the
+run was going (comments, the form of the fill list and the pass limit), so its exact
+content at the start is not on record. Fill and decap cells were placed first (224,053
+instances). The router was killed by the kernel's out-of-memory handler
+after 37 minutes, at 44.4 GB of the machine's 47 GB, in its first pass.
+
+::
+
+  [INFO DRT-0194] Start detail routing.
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 10% with 0 violations.
+      elapsed time = 00:02:17, memory = 18564.11 (MB).
+      Completing 20% with 9865 violations.
+      elapsed time = 00:04:58, memory = 33307.68 (MB).
+      Completing 50% with 20468 violations.
+      elapsed time = 00:14:07, memory = 37038.73 (MB).
+      Completing 80% with 30093 violations.
+      elapsed time = 00:28:23, memory = 42294.43 (MB).
+  Out of memory: Killed process 13462 (openroad.bin) anon-rss:44420468kB
+
+A shake-out of the same scripts on the R05 database (152,000 cells after the tree) was
+stopped twice for memory: 41.2 GB at 40% of the first pass with eight threads, 34.5 GB at
+30% with four.
+
+Diagnosis
+---------
+
+The router's memory grows with the part of the die it has routed, not with its threads,
+so fewer threads only slow the growth. Pin access and track assignment took under 5 GB.
+The region query holds 6.08 million V1 shapes from the M1 and M2 rails of the power grid,
+which is the first suspect, followed by the fill and decap instances that go in before
+routing. Neither was measured apart. The violation count in a first pass is a running
+total and says nothing yet about convergence.
+
+Next
+----
+
+- Measure the router's memory on one bank's area with and without the M1 to M2 rail vias
+  and with fill placed after routing, then route the die in the configuration that fits.
+- A rerun with four threads was started from the same database while this record was
+  written; its outcome is not part of this record.
