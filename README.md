@@ -12,8 +12,8 @@ ASAP7 at 1.06 GHz (943 ps) with 21 SRAM macros; the NIC carries four instances.
 
 The design is **not signed off**. The RTL is frozen (commit a62c733) and the outline with
 it. The first full pass of the frozen netlist has reached the clock trees and global
-routing (run R09); detailed routing, the GDS and the full `signoff run` of that pass are
-described under "What is open".
+routing (run R09). Its detailed routing ran out of the machine's memory (R10), so the
+GDS and the full `signoff run` are still to come.
 
 ## Targets and measured results
 
@@ -53,8 +53,13 @@ height in `flow/config.tcl`, and CI runs coverage.
   clock gates' branches (283.6 ps of setup skew on core_clk), and the SRAM clock pins
   arrive up to 185 ps after the flops that feed them (R09).
 - Detailed routing was started with 75 global-route edges over capacity and the setup
-  misses open. The routed database, the GDS, the hand-off views and the full `signoff
-  run` are the next results; `signoff/pending` lists what sign-off has not passed.
+  misses open, and the kernel stopped it for memory at 44.4 GB, 80% into its first pass
+  (R10). There is therefore no routed database, GDS, set of hand-off views or full
+  `signoff run` yet. `signoff/pending` lists every sign-off check that this leaves open,
+  with the last figure of each.
+- The project's own checks have run on earlier stages only: the scan shift simulation of
+  all 16 chains and the SLVT share on the R05 placement, the channel usage on the R09
+  global route. Each fails on its bad cases.
 - The ECO revision has not been started.
 
 ## Use
