@@ -30,7 +30,8 @@ GDS and the full `signoff run` are still to come.
 | outline | about 1.6:1 | 369.8 x 231.1 um (1.600, frozen) | R08 floorplan |
 | keep-out, north-east | about a tenth | 64.4 x 131.8 um, 9.9% | R08 floorplan |
 | channel routing cells above 90% | at most 1% | 0.01% (M6 over the macros: 1.89% of cells) | R09, `make check-channels` |
-| SLVT share | at most 32% | 0.13% at placement (R05 database) | `make check-vt` |
+| SLVT share | at most 32% | 1.59% of cells after the clock trees and repair | R09 database, `make check-vt` |
+| scan chains | 16, shift through every chain | 15 core_clk chains of 1,739 to 1,740 flops and one reg_clk chain of 147 shift their patterns; only the reset synchronizers' flops are off the chains | R08 database, `make check-scan` |
 | static IR drop | at most 3% per rail | not run | |
 | register port, 250 MHz; scan shift, 100 MHz | met | constrained; not timed after routing | |
 
@@ -57,8 +58,8 @@ height in `flow/config.tcl`, and CI runs coverage.
   (R10). There is therefore no routed database, GDS, set of hand-off views or full
   `signoff run` yet. `signoff/pending` lists every sign-off check that this leaves open,
   with the last figure of each.
-- The project's own checks have run on earlier stages only: the scan shift simulation of
-  all 16 chains and the SLVT share on the R05 placement, the channel usage on the R09
+- The project's own checks have run on the stages that exist: the scan shift simulation
+  of all 16 chains on the R08 placement, the SLVT share and the channel usage on the R09
   global route. Each fails on its bad cases.
 - The ECO revision has not been started.
 
