@@ -41,5 +41,6 @@ Next
 
 - Measure the router's memory on one bank's area with and without the M1 to M2 rail vias
   and with fill placed after routing, then route the die in the configuration that fits.
-- A rerun with four threads was started from the same database while this record was
-  written; its outcome is not part of this record.
+- A rerun with four threads from the same database reached 17.7 GB at 10% of the first
+  pass (4 minutes) and 32.8 GB at 20% (10 minutes), the same as with eight threads. It was
+  stopped there, since it could not finish in the session.
