@@ -80,7 +80,9 @@ The status column says what has been run, and where. The bench runs are
        script swaps and stitches, and the don't-use is lifted.
      - netlist query after scan insertion, and scan shift simulation through every chain,
        including the one with the ECO's synchronizer
-     - scan swap and stitch in run R05; shift simulation not run yet
+     - ``make check-scan`` on the R08 placement: all 16 chains shift their patterns, and
+       only the four reset-synchronizer flops are off the chains; the ECO's synchronizer
+       does not exist yet
    * - R7
      - The seal compared the appended index for equality with ``LAST_ENTRY``. When the ECO's
        bit rose over a buffer of five entries, indices 5 to 7 never equalled 3, the index
