@@ -1,11 +1,22 @@
 # CLOCK TREE
-# LVT buffers, the flavour of the flops. The 5% derates act on the insertion delay, so
-# the tree takes a strong buffer and few levels: BUFx12 drives a leaf cluster of 30
-# registers over 50 um (the builder's choice here) in one stage, and the root takes
-# BUFx24 for the fan-out to the two bank columns. With the clock wires estimated on M5,
-# the 131,000-cell netlist got nine levels and 390 to 540 ps of insertion delay at SS.
-set cts_buffers {BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx24_ASAP7_75t_L
+# SLVT buffers: the 5% derates act on the insertion delay, so the tree takes a fast
+# flavour, a strong buffer and few levels. BUFx12 drives a leaf cluster of 30 registers
+# over 50 um (the builder's choice here) in one stage, and the root takes BUFx24 for the
+# fan-out to the two bank columns. With the clock wires estimated on M5, the 131,000-cell
+# netlist got eleven levels and a median insertion delay at the free registers of 459 ps
+# at SS in LVT, and 400 ps in SLVT.
+set cts_buffers {BUFx12_ASAP7_75t_SL}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+
+# Clock gate clones. A gate of 236 registers got two levels of buffers below it and was
+# clocked 130 ps ahead of them, which its enable path lost. Each gate's registers are
+# split into clusters of at most this size, each with a clone of the stronger gate.
+set gate_cluster_size 24
+set gate_clone_master ICGx4_ASAP7_75t_SL
+
+# Each gate is moved, after the tree is built, onto the tree net within this reach whose
+# arrival puts its registers' median on the free registers' median
+set gate_reach 30.0
 
 # Macro clock pins are taken off the tree builder's nets and hung on the nearest leaf of
 # the same branch afterwards. Only these buffers are walked to find the branch. Within

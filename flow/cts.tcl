@@ -24,6 +24,79 @@ puts "CTS [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 read_sdc $func_sdc
 
+# CLOCK GATE CLONES
+# Clusters are cut by location: the registers are sorted into columns by x, and each
+# column into runs by y.
+proc sink_clusters {sinks size} {
+  set count [llength $sinks]
+  set groups [expr {($count + $size - 1) / $size}]
+  set columns [expr {max(1, int(round(sqrt($groups))))}]
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] -> x y
+    lappend points [list $x $y $iterm]
+  }
+  set points [lsort -integer -index 0 $points]
+  set per_column [expr {($count + $columns - 1) / $columns}]
+  set clusters {}
+  for {set start 0} {$start < $count} {incr start $per_column} {
+    set column [lsort -integer -index 1 [lrange $points $start [expr {$start + $per_column - 1}]]]
+    set column_groups [expr {([llength $column] + $size - 1) / $size}]
+    set per_group [expr {([llength $column] + $column_groups - 1) / $column_groups}]
+    for {set first 0} {$first < [llength $column]} {incr first $per_group} {
+      lappend clusters [lrange $column $first [expr {$first + $per_group - 1}]]
+    }
+  }
+  return $clusters
+}
+
+# The first cluster keeps the gate itself. Each clone shares the gate's clock, enable and
+# test enable, and is placed at its cluster's centre for the legalizer to settle.
+set clone_master [[ord::get_db] findMaster $gate_clone_master]
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  set index 0
+  foreach cluster [sink_clusters $sinks $gate_cluster_size] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $cluster {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    if {$index == 0} {
+      set gate $inst
+      set net $gated_net
+      $gate swapMaster $clone_master
+    } else {
+      set gate [odb::dbInst_create $block $clone_master [$inst getName]_$index]
+      set net [odb::dbNet_create $block [$gated_net getName]_$index]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach point $cluster {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $gate setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $gate setPlacementStatus PLACED
+    lappend gate_nets [$net getName]
+    incr index
+  }
+}
+global_connect
+puts "CTS [llength $gate_nets] clock gates after cloning"
+
 # TREE
 # Clock gates are sinks of the tree above them, and each gated net gets a tree of its
 # own. The builder counts the delay of the tree under each gate into that sink, so gated
@@ -107,6 +180,84 @@ detailed_placement
 # are read again once the clocks propagate.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+source $func_sdc
+
+# GATES INTO THE TREE
+# The builder clocks each gate early by the delay of the small tree below it, but not by
+# the right amount: gated registers came out up to 90 ps before the free ones, and gates
+# over 200 ps before the registers that drive their enables. Each gate is moved onto the
+# tree net within gate_reach whose arrival puts the median of its registers on the free
+# registers' median.
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc pin_arrival {iterm} {
+  set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  if {$arrival eq "" || $arrival <= 0 || $arrival > 2000} {
+    return {}
+  }
+  return $arrival
+}
+
+set free_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$driver getMaster] getName]]} {
+    lappend free_arrivals {*}[pin_arrival $iterm]
+  }
+}
+set free_median [median $free_arrivals]
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match $cts_buffer_pattern [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set arrival [pin_arrival $output]
+  if {$arrival eq ""} continue
+  lassign [$output getAvgXY] -> x y
+  lappend taps [list $x $y $arrival $net]
+}
+
+set moved 0
+set reach [expr {$gate_reach * $dbu}]
+foreach name $gate_nets {
+  set net [$block findNet $name]
+  set gate [[$net getFirstOutput] getInst]
+  set clock_pin [$gate findITerm CLK]
+  set register_arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend register_arrivals {*}[pin_arrival $iterm]
+    }
+  }
+  set gate_arrival [pin_arrival $clock_pin]
+  if {![llength $register_arrivals] || $gate_arrival eq ""} {
+    error "CTS no clock arrival at $name or its gate"
+  }
+  set wanted [expr {$gate_arrival + $free_median - [median $register_arrivals]}]
+  lassign [$gate getLocation] gate_x gate_y
+  set best {}
+  foreach tap $taps {
+    lassign $tap x y arrival tap_net
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
+    set miss [expr {abs($arrival - $wanted)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $tap_net]
+    }
+  }
+  if {$best ne "" && [lindex $best 1] ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    incr moved
+  }
+}
+puts [format "CTS free registers' median arrival %.1f ps, %d of %d gates moved" $free_median $moved [llength $gate_nets]]
+estimate_parasitics -placement
 source $func_sdc
 
 report_clock_skew -setup -digits 1
