@@ -688,8 +688,20 @@ Model checking
 The bank's batch-buffer life cycle (append, seal by size or by age, drain, free, duplicate
 window) is checked in Murphi at two slots and two-entry buffers: one model of the messages
 between a bank and its egress engine, and one of the append pipeline cycle by cycle.
-``make model`` runs them outside CI. They have not been run yet. Their results, the
-decisions that they force and what each model leaves out belong in this section.
+``make model`` runs them outside CI in five runs, which took 3 min 43 s together with two
+verifier threads. Four runs find no error in ownership, data, order, deadlock or the wait
+of a sealed batch. The fifth holds the offer rule from before the fair offer and must
+fail on the wait bound, which it does.
+
+The models leave out what does not change the life cycle at this size. Slots are
+symmetric, so they are written for exactly two slots, and a slot's buffers are renumbered
+each cycle so that the active buffer is always buffer 0. The duplicate window has one
+entry and tags are kept as equal or not. Counterexample traces therefore show renumbered
+slots and buffers. The models' notes give each run's settings, state count and time.
+
+The models forced one change to the RTL. With urgent offers always first, a sealed
+batch of a slot that never became urgent could wait without bound. Every fourth offer
+is now a fair one, so a sealed batch is offered within 128 offers of its bank (R06).
 
 Figures from runs
 -----------------

@@ -1,16 +1,14 @@
 const
-  NUM_SLOTS: 2;
+  NUM_SLOTS: 2;                 -- the pick is written for one or two slots
   BATCH_ENTRIES: 2;
   LAST_ENTRY: 1;
   HALF_FILL: 1;                 -- fill[2] of the eight-entry buffer, scaled
-  APPEND_SLOTS: NUM_SLOTS;      -- slots that receive appends
   READ_HOLD: false;             -- write register holds drain reads
   OTHER_BANK: false;            -- bank 1 offers batches
   PRIORITY_RUN: 3;              -- priority offers in a row before a fair offer
 
 type
-  slot_t: 0..NUM_SLOTS-1;
-  slot_choice_t: 0..NUM_SLOTS;  -- last value stands for no slot
+  slot_t: scalarset(NUM_SLOTS);
   buffer_t: 0..1;
   index_t: 0..BATCH_ENTRIES-1;
   count_t: 0..BATCH_ENTRIES;
@@ -33,7 +31,7 @@ type
 
   slot_r: record
     active: buffer_t;
-    older: buffer_t;
+    older: buffer_t;            -- defined while both buffers are sealed
     buffers: array[buffer_t] of batch_buffer_r;
   end;
 
@@ -85,8 +83,8 @@ var
   full: array[slot_t] of array[buffer_t] of array[index_t] of boolean;
   write_valid: boolean;
   write_macro: macro_t;
-  priority: array[slot_t] of boolean;       -- round-robin mask of the priority offers
-  fair_priority: array[slot_t] of boolean;  -- round-robin mask of the fair offers
+  priority_last: slot_t;        -- last slot of a priority offer
+  fair_last: slot_t;            -- last slot of a fair offer
   priority_run: run_t;
   batch: batch_r;
   drain: drain_r;
@@ -99,7 +97,7 @@ var
 
   batch_take: array[bank_t] of boolean;
   last_bank: bank_t;
-  younger_buffer: buffer_t;
+  younger_buffer: buffer_t;     -- defined while both buffers are in use
   arrival: array[bank_t] of array[macro_t] of entry_r;
   engine: array[buffer_t] of engine_buffer_r;
   picked: boolean;              -- pick_valid naming a buffer of this engine
@@ -108,7 +106,7 @@ var
   -- CHECK ONLY
   first_sealed: array[slot_t] of buffer_t;  -- defined while both buffers are sealed
   take_dest: array[bank_t] of buffer_t;     -- defined while batch_take is high
-  later: buffer_t;                           -- engine buffer taken last
+  later: buffer_t;                           -- engine buffer taken last, copy of younger_buffer
 
 -- FUNCTIONS
 function is_busy(state: buffer_state_t): boolean;
@@ -139,6 +137,34 @@ begin
   return slots[s].buffers[slots[s].active].state = FILL;
 end;
 
+-- The two buffers of a slot are interchangeable, so a slot is stored with its
+-- active buffer as buffer 0. This merges states that differ only in buffer numbers.
+procedure put_active_first(s: slot_t);
+var
+  b: batch_buffer_r;
+  f: array[index_t] of boolean;
+begin
+  if slots[s].active != 0 then
+    b := slots[s].buffers[0];
+    slots[s].buffers[0] := slots[s].buffers[1];
+    slots[s].buffers[1] := b;
+    f := full[s][0];
+    full[s][0] := full[s][1];
+    full[s][1] := f;
+    slots[s].active := 0;
+    if slots[s].buffers[0].state = SEALED & slots[s].buffers[1].state = SEALED then
+      slots[s].older := 1 - slots[s].older;
+      first_sealed[s] := 1 - first_sealed[s];
+    endif;
+    if batch.valid & batch.slot = s then
+      batch.buffer := 1 - batch.buffer;
+    endif;
+    if drain.active & drain.slot = s then
+      drain.buffer := 1 - drain.buffer;
+    endif;
+  endif;
+end;
+
 function complete(u: buffer_t): boolean;
 begin
   return forall k: index_t do k >= engine[u].count | engine[u].arrived[k] end;
@@ -157,6 +183,8 @@ begin
   e.valid := false;
 end;
 
+-- The RTL also writes the order bit when the other buffer is not sealed, but that
+-- value is never read
 procedure seal(s: slot_t; aged: boolean);
 var u: buffer_t;
 begin
@@ -166,8 +194,6 @@ begin
   if slots[s].buffers[1 - u].state = SEALED then
     slots[s].older := 1 - u;
     first_sealed[s] := 1 - u;
-  else
-    slots[s].older := u;
   endif;
   slots[s].active := 1 - u;
 end;
@@ -177,7 +203,7 @@ startstate
 begin
   for s: slot_t do
     slots[s].active := 0;
-    slots[s].older := 0;
+    undefine slots[s].older;
     for u: buffer_t do
       slots[s].buffers[u].state := FREE;
       slots[s].buffers[u].fill := 0;
@@ -186,12 +212,11 @@ begin
         full[s][u][k] := false;
       end;
     end;
-    priority[s] := true;
-    fair_priority[s] := true;
     undefine first_sealed[s];
+    priority_last := s;
+    fair_last := s;
   end;
   priority_run := 0;
-  later := 0;
   undefine take_dest;
   write_valid := false;
   undefine write_macro;
@@ -215,7 +240,8 @@ begin
     batch_take[b] := false;
   end;
   last_bank := 0;
-  younger_buffer := 0;
+  undefine younger_buffer;
+  undefine later;
   for u: buffer_t do
     undefine engine[u];
     engine[u].state := IDLE;
@@ -228,13 +254,17 @@ end;
 -- Inputs of a cycle: an append to a slot, an age seal of a filling slot,
 -- bank 1's next offer and its write-register hold, the output stage's move of
 -- the batch it picked from this engine, and whether the output stage serves
--- other engines while one buffer here is complete and the other is in use.
-ruleset append_slot: slot_choice_t; age_slot: slot_choice_t;
+-- other engines while one buffer here is complete and the other is in use. A
+-- cycle without an append or age seal names the slot of the last priority
+-- offer, so that it fires once.
+ruleset append_slot: slot_t; append_on: boolean; age_slot: slot_t; age_on: boolean;
         other_offer: count_t; other_hold: macro_choice_t;
         send: boolean; wait: boolean do
 rule "cycle"
-  (append_slot < NUM_SLOTS -> append_slot < APPEND_SLOTS & !stalled(append_slot))
-  & (age_slot < NUM_SLOTS -> filling(age_slot))
+  (append_on -> !stalled(append_slot))
+  & (!append_on -> append_slot = priority_last)
+  & (age_on -> filling(age_slot))
+  & (!age_on -> age_slot = priority_last)
   & (other_offer > 0 -> OTHER_BANK & !other.valid & (!other.active | other_last_read(other_hold)))
   & (other_hold < 2 -> READ_HOLD & other.active & other.left[other_hold] != 0)
   & (send -> picked)
@@ -253,13 +283,12 @@ var
   any_urgent: boolean;
   fair_offer: boolean;
   request: array[slot_t] of boolean;
-  mask: array[slot_t] of boolean;
+  last: slot_t;
   offer_any: boolean;
   take: boolean;
   issue: array[macro_t] of boolean;
   last_read: boolean;
   offer_load: boolean;
-  masked_any: boolean;
   found: boolean;
   winner: slot_t;
   offer_buffer: buffer_t;
@@ -286,16 +315,16 @@ var
   u: buffer_t;
 begin
   -- BANK 0 APPEND AND AGE SEAL
-  append := append_slot < NUM_SLOTS;
+  append := append_on;
   seal_full := false;
   seal_age := false;
   if append then
     append_buffer := slots[append_slot].active;
     append_index := slots[append_slot].buffers[append_buffer].fill;
     seal_full := append_index >= LAST_ENTRY;
-    seal_age := age_slot = append_slot;
+    seal_age := age_on & age_slot = append_slot;
   endif;
-  idle_age := age_slot < NUM_SLOTS & !(append & age_slot = append_slot);
+  idle_age := age_on & !(append & age_slot = append_slot);
 
   -- BANK 0 OFFER
   any_urgent := exists t: slot_t do is_urgent(t) end;
@@ -303,12 +332,15 @@ begin
   for t: slot_t do
     if fair_offer then
       request[t] := has_sealed(t);
-      mask[t] := fair_priority[t];
     else
       request[t] := is_urgent(t);
-      mask[t] := priority[t];
     endif;
   end;
+  if fair_offer then
+    last := fair_last;
+  else
+    last := priority_last;
+  endif;
   offer_any := exists t: slot_t do request[t] end;
   take := batch.valid & batch_take[0];
 
@@ -326,15 +358,19 @@ begin
   endif;
 
   offer_load := offer_any & !batch.valid & (!drain.active | last_read);
+  -- Round robin of at most two slots, the slot of the last offer of the same kind
+  -- comes second
   if offer_load then
-    masked_any := exists t: slot_t do request[t] & mask[t] end;
     found := false;
     for t: slot_t do
-      if !found & request[t] & (mask[t] | !masked_any) then
+      if request[t] & t != last then
         winner := t;
         found := true;
       endif;
     end;
+    if !found then
+      winner := last;
+    endif;
     if slots[winner].buffers[0].state = SEALED & slots[winner].buffers[1].state = SEALED then
       offer_buffer := slots[winner].older;
     elsif slots[winner].buffers[1].state = SEALED then
@@ -566,6 +602,9 @@ begin
         engine[v].bank := take_bank;
       elsif engine[v].state = LOADING & picking & pick_buffer = v then
         engine[v].state := HELD;
+        undefine engine[v].count;
+        undefine engine[v].aged;
+        undefine engine[v].arrived;
       elsif engine[v].state = HELD & send & picked_buffer = v then
         undefine engine[v];
         engine[v].state := IDLE;
@@ -587,6 +626,10 @@ begin
     last_bank := take_bank;
     younger_buffer := allocate;
     later := allocate;
+  endif;
+  if engine[0].state = IDLE | engine[1].state = IDLE then
+    undefine younger_buffer;
+    undefine later;
   endif;
 
   for b: bank_t do
@@ -628,6 +671,7 @@ begin
     slots[s].buffers[u].state := DRAIN;
     undefine slots[s].buffers[u].fill;
     undefine slots[s].buffers[u].aged;
+    undefine slots[s].older;
   endif;
   if last_read then
     s := drain.slot;
@@ -678,14 +722,10 @@ begin
     batch.aged := offer_aged;
   endif;
   if offer_load & fair_offer then
-    for t: slot_t do
-      fair_priority[t] := t > winner;
-    end;
+    fair_last := winner;
     priority_run := 0;
   elsif offer_load then
-    for t: slot_t do
-      priority[t] := t > winner;
-    end;
+    priority_last := winner;
     priority_run := priority_run + 1;
   endif;
   write_valid := READ_HOLD & append;
@@ -747,6 +787,11 @@ begin
     if take_any & take_bank = b then
       take_dest[b] := allocate;
     endif;
+  end;
+
+  -- SLOT ORDER
+  for t: slot_t do
+    put_active_first(t);
   end;
 end;
 end;

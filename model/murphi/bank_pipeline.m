@@ -1,26 +1,21 @@
 const
-  NUM_SLOTS: 2;
+  NUM_SLOTS: 2;                 -- the pick and the age visit are written for two slots
   BATCH_ENTRIES: 2;
   LAST_ENTRY: 1;
   HALF_FILL: 1;                 -- fill[2] of the eight-entry buffer, scaled
-  WINDOW_ENTRIES: 1;
-  NUM_TAGS: 2;
   WAIT_CHECK: false;
   PRIORITY_RUN: 3;              -- priority offers in a row before a fair offer
   WAIT_BOUND: (PRIORITY_RUN + 1) * (NUM_SLOTS - 1) + PRIORITY_RUN;
 
 type
-  slot_t: 0..NUM_SLOTS-1;
-  grant_choice_t: 0..NUM_SLOTS*NUM_TAGS;  -- last value stands for no new grant
-  tag_t: 0..NUM_TAGS-1;
+  slot_t: scalarset(NUM_SLOTS);
   buffer_t: 0..1;
   index_t: 0..BATCH_ENTRIES-1;
   count_t: 0..BATCH_ENTRIES;
   macro_t: 0..1;
   word_t: 0..(BATCH_ENTRIES-1)/2;
   reads_t: 0..(BATCH_ENTRIES+1)/2;
-  window_t: 0..WINDOW_ENTRIES-1;
-  turn_t: 0..1;
+  turn_t: enum {NEWEST, PREVIOUS};    -- taken batch, counted back from the last take
   run_t: 0..PRIORITY_RUN;
 
   buffer_state_t: enum {FREE, FILL, SEALED, DRAIN};
@@ -34,7 +29,7 @@ type
 
   slot_r: record
     active: buffer_t;
-    older: buffer_t;
+    older: buffer_t;            -- defined while both buffers are sealed
     buffers: array[buffer_t] of batch_buffer_r;
   end;
 
@@ -44,13 +39,12 @@ type
   grant_r: record
     valid: boolean;
     slot: slot_t;
-    tag: tag_t;
+    repeat: boolean;            -- same tag as the window entry of its slot
   end;
 
   window_r: record
     valid: boolean;
     slot: slot_t;
-    tag: tag_t;
   end;
 
   write_r: record
@@ -75,7 +69,6 @@ type
     buffer: buffer_t;
     left: array[macro_t] of reads_t;
     word: array[macro_t] of word_t;
-    turn: turn_t;               -- check only
   end;
 
   read_r: record
@@ -87,11 +80,11 @@ type
 var
   slots: slot_table_t;
   grant: grant_r;
-  window: array[window_t] of window_r;
+  window: window_r;
   visit_slot: slot_t;
   write: write_r;
-  priority: array[slot_t] of boolean;   -- round-robin mask of the priority offers
-  fair_priority: array[slot_t] of boolean;  -- round-robin mask of the fair offers
+  priority_last: slot_t;                 -- last slot of a priority offer
+  fair_last: slot_t;                     -- last slot of a fair offer
   priority_run: run_t;
   batch: batch_r;
   batch_take: boolean;                   -- egress register
@@ -102,7 +95,6 @@ var
   -- CHECK ONLY
   full: array[slot_t] of array[buffer_t] of array[index_t] of boolean;
   first_sealed: array[slot_t] of buffer_t;  -- defined while both buffers are sealed
-  take_turn: turn_t;
   expect: array[turn_t] of array[index_t] of boolean;
   passed: array[slot_t] of 0..WAIT_BOUND + 1;  -- offers of other slots while this one waits
 
@@ -125,12 +117,21 @@ begin
        & (is_busy(slots[s].buffers[u].state) | slots[s].buffers[u].fill >= HALF_FILL);
 end;
 
+function other_slot(s: slot_t): slot_t;
+begin
+  for t: slot_t do
+    if t != s then
+      return t;
+    endif;
+  end;
+  error "no other slot";
+end;
+
 function grant_duplicate(): boolean;
 begin
-  return exists w: window_t do
-    window[w].valid & window[w].slot = grant.slot & window[w].tag = grant.tag
-  end;
+  return window.valid & window.slot = grant.slot & grant.repeat;
 end;
+
 
 function grant_stalled(): boolean;
 begin
@@ -142,9 +143,49 @@ begin
   return !grant.valid | grant_duplicate() | !grant_stalled();
 end;
 
+-- The window entry after this cycle, which a repeated tag of the next grant refers to
+function window_after(expire: boolean; s: slot_t): boolean;
+begin
+  if grant.valid & !grant_duplicate() & !grant_stalled() then
+    return grant.slot = s;
+  endif;
+  return !expire & window.valid & window.slot = s;
+end;
+
 function visit_filling(): boolean;
 begin
   return slots[visit_slot].buffers[slots[visit_slot].active].state = FILL;
+end;
+
+-- The two buffers of a slot are interchangeable, so a slot is stored with its
+-- active buffer as buffer 0. This merges states that differ only in buffer numbers.
+procedure put_active_first(s: slot_t);
+var
+  b: batch_buffer_r;
+  f: array[index_t] of boolean;
+begin
+  if slots[s].active != 0 then
+    b := slots[s].buffers[0];
+    slots[s].buffers[0] := slots[s].buffers[1];
+    slots[s].buffers[1] := b;
+    f := full[s][0];
+    full[s][0] := full[s][1];
+    full[s][1] := f;
+    slots[s].active := 0;
+    if slots[s].buffers[0].state = SEALED & slots[s].buffers[1].state = SEALED then
+      slots[s].older := 1 - slots[s].older;
+      first_sealed[s] := 1 - first_sealed[s];
+    endif;
+    if write.valid & write.slot = s then
+      write.buffer := 1 - write.buffer;
+    endif;
+    if batch.valid & batch.slot = s then
+      batch.buffer := 1 - batch.buffer;
+    endif;
+    if drain.active & drain.slot = s then
+      drain.buffer := 1 - drain.buffer;
+    endif;
+  endif;
 end;
 
 procedure clear_read(var r: read_r);
@@ -158,7 +199,7 @@ startstate
 begin
   for s: slot_t do
     slots[s].active := 0;
-    slots[s].older := 0;
+    undefine slots[s].older;
     for u: buffer_t do
       slots[s].buffers[u].state := FREE;
       slots[s].buffers[u].fill := 0;
@@ -167,19 +208,17 @@ begin
         full[s][u][k] := false;
       end;
     end;
-    priority[s] := true;
-    fair_priority[s] := true;
     undefine first_sealed[s];
     passed[s] := 0;
+    visit_slot := s;
   end;
+  priority_last := other_slot(visit_slot);
+  fair_last := other_slot(visit_slot);
   priority_run := 0;
   undefine grant;
   grant.valid := false;
-  for w: window_t do
-    undefine window[w];
-    window[w].valid := false;
-  end;
-  visit_slot := 0;
+  undefine window;
+  window.valid := false;
   undefine write;
   write.valid := false;
   undefine batch;
@@ -191,7 +230,6 @@ begin
     clear_read(pending[m]);
     clear_read(entry[m]);
   end;
-  take_turn := 0;
   for t: turn_t do
     for k: index_t do
       expect[t][k] := false;
@@ -202,12 +240,15 @@ end;
 -- CLOCK CYCLE
 -- Inputs of a cycle: the next grant when the current one retires (or none),
 -- window expiry, whether the visited slot's age reaches the limit, and
--- whether egress registers a take of the batch on offer.
-ruleset next_grant: grant_choice_t; expire: boolean;
-        age_reached: boolean; take_in: boolean do
+-- whether egress registers a take of the batch on offer. A cycle without a
+-- new grant names the visited slot, so that it fires once.
+ruleset next_slot: slot_t; next_grant: boolean; next_repeat: boolean;
+        expire: boolean; age_reached: boolean; take_in: boolean do
 rule "cycle"
-  (!grant_retires() -> next_grant = NUM_SLOTS * NUM_TAGS)
-  & (expire -> exists w: window_t do window[w].valid end)
+  (!grant_retires() -> !next_grant)
+  & (!next_grant -> next_slot = visit_slot & !next_repeat)
+  & (next_repeat -> window_after(expire, next_slot))
+  & (expire -> window.valid)
   & (age_reached -> visit_filling())
   & (take_in -> batch.valid & !batch_take)
 ==>
@@ -226,18 +267,15 @@ var
   request: array[slot_t] of boolean;
   any_urgent: boolean;
   fair_offer: boolean;
-  mask: array[slot_t] of boolean;
+  last: slot_t;
   offer_any: boolean;
   take: boolean;
   written: array[macro_t] of boolean;
   issue: array[macro_t] of boolean;
   last_read: boolean;
   offer_load: boolean;
-  masked_any: boolean;
-  picked: boolean;
   winner: slot_t;
   offer_buffer: buffer_t;
-  newest: turn_t;
   changes: array[slot_t] of array[buffer_t] of 0..4;
   k: index_t;
   u: buffer_t;
@@ -276,12 +314,15 @@ begin
   for t: slot_t do
     if fair_offer then
       request[t] := has_sealed(t);
-      mask[t] := fair_priority[t];
     else
       request[t] := is_urgent(t);
-      mask[t] := priority[t];
     endif;
   end;
+  if fair_offer then
+    last := fair_last;
+  else
+    last := priority_last;
+  endif;
   offer_any := exists t: slot_t do request[t] end;
   take := batch.valid & batch_take;
 
@@ -302,15 +343,13 @@ begin
 
   -- The next batch is offered once every read of the current one is issued
   offer_load := offer_any & !batch.valid & (!drain.active | last_read);
+  -- Round robin of two slots, the slot of the last offer of the same kind comes second
   if offer_load then
-    masked_any := exists t: slot_t do request[t] & mask[t] end;
-    picked := false;
-    for t: slot_t do
-      if !picked & request[t] & (mask[t] | !masked_any) then
-        winner := t;
-        picked := true;
-      endif;
-    end;
+    if request[other_slot(last)] then
+      winner := other_slot(last);
+    else
+      winner := last;
+    endif;
     if old[winner].buffers[0].state = SEALED & old[winner].buffers[1].state = SEALED then
       offer_buffer := old[winner].older;
     elsif old[winner].buffers[1].state = SEALED then
@@ -388,20 +427,19 @@ begin
        & batch.buffer != first_sealed[batch.slot] then
       error "younger batch of a slot offered first";
     endif;
-    if exists j: index_t do expect[take_turn][j] end then
+    if exists j: index_t do expect[PREVIOUS][j] end then
       error "entries of a batch two takes back still in flight";
     endif;
   endif;
 
   -- ENTRIES SEEN BY EGRESS
-  newest := 1 - take_turn;
   for m: macro_t do
     if entry[m].valid then
       if !expect[entry[m].turn][entry[m].index] then
         error "entry that egress does not expect";
       endif;
       expect[entry[m].turn][entry[m].index] := false;
-      if entry[m].turn = newest & exists j: index_t do expect[1 - newest][j] end then
+      if entry[m].turn = NEWEST & exists j: index_t do expect[PREVIOUS][j] end then
         error "entry of a batch ahead of the previous batch";
       endif;
     endif;
@@ -472,8 +510,6 @@ begin
       if old[s].buffers[1 - u].state = SEALED then
         slots[s].older := 1 - u;
         first_sealed[s] := 1 - u;
-      else
-        slots[s].older := u;
       endif;
     else
       slots[s].buffers[u].state := FILL;
@@ -489,11 +525,10 @@ begin
     if old[s].buffers[1 - u].state = SEALED then
       slots[s].older := 1 - u;
       first_sealed[s] := 1 - u;
-    else
-      slots[s].older := u;
     endif;
   endif;
-  -- The RTL keeps the fill count and aged flag of a draining buffer, which nothing reads
+  -- The RTL keeps the fill count and aged flag of a draining buffer, and the order
+  -- bit of a slot with one sealed buffer, which nothing reads
   if take then
     s := batch.slot;
     u := batch.buffer;
@@ -501,6 +536,7 @@ begin
     undefine slots[s].buffers[u].fill;
     undefine slots[s].buffers[u].aged;
     changes[s][u] := changes[s][u] + 1;
+    undefine slots[s].older;
     undefine first_sealed[s];
   endif;
   if last_read then
@@ -522,7 +558,7 @@ begin
     if issue[m] then
       pending[m].valid := true;
       pending[m].index := drain.word[m] * 2 + m;
-      pending[m].turn := drain.turn;
+      pending[m].turn := NEWEST;
     endif;
   end;
 
@@ -540,11 +576,18 @@ begin
         undefine drain.word[m];
       endif;
     end;
-    drain.turn := take_turn;
     for j: index_t do
-      expect[take_turn][j] := j < batch.count;
+      expect[PREVIOUS][j] := expect[NEWEST][j];
+      expect[NEWEST][j] := j < batch.count;
     end;
-    take_turn := 1 - take_turn;
+    for m: macro_t do
+      if entry[m].valid then
+        entry[m].turn := PREVIOUS;
+      endif;
+      if pending[m].valid then
+        pending[m].turn := PREVIOUS;
+      endif;
+    end;
   elsif last_read then
     undefine drain;
     drain.active := false;
@@ -573,14 +616,10 @@ begin
     batch.aged := old[winner].buffers[offer_buffer].aged;
   endif;
   if offer_load & fair_offer then
-    for t: slot_t do
-      fair_priority[t] := t > winner;
-    end;
+    fair_last := winner;
     priority_run := 0;
   elsif offer_load then
-    for t: slot_t do
-      priority[t] := t > winner;
-    end;
+    priority_last := winner;
     priority_run := priority_run + 1;
   endif;
   batch_take := take_in;
@@ -597,35 +636,37 @@ begin
 
   -- WINDOW
   if expire then
-    for w: window_t do
-      undefine window[w];
-      window[w].valid := false;
-    end;
+    undefine window;
+    window.valid := false;
   endif;
   if append then
-    for w: window_t do
-      if w < WINDOW_ENTRIES - 1 then
-        window[WINDOW_ENTRIES - 1 - w] := window[WINDOW_ENTRIES - 2 - w];
-      endif;
-    end;
-    window[0].valid := true;
-    window[0].slot := grant.slot;
-    window[0].tag := grant.tag;
+    window.valid := true;
+    window.slot := grant.slot;
   endif;
 
   -- AGE VISIT
-  visit_slot := (visit_slot + 1) % NUM_SLOTS;
+  visit_slot := other_slot(visit_slot);
 
   -- GRANT FROM THE CROSSBAR
+  -- Tags are only compared with the window entry, so a grant keeps whether its tag
+  -- repeats that entry, and only while the entry is there
   if retire | !grant.valid then
     undefine grant;
     grant.valid := false;
-    if next_grant < NUM_SLOTS * NUM_TAGS then
+    if next_grant then
       grant.valid := true;
-      grant.slot := next_grant / NUM_TAGS;
-      grant.tag := next_grant % NUM_TAGS;
+      grant.slot := next_slot;
+      grant.repeat := next_repeat;
     endif;
   endif;
+  if grant.valid & !(window.valid & window.slot = grant.slot) then
+    undefine grant.repeat;
+  endif;
+
+  -- SLOT ORDER
+  for t: slot_t do
+    put_active_first(t);
+  end;
 end;
 end;
 

@@ -61,9 +61,6 @@ height in `flow/config.tcl`, and CI runs coverage.
 - The project's own checks have run on the stages that exist: the scan shift simulation
   of all 16 chains on the R08 placement, the SLVT share and the channel usage on the R09
   global route. Each fails on its bad cases.
-- The Murphi models (`make model`) pass all four runs with the new offer rule, but each
-  run took 8 to 26 minutes on the shared machine (see the models' notes), over the
-  five-minute bound; they must be cut down and the cut stated.
 - The ECO revision has not been started.
 
 ## Use
