@@ -9,14 +9,10 @@ set cts_buffers {BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 
 # Clock gate clones. A gate of 236 registers got two levels of buffers below it and was
-# clocked 130 ps ahead of them, which its enable path lost. Each gate's registers are
-# split into clusters of at most this size, each with a clone of the stronger gate.
+# clocked 130 ps ahead of them, which its enable path lost. Each clone of ICGx4 drives
+# at most this many registers, within about 20 um, without buffers.
 set gate_cluster_size 24
 set gate_clone_master ICGx4_ASAP7_75t_SL
-
-# Each gate is moved, after the tree is built, onto the tree net within this reach whose
-# arrival puts its registers' median on the free registers' median
-set gate_reach 30.0
 
 # Macro clock pins are taken off the tree builder's nets and hung on the nearest leaf of
 # the same branch afterwards. Only these buffers are walked to find the branch. Within

@@ -25,7 +25,10 @@ puts "CTS [llength $macro_clock_pins] macro clock pins taken off the tree"
 read_sdc $func_sdc
 
 # CLOCK GATE CLONES
-# Clusters are cut by location: the registers are sorted into columns by x, and each
+# A gate of many registers gets a tree of its own below it, so it is clocked that tree's
+# delay ahead of its registers and its enable path loses as much. Each gate's registers
+# are split into clusters of at most gate_cluster_size, and each cluster gets a clone of
+# the stronger gate at its centre. The registers are sorted into columns by x, and each
 # column into runs by y.
 proc sink_clusters {sinks size} {
   set count [llength $sinks]
@@ -96,6 +99,12 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "CTS [llength $gate_nets] clock gates after cloning"
+
+# The builder would put two levels of buffers below each clone. Left without a tree, a
+# clone drives its cluster directly.
+foreach name $gate_nets {
+  cts::set_skip_clock_nets [$block findNet $name]
+}
 
 # TREE
 # Clock gates are sinks of the tree above them, and each gated net gets a tree of its
@@ -180,84 +189,6 @@ detailed_placement
 # are read again once the clocks propagate.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-source $func_sdc
-
-# GATES INTO THE TREE
-# The builder clocks each gate early by the delay of the small tree below it, but not by
-# the right amount: gated registers came out up to 90 ps before the free ones, and gates
-# over 200 ps before the registers that drive their enables. Each gate is moved onto the
-# tree net within gate_reach whose arrival puts the median of its registers on the free
-# registers' median.
-proc median {values} {
-  set values [lsort -real $values]
-  return [lindex $values [expr {[llength $values] / 2}]]
-}
-
-proc pin_arrival {iterm} {
-  set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-  if {$arrival eq "" || $arrival <= 0 || $arrival > 2000} {
-    return {}
-  }
-  return $arrival
-}
-
-set free_arrivals {}
-foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set driver [[[$iterm getNet] getFirstOutput] getInst]
-  if {![string match ICG* [[$driver getMaster] getName]]} {
-    lappend free_arrivals {*}[pin_arrival $iterm]
-  }
-}
-set free_median [median $free_arrivals]
-
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match $cts_buffer_pattern [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set arrival [pin_arrival $output]
-  if {$arrival eq ""} continue
-  lassign [$output getAvgXY] -> x y
-  lappend taps [list $x $y $arrival $net]
-}
-
-set moved 0
-set reach [expr {$gate_reach * $dbu}]
-foreach name $gate_nets {
-  set net [$block findNet $name]
-  set gate [[$net getFirstOutput] getInst]
-  set clock_pin [$gate findITerm CLK]
-  set register_arrivals {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend register_arrivals {*}[pin_arrival $iterm]
-    }
-  }
-  set gate_arrival [pin_arrival $clock_pin]
-  if {![llength $register_arrivals] || $gate_arrival eq ""} {
-    error "CTS no clock arrival at $name or its gate"
-  }
-  set wanted [expr {$gate_arrival + $free_median - [median $register_arrivals]}]
-  lassign [$gate getLocation] gate_x gate_y
-  set best {}
-  foreach tap $taps {
-    lassign $tap x y arrival tap_net
-    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
-    set miss [expr {abs($arrival - $wanted)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $tap_net]
-    }
-  }
-  if {$best ne "" && [lindex $best 1] ne [$clock_pin getNet]} {
-    $clock_pin disconnect
-    $clock_pin connect [lindex $best 1]
-    incr moved
-  }
-}
-puts [format "CTS free registers' median arrival %.1f ps, %d of %d gates moved" $free_median $moved [llength $gate_nets]]
-estimate_parasitics -placement
 source $func_sdc
 
 report_clock_skew -setup -digits 1
