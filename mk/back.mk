@@ -2,9 +2,10 @@ BACK_SETTINGS := flow/common.tcl flow/config.tcl flow/back_config.tcl
 BACK_OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
 VIEW_DIR = $(BUILD_DIR)/views
 
-# The detailed router held 34 GB on 4 threads and 41 GB on 8 at 152,000 cells and
-# 281,000 fillers, so the machine takes one routing run at a time
-ROUTE_THREADS ?= 8
+# The detailed router's memory grows with the part of the die that it has routed, not
+# with its threads: 44.6 GB at the peak for 139,000 cells (R11), so the machine takes one
+# routing run at a time and needs swap beside its 48 GB
+ROUTE_THREADS ?= 12
 export ROUTE_THREADS
 
 # The SRAMs have one typical view, which serves every corner's model
