@@ -40,6 +40,6 @@ What it decided
 
 - Routing this die needs about 45 GB, so ``make route`` needs swap on a 48 GB machine. The
   README says so.
-- The R09 database was not routed further. The R12 tree (``r12_cts_gates.rst``) met hold
-  at the tree with 6,600 fewer hold buffers and 13,000 fewer cells, and its setup
-  slack after repair was -14 ps against -115 ps.
+- The R09 database was not routed further. The R12 tree (``r12_cts_gates.rst``) came
+  out of repair at -70.9 ps of setup and -28.5 ps (SS) and -42.2 ps (FF) of hold, against
+  -115.1, -96.5 and -68.4 ps for R09, with 4,900 fewer cells.
