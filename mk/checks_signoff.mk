@@ -64,7 +64,7 @@ signoff:
 	$(MAKE) --no-print-directory place cts groute route finish gds views
 	@mkdir -p $(SIGNOFF_OUT)/checks
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
 	code=$$?; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/full.log | tail -n 1); \
 	echo "signoff run: $${verdict:-no verdict line} (exit $$code), log $(SIGNOFF_OUT)/full.log"; \
