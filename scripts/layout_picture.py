@@ -12,8 +12,9 @@ view.load_layer_props(os.path.join(platform_dir, "KLayout", "asap7.lyp"))
 view.set_config("background-color", "#000000")
 view.max_hier()
 
-# Metals and cuts up to M7 only, so the cells and the signal routing show under the mesh
-shown = {"M1", "M2", "M3", "M4", "M5", "M6", "M7", "BOUNDARY"}
+# Signal metals M4 to M7 only: the rails, the dense lower metals and the M8 and M9 mesh
+# and the cells' boundaries would cover them
+shown = {"M4", "M5", "M6", "M7"}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()

@@ -1,4 +1,4 @@
-# expect: chain 7: 1672 flops in the netlist, 1673 in the chain list
+# expect: in the chain list, first difference at position 100
 # expect: wrong at scan_out[7]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
