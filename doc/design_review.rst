@@ -130,8 +130,9 @@ The status column says what has been run, and where. The bench runs are
        between the two, grant registers sit in the bank channels, and crossings are spread
        over all four rows.
      - global routing with the channel-usage script, with M6 usage over the macros
-     - ``make check-channels`` on the R09 global route: 0.01% of the macro-channel routing
-       cells above 90% (limit 1%); M6 over the macros 1.89% of cells above 90%
+     - ``make check-channels`` on the R12 global route: 0.01% of the macro-channel routing
+       cells above 90% (limit 1%); M6 over the macros 2.17% of cells above 90% (R09: 0.01%
+       and 1.89%)
    * - R12
      - The 16 queue macros put 32 mW on about 0.02 mm2. Scaling the kit's measured case gave
        about 3.6% per rail, and a grid with nothing between M2 and M8 added about 1.2%.
@@ -139,7 +140,9 @@ The status column says what has been run, and where. The bench runs are
      - M5 straps over the cell areas tied to the M8 and M9 mesh, M6 free over the macros,
        and a fixed feed model of bumps on a 50 um pitch per rail.
      - sign-off IR check with those feeds on the first placed design, per rail
-     - not run yet (no IR run)
+     - fails on the first routed layout (R13): 4.44% on VDD and 7.47% on VSS against 3%,
+       worst at the queue macros of banks 0 and 2; the grid over the banks must be
+       strengthened
    * - R13
      - Two updates to endpoint 10 on lanes 3 and 4 left in the wrong order when lane 3
        waited behind a word for bank 5.

@@ -720,8 +720,9 @@ outline and keep-out                                   R08 floorplan (freeze)   
                                                                                        keep-out 64.4 x 131.8
 scan chain lengths                                     R08 stitch                      15 core_clk chains and
                                                                                        one reg_clk chain
-M6 usage over column 1's east macros, channel usage    global routing                  not run yet
-static IR drop per rail                                sign-off IR check               not run yet
+M6 usage over the macros, channel usage               R12 global route                2.17% of cells above
+                                                                                       90%, channels 0.01%
+static IR drop per rail                                R13, ``signoff run``            VDD 4.44%, VSS 7.47%
 =====================================================  ==============================  ======================
 
 The cell count is about 2.5 times the plan's estimate. The banks, the crossbar and egress

@@ -107,3 +107,30 @@ routing.
      - 
      - 30,093 in the first pass when killed
      - 
+   * - R11 detailed route of R09, with swap
+     - d664036
+     - detailed route, stopped by hand after the first pass
+     - 
+     - 
+     - 
+     - 
+     - 49,396 after the first pass
+     - 
+   * - R12 clock gate clones, SLVT tree, global route
+     - 09f3fb3
+     - global route
+     - -201.4
+     - -122.4
+     - SS -56.9, FF -71.2 (2,098 endpoints)
+     - 131 edges
+     - not run
+     - 38,544 with macros
+   * - R13 first routed layout, full sign-off run
+     - 09f3fb3
+     - GDS, hand-off views, ``signoff run`` in full
+     - -210.1 (SS, extracted)
+     - -99.6
+     - SS -50.1, TT -56.2, FF -66.8 (1,839 endpoints at FF)
+     - 131 edges at global route, cleared by the router
+     - 1 router marker; 318 deck markers in the power grid
+     - 38,544 with macros

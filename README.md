@@ -8,12 +8,14 @@ leave on a 256-bit stream to the transmit pipeline. A four-phase register port o
 clock loads the tables and reads the counters. The block is one flat level, `yalu_mbu`, in
 ASAP7 at 1.06 GHz (943 ps) with 21 SRAM macros; the NIC carries four instances.
 
-![placed layout, run R08](runs/img/r08_place.png)
+![routed layout, M4 to M7, run R13](runs/img/r13_route.png)
 
 The design is **not signed off**. The RTL is frozen (commit a62c733) and the outline with
-it. The first full pass of the frozen netlist has reached the clock trees and global
-routing (run R09). Its detailed routing ran out of the machine's memory (R10), so the
-GDS and the full `signoff run` are still to come.
+it. The first full pass of the frozen netlist is routed to GDS (run R13), and `signoff
+run` has run on it in full. Timing, clock and signal slew, IR drop, a few power-grid DRC
+markers and one routing marker are still open, each listed in `signoff/pending` with its
+figure. The steps of `make signoff` were run one at a time for R13 (the stages to the
+hand-off views, `signoff run` in full, then each project check), not as that one command.
 
 ## Targets and measured results
 
@@ -22,18 +24,24 @@ GDS and the full `signoff run` are still to come.
 | sustained rate, fan-out four | 1.0 update a cycle | 1.0000 | `make sim`, test=workload, commit a62c733 |
 | burst, full lines to eight banks | 8 destinations a cycle | 7.96 appends a cycle, 1.0000 lines a cycle | same run, test=burst |
 | wait of a sealed batch | bounded | at most 128 offers of its bank | R06 |
-| cells | about 52,000 (estimate) | 124,749 after synthesis, 139,209 after the clock trees | R08, R09 |
+| cells | about 52,000 (estimate) | 124,749 after synthesis, 134,359 after the clock trees and repair | R08, R12 |
 | core clock at SS, placed, ideal clocks | 943 ps | WNS -48.3 ps, TNS -5.9 ns | R08 |
-| core clock at SS, global route, propagated clocks | WNS 0 | WNS -185.7 ps, TNS -153.6 ns | R09 |
-| hold at SS and FF, global route | met | SS -86.4 ps, FF -61.0 ps (3,202 endpoints) | R09 |
-| starting utilization | 48% | 47.79% (frozen) | R08 floorplan |
+| core clock at SS, routed and extracted | WNS 0 | WNS -210.1 ps, TNS -99.6 ns (2,152 endpoints) | R13, commit 09f3fb3 |
+| hold, routed and extracted, func | met at SS and FF | SS -50.1 ps, TT -56.2 ps, FF -66.8 ps (1,839 endpoints at FF) | R13 |
+| scan shift, 100 MHz | met | setup met; hold SS -77.4 ps, FF -57.2 ps (154 endpoints); core_rst_n removal -75.3 ps | R13 |
+| register port, 250 MHz | met | setup +1,716.4 ps (SS), hold +3.8 ps (FF); crossings +743.3 ps | R13, `make finish` |
+| starting utilization | 48% | 47.79% (frozen); 47% after routing | R08 floorplan, R13 |
 | outline | about 1.6:1 | 369.8 x 231.1 um (1.600, frozen) | R08 floorplan |
 | keep-out, north-east | about a tenth | 64.4 x 131.8 um, 9.9% | R08 floorplan |
-| channel routing cells above 90% | at most 1% | 0.01% (M6 over the macros: 1.89% of cells) | R09, `make check-channels` |
-| SLVT share | at most 32% | 1.59% of cells after the clock trees and repair | R09 database, `make check-vt` |
-| scan chains | 16, shift through every chain | 15 core_clk chains of 1,739 to 1,740 flops and one reg_clk chain of 147 shift their patterns; only the reset synchronizers' flops are off the chains | R08 database, `make check-scan` |
-| static IR drop | at most 3% per rail | not run | |
-| register port, 250 MHz; scan shift, 100 MHz | met | constrained; not timed after routing | |
+| global-route overflow | none before detailed routing | 131 edges (M4 50, M6 65) | R12 |
+| channel routing cells above 90% | at most 1% | 0.01% (M6 over the macros: 2.17% of cells) | R12, `make check-channels` |
+| detailed-route violations | none | 1 (M2 spacing at the keep-out) | R13 |
+| DRC | no class beyond a stock block's | 299 M6.W.2 and 19 V7.M7.EN.1 markers in the power grid | R13, `signoff run` |
+| LVS | clean | passes (metal traced to the cells' pins; the kit has no LVS deck) | R13, `signoff run` |
+| static IR drop | at most 3% per rail | VDD 4.44%, VSS 7.47% | R13, `signoff run` |
+| SLVT share | at most 32% | 3.04% of cells | R13 database, `make check-vt` |
+| scan chains | 16, shift through every chain | 15 core_clk chains of 1,739 to 1,740 flops and one reg_clk chain of 147 shift their patterns; only the reset synchronizers' flops are off the chains | R13 database, `make check-scan` |
+| clock slew | at most 60 ps at TT | 103.9 ps at 1,044 register clock pins | R13, `signoff run` |
 
 Full-rate bound: the rate of one update a cycle holds when each endpoint receives at most
 one append every two cycles and each bank row at most one append a cycle on average, with
@@ -50,17 +58,21 @@ height in `flow/config.tcl`, and CI runs coverage.
 
 - Cell count is 2.4 times the plan's estimate. `NUM_LANES` stays 8: six or seven lanes
   would lose destinations on full lines and miss the burst requirement.
-- Timing after the clock trees misses the period. The trees are not balanced across the
-  clock gates' branches (283.6 ps of setup skew on core_clk), and the SRAM clock pins
-  arrive up to 185 ps after the flops that feed them (R09).
-- Detailed routing was started with 75 global-route edges over capacity and the setup
-  misses open, and the kernel stopped it for memory at 44.4 GB, 80% into its first pass
-  (R10). There is therefore no routed database, GDS, set of hand-off views or full
-  `signoff run` yet. `signoff/pending` lists every sign-off check that this leaves open,
-  with the last figure of each.
-- The project's own checks have run on the stages that exist: the scan shift simulation
-  of all 16 chains on the R08 placement, the SLVT share and the channel usage on the R09
-  global route. Each fails on its bad cases.
+- Setup misses by 210 ps at SS after routing. The clock gates are cloned, each clone
+  driving up to 24 registers, and the tree builder clocks the clones about 100 ps ahead
+  of the free registers (R12, R13).
+- The clones were joined to their gates' enable and `scan_en` nets with no repair of
+  those nets, which left 4,214 slew misses, and their registers' clocks reach 103.9 ps of
+  slew at TT (R13).
+- Hold misses remain at every corner, mostly on scan inputs across tree branches.
+- 68 input ports reach logic with no buffer, because the floorplan stage removes every
+  synthesis buffer, the ports' included (R13).
+- Static IR drop is 4.44% on VDD and 7.47% on VSS at the bank macros, and the power grid's
+  M6 to M7 connections leave 318 DRC markers (R13).
+- Detailed routing was started with 131 global-route edges over capacity and setup far
+  from met, against the flow's own rule, for lack of time for another tree. It needs
+  about 48 GB, so the build machine needs swap (R11, R13).
+- The project's own checks pass on the routed database and fail on their bad cases.
 - The ECO revision has not been started.
 
 ## Use
@@ -82,8 +94,10 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make check-scan`, `check-channels`, `check-vt` and their `-bad` targets | scan shift simulation of every chain with the off-chain flop query, channel usage from global routing, SLVT share; each with its failing cases |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and its failing cases |
 
-A stage is redone when the content of its inputs changes. `NUM_THREADS` (default 4) is
-fixed for repeatable runs. `build/` may be a link to a cache folder.
+A stage is redone when the content of its inputs changes. `NUM_THREADS` (default 4) and
+`ROUTE_THREADS` (default 12) are fixed for repeatable runs. Detailed routing peaks at
+about 48 GB (R13), so a machine with 48 GB of memory needs swap for it. `build/` may be
+a link to a cache folder.
 
 ## Layout of the repository
 
