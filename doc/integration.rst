@@ -135,8 +135,11 @@ the specification lists them for both modes in section Timing.
 Hand-off views
 --------------
 
-The Makefile will build these views for each revision, the base and the ECO. None has been
-built yet.
+``make gds views`` builds these views in ``build/flow/views/`` for each revision, the base
+and the ECO. The base's views were first built from the R13 layout, which is not signed
+off (setup, hold, slew and IR drop are open), so they serve floorplanning and early
+timing at the top only. There is no ECO revision yet. Each Liberty file is written in a
+session that holds its corner alone, at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -157,4 +160,6 @@ built yet.
    * - SDC
      - constraints for the ``func`` and ``shift`` modes
    * - pin order
-     - the block's pin order by edge
+     - ``yalu_mbu.pins.txt``: edge, port, layer and centre in um of every signal port, in
+       order along each edge (west and east from south to north, south and north from west
+       to east)

@@ -20,6 +20,36 @@ if {$step eq "netlist"} {
     regexp {6_final\.(.*)\.spef$} $spef -> corner
     file copy -force $spef $view_dir/$design_name.$corner.spef
   }
+
+  # PIN ORDER
+  # One line a port: edge, name, layer and centre in um, each edge in order along it
+  # (west and east from south to north, south and north from west to east)
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distances [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+          [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+        set edge [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+        set along [expr {$edge in {west east} ? $y : $x}]
+        lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
+      }
+    }
+  }
+  set file [open $view_dir/$design_name.pins.txt w]
+  foreach edge {west south east north} {
+    foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+      lassign $pin edge along name layer x y
+      puts $file [format "%-6s %-16s %-4s %9.3f %9.3f" $edge $name $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  close $file
 }
 
 # CONSTRAINTS
