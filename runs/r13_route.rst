@@ -111,7 +111,15 @@ Sign-off
 making: twelve rows of ``signoff/pending`` named checks that now pass (the command wants
 such rows removed), and the func mode's budgets of the scan ports were given in the
 constraints but in no ``[[timing.port]]`` entry. Both were put right, and the run was
-repeated with ``--record`` (below). Every other check gave the same result in both runs.
+repeated with ``--record``, which wrote ``runs/signoff.csv``. Every other check gave the
+same result in both runs. The second run's verdict:
+
+::
+
+  PASS  sdc          21 of 21 items passed, 1818 s
+  PASS  rtl          6 of 6 items passed, 1932 s
+  SIGNOFF OPEN yalu_mbu (not signed off): 22 passed; open: routing, ir, drc, slack, clocks,
+  electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +147,8 @@ repeated with ``--record`` (below). Every other check gave the same result in bo
    * - electrical
      - open: 4,214 slew misses at SS, 68 input ports with no buffer
    * - sdc
-     - fail in the first run: scan ports without a func budget in the configuration
+     - fail in the first run (scan ports without a func budget in the configuration), pass
+       in the second
 
 The project's checks on ``6_final.odb`` all pass, and each fails on its bad cases:
 
