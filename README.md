@@ -72,7 +72,6 @@ height in `flow/config.tcl`, and CI runs coverage.
 - Detailed routing was started with 131 global-route edges over capacity and setup far
   from met, against the flow's own rule, for lack of time for another tree. It needs
   about 48 GB, so the build machine needs swap (R11, R13).
-- The project's own checks pass on the routed database and fail on their bad cases.
 - The ECO revision has not been started.
 
 ## Use
