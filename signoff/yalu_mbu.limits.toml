@@ -78,3 +78,11 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 1.0
+
+# OUTLINE
+# Fixed at RTL freeze: 369.792 x 231.12 um, 48% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 85460.0
+max = 85470.0
