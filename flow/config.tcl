@@ -109,20 +109,28 @@ set pin_length 0.48
 set pin_min_tracks 4
 
 # POWER GRID
-# Rails and M5 straps as in the platform's grid. The M8 and M9 mesh uses 1.6 um straps
-# (M8 allows 2.0), and each net has an M9 strap every 25.6 um, so every bump of a
-# rail's 50 um pitch lands on one of its straps.
+# Rails and M5 straps as in the platform's grid. The M1 and M2 rails meet through one
+# cut every 0.54 um, where pdngen's default is a cut every 36 nm: the 6.08 million cuts
+# of that default fill the detailed router's shape index, while a cell's few
+# microamperes cross at most 0.27 um of M1 rail to the next cut.
 set rail_width 0.018
 set rail_pitch 0.54
+set rail_cut_pitch 0.54
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
-set mesh_width 1.6
+
+# The M8 and M9 mesh uses 2.0 um straps, the widest that M8.W.5 and M9.W.5 allow, with a
+# strap of each net every 10.8 um on M8 and 12.8 um on M9. At half this density the
+# bottom bank row read 25 to 35 mV of VSS drop in its standard cells, the nearest VSS
+# bumps standing 40 um up the die (R13). Every bump of a rail's 50 um pitch lands on one
+# or two of its straps.
+set mesh_width 2.0
 set mesh_spacing 1.6
-set mesh_pitch_m8 21.6
-set mesh_pitch_m9 25.6
+set mesh_pitch_m8 10.8
+set mesh_pitch_m9 12.8
 set mesh_offset 4.0
 
 # Four VDD and VSS pairs over each macro's M4 supply pins
@@ -132,9 +140,13 @@ set macro_strap_pitch 4.32
 set macro_strap_offset 1.2
 set macro_halo 1.0
 
-# Over a macro the stack from M5 to M8 keeps two rows of cuts. A full stack under a
-# 1.6 um M8 strap would close 24 of the M6 tracks that cross the macro, and M6 is the
-# only east-west layer there. Two rows carry a macro's few milliamperes with ease.
+# The stacks from M5 to M8 take one column of cuts on the 0.12 um M5 strap. Their M6
+# and M7 landings may be at most 0.64 um tall (M6.W.2), so a stack keeps seven rows of
+# cuts at the 78 nm pitch, 0.55 um with enclosure, and not the twenty that a 1.6 um M8
+# strap holds. Over a macro a stack keeps two rows, which leaves most M6 tracks open
+# across the macro, M6 being the only east-west layer there. The doubled M8 straps give
+# a macro twice the cuts of R13.
+set stack_rows 7
 set macro_stack_rows 2
 
 # Cut pitches that the deck needs: V6 in the M5 to M8 stacks, V8 between M8 and M9
@@ -143,6 +155,10 @@ set mesh_cut_pitch 0.114
 
 # PLACEMENT
 set place_density 0.62
+
+# A buffer at each data port, as an integrating top expects of a block
+set port_buffer BUFx4_ASAP7_75t_R
+set clock_ports {core_clk reg_clk}
 
 # Timing-driven global placement rebuffers the whole netlist at each of its timing
 # points: 27 minutes at 118,000 cells on four threads, against 2.5 minutes without it,

@@ -22,9 +22,9 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch_m8 -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch_m9 -offset $mesh_offset
-add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch $rail_cut_pitch
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
-add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # MACRO GRID
