@@ -174,6 +174,24 @@ if {[file exists flow/scan_stitch.tcl]} {
   puts "PLACE flow/scan_stitch.tcl does not exist: the scan chains are NOT stitched"
 }
 
+# PORT BUFFERS
+# Every data port meets one buffer at the edge. buffer_ports leaves out the inputs held
+# by case analysis in the functional constraints (scan_mode), so any input whose net
+# still reaches logic other than a single buffer gets one by insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+  insert_buffer -buffer_cell $port_buffer -load_pins $pins -location $location \
+    -buffer_name port_buffer_[regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+  puts "PLACE [$port getName] buffered by insert_buffer"
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
