@@ -9,10 +9,15 @@ set cts_buffers {BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 
 # Clock gate clones. A gate of 236 registers got two levels of buffers below it and was
-# clocked 130 ps ahead of them, which its enable path lost. Each clone of ICGx4 drives
-# at most this many registers, within about 20 um, without buffers.
-set gate_cluster_size 24
-set gate_clone_master ICGx4_ASAP7_75t_SL
+# clocked 130 ps ahead of them, which its enable path lost. Each clone of ICGx5 drives
+# at most this many registers, within about 15 um, without buffers: 12 clock pins of
+# 0.51 fF and the wire make about 10 fF, which ICGx5 drives with 20 ps of transition at
+# TT from a 10 ps input, and 36 ps at twice the load.
+set gate_cluster_size 12
+set gate_clone_master ICGx5_ASAP7_75t_SL
+
+# A gate buffer of the tree's kind drives at most this many gates, about 20 fF with wire
+set gates_per_buffer 6
 
 # Macro clock pins are taken off the tree builder's nets and hung on the nearest leaf of
 # the same branch afterwards. Only these buffers are walked to find the branch. Within
@@ -29,7 +34,7 @@ set macro_clock_reach 20.0
 # timing at the top than in the block alone.
 set setup_margin 0
 set setup_repair_tns 0
-set setup_repair_passes 100
+set setup_repair_passes 300
 set setup_last_gasp 0
 set hold_margin 8
 
@@ -43,14 +48,21 @@ set hold_margin 8
 set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 
 # Rip-up passes against overflow. Each took nearly two minutes at 131,000 cells, where
-# 5 passes left 307 edges over capacity and 21 passes had not cleared them after 40
-# minutes. What is left goes to the detailed router, and the stage's summary gives the
-# overflow table.
-set groute_congestion_iterations 5
+# 5 passes left 131 edges over capacity (R12) and 21 passes had not cleared 307 after 40
+# minutes (R09). What is left goes to the detailed router, and the stage's summary gives
+# the overflow table.
+set groute_congestion_iterations 10
 set groute_allow_congestion 1
 
 # Search-and-repair passes of the detailed router, its own default
 set detail_route_iterations 64
+
+# ECO ON THE ROUTED DATABASE
+# Repair with the extracted wires, in a pass for each mode. The setup passes are capped
+# as at the tree, and the hold margin is the tree's.
+set eco_setup_margin 0
+set eco_setup_passes 200
+set eco_hold_margin 8
 
 # FINISH
 # The platform's filler and decap cells. They go in before detailed routing, because

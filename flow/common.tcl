@@ -144,3 +144,42 @@ proc write_summary {stage start_ms lines} {
   close $file
   puts "SUMMARY $build_dir/$stage.summary.txt"
 }
+
+# Clock arrivals at the sinks, in the libraries' picoseconds at the slowest loaded corner: the median
+# and spread at free registers (on a tree buffer), at registers behind a clock gate, at
+# the gates and at the macros, for each clock
+proc clock_arrival_summary {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$master isBlock]} {
+        set kind macro
+      } elseif {[string match ICG* [$master getName]]} {
+        set kind gate
+      } elseif {[$master isSequential]} {
+        set driver [$net getFirstOutput]
+        set kind [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] ? "gated" : "free"}]
+      } else {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] == 0} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+      dict lappend groups "[get_name [lindex $clocks 0]] $kind" $arrival
+    }
+  }
+  set lines {}
+  foreach key [lsort [dict keys $groups]] {
+    set values [lsort -real [dict get $groups $key]]
+    set count [llength $values]
+    lappend lines [format "clock_arrival %s %s sinks %d min_ps %.1f median_ps %.1f max_ps %.1f" {*}$key $count \
+      [lindex $values 0] [lindex $values [expr {$count / 2}]] [lindex $values end]]
+  }
+  return $lines
+}

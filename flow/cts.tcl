@@ -100,27 +100,32 @@ foreach inst [$block getInsts] {
 global_connect
 puts "CTS [llength $gate_nets] clock gates after cloning"
 
-# The builder would put two levels of buffers below each clone. Left without a tree, a
-# clone drives its cluster directly.
-foreach name $gate_nets {
-  cts::set_skip_clock_nets [$block findNet $name]
+# GATE CLOCK PINS
+# Left on the clock nets, the gates become sinks of the builder's macro tree, which
+# clocked them about 100 ps ahead of the free registers (R12). Their clock pins are cut
+# off like the macros' and each gate joins the register tree after it is built.
+set gate_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+  lappend gate_clock_pins [list $iterm [$net getName]]
+  $iterm disconnect
 }
+puts "CTS [llength $gate_clock_pins] clock gate pins taken off the tree"
 
 # TREE
-# Clock gates are sinks of the tree above them, and each gated net gets a tree of its
-# own. The builder counts the delay of the tree under each gate into that sink, so gated
-# and free registers are balanced. Dummy loads are left out: with two corners loaded the
-# builder takes them from the fast corner's libraries, whose cells have no master in the
-# database, and stops (CTS-0118).
+# The builder sees the free registers alone. Dummy loads are left out: with two corners
+# loaded the builder takes them from the fast corner's libraries, whose cells have no
+# master in the database, and stops (CTS-0118).
 repair_clock_inverters
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Each macro pin joins the leaf net whose clock buffer lies nearest to it, among those
-# that its old net now reaches through clock buffers alone, so it is clocked with the
-# registers beside it. A macro farther than macro_clock_reach from every such buffer gets
-# a leaf buffer of its own at its pin, fed from the net above that leaf, so that the long
-# wire is driven ahead of the leaf and does not make the macro late.
+# LEAVES
+# A leaf is a net of the built tree that drives registers, found from the clock's root
+# net through tree buffers alone. Each leaf keeps its buffer and the net that feeds it.
 proc clock_leaves {net_name} {
   global cts_buffer_pattern
   set block [ord::get_db_block]
@@ -141,12 +146,80 @@ proc clock_leaves {net_name} {
     }
     set driver [$net getFirstOutput]
     if {$registers && $driver ne "NULL"} {
-      lappend leaves [list $driver $net]
+      set feed [[[$driver getInst] findITerm A] getNet]
+      lappend leaves [list $driver $net $feed]
     }
   }
   return $leaves
 }
 
+# The leaves of a clock sorted by distance from a point, in um
+proc nearest_leaves {leaves x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ranked {}
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getAvgXY] -> leaf_x leaf_y
+    lappend ranked [list [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}] {*}$leaf]
+  }
+  return [lsort -real -index 0 $ranked]
+}
+
+# CLOCK GATES ON THE TREE
+# Gates are driven from new buffers beside the tree's own: each buffer hangs on the net
+# above the feed of the gates' nearest leaf, so it stands at the depth of that feed's
+# driver. A gate then comes where a leaf buffer comes, and its registers see the gate's
+# delay where free registers see the leaf buffer's. The gates of one feed are sorted by
+# x and shared among buffers of at most gates_per_buffer gates each.
+set gate_groups [dict create]
+foreach pin $gate_clock_pins {
+  lassign $pin iterm old_net
+  if {![info exists leaves($old_net)]} {
+    set leaves($old_net) [clock_leaves $old_net]
+  }
+  lassign [$iterm getAvgXY] -> x y
+  set nearest [lindex [nearest_leaves $leaves($old_net) $x $y] 0]
+  if {$nearest eq ""} {
+    error "CTS no register on $old_net for [[$iterm getInst] getName]"
+  }
+  set feed [lindex $nearest 3]
+  dict lappend gate_groups [$feed getName] [list $x $y $iterm]
+}
+set gate_buffer_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set gate_buffers 0
+dict for {feed_name gates} $gate_groups {
+  set feed [$block findNet $feed_name]
+  set feed_driver [$feed getFirstOutput]
+  set source [expr {$feed_driver eq "NULL" ? $feed : [[[$feed_driver getInst] findITerm A] getNet]}]
+  set gates [lsort -integer -index 0 $gates]
+  for {set first 0} {$first < [llength $gates]} {incr first $gates_per_buffer} {
+    set chunk [lrange $gates $first [expr {$first + $gates_per_buffer - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach gate $chunk {
+      incr sum_x [lindex $gate 0]
+      incr sum_y [lindex $gate 1]
+    }
+    set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_$gate_buffers]
+    set net [odb::dbNet_create $block clknet_gate_$gate_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach gate $chunk {
+      [lindex $gate 2] connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+    $buffer setPlacementStatus PLACED
+    incr gate_buffers
+  }
+}
+global_connect
+puts "CTS [llength $gate_clock_pins] clock gates on $gate_buffers gate buffers below [dict size $gate_groups] feed nets"
+
+# MACRO CLOCK PINS ON THE TREE
+# Each macro pin joins its nearest leaf net, so it is clocked with the registers beside
+# it. A macro farther than macro_clock_reach from every leaf buffer gets a leaf buffer
+# of its own at its pin, fed from the net above that leaf, so that the long wire is
+# driven ahead of the leaf and does not make the macro late.
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffers 0
 foreach pin $macro_clock_pins {
@@ -155,25 +228,17 @@ foreach pin $macro_clock_pins {
     set leaves($old_net) [clock_leaves $old_net]
   }
   lassign [$iterm getAvgXY] -> x y
-  set best {}
-  foreach leaf $leaves($old_net) {
-    lassign [[lindex $leaf 0] getAvgXY] -> leaf_x leaf_y
-    set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance {*}$leaf]
-    }
-  }
+  set best [lindex [nearest_leaves $leaves($old_net) $x $y] 0]
   if {$best eq ""} {
     error "CTS no register on $old_net for [[$iterm getInst] getName]"
   }
-  lassign $best distance driver leaf_net
+  lassign $best distance driver leaf_net feed
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   if {$distance <= $macro_clock_reach} {
     connect_pin [$leaf_net getName] $pin_name
     puts [format "CTS %s on %s, %.1f um from its buffer" $pin_name [$leaf_net getName] $distance]
     continue
   }
-  set feed [[[$driver getInst] findITerm A] getNet]
   connect_pin [$feed getName] $pin_name
   insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $pin_name] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -193,10 +258,14 @@ source $func_sdc
 
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
-set before [timing_summary]
-puts "CTS before repair:\n[join $before \n]"
+set arrivals [clock_arrival_summary]
+puts "CTS clock arrivals:\n[join $arrivals \n]"
 
 # REPAIR
+# The clones joined their gates' enable and test enable nets, which need buffering again
+repair_design
+set before [timing_summary]
+puts "CTS before timing repair:\n[join $before \n]"
 set last_gasp [expr {$setup_last_gasp ? {} : {-skip_last_gasp}}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
   {*}$last_gasp -verbose
@@ -215,4 +284,5 @@ foreach scene [sta::scenes] {
   report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_file
   report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_file
 }
-write_summary 6_1_cts $start_ms [concat [list "before_repair:"] $before [list "after_repair:"] [timing_summary] [design_summary]]
+write_summary 6_1_cts $start_ms [concat $arrivals [list "before_repair:"] $before [list "after_repair:"] [timing_summary] \
+  [clock_arrival_summary] [design_summary]]
