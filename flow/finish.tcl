@@ -11,7 +11,7 @@ if {$step ni {extract func shift}} {
 set corners {SS FF}
 
 if {$step eq "extract"} {
-  read_db $build_dir/6_3_route.odb
+  read_db $build_dir/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "6_4_timing_shift"}].odb
   source [file join [file dirname [file normalize [info script]]] common.tcl]
 
   # FINAL DATABASE

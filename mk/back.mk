@@ -11,11 +11,12 @@ export ROUTE_THREADS
 # The SRAMs have one typical view, which serves every corner's model
 VIEW_CORNERS := SS TT FF
 
-.PHONY: cts groute route finish gds views
+.PHONY: cts groute route timing-eco finish gds views
 
 cts: $(BUILD_DIR)/6_1_cts.odb
 groute: $(BUILD_DIR)/6_2_groute.odb
 route: $(BUILD_DIR)/6_3_route.odb
+timing-eco: $(BUILD_DIR)/6_4_timing_shift.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 views: $(VIEW_DIR)/views.done
@@ -31,8 +32,22 @@ $(BUILD_DIR)/6_2_groute.hash: FORCE $(BUILD_DIR)/6_1_cts.hash | $(BUILD_DIR)/6_1
 $(BUILD_DIR)/6_3_route.hash: FORCE $(BUILD_DIR)/6_2_groute.hash | $(BUILD_DIR)/6_2_groute.odb
 	$(call stage_hash,flow/route.tcl $(BACK_SETTINGS) $(BUILD_DIR)/6_2_groute.hash)
 
-$(BUILD_DIR)/6_final.hash: FORCE $(BUILD_DIR)/6_3_route.hash | $(BUILD_DIR)/6_3_route.odb
-	$(call stage_hash,flow/finish.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/6_3_route.hash)
+$(BUILD_DIR)/6_4_timing.hash: FORCE $(BUILD_DIR)/6_3_route.hash | $(BUILD_DIR)/6_3_route.odb
+	$(call stage_hash,flow/timing_eco.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/6_3_route.hash)
+
+# TIMING_ECO=0 takes the detailed route to the final database without the repair stage
+TIMING_ECO ?= 1
+ifeq ($(TIMING_ECO),1)
+FINISH_INPUT := 6_4_timing_shift
+FINISH_AFTER := 6_4_timing
+else
+FINISH_INPUT := 6_3_route
+FINISH_AFTER := 6_3_route
+endif
+export FINISH_INPUT
+
+$(BUILD_DIR)/6_final.hash: FORCE $(BUILD_DIR)/$(FINISH_AFTER).hash | $(BUILD_DIR)/$(FINISH_INPUT).odb
+	$(call stage_hash,flow/finish.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/$(FINISH_AFTER).hash)
 
 $(BUILD_DIR)/6_gds.hash: FORCE $(BUILD_DIR)/6_final.hash | $(BUILD_DIR)/6_final.odb
 	$(call stage_hash,flow/gds.py $(BACK_SETTINGS) $(BUILD_DIR)/6_final.hash)
@@ -51,6 +66,11 @@ $(BUILD_DIR)/6_2_groute.odb: $(BUILD_DIR)/6_2_groute.hash
 
 $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_3_route.hash
 	openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_DIR)/6_3_route.log flow/route.tcl
+
+# Setup and hold repair on the routed database, a session for each mode
+$(BUILD_DIR)/6_4_timing_shift.odb: $(BUILD_DIR)/6_4_timing.hash
+	ECO_STEP=func openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_DIR)/6_4_timing_func.log flow/timing_eco.tcl || { rm -f $@; exit 1; }
+	ECO_STEP=shift openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_DIR)/6_4_timing_shift.log flow/timing_eco.tcl || { rm -f $@; exit 1; }
 
 # The database, DEF and parasitics come first, then one session for each mode reads
 # them, with each corner's parasitics under that corner

@@ -4,10 +4,12 @@ SCAN_ODB ?= $(BUILD_DIR)/5_place.odb
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 CHANNEL_ODB ?= $(BUILD_DIR)/6_2_groute.odb
 VT_ODB ?= $(FINAL_ODB)
+CLOCK_ODB ?= $(FINAL_ODB)
 PROJECT_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad check-scan check-scan-bad \
-                  check-channels check-channels-bad check-vt check-vt-bad
+                  check-channels check-channels-bad check-vt check-vt-bad check-clock check-clock-bad
 
-.PHONY: check-scan check-scan-bad check-channels check-channels-bad check-vt check-vt-bad
+.PHONY: check-scan check-scan-bad check-channels check-channels-bad check-vt check-vt-bad \
+        check-clock check-clock-bad
 
 # BAD INPUTS
 # Each case in tests/cases/NAME_*.tcl writes a spoiled copy of a checkpoint (and may
@@ -55,6 +57,14 @@ check-vt: $(VT_ODB)
 
 check-vt-bad: $(VT_ODB)
 	$(call bad_cases,vt,$(VT_ODB),VT_ODB=$$bad.odb $(PNR_OPENROAD) scripts/check_vt.tcl)
+
+# CLOCK INSERTION AND SKEW
+# The spoiled databases keep the parasitics of the one they were made from
+check-clock: $(CLOCK_ODB)
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_DIR=$(CHECKS_DIR)/clock $(PNR_OPENROAD) scripts/check_clock.tcl
+
+check-clock-bad: $(CLOCK_ODB)
+	$(call bad_cases,clock,$(CLOCK_ODB),CLOCK_ODB=$$bad.odb CLOCK_SPEF=$(basename $(CLOCK_ODB)) CLOCK_DIR=$$bad $(PNR_OPENROAD) scripts/check_clock.tcl)
 
 # SIGN-OFF
 # Every stage is brought up to date, the sign-off command judges the final database,

@@ -1,0 +1,152 @@
+set start_ms [clock milliseconds]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
+
+# The stage runs once for each mode, each in a session of its own: the functional
+# constraints repair setup and hold on the routed database, then the shift constraints
+# repair hold alone, which the functional ones cannot see on the reset paths.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "func"}]
+if {$step ni {func shift}} {
+  error "ECO_STEP must be func or shift, not $step"
+}
+set input [expr {$step eq "func" ? "6_3_route.odb" : "6_4_timing_func.odb"}]
+read_db $build_dir/$input
+set stage_corners {SS FF}
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed wires are extracted and read under each corner. Nets that repair changes
+# are estimated from placement until they are routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+set spef [file join $build_dir 6_4_timing_$step.spef]
+write_spef $spef
+set ::clock_tree_built 1
+source [expr {$step eq "func" ? $func_sdc : $shift_sdc}]
+foreach corner $stage_corners {
+  read_spef -corner $corner $spef
+}
+est::set_parasitics_src detailed_routing
+set before [timing_summary]
+puts "TIMING ECO $step before:\n[join $before \n]"
+
+# NETLIST BEFORE REPAIR
+# Each net's pins and each cell's master and place, to find what repair touched
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins_before([$net getName]) [net_pins $net]
+}
+foreach inst [$block getInsts] {
+  set state_before([$inst getName]) [cell_state $inst]
+}
+
+# REPAIR
+# Fill comes out so that new and resized cells find room. Every other cell is locked
+# while the legalizer runs, so only the cells that repair added or resized move.
+remove_fillers
+if {$step eq "func"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
+    -max_passes $eco_setup_passes -verbose
+}
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -verbose
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists state_before($name)] && $state_before($name) eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells moved or changed master, lose their wires and
+# are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists state_before($name)] && $state_before($name) eq [cell_state $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![info exists state_before([$inst getName])]} {
+    incr added
+  }
+}
+puts "TIMING ECO $step: $added cells added, [dict size $touched] nets to route again"
+
+# The global router runs in full, because an incremental run needs the routes of the
+# session that built them (RSZ-0074 on a database read from disk). Nets that keep their
+# wires keep them through the detailed router.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $groute_congestion_iterations -allow_congestion
+
+# ROUTE AND FILL
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
+set_thread_count $route_threads
+detailed_route -output_drc $build_dir/6_4_timing_$step.drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set fill_cells {}
+foreach flavor $vt_flavors {
+  foreach master $fill_masters {
+    lappend fill_cells ${master}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $build_dir/6_4_timing_$step.odb
+stage_done timing_eco_$step $start_ms
+
+# REPORTS
+# Slack after the new routes, with the routed parasitics extracted again
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $spef
+foreach corner $stage_corners {
+  read_spef -corner $corner $spef
+}
+set lines [concat [list "before:"] $before [list "after:"] [timing_summary]]
+lappend lines "cells_added $added nets_rerouted [dict size $touched] router_violations $violations"
+write_summary 6_4_timing_$step $start_ms [concat $lines [design_summary]]
+file delete $spef
