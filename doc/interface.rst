@@ -225,9 +225,20 @@ unit 2  list errors         a hit dropped for its descriptor
 unit 3  egress batches      an egress handshake with ``out_last`` high
 unit 4  egress beats        an egress handshake
 unit 5  egress idle cycles  a cycle with ``out_valid`` low although, in the cycle
-                            before, an egress engine held a complete batch that had
-                            not started
+                            before, an egress engine held a complete batch that the
+                            output stage had not chosen, or the output stage held a
+                            chosen batch whose first beat it had not sent
 ======  ==================  ========================================================
+
+The egress idle counter reads 0 in operation. The output stage sends a chosen batch's
+first beat into the output register in the next cycle, unless the skid register behind it
+holds a beat, and then ``out_valid`` is already high. The counted condition therefore
+arises only at the two ``core_clk`` edges after ``core_rst_n`` falls, while the port gate
+holds ``out_valid`` low, and the internal reset clears the count at the next edge. A read
+completes only outside reset, so software never sees a count other than 0. Cycles with
+``out_ready`` low, cycles with no complete batch and the cycles from a batch's last entry to
+its first beat are not counted. A counter stuck at 0 therefore reads the same as a working
+one (test=idle_count).
 
 Without a reset in between, the sum over the banks of appends and duplicates equals the
 number of valid destinations of the updates that passed the window and the descriptor

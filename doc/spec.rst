@@ -311,6 +311,12 @@ cycle of the buffer's first append. ``L = 0`` disables the age seal, and so do v
 after the first append. The longest setting, ``L = 255``, gives 8,129 to 8,160 cycles. The
 testbench checks both ends of the window (test=age).
 
+The core's internal reset clears the phase, and ``reg_rst_n`` does not reach it. Counting as
+edge 1 the first ``core_clk`` edge that samples ``core_rst_n`` high, every bank visits slot
+``s`` at edges 5 + s + 32k, so the first seal after a reset falls at a known edge of its
+window: an append to slot ``s`` decided at edge ``n`` seals by age at the first of these
+edges after ``n``, plus 32(L - 1) (test=age_phase).
+
 The seal compares "at least", so a buffer whose counter already passes a newly loaded, lower
 ``L`` seals at its next visit. The bank compares the next visit's counter with ``L`` one
 cycle ahead and corrects the result for an append to that slot in between, so a new ``L``
@@ -484,6 +490,42 @@ synchronous reset (R4), and ``scan_en`` drives the test enable. We gate these gr
 - the configuration shadows
 
 Counters and control state are not gated.
+
+Clock tree
+----------
+
+Every ``core_clk`` sink takes its clock from one register tree: free registers, the
+registers behind clock gates and the SRAM clock pins arrive together. The tree builder
+sees the free registers alone. Clock gates and SRAM clock pins are taken off the clock
+nets before it runs and joined to its tree afterwards.
+
+- Each RTL clock gate is cloned by location. Its registers are sorted into columns by x
+  and runs by y, and each cluster of at most 12 registers gets its own ``ICGx5`` at its
+  centre, with no buffer below it.
+- The gates nearest one leaf buffer are driven from new buffers of the tree's kind, six
+  gates at most each, hung on the net that feeds that leaf buffer's driver. A gate thus
+  stands at the depth of a leaf buffer, and its registers see the gate's delay where free
+  registers see the leaf buffer's. The gate's enable is captured one buffer ahead of the
+  registers that launch it.
+- Each SRAM clock pin joins its nearest leaf net, or a leaf buffer of its own fed from
+  the net above when no leaf buffer lies within 20 um.
+- ``reg_clk`` has 149 sinks and a two-level tree.
+
+Clone fan-out. A register clock pin is 0.51 fF. Twelve of them within about 15 um come
+to about 10 fF with the wire, which ``ICGx5`` drives with 20 ps of transition at TT
+from a 10 ps input, against the 60 ps limit on clock slew at TT. Its transition at twice
+that load is 36 ps, which leaves room for the slower input and the SS corner. R13 used
+clusters of 24 on ``ICGx4`` fed from the builder's macro tree and read up to 104 ps.
+
+Skew budget. At SS with placement parasitics, the builder's own tree spreads the free
+registers over about 60 ps, the gated registers' median lies within 10 ps of theirs and
+the SRAM pins about 20 ps later (trial CTS on the R08 placement). We budget 80 ps of skew
+over all ``core_clk`` registers at SS, 70 ps at TT and 60 ps at FF, SRAM pins within 40 ps
+of the registers' median, and 500 ps of insertion delay at SS. Skew above the builder's
+own comes out of the hold margin and is repaired with buffers, so it is kept small
+rather than exploited. The project's clock check measures insertion delay and skew over
+every sink of both clocks, in both modes and at each corner, on the final database, and
+fails over these figures.
 
 Scan
 ----

@@ -5,7 +5,8 @@ SIM_MODELS := tb/models/kit_cells.sv tb/models/fakeram_models.sv
 SIM_BENCH := model/yalu_model.sv tb/yalu_mbu_tb.sv
 SIM_PERIOD_NS := 0.943
 SIM_RUNS := test=workload test=burst test=hot_group test=tables test=duplicates test=age test=errors \
-            test=core_reset test=reg_reset test=reset_xfer test=config test=random,seed=1
+            test=core_reset test=reg_reset test=reset_xfer test=config test=random,seed=1 \
+            test=age_phase test=idle_count
 
 # Same Verilator options and optimisation level as the sign-off bench build
 SIM_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

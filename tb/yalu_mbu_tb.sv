@@ -2238,6 +2238,215 @@ module yalu_mbu_tb;
     check_counters(STALLS_IGNORED);
   endtask
 
+  // AGE PHASE AFTER RESET
+  localparam int PHASE_ZERO_EDGE = 5;           // edge 1 is the first core_clk edge that samples core_rst_n high
+
+  // Three updates to one endpoint with L = 1. The second is decided at the predicted age seal edge and must join
+  // the first in an aged batch of two. The third, decided one edge later, must open the slot's next batch.
+  task automatic age_phase_trial(int group, int endpoint, longint h, longint release_edge, string what);
+    logic [127:0] data [3];
+    longint edges [3];
+    longint seal;
+    int earlier;
+    batch_t joined;
+    batch_t next;
+
+    seal = h + APPEND_LATENCY + 1;
+    while ((seal - release_edge - PHASE_ZERO_EDGE) % 32 != longint'(endpoint / 8)) seal++;
+    edges = '{h, seal - APPEND_LATENCY, seal - APPEND_LATENCY + 1};
+    earlier = batch_log.size();
+    for (int k = 0; k < 3; k++) begin
+      data[k] = make_update(group);
+      send(data[k], edges[k]);
+    end
+    wait_sent(int'(edges[2] - cycle) + 200);
+    for (int k = 0; k < 3; k++) begin
+      check(handshake_log[handshake_log.size() - 3 + k].cycle == edges[k],
+            $sformatf("%s: idle unit took update %0d at edge %0d instead of %0d", what, k,
+                      handshake_log[handshake_log.size() - 3 + k].cycle, edges[k]));
+    end
+
+    wait_batches(earlier + 2, 2 * 32 + 300);
+    tick(8);
+    check(batch_log.size() == earlier + 2,
+          $sformatf("%s: %0d batches from three updates to endpoint %0d, expected 2", what, batch_log.size() - earlier,
+                    endpoint));
+    joined = batch_log[earlier];
+    next = batch_log[earlier + 1];
+    check(joined.endpoint == endpoint && joined.aged && joined.size == 2
+          && ((joined.entries[0] == entry_of(data[0]) && joined.entries[1] == entry_of(data[1]))
+              || (joined.entries[0] == entry_of(data[1]) && joined.entries[1] == entry_of(data[0]))),
+          $sformatf("%s: slot %0d, first append decided %0d edges after the release, age seal expected at edge %0d after it: first batch holds %0d entries, aged %0d, expected the first two updates",
+                    what, endpoint / 8, h + APPEND_LATENCY - release_edge, seal - release_edge, joined.size, joined.aged));
+    check(next.endpoint == endpoint && next.aged && next.size == 1 && next.entries[0] == entry_of(data[2]),
+          $sformatf("%s: slot %0d, age seal expected at edge %0d after the release: second batch holds %0d entries, aged %0d, expected the third update alone",
+                    what, endpoint / 8, seal - release_edge, next.size, next.aged));
+    info($sformatf("%s: slot %0d of bank %0d sealed by age at edge %0d after the release, %0d edges after the first append",
+                   what, endpoint / 8, endpoint % 8, seal - release_edge, seal - h - APPEND_LATENCY));
+  endtask
+
+  task automatic test_age_phase();
+    localparam int OPEN_EDGES = 200;             // release to the first handshake, past the shadow load
+    int endpoints [3];
+    int groups [3];
+    longint release_edge;
+    longint second_release;
+
+    set_group_base(15'(rand32()));
+    endpoints[0] = endpoint_of(21, 3);
+    endpoints[1] = endpoint_of(6, 6);
+    endpoints[2] = endpoint_of(30, 0);
+    for (int t = 0; t < 3; t++) begin
+      groups[t] = 'h061 + t;
+      program_list(groups[t], 'h140 + t, '{endpoints[t]});
+    end
+    set_age_limit(32'h0020);
+    set_control(1);
+    ready_percent = 100;
+    log_batches = 1'b1;
+    log_handshakes = 1'b1;
+
+    // first append after a core reset
+    tick(1 + random_below(32));
+    core_reset_assert();
+    core_reset_release();
+    release_edge = cycle;
+    age_phase_trial(groups[0], endpoints[0], release_edge + OPEN_EDGES, release_edge, "core reset");
+
+    // a register-port reset leaves the phase running
+    reg_reset_assert();
+    reg_reset_release();
+    reg_defaults();
+    set_group_base(window);
+    set_age_limit(32'h0020);
+    set_control(1);
+    age_phase_trial(groups[1], endpoints[1], cycle + 20, release_edge, "register-port reset");
+
+    // a second core reset, released out of step with the first, restarts the phase
+    while ((cycle - release_edge) % 32 != 16) tick();
+    core_reset_assert();
+    core_reset_release();
+    second_release = cycle;
+    check((second_release - release_edge) % 32 != 0, "bench: the second core reset released in step with the first");
+    age_phase_trial(groups[2], endpoints[2], second_release + OPEN_EDGES + 7, second_release, "second core reset");
+
+    drain("age phase");
+    check_counters(STALLS_NONE);
+  endtask
+
+  // EGRESS IDLE COUNTER
+  // Ticks for a number of cycles and counts the cycles with out_valid low and those with out_valid held by out_ready
+  task automatic idle_hold(int cycles, inout longint low, inout longint held);
+    repeat (cycles) begin
+      tick();
+      if (!out_valid) low++;
+      else if (!out_ready) held++;
+    end
+  endtask
+
+  task automatic wait_idle_output(int timeout, inout longint low, inout longint held);
+    longint limit;
+    limit = cycle + timeout;
+    while (send_queue.size() > 0 || model.outstanding() > 0 || batch_open) begin
+      idle_hold(1, low, held);
+      if (cycle > limit) fail($sformatf("entries missing after %0d cycles:%s", timeout, model.missing_report(4)));
+    end
+  endtask
+
+  task automatic expect_idle_count(string what, longint low, longint held);
+    expect_counter(ADDR_UNIT_COUNTERS + 5, 0, what);
+    info($sformatf("%s: idle counter 0 after %0d cycles with out_valid low and %0d with out_valid held by out_ready", what,
+                   low, held));
+  endtask
+
+  task automatic test_idle_count();
+    localparam int HOLD_CYCLES = 600;
+    int spread[$];
+    int rows[$];
+    longint low;
+    longint held;
+    int earlier;
+
+    set_group_base(15'(rand32()));
+    set_age_limit(32'h0020);
+    program_list('h071, 'h150, '{endpoint_of(12, 5)});
+    for (int b = 0; b < 8; b++) spread.push_back(endpoint_of(random_below(32), b));
+    program_list('h072, 'h151, spread);
+    for (int row = 0; row < 4; row++) rows.push_back(endpoint_of(random_below(32), 2 * row + random_below(2)));
+    program_list('h073, 'h152, rows);
+    set_control(1);
+    log_batches = 1'b1;
+
+    // no traffic, out_ready high and then low
+    low = 0;
+    held = 0;
+    ready_percent = 100;
+    idle_hold(HOLD_CYCLES, low, held);
+    ready_percent = 0;
+    idle_hold(HOLD_CYCLES, low, held);
+    check(low == 2 * HOLD_CYCLES, "out_valid rose without traffic");
+    expect_idle_count("no traffic", low, held);
+
+    // one batch at a time through an empty output: one aged beat, then a full batch of two beats
+    low = 0;
+    held = 0;
+    ready_percent = 100;
+    earlier = batch_log.size();
+    send(make_update('h071));
+    wait_idle_output(32 * age_l + 300, low, held);
+    for (int k = 0; k < 8; k++) send(make_update('h071));
+    wait_idle_output(400, low, held);
+    check(batch_log.size() == earlier + 2 && batch_log[earlier].aged && !batch_log[earlier + 1].aged,
+          "expected one aged and one full batch through the empty output");
+    expect_idle_count("single batches", low, held);
+
+    // full batches of every bank complete together and wait for the output
+    low = 0;
+    held = 0;
+    for (int k = 0; k < 16; k++) send(make_update('h072));
+    wait_idle_output(600, low, held);
+    expect_idle_count("sixteen full batches at once", low, held);
+
+    // out_ready held low while complete batches wait in every engine
+    low = 0;
+    held = 0;
+    ready_percent = 0;
+    for (int k = 0; k < 24; k++) send(make_update('h072));
+    wait_sent(400);
+    tick(100);
+    idle_hold(HOLD_CYCLES, low, held);
+    check(held == HOLD_CYCLES, $sformatf("out_valid fell %0d times while out_ready was held low", HOLD_CYCLES - held));
+    expect_idle_count("out_ready held low", low, held);
+    ready_percent = 100;
+    wait_idle_output(2000, low, held);
+    expect_idle_count("out_ready held low, then drained", low, held);
+
+    // random out_ready under traffic to every bank row
+    low = 0;
+    held = 0;
+    ready_percent = 50;
+    for (int k = 0; k < 400; k++) send(make_update(k % 3 == 0 ? 'h073 : 'h072));
+    wait_idle_output(20000, low, held);
+    ready_percent = 100;
+    wait_idle_output(32 * age_l + 300, low, held);
+    expect_idle_count("random out_ready", low, held);
+
+    // core reset while complete batches wait behind a held output
+    ready_percent = 0;
+    for (int k = 0; k < 24; k++) send(make_update('h072));
+    wait_sent(400);
+    tick(100);
+    check(out_valid, "no beat waiting at the output before the core reset");
+    core_reset_assert();
+    core_reset_release();
+    ready_percent = 100;
+    low = 0;
+    held = 0;
+    idle_hold(HOLD_CYCLES, low, held);
+    expect_idle_count("core reset with batches waiting", low, held);
+    check_counters(STALLS_IGNORED);
+  endtask
+
   // MAIN
   initial begin
     int hash;
@@ -2327,7 +2536,7 @@ module yalu_mbu_tb;
 
     bring_up();
     if (!(test_name inside {"workload", "burst", "hot_group", "tables", "duplicates", "age", "errors", "core_reset",
-                            "reg_reset", "reset_xfer", "config", "random"})) begin
+                            "reg_reset", "reset_xfer", "config", "random", "age_phase", "idle_count"})) begin
       fail($sformatf("unknown test '%s'", test_name));
     end
     started = 1'b1;
@@ -2432,6 +2641,22 @@ module yalu_mbu_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "age_phase") begin
+      test_age_phase();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "idle_count") begin
+      test_idle_count();
       finish_run();
     end
   end
