@@ -1,0 +1,14 @@
+PICTURE_ODB ?= $(BUILD_DIR)/6_final.odb
+PICTURE_PNG ?= $(BUILD_DIR)/6_final.picture.png
+
+.PHONY: picture
+
+# LAYOUT PICTURE
+# The database is checked for, not made a prerequisite, because its rule would walk the
+# content hashes of every stage and could start the flow again for a picture
+picture:
+	@test -f $(PICTURE_ODB) || { echo "picture: $(PICTURE_ODB) does not exist"; exit 1; }
+	@mkdir -p $(dir $(PICTURE_PNG))
+	@rm -f $(PICTURE_PNG)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) openroad -exit -no_init -log $(PICTURE_PNG:.png=.log) scripts/layout_picture.tcl
+	@test -s $(PICTURE_PNG) || { echo "picture: nothing written to $(PICTURE_PNG)"; exit 1; }
