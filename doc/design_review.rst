@@ -212,3 +212,81 @@ The status column says what has been run, and where. The bench runs are
      - test=reg_reset, with the reset pulsed while accepted updates wait behind a long walk,
        and both delivered
      - bench passes (signoff ``--only bench``, commit 2ea38be)
+
+Clock structure review
+----------------------
+
+The clock tree was rebuilt after the first routed layout (R13), where the tree builder put
+the clock gate clones on its macro tree about 100 ps ahead of the free registers. The new
+structure is the specification's "Clock tree" section. It was reviewed as the plan was, by
+one reviewer who had only the requirements, the plan and that section, and who reported
+only faults shown with a failing case (C1 to C6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 24 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - In the lane column about 4,300 gated flops need some 380 gate clones, while only
+       70 to 80 free flops give the builder three or four leaves. All their gate buffers
+       would hang on one or two nets that the builder sized for a few loads, so those
+       nets switch slowly and every free register below them arrives late.
+     - high
+     - Measure every clock net's load and slew after the gates are joined, and add a level
+       of buffers where a net is overloaded.
+     - the clock check's slew and skew figures on the routed database, at each corner
+     - open: 1,598 gates hang on 288 gate buffers on 53 nets. Trial CTS on the R14
+       placement: free registers 352.6 to 412.7 ps, gated registers 355.9 to 428.4 ps at
+       SS; the routed figure comes from ``make check-clock``
+   * - C2
+     - The SRAM inputs need about 55 ps of hold at FF. The plan clocks the SRAM pins up to
+       40 ps after the register median (20 ps in the trial), which adds about 40 ps of hold
+       buffers on each of some 1,800 macro input pins in the bank channels.
+     - medium
+     - Clock the SRAM pins one buffer early, from a buffer of their own on the net above
+       their nearest leaf's feed.
+     - SS and FF hold at every SRAM input, and the hold buffer count
+     - fixed in the tree script. Trial CTS on the R14 placement: SRAM pins' median
+       364.8 ps against 382.0 ps at the free registers (SS), where joining the leaf nets
+       gave 403.9 ps
+   * - C3
+     - The clone transition is derived at TT only. R13's 24-register clusters read 104 ps
+       on ICGx4, so about 83 ps is to be expected from ICGx5 at that load, and the cluster
+       rule bounds the register count but not the cluster's extent.
+     - medium
+     - Bound each cluster's extent and size the clones from the SS tables with the real
+       input slew.
+     - clock slew at every gate output and register clock pin at SS, TT and FF
+     - the clock check reads slew at every clock pin at each corner and fails over 60 ps
+       at TT; cluster extent not bounded yet
+   * - C4
+     - A gate is clocked one buffer ahead of the registers that launch its enable, so the
+       enable loses a leaf buffer's delay (30 to 50 ps at SS). On the bank's one-cycle append
+       loop, which enables slot-state gates, this comes off a critical path.
+     - medium
+     - Enable the slot-state gates from registered terms, or leave the loop's state ungated.
+     - SS timing of the clock gating checks in ``queue_bank``
+     - open: gate enables lead the setup misses after the trial tree (-150.9 ps at
+       ``u_write_gate`` before repair)
+   * - C5
+     - The clock check measured insertion delay and skew only, so R13's 104 ps at the gate
+       outputs would have passed it.
+     - medium
+     - Read the slew at every clock network pin, each corner and mode, and fail over the
+       limit.
+     - ``make check-clock`` on the R13 database
+     - check extended; result on R13 in the run records
+   * - C6
+     - The check's sink set was not defined (gate clock pins stand one buffer early by
+       design and would fail the skew budget), and ``reg_clk`` had no budget.
+     - low
+     - Sinks are register and SRAM clock pins; gate pins are read for slew only. ``reg_clk``
+       gets its own budget.
+     - ``make check-clock``
+     - fixed in the check and the specification

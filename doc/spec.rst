@@ -507,8 +507,10 @@ nets before it runs and joined to its tree afterwards.
   stands at the depth of a leaf buffer, and its registers see the gate's delay where free
   registers see the leaf buffer's. The gate's enable is captured one buffer ahead of the
   registers that launch it.
-- Each SRAM clock pin joins its nearest leaf net, or a leaf buffer of its own fed from
-  the net above when no leaf buffer lies within 20 um.
+- Each SRAM clock pin gets a buffer of its own at the pin, hung like the gate buffers on
+  the net above its nearest leaf's feed. The SRAM is then clocked about a leaf buffer's
+  delay ahead of the registers around it, which eases the hold of its inputs (about 50 ps
+  each) and gives its read data the time.
 - ``reg_clk`` has 149 sinks and a two-level tree.
 
 Clone fan-out. A register clock pin is 0.51 fF. Twelve of them within about 15 um come
@@ -519,13 +521,27 @@ clusters of 24 on ``ICGx4`` fed from the builder's macro tree and read up to 104
 
 Skew budget. At SS with placement parasitics, the builder's own tree spreads the free
 registers over about 60 ps, the gated registers' median lies within 10 ps of theirs and
-the SRAM pins about 20 ps later (trial CTS on the R08 placement). We budget 80 ps of skew
-over all ``core_clk`` registers at SS, 70 ps at TT and 60 ps at FF, SRAM pins within 40 ps
-of the registers' median, and 500 ps of insertion delay at SS. Skew above the builder's
-own comes out of the hold margin and is repaired with buffers, so it is kept small
-rather than exploited. The project's clock check measures insertion delay and skew over
-every sink of both clocks, in both modes and at each corner, on the final database, and
-fails over these figures.
+the SRAM pins' median about 17 ps earlier (352.6 to 412.7, 355.9 to 428.4 and 351.7 to
+408.4 ps, trial CTS on the R14 placement). Skew above the builder's
+own comes out of the hold margin and is repaired with buffers, so it is kept small rather
+than exploited. The budgets hold in both modes.
+
+=========  ======  ==============  =========  =========================
+Clock      Corner  Insertion (ps)  Skew (ps)  SRAM pins from the median
+=========  ======  ==============  =========  =========================
+core_clk   SS      500             80         within 40 ps
+core_clk   TT      420             70         within 40 ps
+core_clk   FF      360             60         within 40 ps
+reg_clk    SS      200             30         no SRAM
+reg_clk    TT      160             30         no SRAM
+reg_clk    FF      130             30         no SRAM
+=========  ======  ==============  =========  =========================
+
+The sinks are every register clock pin and every SRAM clock pin. Gate clock pins stand
+one buffer early by design and count for slew only. Clock slew is at most 60 ps at TT
+at every pin of the clock network. ``make check-clock`` measures all of these on the
+final database, each mode and corner in a session of its own, and fails over any of
+them.
 
 Scan
 ----
@@ -538,6 +554,12 @@ Scan
   are ordinary scan flops.
 - There are 16 chains, 15 on core_clk and 1 on reg_clk, so no chain changes clock. No chain
   ends on a synchronizer's first stage.
+- ``scan_en`` reaches every scan flop and every gate's test enable, about 27,700 pins. It
+  is split before placement into a tree of 32 sinks a buffer in name order, three levels
+  below the port buffer, so a unit's flops share their buffers. The placer pulls each
+  buffer to its sinks, and repair runs after the stitch and again after the gates are
+  cloned at the tree stage, which adds some 1,400 test-enable pins. Shift runs at 10 ns
+  and func holds ``scan_en`` at 0, so only the 320 ps slew limit binds it.
 - Shift mode runs both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high. The scan
   ports have 4.0 ns in and out, 40% of the shift period.
 - The kit's scan flops (``SDFH``) have no Liberty test cell, so our own script swaps the
@@ -576,6 +598,8 @@ every port (shift mode)           both, 10 ns   4.0 ns in and out   5.97 ns
   channel to egress, and from the banks to ``core_access`` start and end at registers.
 - The SRAM inputs need about 50 ps of hold at every corner, so the channels keep room for
   hold buffers next to the macro pins.
+- Every data port meets a buffer at the block edge, placed after the scan stitch, so the
+  integrating top sees one buffer's pin on each input and a buffer's drive on each output.
 
 Vt policy. LVT is the first flavour, for flops and clock buffers among others. SLVT is used
 only where slack needs it, on at most 32% of cells. RVT is free for recovery.
@@ -695,17 +719,33 @@ been run, will measure it.
 Power
 -----
 
-- The grid has M1 and M2 rails, M5 straps over the standard-cell areas tied to the M8 and M9
-  mesh, and a macro grid on M5 over each macro's M4 power pins. M6 stays free of straps over
-  the macros. Signals route on M1 to M7.
+- The grid has M1 and M2 rails, M5 straps over the standard-cell areas tied to an M8 and
+  M9 mesh, and a macro grid on M5 over each macro's M4 power pins. M6 stays free of straps
+  over the macros. Signals route on M1 to M7.
 - Static IR drop is at most 3% per rail at the workload's power, taking 2.0 mW for each
   256x64 and 3.5 mW for each 256x128 macro, 48 mW together.
-- The 16 queue macros put 32 mW on the two bank columns (about 0.021 mm2), about 1.5 W/mm2
-  from the macros alone (R12).
 - The feeds model the NIC's bumps on a 50 um pitch for each rail, each spread over the M9
-  strap under its 16 um pad. The integration notes state this assumption.
-- The IR check on the placed design has not been run. Its result per rail goes in the run
-  records.
+  straps of its rail under its 16 um pad. The VSS bumps stand half a pitch from the VDD
+  bumps in both directions, so the bottom bank row has its nearest VSS bumps 40 um up the
+  die and its nearest VDD bumps 15 um up. The integration notes state this assumption.
+
+The mesh is sized for that VSS case. R13's mesh (1.6 um straps, one of each net every
+21.6 um on M8 and 25.6 um on M9) dropped 25 to 35 mV of VSS in the bottom row's standard
+cells and 52 mV at its queue macros, 7.47% in all, with sign-off's layer and via
+resistances (0.40 ohm a square on M8 and M9, 8.2 ohm a cut on V6 and V7).
+
+- M8 and M9 straps are 2.0 um, the widest the deck allows, with one of each net every
+  10.8 um on M8 and every 12.8 um on M9. That is three times R13's metal.
+- The M5 to M8 stacks keep seven rows of cuts in one column, so their M6 and M7 landings
+  are 0.55 um tall, within the 0.64 um that M6.W.2 allows. Over a macro they keep two rows,
+  so most M6 tracks stay open across it, and the doubled M8 straps give each macro twice
+  R13's cuts.
+- The M1 and M2 rails meet through one cut every 0.54 um. A cell's current crosses at most
+  0.27 um of M1 rail, and the router no longer holds 6.08 million rail cuts.
+
+A trial with the R08 placement, a uniform power map of 117.5 mW over the cells plus the
+macros, and sign-off's resistances read 35.2 mV of VSS drop for the R13 grid and 12.1 mV
+for this one (VDD 8.8 mV). The routed figure is in the run records.
 
 ECO readiness
 -------------

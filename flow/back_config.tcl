@@ -19,12 +19,8 @@ set gate_clone_master ICGx5_ASAP7_75t_SL
 # A gate buffer of the tree's kind drives at most this many gates, about 20 fF with wire
 set gates_per_buffer 6
 
-# Macro clock pins are taken off the tree builder's nets and hung on the nearest leaf of
-# the same branch afterwards. Only these buffers are walked to find the branch. Within
-# the reach a macro pin joins the leaf net itself, which adds about 10 ps of wire delay
-# at SS (the wire's RC and the pin's 25 fF). Beyond it the macro gets a leaf buffer.
+# Only these buffers are walked to find the tree's leaves
 set cts_buffer_pattern {BUFx*}
-set macro_clock_reach 20.0
 
 # Repair after the tree, at both corners. While the database is far from closure, setup
 # repair works on the worst endpoint alone, for a capped number of passes, and skips the

@@ -216,10 +216,10 @@ global_connect
 puts "CTS [llength $gate_clock_pins] clock gates on $gate_buffers gate buffers below [dict size $gate_groups] feed nets"
 
 # MACRO CLOCK PINS ON THE TREE
-# Each macro pin joins its nearest leaf net, so it is clocked with the registers beside
-# it. A macro farther than macro_clock_reach from every leaf buffer gets a leaf buffer
-# of its own at its pin, fed from the net above that leaf, so that the long wire is
-# driven ahead of the leaf and does not make the macro late.
+# Each SRAM clock pin gets a buffer of its own at the pin, hung like the gate buffers on
+# the net above the feed of its nearest leaf. The SRAM is then clocked about a leaf
+# buffer's delay ahead of the registers around it, which eases the hold of its inputs
+# (about 50 ps each) and gives its read data the time.
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffers 0
 foreach pin $macro_clock_pins {
@@ -233,18 +233,15 @@ foreach pin $macro_clock_pins {
     error "CTS no register on $old_net for [[$iterm getInst] getName]"
   }
   lassign $best distance driver leaf_net feed
+  set feed_driver [$feed getFirstOutput]
+  set source [expr {$feed_driver eq "NULL" ? $feed : [[[$feed_driver getInst] findITerm A] getNet]}]
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  if {$distance <= $macro_clock_reach} {
-    connect_pin [$leaf_net getName] $pin_name
-    puts [format "CTS %s on %s, %.1f um from its buffer" $pin_name [$leaf_net getName] $distance]
-    continue
-  }
-  connect_pin [$feed getName] $pin_name
+  connect_pin [$source getName] $pin_name
   insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $pin_name] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clkbuf_macro_$macro_buffers -net_name clknet_macro_$macro_buffers
   puts [format "CTS %s on a buffer of its own fed from %s, %.1f um from the nearest leaf buffer" \
-    $pin_name [$feed getName] $distance]
+    $pin_name [$source getName] $distance]
   incr macro_buffers
 }
 detailed_placement
