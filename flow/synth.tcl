@@ -9,12 +9,16 @@ file mkdir $build_dir
 # Mapping uses the SS corner in LVT only. RVT and SLVT are left to the back end, which
 # trades them for leakage or slack once wires are known.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# ABC merges the files in this order and, with the buffer file first, lost its buffers
+# and inverters and then crashed in mapping (status B), so that file comes last. The abc
+# pass's on-disk cache of merged libraries is keyed without the order and shared through
+# /tmp by every Yosys run on the machine, so it is turned off.
 set cell_libs [list \
-  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+  $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz]
 set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
 
 set liberty_args {}
@@ -30,6 +34,7 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*} {
 }
 
 # READ
+libcache -scl -disable
 read_liberty -lib {*}$macro_libs {*}$cell_libs
 
 set rtl_files [lsort [glob rtl/*.sv]]
