@@ -22,6 +22,26 @@ if {[catch {global_route -congestion_report_file $congestion_file {*}$congestion
   error "GROUTE $message (congestion in $congestion_file, database in 6_2_groute_failed.odb)"
 }
 
+# REPAIR WITH GLOBAL ROUTES
+# Long nets read far slower with the routed layers than with the placement estimate (a
+# 370 ps stage on the synchronous reset tree in R14), so slew and timing are repaired
+# again here, each followed by a legalization and an incremental route of what moved.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}$congestion_args
+estimate_parasitics -global_routing
+set before_repair [timing_summary]
+set last_gasp [expr {$setup_last_gasp ? {} : {-skip_last_gasp}}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
+  {*}$last_gasp -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_file {*}$congestion_args
+check_placement -verbose
+
 # ANTENNAS
 # The technology LEF has no antenna rules and the kit no diode cell: repair_antennas
 # changes nothing (GRT-0246). The check runs all the same, for a kit that gains rules.
@@ -50,4 +70,4 @@ if {[file exists $congestion_file]} {
   close $file
 }
 write_summary 6_2_groute $start_ms [concat [list "congestion_markers $markers" "antenna_nets $antenna_nets"] \
-  [timing_summary] [design_summary]]
+  [list "before_repair:"] $before_repair [list "after_repair:"] [timing_summary] [design_summary]]

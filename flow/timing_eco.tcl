@@ -15,18 +15,28 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 set block [ord::get_db_block]
 
 # PARASITICS
-# The routed wires are extracted and read under each corner. Nets that repair changes
-# are estimated from placement until they are routed again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-set spef [file join $build_dir 6_4_timing_$step.spef]
-write_spef $spef
+# The resizer repairs against global-route parasitics: it cannot work from extracted
+# ones on a database read from disk (EST-0104, and a crash in the global router's
+# callbacks with the detailed-routing source). The global route is built afresh for
+# that, and its guides serve the routes that repair changes.
 set ::clock_tree_built 1
 source [expr {$step eq "func" ? $func_sdc : $shift_sdc}]
-foreach corner $stage_corners {
-  read_spef -corner $corner $spef
+
+# With scan_en held at 1 the timer passes only the falling edge through the clock gates
+# (their conditional arc), which would leave every gated register out of the shift
+# repair. The enable stays free here, so those registers get their rising clock.
+if {$step eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
 }
-est::set_parasitics_src detailed_routing
+
+# Fill comes out first, so that new and resized cells find room and the parasitics
+# below see the netlist that repair starts from
+remove_fillers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $groute_congestion_iterations -allow_congestion
+estimate_parasitics -global_routing
 set before [timing_summary]
 puts "TIMING ECO $step before:\n[join $before \n]"
 
@@ -56,15 +66,16 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Fill comes out so that new and resized cells find room. Every other cell is locked
-# while the legalizer runs, so only the cells that repair added or resized move.
-remove_fillers
+# The resizer keeps the global routes of the nets it changes up to date itself. Every
+# other cell is locked while the legalizer runs, so only the cells that repair added or
+# resized move, and the global router follows those moves incrementally.
 if {$step eq "func"} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
     -max_passes $eco_setup_passes -verbose
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -verbose
 
+global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -79,6 +90,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental -congestion_iterations $groute_congestion_iterations -allow_congestion
 
 # Nets whose pins changed, or whose cells moved or changed master, lose their wires and
 # are routed again
@@ -114,14 +126,6 @@ foreach inst [$block getInsts] {
 }
 puts "TIMING ECO $step: $added cells added, [dict size $touched] nets to route again"
 
-# The global router runs in full, because an incremental run needs the routes of the
-# session that built them (RSZ-0074 on a database read from disk). Nets that keep their
-# wires keep them through the detailed router.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $groute_congestion_iterations -allow_congestion
-
 # ROUTE AND FILL
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
 set_thread_count $route_threads
@@ -140,8 +144,10 @@ write_db $build_dir/6_4_timing_$step.odb
 stage_done timing_eco_$step $start_ms
 
 # REPORTS
-# Slack after the new routes, with the routed parasitics extracted again
+# Slack after the new routes, with the routed parasitics extracted
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+set spef [file join $build_dir 6_4_timing_$step.spef]
 write_spef $spef
 foreach corner $stage_corners {
   read_spef -corner $corner $spef
