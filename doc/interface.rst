@@ -180,9 +180,10 @@ Register map
 Address          Name                      Access  Reset   Contents
 ===============  ========================  ======  ======  ============================================
 0x0000           ``CONTROL``               rw      0       bit 0 ENABLE, the ingress accepts updates.
-                                                           Bit 1 is reserved for the small-batch mode,
-                                                           reads 0 and ignores writes. Other bits read
-                                                           0.
+                                                           Bit 1 SMALL_BATCH, seal at four entries, in
+                                                           the ECO revision (section Small-batch
+                                                           mode). The base reads it as 0 and ignores
+                                                           writes. Other bits read 0.
 0x0001           ``GROUP_BASE``            rw      0       bits [14:0], compared with group ID [23:9].
                                                            Other bits read 0.
 0x0002           ``AGE_LIMIT``             rw      0x1000  bits [12:0] in core cycles, of which [12:5]
@@ -388,3 +389,52 @@ read returns correct data, or stays pending and completes after the reset.
 
 An acknowledge answers only the access that it belongs to. The specification, section
 Resets, gives the rules of the crossing that ensure this.
+
+Small-batch mode (ECO revision)
+-------------------------------
+
+The ECO revision adds ``CONTROL`` bit 1, SMALL_BATCH. While it is 1, every bank seals a
+buffer by size at its fourth entry instead of its eighth. In the base revision the bit reads
+0 and ignores writes. Everything else in this document holds for both revisions.
+
+- A batch sealed by size has ``out_aged`` = 0 and counts as a full seal, at four entries too.
+  While the bit is 1 and has not changed over the batch's buffer, such a batch holds four
+  entries, and a batch sealed by age holds one to three.
+- Append decisions use a new value of the bit within six ``core_clk`` cycles of the
+  ``reg_clk`` edge that writes it, so it is in force before ``reg_ack`` falls.
+- ``reg_rst_n`` clears the bit. ``core_rst_n`` does not change it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - SMALL_BATCH set while a buffer holds zero to three entries
+     - The buffer seals by size when its fourth entry is appended (test=small_seal).
+   * - SMALL_BATCH set while a buffer holds four to seven entries
+     - Nothing seals when the bit changes. The next append to the slot seals the buffer by
+       size with five to eight entries. If the slot's age expires first, the buffer seals
+       by age with the entries that it holds (test=small_fill).
+   * - SMALL_BATCH cleared while a buffer holds one to seven entries
+     - The buffer fills to eight entries, or seals by age, as in the base. It can hold four
+       to seven entries only if the bit rose over them and no append came since
+       (test=small_fill).
+   * - SMALL_BATCH changed while updates flow
+     - Every entry leaves exactly once. A batch sealed by size holds four to eight entries
+       if one of them was accepted before the ``reg_ack`` of the ``CONTROL`` write fell. A
+       batch whose entries were all accepted later follows the new value
+       (test=small_traffic).
+   * - ``reg_rst_n`` alone while SMALL_BATCH is 1
+     - The bit reads 0 from the release on, and the banks seal at eight entries from before
+       the release until software sets the bit again. Buffers keep their entries. Those
+       that hold one to three fill to eight, or seal by age with the ``AGE_LIMIT`` that the
+       core holds, the reset value once the shadows have reloaded (test=small_reg_reset).
+   * - ``core_rst_n`` alone while SMALL_BATCH is 1
+     - The buffers are cleared as in the base. The bit keeps its value, and buffers filled
+       after the reset seal at four entries (test=small_core_reset).
+   * - A ``CONTROL`` write in the first ``reg_clk`` cycle after either reset ends
+     - It is served as in the base, and the new value holds for appends decided six
+       ``core_clk`` cycles after its ``reg_clk`` edge. A buffer that kept one to three
+       entries through a register-port reset seals at four again once the bit is set
+       (test=small_reg_reset, test=small_core_reset).

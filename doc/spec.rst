@@ -750,19 +750,95 @@ for this one (VDD 8.8 mV). The routed figure is in the run records.
 ECO readiness
 -------------
 
-The base ships without the small-batch mode, but the layout is built for it.
+The base ships without the small-batch mode, but the layout is built for the ECO that adds
+it.
 
-- ``CONTROL`` bit 1 is reserved for small batches. In the base it reads 0 and ignores writes.
-- The ECO adds that bit in ``reg_port``, a three-stage synchronizer into core_clk, and its
-  fan-out to every bank, where ``LAST_ENTRY`` becomes 3 while the bit is set.
-- The seal term compares "at least" ``LAST_ENTRY`` in the base RTL. A buffer that already
-  holds four to seven entries when the bit rises therefore seals on its next append (R7).
-- Each bank's seal compare stays a small named cone beside its queue macros. Each bank
-  channel and the register block keep white space for the new cells.
+- ``CONTROL`` bit 1 (SMALL_BATCH) reads 0 and ignores writes in the base.
+- Each bank's seal compare (``seal_full``) stays a small named cone beside its queue macros.
+  Each bank channel and the register block keep white space for the new cells.
 - The new flops are scan flops that join existing clock leaves and chains. Up to 150 cells
   may be added and 600 moved.
 - The ECO is a scripted stage on the routed base database, proved equivalent to the patched
   RTL, with a ``[frozen]`` table for macros, clock tree and base cells.
+- The base RTL, testbench and reference model stay as frozen, so the base database always
+  rebuilds from them. The ECO's changes to them are patches in the eco folder.
+  ``make eco-src`` applies them to a copy under build/eco/src and stops on any hunk that
+  does not apply exactly, and ``make eco-sim`` runs the patched testbench.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO makes ``CONTROL`` bit 1 a read-write bit. While it is set, every bank seals a buffer
+by size at four entries instead of eight.
+
+- The bit is a flop in ``reg_port``, cleared by ``reg_rst_n`` and read back in ``CONTROL``.
+- It crosses into core_clk through a three-stage ``synchronizer`` in ``core_access``, as
+  ENABLE does. Neither the synchronizer nor its output has a reset term, because no append
+  is decided while the core is in reset.
+- Each bank registers the synchronized bit in a flop beside its seal compare, which keeps
+  the wire from ``core_access`` off the one-cycle append decision. The flop has no reset and
+  loads every cycle, like the age limit tests.
+- While the bit is set the compare takes ``SMALL_LAST_ENTRY`` (3) in place of
+  ``LAST_ENTRY``. It still compares "at least", so a buffer that holds four to seven entries
+  when the bit rises seals on its next append, with five to eight entries (R7).
+- A new value reaches the append decisions within six core_clk cycles of the reg_clk edge
+  that writes it: up to one cycle to the first synchronizer edge, three stages and the
+  bank's flop.
+- The ECO adds twelve flops: one in ``reg_port``, three in the synchronizer and one in each
+  bank. The rest is the compare and the read-back multiplexer.
+
+A seal at four entries is a seal by size. Its batch has ``out_aged`` = 0 and counts as a
+full seal, and an age seal with the bit set takes one to three entries. The interface
+document gives the outcome of every change of the bit (section Small-batch mode).
+
+``core_rst_n`` alone clears the buffers and leaves the bit, which the banks still see after
+the reset because the synchronizer keeps running. ``reg_rst_n`` alone clears the bit, and
+the banks seal at eight entries until software sets it again. Buffers keep their entries
+through the change and fill to eight, or seal by age with the default ``L = 128`` that the
+shadow reload brings.
+
+The patched testbench keeps every run of the base and adds six. The reference model checks
+the size of every batch. A batch sealed by size holds exactly four or eight entries, by the
+bit, unless it holds an entry accepted before the acknowledge of the last write that
+changed the bit. Such a batch may hold four to eight.
+
+==========================  ===============================================================
+Run                         Checks
+==========================  ===============================================================
+test=small_seal             seals at eight with the bit clear and at four with it set, in
+                            every bank, twelve appends back to back as three batches of
+                            four, an age seal of three entries
+test=small_fill             exact batches after the bit is set over three to seven entries
+                            and cleared over one to seven, and nine appends back to back
+                            after a set over three to seven (R7)
+test=small_traffic          twelve changes of the bit under traffic, some with the egress
+                            held, every entry delivered once
+test=small_reg_reset        ``reg_rst_n`` alone in mid-traffic with the bit set, ``CONTROL``
+                            read in the first cycle after it, eight-entry seals until the
+                            bit is written again, the bit written in the first cycle after a
+                            second reset
+test=small_core_reset       ``core_rst_n`` alone in mid-traffic with the bit set, an update
+                            and a ``CONTROL`` read in the first cycle after it, the bit
+                            cleared in the first cycle after a second reset
+test=small_rate             the sustained workload of test=workload with the bit set, which
+                            must reach one update a cycle
+==========================  ===============================================================
+
+Throughput. The small-batch mode misses the rate of one update a cycle. Both figures come
+from one ``make eco-sim`` run of the patched testbench, seed 1.
+
+=====================================  ==================  ===============
+Figure                                 Run                 Value
+=====================================  ==================  ===============
+``updates_per_cycle``, bit clear       test=workload       1.0000
+``small_batch_updates_per_cycle``      test=small_rate     0.9118
+=====================================  ==================  ===============
+
+In the window of test=small_rate the unit took 14,939 updates and sent 14,923 beats in
+16,384 cycles, and the banks counted 3,206 stall cycles. Every batch of four entries is one
+beat, so each egress engine must take a batch every four cycles instead of every eight. The
+cause of the shortfall has not been analysed further. The run stays in the testbench and
+fails there.
 
 Model checking
 --------------
