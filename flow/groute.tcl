@@ -36,7 +36,11 @@ set before_repair [timing_summary]
 set last_gasp [expr {$setup_last_gasp ? {} : {-skip_last_gasp}}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
   {*}$last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold is not repaired here. With global-route parasitics each hold buffer reroutes its
+# nets, and R14 took an hour for 2,100 endpoints at 20 to 40 ps, most at SRAM inputs.
+# The tree stage repairs hold with a margin, and the timing ECO repairs what routing
+# leaves.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file {*}$congestion_args
