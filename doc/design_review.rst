@@ -91,7 +91,8 @@ The status column says what has been run, and where. The bench runs are
      - Seal when the index is at least ``LAST_ENTRY``, in the base RTL too.
      - the ECO's bench run, which sets the bit while slots hold three to seven entries and
        appends back to back, checking that every update leaves exactly once
-     - not built yet
+     - test=small_fill in the patched bench passes (``make eco-sim``), with the bit set
+       over three to seven entries and nine appends back to back
    * - R8
      - A register-port adjacency write stalled the ingress, but a three-line walk already in
        the expander read the same macro in that cycle. The walk read a wrong line, or the
