@@ -183,3 +183,14 @@ proc clock_arrival_summary {} {
   }
   return $lines
 }
+
+# Slew and capacitance repair over every net. The functional constraints hold scan_en
+# and scan_mode by case analysis, and repair_design leaves nets at a constant alone: in
+# R14 the scan_en tree kept 1.1 ns of slew at its far pins through every stage. The two
+# are set free for the repair and held again after it.
+proc repair_design_all {} {
+  set held [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $held
+  repair_design
+  set_case_analysis 0 $held
+}

@@ -260,7 +260,7 @@ puts "CTS clock arrivals:\n[join $arrivals \n]"
 
 # REPAIR
 # The clones joined their gates' enable and test enable nets, which need buffering again
-repair_design
+repair_design_all
 set before [timing_summary]
 puts "CTS before timing repair:\n[join $before \n]"
 set last_gasp [expr {$setup_last_gasp ? {} : {-skip_last_gasp}}]

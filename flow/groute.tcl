@@ -27,7 +27,7 @@ if {[catch {global_route -congestion_report_file $congestion_file {*}$congestion
 # 370 ps stage on the synchronous reset tree in R14), so slew and timing are repaired
 # again here, each followed by a legalization and an incremental route of what moved.
 estimate_parasitics -global_routing
-repair_design
+repair_design_all
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion_args

@@ -194,7 +194,7 @@ foreach port [$block getBTerms] {
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
-repair_design
+repair_design_all
 detailed_placement
 
 # SETUP REPAIR

@@ -70,6 +70,7 @@ foreach inst [$block getInsts] {
 # other cell is locked while the legalizer runs, so only the cells that repair added or
 # resized move, and the global router follows those moves incrementally.
 if {$step eq "func"} {
+  repair_design_all
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
     -max_passes $eco_setup_passes -verbose
 }
