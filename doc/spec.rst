@@ -878,8 +878,10 @@ outline and keep-out                                   R08 floorplan (freeze)   
                                                                                        keep-out 64.4 x 131.8
 scan chain lengths                                     R08 stitch                      15 core_clk chains and
                                                                                        one reg_clk chain
-M6 usage over the macros, channel usage               R12 global route                2.17% of cells above
-                                                                                       90%, channels 0.01%
+M6 usage over the macros, channel usage                R14 global route                0.70% of cells above
+                                                                                       90%, channels 0.00%
+clock skew over core_clk registers at SS               R14, ``make check-clock``       119.0 ps (budget 80)
+detailed-route peak memory                             R14 route                       36,208 MiB
 static IR drop per rail                                R13, ``signoff run``            VDD 4.44%, VSS 7.47%
 =====================================================  ==============================  ======================
 

@@ -8,40 +8,43 @@ leave on a 256-bit stream to the transmit pipeline. A four-phase register port o
 clock loads the tables and reads the counters. The block is one flat level, `yalu_mbu`, in
 ASAP7 at 1.06 GHz (943 ps) with 21 SRAM macros; the NIC carries four instances.
 
-![routed layout, M4 to M7, run R13](runs/img/r13_route.png)
+![final layout of run R14: macros labelled, cells coloured by unit, keep-out hatched](runs/img/r14_final.png)
 
 The design is **not signed off**. The RTL is frozen (commit a62c733) and the outline with
-it. The first full pass of the frozen netlist is routed to GDS (run R13), and `signoff
-run` has run on it in full. Timing, clock and signal slew, IR drop, a few power-grid DRC
-markers and one routing marker are still open, each listed in `signoff/pending` with its
-figure. The steps of `make signoff` were run one at a time for R13 (the stages to the
-hand-off views, `signoff run` in full, then each project check), not as that one command.
+it. Run R14 took the frozen netlist through a rebuilt clock tree, a redone power grid,
+repair at global route and a detailed route with no violation, and `signoff run` judged
+the result. Setup and hold still miss by tens of picoseconds, clock skew and slew are over
+their budgets, and the scan-enable tree keeps 1.1 ns slew at its far pins; each open item
+is in `signoff/pending` with its figure and cause. R14's stages were run one make call
+at a time while the flow changed, not as one `make signoff` from a clean checkout, and the
+timing ECO stage has not yet run on a routed base through to sign-off.
 
 ## Targets and measured results
+
+Figures are run R14 (record `runs/r14_closure.rst`) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, fan-out four | 1.0 update a cycle | 1.0000 | `make sim`, test=workload, commit a62c733 |
 | burst, full lines to eight banks | 8 destinations a cycle | 7.96 appends a cycle, 1.0000 lines a cycle | same run, test=burst |
 | wait of a sealed batch | bounded | at most 128 offers of its bank | R06 |
-| cells | about 52,000 (estimate) | 124,749 after synthesis, 134,359 after the clock trees and repair | R08, R12 |
-| core clock at SS, placed, ideal clocks | 943 ps | WNS -48.3 ps, TNS -5.9 ns | R08 |
-| core clock at SS, routed and extracted | WNS 0 | WNS -210.1 ps, TNS -99.6 ns (2,152 endpoints) | R13, commit 09f3fb3 |
-| hold, routed and extracted, func | met at SS and FF | SS -50.1 ps, TT -56.2 ps, FF -66.8 ps (1,839 endpoints at FF) | R13 |
-| scan shift, 100 MHz | met | setup met; hold SS -77.4 ps, FF -57.2 ps (154 endpoints); core_rst_n removal -75.3 ps | R13 |
-| register port, 250 MHz | met | setup +1,716.4 ps (SS), hold +3.8 ps (FF); crossings +743.3 ps | R13, `make finish` |
-| starting utilization | 48% | 47.79% (frozen); 47% after routing | R08 floorplan, R13 |
+| cells | about 52,000 (estimate) | 124,749 after synthesis, 134,155 after routing (18,717 buffers) | R08, R14 |
+| core clock at SS, routed and extracted | WNS 0 | WNS -44.5 ps, TNS -1.93 ns (201 endpoints); R13: -210.1 ps | R14 `make finish` |
+| hold, routed and extracted, func | met at SS and FF | SS -20.6 ps, FF -49.5 ps (940 endpoints) | R14 `make finish` |
+| scan shift, 100 MHz | met | setup met (+1,518 ps SS); hold SS -36.4 ps, FF -49.5 ps | R14 `make finish` |
+| clock insertion, skew, slew | the specification's budgets | insertion 443.8 ps at SS (500); skew 119.0 ps SS, 104.9 ps TT (80, 70); 205 clock pins over 60 ps at TT, worst 167 ps at a gate buffer's input | R14 `make check-clock` |
+| starting utilization | 48% | 47.79% (frozen); 47% after routing | R08 floorplan, R14 |
 | outline | about 1.6:1 | 369.8 x 231.1 um (1.600, frozen) | R08 floorplan |
 | keep-out, north-east | about a tenth | 64.4 x 131.8 um, 9.9% | R08 floorplan |
-| global-route overflow | none before detailed routing | 131 edges (M4 50, M6 65) | R12 |
-| channel routing cells above 90% | at most 1% | 0.01% (M6 over the macros: 2.17% of cells) | R12, `make check-channels` |
-| detailed-route violations | none | 1 (M2 spacing at the keep-out) | R13 |
-| DRC | no class beyond a stock block's | 299 M6.W.2 and 19 V7.M7.EN.1 markers in the power grid | R13, `signoff run` |
-| LVS | clean | passes (metal traced to the cells' pins; the kit has no LVS deck) | R13, `signoff run` |
-| static IR drop | at most 3% per rail | VDD 4.44%, VSS 7.47% | R13, `signoff run` |
-| SLVT share | at most 32% | 3.04% of cells | R13 database, `make check-vt` |
-| scan chains | 16, shift through every chain | 15 core_clk chains of 1,739 to 1,740 flops and one reg_clk chain of 147 shift their patterns; only the reset synchronizers' flops are off the chains | R13 database, `make check-scan` |
-| clock slew | at most 60 ps at TT | 103.9 ps at 1,044 register clock pins | R13, `signoff run` |
+| global-route overflow | none before detailed routing | 5 edges, all at the keep-out's south-west corner (R13: 131) | R14 global route |
+| channel routing cells above 90% | at most 1% | 0.00% (M6 over the macros: 0.70% of cells) | R14 `make check-channels` |
+| detailed-route violations | none | 0 | R14 |
+| detailed-route memory | under 36 GB | 36,208 MiB peak (35.4 GiB), 50.7 min on 12 threads (R13: 47.8 GB, 60 min) | R14 |
+| SLVT share | at most 32% | 4.87% of cells | R14 `make check-vt` |
+| scan chains | 16, shift through every chain | 15 core_clk chains and one reg_clk chain (R13 `make check-scan`) | R13 |
+
+Sign-off figures of R14 (DRC, IR drop, electrical, LVS) are in its record and in the
+table that follows once the run ends.
 
 Full-rate bound: the rate of one update a cycle holds when each endpoint receives at most
 one append every two cycles and each bank row at most one append a cycle on average, with
@@ -58,21 +61,19 @@ height in `flow/config.tcl`, and CI runs coverage.
 
 - Cell count is 2.4 times the plan's estimate. `NUM_LANES` stays 8: six or seven lanes
   would lose destinations on full lines and miss the burst requirement.
-- Setup misses by 210 ps at SS after routing. The clock gates are cloned, each clone
-  driving up to 24 registers, and the tree builder clocks the clones about 100 ps ahead
-  of the free registers (R12, R13).
-- The clones were joined to their gates' enable and `scan_en` nets with no repair of
-  those nets, which left 4,214 slew misses, and their registers' clocks reach 103.9 ps of
-  slew at TT (R13).
-- Hold misses remain at every corner, mostly on scan inputs across tree branches.
-- 68 input ports reach logic with no buffer, because the floorplan stage removes every
-  synthesis buffer, the ports' included (R13).
-- Static IR drop is 4.44% on VDD and 7.47% on VSS at the bank macros, and the power grid's
-  M6 to M7 connections leave 318 DRC markers (R13).
-- Detailed routing was started with 131 global-route edges over capacity and setup far
-  from met, against the flow's own rule, for lack of time for another tree. It needs
-  about 48 GB, so the build machine needs swap (R11, R13).
-- The ECO revision has not been started.
+- Setup misses by 44.5 ps at SS after routing (201 endpoints), and hold by 20.6 ps at SS
+  and 49.5 ps at FF (R14). The timing ECO stage, which repairs both on the routed
+  database, took R13 from -201.4 ps to 0 on global-route parasitics, but has not yet been
+  carried through its route and extraction to a sign-off run.
+- Clock skew is 119 ps at SS against 80 ps: the gate buffers hang on nets that the tree
+  builder sized for a few loads, whose slew reaches 167 ps (review finding C1).
+- The scan-enable tree was never repaired, because `repair_design` leaves nets held at a
+  constant by case analysis alone (4,047 slew misses, up to 1.14 ns, R14). The flow now
+  frees `scan_en` and `scan_mode` for each repair; R14 ran before that change.
+- The ECO revision's rate with small batches set is 0.9118 updates a cycle
+  (test=small_rate fails, a listed miss), and its layout stage is being written.
+- The egress idle counter reads 0 in every case in the frozen RTL, so a counter stuck at
+  0 cannot be told apart (a listed miss, `doc/interface.rst`).
 
 ## Use
 
@@ -84,19 +85,22 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement, `signoff run --early` on the placed database, the floorplan and scan check and its failing cases |
-| `make sim` | the twelve bench runs in Verilator, as signoff runs them |
+| `make sim` | the fourteen bench runs in Verilator, as signoff runs them |
 | `make xcheck`, `make xcheck-bad` | four-state power-up run in Icarus, and the same on a spoiled copy that must fail |
 | `make model` | the Murphi models of the queue bank (outside CI) |
 | `make synth floorplan scan pdn place` | the flow stages to placement, each with its checkpoint in `build/flow/` |
-| `make cts groute route finish gds views` | clock trees, global and detailed routing, fill, extraction and final timing, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make cts groute route timing-eco finish gds views` | clock trees, global routing with repair, fill and detailed routing, setup and hold repair on the routed database (once per mode), extraction and final timing, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, pin order); `TIMING_ECO=0` takes the route straight to `finish` |
 | `make signoff` | every stage to GDS, then `signoff run` in full and every project check; it fails unless the verdict is SIGNOFF PASS and every check passes |
-| `make check-scan`, `check-channels`, `check-vt` and their `-bad` targets | scan shift simulation of every chain with the off-chain flop query, channel usage from global routing, SLVT share; each with its failing cases |
+| `make check-scan`, `check-channels`, `check-vt`, `check-clock` and their `-bad` targets | scan shift simulation of every chain with the off-chain flop query, channel usage from global routing, SLVT share, clock insertion delay, skew and slew of every sink in each mode and corner; each with its failing cases |
+| `make picture` | the final layout drawn with macros labelled, cells coloured by unit and the keep-out hatched |
+| `make eco-src`, `eco-sim`, `eco-function` | the ECO revision: the patched RTL, model and bench under `build/eco/src`, its bench runs, and `signoff run --only lock,design,bench,coverage,mutants` on `signoff/yalu_mbu-eco.toml` |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and its failing cases |
 
 A stage is redone when the content of its inputs changes. `NUM_THREADS` (default 4) and
-`ROUTE_THREADS` (default 12) are fixed for repeatable runs. Detailed routing peaks at
-about 48 GB (R13), so a machine with 48 GB of memory needs swap for it. `build/` may be
-a link to a cache folder.
+`ROUTE_THREADS` (default 12) are fixed for repeatable runs. Detailed routing peaked at
+36,208 MiB in R14 (47.8 GB in R13, before the rail cuts were thinned), so it fits the
+48 GB machine with little to spare and should run alone. `build/` may be a link to a
+cache folder.
 
 ## Layout of the repository
 
