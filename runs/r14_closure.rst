@@ -149,3 +149,87 @@ peak above is the router's own resident high-water mark. The route's memory stil
 with the part of the die it has routed, and the rail cuts were about a quarter of it.
 The five global-route edges over capacity at the keep-out corner were cleared, and the
 router left no marker there this time.
+
+Timing after extraction (``make finish``, TIMING_ECO=0)
+-------------------------------------------------------
+
+``make finish gds views BUILD_DIR=build/flow3 TIMING_ECO=0`` took the detailed route
+straight to extraction, since the timing ECO could not have finished in the session
+beside a sign-off run; it ran as a trial beside them (below).
+
+=============================  =================================  ===============================
+SS unless named                R13                                R14
+=============================  =================================  ===============================
+func setup                     -210.1 ps, -99.6 ns (2,152)        -44.5 ps, -1.93 ns (201)
+func hold                      SS -50.1, FF -66.8 ps (1,839)      SS -20.6, FF -49.5 ps (940)
+shift hold                     SS -77.4, FF -57.2 ps              SS -36.4, FF -49.5 ps (946)
+slew misses (``max_slew``)     4,214                              4,047
+=============================  =================================  ===============================
+
+The shift figures now include the registers behind clock gates, which the earlier shift
+reports left out (with ``scan_en`` held at 1 the gates pass only the falling edge in
+OpenSTA). The worst setup path runs from the crossbar's arbitration to a lane's pop
+(``u_crossbar.g_bank[5].second_valid`` to ``g_lane[0].u_lane_fifo.read_select[5]``):
+893 ps of data across the die against a capture clock 50 ps earlier than the launch.
+
+::
+
+                      364.4  364.4   clock network delay (propagated)
+                      314.2 1257.2   clock network delay (propagated)
+                             -44.5   slack (VIOLATED)
+
+The slew misses are the scan-enable tree, unrepaired since placement: ``repair_design``
+skips nets held at a constant by case analysis, and ``scan_en`` is held at 0 in the
+functional constraints. Freed for the repair, the same tree on R14's tree database took
+406 buffers and left no miss; the flow now does that at every repair (commit 14b5fe3).
+
+Clock check (``make check-clock``)
+----------------------------------
+
+========================  ==========================  ==============================
+figure                    R13                         R14
+========================  ==========================  ==============================
+core_clk insertion, SS    442.4 ps                    443.8 ps (budget 500)
+core_clk skew, SS         93.9 ps                     119.0 ps (budget 80)
+core_clk skew, TT / FF    83.5 / 81.0 ps              104.9 / 98.8 ps (70 / 60)
+SRAM pins from median     -0.8 to +40.2 ps            -15.9 to +37.1 ps (40)
+pins over 60 ps, TT       1,135, worst 157.9 ps       205, worst 167.0 ps
+reg_clk skew, SS          5.1 ps                      5.0 ps (budget 30)
+========================  ==========================  ==============================
+
+The skew and slew misses sit where the review's C1 put them: the worst slew is at the
+input of a gate buffer (``clkbuf_gate_243/A``), on a net above a leaf feed that now
+carries its own leaf buffers and the gate buffers (288 over 53 nets), and the latest registers are
+gated ones in egress (``u_egress.g_engine[0]...stored[38]`` at 443.8 ps) while the
+earliest are free counters in bank 2 (324.8 ps). The next tree must give the gate buffers
+a level of their own, sized for their count, instead of hanging them on the builder's nets.
+
+Other checks on the final database: SLVT share 4.87% of cells (``make check-vt``, limit
+32%); channel usage 0.00% of macro-channel routing cells above 90% and M6 over the macros
+0.70% (``make check-channels`` on the global route; R12: 0.01% and 2.17%).
+
+Sign-off
+--------
+
+``signoff run signoff/yalu_mbu.toml -D build=build/flow3`` in full ended SIGNOFF FAIL, and
+only because R13's pending rows for routing, IR and DRC named checks that now pass and the
+recorded figures (R13's) no longer matched: 22 checks passed, slack, clocks and electrical
+were open. The pending list was cut to those three with R14's figures, and the power
+sources in the configuration were regenerated for the new M9 straps (392 VDD and 237 VSS
+points instead of the old mesh's 320 and 278); ``--only ir`` then read:
+
+===========================  ==============================  ==============================
+check                        R13                             R14
+===========================  ==============================  ==============================
+static IR drop, VDD          4.44%                           2.04% (14.3 mV)
+static IR drop, VSS          7.47%                           2.46% (17.2 mV)
+DRC (deck, judged rules)     299 M6.W.2, 19 V7.M7.EN.1       none
+routing (opens, shorts,      1 M2 spacing marker             pass
+rules, top layer)
+clock pin slew at TT         103.9 ps, 1,044 pins            123.7 ps, 54 pins
+port skew                    pass                            pass
+===========================  ==============================  ==============================
+
+With the old points the drop read 2.03% and 2.49%. The worst VSS point is now a queue
+macro of bank 7 and the worst VDD point one of bank 0, where R13's were the bottom row's
+macros at 52 mV of VSS.
