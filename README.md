@@ -13,9 +13,10 @@ ASAP7 at 1.06 GHz (943 ps) with 21 SRAM macros; the NIC carries four instances.
 The design is **not signed off**. The RTL is frozen (commit a62c733) and the outline with
 it. Run R14 took the frozen netlist through a rebuilt clock tree, a redone power grid,
 repair at global route and a detailed route with no violation, and `signoff run` judged
-the result. Setup and hold still miss by tens of picoseconds, clock skew and slew are over
-their budgets, and the scan-enable tree keeps 1.1 ns slew at its far pins; each open item
-is in `signoff/pending` with its figure and cause. R14's stages were run one make call
+the result: routing, IR drop and DRC now pass with 22 other checks, while slack, clocks
+and electrical stay open. Setup and hold still miss by tens of picoseconds, clock skew
+and slew are over their budgets, and the scan-enable tree keeps 1.1 ns of slew at its far
+pins; each open item is in `signoff/pending` with its figure and cause. R14's stages were run one make call
 at a time while the flow changed, not as one `make signoff` from a clean checkout, and the
 timing ECO stage has not yet run on a routed base through to sign-off.
 
@@ -43,8 +44,18 @@ Figures are run R14 (record `runs/r14_closure.rst`) unless another run is named.
 | SLVT share | at most 32% | 4.87% of cells | R14 `make check-vt` |
 | scan chains | 16, shift through every chain | 15 core_clk chains and one reg_clk chain (R13 `make check-scan`) | R13 |
 
-Sign-off figures of R14 (DRC, IR drop, electrical, LVS) are in its record and in the
-table that follows once the run ends.
+Sign-off on R14 (`signoff run` in full, then `--only ir` with the power sources
+regenerated for the new mesh):
+
+| check | limit | R14 | R13 |
+|---|---|---|---|
+| static IR drop | at most 3% per rail | VDD 2.04%, VSS 2.46% | VDD 4.44%, VSS 7.47% |
+| DRC, judged rules | no class beyond a stock block's | none | 318 markers in the grid's M6 to M7 stacks |
+| routing (opens, shorts, rules) | none | pass | 1 M2 marker at the keep-out |
+| LVS | clean | passes (metal traced to the cells' pins; the kit has no LVS deck) | passes |
+| clock pin slew at TT | 60 ps | 123.7 ps at 54 pins | 103.9 ps at 1,044 pins |
+| signal slew | 320 ps | 4,039 pins over at SS, on the scan-enable tree | 4,214 |
+| setup, hold | 0 | see above | -210.1 ps setup |
 
 Full-rate bound: the rate of one update a cycle holds when each endpoint receives at most
 one append every two cycles and each bank row at most one append a cycle on average, with
