@@ -141,9 +141,9 @@ The status column says what has been run, and where. The bench runs are
      - M5 straps over the cell areas tied to the M8 and M9 mesh, M6 free over the macros,
        and a fixed feed model of bumps on a 50 um pitch per rail.
      - sign-off IR check with those feeds on the first placed design, per rail
-     - fails on the first routed layout (R13): 4.44% on VDD and 7.47% on VSS against 3%,
-       worst at the queue macros of banks 0 and 2; the grid over the banks must be
-       strengthened
+     - failed on the first routed layout (R13): 4.44% on VDD and 7.47% on VSS against 3%;
+       passes on R14 with the M8 and M9 mesh at three times the metal and more cuts per
+       macro: 2.04% and 2.46% (``signoff run --only ir``)
    * - R13
      - Two updates to endpoint 10 on lanes 3 and 4 left in the wrong order when lane 3
        waited behind a word for bank 5.

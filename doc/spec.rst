@@ -882,7 +882,7 @@ M6 usage over the macros, channel usage                R14 global route         
                                                                                        90%, channels 0.00%
 clock skew over core_clk registers at SS               R14, ``make check-clock``       119.0 ps (budget 80)
 detailed-route peak memory                             R14 route                       36,208 MiB
-static IR drop per rail                                R13, ``signoff run``            VDD 4.44%, VSS 7.47%
+static IR drop per rail                                R14, ``signoff run --only ir``  VDD 2.04%, VSS 2.46%
 =====================================================  ==============================  ======================
 
 The cell count is about 2.5 times the plan's estimate. The banks, the crossbar and egress
