@@ -233,3 +233,28 @@ port skew                    pass                            pass
 With the old points the drop read 2.03% and 2.49%. The worst VSS point is now a queue
 macro of bank 7 and the worst VDD point one of bank 0, where R13's were the bottom row's
 macros at 52 mV of VSS.
+
+Timing ECO trials
+-----------------
+
+``flow/timing_eco.tcl`` repairs setup and hold on a routed database and routes what it
+touched again. Three problems were met and fixed on the way, all on R13's route:
+
+- With extracted parasitics read from SPEF and the placement estimate as the source for
+  changed nets, ``repair_timing`` stopped with EST-0104 (inconsistent parasitics state).
+- With the detailed-routing source set instead, it crashed in the global router's
+  callbacks (``grt::GRouteDbCbk::instItermsDirty`` under ``swapMaster``).
+- Calling ``global_route -start_incremental`` before the repair gave EST-0104 again. The
+  stage now builds a global route of the routed database, repairs against its
+  parasitics, and brackets only the legalization with the incremental calls, as the
+  platform's global-route script does.
+
+On R13's route the repair then took setup from -201.4 ps to +0.006 ps (1,176 cells
+resized, 830 of them by Vt, and 111 buffers) and hold to -6.2 ps within its 8 ps margin,
+on global-route parasitics; 5,918 cells were added in all and 13,768 nets lost their
+wires to be routed again. That trial was stopped before its detailed route, because the
+R14 route needed the memory.
+
+A second trial runs the stage on R14's route (``build/flow3eco``): it freed ``scan_en``
+and buffered 174 slow nets of its tree (340 buffers), and took setup from -24.1 ps to
++0.1 ps on global-route parasitics before its hold repair.

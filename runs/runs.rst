@@ -134,3 +134,12 @@ routing.
      - 131 edges at global route, cleared by the router
      - 1 router marker; 318 deck markers in the power grid
      - 38,544 with macros
+   * - R14 rebuilt clock tree and power grid, repair at global route
+     - 2ca7c7b to c921870 (stage by stage, see its record)
+     - GDS, hand-off views, ``signoff run`` in full
+     - -44.5 (SS, extracted)
+     - -1.93
+     - SS -20.6, TT -36.7, FF -49.5 (940 endpoints at FF)
+     - 5 edges at global route, at the keep-out corner; 0 router markers
+     - none in the judged rules
+     - 38,838 with macros
