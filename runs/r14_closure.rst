@@ -258,3 +258,36 @@ R14 route needed the memory.
 A second trial runs the stage on R14's route (``build/flow3eco``): it freed ``scan_en``
 and buffered 174 slow nets of its tree (340 buffers), and took setup from -24.1 ps to
 +0.1 ps on global-route parasitics before its hold repair.
+
+The full run was then repeated with the new pending list and ``--record``
+(``runs/signoff.csv``): SIGNOFF OPEN, 25 checks passed (lock, size, placement, structure,
+grid, design, bench, coverage, crossings, equiv, macros, lvs, power, parasitics, corners,
+gatesim, ir, drc, mutants, exceptions, constrained, sdc, rtl, routing, goals), open: slack,
+clocks, electrical. ``--only ir`` and the recorded run agree on the drop.
+
+Not run, skipped or open
+------------------------
+
+- The stages were not run as one ``make signoff`` from a clean checkout. A first attempt
+  at that this session stopped in synthesis (ABC status B, fixed in commit f05e7f1), and
+  there was no time for a second one after the flow settled.
+- The timing ECO stage was not in R14's path to sign-off (TIMING_ECO=0). Its trial on R14's
+  route was still in its detailed route when the session's runs ended.
+- Of the project checks, check-clock, check-vt and check-channels ran on R14 (above);
+  check-scan, xcheck and check-floorplan were not rerun on this layout.
+- Hold is not repaired at global route, and the tree's hold repair alone leaves 940
+  endpoints at FF after routing.
+
+Next
+----
+
+- Give the gate buffers a tree level of their own, sized for their number, and bound each
+  clone cluster's extent (findings C1, C3); then check skew and slew at the tree stage
+  with ``check-clock``'s figures.
+- Take the timing ECO through its route and extraction on the new base, and shorten it:
+  its hold repair on global-route parasitics is as slow as the one stopped at global
+  route, and each of its two sessions runs the detailed router over the whole die
+  (about 31 GB and half an hour each in the trial).
+- Move the crossbar's arbitration to lane pop path or its clock skew: 893 ps of data with
+  the capture clock 50 ps early.
+- The keep-out's south-west corner still takes the last global-route overflow.

@@ -44,8 +44,9 @@ Figures are run R14 (record `runs/r14_closure.rst`) unless another run is named.
 | SLVT share | at most 32% | 4.87% of cells | R14 `make check-vt` |
 | scan chains | 16, shift through every chain | 15 core_clk chains and one reg_clk chain (R13 `make check-scan`) | R13 |
 
-Sign-off on R14 (`signoff run` in full, then `--only ir` with the power sources
-regenerated for the new mesh):
+Sign-off on R14: `signoff run signoff/yalu_mbu.toml -D build=build/flow3 --record`,
+commit 38c4b80's configuration, ended **SIGNOFF OPEN** with 25 checks passed and slack,
+clocks and electrical open (`runs/signoff.csv`).
 
 | check | limit | R14 | R13 |
 |---|---|---|---|
