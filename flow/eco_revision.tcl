@@ -1,0 +1,624 @@
+set start_ms [clock milliseconds]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/eco/flow"}]
+set base_dir [expr {[info exists ::env(ECO_BASE_DIR)] ? $::env(ECO_BASE_DIR) : "build/flow"}]
+
+# The stage runs as five sessions: the base's netlist, places and timing, then the patch
+# placed on the routed base database, pin access, routing, and the timing of the result.
+# The patch itself comes from flow/eco_patch.py between the first two.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "layout"}]
+if {$step ni {base layout access route timing}} {
+  error "ECO_STEP must be base, layout, access, route or timing, not $step"
+}
+set stage_corners {SS FF}
+
+# Slack with each corner's parasitics, read after the constraints so that port loads count
+proc eco_timing {spef_prefix} {
+  global func_sdc stage_corners
+  set ::clock_tree_built 1
+  source $func_sdc
+  foreach corner $stage_corners {
+    read_spef -corner $corner $spef_prefix.$corner.spef
+  }
+  return [timing_summary]
+}
+
+# BASE
+if {$step eq "base"} {
+  read_db $base_dir/6_final.odb
+  source [file join [file dirname [file normalize [info script]]] common.tcl]
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  write_verilog -remove_cells [physical_only_masters] $build_dir/eco_base.v
+  set file [open $build_dir/eco_base.places.txt w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set box [$inst getBBox]
+    puts $file [format "%s %.3f %.3f" [$inst getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+  close $file
+  set lines [concat [list "base $base_dir/6_final.odb"] [eco_timing $base_dir/6_final]]
+  write_summary eco_base $start_ms $lines
+  exit
+}
+
+# TIMING
+if {$step eq "timing"} {
+  read_db $build_dir/6_final.odb
+  source [file join [file dirname [file normalize [info script]]] common.tcl]
+  set lines [eco_timing $build_dir/6_final]
+  report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/eco_timing.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/eco_timing.rpt
+  foreach pattern {*small_mode* *u_small_batch_sync* *control_small_batch*} {
+    set pins [get_pins -quiet $pattern/D]
+    if {[llength $pins]} {
+      report_checks -through $pins -path_delay max -digits 1 >> $build_dir/eco_timing.rpt
+    }
+  }
+  write_summary eco_timing $start_ms $lines
+  exit
+}
+
+# ROUTE
+# The detailed router rips up and routes every net in its first pass, which took as much
+# memory as the base's full route (36 GB at a tenth of the first pass). Every net that the
+# patch left alone is therefore held as a special net without guides while the router runs,
+# so that its wires are fixed shapes, and is made a signal net again afterwards.
+# Pin access runs in a session of its own, on signal nets alone: the router's own pass,
+# with nets held, left some access points empty and crashed while writing them to the
+# database, and the memory of a whole pass stays with the session.
+if {$step eq "access"} {
+  read_db $build_dir/eco_placed.odb
+  source [file join [file dirname [file normalize [info script]]] common.tcl]
+  set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
+  pin_access
+  write_db $build_dir/eco_access.odb
+  write_summary eco_access $start_ms {}
+  exit
+}
+
+if {$step eq "route"} {
+  read_db $build_dir/eco_access.odb
+  source [file join [file dirname [file normalize [info script]]] common.tcl]
+  set block [ord::get_db_block]
+  set file [open $build_dir/eco_touched.txt r]
+  set touched [dict create]
+  foreach name [split [read $file] \n] {
+    if {$name ne ""} {
+      dict set touched $name 1
+    }
+  }
+  close $file
+
+  set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
+  set_thread_count $route_threads
+
+  # The router also drops the wires of the held nets when it writes its result, so each
+  # held wire is copied to an unattached wire first and put back afterwards
+  suppress_message ODB 62
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]
+        || [$net getWire] eq "NULL"} continue
+    set saved [odb::dbWire_create $block]
+    $saved append [$net getWire]
+    lappend held [list $net $saved [$saved length]]
+    $net setSpecial
+    $net clearGuides
+  }
+  puts "ECO [llength $held] nets held, [dict size $touched] nets routed"
+
+  detailed_route -no_pin_access -output_drc $build_dir/eco_route.drc.rpt -droute_end_iter $detail_route_iterations \
+    -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set changed 0
+  foreach entry $held {
+    lassign $entry net saved length
+    $net clearSpecial
+    if {[llength [$net getSWires]]} {
+      $net destroySWires
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append $saved
+    odb::dbWire_destroy $saved
+    if {[$wire length] != $length} {
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "ECO $changed held nets did not get their wires back"
+  }
+  global_connect
+  check_placement -verbose
+
+  # FINAL DATABASE
+  # Written before extraction, which drops the router's patches from the database
+  write_db $build_dir/6_final.odb
+  write_def $build_dir/6_final.def
+  write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
+  stage_done eco_route $start_ms
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  foreach corner $extraction_corners {
+    file delete $build_dir/6_final.$corner.spef
+    write_spef $build_dir/6_final.$corner.spef
+  }
+
+  set lines [list "route_threads $route_threads" "nets_held [llength $held]" "router_violations $violations"]
+  write_summary eco_route $start_ms [concat $lines [design_summary]]
+  exit
+}
+
+# LAYOUT
+read_db $base_dir/6_final.odb
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+foreach inst [$block getInsts] {
+  set place_before([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# The global router keeps the base's routes and reroutes what changes
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set incremental_route [expr {![catch {global_route -start_incremental} message]}]
+if {!$incremental_route} {
+  puts "ECO global_route -start_incremental failed ($message): the whole design is routed globally"
+}
+
+# PATCH
+# Nets and cells as flow/eco_patch.py lists them. Names are the database's, with their
+# escapes, so lines are split on spaces and never read as Tcl lists.
+proc eco_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO no net $name"
+  }
+  return $net
+}
+
+set added {}
+set flops {}
+set touched [dict create]
+set file [open $build_dir/eco_patch.txt r]
+foreach line [split [read $file] \n] {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 0} continue
+  switch -- [lindex $fields 0] {
+    net {
+      if {[$block findNet [lindex $fields 1]] ne "NULL"} {
+        error "ECO net [lindex $fields 1] exists in the base"
+      }
+      odb::dbNet_create $block [lindex $fields 1]
+    }
+    cell -
+    flop {
+      set name [lindex $fields 1]
+      set master_name [lindex $fields 2]
+      # New flops are scan flops, as the base's after scan insertion
+      if {[lindex $fields 0] eq "flop"} {
+        if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavor]} {
+          error "ECO $name: no scan twin for $master_name"
+        }
+        set master_name SDFHx${drive}_ASAP7_75t_$flavor
+      }
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+        error "ECO cannot create $name ($master_name)"
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      lassign [lrange $fields end-1 end] x y
+      $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+      $inst setPlacementStatus PLACED
+      lappend added $inst
+      if {[lindex $fields 0] eq "flop"} {
+        lappend flops [list $inst [lindex $fields 3]]
+      }
+    }
+    connect {
+      lassign [lrange $fields 1 3] name pin net_name
+      [[$block findInst $name] findITerm $pin] connect [eco_net $net_name]
+      dict set touched $net_name 1
+    }
+    move {
+      lassign [lrange $fields 1 3] name pin net_name
+      set iterm [[$block findInst $name] findITerm $pin]
+      dict set touched [[$iterm getNet] getName] 1
+      $iterm disconnect
+      $iterm connect [eco_net $net_name]
+      dict set touched $net_name 1
+    }
+    default {
+      error "ECO unknown patch line: $line"
+    }
+  }
+}
+close $file
+puts "ECO patch: [llength $added] cells, [llength $flops] of them flops"
+
+# CLOCK, SCAN ENABLE AND CHAINS OF THE NEW FLOPS
+# A clock net's root: a port through buffers and inverters, or a clock gate
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|CKBUF|HB|INV|CKINV)} [$master getName]]} {
+      return "gate"
+    }
+    set input "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net $input
+  }
+  return ""
+}
+
+proc eco_distance {inst other} {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] u v
+  return [expr {abs($x - $u) + abs($y - $v)}]
+}
+
+# Leaf nets of the trees: a tree buffer's net that clocks free scan flops
+set leaves [dict create]
+set base_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $added $inst] >= 0} continue
+  lappend base_flops $inst
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  dict set leaves [$net getName] [eco_clock_root $net]
+}
+
+set links {}
+foreach entry $flops {
+  lassign $entry inst clock
+  set nearest ""
+  set best 1e18
+  set chain_before ""
+  set chain_best 1e18
+  foreach other $base_flops {
+    set distance [eco_distance $inst $other]
+    set leaf [[$other findITerm CLK] getNet]
+    if {$distance < $best && [dict exists $leaves [$leaf getName]] && [dict get $leaves [$leaf getName]] eq $clock} {
+      set best $distance
+      set nearest $other
+    }
+    # A chain link: a flop of the same clock whose QN feeds the next flop's SI
+    if {$distance < $chain_best && [dict exists $leaves [$leaf getName]] && [dict get $leaves [$leaf getName]] eq $clock} {
+      set next ""
+      foreach iterm [[[$other findITerm QN] getNet] getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          set next $iterm
+        }
+      }
+      if {$next ne ""} {
+        set chain_best $distance
+        set chain_before [list $other $next]
+      }
+    }
+  }
+  if {$nearest eq "" || $chain_before eq ""} {
+    error "ECO no $clock leaf or chain near [$inst getName]"
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
+  set scan_enable [[$nearest findITerm SE] getNet]
+  [$inst findITerm SE] connect $scan_enable
+  lassign $chain_before previous next
+  set chain_net [[$previous findITerm QN] getNet]
+  [$inst findITerm SI] connect $chain_net
+  $next disconnect
+  $next connect [[$inst findITerm QN] getNet]
+  foreach net [list $leaf $scan_enable $chain_net [[$inst findITerm QN] getNet]] {
+    dict set touched [$net getName] 1
+  }
+  puts "ECO [$inst getName]: clock [$leaf getName], scan enable [$scan_enable getName], chain after [$previous getName]"
+  lappend links [list [string map {\\ {}} [$previous getName]] [string map {\\ {}} [$inst getName]] $clock]
+}
+
+# The base's chain list with the new flops in their places, for the scan check
+set chains [dict create]
+set file [open $base_dir/scan_chains.txt r]
+while {[gets $file line] >= 0} {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  set fields [regexp -all -inline {\S+} $line]
+  dict lappend chains [lindex $fields 0] [list [lindex $fields 2] [lindex $fields 3]]
+}
+close $file
+foreach link $links {
+  lassign $link previous name clock
+  set placed 0
+  dict for {chain flops} $chains {
+    set position [lsearch -exact -index 0 $flops $previous]
+    if {$position >= 0} {
+      dict set chains $chain [linsert $flops [expr {$position + 1}] [list $name $clock]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "ECO $previous is on no chain of $base_dir/scan_chains.txt"
+  }
+}
+set file [open $build_dir/scan_chains.txt w]
+puts $file "# chain position instance clock inversion"
+puts $file "# inversion 1: the flop takes the complement of the bit shifted in at scan_in"
+puts $file "# scan_out carries the last flop's QN, so a chain of odd length inverts end to end"
+dict for {chain flops} $chains {
+  set position 0
+  foreach flop $flops {
+    puts $file "$chain $position [lindex $flop 0] [lindex $flop 1] [expr {$position % 2}]"
+    incr position
+  }
+}
+close $file
+
+# PLACEMENT
+# Fill around each new cell comes out, and the legalizer places the new cells while every
+# other cell is locked. The new fill goes in under its own prefix.
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict lappend fill_rows [lindex [$inst getLocation] 1] $inst
+  }
+}
+
+proc eco_clear_fill {inst margin_x margin_y} {
+  global fill_rows
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set removed 0
+  dict for {row cells} $fill_rows {
+    if {$row < $y - $margin_y || $row > $y + $margin_y} continue
+    set kept {}
+    foreach other $cells {
+      set box [$other getBBox]
+      if {[$box xMax] > $x - $margin_x && [$box xMin] < $x + $width + $margin_x} {
+        odb::dbInst_destroy $other
+        incr removed
+      } else {
+        lappend kept $other
+      }
+    }
+    dict set fill_rows $row $kept
+  }
+  return $removed
+}
+
+proc eco_legalize {cells} {
+  global block units
+  set removed 0
+  foreach inst $cells {
+    incr removed [eco_clear_fill $inst [expr {round(2.0 * $units)}] [expr {round(1.2 * $units)}]]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cells $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $removed
+}
+
+set fill_removed [eco_legalize $added]
+
+# LONG NETS
+# A new net whose loads lie far from its driver, as the small-batch fan-out to the eight
+# banks, gets a small tree: a trunk buffer at the middle of the groups of loads, a buffer
+# for each group of more than one load, and repeaters at most a span apart towards the
+# driver.
+set buffer_master BUFx4_ASAP7_75t_L
+set group_radius [expr {round(50.0 * $units)}]
+set repeater_span [expr {round(150.0 * $units)}]
+set buffers {}
+
+proc eco_centre {places} {
+  set x 0.0
+  set y 0.0
+  foreach place $places {
+    set x [expr {$x + [lindex $place 0]}]
+    set y [expr {$y + [lindex $place 1]}]
+  }
+  return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}
+
+proc eco_pin_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc eco_span {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# One buffer on the net, driving the given loads from the given place; returns its input
+proc eco_buffer {net_name iterms place} {
+  global block units buffer_master buffers
+  # Plain names: the timer reads brackets in a name as a bus
+  set index [llength $buffers]
+  set buffer_name eco_buffer_$index
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set location [list [expr {[lindex $place 0] / $units}] [expr {[lindex $place 1] / $units}]]
+  insert_buffer -buffer_cell $buffer_master -net [get_nets $net_name] -load_pins $pins -location $location \
+    -buffer_name $buffer_name -net_name eco_buffer_net_$index
+  # With a single load the command names the buffer itself, so it is found as the
+  # load's new driver
+  set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+  if {[[$buffer getMaster] getName] ne $buffer_master || [lsearch -exact $buffers $buffer] >= 0} {
+    error "ECO insert_buffer put no buffer before [[[lindex $iterms 0] getInst] getName]"
+  }
+  lappend buffers $buffer
+  return $buffer
+}
+
+proc eco_input {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc eco_output_net {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getNet] getName]
+    }
+  }
+}
+
+foreach net_name [lsort [dict keys $touched]] {
+  if {![string match *eco_net_* $net_name]} continue
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set origin [eco_pin_place $driver]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [eco_span [eco_pin_place $iterm] $origin] > $group_radius} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+
+  # Groups of loads within the radius of their first member
+  set groups {}
+  while {[llength $far]} {
+    set seed [eco_pin_place [lindex $far 0]]
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[eco_span [eco_pin_place $iterm] $seed] <= $group_radius} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend groups $group
+    set far $rest
+  }
+
+  # Trunk, then a buffer for each group on the trunk's net, then repeaters before the trunk
+  set all [concat {*}$groups]
+  set middle [eco_centre [lmap group $groups {eco_centre [lmap iterm $group {eco_pin_place $iterm}]}]]
+  if {[llength $groups] > 1} {
+    set trunk [eco_buffer $net_name $all $middle]
+    set trunk_net [eco_output_net $trunk]
+    foreach group $groups {
+      if {[llength $group] > 1} {
+        eco_buffer $trunk_net $group [eco_centre [lmap iterm $group {eco_pin_place $iterm}]]
+      }
+    }
+    set head [eco_input $trunk]
+  } elseif {[llength $all] > 1} {
+    set head [eco_input [eco_buffer $net_name $all $middle]]
+  } else {
+    set head [lindex $all 0]
+  }
+  while {[eco_span [eco_pin_place $head] $origin] > $repeater_span} {
+    set place [eco_pin_place $head]
+    set fraction [expr {double($repeater_span) / [eco_span $place $origin]}]
+    set step [list [expr {[lindex $place 0] + ([lindex $origin 0] - [lindex $place 0]) * $fraction}] \
+      [expr {[lindex $place 1] + ([lindex $origin 1] - [lindex $place 1]) * $fraction}]]
+    set head [eco_input [eco_buffer [[$head getNet] getName] [list $head] $step]]
+  }
+}
+foreach buffer $buffers {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+if {[llength $buffers]} {
+  incr fill_removed [eco_legalize $buffers]
+  set added [concat $added $buffers]
+}
+
+set fill_cells {}
+foreach flavor $vt_flavors {
+  foreach master $fill_masters {
+    lappend fill_cells ${master}_ASAP7_75t_$flavor
+  }
+}
+filler_placement -prefix ECO_FILL_ $fill_cells
+check_placement -verbose
+global_connect
+
+# Base cells that the legalizer moved (fill apart, which was replaced) and the nets of all
+# that moved lose their wires too
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists place_before($name)] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  if {$place_before($name) ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    lappend moved $inst
+  }
+}
+foreach inst [concat $added $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO [llength $added] cells added, [llength $moved] base cells moved, $fill_removed fill cells replaced,\
+  $rerouted nets to route"
+
+# GLOBAL ROUTE
+if {$incremental_route && [catch {global_route -end_incremental -congestion_iterations $groute_congestion_iterations \
+    -allow_congestion} message]} {
+  puts "ECO global_route -end_incremental failed ($message): the whole design is routed globally"
+  set incremental_route 0
+}
+if {!$incremental_route} {
+  global_route -congestion_iterations $groute_congestion_iterations -allow_congestion
+}
+write_db $build_dir/eco_placed.odb
+set lines [list "incremental_global_route $incremental_route" "cells_added [llength $added]" \
+  "cells_moved [llength $moved]" "fill_replaced $fill_removed" "nets_rerouted $rerouted"]
+set file [open $build_dir/eco_touched.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+write_summary eco_layout $start_ms [concat $lines [design_summary]]
+exit
