@@ -255,9 +255,19 @@ on global-route parasitics; 5,918 cells were added in all and 13,768 nets lost t
 wires to be routed again. That trial was stopped before its detailed route, because the
 R14 route needed the memory.
 
-A second trial runs the stage on R14's route (``build/flow3eco``): it freed ``scan_en``
-and buffered 174 slow nets of its tree (340 buffers), and took setup from -24.1 ps to
-+0.1 ps on global-route parasitics before its hold repair.
+A second trial ran the stage on R14's route (``build/flow3eco``, functional session
+only). It freed ``scan_en`` and buffered 174 slow nets of its tree (340 buffers), took
+setup from -24.1 ps to +0.1 ps on global-route parasitics, repaired hold, and added 3,228
+cells, leaving 6,048 nets to route again. The detailed router, run over the whole die,
+peaked at 34.2 GB and went from 14,226 violations after its first pass to 1,123 after the
+second, then stopped::
+
+  [ERROR DRT-1231] Pin u_crossbar.g_bank\[2\].head\[8\]$_DFF_P_/SI does not have access point
+  Error: timing_eco.tcl, 133 DRT-1231
+
+The pin's net was not among those the stage had stripped: a legalized neighbour took the
+access point of an untouched net's pin. The stage must strip the wires of such nets too
+and route again, and it has not yet reached a routed, extracted result on any base.
 
 The full run was then repeated with the new pending list and ``--record``
 (``runs/signoff.csv``): SIGNOFF OPEN, 25 checks passed (lock, size, placement, structure,
@@ -272,7 +282,7 @@ Not run, skipped or open
   at that this session stopped in synthesis (ABC status B, fixed in commit f05e7f1), and
   there was no time for a second one after the flow settled.
 - The timing ECO stage was not in R14's path to sign-off (TIMING_ECO=0). Its trial on R14's
-  route was still in its detailed route when the session's runs ended.
+  route stopped in the detailed route with DRT-1231 (above).
 - Of the project checks, check-clock, check-vt and check-channels ran on R14 (above);
   check-scan, xcheck and check-floorplan were not rerun on this layout.
 - Hold is not repaired at global route, and the tree's hold repair alone leaves 940

@@ -75,8 +75,9 @@ height in `flow/config.tcl`, and CI runs coverage.
   would lose destinations on full lines and miss the burst requirement.
 - Setup misses by 44.5 ps at SS after routing (201 endpoints), and hold by 20.6 ps at SS
   and 49.5 ps at FF (R14). The timing ECO stage, which repairs both on the routed
-  database, took R13 from -201.4 ps to 0 on global-route parasitics, but has not yet been
-  carried through its route and extraction to a sign-off run.
+  database, took R13 from -201.4 ps to 0 on global-route parasitics, but its route on R14
+  stopped with a pin left without access (DRT-1231), so it has not yet produced a routed
+  and extracted result.
 - Clock skew is 119 ps at SS against 80 ps: the gate buffers hang on nets that the tree
   builder sized for a few loads, whose slew reaches 167 ps (review finding C1).
 - The scan-enable tree was never repaired, because `repair_design` leaves nets held at a
