@@ -242,9 +242,10 @@ only faults shown with a failing case (C1 to C6).
      - Measure every clock net's load and slew after the gates are joined, and add a level
        of buffers where a net is overloaded.
      - the clock check's slew and skew figures on the routed database, at each corner
-     - open: 1,598 gates hang on 288 gate buffers on 53 nets. Trial CTS on the R14
-       placement: free registers 352.6 to 412.7 ps, gated registers 355.9 to 428.4 ps at
-       SS; the routed figure comes from ``make check-clock``
+     - fixed in the tree script after R14, where the 288 gate buffers hung on 30 of the
+       builder's nets, up to 19 on one, with 167 ps of slew at their inputs once routed.
+       Gate buffers now take their clock from gate feeds of at most six, beside the
+       builder's drivers one level up. R15's routed figure comes from ``make check-clock``
    * - C2
      - The SRAM inputs need about 55 ps of hold at FF. The plan clocks the SRAM pins up to
        40 ps after the register median (20 ps in the trial), which adds about 40 ps of hold
@@ -264,8 +265,9 @@ only faults shown with a failing case (C1 to C6).
      - Bound each cluster's extent and size the clones from the SS tables with the real
        input slew.
      - clock slew at every gate output and register clock pin at SS, TT and FF
-     - the clock check reads slew at every clock pin at each corner and fails over 60 ps
-       at TT; cluster extent not bounded yet
+     - fixed in the tree script after R14: a cluster is at most 40 um wide plus high
+       (R14's ran to 81 um, 124 ps at TT). The clock check reads slew at every clock pin
+       at each corner and fails over 60 ps at TT
    * - C4
      - A gate is clocked one buffer ahead of the registers that launch its enable, so the
        enable loses a leaf buffer's delay (30 to 50 ps at SS). On the bank's one-cycle append

@@ -500,24 +500,37 @@ sees the free registers alone. Clock gates and SRAM clock pins are taken off the
 nets before it runs and joined to its tree afterwards.
 
 - Each RTL clock gate is cloned by location. Its registers are sorted into columns by x
-  and runs by y, and each cluster of at most 12 registers gets its own ``ICGx5`` at its
-  centre, with no buffer below it.
-- The gates nearest one leaf buffer are driven from new buffers of the tree's kind, six
-  gates at most each, hung on the net that feeds that leaf buffer's driver. A gate thus
-  stands at the depth of a leaf buffer, and its registers see the gate's delay where free
-  registers see the leaf buffer's. The gate's enable is captured one buffer ahead of the
-  registers that launch it.
-- Each SRAM clock pin gets a buffer of its own at the pin, hung like the gate buffers on
-  the net above its nearest leaf's feed. The SRAM is then clocked about a leaf buffer's
-  delay ahead of the registers around it, which eases the hold of its inputs (about 50 ps
-  each) and gives its read data the time.
+  and runs by y, with as many columns as the registers' spread across and along the rows
+  calls for, and each cluster of at most 12 registers gets its own ``ICGx5`` at its
+  centre, with no buffer below it. A cluster is at most 40 um wide plus high, and a gate
+  whose clusters come out wider is split into more of them.
+- The gates nearest one leaf buffer are driven from new buffers of the tree's kind, eight
+  gates at most each. These gate buffers take their clock from gate feeds, one buffer of
+  the tree's kind for at most six of them, placed beside the driver of the net above that
+  leaf buffer's feed and hung on the net that feeds it. Feed, gate buffer and gate thus
+  stand where the builder's driver, feed driver and leaf buffer stand, and the builder's
+  nets keep the loads that it sized them for. The gate's enable is captured one buffer
+  ahead of the registers that launch it.
+- Each SRAM clock pin gets a buffer of its own at the pin, hung on the net above its
+  nearest leaf's feed. The SRAM is then clocked about a leaf buffer's delay ahead of the
+  registers around it, which eases the hold of its inputs (about 50 ps each) and gives
+  its read data the time.
+- Each clock port gets a buffer of the tree's kind at the port, so that the long net to
+  the root is driven by more than the BUFx4 that the constraints assume at every input.
+- After the gates and SRAMs are joined, a tree buffer whose loads see more than 70 ps
+  of slew at SS (about 55 ps at TT) is swapped for ``BUFx24``, and one that is already
+  a ``BUFx24`` is twinned: a second buffer on the same input takes the half of its loads
+  farther from it.
 - ``reg_clk`` has 149 sinks and a two-level tree.
 
 Clone fan-out. A register clock pin is 0.51 fF. Twelve of them within about 15 um come
 to about 10 fF with the wire, which ``ICGx5`` drives with 20 ps of transition at TT
 from a 10 ps input, against the 60 ps limit on clock slew at TT. Its transition at twice
 that load is 36 ps, which leaves room for the slower input and the SS corner. R13 used
-clusters of 24 on ``ICGx4`` fed from the builder's macro tree and read up to 104 ps.
+clusters of 24 on ``ICGx4`` fed from the builder's macro tree and read up to 104 ps. The
+count alone did not bound the wire: in R14 clusters of at most 12 spread up to 81 um along
+the lane FIFO entries, and those of 60 um and more read up to 124 ps at TT. Hence the
+40 um bound, which splits about one cluster in twelve.
 
 Skew budget. At SS with placement parasitics, the builder's own tree spreads the free
 registers over about 60 ps, the gated registers' median lies within 10 ps of theirs and

@@ -16,8 +16,23 @@ set cts_root_buffer BUFx24_ASAP7_75t_SL
 set gate_cluster_size 12
 set gate_clone_master ICGx5_ASAP7_75t_SL
 
-# A gate buffer of the tree's kind drives at most this many gates, about 20 fF with wire
-set gates_per_buffer 6
+# A gate buffer of the tree's kind drives at most this many gates, about 25 fF with wire
+set gates_per_buffer 8
+
+# A clone's registers lie within this width plus height, in um (review finding C3). In
+# R14 the clusters' extents ran to 81 um, and those of 60 um and more gave up to 124 ps
+# of clock slew at TT; 137 of the 1,598 were over 40 um.
+set gate_cluster_extent 40
+
+# A gate feed of the tree's kind drives at most this many gate buffers (review finding
+# C1), about the load of a builder's leaf net. With four, the 114 feeds put up to 18
+# inputs on one of the builder's nets and 70 ps of slew at TT (trial CTS on R15's
+# placement).
+set gate_buffers_per_feed 6
+
+# A tree buffer whose loads see more slew than this at SS, in ps, gets the root's buffer:
+# 70 ps at SS is about 55 ps at TT, under the 60 ps limit there
+set tree_slew_limit 70
 
 # Only these buffers are walked to find the tree's leaves
 set cts_buffer_pattern {BUFx*}
@@ -54,11 +69,15 @@ set groute_allow_congestion 1
 set detail_route_iterations 64
 
 # ECO ON THE ROUTED DATABASE
-# Repair with the extracted wires, in a pass for each mode. The setup passes are capped
-# as at the tree, and the hold margin is the tree's.
-set eco_setup_margin 0
+# Repair on global-route parasitics, in a pass for each mode. The setup passes are capped
+# as at the tree, and the hold margin is the tree's. Setup keeps a margin for the routed
+# wires: R14 read -22.3 ps after repair at global route and -44.5 ps once extracted.
+set eco_setup_margin 20
 set eco_setup_passes 200
 set eco_hold_margin 8
+
+# Fresh starts of the ECO's detailed route after a pin without access point (DRT-1231)
+set detail_route_retries 3
 
 # FINISH
 # The platform's filler and decap cells. They go in before detailed routing, because

@@ -29,26 +29,52 @@ read_sdc $func_sdc
 # delay ahead of its registers and its enable path loses as much. Each gate's registers
 # are split into clusters of at most gate_cluster_size, and each cluster gets a clone of
 # the stronger gate at its centre. The registers are sorted into columns by x, and each
-# column into runs by y.
-proc sink_clusters {sinks size} {
-  set count [llength $sinks]
-  set groups [expr {($count + $size - 1) / $size}]
-  set columns [expr {max(1, int(round(sqrt($groups))))}]
-  set points {}
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] -> x y
-    lappend points [list $x $y $iterm]
-  }
+# column into runs by y; the number of columns follows the registers' aspect, so that a
+# gate whose registers lie along a row is cut across the row. A cluster whose bounding
+# box is wider plus taller than gate_cluster_extent is split further: in R14 clusters
+# strung along a lane FIFO entry gave 124 ps of clock slew at TT (review finding C3).
+proc split_points {points groups} {
+  set count [llength $points]
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set width [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
+  set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
+  set columns [expr {max(1, min($groups, int(round(sqrt($groups * double($width) / $height)))))}]
+  set per_group [expr {($count + $groups - 1) / $groups}]
   set points [lsort -integer -index 0 $points]
   set per_column [expr {($count + $columns - 1) / $columns}]
   set clusters {}
   for {set start 0} {$start < $count} {incr start $per_column} {
     set column [lsort -integer -index 1 [lrange $points $start [expr {$start + $per_column - 1}]]]
-    set column_groups [expr {([llength $column] + $size - 1) / $size}]
-    set per_group [expr {([llength $column] + $column_groups - 1) / $column_groups}]
-    for {set first 0} {$first < [llength $column]} {incr first $per_group} {
-      lappend clusters [lrange $column $first [expr {$first + $per_group - 1}]]
+    set column_groups [expr {([llength $column] + $per_group - 1) / $per_group}]
+    set per_run [expr {([llength $column] + $column_groups - 1) / $column_groups}]
+    for {set first 0} {$first < [llength $column]} {incr first $per_run} {
+      lappend clusters [lrange $column $first [expr {$first + $per_run - 1}]]
     }
+  }
+  return $clusters
+}
+
+proc cluster_extent {cluster} {
+  set xs [lsort -integer [lmap point $cluster {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $cluster {lindex $point 1}]]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc sink_clusters {sinks size max_extent} {
+  set count [llength $sinks]
+  if {$count == 0} {
+    return {}
+  }
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] -> x y
+    lappend points [list $x $y $iterm]
+  }
+  for {set groups [expr {($count + $size - 1) / $size}]} {$groups <= $count} {incr groups} {
+    set clusters [split_points $points $groups]
+    set widest [tcl::mathfunc::max 0 {*}[lmap cluster $clusters {cluster_extent $cluster}]]
+    if {$widest <= $max_extent} break
   }
   return $clusters
 }
@@ -56,6 +82,7 @@ proc sink_clusters {sinks size} {
 # The first cluster keeps the gate itself. Each clone shares the gate's clock, enable and
 # test enable, and is placed at its cluster's centre for the legalizer to settle.
 set clone_master [[ord::get_db] findMaster $gate_clone_master]
+set max_extent [expr {round($gate_cluster_extent * [$block getDbUnitsPerMicron])}]
 set gate_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -67,7 +94,7 @@ foreach inst [$block getInsts] {
     }
   }
   set index 0
-  foreach cluster [sink_clusters $sinks $gate_cluster_size] {
+  foreach cluster [sink_clusters $sinks $gate_cluster_size $max_extent] {
     set sum_x 0
     set sum_y 0
     foreach point $cluster {
@@ -165,9 +192,9 @@ proc nearest_leaves {leaves x y} {
 }
 
 # CLOCK GATES ON THE TREE
-# Gates are driven from new buffers beside the tree's own: each buffer hangs on the net
-# above the feed of the gates' nearest leaf, so it stands at the depth of that feed's
-# driver. A gate then comes where a leaf buffer comes, and its registers see the gate's
+# Gates are driven from new buffers beside the tree's own: each buffer belongs to the net
+# above the feed of the gates' nearest leaf and stands at the depth of that feed's
+# driver (it is fed through a gate feed, below). A gate then comes where a leaf buffer comes, and its registers see the gate's
 # delay where free registers see the leaf buffer's. The gates of one feed are sorted by
 # x and shared among buffers of at most gates_per_buffer gates each.
 set gate_groups [dict create]
@@ -186,6 +213,7 @@ foreach pin $gate_clock_pins {
 }
 set gate_buffer_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
 set gate_buffers 0
+set gate_buffers_at [dict create]
 dict for {feed_name gates} $gate_groups {
   set feed [$block findNet $feed_name]
   set feed_driver [$feed getFirstOutput]
@@ -202,18 +230,59 @@ dict for {feed_name gates} $gate_groups {
     set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_$gate_buffers]
     set net [odb::dbNet_create $block clknet_gate_$gate_buffers]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach gate $chunk {
       [lindex $gate 2] connect $net
     }
     $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
     $buffer setPlacementStatus PLACED
+    dict lappend gate_buffers_at [$source getName] [list {*}[$buffer getLocation] $buffer]
     incr gate_buffers
   }
 }
+
+# GATE FEEDS
+# In R14 the 288 gate buffers hung on only 30 of the builder's nets, up to 19 on one and
+# about 40 um from its driver, a BUFx12 that the builder had sized for two buffers beside
+# it: 167 ps of slew at their inputs and the gated registers clocked up to 120 ps after
+# the free ones (review finding C1). Each group of at most gate_buffers_per_feed gate
+# buffers now gets a feed buffer of its own, hung on the net above that driver and placed
+# beside the driver, so the driver's net keeps the builder's load and the gates stay at
+# the depth of the leaf buffers: feed, gate buffer, gate against the builder's driver,
+# feed driver and leaf buffer. Where the driver is the clock port, the buffers stay on it.
+set gate_feeds 0
+dict for {source_name buffers} $gate_buffers_at {
+  set source [$block findNet $source_name]
+  set driver [$source getFirstOutput]
+  set parent "NULL"
+  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$parent eq "NULL"} {
+    foreach item $buffers {
+      [[lindex $item 2] findITerm A] connect $source
+    }
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set buffers [lsort -integer -index 0 $buffers]
+  for {set first 0} {$first < [llength $buffers]} {incr first $gate_buffers_per_feed} {
+    set feed [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_feed_$gate_feeds]
+    set feed_net [odb::dbNet_create $block clknet_gate_feed_$gate_feeds]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $parent
+    [$feed findITerm Y] connect $feed_net
+    foreach item [lrange $buffers $first [expr {$first + $gate_buffers_per_feed - 1}]] {
+      [[lindex $item 2] findITerm A] connect $feed_net
+    }
+    $feed setLocation $driver_x $driver_y
+    $feed setPlacementStatus PLACED
+    incr gate_feeds
+  }
+}
 global_connect
-puts "CTS [llength $gate_clock_pins] clock gates on $gate_buffers gate buffers below [dict size $gate_groups] feed nets"
+puts "CTS [llength $gate_clock_pins] clock gates on $gate_buffers gate buffers below [dict size $gate_groups] feed nets, \
+  $gate_feeds gate feeds on [dict size $gate_buffers_at] nets above them"
 
 # MACRO CLOCK PINS ON THE TREE
 # Each SRAM clock pin gets a buffer of its own at the pin, hung like the gate buffers on
@@ -251,6 +320,120 @@ detailed_placement
 # are read again once the clocks propagate.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+source $func_sdc
+
+# CLOCK PORTS
+# The constraints drive each input port from BUFx4, and the core_clk port net runs to the
+# root buffer near the die's centre: 81 ps of slew at the root's input at TT (trial CTS on
+# R15's placement). Each clock port gets a buffer of the tree's kind at the port.
+foreach port $clock_ports {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ?
+    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+  set bpin [lindex [[$block findBTerm $port] getBPins] 0]
+  set box [$bpin getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $loads] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name clkbuf_port_$port -net_name clknet_port_$port
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SLOW TREE NETS
+# The builder left a few of its own nets with up to 23 leaf buffers and over 100 ps of
+# slew at TT, and the SRAM buffers add long wires to others. A tree buffer whose loads see
+# more than tree_slew_limit at SS is swapped for the root's stronger buffer. One that is
+# already the stronger buffer gets a twin on the same input, placed beside it, which takes
+# the half of its loads farther along the net's longer side. Placed among those loads,
+# the twins stretched the nets above them to 112 ps (trial CTS on R15's placement).
+proc clock_tree_drivers {} {
+  global clock_ports
+  set block [ord::get_db_block]
+  set nets [lmap port $clock_ports {[$block findBTerm $port] getNet}]
+  set drivers {}
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend drivers [list [$driver getInst] $net]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} continue
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+set strong_master [[ord::get_db] findMaster $cts_root_buffer]
+set upsized {}
+set twinned {}
+foreach pass {swap twin} {
+  foreach entry [clock_tree_drivers] {
+    lassign $entry inst net
+    set master [[$inst getMaster] getName]
+    if {$pass eq "swap" && $master ne [lindex $cts_buffers 0]} continue
+    if {$pass eq "twin" && $master ne $cts_root_buffer} continue
+    set worst 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      foreach property {slew_max_rise slew_max_fall} {
+        set worst [expr {max($worst, [get_property $pin $property])}]
+      }
+      lassign [$iterm getAvgXY] -> x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {$worst <= $tree_slew_limit} continue
+    if {$pass eq "swap"} {
+      lappend upsized [list [$inst getName] [format %.1f $worst]]
+      $inst swapMaster $strong_master
+      continue
+    }
+    if {[llength $loads] < 2} continue
+    set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set side [lindex [$inst getLocation] $axis]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    set low_centre [expr {[tcl::mathop::+ 0 {*}[lmap load $low {lindex $load $axis}]] / [llength $low]}]
+    set high_centre [expr {[tcl::mathop::+ 0 {*}[lmap load $high {lindex $load $axis}]] / [llength $high]}]
+    set far [expr {abs($high_centre - $side) > abs($low_centre - $side) ? $high : $low}]
+    set twin [odb::dbInst_create $block $strong_master [$inst getName]_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach load $far {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    lappend twinned [list [$inst getName] [format %.1f $worst] [llength $far]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "CTS [llength $upsized] tree buffers swapped for $cts_root_buffer: $upsized"
+puts "CTS [llength $twinned] tree buffers twinned: $twinned"
 source $func_sdc
 
 report_clock_skew -setup -digits 1

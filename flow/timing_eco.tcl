@@ -3,7 +3,10 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 
 # The stage runs once for each mode, each in a session of its own: the functional
 # constraints repair setup and hold on the routed database, then the shift constraints
-# repair hold alone, which the functional ones cannot see on the reset paths.
+# repair hold alone, which the functional ones cannot see on the reset paths. The
+# functional session only legalizes its cells and takes the wires off what it touched;
+# the shift session then routes both sessions' changes in one detailed route (each
+# detailed route took 55 minutes on 6 threads in R14's trial).
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "func"}]
 if {$step ni {func shift}} {
   error "ECO_STEP must be func or shift, not $step"
@@ -76,20 +79,46 @@ if {$step eq "func"} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -verbose
 
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists state_before($name)] && $state_before($name) eq [cell_state $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+# LEGALIZATION
+# Only the given cells move, every other placed cell is locked meanwhile. The padded
+# cells keep a site clear on each side: a hold buffer abutting a register's scan input
+# left that pin without access in both trials on R14's route (DRT-1231).
+proc legalize_only {block movers padded} {
+  set moving [dict create]
+  foreach inst $movers {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $moving [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+global_route -start_incremental
+set movers {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists state_before($name)]} {
+    lappend new_cells $inst
+    lappend movers $inst
+  } elseif {$state_before($name) ne [cell_state $inst]} {
+    lappend movers $inst
+  }
 }
+legalize_only $block $movers $new_cells
 check_placement -verbose
 global_route -end_incremental -congestion_iterations $groute_congestion_iterations -allow_congestion
 
@@ -113,24 +142,181 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# NEIGHBOURS
+# A new or moved cell changes its row neighbours' pin access: in R14's trial the router
+# stopped in its third pass (DRT-1231) at a scan input of a register beside new hold
+# buffers, whose net had kept its wires. The signal nets of every cell within a site of
+# a changed cell in its row lose their wires too. Clock nets keep theirs unless a pin
+# of theirs changed, so that the tree's routes stay as built.
+proc row_neighbours {block changed} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bucket_width [expr {5 * $dbu}]
+  set reach [expr {round(0.054 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    for {set b [expr {[$box xMin] / $bucket_width}]} {$b <= [$box xMax] / $bucket_width} {incr b} {
+      lappend buckets([$box yMin],$b) $inst
+    }
+  }
+  set neighbours [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    for {set b [expr {$x0 / $bucket_width}]} {$b <= $x1 / $bucket_width} {incr b} {
+      if {![info exists buckets([$box yMin],$b)]} continue
+      foreach other $buckets([$box yMin],$b) {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+  return [dict values $neighbours]
+}
+
+# The clock network's nets, from the clock ports through buffers, inverters and gates
+proc clock_net_names {block} {
+  global clock_ports
+  set names [dict create]
+  set nets {}
+  foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $names [$net getName]]} continue
+    dict set names [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {INV*} [[$inst getMaster] getName]]
+          && ![string match {ICG*} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+proc strip_wires {block names} {
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists state_before($name)] || $state_before($name) ne [cell_state $inst]} {
+    lappend changed $inst
+  }
+}
+set neighbour_nets 0
+set clock_nets [clock_net_names $block]
+foreach inst [row_neighbours $block $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}
+        || [dict exists $clock_nets [$net getName]]} continue
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] 1
+      incr neighbour_nets
+    }
+  }
+}
+strip_wires $block [dict keys $touched]
 set added 0
 foreach inst [$block getInsts] {
   if {![info exists state_before([$inst getName])]} {
     incr added
   }
 }
-puts "TIMING ECO $step: $added cells added, [dict size $touched] nets to route again"
+puts "TIMING ECO $step: $added cells added, [llength $changed] cells new or changed,\
+  [dict size $touched] nets to route again ($neighbour_nets of them at row neighbours)"
+
+# The functional session ends here, with its cells legal and its nets unrouted
+if {$step eq "func"} {
+  write_db $build_dir/6_4_timing_func.odb
+  stage_done timing_eco_$step $start_ms
+  set lines [concat [list "before:"] $before [list "after (global-route parasitics):"] [timing_summary]]
+  lappend lines "cells_added $added cells_changed [llength $changed] nets_unrouted [dict size $touched]"
+  write_summary 6_4_timing_$step $start_ms [concat $lines [design_summary]]
+  exit
+}
 
 # ROUTE AND FILL
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/6_4_timing_$step.drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+# A pin that still finds no access point stops the router (DRT-1231). Its cell's row
+# neighbours are then moved a site away from it, its own nets and theirs lose their
+# wires, and the route runs again, at most detail_route_retries times. The error names
+# the pin only in the log, so the router's output is copied to a file that is read back.
+set retries 0
+set route_log $build_dir/6_4_timing_$step.route.txt
+while 1 {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $build_dir/6_4_timing_$step.drc.rpt \
+                       -droute_end_iter $detail_route_iterations -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set file [open $route_log r]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$message ne "DRT-1231" || [llength $pins] == 0 || $retries >= $detail_route_retries} {
+    error "TIMING ECO detailed route stopped: $message"
+  }
+  set pin [lindex $pins end]
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+  }
+  if {$inst eq "NULL"} {
+    error "TIMING ECO detailed route: $message at $pin, whose cell is not found"
+  }
+  set neighbours {}
+  foreach cell [row_neighbours $block [list $inst]] {
+    if {$cell ne $inst && [$cell getPlacementStatus] eq "PLACED"} {
+      lappend neighbours $cell
+    }
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [$inst getLocation] inst_x inst_y
+  global_route -start_incremental
+  foreach cell $neighbours {
+    lassign [$cell getLocation] x y
+    $cell setLocation [expr {$x < $inst_x ? $x - 2 * $site_width : $x + 2 * $site_width}] $y
+  }
+  legalize_only $block $neighbours $neighbours
+  global_route -end_incremental -congestion_iterations $groute_congestion_iterations -allow_congestion
+  set names {}
+  foreach cell [concat [list $inst] $neighbours] {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  strip_wires $block $names
+  incr retries
+  puts "TIMING ECO retry $retries after $message at $pin: [llength $neighbours] neighbours moved,\
+    [llength $names] nets lose their wires"
+}
 set violations [drt::detailed_route_num_drvs]
 set fill_cells {}
 foreach flavor $vt_flavors {
@@ -154,6 +340,6 @@ foreach corner $stage_corners {
   read_spef -corner $corner $spef
 }
 set lines [concat [list "before:"] $before [list "after:"] [timing_summary]]
-lappend lines "cells_added $added nets_rerouted [dict size $touched] router_violations $violations"
+lappend lines "cells_added $added nets_rerouted [dict size $touched] router_violations $violations route_retries $retries"
 write_summary 6_4_timing_$step $start_ms [concat $lines [design_summary]]
 file delete $spef
