@@ -62,11 +62,11 @@ if {$step eq "timing"} {
 # ROUTE
 # The detailed router rips up and routes every net in its first pass, which took as much
 # memory as the base's full route (36 GB at a tenth of the first pass). Every net that the
-# patch left alone is therefore held as a special net without guides while the router runs,
-# so that its wires are fixed shapes, and is made a signal net again afterwards.
-# Pin access runs in a session of its own, on signal nets alone: the router's own pass,
-# with nets held, left some access points empty and crashed while writing them to the
-# database, and the memory of a whole pass stays with the session.
+# patch left alone is therefore held without guides while the router runs, and the router
+# leaves a net without guides where it is.
+# Pin access runs in a session of its own: the router's own pass, with nets held as special
+# nets, left some access points empty and crashed while writing them to the database, and
+# the memory of a whole pass stays with the session.
 if {$step eq "access"} {
   read_db $build_dir/eco_placed.odb
   source [file join [file dirname [file normalize [info script]]] common.tcl]
@@ -93,44 +93,36 @@ if {$step eq "route"} {
   set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
   set_thread_count $route_threads
 
-  # The router also drops the wires of the held nets when it writes its result, so each
-  # held wire is copied to an unattached wire first and put back afterwards
-  suppress_message ODB 62
-  set held {}
+  # Held nets stay signal nets. As special nets their wires were fixed shapes, and the
+  # router skips the corner spacing and end-of-line checks that start from a fixed shape,
+  # which left such violations between the new wires and the held ones. Held signal nets
+  # slow the router down: on the R14 base at four threads its first pass ran for more
+  # than 25 minutes this way, against 9 with special nets.
+  set held [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]
         || [$net getWire] eq "NULL"} continue
-    set saved [odb::dbWire_create $block]
-    $saved append [$net getWire]
-    lappend held [list $net $saved [$saved length]]
-    $net setSpecial
+    dict set held [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
     $net clearGuides
   }
-  puts "ECO [llength $held] nets held, [dict size $touched] nets routed"
+  puts "ECO [dict size $held] nets held, [dict size $touched] nets routed"
 
   detailed_route -no_pin_access -output_drc $build_dir/eco_route.drc.rpt -droute_end_iter $detail_route_iterations \
     -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  set changed 0
-  foreach entry $held {
-    lassign $entry net saved length
-    $net clearSpecial
-    if {[llength [$net getSWires]]} {
-      $net destroySWires
+
+  # A held net that the router changed after all is reported
+  set changed {}
+  dict for {name signature} $held {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      error "ECO held net $name lost its wire"
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $net]
-    $wire append $saved
-    odb::dbWire_destroy $saved
-    if {[$wire length] != $length} {
-      incr changed
+    if {[list [$wire length] [$wire count]] ne $signature} {
+      lappend changed $name
     }
   }
-  if {$changed} {
-    error "ECO $changed held nets did not get their wires back"
-  }
+  puts "ECO [llength $changed] held nets changed by the router: [lrange $changed 0 19]"
   global_connect
   check_placement -verbose
 
@@ -148,7 +140,8 @@ if {$step eq "route"} {
     write_spef $build_dir/6_final.$corner.spef
   }
 
-  set lines [list "route_threads $route_threads" "nets_held [llength $held]" "router_violations $violations"]
+  set lines [list "route_threads $route_threads" "nets_held [dict size $held]" \
+    "router_held_nets_changed [llength $changed]" "router_violations $violations"]
   write_summary eco_route $start_ms [concat $lines [design_summary]]
   exit
 }
@@ -592,6 +585,61 @@ foreach inst [concat $added $moved] {
     }
   }
 }
+# Base wires on M1 to M2 that cross a new cell, where fill stood before, would short to
+# its pins, so their nets are routed again as well
+set buckets [dict create]
+set bucket_size [expr {round(2.0 * $units)}]
+foreach inst $added {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
+      dict lappend buckets "$bx $by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set low_layers {M1 M2 V1}
+set crossing 0
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+  $iterator begin [$net getWire]
+  set hit 0
+  while {!$hit && [$iterator getNextPath $path]} {
+    while {!$hit && [$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $low_layers} continue
+      } elseif {[[$shape getTechLayer] getName] ni $low_layers} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set bx [expr {$x1 / $bucket_size}]} {!$hit && $bx <= $x2 / $bucket_size} {incr bx} {
+        for {set by [expr {$y1 / $bucket_size}]} {!$hit && $by <= $y2 / $bucket_size} {incr by} {
+          if {![dict exists $buckets "$bx $by"]} continue
+          foreach box [dict get $buckets "$bx $by"] {
+            lassign $box cx1 cy1 cx2 cy2
+            if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] 1
+    incr crossing
+  }
+}
+puts "ECO $crossing base nets cross new cells"
+
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
