@@ -245,7 +245,9 @@ only faults shown with a failing case (C1 to C6).
      - fixed in the tree script after R14, where the 288 gate buffers hung on 30 of the
        builder's nets, up to 19 on one, with 167 ps of slew at their inputs once routed.
        Gate buffers now take their clock from gate feeds of at most six, beside the
-       builder's drivers one level up. R15's routed figure comes from ``make check-clock``
+       builder's drivers one level up. R15, routed: no gate buffer among the slow pins;
+       clock pins over 60 ps at TT 104 (R14 205), skew 115.7 ps at SS (R14 119.0), the
+       latest registers behind egress clones about 35 ps later than the tree stage read
    * - C2
      - The SRAM inputs need about 55 ps of hold at FF. The plan clocks the SRAM pins up to
        40 ps after the register median (20 ps in the trial), which adds about 40 ps of hold
@@ -265,9 +267,10 @@ only faults shown with a failing case (C1 to C6).
      - Bound each cluster's extent and size the clones from the SS tables with the real
        input slew.
      - clock slew at every gate output and register clock pin at SS, TT and FF
-     - fixed in the tree script after R14: a cluster is at most 40 um wide plus high
-       (R14's ran to 81 um, 124 ps at TT). The clock check reads slew at every clock pin
-       at each corner and fails over 60 ps at TT
+     - open: a cluster is at most 40 um wide plus high since R14 (R14's ran to 81 um,
+       124 ps at TT), but R15 still reads 124.1 ps at TT at 25 lane FIFO register clock
+       pins once routed. The clock check reads slew at every clock pin at each corner and
+       fails over 60 ps at TT
    * - C4
      - A gate is clocked one buffer ahead of the registers that launch its enable, so the
        enable loses a leaf buffer's delay (30 to 50 ps at SS). On the bank's one-cycle append

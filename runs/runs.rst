@@ -143,3 +143,12 @@ routing.
      - 5 edges at global route, at the keep-out corner; 0 router markers
      - none in the judged rules
      - 38,838 with macros
+   * - R15 clock tree mended, timing ECO routed once (third closure attempt)
+     - f4364e0 (placement), fb973a6 (tree on)
+     - GDS and ``signoff run`` in full, without the timing ECO, whose route stopped
+     - -30.2 (SS, extracted)
+     - -0.82
+     - SS -7.5, TT -24.2, FF -35.9 (422 endpoints at FF)
+     - 17 edges at global route, at the keep-out corner; 0 router markers
+     - none in the judged rules
+     - 39,028 with macros

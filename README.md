@@ -8,55 +8,60 @@ leave on a 256-bit stream to the transmit pipeline. A four-phase register port o
 clock loads the tables and reads the counters. The block is one flat level, `yalu_mbu`, in
 ASAP7 at 1.06 GHz (943 ps) with 21 SRAM macros; the NIC carries four instances.
 
-![final layout of run R14: macros labelled, cells coloured by unit, keep-out hatched](runs/img/r14_final.png)
+![final layout of run R15: macros labelled, cells coloured by unit, keep-out hatched](runs/img/r15_final.png)
 
-The design is **not signed off**. The RTL is frozen (commit a62c733) and the outline with
-it. Run R14 took the frozen netlist through a rebuilt clock tree, a redone power grid,
-repair at global route and a detailed route with no violation, and `signoff run` judged
-the result: routing, IR drop and DRC now pass with 22 other checks, while slack, clocks
-and electrical stay open. Setup and hold still miss by tens of picoseconds, clock skew
-and slew are over their budgets, and the scan-enable tree keeps 1.1 ns of slew at its far
-pins; each open item is in `signoff/pending` with its figure and cause. R14's stages were run one make call
-at a time while the flow changed, not as one `make signoff` from a clean checkout, and the
-timing ECO stage has not yet run on a routed base through to sign-off.
+The design is **not signed off**, and closure of the base revision has ended after three
+recorded attempts (R13, R14 and R15, each in `runs/`). The RTL is frozen (commit
+a62c733) and the outline with it. R15 took the frozen netlist through a clock tree
+mended where R14's check found it slow, a detailed route with no violation and extraction,
+and `signoff run` judged the result: 25 checks pass, while slack, clocks and electrical stay open,
+each in `signoff/pending` with its best figure and cause. Setup misses by 30 ps and hold
+by up to 36 ps, clock skew is about 100 ps against budgets of 60 to 80 ps, and 865 pins on
+split high-fanout nets in the egress unit exceed the slew limit. The timing ECO stage,
+which repairs setup and hold on the routed database, met both on global-route parasitics
+but stopped in its detailed route (a pin without access point, DRT-1231) and is not in
+R15's signed result. R15's stages were run one at a time while the tree stage changed,
+not as one `make signoff` from a clean checkout.
 
 ## Targets and measured results
 
-Figures are run R14 (record `runs/r14_closure.rst`) unless another run is named.
+Figures are run R15 (record `runs/r15_closure.rst`, commit fb973a6, routed and extracted,
+without the timing ECO) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, fan-out four | 1.0 update a cycle | 1.0000 | `make sim`, test=workload, commit a62c733 |
 | burst, full lines to eight banks | 8 destinations a cycle | 7.96 appends a cycle, 1.0000 lines a cycle | same run, test=burst |
 | wait of a sealed batch | bounded | at most 128 offers of its bank | R06 |
-| cells | about 52,000 (estimate) | 124,749 after synthesis, 134,155 after routing (18,717 buffers) | R08, R14 |
-| core clock at SS, routed and extracted | WNS 0 | WNS -44.5 ps, TNS -1.93 ns (201 endpoints); R13: -210.1 ps | R14 `make finish` |
-| hold, routed and extracted, func | met at SS and FF | SS -20.6 ps, FF -49.5 ps (940 endpoints) | R14 `make finish` |
-| scan shift, 100 MHz | met | setup met (+1,518 ps SS); hold SS -36.4 ps, FF -49.5 ps | R14 `make finish` |
-| clock insertion, skew, slew | the specification's budgets | insertion 443.8 ps at SS (500); skew 119.0 ps SS, 104.9 ps TT (80, 70); 205 clock pins over 60 ps at TT, worst 167 ps at a gate buffer's input | R14 `make check-clock` |
-| starting utilization | 48% | 47.79% (frozen); 47% after routing | R08 floorplan, R14 |
+| cells | about 52,000 (estimate) | 124,770 after synthesis, 132,891 after routing (16,709 buffers) | R15 |
+| core clock at SS | WNS 0 | WNS -30.2 ps, TNS -0.82 ns (90 endpoints); R14 -44.5 ps | R15 final timing |
+| hold, func | met at SS, TT and FF | SS -7.5 ps, FF -35.9 ps (422 endpoints) | R15 final timing |
+| scan shift, 100 MHz | met | setup met (+1,460 ps SS); hold SS -22.4 ps, FF -35.9 ps | R15 final timing |
+| clock insertion, skew, slew | the specification's budgets | insertion 447.0 ps at SS (500); skew 115.7 ps SS, 99.8 TT, 93.3 FF (80, 70, 60); 104 clock pins over 60 ps at TT, worst 124.1 ps at a lane FIFO register | R15 `make check-clock` |
+| starting utilization | 48% | 47.79% (frozen); 47% after routing | R08 floorplan, R15 |
 | outline | about 1.6:1 | 369.8 x 231.1 um (1.600, frozen) | R08 floorplan |
 | keep-out, north-east | about a tenth | 64.4 x 131.8 um, 9.9% | R08 floorplan |
-| global-route overflow | none before detailed routing | 5 edges, all at the keep-out's south-west corner (R13: 131) | R14 global route |
-| channel routing cells above 90% | at most 1% | 0.00% (M6 over the macros: 0.70% of cells) | R14 `make check-channels` |
-| detailed-route violations | none | 0 | R14 |
-| detailed-route memory | under 36 GB | 36,208 MiB peak (35.4 GiB), 50.7 min on 12 threads (R13: 47.8 GB, 60 min) | R14 |
-| SLVT share | at most 32% | 4.87% of cells | R14 `make check-vt` |
-| scan chains | 16, shift through every chain | 15 core_clk chains and one reg_clk chain (R13 `make check-scan`) | R13 |
+| global-route overflow | none before detailed routing | 17 edges, all at the keep-out's south-west corner (R14: 5) | R15 global route |
+| channel routing cells above 90% | at most 1% | 0.00% (M6 over the macros: 0.64% of cells) | R15 `make check-channels` |
+| detailed-route violations | none | 0 | R15 |
+| detailed-route memory | under 36 GB | 37,202 MiB peak (36.3 GiB), 41.4 min on 14 threads (R14: 36,208 MiB on 12) | R15 |
+| SLVT share | at most 32% | 5.68% of cells | R15 `make check-vt` |
+| scan chains | 16, shift through every chain | 15 core_clk chains and one reg_clk chain, shift passes | R15 `make check-scan` |
 
-Sign-off on R14: `signoff run signoff/yalu_mbu.toml -D build=build/flow3 --record`,
-commit 38c4b80's configuration, ended **SIGNOFF OPEN** with 25 checks passed and slack,
-clocks and electrical open (`runs/signoff.csv`).
+Sign-off on R15: `signoff run signoff/yalu_mbu.toml -D build=build/flow4n --record`,
+commit fb973a6's configuration, ended **SIGNOFF OPEN** with 25 checks passed and slack, clocks and electrical open (`runs/signoff.csv`).
 
-| check | limit | R14 | R13 |
+| check | limit | R15 | R14 |
 |---|---|---|---|
-| static IR drop | at most 3% per rail | VDD 2.04%, VSS 2.46% | VDD 4.44%, VSS 7.47% |
-| DRC, judged rules | no class beyond a stock block's | none | 318 markers in the grid's M6 to M7 stacks |
-| routing (opens, shorts, rules) | none | pass | 1 M2 marker at the keep-out |
+| static IR drop | at most 3% per rail | VDD 2.05%, VSS 2.47% | VDD 2.04%, VSS 2.46% |
+| DRC, judged rules | no class beyond a stock block's | none | none |
+| routing (opens, shorts, rules) | none | pass | pass |
 | LVS | clean | passes (metal traced to the cells' pins; the kit has no LVS deck) | passes |
-| clock pin slew at TT | 60 ps | 123.7 ps at 54 pins | 103.9 ps at 1,044 pins |
-| signal slew | 320 ps | 4,039 pins over at SS, on the scan-enable tree | 4,214 |
-| setup, hold | 0 | see above | -210.1 ps setup |
+| clock pin slew at TT | 60 ps | 124.1 ps at 25 register pins | 123.7 ps at 54 pins |
+| signal slew | 320 ps | 865 pins over at SS, up to 479 ps, egress split nets | 4,039, scan-enable tree |
+| setup, hold | 0 | see above | -44.5 ps setup, -49.5 ps hold |
+| removal, `core_rst_n` in shift | 0 | -17.9 to -29.3 ps | -31.0 to -39.6 ps |
+| power (estimate) | | 171.0 mW | 168.5 mW |
 
 Full-rate bound: the rate of one update a cycle holds when each endpoint receives at most
 one append every two cycles and each bank row at most one append a cycle on average, with
@@ -71,20 +76,26 @@ height in `flow/config.tcl`, and CI runs coverage.
 
 ## What is open
 
-- Cell count is 2.4 times the plan's estimate. `NUM_LANES` stays 8: six or seven lanes
-  would lose destinations on full lines and miss the burst requirement.
-- Setup misses by 44.5 ps at SS after routing (201 endpoints), and hold by 20.6 ps at SS
-  and 49.5 ps at FF (R14). The timing ECO stage, which repairs both on the routed
-  database, took R13 from -201.4 ps to 0 on global-route parasitics, but its route on R14
-  stopped with a pin left without access (DRT-1231), so it has not yet produced a routed
-  and extracted result.
-- Clock skew is 119 ps at SS against 80 ps: the gate buffers hang on nets that the tree
-  builder sized for a few loads, whose slew reaches 167 ps (review finding C1).
-- The scan-enable tree was never repaired, because `repair_design` leaves nets held at a
-  constant by case analysis alone (4,047 slew misses, up to 1.14 ns, R14). The flow now
-  frees `scan_en` and `scan_mode` for each repair; R14 ran before that change.
+- Closure of the base revision ended with R15, its third recorded attempt. The items
+  below stay in `signoff/pending` with R15's figures and causes.
+- Setup misses by 30.2 ps at SS (90 endpoints) and hold by up to 35.9 ps at FF. The
+  timing ECO stage took R15's route to +20.0 ps setup and +8.0 ps hold on global-route
+  parasitics, but its detailed route stopped on a register's scan input without access
+  point (DRT-1231) after one retry, as it had on R14's route.
+- Clock skew is 115.7 ps at SS against 80 ps: the gated registers of the egress batch
+  buffers arrive about 35 ps later routed than the placement estimate put them, and 104
+  clock pins read over 60 ps at TT (lane FIFO clones on routed wires).
+- 865 pins on the egress unit's split high-fanout nets (BUFx4 driving 32 sinks) read up to
+  479 ps of slew at SS once extracted, against 320 ps; the repairs on global-route
+  parasitics saw only 14 such nets.
+- Global routing leaves 17 edges over capacity in the 2.3 um slot between the east macro
+  column and the keep-out's south-west corner (the detailed router clears them).
+- Detailed routing peaked at 36.3 GiB on 14 threads, just over the 36 GB target.
+- No single `make signoff` from a clean checkout has yet run through.
 - The ECO revision's rate with small batches set is 0.9118 updates a cycle
-  (test=small_rate fails, a listed miss), and its layout stage is being written.
+  (test=small_rate fails, a listed miss). Its layout stage routes the patch's nets with
+  the base's nets held; holding them as special wires left 176 spacing markers, and
+  holding them as signal nets has not yet been routed to the end.
 - The egress idle counter reads 0 in every case in the frozen RTL, so a counter stuck at
   0 cannot be told apart (a listed miss, `doc/interface.rst`).
 
@@ -111,8 +122,9 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 A stage is redone when the content of its inputs changes. `NUM_THREADS` (default 4) and
 `ROUTE_THREADS` (default 12) are fixed for repeatable runs. Detailed routing peaked at
-36,208 MiB in R14 (47.8 GB in R13, before the rail cuts were thinned), so it fits the
-48 GB machine with little to spare and should run alone. `build/` may be a link to a
+36,208 MiB in R14 on 12 threads and 37,202 MiB in R15 on 14 (47.8 GB in R13, before the
+rail cuts were thinned), so it fits the 48 GB machine with little to spare and should run
+alone. `build/` may be a link to a
 cache folder.
 
 ## Layout of the repository
