@@ -153,11 +153,34 @@ The shift session then found hold at FF at -14.6 ps (scan inputs and SRAM inputs
 The shift session's detailed route stopped in its third pass with DRT-1231 at
 ``g_lane[1].u_lane_fifo.g_entry[4].stored[49]/SI``, a register's scan input beside no
 other cell within a site, so the stage's retry moved no neighbour: it took the wires off
-the cell's five nets and started the route again, which on a machine then short of memory
-(the sign-off run and the project checks of the result below beside it) had not finished
-when this record was written. R14's trial had stopped at the same kind of pin. The pin
-loses its access point to the wires of nets that still stand over it, not to a
-neighbouring cell, so the retry must take the wires off the nets that pass over the pin.
+the cell's five nets (its clock and scan-enable leaves among them) and started the route
+again. R14's trial had stopped at the same kind of pin. That second route ran all 64
+passes, on a machine short of memory with the sign-off run and the project checks of the
+result below beside it, and ended with 1,666 violations spread over the die: 486
+end-of-line keep-out, 321 shorts, 299 metal spacing, 105 cut spacing, 92 end-of-line
+spacing and 359 rechecks, 307 of them against the supply rails. The stage took 107
+minutes and peaked at 38,681 MiB.
+
+Extracted on that unclean route (``make finish`` steps on the stage's output, for the
+figures only):
+
+=======================  ======================  ======================
+extracted                without the ECO         with the ECO
+=======================  ======================  ======================
+setup, func, SS          -30.2 ps, 90 ends       -71.0 ps, 152 ends
+hold, func, FF           -35.9 ps, 422 ends      -10.9 ps, 9 ends
+hold, shift, SS          -22.4 ps                +20.2 ps
+slew over 320 ps (SS)    865 pins                697 pins
+=======================  ======================  ======================
+
+The ECO's repair read +20.0 ps of setup on global-route parasitics and -71.0 ps once the
+rerouted nets were extracted, so repair on those parasitics does not carry to the routed
+database, and an incremental route of some 9,600 nets among locked wires did not
+converge. Hold, which needs no more than buffers, carried. The pin loses its access
+point to wires of nets that still stand over it, not to a neighbouring cell, so a retry
+must take the wires off the nets that pass over the pin; and a route of every net along
+its guides, which the ECO's incremental route approaches in size anyway, may serve
+better than an incremental one.
 
 Final timing without the timing ECO
 -----------------------------------
@@ -241,6 +264,7 @@ its third attempt. What the figures point to next:
   that the split high-fanout nets in the egress unit are seen.
 - Estimate the gates' output nets on the layers that they are routed on, or route them on
   the clock layers, so that the tree stage sees the 35 ps that the egress clones lose.
-- Make the timing ECO's retry take the wires off every net that passes over the blocked
-  pin, not only the nets of its cell and its neighbours.
+- Repair setup in the timing ECO on extracted parasitics, or with a margin measured
+  against them, and route its changes by a route of every net along its guides; make its
+  retry take the wires off every net that passes over the blocked pin.
 - Close or widen the 2.3 um slot between the east macro column and the keep-out.

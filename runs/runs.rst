@@ -145,7 +145,7 @@ routing.
      - 38,838 with macros
    * - R15 clock tree mended, timing ECO routed once (third closure attempt)
      - f4364e0 (placement), fb973a6 (tree on)
-     - GDS and ``signoff run`` in full, without the timing ECO, whose route stopped
+     - GDS and ``signoff run`` in full, without the timing ECO, whose route ended with 1,666 violations
      - -30.2 (SS, extracted)
      - -0.82
      - SS -7.5, TT -24.2, FF -35.9 (422 endpoints at FF)

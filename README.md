@@ -18,9 +18,9 @@ and `signoff run` judged the result: 25 checks pass, while slack, clocks and ele
 each in `signoff/pending` with its best figure and cause. Setup misses by 30 ps and hold
 by up to 36 ps, clock skew is about 100 ps against budgets of 60 to 80 ps, and 865 pins on
 split high-fanout nets in the egress unit exceed the slew limit. The timing ECO stage,
-which repairs setup and hold on the routed database, met both on global-route parasitics
-but stopped in its detailed route (a pin without access point, DRT-1231) and is not in
-R15's signed result. R15's stages were run one at a time while the tree stage changed,
+which repairs setup and hold on the routed database, met both on global-route parasitics,
+but its route did not come out clean (a pin without access point, DRT-1231, then 1,666
+router violations after a retry) and it is not in R15's judged result. R15's stages were run one at a time while the tree stage changed,
 not as one `make signoff` from a clean checkout.
 
 ## Targets and measured results
@@ -81,7 +81,8 @@ height in `flow/config.tcl`, and CI runs coverage.
 - Setup misses by 30.2 ps at SS (90 endpoints) and hold by up to 35.9 ps at FF. The
   timing ECO stage took R15's route to +20.0 ps setup and +8.0 ps hold on global-route
   parasitics, but its detailed route stopped on a register's scan input without access
-  point (DRT-1231) after one retry, as it had on R14's route.
+  point (DRT-1231), and its retry ended with 1,666 router violations. Extracted, that
+  result read -71.0 ps setup and -10.9 ps hold at FF, so it is not the judged database.
 - Clock skew is 115.7 ps at SS against 80 ps: the gated registers of the egress batch
   buffers arrive about 35 ps later routed than the placement estimate put them, and 104
   clock pins read over 60 ps at TT (lane FIFO clones on routed wires).
