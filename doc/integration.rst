@@ -117,7 +117,7 @@ Power
   pitch and alignment over the block, or the block's IR result does not hold.
 - The 3% is the block's share from those bumps to its cells. Drops add between levels, so
   the chip's budget from the package to the bumps is set apart from it. The block takes
-  2.04% on VDD (14.3 mV) and 2.46% on VSS (17.2 mV) of it on the R14 layout.
+  2.05% on VDD (14.3 mV) and 2.47% on VSS (17.3 mV) of it on the R15 layout.
 - The bank array in the south-centre carries about 1.5 W/mm2 from its macros alone and is
   the densest part of the block.
 
@@ -137,9 +137,9 @@ Hand-off views
 --------------
 
 ``make gds views`` builds these views in ``build/flow/views/`` for each revision, the base
-and the ECO. The base's latest views come from the R14 layout, which is not signed off
-(setup, hold and slew are open), so they serve floorplanning and early timing at the top
-only. The ECO revision's RTL and bench exist as patches; its layout does not yet. Each Liberty file is written in a
+and the ECO. The base's latest views come from the R15 layout (written from it with the
+same script, one session a corner), which is not signed off (setup, hold, clock slew and
+signal slew are open), so they serve floorplanning and early timing at the top only. The ECO revision's RTL and bench exist as patches; its layout does not yet. Each Liberty file is written in a
 session that holds its corner alone, at SS, TT and FF.
 
 .. list-table::

@@ -891,11 +891,11 @@ outline and keep-out                                   R08 floorplan (freeze)   
                                                                                        keep-out 64.4 x 131.8
 scan chain lengths                                     R08 stitch                      15 core_clk chains and
                                                                                        one reg_clk chain
-M6 usage over the macros, channel usage                R14 global route                0.70% of cells above
+M6 usage over the macros, channel usage                R15 global route                0.64% of cells above
                                                                                        90%, channels 0.00%
-clock skew over core_clk registers at SS               R14, ``make check-clock``       119.0 ps (budget 80)
-detailed-route peak memory                             R14 route                       36,208 MiB
-static IR drop per rail                                R14, ``signoff run --only ir``  VDD 2.04%, VSS 2.46%
+clock skew over core_clk registers at SS               R15, ``make check-clock``       115.7 ps (budget 80)
+detailed-route peak memory                             R15 route, 14 threads           37,202 MiB
+static IR drop per rail                                R15, ``signoff run --record``   VDD 2.05%, VSS 2.47%
 =====================================================  ==============================  ======================
 
 The cell count is about 2.5 times the plan's estimate. The banks, the crossbar and egress
