@@ -1,7 +1,8 @@
 # Yalu-MBU build: RTL to placed database, sign-off and hand-off views.
 
 BUILD_DIR ?= build/flow
-NUM_THREADS ?= 4
+# Thread counts are pinned, since a stage repeats exactly only at the same count
+NUM_THREADS ?= 8
 NUM_LANES ?= 8
 SIGNOFF_CONFIG := signoff/yalu_mbu.toml
 SIGNOFF_OUT := build/signoff

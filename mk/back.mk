@@ -3,9 +3,9 @@ BACK_OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
 VIEW_DIR = $(BUILD_DIR)/views
 
 # The detailed router's memory grows with the part of the die that it has routed, not
-# with its threads: 44.6 GB at the peak for 139,000 cells (R11), so the machine takes one
-# routing run at a time and needs swap beside its 48 GB
-ROUTE_THREADS ?= 12
+# with its threads: 37.2 GB at the peak for 133,000 cells on 14 threads (R15), so the
+# machine takes one routing run at a time
+ROUTE_THREADS ?= 14
 export ROUTE_THREADS
 
 # The SRAMs have one typical view, which serves every corner's model
@@ -35,8 +35,10 @@ $(BUILD_DIR)/6_3_route.hash: FORCE $(BUILD_DIR)/6_2_groute.hash | $(BUILD_DIR)/6
 $(BUILD_DIR)/6_4_timing.hash: FORCE $(BUILD_DIR)/6_3_route.hash | $(BUILD_DIR)/6_3_route.odb
 	$(call stage_hash,flow/timing_eco.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/6_3_route.hash)
 
-# TIMING_ECO=0 takes the detailed route to the final database without the repair stage
-TIMING_ECO ?= 1
+# TIMING_ECO=1 puts the setup and hold repair on the routed database between the detailed
+# route and the final database. It is off by default: its incremental route did not
+# converge on R15 (1,666 router violations after its retry), and R15 was judged without it.
+TIMING_ECO ?= 0
 ifeq ($(TIMING_ECO),1)
 FINISH_INPUT := 6_4_timing_shift
 FINISH_AFTER := 6_4_timing

@@ -67,32 +67,51 @@ check-clock-bad: $(CLOCK_ODB)
 	$(call bad_cases,clock,$(CLOCK_ODB),CLOCK_ODB=$$bad.odb CLOCK_SPEF=$(basename $(CLOCK_ODB)) CLOCK_DIR=$$bad $(PNR_OPENROAD) scripts/check_clock.tcl)
 
 # SIGN-OFF
-# Every stage is brought up to date, the sign-off command judges the final database,
-# and then every project check runs, whatever failed before it. The command exits 0
-# on an OPEN or PARTIAL verdict, so its last line is read instead.
+# Both revisions are brought up to date: every stage of the base to its views, then the
+# ECO revision on the base's final database to its views. The sign-off command judges each
+# final database (both runs side by side), and then every project check runs on each,
+# whatever failed before it. The command exits 0 on an OPEN or PARTIAL verdict, so its last
+# line is read instead.
+SIGNOFF_JOBS ?= 7
+
+define signoff_verdict
+verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$(1).log | tail -n 1); \
+code=$$(cat $(SIGNOFF_OUT)/$(1).exit 2>/dev/null || echo none); \
+echo "signoff run $(1): $${verdict:-no verdict line} (exit $$code), log $(SIGNOFF_OUT)/$(1).log"; \
+printf '%-30s %-4s  %s\n' "signoff run $(1)" "$$(test "$$verdict" = "SIGNOFF PASS" -a "$$code" = 0 && echo pass || echo FAIL)" "$${verdict:-no verdict line}" >> $(SIGNOFF_OUT)/summary.txt; \
+test "$$verdict" = "SIGNOFF PASS" -a "$$code" = 0 || failed="$$failed signoff-$(1)"
+endef
+
+define signoff_checks
+for check in $(PROJECT_CHECKS); do \
+  log=$(SIGNOFF_OUT)/checks-$(1)/$$check.log; \
+  if $(MAKE) --no-print-directory $$check $(2) > $$log 2>&1; then result=pass; else result=FAIL; failed="$$failed $(1):$$check"; fi; \
+  printf '%-30s %-4s  %s\n' "$(1) $$check" $$result $$log >> $(SIGNOFF_OUT)/summary.txt; \
+  echo "$(1) $$check: $$result"; \
+done
+endef
+
 signoff:
-	$(MAKE) --no-print-directory place cts groute route finish gds views
-	@mkdir -p $(SIGNOFF_OUT)/checks
+	@rm -rf $(SIGNOFF_OUT)/checks-base $(SIGNOFF_OUT)/checks-eco $(SIGNOFF_OUT)/summary.txt
+	@mkdir -p $(SIGNOFF_OUT)/checks-base $(SIGNOFF_OUT)/checks-eco
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
-	code=$$?; \
-	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/full.log | tail -n 1); \
-	echo "signoff run: $${verdict:-no verdict line} (exit $$code), log $(SIGNOFF_OUT)/full.log"; \
-	test "$$verdict" = "SIGNOFF PASS" -a $$code -eq 0 || failed="signoff"; \
-	summary=""; \
-	for check in $(PROJECT_CHECKS); do \
-	  log=$(SIGNOFF_OUT)/checks/$$check.log; \
-	  if $(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL_ODB) VT_ODB=$(FINAL_ODB) > $$log 2>&1; then \
-	    result=pass; \
-	  else \
-	    result=FAIL; failed="$$failed $$check"; \
-	  fi; \
-	  summary="$$summary$$(printf '%-22s %-4s  %s' $$check $$result $$log)\n"; \
-	  echo "$$check: $$result"; \
-	done; \
-	echo; \
-	echo "SUMMARY"; \
-	printf '%-22s %-4s  %s\n' "signoff run" "$$(test "$$verdict" = "SIGNOFF PASS" && echo pass || echo FAIL)" "$${verdict:-no verdict line}"; \
-	printf "$$summary"; \
+	$(MAKE) --no-print-directory place cts groute route finish gds views || failed="base-build"; \
+	if [ -z "$$failed" ]; then \
+	  $(MAKE) --no-print-directory eco-layout eco-views ECO_BASE_DIR=$(BUILD_DIR) || failed="eco-build"; \
+	fi; \
+	if [ "$$failed" = base-build ]; then echo "make signoff FAILED: the base did not build"; exit 1; fi; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/base.exit; } & \
+	if [ -z "$$failed" ]; then \
+	  { signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(ECO_FLOW_DIR) --out $(SIGNOFF_OUT)/eco > $(SIGNOFF_OUT)/eco.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/eco.exit; } & \
+	fi; \
+	wait; \
+	$(call signoff_verdict,base); \
+	if [ "$${failed#*eco-build}" = "$$failed" ]; then $(call signoff_verdict,eco); \
+	else printf '%-30s %-4s  %s\n' "eco build" FAIL "make eco-layout eco-views failed, so the ECO revision was not judged" >> $(SIGNOFF_OUT)/summary.txt; fi; \
+	$(call signoff_checks,base,SCAN_ODB=$(FINAL_ODB) VT_ODB=$(FINAL_ODB)); \
+	if [ "$${failed#*eco-build}" = "$$failed" ]; then $(call signoff_checks,eco,$(ECO_CHECK_VARS)); fi; \
+	echo; echo "SUMMARY"; cat $(SIGNOFF_OUT)/summary.txt; \
 	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff PASSED"

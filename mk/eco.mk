@@ -57,7 +57,7 @@ eco-function: eco-src
 # The patched RTL goes through the project's synthesis, and the difference to the routed
 # base becomes a patch of the base's final database: new cells placed in its white space,
 # base cells locked, touched nets routed again. ECO_BASE_DIR names the base build.
-ECO_BASE_DIR ?= build/flow
+ECO_BASE_DIR ?= $(BUILD_DIR)
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_SYNTH_ROOT := $(ECO_FLOW_DIR)/synth_root
 ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -65,11 +65,12 @@ ECO_LIBERTY := $(foreach flavor,L R SL,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$
   $(ECO_LIB_DIR)/fakeram_256x64.lib $(ECO_LIB_DIR)/fakeram_256x128.lib
 ECO_OPENROAD = ECO_BASE_DIR=$(ECO_BASE_DIR) BUILD_DIR=$(ECO_FLOW_DIR) openroad -exit -no_init
 
-.PHONY: eco-synth eco-patch eco-layout
+.PHONY: eco-synth eco-patch eco-layout eco-views
 
 eco-synth: $(ECO_FLOW_DIR)/1_synth.v
 eco-patch: $(ECO_FLOW_DIR)/eco_patch.txt
 eco-layout: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/eco.summary.txt
+eco-views: $(ECO_FLOW_DIR)/views/views.done
 
 # flow/synth.tcl reads rtl/, constraints/ and scripts/ from the folder it runs in, so it
 # runs in a folder whose rtl/ is the patched copy. The links are absolute because build/
@@ -127,3 +128,24 @@ $(ECO_FLOW_DIR)/eco.summary.txt: $(ECO_FLOW_DIR)/6_final.odb
 	  grep -E '^(SS|FF|setup_|hold_)' $(ECO_FLOW_DIR)/eco_base.summary.txt | sed 's/^/before /'; \
 	  grep -E '^(SS|FF|setup_|hold_)' $(ECO_FLOW_DIR)/eco_timing.summary.txt | sed 's/^/after /'; } > $@
 	@cat $@
+
+# The ECO revision's hand-off views, written as the base's are: one session for the
+# netlist, abstract, parasitics and pin order, one for the shift constraints, and one for
+# each corner's timing model
+$(ECO_FLOW_DIR)/views/views.done: $(ECO_FLOW_DIR)/6_final.odb flow/views.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	@rm -f $@
+	for step in netlist shift $(VIEW_CORNERS); do \
+	  VIEW_STEP=$$step BUILD_DIR=$(ECO_FLOW_DIR) $(BACK_OPENROAD) -log $(@D)/$$step.log flow/views.tcl || exit 1; \
+	done
+	touch $@
+
+# PROJECT CHECKS ON THE ECO REVISION
+# The same checks as on the base, on the ECO's final database, its chain list with the
+# new flops, its global route and its patched RTL; their failing cases run on the ECO's
+# databases too
+ECO_CHECK_VARS = FINAL_ODB=$(ECO_FLOW_DIR)/6_final.odb SCAN_ODB=$(ECO_FLOW_DIR)/6_final.odb \
+  SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt CHANNEL_ODB=$(ECO_FLOW_DIR)/eco_placed.odb \
+  VT_ODB=$(ECO_FLOW_DIR)/6_final.odb CLOCK_ODB=$(ECO_FLOW_DIR)/6_final.odb CHECKS_DIR=$(ECO_FLOW_DIR)/checks \
+  CHECK_ODB=$(ECO_FLOW_DIR)/6_final.odb FLOORPLAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt \
+  FLOORPLAN_BAD_DIR=$(ECO_FLOW_DIR)/checks XCHECK_ROOT=$(ECO_SRC) XCHECK_DIR=$(ECO_DIR)/xcheck

@@ -1,6 +1,8 @@
 PNR_SETTINGS := flow/common.tcl flow/config.tcl
 PNR_OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
 CHECK_ODB ?= $(BUILD_DIR)/5_1_gplace.odb
+FLOORPLAN_BAD_DIR ?= $(BUILD_DIR)
+FLOORPLAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.tcl))
 
 .PHONY: floorplan scan pdn place gplace check-floorplan check-floorplan-bad
@@ -54,21 +56,22 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.hash
 
 # FLOORPLAN CHECK
 check-floorplan: $(CHECK_ODB)
-	CHECK_ODB=$(CHECK_ODB) $(PNR_OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_CHAINS=$(FLOORPLAN_CHAINS) $(PNR_OPENROAD) scripts/check_floorplan.tcl
 
 # Each case writes a spoiled copy of the checkpoint (and may write a spoiled chain
 # list), and the check must then fail with the message on the case's 'expect:' line.
 check-floorplan-bad: $(CHECK_ODB)
 	@test -n "$(FLOORPLAN_CASES)" || { echo "check-floorplan-bad: no cases in tests/cases"; exit 1; }
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
 	@for case in $(FLOORPLAN_CASES); do \
 	  name=$$(basename $$case .tcl); \
-	  bad=$(BUILD_DIR)/bad_$$name; \
+	  bad=$(FLOORPLAN_BAD_DIR)/bad_$$name; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  test -n "$$expect" || { echo "$$name: no 'expect:' line"; exit 1; }; \
 	  rm -f $$bad.odb $$bad.chains; \
 	  CHECK_ODB=$(CHECK_ODB) BAD_PREFIX=$$bad $(PNR_OPENROAD) $$case > $$bad.apply.log 2>&1 \
 	    || { echo "$$name: the case could not be applied, see $$bad.apply.log"; exit 1; }; \
-	  chains=$$(test -f $$bad.chains && echo $$bad.chains || echo $(BUILD_DIR)/scan_chains.txt); \
+	  chains=$$(test -f $$bad.chains && echo $$bad.chains || echo $(FLOORPLAN_CHAINS)); \
 	  if CHECK_ODB=$$bad.odb CHECK_CHAINS=$$chains $(PNR_OPENROAD) scripts/check_floorplan.tcl > $$bad.log 2>&1; then \
 	    echo "$$name: the check passed a bad floorplan, see $$bad.log"; exit 1; \
 	  fi; \
