@@ -7,9 +7,44 @@ port, clocks, resets and scan pins. The chip may drive the clocks and resets of 
 from common sources. Each instance serves its own window of 512 groups, set by its
 ``GROUP_BASE`` register.
 
-The first-cut outline is 315 x 197 um. It is fixed at RTL freeze from the synthesized scan
-netlist and may grow (the specification, section Floorplan). The figures below that depend
-on it will be updated then.
+The outline is 369.8 x 231.1 um (aspect 1.600), frozen with the RTL, with the keep-out in
+its north-east corner.
+
+Revisions
+---------
+
+The block comes in two revisions with the same outline, pins, macros, power grid and clock
+tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * -
+     - Base revision
+     - ECO revision
+   * - RTL
+     - the frozen RTL
+     - the frozen RTL with the small-batch patch (specification, section ECO readiness)
+   * - ``CONTROL`` bit 1
+     - reads 0, writes ignored
+     - SMALL_BATCH, read-write, 0 after ``reg_rst_n``: while it is 1 every bank seals a
+       batch by size at four entries (interface document, section Small-batch mode)
+   * - layout
+     - the full flow from the RTL
+     - the base's routed database with the patch's cells added in its white space, no
+       base cell moved or removed, the touched nets routed again
+   * - build folder
+     - ``build/flow/``
+     - ``build/eco/flow/``
+   * - sign-off configuration
+     - ``signoff/yalu_mbu.toml``
+     - ``signoff/yalu_mbu-eco.toml``
+
+Take the ECO revision where software may use small batches, and the base revision
+otherwise. Software that never sets bit 1 sees the same behaviour from both. Neither
+revision is signed off: setup, hold, clock slew and skew, and signal slew are open on the
+base's layout, which the ECO revision inherits (the README gives the verdicts and figures).
 
 Pins
 ----
@@ -42,7 +77,8 @@ and are delivered in the LEF and the pin order file.
      - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 34
 
-The east pins share the 92 um of the east edge below the keep-out, about 0.34 um a pin.
+The east pins share the 99.4 um of the east edge below the keep-out, about 0.37 um a pin.
+Both revisions have the same pins in the same places.
 
 Clocks
 ------
@@ -66,6 +102,62 @@ Clocks
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held low. Both clocks must run while
 their reset is asserted, because the block's internal reset is synchronous.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+Each clock port drives its own tree inside the block, so a port's budget counts from the
+clock's arrival at the block's registers, not from the port. The table gives the arrivals
+at the register clock pins of R15's layout (``make check-clock``, func mode, extracted),
+which both revisions share. The hand-off constraints tie every port budget to one register
+whose arrival lies nearest the median, named with ``-reference_pin``, and the Liberty
+models carry the arrivals of each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Median (ps)
+     - Latest (ps)
+     - SRAM clock pins (ps)
+   * - ``core_clk``
+     - SS
+     - 331.3
+     - 368.5
+     - 447.0
+     - 331.8 to 354.2
+   * - ``core_clk``
+     - TT
+     - 258.8
+     - 288.6
+     - 358.6
+     - 260.4 to 280.2
+   * - ``core_clk``
+     - FF
+     - 219.4
+     - 246.1
+     - 312.8
+     - 221.5 to 240.7
+   * - ``reg_clk``
+     - SS
+     - 115.5
+     - 119.1
+     - 123.2
+     - none
+   * - ``reg_clk``
+     - TT
+     - 85.8
+     - 89.2
+     - 93.2
+     - none
+
+A chip that balances its clock to several instances, or clocks its own logic that talks to
+the block, should count on about 370 ps of ``core_clk`` insertion at SS and 250 ps at FF.
+The core clock's skew inside the block (115.7 ps at SS) is over the specification's budget
+and open.
 
 Resets
 ------
@@ -93,8 +185,8 @@ Keep-out
 --------
 
 The north-east corner holds a keep-out for the chip's eFuse bank, which carries the SRAM
-repair data. The first cut is 58 um wide and 105 um high, about a tenth of the outline,
-against the north and east edges.
+repair data. It is 64.4 um wide and 131.8 um high (9.9% of the outline), against the north
+and east edges.
 
 - Inside the block it has placement and routing blockages on every layer, power included.
   The block places no cell, wire or strap there.
@@ -121,6 +213,40 @@ Power
 - The bank array in the south-centre carries about 1.5 W/mm2 from its macros alone and is
   the densest part of the block.
 
+Scan chains
+-----------
+
+In the ``shift`` mode (``scan_mode`` and ``scan_en`` high, both clocks at 100 MHz) the block
+has 16 chains from ``scan_in[i]`` to ``scan_out[i]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - Chains
+     - Clock
+     - Flops, base
+     - ECO revision
+   * - 0 to 14
+     - ``core_clk``
+     - 1,739 or 1,740 each (26,096 in all)
+     - the eleven new core_clk flops each join the chain of the nearest base flop of the
+       same clock
+   * - 15
+     - ``reg_clk``
+     - 147
+     - 148: the new ``CONTROL`` bit joins it
+
+- The scan flops have only an inverted output, so a chain inverts at every flop:
+  ``scan_out[i]`` carries the last flop's complement, and a chain of odd length inverts end
+  to end. The chain list of each build (``scan_chains.txt`` in its folder) gives every
+  flop's place and whether it holds the complement of the bit shifted in.
+- No chain has a lockup latch, since each chain stays on one clock.
+- The chains were stitched by place after placement, so their order follows the layout;
+  the ECO revision's list differs from the base's at the new flops only.
+- ``make check-scan`` shifts a pattern through every chain of the netlist and checks every
+  flop on its chain, for each revision.
+
 Ports, drivers and loads
 ------------------------
 
@@ -133,14 +259,35 @@ the specification lists them for both modes in section Timing.
 - ``in_ready``, ``out_valid`` and ``reg_ack`` also fall through a short asynchronous path
   from their reset pin.
 
+SRAM timing views
+-----------------
+
+The 21 SRAM macros (17 of 256x64, four of 256x128) have a typical timing view only: 218 ps
+from clock to output, 50 ps of setup and hold. The block uses it at every corner with a 10%
+derate on the macros' own delays. What rests on that view:
+
+- every setup and hold figure on a path that starts or ends at a macro pin, at SS and FF,
+  including the hold margin at the macro inputs and the cycle budget of the bank and table
+  reads;
+- the block's Liberty models at SS and FF, which carry the same macro delays as at TT, so
+  no path of the block through a macro is a true slow- or fast-corner figure;
+- the SRAM's share of the static power (the specification's 2.0 and 3.5 mW per macro), on
+  which the IR drop figure rests.
+
+When the macros get corner views, both revisions' timing must be run again.
+
 Hand-off views
 --------------
 
-``make gds views`` builds these views in ``build/flow/views/`` for each revision, the base
-and the ECO. The base's latest views come from the R15 layout (written from it with the
-same script, one session a corner), which is not signed off (setup, hold, clock slew and
-signal slew are open), so they serve floorplanning and early timing at the top only. The ECO revision's RTL and bench exist as patches; its layout does not yet. Each Liberty file is written in a
-session that holds its corner alone, at SS, TT and FF.
+``make views`` writes the base revision's views to ``build/flow/views/``, and ``make
+eco-views`` (run by ``make signoff`` after the ECO stage) writes the ECO revision's to
+``build/eco/flow/views/``, with the same script. The GDS of each is ``6_final.gds`` in its
+build folder. Each Liberty model is written in a session that holds its corner alone, from
+constraints without a driving cell on the ports, so no corner's model carries another's
+delays and no port driver's delay is counted into the arcs. Neither revision is signed off,
+so the views serve floorplanning and timing at the top, and the top's own sign-off must
+include the block's open items. The README names the run that built the views of each
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -149,17 +296,20 @@ session that holds its corner alone, at SS, TT and FF.
    * - View
      - Contents
    * - GDS
-     - routed layout of the block
+     - ``6_final.gds``: routed and filled layout of the block
    * - LEF
-     - abstract with pins, obstructions and the open keep-out
+     - ``yalu_mbu.lef``: abstract with pins, obstructions and the open keep-out
    * - Liberty
-     - timing model of the routed block at the sign-off corners
+     - ``yalu_mbu_SS.lib``, ``yalu_mbu_TT.lib``, ``yalu_mbu_FF.lib``: timing models of the
+       routed block, one a corner
    * - netlist
-     - Verilog gate netlist with scan chains
+     - ``yalu_mbu.v``: Verilog gate netlist with scan chains
    * - SPEF
-     - extracted parasitics of the routed block
+     - ``yalu_mbu.SS.spef``, ``yalu_mbu.TT.spef``, ``yalu_mbu.FF.spef``: extracted
+       parasitics of the routed block
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+     - ``yalu_mbu.func.sdc``, ``yalu_mbu.shift.sdc``: constraints for the ``func`` and
+       ``shift`` modes
    * - pin order
      - ``yalu_mbu.pins.txt``: edge, port, layer and centre in um of every signal port, in
        order along each edge (west and east from south to north, south and north from west

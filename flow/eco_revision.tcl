@@ -552,10 +552,43 @@ foreach buffer $buffers {
     }
   }
 }
-if {[llength $buffers]} {
-  incr fill_removed [eco_legalize $buffers]
-  set added [concat $added $buffers]
+set added [concat $added $buffers]
+
+# SIZING OF THE PATCH
+# The patch's cells come at the drive and Vt that a synthesis of the patched RTL chose on
+# its own, while the base's cells were sized on its layout, and the new seal term stands
+# on the banks' seal compare, a critical path of the base (on R13's base, a drive-1 patch
+# cost 61 ps of setup there). The resizer therefore sizes the patch's cells on placement
+# parasitics, with every base cell dont_touch and without adding or removing a cell, and
+# the legalizer then places them again among the locked base cells.
+set patch_cells [dict create]
+foreach inst $added {
+  dict set patch_cells [$inst getName] 1
 }
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set ::clock_tree_built 1
+source $func_sdc
+estimate_parasitics -placement
+set masters_before [lmap inst $added {[$inst getMaster] getName}]
+repair_timing -setup -setup_margin $eco_patch_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -max_passes $eco_patch_setup_passes -verbose
+set resized 0
+foreach inst $added master $masters_before {
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_cells [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+puts "ECO sizing: $resized of [llength $added] patch cells resized"
+incr fill_removed [eco_legalize $added]
 
 set fill_cells {}
 foreach flavor $vt_flavors {
@@ -664,7 +697,7 @@ if {!$incremental_route} {
 }
 write_db $build_dir/eco_placed.odb
 set lines [list "incremental_global_route $incremental_route" "cells_added [llength $added]" \
-  "cells_moved [llength $moved]" "fill_replaced $fill_removed" "nets_rerouted $rerouted"]
+  "cells_moved [llength $moved]" "cells_resized $resized" "fill_replaced $fill_removed" "nets_rerouted $rerouted"]
 set file [open $build_dir/eco_touched.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file

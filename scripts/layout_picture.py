@@ -60,6 +60,7 @@ macro_color = 0x505050
 pin_edge_color = 0xffd700
 pin_color = 0x00e5ff
 keepout_color = 0xff3030
+mark_color = 0x00ffff
 outline_color = 0xa0a0a0
 
 # Units with fewer cells than this cannot be seen and share one legend entry
@@ -92,7 +93,7 @@ def font(pixels, bold=False):
 def read_boxes():
     cells = {}
     macros = []
-    shapes = {"outline": [], "keepout": [], "pin": []}
+    shapes = {"outline": [], "keepout": [], "pin": [], "marked": []}
     for line in open(boxes):
         words = line.split()
         box = [int(value) for value in words[2:6]]
@@ -131,6 +132,8 @@ def draw_units():
     legend.append((macro_color, f"SRAM macro, pin edge ({len(macros)})"))
     if shapes["keepout"]:
         legend.append((keepout_color, "keep-out"))
+    if shapes["marked"]:
+        legend.append((mark_color, f"ECO cell, ringed ({len(shapes['marked'])})"))
     if shapes["pin"]:
         legend.append((pin_color, "I/O pin"))
 
@@ -207,6 +210,13 @@ def draw_units():
         for box in shapes["pin"]:
             x, y, w, h = pixels(box)
             painter.fillRect(x - 1, y - 1, max(w, 3), max(h, 3), color(pin_color))
+
+        # Marked cells, each in a ring that shows at any scale
+        painter.setBrush(pya.QBrush())
+        painter.setPen(pen(mark_color, 1.5))
+        for box in shapes["marked"]:
+            x, y, w, h = pixels(box)
+            painter.drawEllipse(pya.QPoint(x + w // 2, y + h // 2), 6, 6)
 
         # Title, legend and scale
         painter.setPen(color(0xffffff))

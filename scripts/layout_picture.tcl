@@ -17,6 +17,10 @@ foreach blockage [$block getBlockages] {
   puts $boxes "keepout - [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
+# PICTURE_MARK: instance name patterns (without escapes) of cells drawn ringed, such as
+# an ECO's new cells
+set marks [expr {[info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : ""}]
+set marked 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [string map {\\ {}} [$inst getName]]
@@ -37,6 +41,16 @@ foreach inst [$block getInsts] {
     }
   }
   puts $boxes "cell $unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  foreach pattern $marks {
+    if {[string match $pattern $name]} {
+      puts $boxes "marked - [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      incr marked
+      break
+    }
+  }
+}
+if {[llength $marks] && $marked == 0} {
+  error "PICTURE no cell matches PICTURE_MARK ($marks)"
 }
 
 foreach bterm [$block getBTerms] {
