@@ -76,11 +76,6 @@ set eco_setup_margin 20
 set eco_setup_passes 200
 set eco_hold_margin 8
 
-# The ECO revision's patch cells are sized on placement parasitics with the base cells
-# untouchable, for a capped number of passes, with a margin for the routed wires
-set eco_patch_setup_margin 20
-set eco_patch_setup_passes 200
-
 # Fresh starts of the ECO's detailed route after a pin without access point (DRT-1231)
 set detail_route_retries 3
 

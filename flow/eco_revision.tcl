@@ -2,14 +2,20 @@ set start_ms [clock milliseconds]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/eco/flow"}]
 set base_dir [expr {[info exists ::env(ECO_BASE_DIR)] ? $::env(ECO_BASE_DIR) : "build/flow"}]
 
-# The stage runs as five sessions: the base's netlist, places and timing, then the patch
-# placed on the routed base database, pin access, routing, and the timing of the result.
+# The stage runs as four sessions: the base's netlist, places and timing, then the patch
+# placed on the routed base database, routing, and the timing of the result.
 # The patch itself comes from flow/eco_patch.py between the first two.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "layout"}]
-if {$step ni {base layout access route timing}} {
-  error "ECO_STEP must be base, layout, access, route or timing, not $step"
+if {$step ni {base layout route timing}} {
+  error "ECO_STEP must be base, layout, route or timing, not $step"
 }
 set stage_corners {SS FF}
+
+# The patch's cells are sized on placement parasitics with the base cells untouchable, for
+# a capped number of passes, with a margin for the routed wires (the base's own setup
+# repair keeps the same 20 ps ahead of the routed wires in its timing ECO)
+set eco_patch_setup_margin 20
+set eco_patch_setup_passes 200
 
 # Slack with each corner's parasitics, read after the constraints so that port loads count
 proc eco_timing {spef_prefix} {
@@ -60,69 +66,40 @@ if {$step eq "timing"} {
 }
 
 # ROUTE
-# The detailed router rips up and routes every net in its first pass, which took as much
-# memory as the base's full route (36 GB at a tenth of the first pass). Every net that the
-# patch left alone is therefore held without guides while the router runs, and the router
-# leaves a net without guides where it is.
-# Pin access runs in a session of its own: the router's own pass, with nets held as special
-# nets, left some access points empty and crashed while writing them to the database, and
-# the memory of a whole pass stays with the session.
-if {$step eq "access"} {
+# The patch's nets, the nets of its cells' row neighbours and the base nets that cross a
+# new cell have lost their wires in the layout session. Every other net keeps its wires
+# and guides, and one detailed route of the whole block routes the rest. Two ways of
+# routing only the changed nets failed on R15's base: holding the other nets as special
+# nets left 176 corner-spacing and end-of-line markers against their wires, which the
+# router does not check from fixed shapes, and holding them as signal nets without
+# guides had not finished a tenth of the router's first pass after 20 minutes.
+if {$step eq "route"} {
   read_db $build_dir/eco_placed.odb
   source [file join [file dirname [file normalize [info script]]] common.tcl]
-  set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
-  pin_access
-  write_db $build_dir/eco_access.odb
-  write_summary eco_access $start_ms {}
-  exit
-}
-
-if {$step eq "route"} {
-  read_db $build_dir/eco_access.odb
-  source [file join [file dirname [file normalize [info script]]] common.tcl]
+  source [file join [file dirname [file normalize [info script]]] route_procs.tcl]
   set block [ord::get_db_block]
-  set file [open $build_dir/eco_touched.txt r]
-  set touched [dict create]
-  foreach name [split [read $file] \n] {
-    if {$name ne ""} {
-      dict set touched $name 1
-    }
-  }
-  close $file
-
   set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
   set_thread_count $route_threads
 
-  # Held nets stay signal nets. As special nets their wires were fixed shapes, and the
-  # router skips the corner spacing and end-of-line checks that start from a fixed shape,
-  # which left such violations between the new wires and the held ones. Held signal nets
-  # slow the router down: on the R14 base at four threads its first pass ran for more
-  # than 25 minutes this way, against 9 with special nets.
-  set held [dict create]
+  # The wires of the nets that keep theirs, to count those that the router changed
+  set kept [dict create]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]
-        || [$net getWire] eq "NULL"} continue
-    dict set held [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
-    $net clearGuides
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    dict set kept [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
   }
-  puts "ECO [dict size $held] nets held, [dict size $touched] nets routed"
+  puts "ECO [dict size $kept] nets keep their wires"
 
-  detailed_route -no_pin_access -output_drc $build_dir/eco_route.drc.rpt -droute_end_iter $detail_route_iterations \
-    -verbose 1
+  set retries [route_with_retries $block $build_dir/eco_route.route.txt $build_dir/eco_route.drc.rpt "ECO"]
   set violations [drt::detailed_route_num_drvs]
 
-  # A held net that the router changed after all is reported
   set changed {}
-  dict for {name signature} $held {
+  dict for {name signature} $kept {
     set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} {
-      error "ECO held net $name lost its wire"
-    }
-    if {[list [$wire length] [$wire count]] ne $signature} {
+    if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $signature} {
       lappend changed $name
     }
   }
-  puts "ECO [llength $changed] held nets changed by the router: [lrange $changed 0 19]"
+  puts "ECO [llength $changed] of the nets that kept their wires were changed by the router: [lrange $changed 0 19]"
   global_connect
   check_placement -verbose
 
@@ -140,8 +117,8 @@ if {$step eq "route"} {
     write_spef $build_dir/6_final.$corner.spef
   }
 
-  set lines [list "route_threads $route_threads" "nets_held [dict size $held]" \
-    "router_held_nets_changed [llength $changed]" "router_violations $violations"]
+  set lines [list "route_threads $route_threads" "nets_kept [dict size $kept]" \
+    "router_kept_nets_changed [llength $changed]" "router_violations $violations" "route_retries $retries"]
   write_summary eco_route $start_ms [concat $lines [design_summary]]
   exit
 }
@@ -149,6 +126,7 @@ if {$step eq "route"} {
 # LAYOUT
 read_db $base_dir/6_final.odb
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join [file dirname [file normalize [info script]]] route_procs.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -373,7 +351,9 @@ close $file
 
 # PLACEMENT
 # Fill around each new cell comes out, and the legalizer places the new cells while every
-# other cell is locked. The new fill goes in under its own prefix.
+# other cell is locked, each new cell with a site kept clear on both sides (a cell that
+# abuts a register's pin can leave the pin without access, DRT-1231). The new fill goes in
+# under its own prefix.
 set fill_rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -409,16 +389,7 @@ proc eco_legalize {cells} {
   foreach inst $cells {
     incr removed [eco_clear_fill $inst [expr {round(2.0 * $units)}] [expr {round(1.2 * $units)}]]
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $cells $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_only $block $cells $cells
   return $removed
 }
 
@@ -618,6 +589,22 @@ foreach inst [concat $added $moved] {
     }
   }
 }
+# The signal nets of the new cells' row neighbours lose their wires as well, so that the
+# router finds access to their pins beside the new cells (clock nets keep theirs, so that
+# the tree's routes stay as built)
+set clock_nets [clock_net_names $block]
+set neighbour_nets 0
+foreach inst [row_neighbours $block $added] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}
+        || [dict exists $clock_nets [$net getName]] || [dict exists $touched [$net getName]]} continue
+    dict set touched [$net getName] 1
+    incr neighbour_nets
+  }
+}
+puts "ECO $neighbour_nets nets of row neighbours"
+
 # Base wires on M1 to M2 that cross a new cell, where fill stood before, would short to
 # its pins, so their nets are routed again as well
 set buckets [dict create]
@@ -697,7 +684,8 @@ if {!$incremental_route} {
 }
 write_db $build_dir/eco_placed.odb
 set lines [list "incremental_global_route $incremental_route" "cells_added [llength $added]" \
-  "cells_moved [llength $moved]" "cells_resized $resized" "fill_replaced $fill_removed" "nets_rerouted $rerouted"]
+  "cells_moved [llength $moved]" "cells_resized $resized" "fill_replaced $fill_removed" "nets_rerouted $rerouted" \
+  "nets_of_row_neighbours $neighbour_nets"]
 set file [open $build_dir/eco_touched.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file

@@ -33,7 +33,7 @@ $(BUILD_DIR)/6_3_route.hash: FORCE $(BUILD_DIR)/6_2_groute.hash | $(BUILD_DIR)/6
 	$(call stage_hash,flow/route.tcl $(BACK_SETTINGS) $(BUILD_DIR)/6_2_groute.hash)
 
 $(BUILD_DIR)/6_4_timing.hash: FORCE $(BUILD_DIR)/6_3_route.hash | $(BUILD_DIR)/6_3_route.odb
-	$(call stage_hash,flow/timing_eco.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/6_3_route.hash)
+	$(call stage_hash,flow/timing_eco.tcl flow/route_procs.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/6_3_route.hash)
 
 # TIMING_ECO=1 puts the setup and hold repair on the routed database between the detailed
 # route and the final database. It is off by default: its incremental route did not

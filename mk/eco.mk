@@ -101,16 +101,12 @@ $(ECO_FLOW_DIR)/eco_patch.txt: $(ECO_FLOW_DIR)/eco_base.v $(ECO_FLOW_DIR)/1_synt
 	mv $@.new $@
 	@grep -E '^(rectification|check|patch):' $(ECO_FLOW_DIR)/eco_patch.rpt
 
-# Placement of the patch, pin access and routing, then the timing of the result
-$(ECO_FLOW_DIR)/eco_placed.odb: $(ECO_FLOW_DIR)/eco_patch.txt flow/eco_revision.tcl $(BACK_SETTINGS)
+# Placement and sizing of the patch, routing, then the timing of the result
+$(ECO_FLOW_DIR)/eco_placed.odb: $(ECO_FLOW_DIR)/eco_patch.txt flow/eco_revision.tcl flow/route_procs.tcl $(BACK_SETTINGS)
 	ECO_STEP=layout $(ECO_OPENROAD) -threads $(NUM_THREADS) -log $(ECO_FLOW_DIR)/eco_layout.log flow/eco_revision.tcl \
 	  || { rm -f $@; exit 1; }
 
-$(ECO_FLOW_DIR)/eco_access.odb: $(ECO_FLOW_DIR)/eco_placed.odb
-	ECO_STEP=access $(ECO_OPENROAD) -threads $(ROUTE_THREADS) -log $(ECO_FLOW_DIR)/eco_access.log flow/eco_revision.tcl \
-	  || { rm -f $@; exit 1; }
-
-$(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_DIR)/eco_access.odb
+$(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_DIR)/eco_placed.odb flow/route_procs.tcl
 	ECO_STEP=route $(ECO_OPENROAD) -threads $(ROUTE_THREADS) -log $(ECO_FLOW_DIR)/eco_route.log flow/eco_revision.tcl \
 	  || { rm -f $@; exit 1; }
 	ECO_STEP=timing $(ECO_OPENROAD) -threads $(NUM_THREADS) -log $(ECO_FLOW_DIR)/eco_timing.log flow/eco_revision.tcl \
