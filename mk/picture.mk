@@ -17,4 +17,4 @@ picture:
 # the patch (eco_cell_*) and the buffers of its long nets (eco_buffer_*)
 eco-picture:
 	@$(MAKE) --no-print-directory picture PICTURE_ODB=build/eco/flow/6_final.odb PICTURE_PNG=build/eco/flow/6_final.picture.png \
-	  PICTURE_MARK='*.eco_cell_* eco_cell_* eco_buffer_* *.small_mode$$_DFF_P_ *.u_small_batch_sync.stage* *.control_small_batch$$_*'
+	  PICTURE_MARK='*.eco_cell_* eco_cell_* eco_buffer_* *.small_mode* *.u_small_batch_sync.stage* *.control_small_batch*'

@@ -60,7 +60,7 @@ macro_color = 0x505050
 pin_edge_color = 0xffd700
 pin_color = 0x00e5ff
 keepout_color = 0xff3030
-mark_color = 0x00ffff
+mark_color = 0xffffff
 outline_color = 0xa0a0a0
 
 # Units with fewer cells than this cannot be seen and share one legend entry
@@ -213,7 +213,7 @@ def draw_units():
 
         # Marked cells, each in a ring that shows at any scale
         painter.setBrush(pya.QBrush())
-        painter.setPen(pen(mark_color, 1.5))
+        painter.setPen(pen(mark_color, 2.0))
         for box in shapes["marked"]:
             x, y, w, h = pixels(box)
             painter.drawEllipse(pya.QPoint(x + w // 2, y + h // 2), 6, 6)

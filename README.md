@@ -114,19 +114,21 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make xcheck`, `make xcheck-bad` | four-state power-up run in Icarus, and the same on a spoiled copy that must fail |
 | `make model` | the Murphi models of the queue bank (outside CI) |
 | `make synth floorplan scan pdn place` | the flow stages to placement, each with its checkpoint in `build/flow/` |
-| `make cts groute route timing-eco finish gds views` | clock trees, global routing with repair, fill and detailed routing, setup and hold repair on the routed database (once per mode), extraction and final timing, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, pin order); `TIMING_ECO=0` takes the route straight to `finish` |
-| `make signoff` | every stage to GDS, then `signoff run` in full and every project check; it fails unless the verdict is SIGNOFF PASS and every check passes |
+| `make cts groute route finish gds views` | clock trees, global routing with repair, fill and detailed routing, extraction and final timing, GDS, and the base revision's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) in `build/flow/views/` |
+| `make timing-eco`, `TIMING_ECO=1` | setup and hold repair on the routed database (once per mode) between the route and `finish`; off by default, since its route did not converge on R15 |
+| `make signoff` | both revisions: every base stage to its views, then the ECO revision on the base's final database to its views; `signoff run` in full on each (side by side), then every project check on each; it fails unless both verdicts are SIGNOFF PASS and every check passes, and `build/signoff/summary.txt` lists each result |
 | `make check-scan`, `check-channels`, `check-vt`, `check-clock` and their `-bad` targets | scan shift simulation of every chain with the off-chain flop query, channel usage from global routing, SLVT share, clock insertion delay, skew and slew of every sink in each mode and corner; each with its failing cases |
 | `make picture` | the final layout drawn with macros labelled, cells coloured by unit and the keep-out hatched |
 | `make eco-src`, `eco-sim`, `eco-function` | the ECO revision: the patched RTL, model and bench under `build/eco/src`, its bench runs, and `signoff run --only lock,design,bench,coverage,mutants` on `signoff/yalu_mbu-eco.toml` |
+| `make eco-layout`, `eco-views`, `eco-picture` | the ECO stage on the base's final database (`ECO_BASE_DIR`, default `build/flow`): synthesis of the patched RTL, the patch against the base netlist, its cells placed and sized among the locked base cells, the touched nets routed, extraction, GDS; then its views in `build/eco/flow/views/` and its layout picture with the new cells ringed |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and its failing cases |
 
-A stage is redone when the content of its inputs changes. `NUM_THREADS` (default 4) and
-`ROUTE_THREADS` (default 12) are fixed for repeatable runs. Detailed routing peaked at
-36,208 MiB in R14 on 12 threads and 37,202 MiB in R15 on 14 (47.8 GB in R13, before the
-rail cuts were thinned), so it fits the 48 GB machine with little to spare and should run
-alone. `build/` may be a link to a
-cache folder.
+A base stage is redone when the content of its inputs changes; the ECO stage's steps follow
+their inputs' dates. `NUM_THREADS` (default 8) and `ROUTE_THREADS` (default 14, for the
+detailed routes) are fixed for repeatable runs. Detailed routing peaked at 36,208 MiB in
+R14 on 12 threads and 37,202 MiB in R15 on 14 (47.8 GB in R13, before the rail cuts were
+thinned), so it fits the 48 GB machine with little to spare and should run alone.
+`build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
@@ -138,6 +140,7 @@ cache folder.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage; `config.tcl` and `back_config.tcl` hold the settings by stage |
 | `scripts/`, `tests/` | the project's own checks and their test cases |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both revisions, the specification's locked limits and the pending list |
+| `eco/` | the ECO revision's patches to the RTL, bench and model, and its design file |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
