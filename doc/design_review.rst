@@ -59,7 +59,9 @@ The status column says what has been run, and where. The bench runs are
        length covers the gate's latch.
      - test=core_reset, with both buffers of a slot sealed and an update to it in the first
        cycle after the reset, and the bench on the netlist from all ones in sign-off
-     - test=core_reset passes; gate-level runs not run yet
+     - test=core_reset passes; sign-off's gatesim check ran it, with the other eleven bench
+       runs, on R15's synthesized and final netlists from three random states and from all
+       ones, and every run passed
    * - R5
      - A core reset between the core's read and the register side's capture cleared the held
        read data. A register-side reset in mid-write cleared the held address and data, so

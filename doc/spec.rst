@@ -853,6 +853,38 @@ beat, so each egress engine must take a batch every four cycles instead of every
 cause of the shortfall has not been analysed further. The run stays in the testbench and
 fails there.
 
+ECO stage
+~~~~~~~~~
+
+``make eco-layout`` builds the ECO revision from the base's final database in four
+OpenROAD sessions and a patch script between the first two:
+
+- The base's netlist and cell places are written out, and the patched RTL goes through the
+  project's synthesis. The patch script compares the two netlists register by register and
+  copies the changed cones (60 cells with the 12 flops on the R15 base) into a patch file
+  of new cells, new nets and moved pins. It stops unless every register input and output
+  port of the patched base matches the new netlist in a bit-parallel simulation from
+  random register and port values; the proof is sign-off's ``equiv`` and ``rtl``.
+- The new cells go into the base's white space near the cells they connect to, with fill
+  taken out around them. The new flops are scan flops hung on the nearest clock leaf of
+  their clock and stitched into the chain of the nearest base flop on it. The fan-out of
+  the synchronized bit to the eight banks gets a small buffer tree (four buffers).
+- The patch's cells are sized by the resizer with every base cell dont_touch (on the R15
+  base the worst setup slack on placement parasitics went from -132.7 ps to -22.5 ps, the
+  patch's drive-1 cells having stood on the banks' seal compare), and then legalized with
+  every base cell locked and a site kept clear on each side of each new cell.
+- The patch's nets, the nets of the new cells' row neighbours and the base nets whose M1
+  or M2 wires cross a new cell lose their wires. Every other net keeps its wires and
+  guides, and one detailed route of the block routes the rest. Routing only the changed
+  nets was tried two ways and dropped: with the other nets held as special nets the
+  router left corner-spacing and end-of-line violations against their fixed shapes, and
+  with them held as signal nets without guides its first pass ran too slowly to finish.
+- Extraction, final timing, GDS, and the views as for the base.
+
+No base cell is moved, resized or removed, and the macros and the clock tree keep their
+cells and places; ``signoff/yalu_mbu-eco.toml`` checks that against a copy of the base's
+database (``[frozen]``) and bounds the cells added (150) and moved (600).
+
 Model checking
 --------------
 
