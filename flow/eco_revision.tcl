@@ -89,7 +89,7 @@ if {$step eq "route"} {
   }
   puts "ECO [dict size $kept] nets keep their wires"
 
-  set retries [route_with_retries $block $build_dir/eco_route.route.txt $build_dir/eco_route.drc.rpt "ECO"]
+  set retries [route_with_retries $block $build_dir/eco_route.route.txt $build_dir/eco_route.drc.rpt "ECO" 0]
   set violations [drt::detailed_route_num_drvs]
 
   set changed {}
@@ -607,58 +607,32 @@ puts "ECO $neighbour_nets nets of row neighbours"
 
 # Base wires on M1 to M2 that cross a new cell, where fill stood before, would short to
 # its pins, so their nets are routed again as well
-set buckets [dict create]
-set bucket_size [expr {round(2.0 * $units)}]
-foreach inst $added {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
-    for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
-      dict lappend buckets "$bx $by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set crossing_nets [nets_crossing $block $added $touched]
+foreach name $crossing_nets {
+  dict set touched $name 1
+}
+puts "ECO [llength $crossing_nets] base nets cross new cells"
+
+# A base cell with a pin on a net that loses its wires keeps the other nets' wires around
+# it, and those can leave its pin without access point: on R16's base the router stopped
+# at DRT-1231 on a register's scan-enable pin, on a scan-enable net that a new flop had
+# joined. The nets whose M1 or M2 wires cross such a cell are routed again too.
+set pin_cells [dict create]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set pin_cells [$inst getName] $inst
     }
   }
 }
-set low_layers {M1 M2 V1}
-set crossing 0
-set iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-  $iterator begin [$net getWire]
-  set hit 0
-  while {!$hit && [$iterator getNextPath $path]} {
-    while {!$hit && [$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $low_layers} continue
-      } elseif {[[$shape getTechLayer] getName] ni $low_layers} {
-        continue
-      }
-      set x1 [$shape xMin]
-      set y1 [$shape yMin]
-      set x2 [$shape xMax]
-      set y2 [$shape yMax]
-      for {set bx [expr {$x1 / $bucket_size}]} {!$hit && $bx <= $x2 / $bucket_size} {incr bx} {
-        for {set by [expr {$y1 / $bucket_size}]} {!$hit && $by <= $y2 / $bucket_size} {incr by} {
-          if {![dict exists $buckets "$bx $by"]} continue
-          foreach box [dict get $buckets "$bx $by"] {
-            lassign $box cx1 cy1 cx2 cy2
-            if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
-              set hit 1
-              break
-            }
-          }
-        }
-      }
-    }
-  }
-  if {$hit} {
-    dict set touched [$net getName] 1
-    incr crossing
-  }
+set around_nets [nets_crossing $block [dict values $pin_cells] $touched]
+foreach name $around_nets {
+  dict set touched $name 1
 }
-puts "ECO $crossing base nets cross new cells"
+puts "ECO [llength $around_nets] base nets cross the [dict size $pin_cells] cells on rerouted nets"
 
 set rerouted 0
 foreach name [dict keys $touched] {
@@ -685,7 +659,8 @@ if {!$incremental_route} {
 write_db $build_dir/eco_placed.odb
 set lines [list "incremental_global_route $incremental_route" "cells_added [llength $added]" \
   "cells_moved [llength $moved]" "cells_resized $resized" "fill_replaced $fill_removed" "nets_rerouted $rerouted" \
-  "nets_of_row_neighbours $neighbour_nets"]
+  "nets_of_row_neighbours $neighbour_nets" "nets_crossing_new_cells [llength $crossing_nets]" \
+  "nets_crossing_cells_on_rerouted_nets [llength $around_nets]"]
 set file [open $build_dir/eco_touched.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file

@@ -92,6 +92,63 @@ proc clock_net_names {block} {
   return $names
 }
 
+# NETS CROSSING CELLS
+# The names of the nets, other than special nets and those in the skip dictionary, whose
+# wires or vias on M1 and M2 overlap one of the given cells
+proc nets_crossing {block cells skip} {
+  set bucket_size [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set buckets [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+      for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
+        dict lappend buckets "$bx $by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set low_layers {M1 M2 V1}
+  set names {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]] || [$net getWire] eq "NULL"} continue
+    $iterator begin [$net getWire]
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {!$hit && [$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $low_layers} continue
+        } elseif {[[$shape getTechLayer] getName] ni $low_layers} {
+          continue
+        }
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set bx [expr {$x1 / $bucket_size}]} {!$hit && $bx <= $x2 / $bucket_size} {incr bx} {
+          for {set by [expr {$y1 / $bucket_size}]} {!$hit && $by <= $y2 / $bucket_size} {incr by} {
+            if {![dict exists $buckets "$bx $by"]} continue
+            foreach box [dict get $buckets "$bx $by"] {
+              lassign $box cx1 cy1 cx2 cy2
+              if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # The wires of the named nets come off
 proc strip_wires {block names} {
   foreach name $names {
@@ -103,12 +160,14 @@ proc strip_wires {block names} {
 }
 
 # DETAILED ROUTE WITH RETRIES
-# A pin that still finds no access point stops the router (DRT-1231). Its cell's row
-# neighbours are then moved a site away from it, its own nets and theirs lose their
-# wires, and the route runs again, at most detail_route_retries times. The error names
+# A pin that still finds no access point stops the router (DRT-1231). With move_neighbours
+# set, its cell's row neighbours are then moved a site away from it, and its own nets and
+# theirs lose their wires; without it no cell moves, and its cell's nets, its row
+# neighbours' nets and the nets whose M1 or M2 wires cross its cell lose their wires. The
+# route then runs again, at most detail_route_retries times. The error names
 # the pin only in the log, so the router's output is copied to a file that is read back.
 # Returns the number of retries.
-proc route_with_retries {block route_log drc_report label} {
+proc route_with_retries {block route_log drc_report label move_neighbours} {
   global detail_route_iterations detail_route_retries groute_congestion_iterations
   set retries 0
   while 1 {
@@ -137,16 +196,20 @@ proc route_with_retries {block route_log drc_report label} {
         lappend neighbours $cell
       }
     }
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    lassign [$inst getLocation] inst_x inst_y
-    global_route -start_incremental
-    foreach cell $neighbours {
-      lassign [$cell getLocation] x y
-      $cell setLocation [expr {$x < $inst_x ? $x - 2 * $site_width : $x + 2 * $site_width}] $y
-    }
-    legalize_only $block $neighbours $neighbours
-    global_route -end_incremental -congestion_iterations $groute_congestion_iterations -allow_congestion
     set names {}
+    if {$move_neighbours} {
+      set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+      lassign [$inst getLocation] inst_x inst_y
+      global_route -start_incremental
+      foreach cell $neighbours {
+        lassign [$cell getLocation] x y
+        $cell setLocation [expr {$x < $inst_x ? $x - 2 * $site_width : $x + 2 * $site_width}] $y
+      }
+      legalize_only $block $neighbours $neighbours
+      global_route -end_incremental -congestion_iterations $groute_congestion_iterations -allow_congestion
+    } else {
+      set names [nets_crossing $block [list $inst] [dict create]]
+    }
     foreach cell [concat [list $inst] $neighbours] {
       foreach iterm [$cell getITerms] {
         set net [$iterm getNet]
@@ -158,8 +221,8 @@ proc route_with_retries {block route_log drc_report label} {
     set names [lsort -unique $names]
     strip_wires $block $names
     incr retries
-    puts "$label retry $retries after $message at $pin: [llength $neighbours] neighbours moved,\
-      [llength $names] nets lose their wires"
+    puts "$label retry $retries after $message at $pin: [llength $neighbours] neighbours\
+      [expr {$move_neighbours ? "moved" : "in place"}], [llength $names] nets lose their wires"
   }
   return $retries
 }

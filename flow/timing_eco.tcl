@@ -167,7 +167,7 @@ if {$step eq "func"} {
 # ROUTE AND FILL
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
 set_thread_count $route_threads
-set retries [route_with_retries $block $build_dir/6_4_timing_$step.route.txt $build_dir/6_4_timing_$step.drc.rpt "TIMING ECO"]
+set retries [route_with_retries $block $build_dir/6_4_timing_$step.route.txt $build_dir/6_4_timing_$step.drc.rpt "TIMING ECO" 1]
 set violations [drt::detailed_route_num_drvs]
 set fill_cells {}
 foreach flavor $vt_flavors {
