@@ -162,9 +162,11 @@ proc strip_wires {block names} {
 # DETAILED ROUTE WITH RETRIES
 # A pin that still finds no access point stops the router (DRT-1231). With move_neighbours
 # set, its cell's row neighbours are then moved a site away from it, and its own nets and
-# theirs lose their wires; without it no cell moves, and its cell's nets, its row
-# neighbours' nets and the nets whose M1 or M2 wires cross its cell lose their wires. The
-# route then runs again, at most detail_route_retries times. The error names
+# theirs lose their wires; without it no cell moves and every signal net loses its wires
+# but keeps its guides, so that the block is routed again as a whole (on R16's ECO route,
+# stripping the blocked cell's nets, its neighbours' and the nets crossing it did not give
+# the pin an access point). The route then runs again, at most detail_route_retries
+# times. The error names
 # the pin only in the log, so the router's output is copied to a file that is read back.
 # Returns the number of retries.
 proc route_with_retries {block route_log drc_report label move_neighbours} {
@@ -208,7 +210,13 @@ proc route_with_retries {block route_log drc_report label move_neighbours} {
       legalize_only $block $neighbours $neighbours
       global_route -end_incremental -congestion_iterations $groute_congestion_iterations -allow_congestion
     } else {
-      set names [nets_crossing $block [list $inst] [dict create]]
+      # Every signal net loses its wires and keeps its guides, so the route of the whole
+      # block starts again from the global route
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          lappend names [$net getName]
+        }
+      }
     }
     foreach cell [concat [list $inst] $neighbours] {
       foreach iterm [$cell getITerms] {
@@ -221,8 +229,8 @@ proc route_with_retries {block route_log drc_report label move_neighbours} {
     set names [lsort -unique $names]
     strip_wires $block $names
     incr retries
-    puts "$label retry $retries after $message at $pin: [llength $neighbours] neighbours\
-      [expr {$move_neighbours ? "moved" : "in place"}], [llength $names] nets lose their wires"
+    puts "$label retry $retries after $message at $pin: [expr {$move_neighbours ? "[llength $neighbours]\
+      neighbours moved" : "no cell moved"}], [llength $names] nets lose their wires"
   }
   return $retries
 }
