@@ -66,13 +66,15 @@ if {$step eq "timing"} {
 }
 
 # ROUTE
-# The patch's nets, the nets of its cells' row neighbours and the base nets that cross a
-# new cell have lost their wires in the layout session. Every other net keeps its wires
-# and guides, and one detailed route of the whole block routes the rest. Two ways of
-# routing only the changed nets failed on R15's base: holding the other nets as special
-# nets left 176 corner-spacing and end-of-line markers against their wires, which the
-# router does not check from fixed shapes, and holding them as signal nets without
-# guides had not finished a tenth of the router's first pass after 20 minutes.
+# Every signal net loses its wires and keeps its global-route guides, and the block is
+# routed again as a whole; the layout session's list of touched nets (the patch's nets, its
+# cells' row neighbours' nets, and the nets crossing new cells or cells on those nets) is
+# what the patch changed. Three ways of routing only the touched nets failed on R15's and
+# R16's bases: with the other nets held as special nets the router left corner-spacing and
+# end-of-line violations against their fixed shapes; held as signal nets without guides,
+# the router's first pass had not finished a tenth after 20 minutes; and with their wires
+# and guides kept, the router stopped twice at DRT-1231 on a register's scan-enable pin on
+# a rerouted scan-enable net, even with the nets around that register stripped.
 if {$step eq "route"} {
   read_db $build_dir/eco_placed.odb
   source [file join [file dirname [file normalize [info script]]] common.tcl]
@@ -81,25 +83,17 @@ if {$step eq "route"} {
   set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
   set_thread_count $route_threads
 
-  # The wires of the nets that keep theirs, to count those that the router changed
-  set kept [dict create]
+  set stripped {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    dict set kept [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
+    lappend stripped [$net getName]
   }
-  puts "ECO [dict size $kept] nets keep their wires"
+  strip_wires $block $stripped
+  puts "ECO [llength $stripped] nets lose their wires and keep their guides"
 
   set retries [route_with_retries $block $build_dir/eco_route.route.txt $build_dir/eco_route.drc.rpt "ECO" 0]
   set violations [drt::detailed_route_num_drvs]
 
-  set changed {}
-  dict for {name signature} $kept {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $signature} {
-      lappend changed $name
-    }
-  }
-  puts "ECO [llength $changed] of the nets that kept their wires were changed by the router: [lrange $changed 0 19]"
   global_connect
   check_placement -verbose
 
@@ -117,8 +111,8 @@ if {$step eq "route"} {
     write_spef $build_dir/6_final.$corner.spef
   }
 
-  set lines [list "route_threads $route_threads" "nets_kept [dict size $kept]" \
-    "router_kept_nets_changed [llength $changed]" "router_violations $violations" "route_retries $retries"]
+  set lines [list "route_threads $route_threads" "nets_routed_again [llength $stripped]" \
+    "router_violations $violations" "route_retries $retries"]
   write_summary eco_route $start_ms [concat $lines [design_summary]]
   exit
 }
