@@ -33,7 +33,7 @@ tree.
    * - layout
      - the full flow from the RTL
      - the base's routed database with the patch's cells added in its white space, no
-       base cell moved or removed, the touched nets routed again
+       base cell moved or removed, and the block routed again from the base's global route
    * - build folder
      - ``build/flow/``
      - ``build/eco/flow/``

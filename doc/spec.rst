@@ -873,12 +873,18 @@ OpenROAD sessions and a patch script between the first two:
   base the worst setup slack on placement parasitics went from -132.7 ps to -22.5 ps, the
   patch's drive-1 cells having stood on the banks' seal compare), and then legalized with
   every base cell locked and a site kept clear on each side of each new cell.
-- The patch's nets, the nets of the new cells' row neighbours and the base nets whose M1
-  or M2 wires cross a new cell lose their wires. Every other net keeps its wires and
-  guides, and one detailed route of the block routes the rest. Routing only the changed
-  nets was tried two ways and dropped: with the other nets held as special nets the
-  router left corner-spacing and end-of-line violations against their fixed shapes, and
-  with them held as signal nets without guides its first pass ran too slowly to finish.
+- The patch's nets, the nets of the new cells' row neighbours, the base nets whose M1 or
+  M2 wires cross a new cell, and those crossing any cell with a pin on one of these nets
+  are listed as touched (7,106 nets on R16's base). The route itself takes every signal
+  net's wires off, keeps the guides of the base's global route (with the patch's nets
+  routed globally in increments), and routes the whole block again. Three ways of routing
+  only the touched nets were tried and dropped: with the other nets held as special nets
+  the router left corner-spacing and end-of-line violations against their fixed shapes;
+  held as signal nets without guides, its first pass ran too slowly to finish; and with
+  their wires and guides kept, it stopped twice at DRT-1231 on R16's base, at a register's
+  scan-enable pin on a scan-enable net that a new flop had joined, even with the nets
+  around that register stripped. A route of the whole block takes as long and as much
+  memory as the base's (about 45 minutes and 37 GB).
 - Extraction, final timing, GDS, and the views as for the base.
 
 No base cell is moved, resized or removed, and the macros and the clock tree keep their

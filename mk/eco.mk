@@ -56,7 +56,8 @@ eco-function: eco-src
 # PHYSICAL ECO
 # The patched RTL goes through the project's synthesis, and the difference to the routed
 # base becomes a patch of the base's final database: new cells placed in its white space,
-# base cells locked, touched nets routed again. ECO_BASE_DIR names the base build.
+# base cells locked, and the block routed again from its global route. ECO_BASE_DIR names
+# the base build.
 ECO_BASE_DIR ?= $(BUILD_DIR)
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_SYNTH_ROOT := $(ECO_FLOW_DIR)/synth_root

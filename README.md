@@ -120,7 +120,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make check-scan`, `check-channels`, `check-vt`, `check-clock` and their `-bad` targets | scan shift simulation of every chain with the off-chain flop query, channel usage from global routing, SLVT share, clock insertion delay, skew and slew of every sink in each mode and corner; each with its failing cases |
 | `make picture` | the final layout drawn with macros labelled, cells coloured by unit and the keep-out hatched |
 | `make eco-src`, `eco-sim`, `eco-function` | the ECO revision: the patched RTL, model and bench under `build/eco/src`, its bench runs, and `signoff run --only lock,design,bench,coverage,mutants` on `signoff/yalu_mbu-eco.toml` |
-| `make eco-layout`, `eco-views`, `eco-picture` | the ECO stage on the base's final database (`ECO_BASE_DIR`, default `build/flow`): synthesis of the patched RTL, the patch against the base netlist, its cells placed and sized among the locked base cells, the touched nets routed, extraction, GDS; then its views in `build/eco/flow/views/` and its layout picture with the new cells ringed |
+| `make eco-layout`, `eco-views`, `eco-picture` | the ECO stage on the base's final database (`ECO_BASE_DIR`, default `build/flow`): synthesis of the patched RTL, the patch against the base netlist, its cells placed and sized among the locked base cells, the block routed again from its global route, extraction, GDS; then its views in `build/eco/flow/views/` and its layout picture with the new cells ringed |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and its failing cases |
 
 A base stage is redone when the content of its inputs changes; the ECO stage's steps follow
