@@ -83,8 +83,9 @@ The status column says what has been run, and where. The bench runs are
      - netlist query after scan insertion, and scan shift simulation through every chain,
        including the one with the ECO's synchronizer
      - ``make check-scan`` on the R08 placement: all 16 chains shift their patterns, and
-       only the four reset-synchronizer flops are off the chains; the ECO's synchronizer
-       does not exist yet
+       only the four reset-synchronizer flops are off the chains; on run R16's ECO
+       revision (placed database) the twelve new flops, the synchronizer's three stages
+       among them, are on the chains and every chain shifts
    * - R7
      - The seal compared the appended index for equality with ``LAST_ENTRY``. When the ECO's
        bit rose over a buffer of five entries, indices 5 to 7 never equalled 3, the index
