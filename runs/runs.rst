@@ -152,3 +152,12 @@ routing.
      - 17 edges at global route, at the keep-out corner; 0 router markers
      - none in the judged rules
      - 39,028 with macros
+   * - R16 release run, both revisions (``make signoff`` did not run through)
+     - 976b280 (base), f229811 (ECO route)
+     - base: GDS, views, ``signoff run`` in full and with the release bars, project checks; ECO revision: see the record
+     - -45.7 (SS, extracted)
+     - -1.46
+     - SS -11.0, TT -25.5, FF -36.8 (472 endpoints at FF)
+     - 11 edges at global route, at the keep-out corner; 1 router marker there
+     - none in the judged rules
+     - 39,008 with macros

@@ -8,97 +8,127 @@ leave on a 256-bit stream to the transmit pipeline. A four-phase register port o
 clock loads the tables and reads the counters. The block is one flat level, `yalu_mbu`, in
 ASAP7 at 1.06 GHz (943 ps) with 21 SRAM macros; the NIC carries four instances.
 
-![final layout of run R15: macros labelled, cells coloured by unit, keep-out hatched](runs/img/r15_final.png)
+It comes in two revisions with the same outline, pins, macros and clock tree. The **base
+revision** is built from the frozen RTL. The **ECO revision** adds the small-batch mode
+(`CONTROL` bit 1: every bank seals a batch at four entries while it is set) as a scripted
+ECO on the base's routed database. `doc/integration.rst` says which to take.
 
-The design is **not signed off**, and closure of the base revision has ended after three
-recorded attempts (R13, R14 and R15, each in `runs/`). The RTL is frozen (commit
-a62c733) and the outline with it. R15 took the frozen netlist through a clock tree
-mended where R14's check found it slow, a detailed route with no violation and extraction,
-and `signoff run` judged the result: 25 checks pass, while slack, clocks and electrical stay open,
-each in `signoff/pending` with its best figure and cause. Setup misses by 30 ps and hold
-by up to 36 ps, clock skew is about 100 ps against budgets of 60 to 80 ps, and 865 pins on
-split high-fanout nets in the egress unit exceed the slew limit. The timing ECO stage,
-which repairs setup and hold on the routed database, met both on global-route parasitics,
-but its route did not come out clean (a pin without access point, DRT-1231, then 1,666
-router violations after a retry) and it is not in R15's judged result. R15's stages were run one at a time while the tree stage changed,
-not as one `make signoff` from a clean checkout.
+![ECO revision of run R16, routed: macros labelled, cells coloured by unit, the ECO's 64 cells ringed in white, keep-out hatched](runs/img/r16_eco.png)
+
+## Status: release 1.0 not yet made
+
+**Neither revision is signed off, and release 1.0 has not yet been made:** its run, R16
+(record `runs/r16_release.rst`), did not complete as one `make signoff`. R16 started
+`make signoff` in a clean clone at commit 976b280 with an empty `build/`:
+
+1. `make signoff` built the base revision from the RTL to its views in 2 h 3 min and began
+   the ECO stage on it. The ECO stage's detailed route stopped at DRT-1231 on a register's
+   scan-enable pin, its retry could not legalize, and `make signoff` went on with the
+   base's sign-off run.
+2. While the ECO stage was mended, the command that stopped the stage's own rerun also
+   stopped the `make signoff` process, whose command line it matched. The base's sign-off
+   run, already under way, ran to its end on its own.
+3. In the same folder, the base's project checks then ran as `make signoff` runs them,
+   and `signoff run --release` ran on the base. The ECO revision's route, from commit
+   f229811 on the layout session's database of commit 71dea7e, ran to its end with no
+   router violation (56.4 min on 14 threads). The ECO revision's sign-off runs, in full
+   and with the release bars, and its project checks on the routed database started once
+   its GDS was written and were still running when this record was written; the ten
+   checks that need no routing had already passed on its placed database.
+
+The verdicts below are therefore R16's and not a release's.
+
+| | base revision | ECO revision |
+|---|---|---|
+| `signoff run` (full) | SIGNOFF OPEN: 25 checks pass; routing, slack, clocks and electrical open (all in `signoff/pending`) | running when this record was written (started after its GDS) |
+| `signoff run --release` | SIGNOFF FAIL: the same 25 checks pass, and routing, slack, clocks and electrical fail, since no item may be open | running when this record was written |
+| project checks (12, with their failing cases) | 11 of 12 pass, and every failing case fails as it must; `make check-clock` fails (skew) | on the routed database, floorplan and power-up passed with their failing cases, and the rest were running when this record was written; the ten that need no routing had passed on the placed database, with every failing case |
+| open items | setup, hold, removal; clock skew and slew; signal slew on the egress split nets; one routing violation at the keep-out's edge | the base's (it is the base's layout with the patch), and coverage and mutants, which stop on test=small_rate |
+
+Closure of the base revision ended after three recorded attempts (R13, R14, R15). R15
+remains the best of them (setup -30.2 ps, no router violation, `runs/r15_closure.rst`);
+R16's build of the same flow and RTL came out at -45.7 ps with one router violation, and
+synthesis does not repeat run to run here (the two netlists differ with the same inputs).
+The ECO revision exists only on R16's base, so R16's databases are the ones that hold
+both revisions.
 
 ## Targets and measured results
 
-Figures are run R15 (record `runs/r15_closure.rst`, commit fb973a6, routed and extracted,
-without the timing ECO) unless another run is named.
+Each figure names its run: R16 is the release run (base built at commit 976b280, ECO route
+at f229811), R15 the best closure attempt (commit fb973a6). "sign-off" marks the
+`signoff run` report.
 
-| target | specification | measured | run |
+| target | specification | base revision | ECO revision |
 |---|---|---|---|
-| sustained rate, fan-out four | 1.0 update a cycle | 1.0000 | `make sim`, test=workload, commit a62c733 |
-| burst, full lines to eight banks | 8 destinations a cycle | 7.96 appends a cycle, 1.0000 lines a cycle | same run, test=burst |
-| wait of a sealed batch | bounded | at most 128 offers of its bank | R06 |
-| cells | about 52,000 (estimate) | 124,770 after synthesis, 132,891 after routing (16,709 buffers) | R15 |
-| core clock at SS | WNS 0 | WNS -30.2 ps, TNS -0.82 ns (90 endpoints); R14 -44.5 ps | R15 final timing |
-| hold, func | met at SS, TT and FF | SS -7.5 ps, FF -35.9 ps (422 endpoints) | R15 final timing |
-| scan shift, 100 MHz | met | setup met (+1,460 ps SS); hold SS -22.4 ps, FF -35.9 ps | R15 final timing |
-| clock insertion, skew, slew | the specification's budgets | insertion 447.0 ps at SS (500); skew 115.7 ps SS, 99.8 TT, 93.3 FF (80, 70, 60); 104 clock pins over 60 ps at TT, worst 124.1 ps at a lane FIFO register | R15 `make check-clock` |
-| starting utilization | 48% | 47.79% (frozen); 47% after routing | R08 floorplan, R15 |
-| outline | about 1.6:1 | 369.8 x 231.1 um (1.600, frozen) | R08 floorplan |
-| keep-out, north-east | about a tenth | 64.4 x 131.8 um, 9.9% | R08 floorplan |
-| global-route overflow | none before detailed routing | 17 edges, all at the keep-out's south-west corner (R14: 5) | R15 global route |
-| channel routing cells above 90% | at most 1% | 0.00% (M6 over the macros: 0.64% of cells) | R15 `make check-channels` |
-| detailed-route violations | none | 0 | R15 |
-| detailed-route memory | under 36 GB | 37,202 MiB peak (36.3 GiB), 41.4 min on 14 threads (R14: 36,208 MiB on 12) | R15 |
-| SLVT share | at most 32% | 5.68% of cells | R15 `make check-vt` |
-| scan chains | 16, shift through every chain | 15 core_clk chains and one reg_clk chain, shift passes | R15 `make check-scan` |
+| sustained rate, fan-out four | 1.0 update a cycle | 1.0000 (R16 sign-off bench) | 1.0000 with the bit clear (`make eco-function`, the ECO configuration's bench on the patches of commit a2766c2) |
+| sustained rate, small batches | (ECO) 1.0 update a cycle | no such mode | **0.9118**, a listed miss (`make eco-sim`, test=small_rate, commit a2766c2) |
+| burst, full lines to eight banks | 8 destinations a cycle | 7.96 appends a cycle (R16 sign-off bench) | 7.96 (same `make eco-function` run) |
+| cells | about 52,000 (estimate) | 124,770 after synthesis, 132,977 after routing (R16) | base + 64 added, 0 moved (limits 150 and 600), 25 of the new cells sized (R16) |
+| core clock at SS | WNS 0 | WNS -45.7 ps, TNS -1.46 ns, 111 endpoints (R16 sign-off); R15 -30.2 ps | WNS -82.6 ps, TNS -8.73 ns, 388 endpoints (R16, the ECO stage's final timing; its base read -45.7 ps in the same session): the worst paths run through the patch's cells in bank 1's seal compare |
+| hold, func and shift | met at SS, TT and FF | func SS -11.0, TT -25.5, FF -36.8 ps (472 endpoints); `core_rst_n` removal in shift -19.8 to -30.8 ps (R16 sign-off) | SS -17.0 ps, FF -40.7 ps, 504 endpoints (R16, the ECO stage's final timing) |
+| clock insertion, skew, slew | the specification's budgets | insertion 433.5 ps at SS (500); skew 111.2 ps SS, 95.5 TT, 88.4 FF (80, 70, 60); clock pins over 60 ps at TT 72, worst 108.0 ps at a lane FIFO register (R16 `make check-clock`; sign-off counts 18 register pins over) | not yet measured: `make check-clock` on the routed database was still to run when this record was written |
+| signal slew | 320 ps at SS | 744 pins over at SS, up to 504 ps, on the egress split nets (R16 sign-off) | not yet measured: the ECO revision's sign-off runs were still running when this record was written |
+| routing | no violation | one M2 spacing violation, 13 nm from the keep-out's blockage (sign-off and router); R15 none (R16) | 0 router violations (R16); sign-off's routing check still running |
+| static IR drop | at most 3% per rail | VDD 2.05%, VSS 2.46% (R16 sign-off) | not yet measured: the ECO revision's sign-off runs were still running when this record was written |
+| global-route overflow | none before detailed routing | 11 edges at the keep-out's south-west corner (R16; R15 17) | the base's global route, incremental for the patch |
+| channel routing cells above 90% | at most 1% | 0.00% (M6 over the macros: 0.64% of cells) (R16 `make check-channels`) | 0.02% (M6 over the macros: 0.21% of cells) on its global route, incremental for the patch (R16 `make check-channels`) |
+| detailed route | under 36 GB | 42.5 min on 14 threads, 37,532 MiB (R16) | the whole block routed again from the base's guides: 0 violations, 56.4 min on 14 threads, 37,561 MiB (R16) |
+| SLVT share | at most 32% | 5.63% of cells (R16 `make check-vt`) | 5.64% of cells (R16 `make check-vt` on the placed database) |
+| scan chains | 16, shift through every chain | 16 chains (15 core_clk, one reg_clk), 26,241 flops, shift passes (R16 `make check-scan`) | 16 chains, 26,253 flops with the twelve new ones (the reg_clk chain 148), shift passes (R16 `make check-scan` on the placed database) |
+| starting utilization, outline, keep-out | 48%, about 1.6:1, a tenth | 47.79%; 369.8 x 231.1 um (1.600); 64.4 x 131.8 um, 9.9% (R08, frozen) | the same |
+| power (estimate) | | 170.6 mW (R16 sign-off) | not yet measured: the ECO revision's sign-off runs were still running when this record was written |
 
-Sign-off on R15: `signoff run signoff/yalu_mbu.toml -D build=build/flow4n --record`,
-commit fb973a6's configuration, ended **SIGNOFF OPEN** with 25 checks passed and slack, clocks and electrical open (`runs/signoff.csv`).
+## What was run, and what was not
 
-| check | limit | R15 | R14 |
-|---|---|---|---|
-| static IR drop | at most 3% per rail | VDD 2.05%, VSS 2.47% | VDD 2.04%, VSS 2.46% |
-| DRC, judged rules | no class beyond a stock block's | none | none |
-| routing (opens, shorts, rules) | none | pass | pass |
-| LVS | clean | passes (metal traced to the cells' pins; the kit has no LVS deck) | passes |
-| clock pin slew at TT | 60 ps | 124.1 ps at 25 register pins | 123.7 ps at 54 pins |
-| signal slew | 320 ps | 865 pins over at SS, up to 479 ps, egress split nets | 4,039, scan-enable tree |
-| setup, hold | 0 | see above | -44.5 ps setup, -49.5 ps hold |
-| removal, `core_rst_n` in shift | 0 | -17.9 to -29.3 ps | -31.0 to -39.6 ps |
-| power (estimate) | | 171.0 mW | 168.5 mW |
+- Run in R16: every base stage from synthesis to the views; `signoff run` in full and with
+  `--release` on the base; the twelve project checks with their failing cases on the base;
+  the ECO stage to its GDS (its views were being written); the ten checks that need no
+  routing, with their
+  failing cases, on the ECO revision's placed database. Started and not ended when this
+  record was written: the ECO revision's two sign-off runs and its checks on the routed
+  database.
+- Not run: the timing ECO stage (`TIMING_ECO=1`; off by default, see below), `make model`
+  (the Murphi models, outside CI, last run with the queue bank's frozen RTL),
+  `signoff run --record` on R16 (`runs/signoff.csv` holds R15's figures), and a check of
+  the 16 DRC rules that stock blocks break too, which sign-off does not judge (75,587
+  markers on R16's base). ASAP7 has no LVS deck: sign-off's LVS traces metal and vias to
+  the cells' pins and extracts no device. The SRAMs have typical timing views only, so
+  every path through a macro is an estimate at SS and FF.
 
-Full-rate bound: the rate of one update a cycle holds when each endpoint receives at most
-one append every two cycles and each bank row at most one append a cycle on average, with
-lists that start on a line and destinations spread over the banks. A single group streamed
-alone reaches 0.80 updates a cycle (test=hot_group).
+## What is open
+
+- Release 1.0 itself: one `make signoff` from a clean checkout has to run through both
+  revisions; R16's did not (see above).
+- Setup, hold and removal (`slack`, both revisions): the base misses setup by 45.7 ps at SS
+  in R16 (R15, the best closure attempt: 30.2 ps) and hold by up to 36.8 ps at FF; the ECO
+  revision reads -82.6 ps at SS after its route (the ECO stage's own timing), 37 ps worse than its base, on paths through the patch's cells in bank 1's seal compare. Closure ended after three attempts; the causes read from R15
+  are in `signoff/pending`. The timing ECO stage, which would repair on the routed
+  database, is off: its incremental route did not converge on R15.
+- Clock skew and slew (`clocks` and `make check-clock`, both revisions): skew 111.2 ps at
+  SS against 80 ps on R16's base, an SRAM clock pin 42.6 ps before the register median
+  (limit 40), and 18 register clock pins over 60 ps at TT, worst 108.0 ps.
+- Signal slew (`electrical`, both revisions): 744 pins over 320 ps at SS on R16's base, up
+  to 504 ps, on the egress unit's split high-fanout nets (BUFx4 driving 32 sinks).
+- Routing (`routing`): R16's base has one M2 spacing violation, 13 nm from the keep-out's
+  blockage, in the 2.3 um slot between the east macro column and the keep-out where
+  global routing has overflowed since R14; the ECO revision's route of the whole block ended with no router violation. Closing or widening the slot
+  is a floorplan change.
+- Small batches (`coverage` and `mutants` of the ECO revision): with the bit set the
+  sustained workload reaches 0.9118 updates a cycle (test=small_rate fails, a listed
+  miss), and sign-off's coverage and mutant runs stop on that run.
+- The ECO stage routes the whole block again rather than only the patch's nets: three
+  ways of an incremental route failed (specification, section ECO stage).
+- Detailed routing peaked at 37,532 MiB on R16's base (36 GB target).
+- Synthesis gives different netlists from the same inputs run to run (R15 and R16), so a
+  rebuilt base does not repeat a recorded one.
+- The egress idle counter reads 0 in every case in the frozen RTL, so a counter stuck at
+  0 cannot be told apart (a listed miss, `doc/interface.rst`).
 
 ## RTL freeze
 
 The RTL is frozen at commit a62c733. From there on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The outline is fixed by its core
 height in `flow/config.tcl`, and CI runs coverage.
-
-## What is open
-
-- Closure of the base revision ended with R15, its third recorded attempt. The items
-  below stay in `signoff/pending` with R15's figures and causes.
-- Setup misses by 30.2 ps at SS (90 endpoints) and hold by up to 35.9 ps at FF. The
-  timing ECO stage took R15's route to +20.0 ps setup and +8.0 ps hold on global-route
-  parasitics, but its detailed route stopped on a register's scan input without access
-  point (DRT-1231), and its retry ended with 1,666 router violations. Extracted, that
-  result read -71.0 ps setup and -10.9 ps hold at FF, so it is not the judged database.
-- Clock skew is 115.7 ps at SS against 80 ps: the gated registers of the egress batch
-  buffers arrive about 35 ps later routed than the placement estimate put them, and 104
-  clock pins read over 60 ps at TT (lane FIFO clones on routed wires).
-- 865 pins on the egress unit's split high-fanout nets (BUFx4 driving 32 sinks) read up to
-  479 ps of slew at SS once extracted, against 320 ps; the repairs on global-route
-  parasitics saw only 14 such nets.
-- Global routing leaves 17 edges over capacity in the 2.3 um slot between the east macro
-  column and the keep-out's south-west corner (the detailed router clears them).
-- Detailed routing peaked at 36.3 GiB on 14 threads, just over the 36 GB target.
-- No single `make signoff` from a clean checkout has yet run through.
-- The ECO revision's rate with small batches set is 0.9118 updates a cycle
-  (test=small_rate fails, a listed miss). Its layout stage routes the patch's nets with
-  the base's nets held; holding them as special wires left 176 spacing markers, and
-  holding them as signal nets has not yet been routed to the end.
-- The egress idle counter reads 0 in every case in the frozen RTL, so a counter stuck at
-  0 cannot be told apart (a listed miss, `doc/interface.rst`).
 
 ## Use
 
