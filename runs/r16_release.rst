@@ -3,8 +3,8 @@ R16: the release run, both revisions (not completed as one make signoff)
 
 Run: ``make signoff`` in a clean clone of the repository with an empty ``build/`` under
 ``/var/cache``, started at commit 976b280 with the defaults that it sets (8 threads a
-stage, 14 for the detailed routes, the timing ECO stage off), with ``../shared`` beside
-it, so that the lock was compared. What happened, in order:
+stage, 14 for the detailed routes, the timing ECO stage off), with the specification's
+locked limits beside the clone, so that the lock was compared. What happened, in order:
 
 1. ``make signoff`` built the base revision from the RTL to its views (2 h 3 min).
 2. It began the ECO stage on the base (``make eco-layout eco-views``). The clone had taken
@@ -152,7 +152,7 @@ The route took four tries:
   commit 71dea7e, whose layout code the later commits do not change; make then wrote the
   GDS, the summary and the views, with those databases taken as made.
 
-The first run of commit f229811's route session was started by hand without
+The first run of commit f229811's route session was started outside make without
 ``ROUTE_THREADS``, so it ran on four threads (its first pass took 45 minutes and left
 45,146 violations); it was stopped and run again on 14 threads, as ``make`` runs it.
 
