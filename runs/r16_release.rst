@@ -150,7 +150,8 @@ The route took four tries:
 - Commit f229811: every signal net loses its wires and keeps its guides, and the block is
   routed again as a whole. The session ran directly on the layout session's database of
   commit 71dea7e, whose layout code the later commits do not change; make then wrote the
-  GDS, the summary and the views, with those databases taken as made.
+  GDS, the summary and the views (``build/eco/flow/views``), with those databases taken as
+  made.
 
 The first run of commit f229811's route session was started outside make without
 ``ROUTE_THREADS``, so it ran on four threads (its first pass took 45 minutes and left
@@ -182,10 +183,22 @@ stands on the base's critical seal-compare path, and the sizing on placement par
 The picture ``runs/img/r16_eco.png`` shows the routed ECO revision with its 64 cells
 ringed.
 
+ECO project checks on the routed database, each as ``make signoff`` runs it
+(``build/signoff/checks-eco``): floorplan and scan, four-state power-up, scan shift
+(26,253 flops), channels (0.02%), SLVT share (5.64%) and their failing cases pass;
+``make check-clock`` fails as on the base: core_clk insertion 435.9 ps at SS, skew 113.1
+ps SS, 97.4 TT, 90.2 FF, an SRAM clock pin 42.2 ps before the register median, 72 clock
+pins over 60 ps at TT (worst 109.3 ps); 26,128 core_clk and 150 reg_clk sinks, eleven and
+one more than the base's. Its failing cases were still running when this record was
+written.
+
 The ECO revision's sign-off runs (``signoff run signoff/yalu_mbu-eco.toml``, in full and
-with ``--release``) and its project checks on the routed database started once its GDS
-was written (12:34) and had not ended when this record was written; their results go in
-the next record.
+with ``--release``) started once its GDS was written and had not ended when this record
+was written. By then the full run had passed lock, size, placement, grid, structure,
+design, frozen (7 of 7: ports, pins, pin order, outline, clock tree and placement kept
+against the base's database, with the twelve new flops as the only new clock sinks),
+equiv and lvs, and listed coverage as open (pending: test=small_rate). The rest of both
+runs goes in the next record.
 
 ECO project checks on the placed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -31,18 +31,18 @@ ECO on the base's routed database. `doc/integration.rst` says which to take.
 3. In the same folder, the base's project checks then ran as `make signoff` runs them,
    and `signoff run --release` ran on the base. The ECO revision's route, from commit
    f229811 on the layout session's database of commit 71dea7e, ran to its end with no
-   router violation (56.4 min on 14 threads). The ECO revision's sign-off runs, in full
-   and with the release bars, and its project checks on the routed database started once
-   its GDS was written and were still running when this record was written; the ten
-   checks that need no routing had already passed on its placed database.
+   router violation (56.4 min on 14 threads). Its project checks on the routed database
+   ran (11 of 12 pass; `make check-clock` fails), and its sign-off runs, in full and with
+   the release bars, started once its GDS was written and were still running when this
+   record was written.
 
 The verdicts below are therefore R16's and not a release's.
 
 | | base revision | ECO revision |
 |---|---|---|
-| `signoff run` (full) | SIGNOFF OPEN: 25 checks pass; routing, slack, clocks and electrical open (all in `signoff/pending`) | running when this record was written (started after its GDS) |
+| `signoff run` (full) | SIGNOFF OPEN: 25 checks pass; routing, slack, clocks and electrical open (all in `signoff/pending`) | running when this record was written: lock, size, placement, grid, structure, design, frozen (no base cell moved or removed, clock tree's cells and places kept), equiv and lvs had passed, coverage was open (pending) |
 | `signoff run --release` | SIGNOFF FAIL: the same 25 checks pass, and routing, slack, clocks and electrical fail, since no item may be open | running when this record was written |
-| project checks (12, with their failing cases) | 11 of 12 pass, and every failing case fails as it must; `make check-clock` fails (skew) | on the routed database, floorplan and power-up passed with their failing cases, and the rest were running when this record was written; the ten that need no routing had passed on the placed database, with every failing case |
+| project checks (12, with their failing cases) | 11 of 12 pass, and every failing case fails as it must; `make check-clock` fails (skew) | on the routed database 11 of 12 ran and pass with their failing cases; `make check-clock` fails (skew); its failing cases were still running when this record was written |
 | open items | setup, hold, removal; clock skew and slew; signal slew on the egress split nets; one routing violation at the keep-out's edge | the base's (it is the base's layout with the patch), and coverage and mutants, which stop on test=small_rate |
 
 Closure of the base revision ended after three recorded attempts (R13, R14, R15). R15
@@ -66,15 +66,15 @@ at f229811), R15 the best closure attempt (commit fb973a6). "sign-off" marks the
 | cells | about 52,000 (estimate) | 124,770 after synthesis, 132,977 after routing (R16) | base + 64 added, 0 moved (limits 150 and 600), 25 of the new cells sized (R16) |
 | core clock at SS | WNS 0 | WNS -45.7 ps, TNS -1.46 ns, 111 endpoints (R16 sign-off); R15 -30.2 ps | WNS -82.6 ps, TNS -8.73 ns, 388 endpoints (R16, the ECO stage's final timing; its base read -45.7 ps in the same session): the worst paths run through the patch's cells in bank 1's seal compare |
 | hold, func and shift | met at SS, TT and FF | func SS -11.0, TT -25.5, FF -36.8 ps (472 endpoints); `core_rst_n` removal in shift -19.8 to -30.8 ps (R16 sign-off) | SS -17.0 ps, FF -40.7 ps, 504 endpoints (R16, the ECO stage's final timing) |
-| clock insertion, skew, slew | the specification's budgets | insertion 433.5 ps at SS (500); skew 111.2 ps SS, 95.5 TT, 88.4 FF (80, 70, 60); clock pins over 60 ps at TT 72, worst 108.0 ps at a lane FIFO register (R16 `make check-clock`; sign-off counts 18 register pins over) | not yet measured: `make check-clock` on the routed database was still to run when this record was written |
+| clock insertion, skew, slew | the specification's budgets | insertion 433.5 ps at SS (500); skew 111.2 ps SS, 95.5 TT, 88.4 FF (80, 70, 60); clock pins over 60 ps at TT 72, worst 108.0 ps at a lane FIFO register (R16 `make check-clock`; sign-off counts 18 register pins over) | insertion 435.9 ps at SS; skew 113.1 ps SS, 97.4 TT, 90.2 FF; 72 clock pins over 60 ps at TT, worst 109.3 ps; 26,128 core_clk and 150 reg_clk sinks, the twelve new flops among them (R16 `make check-clock`) |
 | signal slew | 320 ps at SS | 744 pins over at SS, up to 504 ps, on the egress split nets (R16 sign-off) | not yet measured: the ECO revision's sign-off runs were still running when this record was written |
 | routing | no violation | one M2 spacing violation, 13 nm from the keep-out's blockage (sign-off and router); R15 none (R16) | 0 router violations (R16); sign-off's routing check still running |
 | static IR drop | at most 3% per rail | VDD 2.05%, VSS 2.46% (R16 sign-off) | not yet measured: the ECO revision's sign-off runs were still running when this record was written |
 | global-route overflow | none before detailed routing | 11 edges at the keep-out's south-west corner (R16; R15 17) | the base's global route, incremental for the patch |
 | channel routing cells above 90% | at most 1% | 0.00% (M6 over the macros: 0.64% of cells) (R16 `make check-channels`) | 0.02% (M6 over the macros: 0.21% of cells) on its global route, incremental for the patch (R16 `make check-channels`) |
 | detailed route | under 36 GB | 42.5 min on 14 threads, 37,532 MiB (R16) | the whole block routed again from the base's guides: 0 violations, 56.4 min on 14 threads, 37,561 MiB (R16) |
-| SLVT share | at most 32% | 5.63% of cells (R16 `make check-vt`) | 5.64% of cells (R16 `make check-vt` on the placed database) |
-| scan chains | 16, shift through every chain | 16 chains (15 core_clk, one reg_clk), 26,241 flops, shift passes (R16 `make check-scan`) | 16 chains, 26,253 flops with the twelve new ones (the reg_clk chain 148), shift passes (R16 `make check-scan` on the placed database) |
+| SLVT share | at most 32% | 5.63% of cells (R16 `make check-vt`) | 5.64% of cells (R16 `make check-vt`) |
+| scan chains | 16, shift through every chain | 16 chains (15 core_clk, one reg_clk), 26,241 flops, shift passes (R16 `make check-scan`) | 16 chains, 26,253 flops with the twelve new ones (the reg_clk chain 148), shift passes (R16 `make check-scan`) |
 | starting utilization, outline, keep-out | 48%, about 1.6:1, a tenth | 47.79%; 369.8 x 231.1 um (1.600); 64.4 x 131.8 um, 9.9% (R08, frozen) | the same |
 | power (estimate) | | 170.6 mW (R16 sign-off) | not yet measured: the ECO revision's sign-off runs were still running when this record was written |
 
@@ -82,11 +82,10 @@ at f229811), R15 the best closure attempt (commit fb973a6). "sign-off" marks the
 
 - Run in R16: every base stage from synthesis to the views; `signoff run` in full and with
   `--release` on the base; the twelve project checks with their failing cases on the base;
-  the ECO stage to its GDS (its views were being written); the ten checks that need no
-  routing, with their
-  failing cases, on the ECO revision's placed database. Started and not ended when this
-  record was written: the ECO revision's two sign-off runs and its checks on the routed
-  database.
+  the ECO stage to its GDS and views; the twelve project checks on the ECO revision (and
+  the ten that need no routing on its placed database before). Started and not ended when
+  this record was written: the ECO revision's two sign-off runs and the failing cases of
+  its clock check.
 - Not run: the timing ECO stage (`TIMING_ECO=1`; off by default, see below), `make model`
   (the Murphi models, outside CI, last run with the queue bank's frozen RTL),
   `signoff run --record` on R16 (`runs/signoff.csv` holds R15's figures), and a check of
