@@ -96,7 +96,12 @@ opt_clean -purge
 
 # FLAT NETLIST
 # Cells and wires that ABC named get public names first, so that after flattening each
-# one still carries its unit's instance path.
+# one still carries its unit's instance path. splitnets creates its wires in an order
+# that changes from run to run (the same objects, another order), and the numbering
+# follows that order, so two runs on the same inputs wrote netlists that differ in
+# names only, and each later stage then began from another netlist. Sorting the
+# design's objects first makes the numbering, and so the netlist, repeat.
+sort
 renames -enumerate -pattern _%_
 setattr -mod -unset keep_hierarchy
 flatten
