@@ -108,8 +108,8 @@ Clock arrivals
 
 Each clock port drives its own tree inside the block, so a port's budget counts from the
 clock's arrival at the block's registers, not from the port. The table gives the arrivals
-at the register clock pins of run R16's base (``make check-clock``, func mode,
-extracted); the ECO revision keeps that tree and adds twelve sinks to it. The hand-off
+at the register clock pins of run R17's base, release 1.0 (``make check-clock``, func
+mode, extracted); the ECO revision keeps that tree and adds twelve sinks to it. The hand-off
 constraints tie every port budget to one register whose arrival lies nearest the median,
 named with ``-reference_pin``, and the Liberty models carry the arrivals of each corner.
 
@@ -125,38 +125,38 @@ named with ``-reference_pin``, and the Liberty models carry the arrivals of each
      - SRAM clock pins (ps)
    * - ``core_clk``
      - SS
-     - 322.3
-     - 364.9
-     - 433.5
-     - 322.3 to 363.7
+     - 333.1
+     - 369.6
+     - 445.4
+     - 333.3 to 356.6
    * - ``core_clk``
      - TT
-     - 251.0
-     - 285.5
-     - 346.4
-     - 251.0 to 288.3
+     - 260.4
+     - 290.2
+     - 358.5
+     - 260.4 to 281.2
    * - ``core_clk``
      - FF
-     - 212.6
-     - 243.2
-     - 300.9
-     - 212.6 to 247.8
+     - 221.0
+     - 247.9
+     - 313.3
+     - 221.0 to 242.9
    * - ``reg_clk``
      - SS
-     - 115.8
-     - 118.5
-     - 121.3
+     - 115.2
+     - 119.3
+     - 122.5
      - none
    * - ``reg_clk``
      - TT
-     - 86.0
-     - 89.1
-     - 91.6
+     - 85.3
+     - 89.8
+     - 92.5
      - none
 
 A chip that balances its clock to several instances, or clocks its own logic that talks to
-the block, should count on about 365 ps of ``core_clk`` insertion at SS and 245 ps at FF.
-The core clock's skew inside the block (111.2 ps at SS) is over the specification's budget
+the block, should count on about 370 ps of ``core_clk`` insertion at SS and 248 ps at FF.
+The core clock's skew inside the block (112.3 ps at SS) is over the specification's budget
 and open.
 
 Resets
@@ -209,7 +209,8 @@ Power
   pitch and alignment over the block, or the block's IR result does not hold.
 - The 3% is the block's share from those bumps to its cells. Drops add between levels, so
   the chip's budget from the package to the bumps is set apart from it. The block takes
-  2.05% on VDD (14.3 mV) and 2.46% on VSS (17.3 mV) of it on run R16's base layout.
+  2.05% on VDD (14.4 mV) and 2.47% on VSS (17.3 mV) of it on run R17's base layout
+  (release 1.0), and 2.03% and 2.50% on its ECO revision.
 - The bank array in the south-centre carries about 1.5 W/mm2 from its macros alone and is
   the densest part of the block.
 
@@ -229,7 +230,7 @@ has 16 chains from ``scan_in[i]`` to ``scan_out[i]``:
      - ECO revision
    * - 0 to 14
      - ``core_clk``
-     - 1,739 or 1,740 each (26,094 in all, run R16)
+     - 1,739 or 1,740 each (26,094 in all, runs R16 and R17)
      - the eleven new core_clk flops each join the chain of the nearest base flop of the
        same clock
    * - 15

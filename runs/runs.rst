@@ -161,3 +161,12 @@ routing.
      - 11 edges at global route, at the keep-out corner; 1 router marker there
      - none in the judged rules
      - 39,008 with macros
+   * - R17 release 1.0, both revisions in one ``make signoff``
+     - f58f91a
+     - base and ECO revision: GDS, views, ``signoff run`` in full and with the release bars, project checks
+     - base -48.1, ECO -108.1 (SS, extracted)
+     - base -3.52, ECO -12.69
+     - base SS -28.1, TT -31.3, FF -39.3 (441 endpoints at FF); ECO FF -39.1
+     - 5 congestion markers at global route, at the keep-out corner; 0 router violations on both
+     - none in the judged rules, on both
+     - 39,043 with macros (base), 39,051 (ECO)
