@@ -13,113 +13,109 @@ revision** is built from the frozen RTL. The **ECO revision** adds the small-bat
 (`CONTROL` bit 1: every bank seals a batch at four entries while it is set) as a scripted
 ECO on the base's routed database. `doc/integration.rst` says which to take.
 
-![ECO revision of run R16, routed: macros labelled, cells coloured by unit, the ECO's 64 cells ringed in white, keep-out hatched](runs/img/r16_eco.png)
+![ECO revision of run R17 (release 1.0), routed: macros labelled, cells coloured by unit, the ECO's 64 cells ringed in white, keep-out hatched](runs/img/r17_eco.png)
 
-## Status: release 1.0 not yet made
+## Status: release 1.0, not signed off
 
-**Neither revision is signed off, and release 1.0 has not yet been made:** its run, R16
-(record `runs/r16_release.rst`), did not complete as one `make signoff`. R16 started
-`make signoff` in a clean clone at commit 976b280 with an empty `build/`:
+**Release 1.0 is run R17 (record `runs/r17_release.rst`), made from commit f58f91a.
+Neither revision is signed off:** closure ended after three recorded attempts (R13, R14,
+R15), and the release goes on from the databases of one `make signoff`, with the open
+items below.
 
-1. `make signoff` built the base revision from the RTL to its views in 2 h 3 min and began
-   the ECO stage on it. The ECO stage's detailed route stopped at DRT-1231 on a register's
-   scan-enable pin, its retry could not legalize, and `make signoff` went on with the
-   base's sign-off run.
-2. While the ECO stage was mended, the command that stopped the stage's own rerun also
-   stopped the `make signoff` process, whose command line it matched. The base's sign-off
-   run, already under way, ran to its end on its own.
-3. In the same folder, the base's project checks then ran as `make signoff` runs them,
-   and `signoff run --release` ran on the base. The ECO revision's route, from commit
-   f229811 on the layout session's database of commit 71dea7e, ran to its end with no
-   router violation (56.4 min on 14 threads). Its project checks on the routed database
-   ran (11 of 12 pass; `make check-clock` fails), and its sign-off runs, in full and with
-   the release bars, started once its GDS was written and were still running when this
-   record was written.
-
-The verdicts below are therefore R16's and not a release's.
+R17 ran `make signoff` once, uninterrupted, in a clean clone at f58f91a with an empty
+`build/`: it built the base revision from the RTL to its GDS and views (2 h 21 min), the
+ECO revision on the base's final database to its GDS and views (1 h 14 min), ran
+`signoff run` on both side by side and then every project check on both. `signoff run
+--release` ran on each configuration in the same folder.
 
 | | base revision | ECO revision |
 |---|---|---|
-| `signoff run` (full) | SIGNOFF OPEN: 25 checks pass; routing, slack, clocks and electrical open (all in `signoff/pending`) | running when this record was written: lock, size, placement, grid, structure, design, frozen (no base cell moved or removed, clock tree's cells and places kept), equiv and lvs had passed, coverage was open (pending) |
-| `signoff run --release` | SIGNOFF FAIL: the same 25 checks pass, and routing, slack, clocks and electrical fail, since no item may be open | running when this record was written |
-| project checks (12, with their failing cases) | 11 of 12 pass, and every failing case fails as it must; `make check-clock` fails (skew) | on the routed database 11 of 12 ran and pass with their failing cases; `make check-clock` fails (skew); its failing cases were still running when this record was written |
-| open items | setup, hold, removal; clock skew and slew; signal slew on the egress split nets; one routing violation at the keep-out's edge | the base's (it is the base's layout with the patch), and coverage and mutants, which stop on test=small_rate |
+| `signoff run` (full, inside `make signoff`, commit f58f91a) | SIGNOFF FAIL: 25 checks pass; slack, clocks, electrical open (pending); routing failed only on a stale pending row (the layout has no routing violation, and the row was removed in commit aa332f8) | SIGNOFF FAIL: 24 checks pass; coverage, mutants, slack, clocks, electrical open (pending); record failed: `runs/signoff.csv` had no row for the ECO configuration; the `--record` run below wrote it |
+| `signoff run --release` | SIGNOFF FAIL (commit f58f91a): the same 25 pass; routing (the stale row), slack, clocks and electrical fail, since the release bars allow no open item | SIGNOFF FAIL (commit aa332f8, on R17's ECO databases): 25 checks pass; coverage, mutants, slack, clocks and electrical fail, since the release bars allow no open item |
+| `signoff run` again at commit aa332f8 | SIGNOFF OPEN: 26 checks pass (routing among them); slack, clocks and electrical open, each in `signoff/pending` | `--record`: SIGNOFF OPEN: 24 checks pass; coverage, mutants, slack, clocks and electrical open (pending); its row is committed in `runs/signoff.csv` |
+| project checks (12, each with its failing cases) | 11 of 12 pass, and every failing case fails as it must; `make check-clock` fails on skew (112.3 ps at SS against 80) and on 97 clock pins over 60 ps at TT | 11 of 12 pass, and every failing case fails as it must; `make check-clock` fails as on the base (skew 113.1 ps at SS, 92 clock pins over 60 ps at TT) |
+| open items | setup, hold, removal; clock slew and skew; signal slew on the egress split nets | the base's (it is the base's layout with the patch), the patch's 60 ps of setup, `reg_wdata[1]` without its port buffer, and coverage and mutants, which stop on test=small_rate |
 
-Closure of the base revision ended after three recorded attempts (R13, R14, R15). R15
-remains the best of them (setup -30.2 ps, no router violation, `runs/r15_closure.rst`);
-R16's build of the same flow and RTL came out at -45.7 ps with one router violation, and
-synthesis does not repeat run to run here (the two netlists differ with the same inputs).
-The ECO revision exists only on R16's base, so R16's databases are the ones that hold
-both revisions.
+The base revision's best closure attempt remains R15 (setup -30.2 ps,
+`runs/r15_closure.rst`); each build of the same flow came out differently (R16 -45.7 ps,
+R17 -48.1 ps), since synthesis wrote netlists that differ in names only from run to run
+until commit 291e6cc. The ECO revision exists on R16's and R17's bases; R17's databases
+are the released ones.
 
 ## Targets and measured results
 
-Each figure names its run: R16 is the release run (base built at commit 976b280, ECO route
-at f229811), R15 the best closure attempt (commit fb973a6). "sign-off" marks the
-`signoff run` report.
+Each figure names its run: R17 is release 1.0 (`make signoff` at commit f58f91a), R15 the
+best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report of
+`make signoff`.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| sustained rate, fan-out four | 1.0 update a cycle | 1.0000 (R16 sign-off bench) | 1.0000 with the bit clear (`make eco-function`, the ECO configuration's bench on the patches of commit a2766c2) |
-| sustained rate, small batches | (ECO) 1.0 update a cycle | no such mode | **0.9118**, a listed miss (`make eco-sim`, test=small_rate, commit a2766c2) |
-| burst, full lines to eight banks | 8 destinations a cycle | 7.96 appends a cycle (R16 sign-off bench) | 7.96 (same `make eco-function` run) |
-| cells | about 52,000 (estimate) | 124,770 after synthesis, 132,977 after routing (R16) | base + 64 added, 0 moved (limits 150 and 600), 25 of the new cells sized (R16) |
-| core clock at SS | WNS 0 | WNS -45.7 ps, TNS -1.46 ns, 111 endpoints (R16 sign-off); R15 -30.2 ps | WNS -82.6 ps, TNS -8.73 ns, 388 endpoints (R16, the ECO stage's final timing; its base read -45.7 ps in the same session): the worst paths run through the patch's cells in bank 1's seal compare |
-| hold, func and shift | met at SS, TT and FF | func SS -11.0, TT -25.5, FF -36.8 ps (472 endpoints); `core_rst_n` removal in shift -19.8 to -30.8 ps (R16 sign-off) | SS -17.0 ps, FF -40.7 ps, 504 endpoints (R16, the ECO stage's final timing) |
-| clock insertion, skew, slew | the specification's budgets | insertion 433.5 ps at SS (500); skew 111.2 ps SS, 95.5 TT, 88.4 FF (80, 70, 60); clock pins over 60 ps at TT 72, worst 108.0 ps at a lane FIFO register (R16 `make check-clock`; sign-off counts 18 register pins over) | insertion 435.9 ps at SS; skew 113.1 ps SS, 97.4 TT, 90.2 FF; 72 clock pins over 60 ps at TT, worst 109.3 ps; 26,128 core_clk and 150 reg_clk sinks, the twelve new flops among them (R16 `make check-clock`) |
-| signal slew | 320 ps at SS | 744 pins over at SS, up to 504 ps, on the egress split nets (R16 sign-off) | not yet measured: the ECO revision's sign-off runs were still running when this record was written |
-| routing | no violation | one M2 spacing violation, 13 nm from the keep-out's blockage (sign-off and router); R15 none (R16) | 0 router violations (R16); sign-off's routing check still running |
-| static IR drop | at most 3% per rail | VDD 2.05%, VSS 2.46% (R16 sign-off) | not yet measured: the ECO revision's sign-off runs were still running when this record was written |
-| global-route overflow | none before detailed routing | 11 edges at the keep-out's south-west corner (R16; R15 17) | the base's global route, incremental for the patch |
-| channel routing cells above 90% | at most 1% | 0.00% (M6 over the macros: 0.64% of cells) (R16 `make check-channels`) | 0.02% (M6 over the macros: 0.21% of cells) on its global route, incremental for the patch (R16 `make check-channels`) |
-| detailed route | under 36 GB | 42.5 min on 14 threads, 37,532 MiB (R16) | the whole block routed again from the base's guides: 0 violations, 56.4 min on 14 threads, 37,561 MiB (R16) |
-| SLVT share | at most 32% | 5.63% of cells (R16 `make check-vt`) | 5.64% of cells (R16 `make check-vt`) |
-| scan chains | 16, shift through every chain | 16 chains (15 core_clk, one reg_clk), 26,241 flops, shift passes (R16 `make check-scan`) | 16 chains, 26,253 flops with the twelve new ones (the reg_clk chain 148), shift passes (R16 `make check-scan`) |
+| sustained rate, fan-out four | 1.0 update a cycle | 1.0000 (R17 sign-off bench) | 1.0000 with the bit clear (R17 sign-off bench) |
+| sustained rate, small batches | (ECO) 1.0 update a cycle | no such mode | **0.9118**, a listed miss (test=small_rate; R17 sign-off coverage run, as in `make eco-sim`) |
+| burst, full lines to eight banks | 8 destinations a cycle | 7.96 appends a cycle (R17 sign-off bench) | 7.96 (R17 sign-off bench) |
+| cells | about 52,000 (estimate) | 124,770 after synthesis, 133,087 after routing (R17) | base + 64 added, 0 moved (limits 150 and 600), 22 of the new cells sized (R17) |
+| core clock at SS | WNS 0 | WNS -48.1 ps, TNS -3.52 ns, 276 endpoints (R17 sign-off); R15 -30.2 ps | WNS -108.1 ps, TNS -12.69 ns, 461 endpoints (R17 sign-off): the worst paths run through the patch's cells in bank 1's seal compare |
+| hold, func and shift | met at SS, TT and FF | func SS -28.1, TT -31.3, FF -39.3 ps (441 endpoints); `core_rst_n` removal in shift -28.1 to -39.5 ps (R17 sign-off) | func SS -27.0, TT -31.2, FF -39.1 ps (455 endpoints); removal in shift -27.7 to -38.5 ps (R17 sign-off) |
+| clock insertion, skew, slew | the specification's budgets | insertion 445.4 ps at SS (500); skew 112.3 ps SS, 98.1 TT, 92.2 FF (80, 70, 60); SRAM clock pins 36.3 ps at most before the register median (40); 97 clock-network pins over 60 ps at TT, worst 115.3 ps at a lane FIFO register (R17 `make check-clock`; sign-off counts 27 register pins over) | insertion 445.1 ps at SS; skew 113.1 ps SS, 99.1 TT, 93.2 FF; SRAM clock pins 37.5 ps at most before the register median; 92 clock-network pins over 60 ps at TT, worst 118.3 ps; 26,128 core_clk and 150 reg_clk sinks, the twelve new flops among them (R17 `make check-clock`) |
+| signal slew | 320 ps at SS | 792 pins over at SS, up to 467 ps, on the egress split nets (R17 sign-off) | 845 pins over at SS, up to 487 ps, on the same nets; `reg_wdata[1]` reaches the patch's logic with no port buffer (R17 sign-off) |
+| routing | no violation | no violation: 0 router violations, 0 opens and 0 rule violations in sign-off (R17); R16 had one at the keep-out | no violation: the whole block routed again, 0 router violations, 0 opens and 0 rule violations in sign-off (R17) |
+| static IR drop | at most 3% per rail | VDD 2.05%, VSS 2.47% (R17 sign-off) | VDD 2.03%, VSS 2.50% (R17 sign-off) |
+| global-route overflow | none before detailed routing | 5 congestion markers at the keep-out's corner (R17; R16 11) | the base's global route, incremental for the patch |
+| channel routing cells above 90% | at most 1% | 0.01% (M6 over the macros: 0.63% of cells) (R17 `make check-channels`) | 0.02% (M6 over the macros: 0.15% of cells) on its global route, incremental for the patch (R17 `make check-channels`) |
+| detailed route | under 36 GB | 50.8 min on 14 threads, 37,429 MiB (R17) | the whole block routed again from the base's guides: 0 violations, 45.9 min in the router on 14 threads, 37,405 MiB (R17) |
+| SLVT share | at most 32% | 5.67% of cells (R17 `make check-vt`) | 5.68% of cells (R17 `make check-vt`) |
+| scan chains | 16, shift through every chain | 16 chains (15 core_clk, one reg_clk), 26,241 flops, shift passes (R17 `make check-scan`) | 16 chains, 26,253 flops with the twelve new ones (the reg_clk chain 148), shift passes (R17 `make check-scan`) |
 | starting utilization, outline, keep-out | 48%, about 1.6:1, a tenth | 47.79%; 369.8 x 231.1 um (1.600); 64.4 x 131.8 um, 9.9% (R08, frozen) | the same |
-| power (estimate) | | 170.6 mW (R16 sign-off) | not yet measured: the ECO revision's sign-off runs were still running when this record was written |
+| power (estimate) | | 170.9 mW (R17 sign-off) | 171.0 mW (R17 sign-off) |
 
 ## What was run, and what was not
 
-- Run in R16: every base stage from synthesis to the views; `signoff run` in full and with
-  `--release` on the base; the twelve project checks with their failing cases on the base;
-  the ECO stage to its GDS and views; the twelve project checks on the ECO revision (and
-  the ten that need no routing on its placed database before). Started and not ended when
-  this record was written: the ECO revision's two sign-off runs and the failing cases of
-  its clock check.
+- Run in R17, inside one `make signoff` at commit f58f91a: every base stage from synthesis
+  to the views; the ECO stage to its GDS and views; `signoff run` in full on both; the
+  twelve project checks with their failing cases on both. Beside it, in the same folder:
+  `signoff run --release` on the base (during the ECO stage). After it, on its databases
+  at commit aa332f8 (the commit that removes the stale routing row): `signoff run
+  --release` on the ECO revision, `signoff run` in full on the base, and `signoff run
+  --record` on the ECO revision, whose row in `runs/signoff.csv` sign-off asks for.
+  The ECO revision's first `--release` run, started beside the two full runs, was
+  stopped after six minutes because four sign-off runs at once pushed the machine into
+  swap; it ran again afterwards (above).
 - Not run: the timing ECO stage (`TIMING_ECO=1`; off by default, see below), `make model`
-  (the Murphi models, outside CI, last run with the queue bank's frozen RTL),
-  `signoff run --record` on R16 (`runs/signoff.csv` holds R15's figures), and a check of
-  the 16 DRC rules that stock blocks break too, which sign-off does not judge (75,587
-  markers on R16's base). ASAP7 has no LVS deck: sign-off's LVS traces metal and vias to
-  the cells' pins and extracts no device. The SRAMs have typical timing views only, so
-  every path through a macro is an estimate at SS and FF.
+  (the Murphi models, outside CI, last run with the queue bank's frozen RTL), a base
+  `--release` run at commit aa332f8 (started, and stopped at once to leave the machine's
+  memory to the ECO revision's runs), and a check of the 16 DRC rules that stock blocks
+  break too, which sign-off does not judge. ASAP7 has no LVS deck: sign-off's LVS traces
+  metal and vias to the cells' pins and extracts no device. The SRAMs have typical timing
+  views only, so every path through a macro is an estimate at SS and FF.
 
 ## What is open
 
-- Release 1.0 itself: one `make signoff` from a clean checkout has to run through both
-  revisions; R16's did not (see above).
-- Setup, hold and removal (`slack`, both revisions): the base misses setup by 45.7 ps at SS
-  in R16 (R15, the best closure attempt: 30.2 ps) and hold by up to 36.8 ps at FF; the ECO
-  revision reads -82.6 ps at SS after its route (the ECO stage's own timing), 37 ps worse than its base, on paths through the patch's cells in bank 1's seal compare. Closure ended after three attempts; the causes read from R15
-  are in `signoff/pending`. The timing ECO stage, which would repair on the routed
-  database, is off: its incremental route did not converge on R15.
-- Clock skew and slew (`clocks` and `make check-clock`, both revisions): skew 111.2 ps at
-  SS against 80 ps on R16's base, an SRAM clock pin 42.6 ps before the register median
-  (limit 40), and 18 register clock pins over 60 ps at TT, worst 108.0 ps.
-- Signal slew (`electrical`, both revisions): 744 pins over 320 ps at SS on R16's base, up
-  to 504 ps, on the egress unit's split high-fanout nets (BUFx4 driving 32 sinks).
-- Routing (`routing`): R16's base has one M2 spacing violation, 13 nm from the keep-out's
-  blockage, in the 2.3 um slot between the east macro column and the keep-out where
-  global routing has overflowed since R14; the ECO revision's route of the whole block ended with no router violation. Closing or widening the slot
-  is a floorplan change.
+- Setup, hold and removal (`slack`, both revisions): the base misses setup by 48.1 ps at
+  SS in R17 (R15, the best closure attempt: 30.2 ps) and hold by up to 39.3 ps at FF, and
+  `core_rst_n` removal in shift by up to 39.5 ps; the ECO revision reads -108.1 ps at SS,
+  60 ps worse than its base, on paths through the patch's cells in bank 1's seal compare,
+  whose sizing on placement parasitics (-51.4 ps there) did not hold once routed.
+  Closure ended after three attempts; the causes read from R15 are in `signoff/pending`.
+  The timing ECO stage, which would repair on the routed database, is off: its
+  incremental route did not converge on R15.
+- Clock slew and skew (`clocks` and `make check-clock`, both revisions): 27 register
+  clock pins over 60 ps at TT on R17's base, worst 115.3 ps; core_clk skew 112.3 ps at SS against 80 ps (R17 `make check-clock`, base), 113.1 ps on the ECO revision.
+- Signal slew (`electrical`, both revisions): 792 pins over 320 ps at SS on R17's base, up
+  to 467 ps, on the egress unit's split high-fanout nets (BUFx4 driving 32 sinks).
+- The ECO patch joins the new `CONTROL` bit's logic to the port `reg_wdata[1]` itself
+  rather than to the net behind the base's port buffer, so sign-off's port_buffers item
+  fails on the ECO revision (R17); the patch script (`flow/eco_patch.py`) has to take a
+  port's buffered net.
 - Small batches (`coverage` and `mutants` of the ECO revision): with the bit set the
   sustained workload reaches 0.9118 updates a cycle (test=small_rate fails, a listed
   miss), and sign-off's coverage and mutant runs stop on that run.
 - The ECO stage routes the whole block again rather than only the patch's nets: three
   ways of an incremental route failed (specification, section ECO stage).
-- Detailed routing peaked at 37,532 MiB on R16's base (36 GB target).
-- Synthesis gives different netlists from the same inputs run to run (R15 and R16), so a
-  rebuilt base does not repeat a recorded one.
+- Detailed routing peaked at 37,429 MiB on R17's base and 37,405 MiB in its ECO stage
+  (36 GB target), so a route and a sign-off run together exceed the machine's memory.
+- Synthesis wrote netlists that differ in names only from run to run until commit 291e6cc
+  (splitnets' wire order); R17 was built before it, so a rebuild at f58f91a does not
+  repeat R17's layout. From 291e6cc on, two syntheses of the same inputs are byte-equal.
 - The egress idle counter reads 0 in every case in the frozen RTL, so a counter stuck at
   0 cannot be told apart (a listed miss, `doc/interface.rst`).
 
@@ -157,6 +153,8 @@ their inputs' dates. `NUM_THREADS` (default 8) and `ROUTE_THREADS` (default 14, 
 detailed routes) are fixed for repeatable runs. Detailed routing peaked at 36,208 MiB in
 R14 on 12 threads and 37,202 MiB in R15 on 14 (47.8 GB in R13, before the rail cuts were
 thinned), so it fits the 48 GB machine with little to spare and should run alone.
+A `make signoff` from an empty `build/` took 4 h 53 min in R17 (base to views 2 h 21 min,
+ECO stage 1 h 14 min, the two sign-off runs 40 min, the project checks 38 min).
 `build/` may be a link to a cache folder.
 
 ## Layout of the repository
