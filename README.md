@@ -26,7 +26,8 @@ R17 ran `make signoff` once, uninterrupted, in a clean clone at f58f91a with an 
 `build/`: it built the base revision from the RTL to its GDS and views (2 h 21 min), the
 ECO revision on the base's final database to its GDS and views (1 h 14 min), ran
 `signoff run` on both side by side and then every project check on both. `signoff run
---release` ran on each configuration in the same folder.
+--release` ran on the base in the same folder, and on the ECO revision from a second clone
+at commit aa332f8 on the same databases.
 
 | | base revision | ECO revision |
 |---|---|---|
@@ -38,8 +39,8 @@ ECO revision on the base's final database to its GDS and views (1 h 14 min), ran
 
 The base revision's best closure attempt remains R15 (setup -30.2 ps,
 `runs/r15_closure.rst`); each build of the same flow came out differently (R16 -45.7 ps,
-R17 -48.1 ps), since synthesis wrote netlists that differ in names only from run to run
-until commit 291e6cc. The ECO revision exists on R16's and R17's bases; R17's databases
+R17 -48.1 ps): until commit 291e6cc synthesis wrote netlists that differ in names only
+from run to run, so each build started from another netlist. The ECO revision exists on R16's and R17's bases; R17's databases
 are the released ones.
 
 ## Targets and measured results
