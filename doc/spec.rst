@@ -791,9 +791,16 @@ by size at four entries instead of eight.
 - Each bank registers the synchronized bit in a flop beside its seal compare, which keeps
   the wire from ``core_access`` off the one-cycle append decision. The flop has no reset and
   loads every cycle, like the age limit tests.
-- While the bit is set the compare takes ``SMALL_LAST_ENTRY`` (3) in place of
-  ``LAST_ENTRY``. It still compares "at least", so a buffer that holds four to seven entries
-  when the bit rises seals on its next append, with five to eight entries (R7).
+- The bank compares the entry index with ``SMALL_LAST_ENTRY`` (3) and with ``LAST_ENTRY``,
+  both as "at least", and the registered bit selects one of the two results in the last
+  gate before ``seal_full``. The count's path is one compare and the select, and the bit
+  joins it only at the select. Each compare (``seal_compare``) and the select
+  (``seal_select``) is a module that synthesis maps on its own and then flattens, because
+  ABC folded the select into the compares even with both compare wires kept. The select
+  takes the bit in both polarities, the complement straight from the flop's inverted
+  output, so it maps to one AND-OR gate.
+- Because the compare is "at least", a buffer that holds four to seven entries when the
+  bit rises seals on its next append, with five to eight entries (R7).
 - A new value reaches the append decisions within six core_clk cycles of the reg_clk edge
   that writes it: up to one cycle to the first synchronizer edge, three stages and the
   bank's flop.
@@ -861,10 +868,25 @@ OpenROAD sessions and a patch script between the first two:
 
 - The base's netlist and cell places are written out, and the patched RTL goes through the
   project's synthesis. The patch script compares the two netlists register by register and
-  copies the changed cones (60 cells with the 12 flops on the R15 base) into a patch file
-  of new cells, new nets and moved pins. It stops unless every register input and output
-  port of the patched base matches the new netlist in a bit-parallel simulation from
-  random register and port values; the proof is sign-off's ``equiv`` and ``rtl``.
+  copies the changed cones (60 cells with the 12 flops on the R15 base, from the earlier
+  form of the seal compare) into a patch file of new cells, new nets and moved pins. It
+  stops unless every register input and output port of the patched base matches the new
+  netlist in a bit-parallel simulation from random register and port values; the proof is
+  sign-off's ``equiv`` and ``rtl``.
+- Registers are matched by name. Synthesis names a register after one of the wires it
+  drives, so a register merged with an equal one (``window_slot[4]`` and
+  ``write_address[7]`` of each bank) or one numbered in enumeration order can change its
+  name when the RTL around it changes. A base register that the new netlist lacks by name
+  takes the name of the one new register whose data input has the same function, and the
+  report lists each such pair.
+- Every port of the placed base has an input or output buffer, and the patch stays behind
+  it. A patch cell that reads an input port reads the net that the port's input buffer
+  drives, and an output port that changes is driven by moving the input pin of its output
+  buffer onto the patch. The script stops if a patch pin would land on a port net.
+- ``make check-eco-patch`` runs the script on the small netlists in tests/eco, which read
+  and drive buffered ports and rename a register, and ``make check-eco-patch-bad`` shows
+  the check of the result failing on a patch that reads ``reg_wdata[1]`` ahead of its
+  buffer.
 - The new cells go into the base's white space near the cells they connect to, with fill
   taken out around them. The new flops are scan flops hung on the nearest clock leaf of
   their clock and stitched into the chain of the nearest base flop on it. The fan-out of

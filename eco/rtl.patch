@@ -42,10 +42,12 @@
  
    // DRAIN
    output logic        batch_valid,
-@@ -137,8 +138,17 @@
+@@ -137,8 +138,44 @@
      assign slot_append[s] = grant_valid & grant_select[s] & ~duplicate & ~active_state[s][1];
    end
  
+-  // Seal compare, kept as a small cone beside the macros
+-  assign seal_full = index >= 3'(LAST_ENTRY);
 +  // SMALL-BATCH MODE
 +  // The mode is registered beside the seal compare, so the wire from core_access stays off
 +  // the decision. It loads in every cycle, reset included.
@@ -55,12 +57,71 @@
 +    small_mode <= small_batch;
 +  end
 +
-   // Seal compare, kept as a small cone beside the macros
--  assign seal_full = index >= 3'(LAST_ENTRY);
-+  assign seal_full = index >= (small_mode ? 3'(SMALL_LAST_ENTRY) : 3'(LAST_ENTRY));
++  // Seal compare, kept as a small cone beside the macros. Both limits are compared in
++  // full and the mode picks one result in the last gate, so the count's path is one
++  // compare and the select. Each compare and the select are modules of their own through
++  // mapping, because ABC folded the select into the compares, and shared a gate between
++  // the two compares, even with their wires kept.
++  logic seal_full_small;
++  logic seal_full_large;
++
++  seal_compare #(
++    .LIMIT (SMALL_LAST_ENTRY)
++  ) u_compare_small (
++    .index    (index),
++    .at_limit (seal_full_small)
++  );
++
++  seal_compare #(
++    .LIMIT (LAST_ENTRY)
++  ) u_compare_large (
++    .index    (index),
++    .at_limit (seal_full_large)
++  );
++
++  seal_select u_seal_select (
++    .select      (small_mode),
++    .select_n    (~small_mode),
++    .set_value   (seal_full_small),
++    .clear_value (seal_full_large),
++    .result      (seal_full)
++  );
  
    // AGE LIMIT TESTS
    // The zero and one tests of AGE_LIMIT are registered beside the lookahead below, which
+@@ -586,3 +623,32 @@
+   end
+ 
+ endmodule
++
++// Compare of the entry index with one seal limit, mapped on its own.
++(* keep_hierarchy *)
++module seal_compare #(
++  parameter int LIMIT = 7
++) (
++  input  logic [2:0] index,
++  output logic       at_limit    // index at least LIMIT
++);
++
++  assign at_limit = index >= 3'(LIMIT);
++
++endmodule
++
++// Two-way select of the seal compares, mapped on its own.
++(* keep_hierarchy *)
++module seal_select (
++  input  logic select,
++  input  logic select_n,      // complement of select
++  input  logic set_value,     // taken while select is high
++  input  logic clear_value,
++  output logic result
++);
++
++  // Both polarities come in, so the select maps to one AND-OR gate. The mode flop's
++  // inverted output gives select_n without a gate.
++  assign result = (select & set_value) | (select_n & clear_value);
++
++endmodule
 --- a/rtl/reg_port.sv
 +++ b/rtl/reg_port.sv
 @@ -27,7 +27,8 @@

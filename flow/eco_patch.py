@@ -438,6 +438,47 @@ def unit_of(name):
     return name.rsplit(".", 1)[0] if "." in name else ""
 
 
+def port_buffers(design):
+    """Input port net -> the net its input buffer drives, and output port net -> (output
+    buffer, the net it reads)."""
+    buffered_inputs = {}
+    for net in design.inputs:
+        buffers = [name for name, pin in design.loads.get(net, [])
+                   if pin == "A" and re.match(r"(BUF|HB)", design.cells[name][0])]
+        if len(buffers) == 1:
+            buffered_inputs[net] = next(iter(design.cells[buffers[0]][2].values()))
+    buffered_outputs = {}
+    for net in design.outputs.values():
+        driver = design.driver.get(net)
+        if driver is not None and re.match(r"(BUF|HB)", design.cells[driver[0]][0]):
+            buffered_outputs[net] = (driver[0], design.cells[driver[0]][1]["A"])
+    return buffered_inputs, buffered_outputs
+
+
+def pair_registers(base, new, seed):
+    """New register name -> base register name, for registers that the two netlists name
+    differently. A pair has the same data function, with every unpaired register at 0,
+    and that function is found once on each side."""
+    def unpaired(design, other):
+        return [n for n, (m, i, o) in design.cells.items() if design.sequential(m) and "D" in i
+                and not (n in other.cells and other.sequential(other.cells[n][0]))]
+
+    def by_data(design, names):
+        fixed = {design.free_key(n, pin): 0 for n in names for pin in design.cells[n][2]}
+        values = design.simulate(seed, fixed)
+        found = {}
+        for n in names:
+            found.setdefault(values.get(design.cells[n][1]["D"], 0), []).append(n)
+        return found
+
+    lost, extra = unpaired(base, new), unpaired(new, base)
+    if not lost or not extra:
+        return {}
+    base_data, new_data = by_data(base, lost), by_data(new, extra)
+    return {names[0]: base_data[value][0] for value, names in new_data.items()
+            if value not in (0, MASK) and len(names) == 1 and len(base_data.get(value, [])) == 1}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="netlist of the routed base")
@@ -469,6 +510,26 @@ def main():
             name, x, y = line.split()[:3]
             positions[name] = (float(x), float(y))
 
+    # REGISTER NAMES
+    # Synthesis names a register after one of the wires it drives, so a register merged
+    # with an equal one, or one numbered in enumeration order, can have another name in
+    # the new netlist than in the base. Such a register takes its base name, and a cell
+    # that held that name moves aside.
+    pairs = pair_registers(base, new, arguments.seed)
+    if pairs:
+        cells = dict(new.cells)
+        named = {base_name: cells.pop(new_name) for new_name, base_name in pairs.items()}
+        for base_name in sorted(named):
+            if base_name in cells:
+                spare = base_name + "_moved"
+                while spare in cells or spare in named or spare in base.cells:
+                    spare += "_"
+                cells[spare] = cells.pop(base_name)
+        cells.update(named)
+        new = Design(cells, new.input_names, new.outputs, library, clock_ports)
+    for new_name, base_name in sorted(pairs.items()):
+        say(f"register {new_name} of the new netlist is {base_name} of the base")
+
     # NEW REGISTERS
     new_state = sorted(n for n, c in new.cells.items() if new.sequential(c[0]) and n not in base.cells)
     for name in new_state:
@@ -489,11 +550,20 @@ def main():
     new_quiet = new.simulate(arguments.seed, quiet)
     new_state_nets = {net for name in new_state for net in new.cells[name][2].values()}
 
+    # PORT BUFFERS
+    # Every port of the placed base has a buffer, and the patch stays behind it: a patch
+    # cell reads an input port from its buffer's output, and an output port is driven
+    # through the input of its buffer. Port nets are therefore never a cut, a root or a
+    # rebuild input.
+    buffered_inputs, buffered_outputs = port_buffers(base)
+    port_nets = {n for n in list(base.input_names) + list(base.outputs.values()) if not n.startswith("'")}
+    base_port_net = {bit: net for net, bit in base.input_names.items()}
+
     by_signature = {}
     for net, value in base_values.items():
-        if net in base.clock_nets or net.startswith("'"):
+        if net in base.clock_nets or net.startswith("'") or net in port_nets:
             continue
-        if net in base.driver or net in base.input_names:
+        if net in base.driver:
             by_signature.setdefault(value, []).append(net)
 
     # CHANGED ENDPOINTS
@@ -611,6 +681,11 @@ def main():
             return None
         if net.startswith("'"):
             return None
+        if net in new.input_names:
+            buffered = buffered_inputs.get(base_port_net.get(new.input_names[net]))
+            if buffered is None or buffered in forbidden:
+                return None
+            return buffered, False
         value = new_values.get(net, 0)
         for inverted, key in ((False, value), (True, value ^ MASK)):
             candidates = [c for c in by_signature.get(key, []) if c not in forbidden]
@@ -639,7 +714,7 @@ def main():
             following.update(base.cells[driver[0]][1].values())
         nearby |= following
         frontier = following
-    nearby = {n for n in nearby if n not in forbidden and n not in base.clock_nets
+    nearby = {n for n in nearby if n not in forbidden and n not in base.clock_nets and n not in port_nets
               and not n.startswith("'") and base_values.get(n, 0) not in (0, MASK)}
 
     def rebuild(net):
@@ -693,6 +768,9 @@ def main():
                     rebuilt[net] = found
                     continue
         if driver is None:
+            if net in new.input_names:
+                sys.exit(f"ECO PATCH the patch reads input port {new.input_names[net]}, which has no usable "
+                         f"input buffer in the base")
             if not net.startswith("'"):
                 sys.exit(f"ECO PATCH {net} has no driver in the new netlist and no base equivalent")
             continue
@@ -791,8 +869,27 @@ def main():
             for name, pin in base.loads.get(root, []):
                 moves.append((name, pin, target))
     for key, net in endpoint_points.items():
+        if key.startswith("port:"):
+            buffer = buffered_outputs.get(base.outputs.get(key[len("port:"):]))
+            if buffer is None:
+                sys.exit(f"ECO PATCH output {key[len('port:'):]} changes and has no output buffer in the base")
+            moves.append((buffer[0], "A", resolve(net, "")[1]))
+            continue
         name, pin = key.split("/", 1)
         moves.append((name, pin, resolve(net, unit_of(name))[1]))
+
+    # No patch pin lands on a port net, and no move takes a buffer off its port
+    port_faults = []
+    for cell, master, ins, outs, origin in cells_out:
+        port_faults += [f"{cell}/{pin} on {net}" for pin, (kind, net) in ins.items() if net in port_nets]
+        port_faults += [f"{cell}/{pin} on {net}" for pin, net in outs.items() if net in port_nets]
+    for name, pin, net in moves:
+        if net in port_nets or base.cells[name][1].get(pin) in port_nets:
+            port_faults.append(f"move {name}/{pin} from {base.cells[name][1].get(pin)} to {net}")
+    for fault in port_faults:
+        say(f"  port net {fault}")
+    if port_faults:
+        sys.exit(f"ECO PATCH {len(port_faults)} patch pins on port nets")
 
     # PLACES
     # Each new cell starts at the mean of what it connects to: base drivers, moved loads and

@@ -6,7 +6,8 @@ CHANNEL_ODB ?= $(BUILD_DIR)/6_2_groute.odb
 VT_ODB ?= $(FINAL_ODB)
 CLOCK_ODB ?= $(FINAL_ODB)
 PROJECT_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad check-scan check-scan-bad \
-                  check-channels check-channels-bad check-vt check-vt-bad check-clock check-clock-bad
+                  check-channels check-channels-bad check-vt check-vt-bad check-clock check-clock-bad \
+                  check-eco-patch check-eco-patch-bad
 
 .PHONY: check-scan check-scan-bad check-channels check-channels-bad check-vt check-vt-bad \
         check-clock check-clock-bad

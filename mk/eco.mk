@@ -102,6 +102,57 @@ $(ECO_FLOW_DIR)/eco_patch.txt: $(ECO_FLOW_DIR)/eco_base.v $(ECO_FLOW_DIR)/1_synt
 	mv $@.new $@
 	@grep -E '^(rectification|check|patch):' $(ECO_FLOW_DIR)/eco_patch.rpt
 
+# PATCH SCRIPT CASES
+# Each netlist in tests/eco is patched onto the small placed base there. The script must
+# prove its patch, and the patch must match the netlist's '// expect:' lines, none of its
+# '// expect-absent:' lines, and put no pin on a port net: every port of a placed base has
+# a buffer, and the patch reads and drives the port through it. Every case runs before
+# the target fails.
+ECO_CASE_DIR := $(ECO_DIR)/cases
+ECO_CASES := $(sort $(filter-out tests/eco/base.v,$(wildcard tests/eco/*.v)))
+ECO_PATCH_SCRIPT ?= flow/eco_patch.py
+ECO_CASE_PATCH = $(PYTHON_EXE) $(ECO_PATCH_SCRIPT) --base tests/eco/base.v --positions tests/eco/base.places.txt \
+  --liberty $(ECO_LIBERTY)
+
+.PHONY: check-eco-patch check-eco-patch-bad
+
+check-eco-patch:
+	@test -n "$(ECO_CASES)" || { echo "check-eco-patch: no cases in tests/eco"; exit 1; }
+	@mkdir -p $(ECO_CASE_DIR)
+	@failed=""; \
+	for case in $(ECO_CASES); do \
+	  name=$$(basename $$case .v); \
+	  rm -f $(ECO_CASE_DIR)/$$name.txt; \
+	  if ! $(ECO_CASE_PATCH) --new $$case --patch $(ECO_CASE_DIR)/$$name.txt --report $(ECO_CASE_DIR)/$$name.rpt \
+	      > $(ECO_CASE_DIR)/$$name.log 2>&1; then \
+	    tail -n 3 $(ECO_CASE_DIR)/$$name.log; \
+	    echo "$$name: the patch script failed, see $(ECO_CASE_DIR)/$$name.log"; failed="$$failed $$name"; \
+	  elif $(PYTHON_EXE) tests/eco/check_patch.py --base tests/eco/base.v --new $$case --patch $(ECO_CASE_DIR)/$$name.txt; then \
+	    echo "$$name: pass"; \
+	  else \
+	    failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || { echo "check-eco-patch FAILED:$$failed"; exit 1; }
+
+# The check must fail on the patch that joins a cell to the input port reg_wdata[1] in
+# place of its buffered net
+check-eco-patch-bad:
+	@mkdir -p $(ECO_CASE_DIR)
+	@rm -f $(ECO_CASE_DIR)/bad_port_read.txt $(ECO_CASE_DIR)/bad_port_read.log
+	@$(ECO_CASE_PATCH) --new tests/eco/port_read.v --patch $(ECO_CASE_DIR)/bad_port_read.txt \
+	  --report $(ECO_CASE_DIR)/bad_port_read.rpt > $(ECO_CASE_DIR)/bad_port_read.patch.log 2>&1 \
+	  || { echo "check-eco-patch-bad: the patch script failed, see $(ECO_CASE_DIR)/bad_port_read.patch.log"; exit 1; }
+	@sed -i 's/ net2$$/ reg_wdata[1]/' $(ECO_CASE_DIR)/bad_port_read.txt
+	@grep -q ' reg_wdata\[1\]$$' $(ECO_CASE_DIR)/bad_port_read.txt || { echo "check-eco-patch-bad: the case could not be spoiled"; exit 1; }
+	@if $(PYTHON_EXE) tests/eco/check_patch.py --base tests/eco/base.v --new tests/eco/port_read.v \
+	    --patch $(ECO_CASE_DIR)/bad_port_read.txt > $(ECO_CASE_DIR)/bad_port_read.log 2>&1; then \
+	  echo "check-eco-patch-bad: the check passed a patch pin on reg_wdata[1], see $(ECO_CASE_DIR)/bad_port_read.log"; exit 1; \
+	fi
+	@grep -qF 'patch pin on port net reg_wdata[1]' $(ECO_CASE_DIR)/bad_port_read.log \
+	  || { echo "check-eco-patch-bad: the check failed for another reason, see $(ECO_CASE_DIR)/bad_port_read.log"; exit 1; }
+	@echo "check-eco-patch-bad: the check failed as expected (patch pin on port net reg_wdata[1])"
+
 # Placement and sizing of the patch, routing, then the timing of the result
 $(ECO_FLOW_DIR)/eco_placed.odb: $(ECO_FLOW_DIR)/eco_patch.txt flow/eco_revision.tcl flow/route_procs.tcl $(BACK_SETTINGS)
 	ECO_STEP=layout $(ECO_OPENROAD) -threads $(NUM_THREADS) -log $(ECO_FLOW_DIR)/eco_layout.log flow/eco_revision.tcl \
