@@ -225,21 +225,24 @@ unit 1  group misses        an accepted update outside the group window
 unit 2  list errors         a hit dropped for its descriptor
 unit 3  egress batches      an egress handshake with ``out_last`` high
 unit 4  egress beats        an egress handshake
-unit 5  egress idle cycles  a cycle with ``out_valid`` low although, in the cycle
-                            before, an egress engine held a complete batch that the
-                            output stage had not chosen, or the output stage held a
-                            chosen batch whose first beat it had not sent
+unit 5  egress idle cycles  a cycle with ``out_valid`` low while a complete batch
+                            waits to be sent: the output stage holds a chosen batch
+                            whose first beat it has not sent, or an egress engine
+                            holds a batch with every entry loaded that the output
+                            stage has not chosen
 ======  ==================  ========================================================
 
-The egress idle counter reads 0 in operation. The output stage sends a chosen batch's
-first beat into the output register in the next cycle, unless the skid register behind it
-holds a beat, and then ``out_valid`` is already high. The counted condition therefore
-arises only at the two ``core_clk`` edges after ``core_rst_n`` falls, while the port gate
-holds ``out_valid`` low, and the internal reset clears the count at the next edge. A read
-completes only outside reset, so software never sees a count other than 0. Cycles with
-``out_ready`` low, cycles with no complete batch and the cycles from a batch's last entry to
-its first beat are not counted. A counter stuck at 0 therefore reads the same as a working
-one (test=idle_count).
+The egress idle counter counts the output bubbles that the unit adds while it has a batch to
+send. ``out_ready`` takes no part in it, because a beat that ``out_ready`` holds keeps
+``out_valid`` high. The output stage chooses a batch in the cycle in which its last entry is
+written into the engine, and sends the first beat into the output register in the next
+cycle. A batch that finds the output register empty is therefore counted for exactly one
+cycle, the cycle before its first beat appears, and a complete batch never waits unchosen
+while nothing is chosen. Outside a core reset the count equals the number of ``core_clk``
+cycles in which ``out_valid`` is low and is high in the next cycle. Each gap in the output
+stream counts once, however long it is, since the cycles before the next batch is complete
+have nothing to send. The testbench keeps the same count at the port and compares it with
+the counter (test=idle_count, and every run that checks the counters at its end).
 
 Without a reset in between, the sum over the banks of appends and duplicates equals the
 number of valid destinations of the updates that passed the window and the descriptor

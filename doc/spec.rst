@@ -206,8 +206,9 @@ Throughput
 The sustained rate is one update a cycle at a fan-out of four. That is four appends a cycle,
 half an append a cycle for each bank and each lane, and four entries a cycle out of egress.
 An egress beat carries four entries, so with full batches the output runs exactly at its
-capacity and has no spare cycle. The output must therefore never idle while a complete batch
-waits, and the egress idle counter records every cycle in which it does.
+capacity and has no spare cycle. A gap in the output stream is a beat that is lost for good.
+The egress idle counter counts one cycle for each gap that a complete batch ends: the cycle
+in which the batch waits in the pick register while ``out_valid`` is still low.
 
 Full-rate bound (R14). One update a cycle at a fan-out of four needs lists that start on a
 line, destinations spread over the banks, and:
@@ -230,8 +231,19 @@ The workload run (test=workload) sends lists of four destinations in four differ
 endpoints otherwise random, with ``in_valid`` and ``out_ready`` held high. It prints
 ``FIGURE updates_per_cycle X``, counted as handshakes over cycles in a window of at least
 16,384 cycles that starts once the batch store has reached steady state. The egress idle
-counter, read over the register port at both ends of the window, must not move in it. The
-specification's limit for this figure is at least 1.0.
+counter, read over the register port at both ends of the window, must not move in it, so
+the output stream must have no gap in the window. The specification's limit for this
+figure is at least 1.0.
+
+The base does not meet the idle counter's part of this check. In ``make sim`` (seed 1)
+test=workload reaches 1.0000, and the counter moves by 10 in the window, so the run fails.
+A probe in a scratch copy of the RTL, which was not committed, found the output empty in 14
+cycles of the window, in 10 gaps, with 16,370 beats sent for 16,384 updates. In every gap
+one to five banks offered a sealed batch, while at least six of the eight engine buffers
+were being taken or loaded. These are beats lost to the engines' buffer turnaround (section
+ECO revision). The banks absorb them within the window but not for long: the same run with a
+window of 262,144 cycles, in a scratch copy of the testbench, reached 0.9996 updates a cycle,
+with 76 gaps and 262,023 beats for 262,049 updates.
 
 Lane FIFO depth
 ---------------
@@ -392,6 +404,29 @@ synchronous reset of every other flop and the override of every clock gate (S2).
 of a domain therefore takes its reset at one timed edge, and a table write is either issued
 from a consistent set of registers or not at all.
 
+In the core domain the second retiming flop is one copy for each group of loads, all fed by
+the first. Each copy drives the synchronous resets and clock-gate overrides of its own group
+and nothing else, so it can be placed beside that group and its net stays short. The copies
+are marked to be kept, because synthesis would otherwise merge flops with equal inputs back
+into one. Copy k is the flop ``g_copy[k].retime_2`` of ``u_core_reset``. The register side
+has a single consumer and keeps one flop.
+
+=====  ========================================
+Copy   Loads
+=====  ========================================
+0      core access
+1      ingress
+2      group lookup
+3      expander
+4      crossbar
+5      egress
+6-13   lane FIFOs 0 to 7, one copy each
+14-21  queue banks 0 to 7, one copy each
+=====  ========================================
+
+All copies switch at the same edge, and in both domains the internal reset ends four edges
+after the pin rises.
+
 The ports close as soon as the pin falls and stay closed until their own registers, which
 are held in reset, assert them again after the internal reset has ended. No port completes
 a transfer at an edge where the logic behind it is in reset (R9).
@@ -400,7 +435,8 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 8 cycles of its own domain's clock, with that clock
-running. The testbench uses exactly this length.
+running. The testbench uses exactly this length, except in its probe of the core's release
+edge, which holds ``core_rst_n`` longer so that the shadow-load handshake stops first.
 
 =====================================================================  ========  =======
 Step                                                                   core_clk  reg_clk
@@ -652,6 +688,15 @@ keep-out's width to the egress zone's and its height to a tenth of the outline.
 From freeze the core height (226.8 um) is a setting, and the floorplan check holds later
 netlists to 48% within one point.
 
+Since run R18 the keep-out stands 8.6 um east of the east macro column. The strip between
+them is a routing channel without rows, where the read and drain wires of banks 5 and 7
+come down to egress. The keep-out keeps the height of a tenth of the outline at the egress
+zone's width and is 57.9 x 131.8 um (8.9% of the outline), and the core less keep-out is
+75,667 um2 (47.26% for the freeze netlist). With the keep-out 2.3 um from the macros, that
+slot overflowed at global route in every run from R14 to R17. Routed again on R17's tree
+database, it gave 18 congested edges with the old keep-out, 60 with the keep-out against
+the macros and none with the channel (run R18).
+
 Width budget
 ~~~~~~~~~~~~
 
@@ -767,8 +812,14 @@ The base ships without the small-batch mode, but the layout is built for the ECO
 it.
 
 - ``CONTROL`` bit 1 (SMALL_BATCH) reads 0 and ignores writes in the base.
-- Each bank's seal compare (``seal_full``) stays a small named cone beside its queue macros.
-  Each bank channel and the register block keep white space for the new cells.
+- Each bank's seal compare stays a small cone beside its queue macros. It is a module
+  (``seal_compare``, instance ``u_compare_large``) that synthesis maps on its own, so its
+  output ``seal_full`` stays a net of the flat netlist. Each bank channel and the register
+  block keep white space for the new cells.
+- The flow's repairs hold every path through the eight ``seal_full`` nets to the core_clk
+  period less 30 ps, room for the select that the ECO puts behind the compare. Sign-off
+  judges the base against the period alone. Mapping the compare on its own added 171
+  cells and 9.5 um2 to each bank in synthesis (126,127 cells in all, against 124,749).
 - The new flops are scan flops that join existing clock leaves and chains. Up to 150 cells
   may be added and 600 moved.
 - The ECO is a scripted stage on the routed base database, proved equivalent to the patched
@@ -794,9 +845,10 @@ by size at four entries instead of eight.
 - The bank compares the entry index with ``SMALL_LAST_ENTRY`` (3) and with ``LAST_ENTRY``,
   both as "at least", and the registered bit selects one of the two results in the last
   gate before ``seal_full``. The count's path is one compare and the select, and the bit
-  joins it only at the select. Each compare (``seal_compare``) and the select
-  (``seal_select``) is a module that synthesis maps on its own and then flattens, because
-  ABC folded the select into the compares even with both compare wires kept. The select
+  joins it only at the select. The base's compare becomes ``seal_full_large``, and the
+  second compare (``seal_compare``) and the select (``seal_select``) are modules that
+  synthesis maps on their own and then flattens, because ABC folded the select into the
+  compares even with both compare wires kept. The select
   takes the bit in both polarities, the complement straight from the flop's inverted
   output, so it maps to one AND-OR gate.
 - Because the compare is "at least", a buffer that holds four to seven entries when the
@@ -856,9 +908,61 @@ Figure                                 Run                 Value
 
 In the window of test=small_rate the unit took 14,939 updates and sent 14,923 beats in
 16,384 cycles, and the banks counted 3,206 stall cycles. Every batch of four entries is one
-beat, so each egress engine must take a batch every four cycles instead of every eight. The
-cause of the shortfall has not been analysed further. The run stays in the testbench and
-fails there.
+beat, so each egress engine must take a batch every four cycles instead of every eight.
+
+We traced the same run (seed 1) in a scratch copy of the patched RTL with a probe on the
+engines, the banks and the output stage, which was not committed. The output stage is not
+the limit. The output was empty in 1,461 cycles of the window, in 1,333 separate gaps. In
+128 of these cycles no batch was complete, and each gap ended with the one cycle in which
+the next batch waited in the pick register. A batch is chosen in the cycle its last entry is
+written, so the output stage lost no cycle while a batch was complete in an engine. The
+egress idle counter, which counts one cycle per gap, moved by 1,335 between its two reads in
+``make eco-sim``. The engines are the limit:
+
+- Each engine took a batch every 4.39 cycles on average (3,719 to 3,737 batches).
+- Each engine had both buffers busy in 12,445 to 12,624 cycles of the window, and in 10,106
+  to 10,578 of them a bank of its row offered a batch that the engine could not take.
+- A buffer was busy for 8.79 cycles per batch: 2.00 from the take to the loading state,
+  5.05 loading, 0.70 waiting for the output, 1.00 from the pick to the release and 0.04 free
+  before the next take.
+
+Two buffers at 8.79 cycles give 0.228 batches a cycle per engine, or 0.910 beats a cycle for
+the unit, which is the rate measured. Even without a read conflict or an output wait a
+buffer is busy for seven cycles. The first entry is written five cycles after the take,
+behind the engine's take register, the bank's drain start, the macro read, the bank's
+read-data register and the engine's arrival register. The second word follows a cycle
+later, and the batch leaves a cycle after its pick. Two buffers therefore leave one cycle
+per batch for the read conflicts with appends (1.05 cycles on average) and the wait for the
+output (0.70), which is not enough. Sealed batches then wait in the banks, the slots behind
+them stall, and the input rate drops.
+
+We tried three changes in the scratch copy, each on top of the one before, with the same
+run. Busy is a buffer's cycles per batch, Rate is ``small_batch_updates_per_cycle`` and
+Gaps counts the gaps in the output in the window.
+
+========  ======  ======  =====  ===============================================================
+Busy      Rate    Stall   Gaps   Change
+(cycles)          cycles
+========  ======  ======  =====  ===============================================================
+8.79      0.9118  3,206   1,333  none
+8.21      0.9739  997     378    the bank issues the first reads in the cycle of the take, with
+                                 the drain address and read counts loaded at the offer
+8.02      0.9981  71      33     the bank also reads the first word of each macro while the
+                                 offer waits, and holds it in its read-data register until the
+                                 take
+8.02      0.9995  19      20     with the bit set, a slot is also urgent for the drain at two
+                                 entries in its active buffer (a change to the ECO)
+========  ======  ======  =====  ===============================================================
+
+The last change is there because the drain priority of the bank treats a slot as urgent
+when its active buffer holds at least four entries, which never happens with the bit set,
+since such a buffer seals at four. None of the changes reaches 1.0. In the 23 cycles of the
+gaps that remain, three to six of the eight engine buffers were loading, and we did not
+analyse them further. One update a cycle in this mode needs more buffers per engine or
+buffers shared between engines, which is outside the structure of the egress. The first
+change also puts the take from the egress on each queue macro's enable, a path that has not
+been timed. The base RTL is therefore unchanged, and test=small_rate stays in the testbench
+and fails there.
 
 ECO stage
 ~~~~~~~~~

@@ -42,12 +42,12 @@
  
    // DRAIN
    output logic        batch_valid,
-@@ -137,8 +138,44 @@
+@@ -137,13 +138,43 @@
      assign slot_append[s] = grant_valid & grant_select[s] & ~duplicate & ~active_state[s][1];
    end
  
--  // Seal compare, kept as a small cone beside the macros
--  assign seal_full = index >= 3'(LAST_ENTRY);
+-  // Seal compare, kept as a small cone beside the macros. It is a module of its own
+-  // through mapping, so its output stays a net that the flow gives the ECO margin.
 +  // SMALL-BATCH MODE
 +  // The mode is registered beside the seal compare, so the wire from core_access stays off
 +  // the decision. It loads in every cycle, reset included.
@@ -72,10 +72,11 @@
 +    .at_limit (seal_full_small)
 +  );
 +
-+  seal_compare #(
-+    .LIMIT (LAST_ENTRY)
-+  ) u_compare_large (
-+    .index    (index),
+   seal_compare #(
+     .LIMIT (LAST_ENTRY)
+   ) u_compare_large (
+     .index    (index),
+-    .at_limit (seal_full)
 +    .at_limit (seal_full_large)
 +  );
 +
@@ -85,27 +86,13 @@
 +    .set_value   (seal_full_small),
 +    .clear_value (seal_full_large),
 +    .result      (seal_full)
-+  );
+   );
  
    // AGE LIMIT TESTS
-   // The zero and one tests of AGE_LIMIT are registered beside the lookahead below, which
-@@ -586,3 +623,32 @@
-   end
+@@ -605,3 +636,19 @@
+   assign at_limit = index >= 3'(LIMIT);
  
  endmodule
-+
-+// Compare of the entry index with one seal limit, mapped on its own.
-+(* keep_hierarchy *)
-+module seal_compare #(
-+  parameter int LIMIT = 7
-+) (
-+  input  logic [2:0] index,
-+  output logic       at_limit    // index at least LIMIT
-+);
-+
-+  assign at_limit = index >= 3'(LIMIT);
-+
-+endmodule
 +
 +// Two-way select of the seal compares, mapped on its own.
 +(* keep_hierarchy *)
@@ -159,7 +146,7 @@
          default: ;
 --- a/rtl/yalu_mbu.sv
 +++ b/rtl/yalu_mbu.sv
-@@ -76,6 +76,7 @@
+@@ -93,6 +93,7 @@
    logic [7:0]  load_age_limit;
    logic        load_ack;
    logic        control_enable;
@@ -167,7 +154,7 @@
  
    reg_port u_reg_port (
      .clk             (reg_clk),
-@@ -97,13 +98,15 @@
+@@ -114,13 +115,15 @@
      .load_group_base (load_group_base),
      .load_age_limit  (load_age_limit),
      .load_ack        (load_ack),
@@ -184,7 +171,7 @@
    logic [2:0]  count_select;
    logic [31:0] ingress_count;
    logic [31:0] lookup_count;
-@@ -139,9 +142,11 @@
+@@ -156,9 +159,11 @@
      .load_age_limit    (load_age_limit),
      .load_ack          (load_ack),
      .control_enable    (control_enable),
@@ -196,7 +183,7 @@
      .table_request     (table_request),
      .table_write       (table_write),
      .table_index       (table_index),
-@@ -287,6 +292,7 @@
+@@ -304,6 +309,7 @@
        .grant_select   (grant_select[bank]),
        .grant_retire   (grant_retire[bank]),
        .age_limit      (age_limit),

@@ -1,6 +1,6 @@
 --- a/tb/yalu_mbu_tb.sv
 +++ b/tb/yalu_mbu_tb.sv
-@@ -310,10 +310,9 @@
+@@ -315,10 +315,9 @@
    endfunction
  
    function automatic void close_batch();
@@ -14,7 +14,7 @@
      model.batch_done(batch_endpoint, batch_aged);
      if (log_batches) batch_log.push_back('{batch_endpoint, batch_size, batch_aged, batch_first, batch_entries});
      batch_open = 1'b0;
-@@ -497,6 +496,7 @@
+@@ -502,6 +501,7 @@
    endtask
  
    task automatic reg_reset_assert();
@@ -22,7 +22,7 @@
      clear_of_edges();
      reg_abort = 1'b1;
      reg_req = 1'b0;
-@@ -513,6 +513,7 @@
+@@ -518,6 +518,7 @@
    // After a reset of the register side the configuration is back at its defaults
    function automatic void reg_defaults();
      age_l = int'(AGE_LIMIT_DEFAULT[12:5]);
@@ -30,7 +30,7 @@
    endfunction
  
    // REGISTER ACCESS
-@@ -604,7 +605,9 @@
+@@ -609,7 +610,9 @@
  
    // CONFIGURATION
    task automatic set_control(logic [31:0] value);
@@ -40,7 +40,7 @@
    endtask
  
    task automatic set_group_base(logic [14:0] value);
-@@ -2095,11 +2098,11 @@
+@@ -2211,11 +2214,11 @@
  
      // field widths
      set_control(32'hFFFF_FFFE);
@@ -55,7 +55,7 @@
      reg_write_word(ADDR_GROUP_BASE, 32'hFFFF_FFFF);
      expect_read(ADDR_GROUP_BASE, 32'h7FFF, "GROUP_BASE width");
      reg_write_word(ADDR_GROUP_BASE, 32'h0001_2345);
-@@ -2121,7 +2124,7 @@
+@@ -2237,7 +2240,7 @@
      reg_write_word(ADDR_BANK_COUNTERS + 16'h0, 32'h0000_0042);
      reg_write_word(ADDR_BANK_COUNTERS + 16'h3C, 32'h0000_0042);
      foreach (unmapped[i]) expect_read(unmapped[i], 0, "unmapped address after a write");
@@ -64,7 +64,7 @@
      expect_read(ADDR_GROUP_BASE, 32'h2345, "GROUP_BASE after unmapped writes");
      expect_read(ADDR_AGE_LIMIT, 32'h0BCD, "AGE_LIMIT after unmapped writes");
      expect_read(ADDR_UNIT_COUNTERS + 0, 0, "ingress counter after a counter write");
-@@ -2169,11 +2172,502 @@
+@@ -2285,11 +2288,502 @@
      join
      drain("base write with the ingress open");
  
@@ -570,7 +570,7 @@
      check_counters(STALLS_IGNORED);
    endtask
  
-@@ -2536,7 +3030,9 @@
+@@ -2674,7 +3168,9 @@
  
      bring_up();
      if (!(test_name inside {"workload", "burst", "hot_group", "tables", "duplicates", "age", "errors", "core_reset",
@@ -581,7 +581,7 @@
        fail($sformatf("unknown test '%s'", test_name));
      end
      started = 1'b1;
-@@ -2636,6 +3132,54 @@
+@@ -2774,6 +3270,54 @@
        finish_run();
      end
    end

@@ -37,7 +37,6 @@ module egress
   logic [NUM_ENGINES-1:0][1:0]      buffer_pick;
   logic [NUM_ENGINES-1:0][1:0]      buffer_release;
   logic [NUM_ENGINES-1:0][1:0]      buffer_ready;
-  logic [NUM_ENGINES-1:0][1:0]      buffer_loaded;
   logic [NUM_ENGINES-1:0]           older_buffer;
   logic [NUM_ENGINES-1:0][1:0]      buffer_bank;
   logic [NUM_ENGINES-1:0][1:0][4:0] buffer_slot;
@@ -61,7 +60,6 @@ module egress
       .buffer_pick    (buffer_pick[engine]),
       .buffer_release (buffer_release[engine]),
       .buffer_ready   (buffer_ready[engine]),
-      .buffer_loaded  (buffer_loaded[engine]),
       .older_buffer   (older_buffer[engine]),
       .buffer_bank    (buffer_bank[engine]),
       .buffer_slot    (buffer_slot[engine]),
@@ -318,8 +316,9 @@ module egress
 
   // COUNTERS
   // Events are registered before they are counted, because out_ready arrives late in the
-  // cycle and must not reach the counters' carry chains.
-  logic waiting;
+  // cycle and must not reach the counters' carry chains. The idle event reads only the pick
+  // register. A batch is chosen in the cycle its last entry is written, so a complete batch
+  // never waits in an engine while the pick register is empty.
   logic beat_event;
   logic batch_event;
   logic idle_event;
@@ -329,15 +328,13 @@ module egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting <= 1'b0;
       beat_event <= 1'b0;
       batch_event <= 1'b0;
       idle_event <= 1'b0;
     end else begin
-      waiting <= (|buffer_loaded) | pick_valid;
       beat_event <= out_valid & out_ready;
       batch_event <= out_valid & out_ready & out_last_q;
-      idle_event <= !out_valid & waiting;
+      idle_event <= !out_valid & pick_valid;
     end
   end
 

@@ -20,7 +20,6 @@ module egress_engine
   input  logic [1:0]      buffer_pick,      // batch chosen as the next one to send
   input  logic [1:0]      buffer_release,   // batch leaves for the output stage
   output logic [1:0]      buffer_ready,     // complete after this edge, not yet chosen
-  output logic [1:0]      buffer_loaded,    // complete, not yet chosen
   output logic            older_buffer,
   output logic [1:0]      buffer_bank,
   output logic [1:0][4:0] buffer_slot,
@@ -194,7 +193,6 @@ module egress_engine
 
     assign buffer_ready[buffer] = (state[buffer] == BUFFER_LOADING)
                                 & (&(arrived[buffer] | write_enable[buffer] | ~needed[buffer]));
-    assign buffer_loaded[buffer] = (state[buffer] == BUFFER_LOADING) & complete[buffer];
   end
 
   // BATCH BUFFERS

@@ -137,8 +137,14 @@ module queue_bank
     assign slot_append[s] = grant_valid & grant_select[s] & ~duplicate & ~active_state[s][1];
   end
 
-  // Seal compare, kept as a small cone beside the macros
-  assign seal_full = index >= 3'(LAST_ENTRY);
+  // Seal compare, kept as a small cone beside the macros. It is a module of its own
+  // through mapping, so its output stays a net that the flow gives the ECO margin.
+  seal_compare #(
+    .LIMIT (LAST_ENTRY)
+  ) u_compare_large (
+    .index    (index),
+    .at_limit (seal_full)
+  );
 
   // AGE LIMIT TESTS
   // The zero and one tests of AGE_LIMIT are registered beside the lookahead below, which
@@ -584,5 +590,18 @@ module queue_bank
       count_value <= '0;
     end
   end
+
+endmodule
+
+// Compare of the entry index with one seal limit, mapped on its own.
+(* keep_hierarchy *)
+module seal_compare #(
+  parameter int LIMIT = 7
+) (
+  input  logic [2:0] index,
+  output logic       at_limit    // index at least LIMIT
+);
+
+  assign at_limit = index >= 3'(LIMIT);
 
 endmodule

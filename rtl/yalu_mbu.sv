@@ -40,18 +40,35 @@ module yalu_mbu
 );
 
   // RESETS
+  // The core's internal reset has one retimed copy for each unit, lane FIFO and bank
+  localparam int CORE_UNIT_RESETS = 6;
+  localparam int CORE_RESETS = CORE_UNIT_RESETS + NUM_LANES + NUM_BANKS;
+
   logic core_rst_async_n;
-  logic core_sync_rst_n;
+  logic [CORE_RESETS-1:0] core_sync_rst_n;
+  logic core_access_rst_n;
+  logic ingress_rst_n;
+  logic lookup_rst_n;
+  logic expander_rst_n;
+  logic crossbar_rst_n;
+  logic egress_rst_n;
+  logic [NUM_LANES-1:0] lane_rst_n;
+  logic [NUM_BANKS-1:0] bank_rst_n;
   logic reg_rst_async_n;
   logic reg_sync_rst_n;
 
-  reset_synchronizer u_core_reset (
+  reset_synchronizer #(
+    .COPIES      (CORE_RESETS)
+  ) u_core_reset (
     .clk         (core_clk),
     .rst_pin_n   (core_rst_n),
     .scan_mode   (scan_mode),
     .rst_async_n (core_rst_async_n),
     .rst_n       (core_sync_rst_n)
   );
+
+  assign {bank_rst_n, lane_rst_n, egress_rst_n, crossbar_rst_n, expander_rst_n, lookup_rst_n, ingress_rst_n,
+          core_access_rst_n} = core_sync_rst_n;
 
   reset_synchronizer u_reg_reset (
     .clk         (reg_clk),
@@ -126,7 +143,7 @@ module yalu_mbu
 
   core_access u_core_access (
     .clk               (core_clk),
-    .rst_n             (core_sync_rst_n),
+    .rst_n             (core_access_rst_n),
     .scan_en           (scan_en),
     .xfer_req          (xfer_req),
     .xfer_write        (xfer_write),
@@ -168,7 +185,7 @@ module yalu_mbu
 
   ingress u_ingress (
     .clk          (core_clk),
-    .rst_n        (core_sync_rst_n),
+    .rst_n        (ingress_rst_n),
     .port_enable  (core_rst_async_n),
     .in_valid     (in_valid),
     .in_data      (in_data),
@@ -189,7 +206,7 @@ module yalu_mbu
 
   group_lookup u_group_lookup (
     .clk              (core_clk),
-    .rst_n            (core_sync_rst_n),
+    .rst_n            (lookup_rst_n),
     .update_valid     (update_valid),
     .update_ready     (update_ready),
     .update           (update),
@@ -217,7 +234,7 @@ module yalu_mbu
     .NUM_LANES (NUM_LANES)
   ) u_expander (
     .clk               (core_clk),
-    .rst_n             (core_sync_rst_n),
+    .rst_n             (expander_rst_n),
     .scan_en           (scan_en),
     .descriptor_valid  (descriptor_valid),
     .descriptor_ready  (descriptor_ready),
@@ -236,7 +253,7 @@ module yalu_mbu
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     lane_fifo u_lane_fifo (
       .clk        (core_clk),
-      .rst_n      (core_sync_rst_n),
+      .rst_n      (lane_rst_n[lane]),
       .scan_en    (scan_en),
       .push       (lane_push[lane]),
       .push_word  (lane_word[lane]),
@@ -256,7 +273,7 @@ module yalu_mbu
     .NUM_LANES (NUM_LANES)
   ) u_crossbar (
     .clk          (core_clk),
-    .rst_n        (core_sync_rst_n),
+    .rst_n        (crossbar_rst_n),
     .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_word    (head_word),
@@ -280,7 +297,7 @@ module yalu_mbu
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     queue_bank u_bank (
       .clk            (core_clk),
-      .rst_n          (core_sync_rst_n),
+      .rst_n          (bank_rst_n[bank]),
       .scan_en        (scan_en),
       .grant_valid    (grant_valid[bank]),
       .grant_word     (grant_word[bank]),
@@ -303,7 +320,7 @@ module yalu_mbu
   // EGRESS
   egress u_egress (
     .clk            (core_clk),
-    .rst_n          (core_sync_rst_n),
+    .rst_n          (egress_rst_n),
     .scan_en        (scan_en),
     .port_enable    (core_rst_async_n),
     .batch_valid    (batch_valid),

@@ -113,6 +113,8 @@ module yalu_mbu_tb;
   longint beat_count;
   longint last_handshake_cycle;
   longint last_beat_cycle;
+  longint output_starts;                        // out_valid low at one edge and high at the next
+  bit out_valid_before;
   longint cut_batches;
   longint core_resets;
   bit expect_closed;
@@ -240,6 +242,7 @@ module yalu_mbu_tb;
       model.reset_core();
       if (batch_open) cut_batches++;
       batch_open = 1'b0;
+      output_starts = 0;
       core_resets++;
     end
   end
@@ -248,6 +251,8 @@ module yalu_mbu_tb;
     if (!core_rst_n && in_ready) fail("in_ready high at a core_clk edge while core_rst_n is asserted");
     if (!core_rst_n && out_valid) fail("out_valid high at a core_clk edge while core_rst_n is asserted");
     if (in_valid && !in_ready) saw_backpressure = 1'b1;
+    if (core_rst_n && out_valid && !out_valid_before) output_starts++;
+    out_valid_before = out_valid;
     if (in_valid && in_ready) take_update();
     if (out_valid && out_ready) begin
       take_beat();
@@ -718,7 +723,7 @@ module yalu_mbu_tb;
     expect_counter(ADDR_UNIT_COUNTERS + 2, model.list_errors, "list errors");
     expect_counter(ADDR_UNIT_COUNTERS + 3, model.batches, "egress batches");
     expect_counter(ADDR_UNIT_COUNTERS + 4, model.beats, "egress beats");
-    expect_counter(ADDR_UNIT_COUNTERS + 5, 0, "egress idle cycles");
+    expect_counter(ADDR_UNIT_COUNTERS + 5, 32'(output_starts), "egress idle cycles");
     stall_total = 0;
     for (int b = 0; b < 8; b++) begin
       logic [15:0] base;
@@ -732,8 +737,8 @@ module yalu_mbu_tb;
       if (stall_rule == STALLS_NONE) check(stalls == 0, $sformatf("bank %0d counted %0d stall cycles", b, stalls));
     end
     if (stall_rule == STALLS_SOME) check(stall_total > 0, "no stall cycles counted although the egress was held off");
-    info($sformatf("counters match: %0d updates, %0d misses, %0d list errors, %0d batches, %0d beats, %0d stall cycles",
-                   model.updates, model.misses, model.list_errors, model.batches, model.beats, stall_total));
+    info($sformatf("counters match: %0d updates, %0d misses, %0d list errors, %0d batches, %0d beats, %0d idle cycles, %0d stall cycles",
+                   model.updates, model.misses, model.list_errors, model.batches, model.beats, output_starts, stall_total));
   endtask
 
   // START
@@ -770,6 +775,7 @@ module yalu_mbu_tb;
     longint window_handshakes;
     longint beats_start;
     longint window_beats;
+    longint starts_start;
     real rate;
 
     set_group_base(15'(rand32()));
@@ -827,6 +833,7 @@ module yalu_mbu_tb;
     window_start = cycle;
     handshakes_start = handshakes;
     beats_start = beat_count;
+    starts_start = output_starts;
     tick(WINDOW_CYCLES);
     window_handshakes = handshakes - handshakes_start;
     window_beats = beat_count - beats_start;
@@ -836,8 +843,9 @@ module yalu_mbu_tb;
 
     $display("FIGURE updates_per_cycle %0.4f", rate);
     $display("FIGURE cycles %0d", WINDOW_CYCLES);
-    info($sformatf("window edges %0d to %0d, %0d handshakes, %0d beats, egress idle counter %0d then %0d",
-                   window_start + 1, window_start + WINDOW_CYCLES, window_handshakes, window_beats, idle_start, idle_end));
+    info($sformatf("window edges %0d to %0d, %0d handshakes, %0d beats, egress idle counter %0d then %0d, %0d restarts of out_valid",
+                   window_start + 1, window_start + WINDOW_CYCLES, window_handshakes, window_beats, idle_start, idle_end,
+                   output_starts - starts_start));
     check(idle_end == idle_start, $sformatf("egress idle counter moved by %0d in the window", idle_end - idle_start));
     check(rate >= 1.0, $sformatf("updates_per_cycle %0.4f is below 1.0", rate));
     check(window_beats >= window_handshakes - 64,
@@ -919,7 +927,7 @@ module yalu_mbu_tb;
 
     drain("burst");
     read_counter(ADDR_UNIT_COUNTERS + 5, idle);
-    check(idle == 0, $sformatf("egress idle counter reads %0d", idle));
+    check(idle == 32'(output_starts), $sformatf("egress idle counter reads %0d after %0d restarts of out_valid", idle, output_starts));
 
     // every slot of every bank with both buffers sealed while the egress is held
     log_batches = 1'b1;
@@ -1123,11 +1131,11 @@ module yalu_mbu_tb;
     set_control(1);
     ready_percent = 100;
 
-    // single group, one append a cycle offered to each endpoint
+    // single group, one append a cycle offered to each endpoint; the output runs below its capacity, so gaps are expected
     groups = '{'h1F0};
     measure_rate(groups, 1'b1, 256, WINDOW, hot_rate, idle_moved);
     $display("FIGURE hot_group_updates_per_cycle %0.4f", hot_rate);
-    check(idle_moved == 0, $sformatf("egress idle counter moved by %0d with one hot group", idle_moved));
+    info($sformatf("egress idle counter moved by %0d with one hot group", idle_moved));
     check(hot_rate >= 0.5, $sformatf("hot group reached %0.4f updates a cycle, below one append every two cycles", hot_rate));
     drain("hot group");
 
@@ -1781,6 +1789,109 @@ module yalu_mbu_tb;
     check_counters(STALLS_SOME);
   endtask
 
+  // RELEASE EDGE PROBE
+  // Held in reset for long enough, the core leaves the shadow-load handshake waiting with
+  // load_req high and no acknowledge. The core acknowledges at the first edge after its
+  // internal reset ends, and the ingress opens one handshake round trip later, so the first
+  // edge that sees in_ready high follows from the release edge and the two clock phases. A
+  // release one edge early or late moves that round trip by a reg_clk period whenever a
+  // reg_clk edge falls between the two core edges, and each probe is placed so that one does.
+  localparam int RELEASE_EDGES = 4;             // core_rst_n rise to the end of the internal reset
+  localparam int PROBE_HOLD_CYCLES = 80;        // stops the shadow-load handshake
+  localparam longint PROBE_GUARD_PS = 10;
+
+  function automatic longint to_ps(real ns);
+    return longint'(ns * 1000.0);
+  endfunction
+
+  // First edge of a clock after a time, or -1 when an edge lies within the guard of that time
+  function automatic longint edge_after(longint time_ps, longint edge_ps, longint period_ps);
+    longint next_ps;
+    next_ps = edge_ps + ((time_ps - edge_ps) / period_ps + 1) * period_ps;
+    if (next_ps - time_ps < PROBE_GUARD_PS || time_ps - (next_ps - period_ps) < PROBE_GUARD_PS) return -1;
+    return next_ps;
+  endfunction
+
+  // Core edge that first sees in_ready high, for core_rst_n raised after the core edge at release_ps
+  function automatic longint ready_edge_ps(longint release_ps, longint core_ps, longint reg_edge_ps, longint reg_ps);
+    longint ack_rise_ps;
+    longint ack_fall_ps;
+    longint edge_ps;
+    ack_rise_ps = release_ps + (RELEASE_EDGES + 1) * core_ps;
+
+    // load_ack through two reg_clk stages, then load_req falls
+    edge_ps = edge_after(ack_rise_ps, reg_edge_ps, reg_ps);
+    if (edge_ps < 0) return -1;
+
+    // load_req through three core_clk stages, then load_ack falls
+    edge_ps = edge_after(edge_ps + 2 * reg_ps, release_ps, core_ps);
+    if (edge_ps < 0) return -1;
+    ack_fall_ps = edge_ps + 3 * core_ps;
+
+    // the low acknowledge through two reg_clk stages, then load_req rises again
+    edge_ps = edge_after(ack_fall_ps, reg_edge_ps, reg_ps);
+    if (edge_ps < 0) return -1;
+
+    // load_req through three core_clk stages, then loaded, ingress_open and the sampling edge
+    edge_ps = edge_after(edge_ps + 2 * reg_ps, release_ps, core_ps);
+    if (edge_ps < 0) return -1;
+    return edge_ps + 5 * core_ps;
+  endfunction
+
+  // The reg_clk edge falls between core edges window and window + 1 after the rise of core_rst_n
+  task automatic probe_release_edge(int window);
+    longint core_ps;
+    longint reg_ps;
+    longint release_ps;
+    longint reg_edge_ps;
+    longint ready_ps;
+    longint between_ps;
+    int expected;
+    int seen;
+
+    core_ps = to_ps(core_low_ns) + to_ps(core_high_ns);
+    reg_ps = to_ps(REG_PERIOD_NS);
+    core_reset_assert();
+    repeat (PROBE_HOLD_CYCLES) @(posedge core_clk);
+
+    // release point
+    ready_ps = -1;
+    while (ready_ps < 0) begin
+      @(posedge core_clk);
+      release_ps = to_ps($realtime) + RESET_CYCLES * core_ps;
+      reg_edge_ps = to_ps(last_reg_edge_ns);
+      between_ps = edge_after(release_ps + window * core_ps, reg_edge_ps, reg_ps);
+      if (between_ps > 0 && between_ps < release_ps + (window + 1) * core_ps - PROBE_GUARD_PS) begin
+        ready_ps = ready_edge_ps(release_ps, core_ps, reg_edge_ps, reg_ps);
+      end
+    end
+    expected = int'((ready_ps - release_ps) / core_ps);
+
+    core_reset_release();
+    check(to_ps($realtime - drive_ns) == release_ps, "core_rst_n rose after another core edge than the probe planned");
+
+    // first edge with in_ready high
+    seen = 1;
+    #(settle_ns - drive_ns);
+    while (!in_ready && seen < expected + PROBE_HOLD_CYCLES) begin
+      @(posedge core_clk);
+      #(settle_ns);
+      seen++;
+    end
+    check(in_ready, $sformatf("in_ready still low %0d core edges after core_rst_n rose, expected high from edge %0d", seen,
+                              expected));
+    info($sformatf("release probe, reg_clk edge after core edge %0d: in_ready first high at core edge %0d after core_rst_n rose, expected %0d",
+                   window, seen, expected));
+    check(seen == expected, $sformatf("in_ready first high at core edge %0d after core_rst_n rose, expected %0d for an internal reset that ends %0d edges after it",
+                                      seen, expected, RELEASE_EDGES));
+  endtask
+
+  // Alternates the reg_clk edge just before and just after the first core edge out of reset
+  task automatic probe_release_edges(int count);
+    for (int probe = 0; probe < count; probe++) probe_release_edge(RELEASE_EDGES + probe % 2);
+    tick(20);
+  endtask
+
   // CORE RESET
   task automatic test_core_reset();
     int pool[$];
@@ -1884,6 +1995,8 @@ module yalu_mbu_tb;
     tick(200);
     drain("after resets at transfers");
     info($sformatf("%0d core resets, %0d batches cut", core_resets, cut_batches));
+
+    probe_release_edges(4);
     check_counters(STALLS_IGNORED);
   endtask
 
@@ -1943,6 +2056,7 @@ module yalu_mbu_tb;
     for (int k = 0; k < missing; k++) send(make_update('h0C3));
     set_control(1);
     drain("register reset");
+    probe_release_edges(2);
     check_counters(STALLS_IGNORED);
   endtask
 
@@ -2056,6 +2170,8 @@ module yalu_mbu_tb;
       info($sformatf("%s resets done", kinds[kind]));
     end
     readback_tables("final readback");
+    set_control(1);
+    probe_release_edges(2);
   endtask
 
   // CONFIGURATION
@@ -2353,10 +2469,22 @@ module yalu_mbu_tb;
     end
   endtask
 
-  task automatic expect_idle_count(string what, longint low, longint held);
-    expect_counter(ADDR_UNIT_COUNTERS + 5, 0, what);
-    info($sformatf("%s: idle counter 0 after %0d cycles with out_valid low and %0d with out_valid held by out_ready", what,
-                   low, held));
+  // The counter must equal the bench's count of out_valid restarts, and have moved by exactly moved when it is given, by at
+  // least at_least in any case
+  task automatic expect_idle_count(string what, longint low, longint held, inout logic [31:0] reading, input int moved = -1,
+                                   input int at_least = 0);
+    logic [31:0] value;
+    read_counter(ADDR_UNIT_COUNTERS + 5, value);
+    check(value == 32'(output_starts),
+          $sformatf("%s: idle counter reads %0d, the bench counted %0d restarts of out_valid", what, value, output_starts));
+    if (moved >= 0) begin
+      check(value - reading == 32'(moved), $sformatf("%s: idle counter moved by %0d, expected %0d", what, value - reading, moved));
+    end
+    check(value - reading >= 32'(at_least),
+          $sformatf("%s: idle counter moved by %0d, expected at least %0d", what, value - reading, at_least));
+    info($sformatf("%s: idle counter %0d (moved by %0d) after %0d cycles with out_valid low and %0d with out_valid held by out_ready",
+                   what, value, value - reading, low, held));
+    reading = value;
   endtask
 
   task automatic test_idle_count();
@@ -2366,6 +2494,7 @@ module yalu_mbu_tb;
     longint low;
     longint held;
     int earlier;
+    logic [31:0] reading;
 
     set_group_base(15'(rand32()));
     set_age_limit(32'h0020);
@@ -2376,6 +2505,7 @@ module yalu_mbu_tb;
     program_list('h073, 'h152, rows);
     set_control(1);
     log_batches = 1'b1;
+    reading = '0;
 
     // no traffic, out_ready high and then low
     low = 0;
@@ -2385,27 +2515,28 @@ module yalu_mbu_tb;
     ready_percent = 0;
     idle_hold(HOLD_CYCLES, low, held);
     check(low == 2 * HOLD_CYCLES, "out_valid rose without traffic");
-    expect_idle_count("no traffic", low, held);
+    expect_idle_count("no traffic", low, held, reading, 0);
 
-    // one batch at a time through an empty output: one aged beat, then a full batch of two beats
+    // a batch that reaches an empty output is counted for one cycle, the pick cycle before its first beat
     low = 0;
     held = 0;
     ready_percent = 100;
     earlier = batch_log.size();
     send(make_update('h071));
     wait_idle_output(32 * age_l + 300, low, held);
+    check(batch_log.size() == earlier + 1 && batch_log[earlier].aged, "expected one aged batch through the empty output");
+    expect_idle_count("one aged batch", low, held, reading, 1);
     for (int k = 0; k < 8; k++) send(make_update('h071));
     wait_idle_output(400, low, held);
-    check(batch_log.size() == earlier + 2 && batch_log[earlier].aged && !batch_log[earlier + 1].aged,
-          "expected one aged and one full batch through the empty output");
-    expect_idle_count("single batches", low, held);
+    check(batch_log.size() == earlier + 2 && !batch_log[earlier + 1].aged, "expected one full batch through the empty output");
+    expect_idle_count("one full batch", low, held, reading, 1);
 
     // full batches of every bank complete together and wait for the output
     low = 0;
     held = 0;
     for (int k = 0; k < 16; k++) send(make_update('h072));
     wait_idle_output(600, low, held);
-    expect_idle_count("sixteen full batches at once", low, held);
+    expect_idle_count("sixteen full batches at once", low, held, reading, -1, 1);
 
     // out_ready held low while complete batches wait in every engine
     low = 0;
@@ -2414,12 +2545,13 @@ module yalu_mbu_tb;
     for (int k = 0; k < 24; k++) send(make_update('h072));
     wait_sent(400);
     tick(100);
+    expect_idle_count("out_ready low, first beat waiting", low, held, reading, 1);
     idle_hold(HOLD_CYCLES, low, held);
     check(held == HOLD_CYCLES, $sformatf("out_valid fell %0d times while out_ready was held low", HOLD_CYCLES - held));
-    expect_idle_count("out_ready held low", low, held);
+    expect_idle_count("out_ready held low", low, held, reading, 0);
     ready_percent = 100;
     wait_idle_output(2000, low, held);
-    expect_idle_count("out_ready held low, then drained", low, held);
+    expect_idle_count("out_ready held low, then drained", low, held, reading);
 
     // random out_ready under traffic to every bank row
     low = 0;
@@ -2429,7 +2561,7 @@ module yalu_mbu_tb;
     wait_idle_output(20000, low, held);
     ready_percent = 100;
     wait_idle_output(32 * age_l + 300, low, held);
-    expect_idle_count("random out_ready", low, held);
+    expect_idle_count("random out_ready", low, held, reading, -1, 1);
 
     // core reset while complete batches wait behind a held output
     ready_percent = 0;
@@ -2442,8 +2574,12 @@ module yalu_mbu_tb;
     ready_percent = 100;
     low = 0;
     held = 0;
+    reading = '0;
     idle_hold(HOLD_CYCLES, low, held);
-    expect_idle_count("core reset with batches waiting", low, held);
+    expect_idle_count("core reset with batches waiting", low, held, reading, 0);
+    send(make_update('h071));
+    wait_idle_output(32 * age_l + 300, low, held);
+    expect_idle_count("one aged batch after the core reset", low, held, reading, 1);
     check_counters(STALLS_IGNORED);
   endtask
 
@@ -2492,6 +2628,8 @@ module yalu_mbu_tb;
     beat_count = 0;
     last_handshake_cycle = -1;
     last_beat_cycle = -1;
+    output_starts = 0;
+    out_valid_before = 1'b0;
     cut_batches = 0;
     core_resets = 0;
     expect_closed = 1'b0;
