@@ -30,6 +30,11 @@ set gate_cluster_extent 40
 # placement).
 set gate_buffers_per_feed 6
 
+# Buffers in front of each reset synchronizer's asynchronous clears, for their removal
+# check in shift mode: about 60 ps at FF and 110 at SS
+set reset_delay_buffer BUFx2_ASAP7_75t_R
+set reset_delay_count 6
+
 # A tree buffer whose loads see more slew than this at SS, in ps, gets the root's buffer:
 # 70 ps at SS is about 55 ps at TT, under the 60 ps limit there
 set tree_slew_limit 70
@@ -80,9 +85,8 @@ set eco_hold_margin 8
 set detail_route_retries 3
 
 # FINISH
-# The platform's filler and decap cells. They go in before detailed routing, because
-# decap added after it can break spacing to the wires. Each flavour's implant needs
-# fillers of its own beside it, so every flavour's set is placed.
+# The platform's filler and decap cells, placed after detailed routing. Each flavour's
+# implant needs fillers of its own beside it, so every flavour's set is placed.
 set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set rcx_rules $platform_dir/rcx_patterns.rules
 set extraction_corners {SS TT FF}

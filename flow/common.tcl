@@ -189,8 +189,24 @@ proc clock_arrival_summary {} {
 # R14 the scan_en tree kept 1.1 ns of slew at its far pins through every stage. The two
 # are set free for the repair and held again after it.
 proc repair_design_all {} {
+  global repair_slew_margin repair_cap_margin
   set held [get_ports -quiet {scan_en scan_mode}]
   unset_case_analysis $held
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   set_case_analysis 0 $held
 }
+
+# ECO MARGIN
+# Paths through each bank's seal compare must meet the period less eco_seal_margin in the
+# flow's repairs. The small-batch ECO puts a select behind the compare, and the margin
+# keeps its delay off the base's slack. Sign-off reads the constraints without it.
+proc constrain_eco_margin {} {
+  global eco_seal_nets eco_seal_margin
+  set nets [get_nets -quiet $eco_seal_nets]
+  if {[llength $nets] != 8} {
+    error "ECO margin: [llength $nets] seal compare nets match $eco_seal_nets, 8 expected"
+  }
+  set period [get_property [get_clocks core_clk] period]
+  set_max_delay [expr {$period - $eco_seal_margin}] -through $nets
+}
+

@@ -44,6 +44,13 @@ set core_margin 2.16
 set keepout_fraction 0.10
 set keepout_gap 2.16
 
+# The keep-out then gives up a routing channel along the east macro column, with no
+# rows in it. Read and drain wires of the upper bank rows come down to egress there.
+# With the keep-out 2.3 um from the macros that slot overflowed at global route in
+# every run since R14, and 8.8 um cleared it (R17's tree database: 18 congested edges
+# at the slot's mouth, none with the channel).
+set keepout_channel 8.64
+
 # FLOORPLAN: MACROS
 # Macro origins are kept on a grid that holds the site (0.054), the rows (0.27) and
 # the M4 and M5 tracks (0.048), so every macro pin lands on an M4 track.
@@ -182,7 +189,20 @@ set place_setup_margin 0
 set place_repair_tns 0
 set place_repair_passes 200
 
-# Nets with more sinks than this are split before placement, 32 sinks a buffer
+# The seal compares' nets, kept by synthesis, and the setup margin that paths through them
+# keep for the small-batch ECO's select (one AO22 at SS with its wire)
+set eco_seal_nets {g_bank*.u_bank.seal_full}
+set eco_seal_margin 30
+
+# Nets with more sinks than this are split before placement, 16 sinks a buffer. With 32
+# sinks, the BUFx4 leaves of the egress output selects spanned 61 um (median, half-perimeter) and
+# read up to 467 ps of slew once extracted, where the global-route estimate that
+# repair_design saw held all but 14 pins under the 320 ps limit (R17).
 set split_threshold 256
-set split_size 32
+set split_size 16
 set split_buffer BUFx4_ASAP7_75t_L
+
+# Slew and capacitance repair aims this many percent under the libraries' limits, for the
+# extracted wires' excess over the estimates
+set repair_slew_margin 20
+set repair_cap_margin 20

@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 puts "CTS [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 read_sdc $func_sdc
+constrain_eco_margin
 
 # CLOCK GATE CLONES
 # A gate of many registers gets a tree of its own below it, so it is clocked that tree's
@@ -321,6 +322,7 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $func_sdc
+constrain_eco_margin
 
 # CLOCK PORTS
 # The constraints drive each input port from BUFx4, and the core_clk port net runs to the
@@ -434,7 +436,27 @@ foreach pass {swap twin} {
 }
 puts "CTS [llength $upsized] tree buffers swapped for $cts_root_buffer: $upsized"
 puts "CTS [llength $twinned] tree buffers twinned: $twinned"
+
+# RESET RELEASE IN SHIFT
+# With scan_mode high the tester's reset edge, timed at the registers' mean clock
+# arrival, reaches the synchronizers' asynchronous clears through the port buffer alone,
+# and their removal check missed by up to 40 ps at FF (R17). A chain of buffers in front
+# of the clear pins delays the release. The functional bound on the reset path is one
+# period, so the chain costs nothing there.
+foreach domain {core reg} {
+  set pins [get_pins u_${domain}_reset.u_stage_*/RESETN]
+  if {[llength $pins] != 2} {
+    error "CTS [llength $pins] asynchronous clear pins found in u_${domain}_reset, 2 expected"
+  }
+  for {set index 0} {$index < $reset_delay_count} {incr index} {
+    insert_buffer -buffer_cell $reset_delay_buffer -load_pins $pins \
+      -buffer_name reset_delay_${domain}_$index -net_name reset_delay_${domain}_$index
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 source $func_sdc
+constrain_eco_margin
 
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

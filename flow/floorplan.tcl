@@ -98,6 +98,8 @@ while 1 {
   set keepout_left [snap [expr {$column(egress) + $keepout_gap}] $macro_step_x]
   set keepout_width [expr {$die_width - $keepout_left}]
   set keepout_height [snap [expr {$keepout_fraction * $die_width * $die_height / $keepout_width}] $macro_step_y]
+  set keepout_left [snap [expr {$column(egress) + $keepout_channel}] $macro_step_x]
+  set keepout_width [expr {$die_width - $keepout_left}]
   set keepout_core_area [expr {($keepout_width - $core_margin) * ($keepout_height - $core_margin)}]
   set utilization [expr {$planned_area / ($core_width * $core_height - $keepout_core_area)}]
   if {$outline_frozen || $utilization <= $target_utilization} {
@@ -199,8 +201,9 @@ foreach layer [[$db getTech] getLayers] {
 }
 
 # ROWS
-# Rows under the keep-out are shortened to end before it. The rows are then cut around
-# the macros, and rows too short to hold a tap at each end are dropped.
+# Rows beside the keep-out end at the east macro column, which leaves the routing
+# channel without rows. The rows are then cut around the macros, and rows too short to
+# hold a tap at each end are dropped.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] < [lindex $keepout_box 1]} {
@@ -211,7 +214,7 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set origin_x [$box xMin]
   set origin_y [$box yMin]
-  set end_x [expr {[lindex $keepout_box 0] - round($row_halo * $dbu)}]
+  set end_x [expr {round($column(egress) * $dbu)}]
   set sites [expr {($end_x - $origin_x) / [$site getWidth]}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]

@@ -6,6 +6,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $func_sdc
+constrain_eco_margin
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {

@@ -12,6 +12,7 @@ if {$step ni {global detail}} {
 read_db $build_dir/[expr {$step eq "global" ? "4_pdn.odb" : "5_1_gplace.odb"}]
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 read_sdc $func_sdc
+constrain_eco_margin
 set block [ord::get_db_block]
 set_placement_padding -global -left $place_pad -right $place_pad
 

@@ -25,6 +25,9 @@ set block [ord::get_db_block]
 # that, and its guides serve the routes that repair changes.
 set ::clock_tree_built 1
 source [expr {$step eq "func" ? $func_sdc : $shift_sdc}]
+if {$step eq "func"} {
+  constrain_eco_margin
+}
 
 # With scan_en held at 1 the timer passes only the falling edge through the clock gates
 # (their conditional arc), which would leave every gated register out of the shift
