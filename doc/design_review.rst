@@ -299,3 +299,113 @@ only faults shown with a failing case (C1 to C6).
        gets its own budget.
      - ``make check-clock``
      - fixed in the check and the specification
+
+Release 1.0 findings
+--------------------
+
+Release 1.0 (run R17) shipped with neither revision signed off. Reading its reports and
+layout gave eleven findings, each with the run or test that settles it (D1 to D11). The R18
+runs were made on R17's own databases, and R19 is the base built with the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 24 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - Clone nets ran 33,800 of their 44,000 um on M2 and M3 although the clock layers are
+       M4 to M7, and the gated registers were thought to arrive late as a whole.
+     - high
+     - None to the layers: the global router gives the clock range to the tree's inner nets
+       only, and the routed arrival is 5.5 to 9.9 ps earlier than planned in every sink
+       class. The skew is a tail of 430 sinks up to 51.9 ps late behind detoured clone and
+       feed nets where lane logic spilled into the band and bank 4's channel (D6).
+     - R18's arrival table (placement, global route and extraction, by sink class);
+       ``make check-clock``
+     - open: the tail follows D6
+   * - D2
+     - 793 pins over the 320 ps slew limit at SS on the leaves of 32-sink splits of the
+       egress output selects (half-perimeter 61 um at the median), which global-route
+       repair read under the limit.
+     - high
+     - Splits of 16 sinks, and slew and capacitance repair 20% under the limits at every
+       repair.
+     - sign-off's electrical check on R19
+     - R19
+   * - D3
+     - The timing ECO stage is off, so hold misses left by routing (441 endpoints at FF in
+       R17) are never repaired.
+     - high
+     - Route the timing ECO's changes as the ECO revision does (every signal net's wires
+       off, guides kept), with repair in both modes.
+     - a routed run with the stage on
+     - open: not run; the stage adds about an hour after the route
+   * - D4
+     - R17's worst setup paths start at the core reset's one retiming flop, whose net
+       crosses the die through ten buffers to the egress clock gates.
+     - high
+     - 22 copies of the second retiming flop, one for each unit, lane FIFO and bank, with
+       the latency unchanged.
+     - test=core_reset, test=reg_reset, test=reset_xfer check the release edge exactly and
+       fail on a latency one edge early or late; R19's setup paths
+     - bench passes; layout in R19
+   * - D5
+     - ``core_rst_n`` misses removal in shift at the synchronizer's asynchronous clears by
+       up to 39.5 ps at FF, ``reg_rst_n`` by 4.1 ps.
+     - medium
+     - Six BUFx2 before the clear pins of each synchronizer, put in by the tree stage.
+     - sign-off's shift timing on R19
+     - R19
+   * - D6
+     - Banks 3, 4 and 5 have 2 to 4% of their cells in their own channels, and 13% of the
+       lane FIFO cells lie in the lane column.
+     - high
+     - Fences for global placement were tried four ways (R18). The placer counts the
+       keep-out's blockage into every region, a bank's channel alone is 75% full, and with
+       wider fences the unfenced cells did not converge.
+     - R18's zone shares
+     - open
+   * - D7
+     - The 2.3 um slot between the east macro column and the keep-out overflowed at global
+       route in every run since R14.
+     - medium
+     - An 8.6 um routing channel without rows along the east macro column.
+     - R18: 18 congested edges, none with the channel; R19's global route
+     - R19
+   * - D8
+     - The ECO's seal term cost 60 ps on the banks' seal compare, and the patch joined
+       ``reg_wdata[1]`` itself, not its port buffer's output.
+     - high
+     - The patch reads and drives ports through their buffers; the mode bit selects between
+       two finished compares in the last gate; paths through the base's ``seal_full``
+       keep 30 ps in the flow's repairs.
+     - ``make check-eco-patch`` and its failing case; an ECO revision on R19
+     - port fixed and checked; the ECO revision is not rebuilt yet
+   * - D9
+     - test=small_rate reaches 0.9118 updates a cycle and had no analysis.
+     - medium
+     - Analysed: each engine buffer turns over in 8.79 cycles, and two buffers then give
+       0.910 beats a cycle. Bank-side read changes reached 0.9981 in scratch runs, never
+       1.0, and are not in the RTL (specification, section ECO revision).
+     - test=small_rate
+     - open: listed miss
+   * - D10
+     - The egress idle counter counted a condition that cannot arise, so a counter stuck at
+       0 read the same as a working one.
+     - medium
+     - It counts output restarts while a chosen batch waits, and the bench counts the same
+       at the port.
+     - test=idle_count, which fails on a counter stuck at 0
+     - fixed; test=workload now moves it by 10 and stays in as a listed miss
+   * - D11
+     - Detailed routing peaked at 37.4 GB and R17's runs swapped into a swap file made by
+       hand.
+     - medium
+     - The swap file is gone. Fill and decap go in after the detailed route.
+     - R18: 33.1 GB over the first two passes; R19's full route
+     - R19

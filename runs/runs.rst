@@ -170,3 +170,12 @@ routing.
      - 5 congestion markers at global route, at the keep-out corner; 0 router violations on both
      - none in the judged rules, on both
      - 39,043 with macros (base), 39,051 (ECO)
+   * - R18 reading release 1.0: clock arrivals, keep-out slot, fences, router memory
+     - f58f91a's databases (R17); flow changes in 8412d38
+     - global route (keep-out trials), global placement (fences), first two detailed-route passes (memory)
+     - not judged
+     - not judged
+     - not run
+     - 18 congested edges at the slot, none with an 8.8 um channel
+     - 7,315 router violations after two passes, as R17
+     - R17's
