@@ -527,6 +527,17 @@ synchronous reset (R4), and ``scan_en`` drives the test enable. We gate these gr
 
 Counters and control state are not gated.
 
+A gate that opens more often than it must changes power, not function, wherever every
+flop behind it also has a load condition of its own. The slot-state gates are such a case.
+A group's gate opens on a grant to one of its slots, and every load of a slot's state
+already needs a condition on that slot. Sign-off's control mutant that holds the group
+compare of ``group_enable`` at 1 therefore survives every bench run. Run in lockstep with
+the real RTL through the fourteen bench runs (test=workload up to its failing check),
+with the gate opening on 9,593 more edges in test=workload alone, it gave no difference at
+any port and none in any bank's slot state. That lockstep run was a scratch build, not a
+project check.
+No port-level test can catch it, and sign-off's own proof of it did not finish.
+
 Clock tree
 ----------
 

@@ -27,7 +27,13 @@ if {[catch {global_route -congestion_report_file $congestion_file {*}$congestion
 # Long nets read far slower with the routed layers than with the placement estimate (a
 # 370 ps stage on the synchronous reset tree in R14), so slew and timing are repaired
 # again here, each followed by a legalization and an incremental route of what moved.
+# Here every repeater that repair_design adds sends its nets back through the global
+# router, so the slew and capacitance margins, which call for thousands of repeaters,
+# held the repair for over 15 minutes before its first report (R19). The margins act at
+# the tree stage, on placement parasitics, and this repair aims at the limits themselves.
 estimate_parasitics -global_routing
+set repair_slew_margin 0
+set repair_cap_margin 0
 repair_design_all
 global_route -start_incremental
 detailed_placement
