@@ -327,7 +327,8 @@ runs were made on R17's own databases, and R19 is the base built with the fixes.
        feed nets where lane logic spilled into the band and bank 4's channel (D6).
      - R18's arrival table (placement, global route and extraction, by sink class);
        ``make check-clock``
-     - open: the tail follows D6
+     - open: the tail follows D6; R19 reads 158.5 ps of skew at SS, lane FIFO registers
+       late again
    * - D2
      - 793 pins over the 320 ps slew limit at SS on the leaves of 32-sink splits of the
        egress output selects (half-perimeter 61 um at the median), which global-route
@@ -336,7 +337,7 @@ runs were made on R17's own databases, and R19 is the base built with the fixes.
      - Splits of 16 sinks, and slew and capacitance repair 20% under the limits at every
        repair.
      - sign-off's electrical check on R19
-     - R19
+     - R19: the flow's final report counts 108 slew pins over at SS (R17: 792)
    * - D3
      - The timing ECO stage is off, so hold misses left by routing (441 endpoints at FF in
        R17) are never repaired.
@@ -353,14 +354,16 @@ runs were made on R17's own databases, and R19 is the base built with the fixes.
        the latency unchanged.
      - test=core_reset, test=reg_reset, test=reset_xfer check the release edge exactly and
        fail on a latency one edge early or late; R19's setup paths
-     - bench passes; layout in R19
+     - open: R19's worst setup path (-57.1 ps at SS) runs from egress's own copy through a
+       chain of wire buffers to an engine's clock gate, since one copy still drives the
+       6,300 flops and 64 gates of egress, spread over bank 3's and 5's channels
    * - D5
      - ``core_rst_n`` misses removal in shift at the synchronizer's asynchronous clears by
        up to 39.5 ps at FF, ``reg_rst_n`` by 4.1 ps.
      - medium
      - Six BUFx2 before the clear pins of each synchronizer, put in by the tree stage.
      - sign-off's shift timing on R19
-     - R19
+     - fixed: R19 meets removal at +92.4 ps SS, +47.4 ps TT, +19.8 ps FF
    * - D6
      - Banks 3, 4 and 5 have 2 to 4% of their cells in their own channels, and 13% of the
        lane FIFO cells lie in the lane column.
@@ -376,7 +379,8 @@ runs were made on R17's own databases, and R19 is the base built with the fixes.
      - medium
      - An 8.6 um routing channel without rows along the east macro column.
      - R18: 18 congested edges, none with the channel; R19's global route
-     - R19
+     - fixed at the keep-out: R19 has none there; it has 8 edges over bank 1's west queue
+       macro at y = 34.8 um instead
    * - D8
      - The ECO's seal term cost 60 ps on the banks' seal compare, and the patch joined
        ``reg_wdata[1]`` itself, not its port buffer's output.
@@ -408,4 +412,5 @@ runs were made on R17's own databases, and R19 is the base built with the fixes.
      - medium
      - The swap file is gone. Fill and decap go in after the detailed route.
      - R18: 33.1 GB over the first two passes; R19's full route
-     - R19
+     - R19: 35,514 MiB at the peak on 14 threads and 45.2 min, 0 violations (R17: 37,429
+       MiB, 50.8 min)

@@ -185,8 +185,9 @@ Keep-out
 --------
 
 The north-east corner holds a keep-out for the chip's eFuse bank, which carries the SRAM
-repair data. It is 64.4 um wide and 131.8 um high (9.9% of the outline), against the north
-and east edges.
+repair data. It is 57.9 um wide and 131.8 um high (8.9% of the outline), against the north
+and east edges, from run R19 on. Release 1.0 (R17) had it 64.4 um wide (9.9%). The 8.6 um
+strip between it and the block's east macro column is the block's own routing channel.
 
 - Inside the block it has placement and routing blockages on every layer, power included.
   The block places no cell, wire or strap there.

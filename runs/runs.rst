@@ -179,3 +179,12 @@ routing.
      - 18 congested edges at the slot, none with an 8.8 um channel
      - 7,315 router violations after two passes, as R17
      - R17's
+   * - R19 base with the release 1.1 RTL and flow
+     - ab1b145 (RTL c497ead)
+     - GDS, views, ``signoff run --record``, project checks
+     - -57.1 (SS, extracted)
+     - -6.08
+     - SS -46.4, TT -62.9, FF -73.6 (355 endpoints at FF); removal met
+     - 8 edges at global route, over bank 1's west queue macro; 0 router violations
+     - none in the judged rules
+     - 39,379 with macros

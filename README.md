@@ -15,7 +15,7 @@ ECO on the base's routed database. `doc/integration.rst` says which to take.
 
 ![ECO revision of run R17 (release 1.0), routed: macros labelled, cells coloured by unit, the ECO's 64 cells ringed in white, keep-out hatched](runs/img/r17_eco.png)
 
-## Status: release 1.0, not signed off
+## Status: release 1.0, not signed off; release 1.1 not made
 
 **Release 1.0 is run R17 (record `runs/r17_release.rst`), made from commit f58f91a.
 Neither revision is signed off:** closure ended after three recorded attempts (R13, R14,
@@ -42,6 +42,31 @@ The base revision's best closure attempt remains R15 (setup -30.2 ps,
 R17 -48.1 ps): until commit 291e6cc synthesis wrote netlists that differ in names only
 from run to run, so each build started from another netlist. The ECO revision exists on R16's and R17's bases; R17's databases
 are the released ones.
+
+### Toward release 1.1 (runs R18 and R19, not a release)
+
+The RTL was frozen again at commit c497ead, and the flow changed in commits 8412d38 and
+ab1b145, each change on a cause read from release 1.0 (`doc/design_review.rst`, findings D1
+to D11). R18 tested those causes on R17's own databases (`runs/r18_reading.rst`). R19
+built the base revision from an empty `build/flow` at commit ab1b145 through its GDS and
+views, then ran `signoff run --record` and every project check on it
+(`runs/r19_base.rst`). The ECO revision was not built on R19 and `make signoff` was not
+run, so no revision of release 1.1 exists. **The design is not signed off.**
+
+| | R17 base (release 1.0) | R19 base |
+|---|---|---|
+| setup at SS (sign-off) | -48.1 ps, 276 endpoints, -3.52 ns | -57.1 ps, 448 endpoints, -6.08 ns: egress's own reset copy to an engine's clock gate |
+| hold (sign-off) | SS -28.1, TT -31.3, FF -39.3 ps (441 at FF) | SS -46.4, TT -62.9, FF -73.6 ps (355 at FF), at lane FIFO scan inputs |
+| removal in shift | `core_rst_n` -28.1 to -39.5 ps | met: +92.4 ps SS, +47.4 TT, +19.8 FF |
+| signal slew over 320 ps at SS | 792 pins, up to 467 ps | 108 pins, up to 373 ps; one capacitance pin over |
+| core_clk skew at SS (`make check-clock`) | 112.3 ps | 158.5 ps, lane FIFO registers late and the group table's SRAM early |
+| clock pins over 60 ps at TT (`make check-clock`) | 97, worst 115.3 ps | 73, worst 174.7 ps at a lane FIFO clone |
+| global-route overflow | 5 edges, at the keep-out's slot | 8 edges, over bank 1's west queue macro; none at the keep-out |
+| detailed route | 0 violations, 50.8 min, 37,429 MiB | 0 violations, 45.2 min, 35,514 MiB (14 threads) |
+| cells | 124,770 synthesized, 133,087 routed | 126,217 synthesized, 136,557 routed |
+| keep-out, starting utilization | 64.4 x 131.8 um (9.9%), 47.79% | 57.9 x 131.8 um (8.9%), 47.32% |
+| sign-off verdict | see above | `signoff run --record` at commit ab1b145: SIGNOFF FAIL, 18 checks pass (DRC, LVS, routing, equiv, crossings among them); gatesim, power, ir and goals fail because test=workload fails (their pending rows came after the run); bench, coverage, mutants, slack, clocks and electrical open |
+| project checks, each with its failing cases | 11 of 12 pass (check-clock fails) | 13 of 14 pass, the ECO patch script's cases among them; check-clock fails (skew, SRAM offset, clock slew) |
 
 ## Targets and measured results
 
@@ -71,6 +96,15 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 
 ## What was run, and what was not
 
+- Run toward release 1.1: R18's short runs on R17's databases (global routes with the
+  keep-out moved, four fenced global placements, the router's first two passes without
+  fill, clock arrivals read three ways); R19, the base from an empty `build/flow` at commit
+  ab1b145 through `make synth` to `make views`, `signoff run --record` and every project
+  check with its failing cases; a hold repair trial on R19's global route. R19's global
+  route stage was stopped once after 16 minutes in its slew repair and run again without
+  the repair margins there (commit ab1b145). Not run toward 1.1: the ECO revision, `make
+  signoff`, any `--release` run, the timing ECO stage.
+
 - Run in R17, inside one `make signoff` at commit f58f91a: every base stage from synthesis
   to the views; the ECO stage to its GDS and views; `signoff run` in full on both; the
   twelve project checks with their failing cases on both. Beside it, in the same folder:
@@ -91,6 +125,16 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 
 ## What is open
 
+- On R19, the first base toward release 1.1: setup misses by 57.1 ps at SS on the path from
+  egress's one reset copy to an engine's clock gate, so egress needs a copy for each
+  engine; hold misses by up to 73.6 ps at FF at lane FIFO scan inputs, which no stage
+  after the tree repairs (the timing ECO stage is off, and a repair at global route took
+  50 buffers and 29 minutes in a trial); core_clk skew is 158.5 ps at SS, from clone nets
+  detoured where the lane FIFO logic spills out of the lane column, which fences for global
+  placement did not cure (R18). test=workload fails on the redefined idle counter, and
+  sign-off's bench, coverage, mutants, gatesim, power, IR and goals stop on it. Each item
+  and its finding is in `doc/design_review.rst` (D1 to D11) and `signoff/pending`.
+
 - Setup, hold and removal (`slack`, both revisions): the base misses setup by 48.1 ps at
   SS in R17 (R15, the best closure attempt: 30.2 ps) and hold by up to 39.3 ps at FF, and
   `core_rst_n` removal in shift by up to 39.5 ps; the ECO revision reads -108.1 ps at SS,
@@ -103,28 +147,39 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
   clock pins over 60 ps at TT on R17's base, worst 115.3 ps; core_clk skew 112.3 ps at SS against 80 ps (R17 `make check-clock`, base), 113.1 ps on the ECO revision.
 - Signal slew (`electrical`, both revisions): 792 pins over 320 ps at SS on R17's base, up
   to 467 ps, on the egress unit's split high-fanout nets (BUFx4 driving 32 sinks).
-- The ECO patch joins the new `CONTROL` bit's logic to the port `reg_wdata[1]` itself
-  rather than to the net behind the base's port buffer, so sign-off's port_buffers item
-  fails on the ECO revision (R17); the patch script (`flow/eco_patch.py`) has to take a
-  port's buffered net.
+- The ECO patch of R17 joins the new `CONTROL` bit's logic to the port `reg_wdata[1]`
+  itself rather than to the net behind the base's port buffer, so sign-off's port_buffers
+  item fails on R17's ECO revision. The patch script reads and drives ports through their
+  buffers since commit eb2a724 (`make check-eco-patch` and its failing case), but the ECO
+  revision has not been built again since.
 - Small batches (`coverage` and `mutants` of the ECO revision): with the bit set the
   sustained workload reaches 0.9118 updates a cycle (test=small_rate fails, a listed
   miss), and sign-off's coverage and mutant runs stop on that run.
 - The ECO stage routes the whole block again rather than only the patch's nets: three
   ways of an incremental route failed (specification, section ECO stage).
 - Detailed routing peaked at 37,429 MiB on R17's base and 37,405 MiB in its ECO stage
-  (36 GB target), so a route and a sign-off run together exceed the machine's memory.
+  (36 GB target). With fill and decap placed after the route, R19's base peaked at 35,514
+  MiB on 14 threads; the ECO stage still routes with the fill in place. A route and a
+  sign-off run together exceed the machine's memory, and the machine has no swap file.
 - Synthesis wrote netlists that differ in names only from run to run until commit 291e6cc
   (splitnets' wire order); R17 was built before it, so a rebuild at f58f91a does not
   repeat R17's layout. From 291e6cc on, two syntheses of the same inputs are byte-equal.
-- The egress idle counter reads 0 in every case in the frozen RTL, so a counter stuck at
-  0 cannot be told apart (a listed miss, `doc/interface.rst`).
+- The egress idle counter of release 1.0 read 0 in every case, so a counter stuck at 0
+  could not be told apart. Since commit c497ead it counts output restarts while a chosen
+  batch waits (`doc/interface.rst`), test=idle_count fails on a counter stuck at 0, and
+  test=workload, which needs the counter to stay still over its window, fails as a listed
+  miss: the counter moves by 10 in 16,384 cycles, with updates_per_cycle still 1.0000. The
+  base's sign-off bench, coverage and mutants are open on it (`signoff/pending`).
 
 ## RTL freeze
 
-The RTL is frozen at commit a62c733. From there on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The outline is fixed by its core
-height in `flow/config.tcl`, and CI runs coverage.
+The RTL was first frozen at commit a62c733, and again at commit c497ead for release 1.1
+after three changes, each named with its reason in that commit: one retimed copy of the
+core's internal reset for each unit, lane FIFO and bank; the egress idle counter redefined
+to count output restarts while a chosen batch waits; and each bank's seal compare mapped
+as a module of its own, so that its net carries the ECO margin. From there on an RTL
+change needs a reason from a report, a review or a failing test, named in its commit. The
+outline is fixed by its core height in `flow/config.tcl`, and CI runs coverage.
 
 ## Use
 
@@ -135,12 +190,12 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement, `signoff run --early` on the placed database, the floorplan and scan check and its failing cases |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement, `signoff run --early` on the placed database, the floorplan and scan check and its failing cases, and the ECO patch script's cases with the one that must fail |
 | `make sim` | the fourteen bench runs in Verilator, as signoff runs them |
 | `make xcheck`, `make xcheck-bad` | four-state power-up run in Icarus, and the same on a spoiled copy that must fail |
 | `make model` | the Murphi models of the queue bank (outside CI) |
 | `make synth floorplan scan pdn place` | the flow stages to placement, each with its checkpoint in `build/flow/` |
-| `make cts groute route finish gds views` | clock trees, global routing with repair, fill and detailed routing, extraction and final timing, GDS, and the base revision's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) in `build/flow/views/` |
+| `make cts groute route finish gds views` | clock trees, global routing with repair, detailed routing and fill, extraction and final timing, GDS, and the base revision's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) in `build/flow/views/` |
 | `make timing-eco`, `TIMING_ECO=1` | setup and hold repair on the routed database (once per mode) between the route and `finish`; off by default, since its route did not converge on R15 |
 | `make signoff` | both revisions: every base stage to its views, then the ECO revision on the base's final database to its views; `signoff run` in full on each (side by side), then every project check on each; it fails unless both verdicts are SIGNOFF PASS and every check passes, and `build/signoff/summary.txt` lists each result |
 | `make check-scan`, `check-channels`, `check-vt`, `check-clock` and their `-bad` targets | scan shift simulation of every chain with the off-chain flop query, channel usage from global routing, SLVT share, clock insertion delay, skew and slew of every sink in each mode and corner; each with its failing cases |
@@ -148,12 +203,15 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make eco-src`, `eco-sim`, `eco-function` | the ECO revision: the patched RTL, model and bench under `build/eco/src`, its bench runs, and `signoff run --only lock,design,bench,coverage,mutants` on `signoff/yalu_mbu-eco.toml` |
 | `make eco-layout`, `eco-views`, `eco-picture` | the ECO stage on the base's final database (`ECO_BASE_DIR`, default `build/flow`): synthesis of the patched RTL, the patch against the base netlist, its cells placed and sized among the locked base cells, the block routed again from its global route, extraction, GDS; then its views in `build/eco/flow/views/` and its layout picture with the new cells ringed |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and its failing cases |
+| `make check-eco-patch`, `make check-eco-patch-bad` | the ECO patch script on three small cases (a port read, a port driven, a register renamed by synthesis), and a spoiled patch that joins a cell to the bare port `reg_wdata[1]`, which the check must fail |
 
 A base stage is redone when the content of its inputs changes; the ECO stage's steps follow
 their inputs' dates. `NUM_THREADS` (default 8) and `ROUTE_THREADS` (default 14, for the
-detailed routes) are fixed for repeatable runs. Detailed routing peaked at 36,208 MiB in
-R14 on 12 threads and 37,202 MiB in R15 on 14 (47.8 GB in R13, before the rail cuts were
-thinned), so it fits the 48 GB machine with little to spare and should run alone.
+detailed routes) are fixed for repeatable runs. Detailed routing peaked at 35,514 MiB in
+R19 on 14 threads, with the fill placed after it (37,429 MiB in R17 with the fill in
+place, 47.8 GB in R13 before the rail cuts were thinned), so it fits the 48 GB machine with
+little to spare and runs alone: `make signoff` runs its stages one after the other and only
+its two sign-off runs side by side.
 A `make signoff` from an empty `build/` took 4 h 53 min in R17 (base to views 2 h 21 min,
 ECO stage 1 h 14 min, the two sign-off runs 40 min, the project checks 38 min).
 `build/` may be a link to a cache folder.
