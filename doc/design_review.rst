@@ -350,8 +350,8 @@ runs were made on R17's own databases, and R19 is the base built with the fixes.
      - R17's worst setup paths start at the core reset's one retiming flop, whose net
        crosses the die through ten buffers to the egress clock gates.
      - high
-     - 22 copies of the second retiming flop, one for each unit, lane FIFO and bank, with
-       the latency unchanged.
+     - Copies of the second retiming flop, one for each unit, lane FIFO and bank (22, R19),
+       then one more for each egress engine (26), with the latency unchanged.
      - test=core_reset, test=reg_reset, test=reset_xfer check the release edge exactly and
        fail on a latency one edge early or late; R19's setup paths
      - open: R19's worst setup path (-57.1 ps at SS) runs from egress's own copy through a

@@ -419,9 +419,10 @@ Copy   Loads
 2      group lookup
 3      expander
 4      crossbar
-5      egress
+5      egress output stage and counters
 6-13   lane FIFOs 0 to 7, one copy each
 14-21  queue banks 0 to 7, one copy each
+22-25  egress engines 0 to 3, one copy each
 =====  ========================================
 
 All copies switch at the same edge, and in both domains the internal reset ends four edges

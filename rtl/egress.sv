@@ -4,6 +4,7 @@ module egress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic [NUM_ENGINES-1:0] engine_rst_n,
   input  logic scan_en,
   input  logic port_enable,
 
@@ -47,7 +48,7 @@ module egress
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     egress_engine u_engine (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (engine_rst_n[engine]),
       .scan_en        (scan_en),
       .batch_valid    (batch_valid[2*engine +: 2]),
       .batch_slot     (batch_slot[2*engine +: 2]),

@@ -40,9 +40,9 @@ module yalu_mbu
 );
 
   // RESETS
-  // The core's internal reset has one retimed copy for each unit, lane FIFO and bank
+  // The core's internal reset has one retimed copy for each unit, lane FIFO, bank and egress engine
   localparam int CORE_UNIT_RESETS = 6;
-  localparam int CORE_RESETS = CORE_UNIT_RESETS + NUM_LANES + NUM_BANKS;
+  localparam int CORE_RESETS = CORE_UNIT_RESETS + NUM_LANES + NUM_BANKS + NUM_ENGINES;
 
   logic core_rst_async_n;
   logic [CORE_RESETS-1:0] core_sync_rst_n;
@@ -54,6 +54,7 @@ module yalu_mbu
   logic egress_rst_n;
   logic [NUM_LANES-1:0] lane_rst_n;
   logic [NUM_BANKS-1:0] bank_rst_n;
+  logic [NUM_ENGINES-1:0] engine_rst_n;
   logic reg_rst_async_n;
   logic reg_sync_rst_n;
 
@@ -67,7 +68,7 @@ module yalu_mbu
     .rst_n       (core_sync_rst_n)
   );
 
-  assign {bank_rst_n, lane_rst_n, egress_rst_n, crossbar_rst_n, expander_rst_n, lookup_rst_n, ingress_rst_n,
+  assign {engine_rst_n, bank_rst_n, lane_rst_n, egress_rst_n, crossbar_rst_n, expander_rst_n, lookup_rst_n, ingress_rst_n,
           core_access_rst_n} = core_sync_rst_n;
 
   reset_synchronizer u_reg_reset (
@@ -321,6 +322,7 @@ module yalu_mbu
   egress u_egress (
     .clk            (core_clk),
     .rst_n          (egress_rst_n),
+    .engine_rst_n   (engine_rst_n),
     .scan_en        (scan_en),
     .port_enable    (core_rst_async_n),
     .batch_valid    (batch_valid),
