@@ -70,6 +70,11 @@ set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 set groute_congestion_iterations 10
 set groute_allow_congestion 1
 
+# Hold margin at global route, for what the detailed routes add: R15's gated registers
+# clocked about 35 ps later routed than estimated at the tree, and R18 put the global
+# routes' clock arrivals within 20 ps of the extracted ones at the mean
+set groute_hold_margin 15
+
 # Search-and-repair passes of the detailed router, its own default
 set detail_route_iterations 64
 

@@ -44,10 +44,14 @@ set last_gasp [expr {$setup_last_gasp ? {} : {-skip_last_gasp}}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
   {*}$last_gasp -verbose
 
-# Hold is not repaired here. With global-route parasitics each hold buffer reroutes its
-# nets, and R14 took an hour for 2,100 endpoints at 20 to 40 ps, most at SRAM inputs.
-# The tree stage repairs hold with a margin, and the timing ECO repairs what routing
-# leaves.
+# HOLD
+# The gate clones' nets take detours where the lane logic spills, and their registers
+# clock later with global routes than the tree stage estimated: R19 met hold after the
+# tree and read -73.6 ps at FF after the route, at lane FIFO scan inputs. A trial on
+# R19's global route repaired the functional hold at both corners with 50 buffers in 29
+# minutes, most of it the router following each buffer.
+repair_timing -hold -hold_margin $groute_hold_margin -verbose
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file {*}$congestion_args
