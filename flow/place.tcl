@@ -145,20 +145,22 @@ if {$step eq "global"} {
   }
 
   # Buffers that the timing-driven repair adds late can stay where their Steiner
-  # point fell, inside the keep-out. Each goes just outside the nearest keep-out edge.
+  # point fell, inside the keep-out. The routing channel west of the keep-out has no
+  # rows either, and a cell left there lies more than the legalizer's reach (100 rows)
+  # from a row: R20's first try failed legalization on an egress register at 137 um.
+  # Every cell in the keep-out or its channel goes just south of the keep-out, into
+  # the egress zone.
   set moved 0
+  set channel [expr {round($keepout_channel * [$block getDbUnitsPerMicron])}]
   foreach blockage [$block getBlockages] {
     set keepout [$blockage getBBox]
+    set x_min [expr {[$keepout xMin] - $channel}]
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] ne "PLACED"} continue
       set box [$inst getBBox]
-      if {[$box xMax] <= [$keepout xMin] || [$box yMax] <= [$keepout yMin] ||
+      if {[$box xMax] <= $x_min || [$box yMax] <= [$keepout yMin] ||
           [$box xMin] >= [$keepout xMax] || [$box yMin] >= [$keepout yMax]} continue
-      if {[$box xMax] - [$keepout xMin] < [$box yMax] - [$keepout yMin]} {
-        $inst setLocation [expr {[$keepout xMin] - [$box getDX]}] [$box yMin]
-      } else {
-        $inst setLocation [$box xMin] [expr {[$keepout yMin] - [$box getDY]}]
-      }
+      $inst setLocation [$box xMin] [expr {[$keepout yMin] - [$box getDY]}]
       incr moved
     }
   }
