@@ -91,9 +91,19 @@ if {$step eq "route"} {
   strip_wires $block $stripped
   puts "ECO [llength $stripped] nets lose their wires and keep their guides"
 
+  # Fill and decap leave the rows during the route and come back after it, as in the base's
+  # route stage: with them in place the ECO's route peaked at 37.4 GB (R17, 14 threads)
+  remove_fillers
   set retries [route_with_retries $block $build_dir/eco_route.route.txt $build_dir/eco_route.drc.rpt "ECO" 0]
   set violations [drt::detailed_route_num_drvs]
 
+  set fill_cells {}
+  foreach flavor $vt_flavors {
+    foreach master $fill_masters {
+      lappend fill_cells ${master}_ASAP7_75t_$flavor
+    }
+  }
+  filler_placement $fill_cells
   global_connect
   check_placement -verbose
 
