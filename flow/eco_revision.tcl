@@ -103,7 +103,7 @@ if {$step eq "route"} {
       lappend fill_cells ${master}_ASAP7_75t_$flavor
     }
   }
-  filler_placement $fill_cells
+  filler_placement -prefix ECO_FILL_ $fill_cells
   global_connect
   check_placement -verbose
 
