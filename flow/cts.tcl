@@ -62,15 +62,10 @@ proc cluster_extent {cluster} {
   return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
 }
 
-proc sink_clusters {sinks size max_extent} {
-  set count [llength $sinks]
+proc point_clusters {points size max_extent} {
+  set count [llength $points]
   if {$count == 0} {
     return {}
-  }
-  set points {}
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] -> x y
-    lappend points [list $x $y $iterm]
   }
   for {set groups [expr {($count + $size - 1) / $size}]} {$groups <= $count} {incr groups} {
     set clusters [split_points $points $groups]
@@ -78,6 +73,15 @@ proc sink_clusters {sinks size max_extent} {
     if {$widest <= $max_extent} break
   }
   return $clusters
+}
+
+proc sink_clusters {sinks size max_extent} {
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] -> x y
+    lappend points [list $x $y $iterm]
+  }
+  return [point_clusters $points $size $max_extent]
 }
 
 # The first cluster keeps the gate itself. Each clone shares the gate's clock, enable and
@@ -196,8 +200,11 @@ proc nearest_leaves {leaves x y} {
 # Gates are driven from new buffers beside the tree's own: each buffer belongs to the net
 # above the feed of the gates' nearest leaf and stands at the depth of that feed's
 # driver (it is fed through a gate feed, below). A gate then comes where a leaf buffer comes, and its registers see the gate's
-# delay where free registers see the leaf buffer's. The gates of one feed are sorted by
-# x and shared among buffers of at most gates_per_buffer gates each.
+# delay where free registers see the leaf buffer's. The gates of one feed are shared among
+# buffers of at most gates_per_buffer gates each, in clusters like the registers' with
+# the same extent. Sorted by x alone, one buffer's gates in R19 spanned 51 um in y, and
+# its net gave 174.7 ps of slew at TT and clocked a lane FIFO entry 100 ps after the
+# register median.
 set gate_groups [dict create]
 foreach pin $gate_clock_pins {
   lassign $pin iterm old_net
@@ -219,9 +226,7 @@ dict for {feed_name gates} $gate_groups {
   set feed [$block findNet $feed_name]
   set feed_driver [$feed getFirstOutput]
   set source [expr {$feed_driver eq "NULL" ? $feed : [[[$feed_driver getInst] findITerm A] getNet]}]
-  set gates [lsort -integer -index 0 $gates]
-  for {set first 0} {$first < [llength $gates]} {incr first $gates_per_buffer} {
-    set chunk [lrange $gates $first [expr {$first + $gates_per_buffer - 1}]]
+  foreach chunk [point_clusters $gates $gates_per_buffer $max_extent] {
     set sum_x 0
     set sum_y 0
     foreach gate $chunk {
@@ -266,14 +271,13 @@ dict for {source_name buffers} $gate_buffers_at {
     continue
   }
   lassign [[$driver getInst] getLocation] driver_x driver_y
-  set buffers [lsort -integer -index 0 $buffers]
-  for {set first 0} {$first < [llength $buffers]} {incr first $gate_buffers_per_feed} {
+  foreach chunk [point_clusters $buffers $gate_buffers_per_feed $max_extent] {
     set feed [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_feed_$gate_feeds]
     set feed_net [odb::dbNet_create $block clknet_gate_feed_$gate_feeds]
     $feed_net setSigType CLOCK
     [$feed findITerm A] connect $parent
     [$feed findITerm Y] connect $feed_net
-    foreach item [lrange $buffers $first [expr {$first + $gate_buffers_per_feed - 1}]] {
+    foreach item $chunk {
       [[lindex $item 2] findITerm A] connect $feed_net
     }
     $feed setLocation $driver_x $driver_y
