@@ -75,6 +75,12 @@ set groute_allow_congestion 1
 # routes' clock arrivals within 20 ps of the extracted ones at the mean
 set groute_hold_margin 15
 
+# The hold repair's iterations at global route. In R20's first run the repair took the
+# total hold slack from -5.3 ns to -52 ps in about 770 iterations and 1,560 buffers, then
+# stalled on five lane FIFO scan inputs within 15 ps of the margin and went on adding
+# buffers without gain (1,100 more iterations before the run was stopped).
+set groute_hold_iterations 800
+
 # Search-and-repair passes of the detailed router, its own default
 set detail_route_iterations 64
 
