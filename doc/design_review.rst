@@ -305,7 +305,8 @@ Release 1.0 findings
 
 Release 1.0 (run R17) shipped with neither revision signed off. Reading its reports and
 layout gave eleven findings, each with the run or test that settles it (D1 to D11). The R18
-runs were made on R17's own databases, and R19 is the base built with the fixes.
+runs were made on R17's own databases, and R19 is the base built with the fixes. D12 came
+from the bench after R19.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +398,8 @@ runs were made on R17's own databases, and R19 is the base built with the fixes.
        0.910 beats a cycle. Bank-side read changes reached 0.9981 in scratch runs, never
        1.0, and are not in the RTL (specification, section ECO revision).
      - test=small_rate
-     - open: listed miss
+     - open: listed miss, at 0.9987 with three buffers per engine and the offer-first
+       pick (D12)
    * - D10
      - The egress idle counter counted a condition that cannot arise, so a counter stuck at
        0 read the same as a working one.
@@ -405,7 +407,8 @@ runs were made on R17's own databases, and R19 is the base built with the fixes.
      - It counts output restarts while a chosen batch waits, and the bench counts the same
        at the port.
      - test=idle_count, which fails on a counter stuck at 0
-     - fixed; test=workload now moves it by 10 and stays in as a listed miss
+     - fixed; test=workload moved it by 10 with two buffers per engine and does not move it
+       with three and the offer-first pick (D12)
    * - D11
      - Detailed routing peaked at 37.4 GB and R17's runs swapped into a swap file made by
        hand.
@@ -414,3 +417,29 @@ runs were made on R17's own databases, and R19 is the base built with the fixes.
      - R18: 33.1 GB over the first two passes; R19's full route
      - R19: 35,514 MiB at the peak on 14 threads and 45.2 min, 0 violations (R17: 37,429
        MiB, 50.8 min)
+   * - D12
+     - The turnaround of each engine's two buffers leaves gaps in the output at the full
+       rate and caps the small-batch rate. test=workload moved the idle counter by 10 in its
+       window (8 to 9 with seeds 2 to 4), and test=small_rate reached 0.9118 updates a cycle.
+     - medium
+     - A third batch buffer in each engine (``ENGINE_BUFFERS``). A take goes to the lowest
+       free buffer, an entry to the oldest open buffer of its bank, and the pick inside an
+       engine to the oldest complete buffer, by one age bit for each pair of buffers. The
+       output serves first, round robin, the engines whose banks offered a sealed batch in
+       the cycle before, so a backlogged row drains while the other rows keep their ready
+       batches as a reserve.
+     - ``make sim``; test=workload with seeds 1 to 8 and a 262,144-cycle scratch window;
+       ``make eco-sim`` (test=small_rate); test=burst, whose held bursts check that a slot's
+       older batch leaves first; sign-off's bench, coverage and mutant rows
+     - test=workload passes in ``make sim`` (seed 1), and the counter moves by 8 over seeds 1
+       to 8 against 20 with three buffers alone, and 3 gaps in 262,144 cycles against 8.
+       Open: seeds 3 to 7 still move it by 1 to 4, in gaps where nothing or little was
+       sealed, which a pick cannot remove (specification, section Throughput). No check runs
+       them. test=small_rate reaches 0.9987 and stays a listed miss. Sign-off's bench,
+       coverage and mutant rows of the base pass (lines 99.5%, branches 99.3%, mutants 100%
+       with the one equivalent slot-gate mutant), and their pending entries are removed. A
+       complete batch of a row without an offer now waits up to 56 cycles for its pick in
+       test=workload (15 with the round robin). The pick itself gives no bound: such a batch
+       leaves when the offering engines have nothing ready or its own banks offer, at the
+       latest at their next age seal. No layout or timing run has been made with the
+       change.

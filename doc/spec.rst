@@ -92,8 +92,12 @@ Egress
 ~~~~~~
 
 - Egress engine ``r`` serves banks ``2r`` and ``2r + 1`` (bank row ``r``). Each engine holds
-  two batches and takes the next sealed batch whenever one of its two buffers is free, so it
-  reads one batch while the other waits for the output.
+  three batches (``ENGINE_BUFFERS``) and takes the next sealed batch whenever one of its
+  buffers is free, into the lowest-numbered free buffer. It can therefore load one or two
+  batches while another waits for the output.
+- An engine keeps the order in which its buffers were taken, one bit for each pair of
+  buffers. A bank drains its batches one after another, so an arriving entry is written into
+  the oldest buffer that is still loading a batch of that bank.
 - A bank offers its sealed buffers in seal order per slot. Between slots it serves first,
   round robin, the slots whose active buffer is at least half full or is blocked (sealed or
   draining). A sealed batch therefore rarely holds up the next append to its slot: without
@@ -105,9 +109,14 @@ Egress
   good while one slot of the same bank stayed half full (run R06). An offer that alternated
   the two kinds cost the workload one update in 2,000. The bank offers the next batch as
   soon as the current drain has issued its last read, and frees a buffer at that read.
-- The output takes complete batches round robin over the engines, the older one first inside
-  an engine, and sends each batch's beats back to back. A beat carries four entries, so a
-  full batch is two beats.
+- The output picks among the engines that hold a complete batch in two classes. Engines
+  with a bank that offered a sealed batch in the cycle before go first, round robin among
+  them, and the other engines follow, round robin too. A backlogged row thus frees its
+  buffers as fast as its banks allow, and the ready batches of the other rows stay behind as
+  a reserve for the output (section Throughput).
+- Inside an engine the oldest complete batch goes first, so two batches of one slot leave in
+  seal order. The output sends each batch's beats back to back. A beat carries four
+  entries, so a full batch is two beats.
 - Order between endpoints is free. Order between two updates to one endpoint is free too,
   because their copies can travel on different lanes and one lane can wait behind another
   bank (R13). The reference model compares each endpoint's entries as a set.
@@ -150,8 +159,8 @@ Unit              Instance                    Job
 ``queue_bank``    ``g_bank[b].u_bank``        append loop, duplicate window, slot state, age
                                               seal, sealed list, drain reads, macros
                                               ``u_queue_0`` and ``u_queue_1``, five counters
-``egress``        ``u_egress``                four drain engines of two batches each, output
-                                              stage, three counters
+``egress``        ``u_egress``                four drain engines of three batches each,
+                                              output stage, three counters
 ``reg_port``      ``u_reg_port``              reg_clk side of the register port,
                                               configuration registers, load handshake
 ``core_access``   ``u_core_access``           core side of the register port, shadows, table
@@ -235,15 +244,94 @@ counter, read over the register port at both ends of the window, must not move i
 the output stream must have no gap in the window. The specification's limit for this
 figure is at least 1.0.
 
-The base does not meet the idle counter's part of this check. In ``make sim`` (seed 1)
-test=workload reaches 1.0000, and the counter moves by 10 in the window, so the run fails.
-A probe in a scratch copy of the RTL, which was not committed, found the output empty in 14
-cycles of the window, in 10 gaps, with 16,370 beats sent for 16,384 updates. In every gap
-one to five banks offered a sealed batch, while at least six of the eight engine buffers
-were being taken or loaded. These are beats lost to the engines' buffer turnaround (section
-ECO revision). The banks absorb them within the window but not for long: the same run with a
-window of 262,144 cycles, in a scratch copy of the testbench, reached 0.9996 updates a cycle,
-with 76 gaps and 262,023 beats for 262,049 updates.
+With two buffers per engine the unit did not meet the idle counter's part of this check.
+In ``make sim`` (seed 1) test=workload reached 1.0000, and the counter moved by 10 in the
+window, so the run failed. A probe in a scratch copy of the RTL, which was not committed,
+found the output empty in 14 cycles of the window, in 10 gaps, with 16,370 beats sent for
+16,384 updates. In every gap one to five banks offered a sealed batch, while at least six of
+the eight engine buffers were being taken or loaded. These were beats lost to the engines'
+buffer turnaround (section ECO revision). The banks absorbed them within the window but not
+for long: the same run with a window of 262,144 cycles, in a scratch copy of the testbench,
+reached 0.9996 updates a cycle, with 76 gaps and 262,023 beats for 262,049 updates.
+
+Each engine now holds three buffers (section `Egress buffering`_), and the output gives
+engines whose banks offer a batch the first turn (section Egress). With both, test=workload
+passes in ``make sim`` (seed 1), but five of the seeds 1 to 8 still move the counter. The
+16,384-cycle rows come from the binary that ``make sim`` builds, seed 1 in ``make sim`` itself
+and the other seeds run by hand with ``+seed=N``. The round-robin column of three buffers is
+the same binary built before the pick changed. The long window is the scratch copy of the
+testbench above, with its window set to 262,144 cycles, built on the same RTL.
+
+==================================  ===========  ============  ============
+test=workload                       Two buffers  Three         Three
+                                    round robin  round robin   offer first
+==================================  ===========  ============  ============
+seed 1, idle counter moves by       10           1             0
+seed 2, idle counter moves by       8            1             0
+seed 3, idle counter moves by       9            5             1
+seed 4, idle counter moves by       9            2             1
+seed 5, idle counter moves by       not run      5             4
+seed 6, idle counter moves by       not run      3             1
+seed 7, idle counter moves by       not run      2             1
+seed 8, idle counter moves by       not run      1             0
+seed 1, beats for 16,384 updates    16,370       16,381        16,384
+seed 1, 262,144 cycles, gaps        76           8             3
+seed 1, 262,144 cycles, rate        0.9996       1.0000        1.0000
+==================================  ===========  ============  ============
+
+Both long windows took 262,144 updates, and sent 262,119 beats with the round robin and
+262,120 with the offer first. We chose the class rule by the runs below, in a scratch copy
+of the RTL that selected the rule at run time, which was not committed. For the round robin
+and the registered offer, the copy gave the same counts as the committed RTL. Each rule puts
+its class first and keeps the round robin inside and after it.
+
+==========================================  ======================  ====  ===========
+Engines that go first                       Seeds 1 to 8            Sum   262,144
+                                                                          cycles, gaps
+==========================================  ======================  ====  ===========
+none (round robin)                          1 1 5 2 5 3 2 1         20    8
+a bank offered a batch, registered          0 0 1 1 4 1 1 0         8     3
+a bank offers a batch, not registered       0 0 1 1 4 1 1 0         8     not run
+no free buffer                              0 0 1 1 4 2 1 0         9     not run
+a bank offered and no free buffer           0 0 1 1 4 1 1 0         8     4
+a bank offered or no free buffer            0 0 1 1 4 2 1 0         9     3
+a bank offered or two batches ready         0 0 1 2 4 1 1 0         9     not run
+two batches ready                           1 0 1 3 5 2 1 0         13    not run
+==========================================  ======================  ====  ===========
+
+The registered offer is the simplest rule with the best counts. It uses no signal from
+the engines, and the register costs nothing against the unregistered offer. The rule with
+"or no free buffer" also lost one update in its long window (262,143 for 262,144).
+
+The first class holds back the complete batches of the other engines, which is the reserve
+it is meant to keep, so they wait longer for their turn. A probe on the wait of each
+complete batch for its pick, in a scratch build that was not committed, read a longest wait
+of 45 to 56 cycles over test=workload's seeds 1 to 8 with the offer first, against 14 to 15
+with the round robin. The pick gives no bound on this wait while other engines keep
+offering. The idle-egress latency is unchanged (test=age, 9 cycles from the age seal
+decision to the first beat).
+
+The gaps that remain are of another kind than those the pick removed. Before each of the
+eight remaining gaps of seeds 3 to 7, the engines had a free buffer and nothing on offer in
+32 to 64 of their 64 engine cycles, and the banks held 0 to 18 sealed batches, 9 or fewer in
+all but one gap. In seed 7 and in the three gaps of the long window, which fall between
+cycles 51,621 and 51,646 and hold 24 empty cycles, no bank held a sealed batch at the gap,
+and in the 16 cycles before it the engines had a free buffer and nothing on offer in 54 to
+64 of their 64 engine cycles. The output had then sent everything that was sealed. In seed 6
+the banks offered two batches in the 15 cycles before a burst of seals while the output sent
+its ready batches, and the batches of the burst were still loading when it ran dry.
+
+We read these as gaps of supply, which no pick can remove. With full batches the unit takes
+four entries a cycle and sends four a cycle, so while neither the input nor the output
+stops, the entries in flight, in open buffers and sealed or in egress stay about constant in
+sum. The fill of the open buffers wanders with the random order of the groups, and when it
+peaks, nothing is left sealed. Each gap raises the constant by the entries that the output
+did not send, so the gaps thin out as a run goes on. In the long window every gap but one of
+the round-robin run, and all three of the offer-first run, fall before cycle 51,652. A
+window that starts 3,000 cycles after the traffic can still meet such a gap, and seeds 3 to
+7 do. Closing them would need more seals early in a run, which is outside egress.
+test=workload passes with the testbench's seed. No check runs the other seeds, and five of
+them would fail.
 
 Lane FIFO depth
 ---------------
@@ -292,8 +380,19 @@ each engine's share of the output. Moving one batch out of a bank takes these st
 With one batch at a time these steps add to more than eight cycles, and cycle models gave
 0.77 to 0.94 updates a cycle (R1). With two batches per engine, the reads of the next batch
 overlap the wait and the beats of the current one, so each engine needs only the larger of
-the two, which fits in eight cycles. Each engine holds 2 x 8 x 64 = 1,024 bits, 4,096 for
-the four.
+the two, which fits in eight cycles. The plan therefore gave each engine two batches,
+2 x 8 x 64 = 1,024 bits, 4,096 for the four.
+
+Egress holds three batches per engine, 3 x 8 x 64 = 1,536 bits, 6,144 for the four. The
+plan's count covers an engine's work per batch but not the time that a buffer is held. A
+buffer is in use from its take until its batch leaves for the output stage, at least seven
+cycles per batch (section ECO revision), and longer when its reads meet appends or its
+batch waits for its turn at the output. Two buffers met one batch every eight cycles on
+average, but not when the sealed batches gathered in a few rows, and the output then lost
+beats at the sustained rate (section Throughput). They also held the small-batch mode, which
+needs a batch every four cycles, to 0.9118 updates a cycle. The third buffer takes egress
+from 6,317 to 8,461 flops (2,048 of the new ones hold entries) and from 64 to 96 entry clock
+gates, counted in a generic Yosys mapping of egress alone. No layout has been built with it.
 
 A buffer is freed when its last read is issued, not when the batch leaves, so the slot can
 fill it again without waiting for the output.
@@ -908,21 +1007,26 @@ test=small_rate             the sustained workload of test=workload with the bit
                             must reach one update a cycle
 ==========================  ===============================================================
 
-Throughput. The small-batch mode misses the rate of one update a cycle. Both figures come
-from one ``make eco-sim`` run of the patched testbench, seed 1.
+Throughput. The small-batch mode misses the rate of one update a cycle, by much less since
+each egress engine holds three buffers. Each column comes from one ``make eco-sim`` run of
+the patched testbench, seed 1, on the base RTL with two buffers per engine, with three,
+and with three and the offer-first pick (section Egress).
 
-=====================================  ==================  ===============
-Figure                                 Run                 Value
-=====================================  ==================  ===============
-``updates_per_cycle``, bit clear       test=workload       1.0000
-``small_batch_updates_per_cycle``      test=small_rate     0.9118
-=====================================  ==================  ===============
+=====================================  ===============  ===========  ===========  ===========
+Figure                                 Run              Two          Three        Three
+                                                        buffers      buffers      offer first
+=====================================  ===============  ===========  ===========  ===========
+``updates_per_cycle``, bit clear       test=workload    1.0000       1.0000       1.0000
+``small_batch_updates_per_cycle``      test=small_rate  0.9118       0.9986       0.9987
+egress idle counter moves by           test=small_rate  1,335        20           19
+=====================================  ===============  ===========  ===========  ===========
 
-In the window of test=small_rate the unit took 14,939 updates and sent 14,923 beats in
-16,384 cycles, and the banks counted 3,206 stall cycles. Every batch of four entries is one
-beat, so each egress engine must take a batch every four cycles instead of every eight.
+Every batch of four entries is one beat, so each egress engine must take a batch every four
+cycles instead of every eight.
 
-We traced the same run (seed 1) in a scratch copy of the patched RTL with a probe on the
+Two buffers. In the window of test=small_rate the unit took 14,939 updates and sent 14,923
+beats in 16,384 cycles, and the banks counted 3,206 stall cycles. We traced the same run
+(seed 1) in a scratch copy of the patched RTL with a probe on the
 engines, the banks and the output stage, which was not committed. The output stage is not
 the limit. The output was empty in 1,461 cycles of the window, in 1,333 separate gaps. In
 128 of these cycles no batch was complete, and each gap ended with the one cycle in which
@@ -938,19 +1042,19 @@ egress idle counter, which counts one cycle per gap, moved by 1,335 between its 
   5.05 loading, 0.70 waiting for the output, 1.00 from the pick to the release and 0.04 free
   before the next take.
 
-Two buffers at 8.79 cycles give 0.228 batches a cycle per engine, or 0.910 beats a cycle for
+Two buffers at 8.79 cycles gave 0.228 batches a cycle per engine, or 0.910 beats a cycle for
 the unit, which is the rate measured. Even without a read conflict or an output wait a
 buffer is busy for seven cycles. The first entry is written five cycles after the take,
 behind the engine's take register, the bank's drain start, the macro read, the bank's
 read-data register and the engine's arrival register. The second word follows a cycle
-later, and the batch leaves a cycle after its pick. Two buffers therefore leave one cycle
+later, and the batch leaves a cycle after its pick. Two buffers therefore left one cycle
 per batch for the read conflicts with appends (1.05 cycles on average) and the wait for the
-output (0.70), which is not enough. Sealed batches then wait in the banks, the slots behind
-them stall, and the input rate drops.
+output (0.70), which was not enough. Sealed batches then waited in the banks, the slots
+behind them stalled, and the input rate dropped.
 
-We tried three changes in the scratch copy, each on top of the one before, with the same
-run. Busy is a buffer's cycles per batch, Rate is ``small_batch_updates_per_cycle`` and
-Gaps counts the gaps in the output in the window.
+With two buffers we also tried three changes to the bank's drain in the scratch copy, each
+on top of the one before, with the same run. Busy is a buffer's cycles per batch, Rate is
+``small_batch_updates_per_cycle`` and Gaps counts the gaps in the output in the window.
 
 ========  ======  ======  =====  ===============================================================
 Busy      Rate    Stall   Gaps   Change
@@ -968,13 +1072,36 @@ Busy      Rate    Stall   Gaps   Change
 
 The last change is there because the drain priority of the bank treats a slot as urgent
 when its active buffer holds at least four entries, which never happens with the bit set,
-since such a buffer seals at four. None of the changes reaches 1.0. In the 23 cycles of the
-gaps that remain, three to six of the eight engine buffers were loading, and we did not
-analyse them further. One update a cycle in this mode needs more buffers per engine or
-buffers shared between engines, which is outside the structure of the egress. The first
-change also puts the take from the egress on each queue macro's enable, a path that has not
-been timed. The base RTL is therefore unchanged, and test=small_rate stays in the testbench
-and fails there.
+since such a buffer seals at four. None of the changes reached 1.0. In the 23 cycles of the
+gaps that remained, three to six of the eight engine buffers were loading. The first change
+also puts the take from the egress on each queue macro's enable, a path that has not been
+timed. The bank's drain is therefore unchanged, and the changes were not tried with three
+buffers.
+
+Three buffers. In the window of test=small_rate the unit takes 16,361 updates and sends
+16,357 beats, the banks count 61 stall cycles by the end of the window, and the egress idle
+counter moves by 20, so the run still fails. The same probe on a scratch copy of the patched
+RTL with three buffers, which was not committed, found 20 gaps with 27 empty cycles in the
+window.
+
+- A buffer's period was 12.02 cycles per batch: 1.00 in the handshake state after the take,
+  6.19 loading, 3.55 complete and waiting for the output, 1.00 from the pick to the release
+  and 0.28 free.
+- Three buffers at that period carry one batch every four cycles per engine, which is the
+  rate needed. The 3.55 cycles of waiting show that the engines keep up with the output on
+  average.
+- In the 16 cycles before each gap, the engines had a free buffer and nothing on offer in 15
+  to 35 of their 64 engine cycles. In most gaps the sealed batches stood in the banks of
+  one or two rows, up to 14 of them in bank 7.
+
+These gaps have the form of those that the offer-first pick removed from test=workload
+(section Throughput), with twice as many batches to move. The pick barely changes them:
+with it the window took 16,362 updates and sent 16,357 beats, with 58 stall cycles. Without
+the wait for the output, a buffer turns over in about 8.5 cycles (the list above), so one
+engine carries at most about 0.35 batches a cycle, and a batch is one beat in this mode.
+When the seals gather in one or two rows, those engines cannot fill the output however
+early the pick serves them. The other rows hold at most nine one-beat batches in reserve,
+which covers a short backlog only. test=small_rate stays in the testbench as a listed miss.
 
 ECO stage
 ~~~~~~~~~

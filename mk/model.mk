@@ -44,17 +44,20 @@ $(MODEL_BUILD_DIR)/bank_messages.m: $(MODEL_SOURCE_DIR)/bank_messages.m
 	sed '/^-- PAIR RUN CASES$$/,$$d' $< > $@
 
 # With one slot both kinds of offer pick that slot, so PRIORITY_RUN of 0 (every
-# offer fair) only removes the count
+# offer fair) only removes the count. Output waits are left to the
+# bank_messages run, because with them this run comes close to the time limit.
 $(MODEL_BUILD_DIR)/bank_messages_pair.m: $(MODEL_SOURCE_DIR)/bank_messages.m
 	mkdir -p $(@D)
 	sed -e 's/^  NUM_SLOTS: 2; /  NUM_SLOTS: 1; /' \
 	    -e 's/^  PRIORITY_RUN: 3; /  PRIORITY_RUN: 0; /' \
 	    -e 's/^  READ_HOLD: false; /  READ_HOLD: true; /' \
-	    -e 's/^  OTHER_BANK: false; /  OTHER_BANK: true; /' $< > $@
+	    -e 's/^  OTHER_BANK: false; /  OTHER_BANK: true; /' \
+	    -e 's/^  OUTPUT_WAIT: true; /  OUTPUT_WAIT: false; /' $< > $@
 	grep -q '^  NUM_SLOTS: 1; ' $@
 	grep -q '^  PRIORITY_RUN: 0; ' $@
 	grep -q '^  READ_HOLD: true; ' $@
 	grep -q '^  OTHER_BANK: true; ' $@
+	grep -q '^  OUTPUT_WAIT: false; ' $@
 
 # VERIFIERS
 $(MODEL_BUILD_DIR)/%.c: $(MODEL_BUILD_DIR)/%.m

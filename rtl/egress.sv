@@ -32,18 +32,18 @@ module egress
   output logic [31:0]  count_value
 );
 
-  localparam int NUM_BUFFERS = 2 * NUM_ENGINES;
+  localparam int NUM_BUFFERS = ENGINE_BUFFERS * NUM_ENGINES;
 
   // ENGINES
-  logic [NUM_ENGINES-1:0][1:0]      buffer_pick;
-  logic [NUM_ENGINES-1:0][1:0]      buffer_release;
-  logic [NUM_ENGINES-1:0][1:0]      buffer_ready;
-  logic [NUM_ENGINES-1:0]           older_buffer;
-  logic [NUM_ENGINES-1:0][1:0]      buffer_bank;
-  logic [NUM_ENGINES-1:0][1:0][4:0] buffer_slot;
-  logic [NUM_ENGINES-1:0][1:0][3:0] buffer_count;
-  logic [NUM_ENGINES-1:0][1:0]      buffer_aged;
-  entry_t [NUM_ENGINES-1:0][1:0][BATCH_ENTRIES-1:0] buffer_entry;
+  logic [NUM_ENGINES-1:0][ENGINE_BUFFERS-1:0]      buffer_pick;
+  logic [NUM_ENGINES-1:0][ENGINE_BUFFERS-1:0]      buffer_release;
+  logic [NUM_ENGINES-1:0][ENGINE_BUFFERS-1:0]      buffer_ready;
+  logic [NUM_ENGINES-1:0][ENGINE_BUFFERS-1:0]      oldest_ready;
+  logic [NUM_ENGINES-1:0][ENGINE_BUFFERS-1:0]      buffer_bank;
+  logic [NUM_ENGINES-1:0][ENGINE_BUFFERS-1:0][4:0] buffer_slot;
+  logic [NUM_ENGINES-1:0][ENGINE_BUFFERS-1:0][3:0] buffer_count;
+  logic [NUM_ENGINES-1:0][ENGINE_BUFFERS-1:0]      buffer_aged;
+  entry_t [NUM_ENGINES-1:0][ENGINE_BUFFERS-1:0][BATCH_ENTRIES-1:0] buffer_entry;
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     egress_engine u_engine (
@@ -61,7 +61,7 @@ module egress
       .buffer_pick    (buffer_pick[engine]),
       .buffer_release (buffer_release[engine]),
       .buffer_ready   (buffer_ready[engine]),
-      .older_buffer   (older_buffer[engine]),
+      .oldest_ready   (oldest_ready[engine]),
       .buffer_bank    (buffer_bank[engine]),
       .buffer_slot    (buffer_slot[engine]),
       .buffer_count   (buffer_count[engine]),
@@ -110,8 +110,8 @@ module egress
   logic [10:0]  field_term [NUM_BUFFERS];
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_select_engine
-    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_select_buffer
-      localparam int INDEX = 2 * engine + buffer;
+    for (genvar buffer = 0; buffer < ENGINE_BUFFERS; buffer++) begin : g_select_buffer
+      localparam int INDEX = ENGINE_BUFFERS * engine + buffer;
 
       assign first_term[INDEX] = {buffer_entry[engine][buffer][3], buffer_entry[engine][buffer][2],
                                   buffer_entry[engine][buffer][1], buffer_entry[engine][buffer][0]}
@@ -196,38 +196,62 @@ module egress
   // NEXT BATCH
   // The next batch is chosen as the current one leaves its buffer, so a new batch follows
   // a last beat at once.
+  //
+  // Engines with a bank offering a sealed batch go first, round robin among them, then the
+  // rest. A backlogged bank pair then drains as fast as its banks allow, while the other
+  // engines keep their ready batches as a reserve, because one engine alone cannot keep up
+  // with the output. batch_valid comes from the far bank channels, so it is registered here.
   logic [NUM_ENGINES-1:0] engine_ready;
-  logic [NUM_ENGINES-1:0] engine_buffer;
+  logic [NUM_ENGINES-1:0] engine_offered;   // a bank of the pair offered a batch last cycle
   logic       pick_open;
   logic       chosen_valid;
   logic [1:0] chosen_engine;
+  logic       offered_valid;
+  logic [1:0] offered_engine;
+  logic       any_valid;
+  logic [1:0] any_engine;
   logic [1:0] candidate;
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_candidate
     assign engine_ready[engine] = |buffer_ready[engine];
-    assign engine_buffer[engine] = (buffer_ready[engine] == 2'b11) ? older_buffer[engine]
-                                                                   : buffer_ready[engine][1];
-  end
 
-  always_comb begin
-    chosen_valid = 1'b0;
-    chosen_engine = '0;
-    for (int step = 1; step <= NUM_ENGINES; step++) begin
-      candidate = round_robin + 2'(step);
-      if (!chosen_valid && engine_ready[candidate]) begin
-        chosen_valid = 1'b1;
-        chosen_engine = candidate;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        engine_offered[engine] <= 1'b0;
+      end else begin
+        engine_offered[engine] <= |batch_valid[2*engine +: 2];
       end
     end
   end
 
+  always_comb begin
+    offered_valid = 1'b0;
+    offered_engine = '0;
+    any_valid = 1'b0;
+    any_engine = '0;
+    for (int step = 1; step <= NUM_ENGINES; step++) begin
+      candidate = round_robin + 2'(step);
+      if (!offered_valid && engine_ready[candidate] && engine_offered[candidate]) begin
+        offered_valid = 1'b1;
+        offered_engine = candidate;
+      end
+      if (!any_valid && engine_ready[candidate]) begin
+        any_valid = 1'b1;
+        any_engine = candidate;
+      end
+    end
+  end
+
+  assign chosen_valid = any_valid;
+  assign chosen_engine = offered_valid ? offered_engine : any_engine;
+
   assign pick_open = !pick_valid | push_first;
 
+  // Inside an engine the oldest ready buffer goes first
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_pick
-    assign buffer_pick[engine][0] = pick_open & chosen_valid & (chosen_engine == 2'(engine))
-                                  & !engine_buffer[engine];
-    assign buffer_pick[engine][1] = pick_open & chosen_valid & (chosen_engine == 2'(engine))
-                                  & engine_buffer[engine];
+    assign buffer_pick[engine] = {ENGINE_BUFFERS{pick_open & chosen_valid
+                                                 & (chosen_engine == 2'(engine))}}
+                               & oldest_ready[engine];
   end
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Drain engine that loads batches from one pair of banks into two batch buffers.
+// Drain engine that loads batches from one pair of banks into its batch buffers.
 module egress_engine
   import yalu_pkg::*;
 (
@@ -17,15 +17,15 @@ module egress_engine
   input  entry_t [1:0][1:0] entry_data,
 
   // OUTPUT STAGE
-  input  logic [1:0]      buffer_pick,      // batch chosen as the next one to send
-  input  logic [1:0]      buffer_release,   // batch leaves for the output stage
-  output logic [1:0]      buffer_ready,     // complete after this edge, not yet chosen
-  output logic            older_buffer,
-  output logic [1:0]      buffer_bank,
-  output logic [1:0][4:0] buffer_slot,
-  output logic [1:0][3:0] buffer_count,
-  output logic [1:0]      buffer_aged,
-  output entry_t [1:0][BATCH_ENTRIES-1:0] buffer_entry
+  input  logic [ENGINE_BUFFERS-1:0]      buffer_pick,     // batch chosen as the next one to send
+  input  logic [ENGINE_BUFFERS-1:0]      buffer_release,  // batch leaves for the output stage
+  output logic [ENGINE_BUFFERS-1:0]      buffer_ready,    // complete after this edge, not chosen
+  output logic [ENGINE_BUFFERS-1:0]      oldest_ready,    // earliest taken of the ready buffers
+  output logic [ENGINE_BUFFERS-1:0]      buffer_bank,
+  output logic [ENGINE_BUFFERS-1:0][4:0] buffer_slot,
+  output logic [ENGINE_BUFFERS-1:0][3:0] buffer_count,
+  output logic [ENGINE_BUFFERS-1:0]      buffer_aged,
+  output entry_t [ENGINE_BUFFERS-1:0][BATCH_ENTRIES-1:0] buffer_entry
 );
 
   typedef enum logic [1:0] {
@@ -35,13 +35,13 @@ module egress_engine
     BUFFER_HELD
   } buffer_state_t;
 
-  buffer_state_t state [2];
-  logic [1:0][BATCH_ENTRIES-1:0] arrived;
-  logic [1:0][BATCH_ENTRIES-1:0] needed;
-  logic [1:0][BATCH_ENTRIES-1:0] write_enable;
-  logic [1:0] complete;
-  logic [1:0] open;
-  logic [1:0] target;
+  buffer_state_t state [ENGINE_BUFFERS];
+  logic [ENGINE_BUFFERS-1:0][BATCH_ENTRIES-1:0] arrived;
+  logic [ENGINE_BUFFERS-1:0][BATCH_ENTRIES-1:0] needed;
+  logic [ENGINE_BUFFERS-1:0][BATCH_ENTRIES-1:0] write_enable;
+  logic [ENGINE_BUFFERS-1:0] complete;
+  logic [ENGINE_BUFFERS-1:0] open;
+  logic [ENGINE_BUFFERS-1:0] target;
 
   // ARRIVAL REGISTERS
   // Drain data comes from the far bank channels, so it is registered here before any logic.
@@ -65,16 +65,22 @@ module egress_engine
   // TAKE
   // A buffer can be taken again in the cycle in which its batch leaves for the output stage,
   // because the new batch's first entry is written several cycles later.
-  logic [1:0] free;
+  logic [ENGINE_BUFFERS-1:0] free;
+  logic [ENGINE_BUFFERS-1:0] allocate;     // lowest free buffer
   logic [1:0] eligible;
   logic       take_bank;
   logic       last_bank;
-  logic       younger_buffer;
   logic [1:0] take;
-  logic       allocate_buffer;
 
-  assign free[0] = (state[0] == BUFFER_FREE) | buffer_release[0];
-  assign free[1] = (state[1] == BUFFER_FREE) | buffer_release[1];
+  for (genvar buffer = 0; buffer < ENGINE_BUFFERS; buffer++) begin : g_free
+    assign free[buffer] = (state[buffer] == BUFFER_FREE) | buffer_release[buffer];
+
+    if (buffer == 0) begin : g_first
+      assign allocate[buffer] = free[buffer];
+    end else begin : g_next
+      assign allocate[buffer] = free[buffer] & ~(|free[buffer-1:0]);
+    end
+  end
 
   // In the cycle of a take, batch_valid still shows the batch being taken, so that bank is skipped
   assign eligible = batch_valid & ~batch_take;
@@ -82,44 +88,74 @@ module egress_engine
 
   assign take[0] = (|free) & eligible[0] & !take_bank;
   assign take[1] = (|free) & eligible[1] & take_bank;
-  assign allocate_buffer = !free[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       batch_take <= '0;
       last_bank <= 1'b0;
-      younger_buffer <= 1'b0;
     end else begin
       batch_take <= take;
       if (|take) begin
         last_bank <= take_bank;
-        younger_buffer <= allocate_buffer;
       end
     end
   end
 
-  assign older_buffer = !younger_buffer;
+  // AGE ORDER
+  // older[i][j] is high when buffer i was taken before buffer j. Only the pairs with i < j
+  // have a flop, and a take makes its buffer the youngest.
+  logic [ENGINE_BUFFERS-1:0][ENGINE_BUFFERS-1:0] older;
+
+  for (genvar first = 0; first < ENGINE_BUFFERS; first++) begin : g_age_row
+    for (genvar second = 0; second < ENGINE_BUFFERS; second++) begin : g_age_column
+      if (first < second) begin : g_pair
+        logic first_older;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            first_older <= 1'b0;
+          end else if ((|take) && allocate[first]) begin
+            first_older <= 1'b0;
+          end else if ((|take) && allocate[second]) begin
+            first_older <= 1'b1;
+          end
+        end
+
+        assign older[first][second] = first_older;
+      end else if (first > second) begin : g_mirror
+        assign older[first][second] = !older[second][first];
+      end else begin : g_self
+        assign older[first][second] = 1'b0;
+      end
+    end
+  end
 
   // ENTRY STEERING
-  // Entries of one bank arrive in batch order, so they go to the older open buffer of that bank.
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_steer
+  // Entries of one bank arrive in batch order, so they go to the oldest open buffer of that bank.
+  logic [ENGINE_BUFFERS-1:0][ENGINE_BUFFERS-1:0] ahead;   // an older open buffer of the same bank
+
+  for (genvar buffer = 0; buffer < ENGINE_BUFFERS; buffer++) begin : g_steer
     for (genvar entry = 0; entry < BATCH_ENTRIES; entry++) begin : g_needed
       assign needed[buffer][entry] = (buffer_count[buffer] > 4'(entry));
     end
 
     assign complete[buffer] = &(arrived[buffer] | ~needed[buffer]);
     assign open[buffer] = (state[buffer] == BUFFER_LOADING) & !complete[buffer];
+
+    for (genvar other = 0; other < ENGINE_BUFFERS; other++) begin : g_ahead
+      assign ahead[buffer][other] = open[other] & (buffer_bank[other] == buffer_bank[buffer])
+                                  & older[other][buffer];
+    end
+
+    assign target[buffer] = open[buffer] & ~(|ahead[buffer]);
   end
 
-  assign target[0] = open[0] & !(open[1] & (buffer_bank[1] == buffer_bank[0]) & older_buffer);
-  assign target[1] = open[1] & !(open[0] & (buffer_bank[0] == buffer_bank[1]) & !older_buffer);
-
   // Port m of a bank carries the entries with index[0] = m
-  logic [1:0][1:0]      source_valid;
-  logic [1:0][1:0][2:0] source_index;
-  entry_t [1:0][1:0]    source_data;
+  logic [ENGINE_BUFFERS-1:0][1:0]      source_valid;
+  logic [ENGINE_BUFFERS-1:0][1:0][2:0] source_index;
+  entry_t [ENGINE_BUFFERS-1:0][1:0]    source_data;
 
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_write
+  for (genvar buffer = 0; buffer < ENGINE_BUFFERS; buffer++) begin : g_write
     assign source_valid[buffer] = buffer_bank[buffer] ? arrival_valid[1] : arrival_valid[0];
     assign source_index[buffer] = buffer_bank[buffer] ? arrival_index[1] : arrival_index[0];
     assign source_data[buffer] = buffer_bank[buffer] ? arrival_data[1] : arrival_data[0];
@@ -134,9 +170,9 @@ module egress_engine
   end
 
   // BUFFER STATE
-  logic [1:0] handshake;
+  logic [ENGINE_BUFFERS-1:0] handshake;
 
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_state
+  for (genvar buffer = 0; buffer < ENGINE_BUFFERS; buffer++) begin : g_state
     assign handshake[buffer] = buffer_bank[buffer] ? batch_valid[1] : batch_valid[0];
 
     always_ff @(posedge clk) begin
@@ -145,7 +181,7 @@ module egress_engine
       end else begin
         case (state[buffer])
           BUFFER_FREE: begin
-            if ((|take) && (allocate_buffer == 1'(buffer))) begin
+            if ((|take) && allocate[buffer]) begin
               state[buffer] <= BUFFER_TAKING;
             end
           end
@@ -162,7 +198,7 @@ module egress_engine
             end
           end
           BUFFER_HELD: begin
-            if ((|take) && (allocate_buffer == 1'(buffer))) begin
+            if ((|take) && allocate[buffer]) begin
               state[buffer] <= BUFFER_TAKING;
             end else if (buffer_release[buffer]) begin
               state[buffer] <= BUFFER_FREE;
@@ -177,7 +213,7 @@ module egress_engine
 
     // Batch fields are only read while the state says the buffer is in use
     always_ff @(posedge clk) begin
-      if ((|take) && (allocate_buffer == 1'(buffer))) begin
+      if ((|take) && allocate[buffer]) begin
         buffer_bank[buffer] <= take_bank;
       end
 
@@ -195,8 +231,21 @@ module egress_engine
                                 & (&(arrived[buffer] | write_enable[buffer] | ~needed[buffer]));
   end
 
+  // OLDEST READY
+  // The output takes the oldest complete batch first, so the batches of one slot leave in
+  // seal order.
+  for (genvar buffer = 0; buffer < ENGINE_BUFFERS; buffer++) begin : g_oldest
+    logic [ENGINE_BUFFERS-1:0] ready_before;
+
+    for (genvar other = 0; other < ENGINE_BUFFERS; other++) begin : g_before
+      assign ready_before[other] = buffer_ready[other] & older[other][buffer];
+    end
+
+    assign oldest_ready[buffer] = buffer_ready[buffer] & ~(|ready_before);
+  end
+
   // BATCH BUFFERS
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+  for (genvar buffer = 0; buffer < ENGINE_BUFFERS; buffer++) begin : g_buffer
     for (genvar entry = 0; entry < BATCH_ENTRIES; entry++) begin : g_entry
       logic   entry_clk;
       entry_t stored;

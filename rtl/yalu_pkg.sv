@@ -9,6 +9,7 @@ package yalu_pkg;
   localparam int LANE_FIFO_DEPTH = 6;
   localparam int WINDOW_ENTRIES = 8;
   localparam int NUM_ENGINES = 4;
+  localparam int ENGINE_BUFFERS = 3;       // batch buffers in each egress engine
   localparam int RESET_CYCLES = 8;
 
   // FIELD WIDTHS

@@ -6,14 +6,22 @@ const
   READ_HOLD: false;             -- write register holds drain reads
   OTHER_BANK: false;            -- bank 1 offers batches
   PRIORITY_RUN: 3;              -- priority offers in a row before a fair offer
+  OUTPUT_WAIT: true;            -- output stage may leave a complete batch unpicked
+  ENGINE_BUFFERS: 3;
+  OTHER_OFFER_MAX: OTHER_BANK ? BATCH_ENTRIES : 0;   -- ruleset ranges
+  HOLD_MIN: READ_HOLD ? 0 : 2;
 
 type
   slot_t: scalarset(NUM_SLOTS);
   buffer_t: 0..1;
+  engine_buffer_t: 0..ENGINE_BUFFERS-1;
+  behind_t: 0..ENGINE_BUFFERS-1;
   index_t: 0..BATCH_ENTRIES-1;
   count_t: 0..BATCH_ENTRIES;
   macro_t: 0..1;
   macro_choice_t: 0..2;         -- last value stands for no macro
+  other_offer_t: 0..OTHER_OFFER_MAX;
+  hold_t: HOLD_MIN..2;
   word_t: 0..(BATCH_ENTRIES-1)/2;
   reads_t: 0..(BATCH_ENTRIES+1)/2;
   bank_t: 0..1;
@@ -49,14 +57,14 @@ type
     buffer: buffer_t;
     left: array[macro_t] of reads_t;
     word: array[macro_t] of word_t;
-    dest: buffer_t;             -- check only
+    dest: engine_buffer_t;      -- check only
   end;
 
   -- ENTRY PATH
   entry_r: record
     valid: boolean;
     index: index_t;
-    dest: buffer_t;             -- check only, egress buffer of the batch
+    dest: engine_buffer_t;      -- check only, egress buffer of the batch
   end;
 
   -- BANK 1, DRAIN SIDE ONLY
@@ -66,7 +74,7 @@ type
     active: boolean;
     left: array[macro_t] of reads_t;
     word: array[macro_t] of word_t;
-    dest: buffer_t;             -- check only
+    dest: engine_buffer_t;      -- check only
   end;
 
   -- EGRESS ENGINE
@@ -97,16 +105,16 @@ var
 
   batch_take: array[bank_t] of boolean;
   last_bank: bank_t;
-  younger_buffer: buffer_t;     -- defined while both buffers are in use
+  older: array[engine_buffer_t] of array[engine_buffer_t] of boolean;  -- defined between TAKING and LOADING buffers
   arrival: array[bank_t] of array[macro_t] of entry_r;
-  engine: array[buffer_t] of engine_buffer_r;
+  engine: array[engine_buffer_t] of engine_buffer_r;
   picked: boolean;              -- pick_valid naming a buffer of this engine
-  picked_buffer: buffer_t;
+  picked_buffer: engine_buffer_t;
 
   -- CHECK ONLY
-  first_sealed: array[slot_t] of buffer_t;  -- defined while both buffers are sealed
-  take_dest: array[bank_t] of buffer_t;     -- defined while batch_take is high
-  later: buffer_t;                           -- engine buffer taken last, copy of younger_buffer
+  first_sealed: array[slot_t] of buffer_t;    -- defined while both buffers are sealed
+  take_dest: array[bank_t] of engine_buffer_t;  -- defined while batch_take is high
+  behind: array[engine_buffer_t] of behind_t;   -- earlier batches of its bank still in the engine
 
 -- FUNCTIONS
 function is_busy(state: buffer_state_t): boolean;
@@ -165,15 +173,99 @@ begin
   endif;
 end;
 
-function complete(u: buffer_t): boolean;
+function complete(u: engine_buffer_t): boolean;
 begin
   return forall k: index_t do k >= engine[u].count | engine[u].arrived[k] end;
+end;
+
+function in_progress(u: engine_buffer_t): boolean;
+begin
+  return engine[u].state = TAKING | engine[u].state = LOADING;
 end;
 
 function other_last_read(hold: macro_choice_t): boolean;
 begin
   return other.active & forall m: macro_t do
     other.left[m] = 0 | (other.left[m] = 1 & hold != m)
+  end;
+end;
+
+-- Engine buffer numbers only matter to the lowest-free allocation, and every
+-- free buffer is alike, so the buffers are renumbered after each take, pick or
+-- send (the only cycles that change their order): taking and loading buffers
+-- oldest first, then the held one, then the free ones.
+procedure put_oldest_first();
+var
+  rank: array[engine_buffer_t] of engine_buffer_t;
+  place: 0..ENGINE_BUFFERS;
+  old_engine: array[engine_buffer_t] of engine_buffer_r;
+  old_behind: array[engine_buffer_t] of behind_t;
+begin
+  place := 0;
+  for v: engine_buffer_t do
+    if in_progress(v) then
+      rank[v] := 0;
+      for w: engine_buffer_t do
+        if w != v & in_progress(w) & older[w][v] then
+          rank[v] := rank[v] + 1;
+        endif;
+      end;
+      place := place + 1;
+    endif;
+  end;
+  for v: engine_buffer_t do
+    if engine[v].state = HELD then
+      rank[v] := place;
+      place := place + 1;
+    endif;
+  end;
+  for v: engine_buffer_t do
+    if engine[v].state = IDLE then
+      rank[v] := place;
+      place := place + 1;
+    endif;
+  end;
+
+  old_engine := engine;
+  old_behind := behind;
+  undefine behind;
+  for v: engine_buffer_t do
+    engine[rank[v]] := old_engine[v];
+    if old_engine[v].state != IDLE then
+      behind[rank[v]] := old_behind[v];
+    endif;
+  end;
+  undefine older;
+  for v: engine_buffer_t do
+    for w: engine_buffer_t do
+      if v != w & in_progress(v) & in_progress(w) then
+        older[v][w] := v < w;
+      endif;
+    end;
+  end;
+
+  if picked then
+    picked_buffer := rank[picked_buffer];
+  endif;
+  for b: bank_t do
+    if batch_take[b] then
+      take_dest[b] := rank[take_dest[b]];
+    endif;
+  end;
+  if drain.active then
+    drain.dest := rank[drain.dest];
+  endif;
+  if other.active then
+    other.dest := rank[other.dest];
+  endif;
+  for m: macro_t do
+    if pending[m].valid then pending[m].dest := rank[pending[m].dest]; endif;
+    if entry[m].valid then entry[m].dest := rank[entry[m].dest]; endif;
+    if other_pending[m].valid then other_pending[m].dest := rank[other_pending[m].dest]; endif;
+    if other_entry[m].valid then other_entry[m].dest := rank[other_entry[m].dest]; endif;
+    for b: bank_t do
+      if arrival[b][m].valid then arrival[b][m].dest := rank[arrival[b][m].dest]; endif;
+    end;
   end;
 end;
 
@@ -240,9 +332,9 @@ begin
     batch_take[b] := false;
   end;
   last_bank := 0;
-  undefine younger_buffer;
-  undefine later;
-  for u: buffer_t do
+  undefine older;
+  undefine behind;
+  for u: engine_buffer_t do
     undefine engine[u];
     engine[u].state := IDLE;
   end;
@@ -254,11 +346,11 @@ end;
 -- Inputs of a cycle: an append to a slot, an age seal of a filling slot,
 -- bank 1's next offer and its write-register hold, the output stage's move of
 -- the batch it picked from this engine, and whether the output stage serves
--- other engines while one buffer here is complete and the other is in use. A
+-- other engines while a buffer here is complete and another one is loading. A
 -- cycle without an append or age seal names the slot of the last priority
 -- offer, so that it fires once.
 ruleset append_slot: slot_t; append_on: boolean; age_slot: slot_t; age_on: boolean;
-        other_offer: count_t; other_hold: macro_choice_t;
+        other_offer: other_offer_t; other_hold: hold_t;
         send: boolean; wait: boolean do
 rule "cycle"
   (append_on -> !stalled(append_slot))
@@ -268,9 +360,9 @@ rule "cycle"
   & (other_offer > 0 -> OTHER_BANK & !other.valid & (!other.active | other_last_read(other_hold)))
   & (other_hold < 2 -> READ_HOLD & other.active & other.left[other_hold] != 0)
   & (send -> picked)
-  & (wait -> (!picked | send) & exists v: buffer_t do
+  & (wait -> OUTPUT_WAIT & (!picked | send) & exists v: engine_buffer_t do
                 engine[v].state = LOADING
-                & (engine[1 - v].state = TAKING | engine[1 - v].state = LOADING)
+                & exists w: engine_buffer_t do w != v & in_progress(w) end
               end)
 ==>
 var
@@ -297,22 +389,24 @@ var
   other_take: boolean;
   other_issue: array[macro_t] of boolean;
   other_last: boolean;
-  free: array[buffer_t] of boolean;
-  free_after_send: array[buffer_t] of boolean;
+  free: array[engine_buffer_t] of boolean;
   eligible: array[bank_t] of boolean;
   take_bank: bank_t;
   take_any: boolean;
-  allocate: buffer_t;
-  open: array[buffer_t] of boolean;
-  target: array[buffer_t] of boolean;
-  write_enable: array[buffer_t] of array[index_t] of boolean;
-  ready_now: array[buffer_t] of boolean;
+  allocate: engine_buffer_t;
+  open: array[engine_buffer_t] of boolean;
+  target: array[engine_buffer_t] of boolean;
+  write_enable: array[engine_buffer_t] of array[index_t] of boolean;
+  ready_now: array[engine_buffer_t] of boolean;
+  oldest_ready: array[engine_buffer_t] of boolean;
   picking: boolean;
-  pick_buffer: buffer_t;
+  pick_buffer: engine_buffer_t;
   e: entry_r;
   k: index_t;
   s: slot_t;
   u: buffer_t;
+  v: engine_buffer_t;
+  earlier: behind_t;
 begin
   -- BANK 0 APPEND AND AGE SEAL
   append := append_on;
@@ -393,9 +487,8 @@ begin
   end;
 
   -- EGRESS TAKE
-  for v: buffer_t do
-    free[v] := engine[v].state = IDLE;
-    free_after_send[v] := free[v] | (engine[v].state = HELD & picked & picked_buffer = v);
+  for v: engine_buffer_t do
+    free[v] := engine[v].state = IDLE | (send & picked_buffer = v);
   end;
   eligible[0] := batch.valid & !batch_take[0];
   eligible[1] := other.valid & !batch_take[1];
@@ -406,27 +499,22 @@ begin
   else
     take_bank := 0;
   endif;
-  if send then
-    take_any := (free_after_send[0] | free_after_send[1]) & eligible[take_bank];
-  else
-    take_any := (free[0] | free[1]) & eligible[take_bank];
-  endif;
-  if send then
-    if free_after_send[0] then allocate := 0; else allocate := 1; endif;
-  else
-    if free[0] then allocate := 0; else allocate := 1; endif;
-  endif;
+  take_any := (exists v: engine_buffer_t do free[v] end) & eligible[take_bank];
+  -- Lowest free buffer
+  for v: engine_buffer_t do
+    if free[ENGINE_BUFFERS - 1 - v] then
+      allocate := ENGINE_BUFFERS - 1 - v;
+    endif;
+  end;
 
   -- EGRESS ENTRY STEERING
-  for v: buffer_t do
+  for v: engine_buffer_t do
     open[v] := engine[v].state = LOADING & !complete(v);
   end;
-  for v: buffer_t do
-    target[v] := open[v];
-    if open[v] & open[1 - v] & engine[v].bank = engine[1 - v].bank
-       & younger_buffer = v then
-      target[v] := false;
-    endif;
+  for v: engine_buffer_t do
+    target[v] := open[v] & !exists w: engine_buffer_t do
+                   w != v & open[w] & engine[w].bank = engine[v].bank & older[w][v]
+                 end;
     for j: index_t do
       write_enable[v][j] := false;
     end;
@@ -435,10 +523,10 @@ begin
     for m: macro_t do
       if arrival[b][m].valid then
         e := arrival[b][m];
-        if !exists v: buffer_t do target[v] & engine[v].bank = b end then
+        if !exists v: engine_buffer_t do target[v] & engine[v].bank = b end then
           error "entry with no open buffer of its bank";
         endif;
-        for v: buffer_t do
+        for v: engine_buffer_t do
           if target[v] & engine[v].bank = b then
             if e.dest != v then
               error "entry placed in another batch";
@@ -458,31 +546,45 @@ begin
 
   -- EGRESS OUTPUT
   -- A buffer can be picked at the edge that writes its last entry
-  for v: buffer_t do
+  for v: engine_buffer_t do
     ready_now[v] := engine[v].state = LOADING
                   & forall j: index_t do
                       j >= engine[v].count | engine[v].arrived[j] | write_enable[v][j]
                     end;
   end;
-  picking := (!picked | send) & (ready_now[0] | ready_now[1])
-           & !(wait & !(ready_now[0] & ready_now[1]));
+  for v: engine_buffer_t do
+    oldest_ready[v] := ready_now[v] & !exists w: engine_buffer_t do
+                         w != v & ready_now[w] & older[w][v]
+                       end;
+  end;
+  picking := (!picked | send) & (exists v: engine_buffer_t do ready_now[v] end)
+           & !(wait & exists v: engine_buffer_t do in_progress(v) & !ready_now[v] end);
   if picking then
-    if ready_now[0] & ready_now[1] then
-      pick_buffer := 1 - younger_buffer;
-    elsif ready_now[1] then
-      pick_buffer := 1;
-    else
-      pick_buffer := 0;
-    endif;
+    found := false;
+    for v: engine_buffer_t do
+      if oldest_ready[v] then
+        if found then
+          error "two oldest ready buffers";
+        endif;
+        pick_buffer := v;
+        found := true;
+      endif;
+    end;
   endif;
   if send then
-    u := picked_buffer;
-    if engine[u].state != HELD then
+    v := picked_buffer;
+    if engine[v].state != HELD then
       error "output takes a buffer that is not held";
     endif;
-    if engine[1 - u].state != IDLE & later = u & engine[1 - u].bank = engine[u].bank then
+    if behind[v] != 0 then
       error "batches of a bank sent out of take order";
     endif;
+    for w: engine_buffer_t do
+      if w != v & engine[w].state != IDLE & engine[w].bank = engine[v].bank then
+        behind[w] := behind[w] - 1;
+      endif;
+    end;
+    undefine behind[v];
   endif;
 
   -- BANK 0 QUEUE MACROS
@@ -531,7 +633,9 @@ begin
 
   -- CASES THAT MUST OCCUR
   if exists b: bank_t do exists m: macro_t do arrival[b][m].valid end end
-     & open[0] & open[1] & engine[0].bank = engine[1].bank then
+     & exists v: engine_buffer_t do exists w: engine_buffer_t do
+         w != v & open[v] & open[w] & engine[v].bank = engine[w].bank
+       end end then
     cover "entry of the older batch while the next one of its bank loads" true;
   endif;
   if send & take_any & allocate = picked_buffer then
@@ -549,15 +653,21 @@ begin
   if exists s: slot_t do forall v: buffer_t do slots[s].buffers[v].state = SEALED end end then
     cover "both buffers of a slot sealed" true;
   endif;
-  if exists v: buffer_t do engine[v].state = HELD & ready_now[1 - v] end then
+  if picked & exists v: engine_buffer_t do ready_now[v] end then
     cover "egress holds two complete batches" true;
   endif;
   if picking & exists j: index_t do write_enable[pick_buffer][j] end then
     cover "buffer picked at the edge of its last entry" true;
   endif;
+  if picking & exists v: engine_buffer_t do v != pick_buffer & ready_now[v] end then
+    cover "oldest of two complete batches picked" true;
+  endif;
+  if forall v: engine_buffer_t do engine[v].state != IDLE end then
+    cover "every engine buffer in use" true;
+  endif;
 
   -- EGRESS REGISTERS
-  for v: buffer_t do
+  for v: engine_buffer_t do
     if engine[v].state = TAKING then
       if engine[v].bank = 0 then
         if !batch.valid then
@@ -600,6 +710,12 @@ begin
         undefine engine[v];
         engine[v].state := TAKING;
         engine[v].bank := take_bank;
+        for w: engine_buffer_t do
+          if w != v then
+            older[v][w] := false;
+            older[w][v] := true;
+          endif;
+        end;
       elsif engine[v].state = LOADING & picking & pick_buffer = v then
         engine[v].state := HELD;
         undefine engine[v].count;
@@ -624,13 +740,16 @@ begin
   end;
   if take_any then
     last_bank := take_bank;
-    younger_buffer := allocate;
-    later := allocate;
   endif;
-  if engine[0].state = IDLE | engine[1].state = IDLE then
-    undefine younger_buffer;
-    undefine later;
-  endif;
+  -- The age of a held or free buffer is never read, and a take rewrites it
+  for v: engine_buffer_t do
+    if !in_progress(v) then
+      for w: engine_buffer_t do
+        undefine older[v][w];
+        undefine older[w][v];
+      end;
+    endif;
+  end;
 
   for b: bank_t do
     for m: macro_t do
@@ -788,11 +907,23 @@ begin
       take_dest[b] := allocate;
     endif;
   end;
+  if take_any then
+    earlier := 0;
+    for w: engine_buffer_t do
+      if w != allocate & engine[w].state != IDLE & engine[w].bank = take_bank then
+        earlier := earlier + 1;
+      endif;
+    end;
+    behind[allocate] := earlier;
+  endif;
 
-  -- SLOT ORDER
+  -- SLOT AND ENGINE BUFFER ORDER
   for t: slot_t do
     put_active_first(t);
   end;
+  if take_any | picking | send then
+    put_oldest_first();
+  endif;
 end;
 end;
 
@@ -813,11 +944,20 @@ invariant "offered buffer is sealed"
 invariant "picked buffer is held"
   picked -> engine[picked_buffer].state = HELD;
 
+invariant "entries in flight belong to a loading buffer"
+  forall m: macro_t do
+    (pending[m].valid -> engine[pending[m].dest].state = LOADING)
+    & (entry[m].valid -> engine[entry[m].dest].state = LOADING)
+    & (other_pending[m].valid -> engine[other_pending[m].dest].state = LOADING)
+    & (other_entry[m].valid -> engine[other_entry[m].dest].state = LOADING)
+    & forall b: bank_t do arrival[b][m].valid -> engine[arrival[b][m].dest].state = LOADING end
+  end;
+
 -- Every sealed batch can leave the bank and egress, which also frees every stalled append
 liveness "bank and egress empty"
   !batch.valid & !drain.active & !other.valid & !other.active
   & (forall s: slot_t do !has_sealed(s) end)
-  & (forall u: buffer_t do engine[u].state = IDLE end);
+  & (forall u: engine_buffer_t do engine[u].state = IDLE end);
 
 -- PAIR RUN CASES
 cover "read held off by the write register"
@@ -825,10 +965,19 @@ cover "read held off by the write register"
 
 cover "both banks offer to a free buffer"
   batch.valid & !batch_take[0] & other.valid & !batch_take[1]
-  & (engine[0].state = IDLE | engine[1].state = IDLE);
+  & exists u: engine_buffer_t do engine[u].state = IDLE end;
 
 cover "entries of both banks in one cycle"
   (arrival[0][0].valid | arrival[0][1].valid) & (arrival[1][0].valid | arrival[1][1].valid);
 
 cover "batches of both banks load together"
-  engine[0].state = LOADING & engine[1].state = LOADING & engine[0].bank != engine[1].bank;
+  exists u: engine_buffer_t do exists v: engine_buffer_t do
+    engine[u].state = LOADING & engine[v].state = LOADING & engine[u].bank != engine[v].bank
+  end end;
+
+cover "two open batches of one bank and one of the other"
+  exists u: engine_buffer_t do exists v: engine_buffer_t do exists w: engine_buffer_t do
+    u != v & engine[u].state = LOADING & !complete(u) & engine[v].state = LOADING & !complete(v)
+    & engine[u].bank = engine[v].bank
+    & engine[w].state = LOADING & !complete(w) & engine[w].bank != engine[u].bank
+  end end end;
