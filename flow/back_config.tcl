@@ -70,16 +70,14 @@ set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 set groute_congestion_iterations 10
 set groute_allow_congestion 1
 
-# Hold margin at global route, for what the detailed routes add: R15's gated registers
-# clocked about 35 ps later routed than estimated at the tree, and R18 put the global
-# routes' clock arrivals within 20 ps of the extracted ones at the mean
-set groute_hold_margin 15
-
-# The hold repair's iterations at global route. In R20's first run the repair took the
-# total hold slack from -5.3 ns to -52 ps in about 770 iterations and 1,560 buffers, then
-# stalled on five lane FIFO scan inputs within 15 ps of the margin and went on adding
-# buffers without gain (1,100 more iterations before the run was stopped).
-set groute_hold_iterations 800
+# Hold margin at global route, the tree stage's. With 15 ps (R20) the repair found 12,425
+# endpoints under the margin, since the tree stage leaves most paths just above its own 8
+# ps. Its first pass took the total hold slack from -5.3 ns to -52 ps with about 2,000
+# buffers in 25 minutes, and its second added buffers without gain on five lane FIFO scan
+# inputs within 15 ps of the margin, for as long as it ran. A trial on R19's global route
+# with 8 ps found 1,009 endpoints and ended in 29 minutes with 50 buffers, at -4.5 ps (FF)
+# on one endpoint.
+set groute_hold_margin 8
 
 # Search-and-repair passes of the detailed router, its own default
 set detail_route_iterations 64

@@ -50,7 +50,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -
 # tree and read -73.6 ps at FF after the route, at lane FIFO scan inputs. A trial on
 # R19's global route repaired the functional hold at both corners with 50 buffers in 29
 # minutes, most of it the router following each buffer.
-repair_timing -hold -hold_margin $groute_hold_margin -max_iterations $groute_hold_iterations -verbose
+repair_timing -hold -hold_margin $groute_hold_margin -verbose
 
 global_route -start_incremental
 detailed_placement
