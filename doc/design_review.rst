@@ -329,7 +329,11 @@ from the bench after R19.
      - R18's arrival table (placement, global route and extraction, by sink class);
        ``make check-clock``
      - open: the tail follows D6; R19 reads 158.5 ps of skew at SS, lane FIFO registers
-       late again
+       late again. Its latest sinks sat behind one gate buffer whose eight gates spanned 51
+       um in y (174.7 ps of clock slew at TT), since the gates of a feed were shared out
+       sorted by x. Since commit 9c5a2b5 they are clustered by place with the registers'
+       extent; R20's global route read -37.3 ps of hold before repair against R19's -73.3
+       ps. Not routed yet
    * - D2
      - 793 pins over the 320 ps slew limit at SS on the leaves of 32-sink splits of the
        egress output selects (half-perimeter 61 um at the median), which global-route
@@ -346,7 +350,11 @@ from the bench after R19.
      - Route the timing ECO's changes as the ECO revision does (every signal net's wires
        off, guides kept), with repair in both modes.
      - a routed run with the stage on
-     - open: not run; the stage adds about an hour after the route
+     - open: not run; the stage adds about an hour after the route. Instead the global
+       route stage repairs hold (commit e0e2989). R20, with a 15 ps margin, found 12,425
+       endpoints under it, took the worst to -14.2 ps in a first pass of 2,035 buffers and
+       then added buffers without gain until it was stopped; the margin is 8 ps since
+       commit 4e20197, as in R19's trial (50 buffers, 29 minutes). Not routed yet
    * - D4
      - R17's worst setup paths start at the core reset's one retiming flop, whose net
        crosses the die through ten buffers to the egress clock gates.
@@ -357,7 +365,9 @@ from the bench after R19.
        fail on a latency one edge early or late; R19's setup paths
      - open: R19's worst setup path (-57.1 ps at SS) runs from egress's own copy through a
        chain of wire buffers to an engine's clock gate, since one copy still drives the
-       6,300 flops and 64 gates of egress, spread over bank 3's and 5's channels
+       6,300 flops and 64 gates of egress, spread over bank 3's and 5's channels. A copy for
+       each egress engine since commit 84386dd (26 copies); in R20 no path from a copy was
+       among the five worst at the tree stage. Not routed yet
    * - D5
      - ``core_rst_n`` misses removal in shift at the synchronizer's asynchronous clears by
        up to 39.5 ps at FF, ``reg_rst_n`` by 4.1 ps.
@@ -373,7 +383,9 @@ from the bench after R19.
        keep-out's blockage into every region, a bank's channel alone is 75% full, and with
        wider fences the unfenced cells did not converge.
      - R18's zone shares
-     - open
+     - open. R20's first placement failed legalization on an egress register that global
+       placement had left in the keep-out's rowless channel, 38 um from a row; cells in
+       the keep-out or its channel now go south of it (commit b819acf)
    * - D7
      - The 2.3 um slot between the east macro column and the keep-out overflowed at global
        route in every run since R14.

@@ -652,8 +652,11 @@ nets before it runs and joined to its tree afterwards.
   centre, with no buffer below it. A cluster is at most 40 um wide plus high, and a gate
   whose clusters come out wider is split into more of them.
 - The gates nearest one leaf buffer are driven from new buffers of the tree's kind, eight
-  gates at most each. These gate buffers take their clock from gate feeds, one buffer of
-  the tree's kind for at most six of them, placed beside the driver of the net above that
+  gates at most each, in clusters by place with the same 40 um bound as the registers'.
+  Shared out in runs sorted by x, one gate buffer of R19 drove gates 51 um apart in y, and
+  its net gave the worst clock slew and the latest sinks of that run. These gate buffers
+  take their clock from gate feeds, one buffer of the tree's kind for at most six of them,
+  clustered the same way and placed beside the driver of the net above that
   leaf buffer's feed and hung on the net that feeds it. Feed, gate buffer and gate thus
   stand where the builder's driver, feed driver and leaf buffer stand, and the builder's
   nets keep the loads that it sized them for. The gate's enable is captured one buffer

@@ -188,3 +188,12 @@ routing.
      - 8 edges at global route, over bank 1's west queue macro; 0 router violations
      - none in the judged rules
      - 39,379 with macros
+   * - R20 base with a reset copy for each egress engine, clustered gate buffers and hold repair at global route
+     - e0e2989 (RTL 84386dd), then b819acf, 9c5a2b5, c495e85
+     - global route, stopped in its hold repair
+     - -51.5 at global route, with the seal margin
+     - -23.67
+     - -37.3 before repair at global route (R19 -73.3 at FF); -14.2 after the first pass of a 15 ps repair, which then stalled
+     - total 6 at global route
+     - not run
+     - 39,387 at the tree stage, with macros

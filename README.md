@@ -43,7 +43,7 @@ R17 -48.1 ps): until commit 291e6cc synthesis wrote netlists that differ in name
 from run to run, so each build started from another netlist. The ECO revision exists on R16's and R17's bases; R17's databases
 are the released ones.
 
-### Toward release 1.1 (runs R18 and R19, not a release)
+### Toward release 1.1 (runs R18 to R20, not a release)
 
 The RTL was frozen again at commit c497ead, and the flow changed in commits 8412d38 and
 ab1b145, each change on a cause read from release 1.0 (`doc/design_review.rst`, findings D1
@@ -52,6 +52,17 @@ built the base revision from an empty `build/flow` at commit ab1b145 through its
 views, then ran `signoff run --record` and every project check on it
 (`runs/r19_base.rst`). The ECO revision was not built on R19 and `make signoff` was not
 run, so no revision of release 1.1 exists. **The design is not signed off.**
+
+After R19 the RTL was frozen a second time, at commit a84ceb4: a core reset copy for each
+egress engine, and three batches per egress engine with an output pick that serves
+backlogged rows first, so test=workload passes and the base's sign-off bench, coverage and
+mutants pass (`signoff run --only lock,design,bench,coverage,mutants` at that commit). R20
+built the base with the reset copies, gate buffers clustered by place in the tree stage
+and hold repair at global route (`runs/r20_base.rst`). It was stopped in that hold repair,
+which with a 15 ps margin kept adding buffers without gain after its first pass, so it has
+no routed figures: at global route setup read -51.5 ps with the ECO margin, and hold
+-37.3 ps before the repair against R19's -73.3 ps. No layout has been built with the RTL
+of commit a84ceb4.
 
 | | R17 base (release 1.0) | R19 base |
 |---|---|---|
@@ -76,8 +87,8 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| sustained rate, fan-out four | 1.0 update a cycle | 1.0000 (R17 sign-off bench) | 1.0000 with the bit clear (R17 sign-off bench) |
-| sustained rate, small batches | (ECO) 1.0 update a cycle | no such mode | **0.9118**, a listed miss (test=small_rate; R17 sign-off coverage run, as in `make eco-sim`) |
+| sustained rate, fan-out four | 1.0 update a cycle | 1.0000 (R17 sign-off bench); at commit a84ceb4 1.0000 with the egress idle counter still over the window (sign-off bench of `signoff run --only lock,design,bench,coverage,mutants`) | 1.0000 with the bit clear (R17 sign-off bench; at commit a84ceb4 the ECO sign-off bench passes test=workload) |
+| sustained rate, small batches | (ECO) 1.0 update a cycle | no such mode | **0.9987** at commit a84ceb4, a listed miss (test=small_rate, `make eco-function` coverage run; R17: 0.9118) |
 | burst, full lines to eight banks | 8 destinations a cycle | 7.96 appends a cycle (R17 sign-off bench) | 7.96 (R17 sign-off bench) |
 | cells | about 52,000 (estimate) | 124,770 after synthesis, 133,087 after routing (R17) | base + 64 added, 0 moved (limits 150 and 600), 22 of the new cells sized (R17) |
 | core clock at SS | WNS 0 | WNS -48.1 ps, TNS -3.52 ns, 276 endpoints (R17 sign-off); R15 -30.2 ps | WNS -108.1 ps, TNS -12.69 ns, 461 endpoints (R17 sign-off): the worst paths run through the patch's cells in bank 1's seal compare |
@@ -126,14 +137,15 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 ## What is open
 
 - On R19, the first base toward release 1.1: setup misses by 57.1 ps at SS on the path from
-  egress's one reset copy to an engine's clock gate, so egress needs a copy for each
-  engine; hold misses by up to 73.6 ps at FF at lane FIFO scan inputs, which no stage
-  after the tree repairs (the timing ECO stage is off, and a repair at global route took
-  50 buffers and 29 minutes in a trial); core_clk skew is 158.5 ps at SS, from clone nets
-  detoured where the lane FIFO logic spills out of the lane column, which fences for global
-  placement did not cure (R18). test=workload fails on the redefined idle counter, and
-  sign-off's bench, coverage, mutants, gatesim, power, IR and goals stop on it. Each item
-  and its finding is in `doc/design_review.rst` (D1 to D11) and `signoff/pending`.
+  egress's one reset copy to an engine's clock gate (each engine has its own copy since
+  commit 84386dd); hold misses by up to 73.6 ps at FF at lane FIFO scan inputs, which no
+  stage after the tree repaired (the global route stage repairs hold since commit e0e2989,
+  with the tree's 8 ps margin since 4e20197); core_clk skew is 158.5 ps at SS, its latest
+  sinks behind one gate buffer whose gates spanned 51 um (clustered by place since commit
+  9c5a2b5), with lane FIFO logic spilled out of the lane column, which fences for global
+  placement did not cure (R18). None of these fixes has been routed: R20 stopped at global
+  route. Each item and its finding is in `doc/design_review.rst` (D1 to D12) and
+  `signoff/pending`.
 
 - Setup, hold and removal (`slack`, both revisions): the base misses setup by 48.1 ps at
   SS in R17 (R15, the best closure attempt: 30.2 ps) and hold by up to 39.3 ps at FF, and
@@ -153,23 +165,28 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
   buffers since commit eb2a724 (`make check-eco-patch` and its failing case), but the ECO
   revision has not been built again since.
 - Small batches (`coverage` and `mutants` of the ECO revision): with the bit set the
-  sustained workload reaches 0.9118 updates a cycle (test=small_rate fails, a listed
-  miss), and sign-off's coverage and mutant runs stop on that run.
+  sustained workload reaches 0.9987 updates a cycle at commit a84ceb4 (0.9118 in R17), and
+  the egress idle counter moves by 19 in the window, so test=small_rate fails as a listed
+  miss and sign-off's coverage and mutant runs stop on it.
 - The ECO stage routes the whole block again rather than only the patch's nets: three
   ways of an incremental route failed (specification, section ECO stage).
 - Detailed routing peaked at 37,429 MiB on R17's base and 37,405 MiB in its ECO stage
   (36 GB target). With fill and decap placed after the route, R19's base peaked at 35,514
-  MiB on 14 threads; the ECO stage still routes with the fill in place. A route and a
-  sign-off run together exceed the machine's memory, and the machine has no swap file.
+  MiB on 14 threads. The ECO stage takes its fill out for its route since commit 8151830,
+  not yet run. A route and a sign-off run together exceed the machine's memory, and the
+  machine has no swap file.
 - Synthesis wrote netlists that differ in names only from run to run until commit 291e6cc
   (splitnets' wire order); R17 was built before it, so a rebuild at f58f91a does not
   repeat R17's layout. From 291e6cc on, two syntheses of the same inputs are byte-equal.
 - The egress idle counter of release 1.0 read 0 in every case, so a counter stuck at 0
   could not be told apart. Since commit c497ead it counts output restarts while a chosen
-  batch waits (`doc/interface.rst`), test=idle_count fails on a counter stuck at 0, and
-  test=workload, which needs the counter to stay still over its window, fails as a listed
-  miss: the counter moves by 10 in 16,384 cycles, with updates_per_cycle still 1.0000. The
-  base's sign-off bench, coverage and mutants are open on it (`signoff/pending`).
+  batch waits (`doc/interface.rst`), and test=idle_count fails on a counter stuck at 0.
+  With two buffers per egress engine test=workload moved it by 10 in its window. Since
+  commit a84ceb4 each engine holds three batches and the output serves first the engines
+  whose banks offer a batch: test=workload passes with the testbench's seed, but seeds 3 to
+  7, which no check runs, still move the counter by 1 to 4, in gaps where almost nothing
+  was sealed (specification, section Throughput). A complete batch of a row without an
+  offer can wait up to 56 cycles for its pick in that run, and the pick gives no bound.
 
 ## RTL freeze
 
@@ -177,7 +194,9 @@ The RTL was first frozen at commit a62c733, and again at commit c497ead for rele
 after three changes, each named with its reason in that commit: one retimed copy of the
 core's internal reset for each unit, lane FIFO and bank; the egress idle counter redefined
 to count output restarts while a chosen batch waits; and each bank's seal compare mapped
-as a module of its own, so that its net carries the ECO margin. From there on an RTL
+as a module of its own, so that its net carries the ECO margin. It was frozen again at
+commit a84ceb4 after two more: a core reset copy for each egress engine (commit 84386dd),
+and three batches per egress engine with the offer-first pick. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit. The
 outline is fixed by its core height in `flow/config.tcl`, and CI runs coverage.
 
