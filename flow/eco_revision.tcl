@@ -387,14 +387,22 @@ proc eco_clear_fill {inst margin_x margin_y} {
   return $removed
 }
 
+# On R19's base the patch's cells legalized before sizing, and one of its buffers found no
+# room after it (DPL-0036) in the fill cleared around it among the locked cells. A failed
+# legalization clears wider and runs again.
 proc eco_legalize {cells} {
   global block units
   set removed 0
-  foreach inst $cells {
-    incr removed [eco_clear_fill $inst [expr {round(2.0 * $units)}] [expr {round(1.2 * $units)}]]
+  foreach {margin_x margin_y} {2.0 1.2 6.0 2.4} {
+    foreach inst $cells {
+      incr removed [eco_clear_fill $inst [expr {round($margin_x * $units)}] [expr {round($margin_y * $units)}]]
+    }
+    if {![catch {legalize_only $block $cells $cells} message]} {
+      return $removed
+    }
+    puts "ECO legalization with fill cleared $margin_x x $margin_y um around each cell failed: $message"
   }
-  legalize_only $block $cells $cells
-  return $removed
+  error "ECO legalization failed with fill cleared 6 um around each new cell"
 }
 
 set fill_removed [eco_legalize $added]

@@ -19,12 +19,15 @@ proc legalize_only {block movers padded} {
   foreach inst $padded {
     dpl::set_padding_inst $inst 1 1
   }
-  detailed_placement
+  set failed [catch {detailed_placement} message]
   foreach inst $padded {
     dpl::set_padding_inst $inst 0 0
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error $message
   }
 }
 
