@@ -453,5 +453,7 @@ from the bench after R19.
        complete batch of a row without an offer now waits up to 56 cycles for its pick in
        test=workload (15 with the round robin). The pick itself gives no bound: such a batch
        leaves when the offering engines have nothing ready or its own banks offer, at the
-       latest at their next age seal. No layout or timing run has been made with the
-       change.
+       latest at their next age seal. R21 placed the change and built its tree: egress
+       grows from 16,523 to 22,516 cells and takes bank 3's channel, and the tree stage
+       reads -72.1 ps (R20 -55.6 ps), its worst path in bank 2's seal compare, not in
+       egress.

@@ -197,3 +197,12 @@ routing.
      - total 6 at global route
      - not run
      - 39,387 at the tree stage, with macros
+   * - R21 base with three batches per egress engine
+     - 4e20197 (RTL a84ceb4)
+     - tree stage
+     - -72.1 at the tree stage, with the seal margin
+     - -10.55
+     - FF -3.8 at the tree stage (43 endpoints)
+     - not run
+     - not run
+     - 41,447 at the tree stage, with macros

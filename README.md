@@ -61,8 +61,11 @@ built the base with the reset copies, gate buffers clustered by place in the tre
 and hold repair at global route (`runs/r20_base.rst`). It was stopped in that hold repair,
 which with a 15 ps margin kept adding buffers without gain after its first pass, so it has
 no routed figures: at global route setup read -51.5 ps with the ECO margin, and hold
--37.3 ps before the repair against R19's -73.3 ps. No layout has been built with the RTL
-of commit a84ceb4.
+-37.3 ps before the repair against R19's -73.3 ps. R21 placed the RTL of commit a84ceb4
+and built its tree (`runs/r21_base.rst`): egress grows from 16,523 to 22,516 cells, and
+setup at the tree stage reads -72.1 ps with the ECO margin (R20 -55.6 ps), on a bank seal
+path whose capture clock is 88 ps early and whose fan-out runs through eleven slew
+repeaters.
 
 | | R17 base (release 1.0) | R19 base |
 |---|---|---|
