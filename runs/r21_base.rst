@@ -44,4 +44,10 @@ since the gated slot registers and the crossbar's registers sit behind different
 buffers, and eleven repeaters that the slew repair put in with its 20% margin carry
 the seal compare's fan-out, about 330 ps of the path. Neither was changed in this run.
 
-Not run: global route, detailed route, sign-off.
+The global route stage was started with the 8 ps hold margin and stopped at the start of
+its setup repair, to leave the machine's memory to R22's route and a CI trial: total
+overflow 6 (R20 6), usage 25.0% (R20 22.2%), 400 slew repeaters on 217 nets, and setup
+-258.9 ps before repair at 3,553 endpoints (R20 -218.4 ps at 2,134), its worst in bank 2's
+urgent arbiter. Its hold repair, which R20 could not finish with 15 ps, was not reached.
+
+Not run: the global route's repairs, detailed route, sign-off.

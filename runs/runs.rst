@@ -199,10 +199,19 @@ routing.
      - 39,387 at the tree stage, with macros
    * - R21 base with three batches per egress engine
      - 4e20197 (RTL a84ceb4)
-     - tree stage
-     - -72.1 at the tree stage, with the seal margin
-     - -10.55
+     - tree stage; global route stopped before its repairs
+     - -72.1 at the tree stage, with the seal margin; -258.9 at global route before repair
+     - -10.55 at the tree stage
      - FF -3.8 at the tree stage (43 endpoints)
-     - not run
+     - total 6 at global route
      - not run
      - 41,447 at the tree stage, with macros
+   * - R22 ECO stage on R19's base
+     - 5a10aff with 8151830, 6424429 and a88fc76
+     - ECO layout (patch placed and sized); route not finished at the record
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - 39,389 with macros, 74 cells added, 0 moved
