@@ -402,7 +402,10 @@ from the bench after R19.
        two finished compares in the last gate; paths through the base's ``seal_full``
        keep 30 ps in the flow's repairs.
      - ``make check-eco-patch`` and its failing case; an ECO revision on R19
-     - port fixed and checked; the ECO revision is not rebuilt yet
+     - port fixed and checked. R22 ran the ECO stage on R19's base: 67 patch cells, 74
+       added with the fan-out buffers, 0 base cells moved, after a legalization retry that
+       commit a88fc76 added. Its route had not finished at the record, so the ECO's timing
+       is not measured
    * - D9
      - test=small_rate reaches 0.9118 updates a cycle and had no analysis.
      - medium
