@@ -65,7 +65,9 @@ no routed figures: at global route setup read -51.5 ps with the ECO margin, and 
 and built its tree (`runs/r21_base.rst`): egress grows from 16,523 to 22,516 cells, and
 setup at the tree stage reads -72.1 ps with the ECO margin (R20 -55.6 ps), on a bank seal
 path whose capture clock is 88 ps early and whose fan-out runs through eleven slew
-repeaters.
+repeaters. R22 ran the ECO stage on R19's base (`runs/r22_eco_on_r19.rst`): the patch
+(67 cells) placed with 74 cells added and none of the base's moved, after a legalization
+retry added in commit a88fc76; its route had not finished when it was recorded.
 
 | | R17 base (release 1.0) | R19 base |
 |---|---|---|
