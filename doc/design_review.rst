@@ -404,7 +404,7 @@ from the bench after R19.
      - ``make check-eco-patch`` and its failing case; an ECO revision on R19
      - port fixed and checked. R22 ran the ECO stage on R19's base: 67 patch cells, 74
        added with the fan-out buffers, 0 base cells moved, after a legalization retry that
-       commit a88fc76 added. Its route had not finished at the record, so the ECO's timing
+       commit a88fc76 added. Its route was stopped in its second pass, so the ECO's timing
        is not measured
    * - D9
      - test=small_rate reaches 0.9118 updates a cycle and had no analysis.

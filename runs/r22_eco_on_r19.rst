@@ -34,6 +34,7 @@ it locked when it fails. With it::
 
 Against the revision's goals (at most 150 cells added and 600 moved) that is 74 and 0.
 
-Not finished at this record: the whole-block route without fill (started 05:25, in its
-first pass with 26,900 violations at 90% at 06:00), extraction, the ECO timing report,
-views and sign-off.
+Not finished: the whole-block route without fill was stopped in its second pass (15,486
+violations at 90%) after 68 minutes on 8 threads, to leave the machine to a CI trial, so
+extraction, the ECO timing report, the route's peak memory, views and sign-off were not
+reached.

@@ -208,7 +208,7 @@ routing.
      - 41,447 at the tree stage, with macros
    * - R22 ECO stage on R19's base
      - 5a10aff with 8151830, 6424429 and a88fc76
-     - ECO layout (patch placed and sized); route not finished at the record
+     - ECO layout (patch placed and sized); route stopped in its second pass
      - not measured
      - not measured
      - not measured

@@ -67,7 +67,8 @@ setup at the tree stage reads -72.1 ps with the ECO margin (R20 -55.6 ps), on a 
 path whose capture clock is 88 ps early and whose fan-out runs through eleven slew
 repeaters. R22 ran the ECO stage on R19's base (`runs/r22_eco_on_r19.rst`): the patch
 (67 cells) placed with 74 cells added and none of the base's moved, after a legalization
-retry added in commit a88fc76; its route had not finished when it was recorded.
+retry added in commit a88fc76; its route was stopped in its second pass, so the ECO's
+timing is not measured.
 
 | | R17 base (release 1.0) | R19 base |
 |---|---|---|
