@@ -92,6 +92,48 @@ proc scan_first_stage {inst clock} {
   return 0
 }
 
+# SYNCHRONIZER STAGES
+# Every stage of a synchronizer but its last must feed the next stage alone. A flop whose
+# D comes, through buffers and inverters only, from a first stage or from such a flop of
+# its own clock is a later stage. R23's chain 0 ended on the second of three stages of
+# u_core_access.u_load_req_sync, whose output then fed scan_out[0] too, and sign-off's
+# crossings check failed. The last stage is taken in as well, which only keeps it from a
+# chain's end.
+proc scan_sync_stage {inst clock {depth 0}} {
+  if {[scan_first_stage $inst $clock]} {
+    return 1
+  }
+  if {$depth >= 3} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return [expr {[scan_flop_clock $driver] eq $clock && [scan_sync_stage $driver $clock [expr {$depth + 1}]]}]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set net "NULL"
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # ORDER
 # One chain runs up the west half of its band in a serpentine and down the east half,
 # so both ends lie at the south edge with the scan ports. The strip height balances
@@ -154,19 +196,19 @@ for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
 }
 lappend scan_chains [list reg_clk [scan_band_order [dict get $scan_flops reg_clk]]]
 
-# Move the nearest flop that is no first stage to the end of each chain
+# Move the nearest flop that is no synchronizer stage to the end of each chain
 set ordered {}
 foreach entry $scan_chains {
   lassign $entry clock flops
   set position [expr {[llength $flops] - 1}]
-  while {$position >= 0 && [scan_first_stage [lindex $flops $position 2] $clock]} {
+  while {$position >= 0 && [scan_sync_stage [lindex $flops $position 2] $clock]} {
     incr position -1
   }
   if {$position < 0} {
-    error "SCAN every flop of a $clock chain is a synchronizer's first stage"
+    error "SCAN every flop of a $clock chain is a synchronizer stage"
   }
   if {$position < [llength $flops] - 1} {
-    puts "SCAN [string map {\\ {}} [[lindex $flops end 2] getName]] is a synchronizer's first stage:\
+    puts "SCAN [string map {\\ {}} [[lindex $flops end 2] getName]] is a synchronizer stage:\
       [string map {\\ {}} [[lindex $flops $position 2] getName]] ends the chain instead"
   }
   set flops [concat [lreplace $flops $position $position] [list [lindex $flops $position]]]
