@@ -44,10 +44,56 @@ since the gated slot registers and the crossbar's registers sit behind different
 buffers, and eleven repeaters that the slew repair put in with its 20% margin carry
 the seal compare's fan-out, about 330 ps of the path. Neither was changed in this run.
 
-The global route stage was started with the 8 ps hold margin and stopped at the start of
-its setup repair, to leave the machine's memory to R22's route and a CI trial: total
-overflow 6 (R20 6), usage 25.0% (R20 22.2%), 400 slew repeaters on 217 nets, and setup
--258.9 ps before repair at 3,553 endpoints (R20 -218.4 ps at 2,134), its worst in bank 2's
-urgent arbiter. Its hold repair, which R20 could not finish with 15 ps, was not reached.
+The global route stage was first started with the 8 ps hold margin and stopped at the
+start of its setup repair, to leave the machine's memory to R22's route and a CI trial:
+total overflow 6 (R20 6), usage 25.0% (R20 22.2%), 400 slew repeaters on 217 nets, and
+setup -258.9 ps before repair at 3,553 endpoints (R20 -218.4 ps at 2,134), its worst in
+bank 2's urgent arbiter.
 
-Not run: the global route's repairs, detailed route, sign-off.
+Global route, run to its end
+----------------------------
+
+The stage was then run again from the same tree database (``NUM_THREADS=4 make groute``
+in the same clone, beside R23). It took 2 h 33 min (``run_time_s 9177.0``) and peaked at
+5,646 MiB.
+
+==============================  ===================================================
+Step                            Figure
+==============================  ===================================================
+global route                    total overflow 6, all on M6 (23 congestion markers);
+                                usage 25.04%
+slew and capacitance repair     400 buffers on 217 nets, 31 cells resized
+setup before repair             SS -258.9 ps, TNS -187.07 ns, 3,553 endpoints
+setup repair (300 passes)       -82.2 ps, 1,404 endpoints, 44 buffers, 1,183 cells
+                                resized (1,079 of them to a faster flavour)
+hold before repair              FF -62.7 ps, TNS -12.00 ns (1,011 endpoints at the
+                                stage's start; 2,439 under the 8 ps margin)
+hold repair                     one pass over the 2,439 endpoints, 2,570 iterations,
+                                about 2,900 buffers (cells 148,082 to 150,983); its
+                                log showed the worst slack standing at -20.4 ps for
+                                most of the pass, since that endpoint came last, and
+                                ended at +4.6 ps against the 8 ps margin (RSZ-0064)
+stage's final report            setup SS -105.4 ps, TNS -33.75 ns, 1,423 endpoints;
+                                hold SS +24.4 ps, FF -5.7 ps at 5 endpoints
+cells, area                     150,983 cells, 41,738 um2 with macros (50%)
+==============================  ===================================================
+
+The hold repair ended, unlike R20's with 15 ps: its progress column showed the worst
+slack flat for about 90 minutes, which read as a stall, but the total fell throughout and
+the worst endpoint was reached in the last 130 iterations. The stage's final report reads
+23 ps worse in setup than the end of the setup repair; the hold buffers and the
+incremental route after them lie between the two, and which of them cost it was not
+traced.
+
+The worst path in the final report runs from a slot's ``active_q`` to
+``g_bank[2].u_bank.batch_count[3]`` through thirteen cells (about 870 ps of logic at
+SS), with the capture register clocked 68 ps before the launch (361.0 against
+429.1 ps)::
+
+       429.1  clock network delay (propagated), launch
+       active_q/QN, AND2, AO32, OR3, AND4, OA211, AND5, AO32, AO32, OA211, OR5, OR5, OA31
+                                                    1382.0  data arrival
+       361.0  clock network delay (propagated), capture
+      -105.4  slack (VIOLATED)
+
+Not run: detailed route, sign-off. R23 builds the same RTL and flow to the end.
