@@ -716,7 +716,8 @@ Scan
   the tester drives each domain's reset directly (R6). The two retiming flops behind them
   are ordinary scan flops.
 - There are 16 chains, 15 on core_clk and 1 on reg_clk, so no chain changes clock. No chain
-  ends on a synchronizer's first stage.
+  ends on a synchronizer's stage other than its last, whose output must feed the next
+  stage alone (the flow keeps the last stage off a chain's end too).
 - ``scan_en`` reaches every scan flop and every gate's test enable, about 27,700 pins. It
   is split before placement into a tree of 32 sinks a buffer in name order, three levels
   below the port buffer, so a unit's flops share their buffers. The placer pulls each
