@@ -387,12 +387,49 @@ proc eco_clear_fill {inst margin_x margin_y} {
   return $removed
 }
 
+# A new cell that stands off the rows (over a macro, in the keep-out or in the channel
+# beside it) first goes to the nearest place in a row, so that the fill cleared around it
+# lies where the legalizer can use it. On R23's base the trunk buffer of the small-batch
+# fan-out, put at the middle of the eight banks' groups of loads, stood off the rows, and
+# the legalizer found it no place with fill cleared up to 6 um around it (DPL-0036).
+proc eco_onto_rows {cells} {
+  global block
+  set moved 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set best {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] - [$row_box xMin] < $width} continue
+      set site_width [[$row getSite] getWidth]
+      set x [expr {min(max($x0, [$row_box xMin]), [$row_box xMax] - $width)}]
+      set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+      set distance [expr {abs($x - $x0) + abs([$row_box yMin] - $y0)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $x [$row_box yMin]]
+      }
+    }
+    if {$best eq {}} {
+      error "ECO no row can hold [$inst getName]"
+    }
+    if {[lindex $best 0] > 0} {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # On R19's base the patch's cells legalized before sizing, and one of its buffers found no
 # room after it (DPL-0036) in the fill cleared around it among the locked cells. A failed
 # legalization clears wider and runs again.
 proc eco_legalize {cells} {
   global block units
   set removed 0
+  puts "ECO [eco_onto_rows $cells] new cells moved onto the rows before legalization"
   foreach {margin_x margin_y} {2.0 1.2 6.0 2.4} {
     foreach inst $cells {
       incr removed [eco_clear_fill $inst [expr {round($margin_x * $units)}] [expr {round($margin_y * $units)}]]
