@@ -199,13 +199,15 @@ routing.
      - 39,387 at the tree stage, with macros
    * - R21 base with three batches per egress engine
      - 4e20197 (RTL a84ceb4)
-     - tree stage; global route stopped before its repairs
-     - -72.1 at the tree stage, with the seal margin; -258.9 at global route before repair
-     - -10.55 at the tree stage
-     - FF -3.8 at the tree stage (43 endpoints)
+     - tree stage; global route stopped before its repairs, then run to its end on 4 threads
+     - -72.1 at the tree stage, with the seal margin; -258.9 at global route before repair,
+       -105.4 at its end
+     - -10.55 at the tree stage; -33.75 at global route
+     - FF -3.8 at the tree stage (43 endpoints); FF -5.7 at global route after the 8 ps
+       repair (5 endpoints)
      - total 6 at global route
      - not run
-     - 41,447 at the tree stage, with macros
+     - 41,738 at global route, with macros
    * - R22 ECO stage on R19's base
      - 5a10aff with 8151830, 6424429 and a88fc76
      - ECO layout (patch placed and sized); route stopped in its second pass
@@ -215,3 +217,12 @@ routing.
      - not run
      - not run
      - 39,389 with macros, 74 cells added, 0 moved
+   * - R23 ``make signoff`` toward release 1.1 (base revision)
+     - 126a247 (RTL a84ceb4)
+     - base routed, final database, GDS and views; sign-off in a run of its own
+     - -87.2 in the flow's final report, extracted (the period alone, no seal margin)
+     - -25.90
+     - FF -17.5 (41 endpoints, func), shift FF -17.5 (43)
+     - total 4 at global route
+     - 0 router violations
+     - 41,717 with macros
