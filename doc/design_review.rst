@@ -306,7 +306,7 @@ Release 1.0 findings
 Release 1.0 (run R17) shipped with neither revision signed off. Reading its reports and
 layout gave eleven findings, each with the run or test that settles it (D1 to D11). The R18
 runs were made on R17's own databases, and R19 is the base built with the fixes. D12 came
-from the bench after R19.
+from the bench after R19, D13 and D14 from ``make signoff`` in R23.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,10 @@ from the bench after R19.
        route stage repairs hold (commit e0e2989). R20, with a 15 ps margin, found 12,425
        endpoints under it, took the worst to -14.2 ps in a first pass of 2,035 buffers and
        then added buffers without gain until it was stopped; the margin is 8 ps since
-       commit 4e20197, as in R19's trial (50 buffers, 29 minutes). Not routed yet
+       commit 4e20197, as in R19's trial (50 buffers, 29 minutes). Not routed yet. R21's
+       and R23's global routes ran the 8 ps repair to its end (one pass, about 2,900
+       buffers in R21, 1 h 45 min); after R23's detailed route the flow's final report
+       reads hold FF -17.5 ps at 41 endpoints (func), and the stage is still off
    * - D4
      - R17's worst setup paths start at the core reset's one retiming flop, whose net
        crosses the die through ten buffers to the egress clock gates.
@@ -385,7 +388,9 @@ from the bench after R19.
      - R18's zone shares
      - open. R20's first placement failed legalization on an egress register that global
        placement had left in the keep-out's rowless channel, 38 um from a row; cells in
-       the keep-out or its channel now go south of it (commit b819acf)
+       the keep-out or its channel now go south of it (commit b819acf). R23: egress
+       fills bank 3's channel and the south-east corner, bank 3 sits north of it between
+       bank 5's macros, and bank 5 north of its own (``runs/img/r23_base.png``)
    * - D7
      - The 2.3 um slot between the east macro column and the keep-out overflowed at global
        route in every run since R14.
@@ -431,7 +436,8 @@ from the bench after R19.
      - The swap file is gone. Fill and decap go in after the detailed route.
      - R18: 33.1 GB over the first two passes; R19's full route
      - R19: 35,514 MiB at the peak on 14 threads and 45.2 min, 0 violations (R17: 37,429
-       MiB, 50.8 min)
+       MiB, 50.8 min); R23 (``make signoff``): 37,820 MiB and 70.5 min, 0 violations,
+       over the 36 GB target; the machine did not swap (no swap file)
    * - D12
      - The turnaround of each engine's two buffers leaves gaps in the output at the full
        rate and caps the small-batch rate. test=workload moved the idle counter by 10 in its
@@ -460,3 +466,23 @@ from the bench after R19.
        grows from 16,523 to 22,516 cells and takes bank 3's channel, and the tree stage
        reads -72.1 ps (R20 -55.6 ps), its worst path in bank 2's seal compare, not in
        egress.
+   * - D13
+     - Scan chain 0 ended on the second of three stages of ``u_load_req_sync``, whose output
+       then fed ``scan_out[0]`` as well as the third stage, and sign-off's crossings check
+       failed (R23). The stitch kept only first stages off a chain's end.
+     - medium
+     - Every stage of a synchronizer, found as a flop fed through buffers and inverters
+       only by a first stage or by such a flop of its clock, stays off a chain's end
+       (commit f00e716).
+     - sign-off's crossings check on a full build; on R23's placed database the rule marks
+       the three stages and chain 0 ends on ``load_ack``
+     - fixed in the flow, not yet through a full build
+   * - D14
+     - ``make signoff`` built no ECO revision in R23: after sizing, the legalizer found no
+       place for the first buffer of the patch's long nets with fill cleared up to 6 x 2.4
+       um around it (DPL-0036).
+     - high
+     - Each new cell first goes to the nearest place in a row (commit f069f04).
+     - the ECO stage's layout step on R23's base: it legalizes, 70 cells added, 0 base
+       cells moved
+     - fixed in the layout step; the ECO's route, timing and sign-off not yet run
