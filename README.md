@@ -43,7 +43,7 @@ R17 -48.1 ps): until commit 291e6cc synthesis wrote netlists that differ in name
 from run to run, so each build started from another netlist. The ECO revision exists on R16's and R17's bases; R17's databases
 are the released ones.
 
-### Toward release 1.1 (runs R18 to R20, not a release)
+### Toward release 1.1 (runs R18 to R23, not a release)
 
 The RTL was frozen again at commit c497ead, and the flow changed in commits 8412d38 and
 ab1b145, each change on a cause read from release 1.0 (`doc/design_review.rst`, findings D1
@@ -68,22 +68,35 @@ path whose capture clock is 88 ps early and whose fan-out runs through eleven sl
 repeaters. R22 ran the ECO stage on R19's base (`runs/r22_eco_on_r19.rst`): the patch
 (67 cells) placed with 74 cells added and none of the base's moved, after a legalization
 retry added in commit a88fc76; its route was stopped in its second pass, so the ECO's
-timing is not measured.
+timing is not measured. R21's global route, run to its end, repaired hold with the 8 ps
+margin in one pass and read setup -105.4 ps.
 
-| | R17 base (release 1.0) | R19 base |
-|---|---|---|
-| setup at SS (sign-off) | -48.1 ps, 276 endpoints, -3.52 ns | -57.1 ps, 448 endpoints, -6.08 ns: egress's own reset copy to an engine's clock gate |
-| hold (sign-off) | SS -28.1, TT -31.3, FF -39.3 ps (441 at FF) | SS -46.4, TT -62.9, FF -73.6 ps (355 at FF), at lane FIFO scan inputs |
-| removal in shift | `core_rst_n` -28.1 to -39.5 ps | met: +92.4 ps SS, +47.4 TT, +19.8 FF |
-| signal slew over 320 ps at SS | 792 pins, up to 467 ps | 108 pins, up to 373 ps; one capacitance pin over |
-| core_clk skew at SS (`make check-clock`) | 112.3 ps | 158.5 ps, lane FIFO registers late and the group table's SRAM early |
-| clock pins over 60 ps at TT (`make check-clock`) | 97, worst 115.3 ps | 73, worst 174.7 ps at a lane FIFO clone |
-| global-route overflow | 5 edges, at the keep-out's slot | 8 edges, over bank 1's west queue macro; none at the keep-out |
-| detailed route | 0 violations, 50.8 min, 37,429 MiB | 0 violations, 45.2 min, 35,514 MiB (14 threads) |
-| cells | 124,770 synthesized, 133,087 routed | 126,217 synthesized, 136,557 routed |
-| keep-out, starting utilization | 64.4 x 131.8 um (9.9%), 47.79% | 57.9 x 131.8 um (8.9%), 47.32% |
-| sign-off verdict | see above | `signoff run --record` at commit ab1b145: SIGNOFF FAIL, 18 checks pass (DRC, LVS, routing, equiv, crossings among them); gatesim, power, ir and goals fail because test=workload fails (their pending rows came after the run); bench, coverage, mutants, slack, clocks and electrical open |
-| project checks, each with its failing cases | 11 of 12 pass (check-clock fails) | 13 of 14 pass, the ECO patch script's cases among them; check-clock fails (skew, SRAM offset, clock slew) |
+R23 ran `make signoff` once at commit 126a247, in a clean clone with no `build/` folder,
+on the machine without a swap file (`runs/r23_make_signoff.rst`). The base revision was
+built to its GDS and views in 4 h 33 min and judged: **SIGNOFF FAIL**, with setup -87.2
+ps at SS, hold -17.5 ps at FF, `core_rst_n` removal in shift -15.0 ps at FF, 272 pins over
+the slew limit, the clock figures below, and a new failure in `crossings`: scan chain 0
+ended on the second stage of a synchronizer. The ECO stage stopped in its legalization
+(a trunk buffer off the rows), so `make signoff` built no ECO revision and failed. Both
+causes are fixed in the flow since (commits f00e716 and f069f04): the ECO stage's layout
+step now legalizes on R23's base, and the stitch keeps every synchronizer stage off a
+chain's end; neither fix has been through a full build. **Release 1.1 is not made and
+the design is not signed off.**
+
+| | R17 base (release 1.0) | R19 base | R23 base (`make signoff` at 126a247) |
+|---|---|---|---|
+| setup at SS (sign-off) | -48.1 ps, 276 endpoints, -3.52 ns | -57.1 ps, 448 endpoints, -6.08 ns: egress's own reset copy to an engine's clock gate | -87.2 ps, 1,131 endpoints, -25.91 ns: bank 2 slot state to batch count, twelve cells |
+| hold (sign-off) | SS -28.1, TT -31.3, FF -39.3 ps (441 at FF) | SS -46.4, TT -62.9, FF -73.6 ps (355 at FF), at lane FIFO scan inputs | SS and TT met, FF -17.5 ps (43), at egress entry registers |
+| removal in shift | `core_rst_n` -28.1 to -39.5 ps | met: +92.4 ps SS, +47.4 TT, +19.8 FF | `core_rst_n` -15.0 ps at FF |
+| signal slew over 320 ps at SS | 792 pins, up to 467 ps | 108 pins, up to 373 ps; one capacitance pin over | 272 pins, up to 404.5 ps; no capacitance pin over |
+| core_clk skew at SS (`make check-clock`) | 112.3 ps | 158.5 ps, lane FIFO registers late and the group table's SRAM early | 162.9 ps, egress entry registers late, bank 2 slot registers early |
+| clock pins over 60 ps at TT (`make check-clock`) | 97, worst 115.3 ps | 73, worst 174.7 ps at a lane FIFO clone | 140, worst 124.0 ps at a leaf buffer input |
+| global-route overflow | 5 edges, at the keep-out's slot | 8 edges, over bank 1's west queue macro; none at the keep-out | 4 (M6), 13 congestion markers |
+| detailed route | 0 violations, 50.8 min, 37,429 MiB | 0 violations, 45.2 min, 35,514 MiB (14 threads) | 0 violations, 70.5 min, 37,820 MiB (14 threads) |
+| cells | 124,770 synthesized, 133,087 routed | 126,217 synthesized, 136,557 routed | 132,185 synthesized, 150,666 routed |
+| keep-out, starting utilization | 64.4 x 131.8 um (9.9%), 47.79% | 57.9 x 131.8 um (8.9%), 47.32% | 57.9 x 131.8 um (8.9%), 48.86% |
+| sign-off verdict | see above | `signoff run --record` at commit ab1b145: SIGNOFF FAIL, 18 checks pass (DRC, LVS, routing, equiv, crossings among them); gatesim, power, ir and goals fail because test=workload fails (their pending rows came after the run); bench, coverage, mutants, slack, clocks and electrical open | SIGNOFF FAIL inside `make signoff` (crossings: a scan chain ended on a synchronizer's second stage); slack and electrical open |
+| project checks, each with its failing cases | 11 of 12 pass (check-clock fails) | 13 of 14 pass, the ECO patch script's cases among them; check-clock fails (skew, SRAM offset, clock slew) | `make signoff` stopped at the ECO build, before them; `make check-clock` run alone fails (skew, SRAM offset, clock slew) |
 
 ## Targets and measured results
 
@@ -113,6 +126,11 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 
 ## What was run, and what was not
 
+- Run toward release 1.1, R23: `make signoff` at commit 126a247 from an empty `build/`
+  (the base to its views and sign-off; the ECO stage stopped in legalization, so neither
+  the ECO revision nor the project checks ran inside it); beside it, R21's global route to
+  its end, `make check-clock` and a second sign-off run with `--record` on R23's base, and
+  the ECO stage's layout step on R23's base with the legalization fix.
 - Run toward release 1.1: R18's short runs on R17's databases (global routes with the
   keep-out moved, four fenced global placements, the router's first two passes without
   fill, clock arrivals read three ways); R19, the base from an empty `build/flow` at commit
@@ -141,6 +159,17 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
   views only, so every path through a macro is an estimate at SS and FF.
 
 ## What is open
+
+- R23, the one `make signoff` toward release 1.1 (commit 126a247): the base fails sign-off
+  on crossings (a scan chain ended on a synchronizer's second stage; the stitch is fixed
+  since commit f00e716) and is open on slack (setup -87.2 ps at SS, hold -17.5 ps at FF,
+  `core_rst_n` removal in shift -15.0 ps at FF) and electrical (272 slew pins at SS); its
+  clocks read 162.9 ps of core_clk skew at SS and 140 clock pins over 60 ps at TT (`make
+  check-clock`). The ECO stage stopped in legalization (fixed since commit f069f04, its
+  layout step now passes on R23's base), so no ECO revision of release 1.1 exists. The
+  starting utilization rose to 48.86% with the third batch buffer of each egress engine,
+  over the plan's 48%. The detailed route peaked at 37,820 MiB, over the 36 GB target.
+  Record: `runs/r23_make_signoff.rst`.
 
 - On R19, the first base toward release 1.1: setup misses by 57.1 ps at SS on the path from
   egress's one reset copy to an engine's clock gate (each engine has its own copy since
