@@ -137,10 +137,15 @@ slack             open      setup func SS -87.2 ps (1,131 of 62,967 endpoints, -
 electrical        open      slew over 320 ps at 272 pins at SS (worst 404.5 ps, an egress
                             engine's ``arrival_data`` register), 21 at TT, 16 at FF; no
                             capacitance pin over
+clocks            open      14 of 16 items; clock slew at TT over 60 ps at 13 of 28,417
+                            register clock pins in both modes, worst 100.37 ps at
+                            ``g_lane[2].u_lane_fifo.g_entry[0].stored[56]``
+exceptions,       pass
+constrained, sdc
 ================  ========  ==============================================================
 
-The other checks (clocks, routing, drc, rtl, sdc, constrained, exceptions, levels,
-mutants, goals, faults and record) had not ended when this record was written, so their
+The other checks (routing, drc, rtl, levels, mutants, goals, faults and record) had not
+ended when this record was written, so their
 results are not given here, nor the run's verdict line. With crossings failed, it cannot
 be SIGNOFF PASS or OPEN.
 

@@ -95,7 +95,7 @@ the design is not signed off.**
 | detailed route | 0 violations, 50.8 min, 37,429 MiB | 0 violations, 45.2 min, 35,514 MiB (14 threads) | 0 violations, 70.5 min, 37,820 MiB (14 threads) |
 | cells | 124,770 synthesized, 133,087 routed | 126,217 synthesized, 136,557 routed | 132,185 synthesized, 150,666 routed |
 | keep-out, starting utilization | 64.4 x 131.8 um (9.9%), 47.79% | 57.9 x 131.8 um (8.9%), 47.32% | 57.9 x 131.8 um (8.9%), 48.86% |
-| sign-off verdict | see above | `signoff run --record` at commit ab1b145: SIGNOFF FAIL, 18 checks pass (DRC, LVS, routing, equiv, crossings among them); gatesim, power, ir and goals fail because test=workload fails (their pending rows came after the run); bench, coverage, mutants, slack, clocks and electrical open | SIGNOFF FAIL inside `make signoff` (crossings: a scan chain ended on a synchronizer's second stage); slack and electrical open |
+| sign-off verdict | see above | `signoff run --record` at commit ab1b145: SIGNOFF FAIL, 18 checks pass (DRC, LVS, routing, equiv, crossings among them); gatesim, power, ir and goals fail because test=workload fails (their pending rows came after the run); bench, coverage, mutants, slack, clocks and electrical open | SIGNOFF FAIL inside `make signoff` (crossings: a scan chain ended on a synchronizer's second stage); slack, electrical and clocks open (13 register clock pins over 60 ps at TT) |
 | project checks, each with its failing cases | 11 of 12 pass (check-clock fails) | 13 of 14 pass, the ECO patch script's cases among them; check-clock fails (skew, SRAM offset, clock slew) | `make signoff` stopped at the ECO build, before them; `make check-clock` run alone fails (skew, SRAM offset, clock slew) |
 
 ## Targets and measured results
@@ -163,8 +163,8 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 - R23, the one `make signoff` toward release 1.1 (commit 126a247): the base fails sign-off
   on crossings (a scan chain ended on a synchronizer's second stage; the stitch is fixed
   since commit f00e716) and is open on slack (setup -87.2 ps at SS, hold -17.5 ps at FF,
-  `core_rst_n` removal in shift -15.0 ps at FF) and electrical (272 slew pins at SS); its
-  clocks read 162.9 ps of core_clk skew at SS and 140 clock pins over 60 ps at TT (`make
+  `core_rst_n` removal in shift -15.0 ps at FF), electrical (272 slew pins at SS) and
+  clocks (13 register clock pins over 60 ps at TT, worst 100.37 ps); its clocks read 162.9 ps of core_clk skew at SS and 140 clock pins over 60 ps at TT (`make
   check-clock`). The ECO stage stopped in legalization (fixed since commit f069f04, its
   layout step now passes on R23's base), so no ECO revision of release 1.1 exists. The
   starting utilization rose to 48.86% with the third batch buffer of each egress engine,
