@@ -140,14 +140,25 @@ electrical        open      slew over 320 ps at 272 pins at SS (worst 404.5 ps, 
 clocks            open      14 of 16 items; clock slew at TT over 60 ps at 13 of 28,417
                             register clock pins in both modes, worst 100.37 ps at
                             ``g_lane[2].u_lane_fifo.g_entry[0].stored[56]``
-exceptions,       pass
-constrained, sdc
+exceptions,       pass      drc 3 of 3 items, routing 5 of 5, mutants 2 of 2, goals 3 of 3
+constrained,
+sdc, rtl, drc,
+routing,
+mutants, goals
+record            FAIL      12 of 20 items: ``runs/signoff.csv`` holds R19's figures (setup
+                            -57.1 ps, 126,220 synthesized cells), and two figures have no
+                            entry (``bench_updates_per_cycle``, ``power_mw``)
 ================  ========  ==============================================================
 
-The other checks (routing, drc, rtl, levels, mutants, goals, faults and record) had not
-ended when this record was written, so their
-results are not given here, nor the run's verdict line. With crossings failed, it cannot
-be SIGNOFF PASS or OPEN.
+Levels and faults are not applicable. The run's verdict line::
+
+    SIGNOFF FAIL yalu_mbu (not signed off): 24 passed; failed: crossings, record;
+    open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The second run with ``--record``, which would write R23's row in ``runs/signoff.csv``, had
+not ended when this record was written, so the committed file still holds R19's row.
+``make signoff`` then ran the project checks on the base; their results are not in this
+record.
 
 ``make check-clock`` on the final database (run on its own, beside the sign-off runs):
 core_clk skew 162.9 ps at SS and 146.4 ps at TT (the specification's 80 and 70), insertion

@@ -73,7 +73,7 @@ margin in one pass and read setup -105.4 ps.
 
 R23 ran `make signoff` once at commit 126a247, in a clean clone with no `build/` folder,
 on the machine without a swap file (`runs/r23_make_signoff.rst`). The base revision was
-built to its GDS and views in 4 h 33 min and judged: **SIGNOFF FAIL**, with setup -87.2
+built to its GDS and views in 4 h 33 min and judged: **SIGNOFF FAIL** (24 checks pass; crossings and record fail), with setup -87.2
 ps at SS, hold -17.5 ps at FF, `core_rst_n` removal in shift -15.0 ps at FF, 272 pins over
 the slew limit, the clock figures below, and a new failure in `crossings`: scan chain 0
 ended on the second stage of a synchronizer. The ECO stage stopped in its legalization
@@ -95,7 +95,7 @@ the design is not signed off.**
 | detailed route | 0 violations, 50.8 min, 37,429 MiB | 0 violations, 45.2 min, 35,514 MiB (14 threads) | 0 violations, 70.5 min, 37,820 MiB (14 threads) |
 | cells | 124,770 synthesized, 133,087 routed | 126,217 synthesized, 136,557 routed | 132,185 synthesized, 150,666 routed |
 | keep-out, starting utilization | 64.4 x 131.8 um (9.9%), 47.79% | 57.9 x 131.8 um (8.9%), 47.32% | 57.9 x 131.8 um (8.9%), 48.86% |
-| sign-off verdict | see above | `signoff run --record` at commit ab1b145: SIGNOFF FAIL, 18 checks pass (DRC, LVS, routing, equiv, crossings among them); gatesim, power, ir and goals fail because test=workload fails (their pending rows came after the run); bench, coverage, mutants, slack, clocks and electrical open | SIGNOFF FAIL inside `make signoff` (crossings: a scan chain ended on a synchronizer's second stage); slack, electrical and clocks open (13 register clock pins over 60 ps at TT) |
+| sign-off verdict | see above | `signoff run --record` at commit ab1b145: SIGNOFF FAIL, 18 checks pass (DRC, LVS, routing, equiv, crossings among them); gatesim, power, ir and goals fail because test=workload fails (their pending rows came after the run); bench, coverage, mutants, slack, clocks and electrical open | SIGNOFF FAIL inside `make signoff`: 24 checks pass (DRC, LVS, routing, equiv, bench, coverage, mutants, gatesim, IR among them); crossings fails (a scan chain ended on a synchronizer's second stage) and record fails (`runs/signoff.csv` holds R19's row); slack, electrical and clocks open (13 register clock pins over 60 ps at TT) |
 | project checks, each with its failing cases | 11 of 12 pass (check-clock fails) | 13 of 14 pass, the ECO patch script's cases among them; check-clock fails (skew, SRAM offset, clock slew) | `make signoff` stopped at the ECO build, before them; `make check-clock` run alone fails (skew, SRAM offset, clock slew) |
 
 ## Targets and measured results
