@@ -226,3 +226,13 @@ routing.
      - total 4 at global route
      - 0 router violations
      - 41,717 with macros
+   * - R25 ECO revision on R23's base (``runs/r25_eco_on_r23.rst``)
+     - 126a247 with the ECO stage of f069f04; sign-off from cb75647
+     - ECO layout, whole-block route, timing, GDS and views; ``signoff run --record``
+     - -123.4 in the ECO stage's report, extracted (base -87.2); sign-off -123.4 (1,502
+       endpoints)
+     - -43.04 (sign-off -43.53)
+     - FF -17.7 (48 endpoints); sign-off FF -17.7 (32) in func and shift
+     - the base's global route, incremental for the patch
+     - 0 router violations; sign-off DRC passes
+     - 41,726 with macros, 70 cells added, 0 moved
