@@ -410,7 +410,11 @@ from the bench after R19, D13 and D14 from ``make signoff`` in R23.
      - port fixed and checked. R22 ran the ECO stage on R19's base: 67 patch cells, 74
        added with the fan-out buffers, 0 base cells moved, after a legalization retry that
        commit a88fc76 added. Its route was stopped in its second pass, so the ECO's timing
-       is not measured
+       is not measured. R25, the ECO revision on R23's base: sign-off's port_buffers
+       passes; setup at SS -123.4 ps against the base's -87.2 ps, since the selected seal
+       term still feeds the slot state's next value through eight cells and five wire
+       buffers; the new ``small_mode`` flops' D pins reach 461.1 ps of slew at SS. Open:
+       sizing the patch on extracted parasitics
    * - D9
      - test=small_rate reaches 0.9118 updates a cycle and had no analysis.
      - medium
@@ -485,4 +489,5 @@ from the bench after R19, D13 and D14 from ``make signoff`` in R23.
      - Each new cell first goes to the nearest place in a row (commit f069f04).
      - the ECO stage's layout step on R23's base: it legalizes, 70 cells added, 0 base
        cells moved
-     - fixed in the layout step; the ECO's route, timing and sign-off not yet run
+     - fixed: R25 built the ECO revision on R23's base to its views (70 cells added, 0
+       moved, 0 router violations) and sign-off judged it (``runs/r25_eco_on_r23.rst``)

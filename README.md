@@ -83,6 +83,14 @@ step now legalizes on R23's base, and the stitch keeps every synchronizer stage 
 chain's end; neither fix has been through a full build. **Release 1.1 is not made and
 the design is not signed off.**
 
+R25 built the ECO revision on R23's base with the legalization fix, to its GDS and views,
+and judged it (`runs/r25_eco_on_r23.rst`): 70 cells added and none of the base's moved,
+the whole block routed again with 0 violations in 54.8 min at a peak of 38,056 MiB, and
+**SIGNOFF FAIL** (23 checks pass, frozen, goals, DRC and port_buffers among them;
+crossings fails on R23's chain end; coverage and mutants stop on test=small_rate; slack,
+clocks and electrical open). Setup reads -123.4 ps at SS against the base's -87.2 ps, hold
+-17.7 ps at FF, and the new `small_mode` flops' D pins 461.1 ps of slew at SS.
+
 | | R17 base (release 1.0) | R19 base | R23 base (`make signoff` at 126a247) |
 |---|---|---|---|
 | setup at SS (sign-off) | -48.1 ps, 276 endpoints, -3.52 ns | -57.1 ps, 448 endpoints, -6.08 ns: egress's own reset copy to an engine's clock gate | -87.2 ps, 1,131 endpoints, -25.91 ns: bank 2 slot state to batch count, twelve cells |
@@ -126,6 +134,9 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 
 ## What was run, and what was not
 
+- Run toward release 1.1, R25: `make eco-layout eco-views` on R23's base (commit 126a247
+  with the ECO stage of f069f04) and `signoff run --record` on it at commit cb75647; the
+  project checks were not run on it.
 - Run toward release 1.1, R23: `make signoff` at commit 126a247 from an empty `build/`
   (the base to its views and sign-off; the ECO stage stopped in legalization, so neither
   the ECO revision nor the project checks ran inside it); beside it, R21's global route to
@@ -160,6 +171,12 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 
 ## What is open
 
+- R25, the ECO revision on R23's base: it fails sign-off on crossings (R23's chain end)
+  and is open on slack (setup -123.4 ps at SS, 36 ps worse than its base, through the
+  patch's compare and select into bank 2's slot state; hold -17.7 ps at FF; removal in
+  shift -14.4 ps), electrical (271 slew pins at SS, worst 461.1 ps at the new `small_mode`
+  flops, whose buffers are sized on placement parasitics only), clocks (13 register clock
+  pins over 60 ps at TT) and, through test=small_rate, coverage and mutants.
 - R23, the one `make signoff` toward release 1.1 (commit 126a247): the base fails sign-off
   on crossings (a scan chain ended on a synchronizer's second stage; the stitch is fixed
   since commit f00e716) and is open on slack (setup -87.2 ps at SS, hold -17.5 ps at FF,
