@@ -602,12 +602,51 @@ foreach inst $added master $masters_before {
     incr resized
   }
 }
+puts "ECO sizing: $resized of [llength $added] patch cells resized"
+
+# SLEW OF THE PATCH'S NETS
+# The long-net tree gives each group of loads a buffer only when it has more than one load,
+# so on R23's base (run R25) the trunk buffer drove six banks' small_mode flops directly,
+# over 176 x 170 um, and their D pins read up to 461 ps of slew at SS once routed (limit
+# 320). Slew and capacitance repair then runs with the base flow's margins on the nets
+# that the patch's cells drive, with every base cell and every other net untouchable.
+set held_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  set patch_driven [expr {$driver ne "NULL" && [dict exists $patch_cells [[$driver getInst] getName]]}]
+  if {!$patch_driven && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+repair_design_all
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]]} {
+    lappend repaired $inst
+    dict set patch_cells [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set added [concat $added $repaired]
+puts "ECO slew repair: [llength $repaired] buffers added on the patch's nets"
+
 foreach inst [$block getInsts] {
   if {![dict exists $patch_cells [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }
-puts "ECO sizing: $resized of [llength $added] patch cells resized"
 incr fill_removed [eco_legalize $added]
 
 set fill_cells {}
