@@ -413,7 +413,9 @@ from the bench after R19, D13 and D14 from ``make signoff`` in R23.
        is not measured. R25, the ECO revision on R23's base: sign-off's port_buffers
        passes; setup at SS -123.4 ps against the base's -87.2 ps, since the selected seal
        term still feeds the slot state's next value through eight cells and five wire
-       buffers; the new ``small_mode`` flops' D pins reach 461.1 ps of slew at SS. Open:
+       buffers; the new ``small_mode`` flops' D pins reach 461.1 ps of slew at SS. The
+       patch's nets get slew repair since commit ec0bf54 (on R23's base, three buffers,
+       588 to 159 ps at the worst pin on the placement estimate), not yet routed. Open:
        sizing the patch on extracted parasitics
    * - D9
      - test=small_rate reaches 0.9118 updates a cycle and had no analysis.

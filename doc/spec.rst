@@ -1137,11 +1137,18 @@ OpenROAD sessions and a patch script between the first two:
 - The new cells go into the base's white space near the cells they connect to, with fill
   taken out around them. The new flops are scan flops hung on the nearest clock leaf of
   their clock and stitched into the chain of the nearest base flop on it. The fan-out of
-  the synchronized bit to the eight banks gets a small buffer tree (four buffers).
+  the synchronized bit to the eight banks gets a small buffer tree (four buffers). Each new
+  cell goes to the nearest place in a row before legalization.
 - The patch's cells are sized by the resizer with every base cell dont_touch (on the R15
   base the worst setup slack on placement parasitics went from -132.7 ps to -22.5 ps, the
-  patch's drive-1 cells having stood on the banks' seal compare), and then legalized with
-  every base cell locked and a site kept clear on each side of each new cell.
+  patch's drive-1 cells having stood on the banks' seal compare). Slew and capacitance
+  repair then runs, with the base flow's 20% margins, on the nets that the patch's cells
+  drive, every base cell and every other net untouchable: in run R25 the tree's trunk
+  drove six banks' ``small_mode`` flops directly and their D pins read up to 461 ps of
+  slew at SS once routed; on the same base the repair adds three buffers and the
+  placement estimate falls from 588 ps to 159 ps at the worst pin (not yet routed). The
+  new cells are then legalized with every base cell locked and a site kept clear on each
+  side of each new cell.
 - The patch's nets, the nets of the new cells' row neighbours, the base nets whose M1 or
   M2 wires cross a new cell, and those crossing any cell with a pin on one of these nets
   are listed as touched (7,106 nets on R16's base). The route itself takes every signal
