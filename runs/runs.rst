@@ -226,6 +226,16 @@ routing.
      - total 4 at global route
      - 0 router violations
      - 41,717 with macros
+   * - R24 ``make signoff`` toward release 1.1 (``runs/r24_make_signoff.rst``)
+     - 6169c4b (RTL a84ceb4); ECO stage and records of ec0bf54 and later
+     - base routed, final database, GDS and views; the ECO revision and sign-off still
+       running at landing
+     - -146.1 in the flow's final report, extracted
+     - -91.81
+     - FF -8.7 (55 endpoints, func); shift FF -34.2 (``core_rst_n`` removal)
+     - 0 at global route, no congestion marker
+     - 0 router violations
+     - 41,701 with macros
    * - R25 ECO revision on R23's base (``runs/r25_eco_on_r23.rst``)
      - 126a247 with the ECO stage of f069f04; sign-off from cb75647
      - ECO layout, whole-block route, timing, GDS and views; ``signoff run --record``

@@ -1,0 +1,98 @@
+R24: ``make signoff`` at commit 6169c4b, toward release 1.1
+=============================================================
+
+R24 runs ``make signoff`` as one command in a clean clone of commit 6169c4b with no
+``build/`` folder, on the machine as delivered (47 GiB, no swap file): the first full build
+with the scan stitch of commit f00e716 (every synchronizer stage off a chain's end) and the
+ECO stage of commit f069f04. Stages ran on 8 threads, the detailed route on 14. Two things
+were done to the run from outside, and both are part of its record:
+
+- Its detailed route was held stopped (SIGSTOP) from 15:15 to 16:48 while R25's ECO route
+  ran in another clone, so that the machine ran one route at a time. Stopping changes no
+  result; the route step's time below leaves those 93 minutes out.
+- While the base routed, the clone's checkout was brought to commit ec0bf54, whose only
+  flow change is the ECO stage's slew repair of the patch's nets (the rest are records).
+  The base's stages were all built by then or depend on none of the changed files (their
+  content hashes hold), so R24's ECO revision and its sign-off runs use the ECO stage and
+  the records of ec0bf54 and later.
+
+At landing, the base was built to its GDS and views and ``make signoff`` was in the ECO
+revision's route. The sign-off runs of both revisions and the project checks come after
+it and are not part of this record.
+
+Stage by stage, base revision
+-----------------------------
+
+==================  ======================================  ======================================
+Stage               R23 (commit 126a247)                    R24 (commit 6169c4b)
+==================  ======================================  ======================================
+synthesis           132,185 cells                           the same netlist, byte for byte
+placement           WNS -132.0 ps, TNS -24.30 ns            WNS -132.0 ps, TNS -24.30 ns
+tree                -72.1 ps after repair (529              -72.1 ps after repair (526
+                    endpoints); FF hold -3.8 ps (44)        endpoints); FF hold +1.0 ps;
+                                                            147,676 cells
+global route        overflow 4 (M6), 13 markers; setup      overflow 0, 0 markers; setup
+                    -259.1 ps before repair, -73.4 ps       -251.3 ps before repair, -159.4 ps
+                    after (1,091 endpoints); hold FF        after (2,543 endpoints, -91.68
+                    -14.7 ps (21); 2 h 6 min                ns); hold FF +3.7 ps; 1 h 9 min
+detailed route      0 violations, 70.5 min, peak 37,820     0 violations, 43.6 min in the
+                    MiB (14 threads)                        router (48.1 min for the step),
+                                                            peak 37,502 MiB (14 threads)
+final report        func SS setup -87.2 ps (1,131           func SS setup -146.1 ps (2,547
+(flow, extracted)   endpoints, -25.90 ns); hold FF -17.5    endpoints, -91.81 ns); hold SS +9.7
+                    ps (41); shift hold FF -17.5 ps (43);   ps, FF -8.7 ps (55); shift FF -34.2
+                    272 slew pins over                      ps (57), the worst being
+                                                            ``core_rst_n`` removal; 220 slew
+                                                            pins over
+cells routed        150,666; 41,717 um2 (50%)               150,571; 41,701 um2 (50%)
+==================  ======================================  ======================================
+
+From ``6_2_groute.log``, the setup repair at global route::
+
+  [INFO RSZ-0094] Found 3456 endpoints with setup violations.
+  [INFO RSZ-0099] Repairing 1 out of 3456 (0.00%) violating endpoints...
+       157* |  2 |  125 |  26 | 0 | 15 | +0.0% | -140.200 | -65412.7 | -134189.4 | 3456 | u_crossbar.g_bank\[3\].second_select\[16\]$_DFFE_PP_/D
+      final |  2 |  938 |  26 | 0 | 15 | +0.0% | -139.990 | -56664.6 |  -86871.2 | 2478 | g_bank\[2\].u_bank.batch_count\[3\]$_SDFFE_PN0P_/D
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+
+R23's same repair ran some 300 iterations and ended at -68.2 ps. With ``repair_tns 0``
+the repair works on the worst endpoint only and ends when it can move it no further; in
+R24 it stuck at iteration 157 on a crossbar select at -140 ps. Placement came out as R23's,
+and the tree within a few endpoints of it (the scan stitch changed between them), so the
+difference grows in this repair. The hold repair that follows met
+hold at FF (+3.7 ps, 2,482 buffers) where R23's left -14.7 ps.
+
+Base revision: what the figures say
+-----------------------------------
+
+**Setup.** The worst path in the flow's final report (extracted, SS) runs from bank 1's
+crossbar ``second_valid`` register to its ``head[16]`` register, through a chain of five
+BUFx16f slew repeaters (fan-outs of 12 to 25), two gates, five wire buffers, the select
+and three more wire buffers; the capture register is clocked 117 ps before the launch::
+
+       432.9  clock network delay (propagated), launch
+       second_valid/QN, load_slew5571 to load_slew5567 (BUFx16f), AND5, AND3, five
+       wire buffers, AO222, AO21, AOI211, three wire buffers, AOI21   1366.0  data arrival
+       315.8  clock network delay (propagated), capture
+      -146.1  slack (VIOLATED)
+
+**Removal in shift.** ``core_rst_n`` reaches ``u_core_reset.u_stage_1`` at FF at 335.4 ps
+through the port buffer and the six delay buffers, while that flop's clock arrives at
+340.8 ps against the ports' reference of 239.4 ps: -34.2 ps (R23: -15.0 ps).
+
+**Routing.** Global routing had no overflow and no congestion marker for the first time
+since R19, and the detailed route took 43.6 minutes in the router at 37,502 MiB, still
+over the 36 GB target.
+
+**Scan.** Chain 0 now ends on ``u_core_access.load_ack`` (``scan_chains.txt``), and no
+chain ends on a synchronizer stage; sign-off's crossings check has not yet run on R24.
+
+.. image:: img/r24_base.png
+   :alt: R24's base revision, routed: cells coloured by unit, macros labelled, keep-out hatched
+
+Not in this record
+------------------
+
+Sign-off on either revision, the ECO revision's figures, the project checks, and ``make
+check-clock`` on R24 (started after the base's views; see the README for whether it
+landed).

@@ -43,7 +43,7 @@ R17 -48.1 ps): until commit 291e6cc synthesis wrote netlists that differ in name
 from run to run, so each build started from another netlist. The ECO revision exists on R16's and R17's bases; R17's databases
 are the released ones.
 
-### Toward release 1.1 (runs R18 to R23, not a release)
+### Toward release 1.1 (runs R18 to R25, not a release)
 
 The RTL was frozen again at commit c497ead, and the flow changed in commits 8412d38 and
 ab1b145, each change on a cause read from release 1.0 (`doc/design_review.rst`, findings D1
@@ -82,6 +82,16 @@ causes are fixed in the flow since (commits f00e716 and f069f04): the ECO stage'
 step now legalizes on R23's base, and the stitch keeps every synchronizer stage off a
 chain's end; neither fix has been through a full build. **Release 1.1 is not made and
 the design is not signed off.**
+
+R24 ran `make signoff` again, in a clean clone of commit 6169c4b with both fixes
+(`runs/r24_make_signoff.rst`). Its base was built to its GDS and views: no global-route
+overflow and no congestion marker, 0 router violations in 43.6 min at 37,502 MiB, and every
+scan chain ends off the synchronizers (chain 0 on `load_ack`). Its flow's final report
+(extracted) reads setup -146.1 ps at SS (2,547 endpoints), worse than R23's -87.2 ps,
+since the setup repair at global route, which works on the worst endpoint alone, stuck at
+-140 ps on a crossbar select and ended; hold -8.7 ps at FF in func, and `core_rst_n`
+removal in shift -34.2 ps at FF. At landing `make signoff` was routing R24's ECO revision,
+with the ECO stage of commit ec0bf54; neither revision of R24 has been judged by sign-off.
 
 R25 built the ECO revision on R23's base with the legalization fix, to its GDS and views,
 and judged it (`runs/r25_eco_on_r23.rst`): 70 cells added and none of the base's moved,
@@ -134,6 +144,10 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 
 ## What was run, and what was not
 
+- Run toward release 1.1, R24: `make signoff` at commit 6169c4b from an empty `build/`,
+  to the base's views (the checkout brought to commit ec0bf54 for the ECO stage while the
+  base routed, and its route held stopped for 93 minutes during R25's); not yet run for
+  R24: sign-off, the ECO revision's figures and the project checks.
 - Run toward release 1.1, R25: `make eco-layout eco-views` on R23's base (commit 126a247
   with the ECO stage of f069f04) and `signoff run --record` on it at commit cb75647; the
   project checks were not run on it.
@@ -171,6 +185,9 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 
 ## What is open
 
+- R24, the second `make signoff` toward release 1.1 (commit 6169c4b): the base's flow
+  report reads setup -146.1 ps at SS, hold -8.7 ps at FF, `core_rst_n` removal in shift
+  -34.2 ps at FF and 220 slew pins over; not yet judged by sign-off.
 - R25, the ECO revision on R23's base: it fails sign-off on crossings (R23's chain end)
   and is open on slack (setup -123.4 ps at SS, 36 ps worse than its base, through the
   patch's compare and select into bank 2's slot state; hold -17.7 ps at FF; removal in
