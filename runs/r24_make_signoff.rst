@@ -90,9 +90,30 @@ chain ends on a synchronizer stage; sign-off's crossings check has not yet run o
 .. image:: img/r24_base.png
    :alt: R24's base revision, routed: cells coloured by unit, macros labelled, keep-out hatched
 
+Clock network (``make check-clock``, run alone on the base's final database)
+----------------------------------------------------------------------------
+
+From its log (it fails, as on R23)::
+
+  CLOCK core_clk SS     func  registers  28268    332.0    400.4    509.1    177.1
+  CLOCK FAIL core_clk SS func: insertion delay 509.1 ps over the 500 ps budget at u_egress.g_engine[3].u_engine.g_buffer[2].g_entry[7].stored[61]$_DFF_P_/CLK
+  CLOCK FAIL core_clk SS func: macro u_expander.u_adjacency_2.u_macro/clk offset -63.8 ps from the register median, over +-40 ps
+  CLOCK slew TT     func  40700 clock pins, worst 122.5 ps at clkbuf_leaf_688_core_clk/A, 141 over 60 ps
+
+==========================  ============================  ============================
+figure                      R23                           R24
+==========================  ============================  ============================
+core_clk skew SS, TT, FF    162.9, 146.4, 139.0 ps        177.1, 159.1, 150.9 ps
+insertion at SS             337.6 to 500.6 ps             332.0 to 509.1 ps
+SRAM clock pins             -57.2 to +59.1 ps             -63.8 to +44.2 ps
+clock pins over 60 ps, TT   140, worst 124.0 ps           141, worst 122.5 ps
+==========================  ============================  ============================
+
+The latest sinks are again the egress engines' entry registers and the earliest bank 2's
+slot registers. At the tree stage the latest register arrived at 407.6 ps (SS, estimate);
+routed and extracted, the egress entry registers arrive about 100 ps later.
+
 Not in this record
 ------------------
 
-Sign-off on either revision, the ECO revision's figures, the project checks, and ``make
-check-clock`` on R24 (started after the base's views; see the README for whether it
-landed).
+Sign-off on either revision, the ECO revision's figures and the project checks.
