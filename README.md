@@ -73,7 +73,7 @@ margin in one pass and read setup -105.4 ps.
 
 R23 ran `make signoff` once at commit 126a247, in a clean clone with no `build/` folder,
 on the machine without a swap file (`runs/r23_make_signoff.rst`). The base revision was
-built to its GDS and views in 4 h 33 min and judged: **SIGNOFF FAIL** (24 checks pass; crossings and record fail), with setup -87.2
+built to its GDS and views in 4 h 33 min and judged: **SIGNOFF FAIL** (24 checks pass; crossings and record fail; a `--record` run on the same databases at commit 6169c4b read SIGNOFF OPEN with crossings on its pending row, and its figures are in `runs/signoff.csv`), with setup -87.2
 ps at SS, hold -17.5 ps at FF, `core_rst_n` removal in shift -15.0 ps at FF, 272 pins over
 the slew limit, the clock figures below, and a new failure in `crossings`: scan chain 0
 ended on the second stage of a synchronizer. The ECO stage stopped in its legalization
@@ -92,8 +92,8 @@ since the setup repair at global route, which works on the worst endpoint alone,
 -140 ps on a crossbar select and ended; hold -8.7 ps at FF in func, and `core_rst_n`
 removal in shift -34.2 ps at FF; `make check-clock` fails on core_clk skew (177.1 ps at
 SS), insertion (509.1 ps at SS), SRAM offsets and 141 clock pins over 60 ps at TT. At
-landing `make signoff` was routing R24's ECO revision,
-with the ECO stage of commit ec0bf54; neither revision of R24 has been judged by sign-off.
+landing `make signoff` was routing R24's ECO revision, with the ECO stage of commit
+ec0bf54; neither revision of R24 has been judged by sign-off.
 
 R25 built the ECO revision on R23's base with the legalization fix, to its GDS and views,
 and judged it (`runs/r25_eco_on_r23.rst`): 70 cells added and none of the base's moved,
