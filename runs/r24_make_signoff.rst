@@ -16,7 +16,7 @@ were done to the run from outside, and both are part of its record:
   content hashes hold), so R24's ECO revision and its sign-off runs use the ECO stage and
   the records of ec0bf54 and later.
 
-At landing, the base was built to its GDS and views and ``make signoff`` was in the ECO
+When this record was written, the base was built to its GDS and views and ``make signoff`` was in the ECO
 revision's route. The sign-off runs of both revisions and the project checks come after
 it and are not part of this record.
 

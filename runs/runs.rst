@@ -229,7 +229,7 @@ routing.
    * - R24 ``make signoff`` toward release 1.1 (``runs/r24_make_signoff.rst``)
      - 6169c4b (RTL a84ceb4); ECO stage and records of ec0bf54 and later
      - base routed, final database, GDS and views; the ECO revision and sign-off still
-       running at landing
+       running when recorded
      - -146.1 in the flow's final report, extracted
      - -91.81
      - FF -8.7 (55 endpoints, func); shift FF -34.2 (``core_rst_n`` removal)

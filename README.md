@@ -91,8 +91,8 @@ scan chain ends off the synchronizers (chain 0 on `load_ack`). Its flow's final 
 since the setup repair at global route, which works on the worst endpoint alone, stuck at
 -140 ps on a crossbar select and ended; hold -8.7 ps at FF in func, and `core_rst_n`
 removal in shift -34.2 ps at FF; `make check-clock` fails on core_clk skew (177.1 ps at
-SS), insertion (509.1 ps at SS), SRAM offsets and 141 clock pins over 60 ps at TT. At
-landing `make signoff` was routing R24's ECO revision, with the ECO stage of commit
+SS), insertion (509.1 ps at SS), SRAM offsets and 141 clock pins over 60 ps at TT. When this was written
+`make signoff` was routing R24's ECO revision, with the ECO stage of commit
 ec0bf54; neither revision of R24 has been judged by sign-off.
 
 R25 built the ECO revision on R23's base with the legalization fix, to its GDS and views,
