@@ -113,6 +113,18 @@ The latest sinks are again the egress engines' entry registers and the earliest 
 slot registers. At the tree stage the latest register arrived at 407.6 ps (SS, estimate);
 routed and extracted, the egress entry registers arrive about 100 ps later.
 
+ECO revision: layout step
+-------------------------
+
+The ECO stage (commit ec0bf54) placed the patch on R24's base at its first
+legalization, from ``eco_layout.log``::
+
+  ECO sizing: 23 of 70 patch cells resized
+  ECO slew repair: 3 buffers added on the patch's nets
+  ECO 73 cells added, 0 base cells moved, 2189 fill cells replaced, 7608 nets to route
+
+Its route, timing and views were running when this record was written.
+
 Not in this record
 ------------------
 
