@@ -123,7 +123,14 @@ legalization, from ``eco_layout.log``::
   ECO slew repair: 3 buffers added on the patch's nets
   ECO 73 cells added, 0 base cells moved, 2189 fill cells replaced, 7608 nets to route
 
-Its route, timing and views were running when this record was written.
+Its route then ran from the base's guides: 0 violations, 44.5 min in the router, peak
+37,918 MiB on 14 threads. The ECO stage's extracted timing (``eco.summary.txt``) reads
+setup at SS -146.1 ps before and -241.2 ps after (2,522 and 2,774 endpoints), hold at FF
+-18.7 and -18.0 ps. The worst path runs from a bank 2 slot's ``active_q`` through the
+patch's compare (``eco_cell_47``, 45.2 ps) and select (``eco_cell_41``, 46.3 ps) and
+eleven slew and wire buffers into bank 2's slot state, with the capture clocked 146 ps
+before the launch (439.7 against 294.1 ps). Views and sign-off were running when this
+record was written.
 
 Not in this record
 ------------------

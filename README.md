@@ -94,7 +94,9 @@ removal in shift -34.2 ps at FF; `make check-clock` fails on core_clk skew (177.
 SS), insertion (509.1 ps at SS), SRAM offsets and 141 clock pins over 60 ps at TT. When this was written
 `make signoff` was routing R24's ECO revision, with the ECO stage of commit
 ec0bf54, whose layout step added 73 cells (three of them the new slew repair's buffers)
-and moved none; neither revision of R24 has been judged by sign-off.
+and moved none; its route had 0 violations and its own extracted report reads setup
+-241.2 ps at SS (base -146.1 ps), through the patch's compare and select in bank 2 with
+the capture clocked 146 ps early. Neither revision of R24 has been judged by sign-off.
 
 R25 built the ECO revision on R23's base with the legalization fix, to its GDS and views,
 and judged it (`runs/r25_eco_on_r23.rst`): 70 cells added and none of the base's moved,
