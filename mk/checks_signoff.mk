@@ -70,10 +70,12 @@ check-clock-bad: $(CLOCK_ODB)
 # SIGN-OFF
 # Both revisions are brought up to date: every stage of the base to its views, then the
 # ECO revision on the base's final database to its views. The sign-off command judges each
-# final database (both runs side by side), and then every project check runs on each,
+# final database, one run after the other: two runs side by side took more than the
+# machine's 47 GiB in R24 (the kernel killed the ECO revision's run), since each run's own
+# process holds 10 to 15 GB beside its tools. Then every project check runs on each,
 # whatever failed before it. The command exits 0 on an OPEN or PARTIAL verdict, so its last
 # line is read instead.
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 12
 
 define signoff_verdict
 verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$(1).log | tail -n 1); \
@@ -101,13 +103,12 @@ signoff:
 	  $(MAKE) --no-print-directory eco-layout eco-views ECO_BASE_DIR=$(BUILD_DIR) || failed="eco-build"; \
 	fi; \
 	if [ "$$failed" = base-build ]; then echo "make signoff FAILED: the base did not build"; exit 1; fi; \
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1; \
-	  echo $$? > $(SIGNOFF_OUT)/base.exit; } & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1; \
+	echo $$? > $(SIGNOFF_OUT)/base.exit; \
 	if [ -z "$$failed" ]; then \
-	  { signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(ECO_FLOW_DIR) --out $(SIGNOFF_OUT)/eco > $(SIGNOFF_OUT)/eco.log 2>&1; \
-	    echo $$? > $(SIGNOFF_OUT)/eco.exit; } & \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(ECO_FLOW_DIR) --out $(SIGNOFF_OUT)/eco > $(SIGNOFF_OUT)/eco.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/eco.exit; \
 	fi; \
-	wait; \
 	$(call signoff_verdict,base); \
 	if [ "$${failed#*eco-build}" = "$$failed" ]; then $(call signoff_verdict,eco); \
 	else printf '%-30s %-4s  %s\n' "eco build" FAIL "make eco-layout eco-views failed, so the ECO revision was not judged" >> $(SIGNOFF_OUT)/summary.txt; fi; \

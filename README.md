@@ -290,7 +290,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make synth floorplan scan pdn place` | the flow stages to placement, each with its checkpoint in `build/flow/` |
 | `make cts groute route finish gds views` | clock trees, global routing with repair, detailed routing and fill, extraction and final timing, GDS, and the base revision's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) in `build/flow/views/` |
 | `make timing-eco`, `TIMING_ECO=1` | setup and hold repair on the routed database (once per mode) between the route and `finish`; off by default, since its route did not converge on R15 |
-| `make signoff` | both revisions: every base stage to its views, then the ECO revision on the base's final database to its views; `signoff run` in full on each (side by side), then every project check on each; it fails unless both verdicts are SIGNOFF PASS and every check passes, and `build/signoff/summary.txt` lists each result |
+| `make signoff` | both revisions: every base stage to its views, then the ECO revision on the base's final database to its views; `signoff run` in full on each (one after the other), then every project check on each; it fails unless both verdicts are SIGNOFF PASS and every check passes, and `build/signoff/summary.txt` lists each result |
 | `make check-scan`, `check-channels`, `check-vt`, `check-clock` and their `-bad` targets | scan shift simulation of every chain with the off-chain flop query, channel usage from global routing, SLVT share, clock insertion delay, skew and slew of every sink in each mode and corner; each with its failing cases |
 | `make picture` | the final layout drawn with macros labelled, cells coloured by unit and the keep-out hatched |
 | `make eco-src`, `eco-sim`, `eco-function` | the ECO revision: the patched RTL, model and bench under `build/eco/src`, its bench runs, and `signoff run --only lock,design,bench,coverage,mutants` on `signoff/yalu_mbu-eco.toml` |
@@ -303,8 +303,9 @@ their inputs' dates. `NUM_THREADS` (default 8) and `ROUTE_THREADS` (default 14, 
 detailed routes) are fixed for repeatable runs. Detailed routing peaked at 35,514 MiB in
 R19 on 14 threads, with the fill placed after it (37,429 MiB in R17 with the fill in
 place, 47.8 GB in R13 before the rail cuts were thinned), so it fits the 48 GB machine with
-little to spare and runs alone: `make signoff` runs its stages one after the other and only
-its two sign-off runs side by side.
+little to spare and runs alone: `make signoff` runs its stages one after the other, its
+two sign-off runs too (side by side, as up to commit 89059dd, they took more than the
+machine's memory in R24, and the kernel killed the ECO revision's run).
 A `make signoff` from an empty `build/` took 4 h 53 min in R17 (base to views 2 h 21 min,
 ECO stage 1 h 14 min, the two sign-off runs 40 min, the project checks 38 min).
 `build/` may be a link to a cache folder.
