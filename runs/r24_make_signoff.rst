@@ -16,9 +16,22 @@ were done to the run from outside, and both are part of its record:
   content hashes hold), so R24's ECO revision and its sign-off runs use the ECO stage and
   the records of ec0bf54 and later.
 
-When this record was written, the base was built to its GDS and views and ``make signoff`` was in the ECO
-revision's route. The sign-off runs of both revisions and the project checks come after
-it and are not part of this record.
+- ``make signoff`` was ended from outside during the ECO revision's views (with every
+  other run on the machine) and started again in the same clone, then at commit 89059dd
+  (records only since ec0bf54). Each stage's content hash held, so it went on from the ECO
+  revision's views; nothing built was built again.
+
+Its two sign-off runs then ran side by side, as ``make signoff`` did up to commit 89059dd,
+at 7 cores each. The kernel killed the ECO revision's run out of memory (its own process
+held 15.4 GB resident, ``dmesg``), so ``make signoff`` read no verdict for it; the base's
+run ended with SIGNOFF FAIL (below), and every project check ran on both revisions. Since
+commit 98f7abb ``make signoff`` runs the two sign-off runs one after the other at 12 cores
+each. The ECO revision was judged again by a run of its own on the same databases
+(``signoff run --record``, 10 cores, commit 89059dd), and the base by a ``--record`` run
+at commit 939c1bd, after crossings had passed on both and its two pending rows were
+removed: **SIGNOFF OPEN** (25 checks pass; slack, clocks and electrical open, each on its
+pending row), and its figures are in ``runs/signoff.csv``. On the ECO revision that run
+was made before the crossings row went, so it reads SIGNOFF FAIL on that stale row alone.
 
 Stage by stage, base revision
 -----------------------------
@@ -129,10 +142,79 @@ setup at SS -146.1 ps before and -241.2 ps after (2,522 and 2,774 endpoints), ho
 -18.7 and -18.0 ps. The worst path runs from a bank 2 slot's ``active_q`` through the
 patch's compare (``eco_cell_47``, 45.2 ps) and select (``eco_cell_41``, 46.3 ps) and
 eleven slew and wire buffers into bank 2's slot state, with the capture clocked 146 ps
-before the launch (439.7 against 294.1 ps). Views and sign-off were running when this
-record was written.
+before the launch (439.7 against 294.1 ps).
+
+Sign-off
+--------
+
+From each run's ``report.json`` (``make signoff``'s base run; the ECO revision's
+``--record`` run at commit 89059dd). Slack at SS unless named; "2,545 / -91.87" is
+violating endpoints and total negative slack in ns.
+
+==============================  ====================================  ====================================
+item                            base                                  ECO revision
+==============================  ====================================  ====================================
+verdict                         SIGNOFF FAIL: 24 pass; crossings      SIGNOFF FAIL: 23 pass; crossings
+                                (stale pending row) and record        (stale pending row); open: coverage,
+                                (R23's figures) fail; open: slack,    mutants, slack, clocks, electrical
+                                clocks, electrical
+setup func SS, TT, FF           -146.1 ps (2,545 / -91.87), +57.4,    -241.2 ps (2,796 / -118.8), +31.8,
+                                +134.5                                +134.0
+output setup func SS            -44.1 ps at ``out_valid`` (2), from   -36.4 ps at ``out_valid`` (2)
+                                ``u_core_reset.u_stage_2``
+hold func SS, TT, FF            +9.7, +5.7, -8.7 ps (55 / -0.156)     +9.7, +5.7, -7.4 ps (44 / -0.117)
+hold shift SS, TT, FF           +9.7, +5.7, -8.7 ps                   +9.7, +5.7, -7.4 ps
+removal shift SS, TT, FF        +36.5, -7.6, -34.0 ps                 +38.7, -5.8, -33.0 ps
+(``core_rst_n``)
+clock slew at TT                27 register clock pins over 60 ps,    26 over, worst 92.7 ps
+                                worst 92.1 ps at an egress entry
+                                register
+port skew func SS               62.9 ps against 47.15 (6 of 760)      61.7 ps (7 of 760)
+signal slew over 320 ps         220 SS, 35 TT, 36 FF; worst 566.3 ps  234 SS, 29 TT, 28 FF; worst 553.5 ps
+                                at ``split_scan_en_0_281/A``          at the same pin; none at the patch's
+                                                                      cells or the ``small_mode`` flops
+IR drop VDD, VSS                2.04%, 2.48%                          2.04%, 2.48%
+power (estimate)                181.8 mW                              181.8 mW
+DRC, LVS, routing, equiv,       pass                                  pass
+gatesim, frozen
+cells                           150,577 placed; 50.3%                 73 added, 0 moved (goals pass)
+bench                           1.0 update a cycle; burst 7.96        the same with the bit clear;
+                                appends a cycle                       test=small_rate 0.9987 (listed miss)
+==============================  ====================================  ====================================
+
+**One cause behind three items.** The removal misses, the output setup at ``out_valid``
+and the port skew all end at the core reset synchronizer, whose clock pin arrives 101 ps
+after the ports' reference at FF (``u_stage_2`` at 434.2 ps against the port registers'
+mean of 371.2 ps at SS). Why the tree reaches them late is not traced in this run.
+
+**Signal slew.** The worst pins are now the egress scan-enable split buffers' inputs
+(``split_scan_en_0_281`` to ``_287``, 385 to 566 ps); the ECO stage's slew repair of
+commit ec0bf54 leaves no pin of the patch over the limit (R25, without it: 461.1 ps at
+the ``small_mode`` D pins).
+
+.. image:: img/r24_eco.png
+   :alt: R24's ECO revision, routed: the patch's 70 cells ringed in white, macros labelled, keep-out hatched
+
+Project checks (inside ``make signoff``)
+----------------------------------------
+
+Every project check and its failing cases ran on both revisions: 13 of 14 pass on each,
+and each failing case fails as it must. ``make check-clock`` fails on both, on skew,
+insertion, SRAM offsets and clock slew:
+
+==========================  ==============================  ==============================
+figure                      base                            ECO revision
+==========================  ==============================  ==============================
+core_clk skew SS, TT, FF    177.1, 159.1, 150.9 ps          177.7, 159.8, 151.5 ps
+insertion at SS             332.0 to 509.1 ps               332.4 to 510.1 ps
+clock pins over 60 ps, TT   141, worst 122.5 ps             144, worst 122.3 ps
+channel cells over 90%      0.02% (limit 1%)                0.07%
+SLVT share                  6.96% of cells                  6.97% of cells
+scan                        16 chains shift                 16 chains shift
+==========================  ==============================  ==============================
 
 Not in this record
 ------------------
 
-Sign-off on either revision, the ECO revision's figures and the project checks.
+``signoff run --release`` on either revision (recorded in the README when run). The timing
+ECO stage is off, as in every ``make signoff`` since R15.

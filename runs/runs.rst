@@ -228,14 +228,16 @@ routing.
      - 41,717 with macros
    * - R24 ``make signoff`` toward release 1.1 (``runs/r24_make_signoff.rst``)
      - 6169c4b (RTL a84ceb4); ECO stage and records of ec0bf54 and later
-     - base routed, final database, GDS and views; the ECO revision and sign-off still
-       running when recorded
-     - -146.1 in the flow's final report, extracted
-     - -91.81
-     - FF -8.7 (55 endpoints, func); shift FF -34.2 (``core_rst_n`` removal)
+     - both revisions to their GDS and views, sign-off of each, every project check on
+       each; the ECO revision's sign-off run again with ``--record`` after the kernel
+       killed it
+     - base -146.1 (sign-off); ECO revision -241.2 (sign-off)
+     - base -91.87, ECO -118.8
+     - base FF -8.7 (55 endpoints) in func and shift, ``core_rst_n`` removal FF -34.0;
+       ECO FF -7.4 (44), removal -33.0
      - 0 at global route, no congestion marker
-     - 0 router violations
-     - 41,701 with macros
+     - 0 router violations on both; sign-off DRC passes on both
+     - 41,701 with macros; ECO 73 cells added, 0 moved
    * - R25 ECO revision on R23's base (``runs/r25_eco_on_r23.rst``)
      - 126a247 with the ECO stage of f069f04; sign-off from cb75647
      - ECO layout, whole-block route, timing, GDS and views; ``signoff run --record``
