@@ -306,7 +306,8 @@ Release 1.0 findings
 Release 1.0 (run R17) shipped with neither revision signed off. Reading its reports and
 layout gave eleven findings, each with the run or test that settles it (D1 to D11). The R18
 runs were made on R17's own databases, and R19 is the base built with the fixes. D12 came
-from the bench after R19, D13 and D14 from ``make signoff`` in R23.
+from the bench after R19, D13 and D14 from ``make signoff`` in R23, D15 from ``make
+signoff`` in R24.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +416,10 @@ from the bench after R19, D13 and D14 from ``make signoff`` in R23.
        term still feeds the slot state's next value through eight cells and five wire
        buffers; the new ``small_mode`` flops' D pins reach 461.1 ps of slew at SS. The
        patch's nets get slew repair since commit ec0bf54 (on R23's base, three buffers,
-       588 to 159 ps at the worst pin on the placement estimate), not yet routed. Open:
+       588 to 159 ps at the worst pin on the placement estimate). R24's ECO revision
+       (release 1.1) was built with it: no pin of the patch is over the slew limit in
+       sign-off, while setup reads -241.2 ps against the base's -146.1 ps, through the
+       patch's compare and select in bank 2 with the capture clocked 146 ps early. Open:
        sizing the patch on extracted parasitics
    * - D9
      - test=small_rate reaches 0.9118 updates a cycle and had no analysis.
@@ -443,7 +447,9 @@ from the bench after R19, D13 and D14 from ``make signoff`` in R23.
      - R18: 33.1 GB over the first two passes; R19's full route
      - R19: 35,514 MiB at the peak on 14 threads and 45.2 min, 0 violations (R17: 37,429
        MiB, 50.8 min); R23 (``make signoff``): 37,820 MiB and 70.5 min, 0 violations,
-       over the 36 GB target; the machine did not swap (no swap file)
+       over the 36 GB target; the machine did not swap (no swap file); R24 (release
+       1.1): 37,502 MiB on the base and 37,918 MiB in the ECO stage, and its two sign-off
+       runs side by side took more than the machine's memory (D15)
    * - D12
      - The turnaround of each engine's two buffers leaves gaps in the output at the full
        rate and caps the small-batch rate. test=workload moved the idle counter by 10 in its
@@ -482,7 +488,8 @@ from the bench after R19, D13 and D14 from ``make signoff`` in R23.
        (commit f00e716).
      - sign-off's crossings check on a full build; on R23's placed database the rule marks
        the three stages and chain 0 ends on ``load_ack``
-     - fixed in the flow, not yet through a full build
+     - fixed: in R24 (``make signoff``, release 1.1) no chain ends on a synchronizer stage
+       and crossings passes on both revisions
    * - D14
      - ``make signoff`` built no ECO revision in R23: after sizing, the legalizer found no
        place for the first buffer of the patch's long nets with fill cleared up to 6 x 2.4
@@ -493,3 +500,12 @@ from the bench after R19, D13 and D14 from ``make signoff`` in R23.
        cells moved
      - fixed: R25 built the ECO revision on R23's base to its views (70 cells added, 0
        moved, 0 router violations) and sign-off judged it (``runs/r25_eco_on_r23.rst``)
+   * - D15
+     - ``make signoff`` ran its two sign-off runs side by side at 7 cores each, and in R24
+       the kernel killed the ECO revision's run out of memory (its own process held 15.4 GB
+       resident beside the base's run and their tools), so that revision had no verdict.
+     - high
+     - The two runs go one after the other, at 12 cores each (commit 98f7abb). One run at
+       10 to 12 cores peaked at 30 to 35 GB of the machine's memory in use.
+     - R24's ECO revision judged by a run of its own on the same databases
+     - fixed in ``make signoff``, not yet through a full build

@@ -185,7 +185,21 @@ bench                           1.0 update a cycle; burst 7.96        the same w
 **One cause behind three items.** The removal misses, the output setup at ``out_valid``
 and the port skew all end at the core reset synchronizer, whose clock pin arrives 101 ps
 after the ports' reference at FF (``u_stage_2`` at 434.2 ps against the port registers'
-mean of 371.2 ps at SS). Why the tree reaches them late is not traced in this run.
+mean of 371.2 ps at SS). From the base's ``--record`` run, ``timing/shift/FF/hold.rpt``,
+the removal path's capture clock::
+
+   0.2094 ^ clkbuf_4_8_0_core_clk_twin/Y (BUFx24_ASAP7_75t_SL)
+   0.2662 ^ clkbuf_5_16_0_core_clk/Y (BUFx12_ASAP7_75t_SL)     fan-out 2,   9.3 fF
+   0.2869 ^ clkbuf_6_32__f_core_clk/Y (BUFx24_ASAP7_75t_SL)
+   0.3398 ^ clkbuf_leaf_636_core_clk/Y (BUFx12_ASAP7_75t_SL)   fan-out 11,  9.1 fF
+   0.3408 ^ u_core_reset.u_stage_1/CLK
+  -0.0340   slack (VIOLATED)
+
+Three stages of this branch take 52.9 to 56.8 ps (``clkbuf_1_1_1``, ``clkbuf_5_16_0``,
+the leaf) with loads of 9 to 10 fF, against 17 to 21 ps for the other stages, which
+reads as long wires to and from buffers placed away from their sinks; the launch side
+(the port reference, a register behind ``clkbuf_leaf_401``) arrives at 239.6 ps. Where
+those buffers sit was not read in this run.
 
 **Signal slew.** The worst pins are now the egress scan-enable split buffers' inputs
 (``split_scan_en_0_281`` to ``_287``, 385 to 566 ps); the ECO stage's slew repair of
