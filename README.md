@@ -13,9 +13,38 @@ revision** is built from the frozen RTL. The **ECO revision** adds the small-bat
 (`CONTROL` bit 1: every bank seals a batch at four entries while it is set) as a scripted
 ECO on the base's routed database. `doc/integration.rst` says which to take.
 
-![ECO revision of run R17 (release 1.0), routed: macros labelled, cells coloured by unit, the ECO's 64 cells ringed in white, keep-out hatched](runs/img/r17_eco.png)
+![ECO revision of run R24 (release 1.1), routed: macros labelled, cells coloured by unit, the patch's 70 cells ringed in white, keep-out hatched](runs/img/r24_eco.png)
 
-## Status: release 1.0, not signed off; release 1.1 not made
+## Status: release 1.1 (run R24), not signed off
+
+**Release 1.1 is run R24 (record `runs/r24_make_signoff.rst`): one `make signoff` from an
+empty `build/` in a clean clone, started at commit 6169c4b. Neither revision is signed
+off.** Setup, hold, removal, clock slew and skew and signal slew stayed open after more
+than three recorded attempts toward this release (R19, R20, R21, R23, R24), so each stays
+in `signoff/pending` with its best figure and cause, and the release goes on from R24's
+databases, the one run in which `make signoff` built both revisions and every check ran on
+both. R23's base reads better setup (-87.2 against -146.1 ps at SS) but fails crossings (a
+scan chain ended on a synchronizer stage), and its ECO revision (R25) was built outside
+`make signoff`.
+
+Four things were done to the run from outside, each in its record: its detailed route was
+held stopped (SIGSTOP) for 93 minutes while R25 routed; its checkout was brought to commit
+ec0bf54 (the ECO stage's slew repair of the patch's nets) while the base routed, before
+its ECO stage; it was ended from outside during the ECO revision's views and started again
+in the same clone, where the stages' content hashes kept everything built; and its two
+sign-off runs, side by side, took more than the machine's memory, so the kernel killed the
+ECO revision's run. The ECO revision was judged by a run of its own on the same databases,
+and `make signoff` runs the two sign-off runs one after the other since commit 98f7abb.
+
+| | base revision | ECO revision |
+|---|---|---|
+| `signoff run` inside `make signoff` (commit 89059dd) | SIGNOFF FAIL: 24 checks pass; crossings failed only on its stale pending row (no chain ends on a synchronizer stage; the row was removed in commit 939c1bd), record on R23's figures; slack, clocks and electrical open | killed out of memory beside the base's run: no verdict |
+| `signoff run --record` on the same databases | SIGNOFF OPEN (commit 939c1bd): 25 checks pass; slack, clocks and electrical open, each on its pending row; its figures are in `runs/signoff.csv` | SIGNOFF FAIL (commit 89059dd): 23 checks pass; crossings failed only on its stale pending row (removed in commit 939c1bd); coverage, mutants, slack, clocks and electrical open; its figures are in `runs/signoff.csv` |
+| `signoff run --release` | SIGNOFF FAIL (commit 939c1bd with the base's row of `runs/signoff.csv`): 26 checks pass (record among them); slack, clocks and electrical fail, since the release bars allow no open item | SIGNOFF FAIL (commit 939c1bd with the base's row of `runs/signoff.csv`): 25 checks pass (record among them); slack, clocks and electrical fail, since the release bars allow no open item; coverage (lines 99.54%, branches 99.29%) and mutants (100%, control 90%) ran on the design's own bench alone (twelve tests, test=small_rate not among them), pass every item of their own, and fail only on their pending rows, which have nothing to fail under here while the run without `--release` needs them |
+| project checks (14, each with its failing cases, inside `make signoff`) | 13 of 14 pass, and every failing case fails as it must; `make check-clock` fails on skew (177.1 ps at SS against 80), insertion (509.1 ps against 500), an SRAM clock pin 63.8 ps before the register median and 141 clock pins over 60 ps at TT | 13 of 14 pass, and every failing case fails as it must; `make check-clock` fails as on the base (skew 177.7 ps at SS, insertion 510.1 ps, 144 clock pins over 60 ps at TT) |
+| open items | setup (-146.1 ps at SS), output setup at `out_valid`, hold at FF, `core_rst_n` removal in shift; clock slew, port skew, core_clk skew and insertion; signal slew at the egress scan-enable split buffers | the base's (it is the base's layout with the patch), the patch's 95 ps of setup in bank 2, and coverage and mutants, which stop on test=small_rate (0.9987 updates a cycle, a listed miss) |
+
+### Release 1.0 (R17)
 
 **Release 1.0 is run R17 (record `runs/r17_release.rst`), made from commit f58f91a.
 Neither revision is signed off:** closure ended after three recorded attempts (R13, R14,
@@ -43,7 +72,7 @@ R17 -48.1 ps): until commit 291e6cc synthesis wrote netlists that differ in name
 from run to run, so each build started from another netlist. The ECO revision exists on R16's and R17's bases; R17's databases
 are the released ones.
 
-### Toward release 1.1 (runs R18 to R25, not a release)
+### Runs toward release 1.1 (R18 to R25)
 
 The RTL was frozen again at commit c497ead, and the flow changed in commits 8412d38 and
 ab1b145, each change on a cause read from release 1.0 (`doc/design_review.rst`, findings D1
@@ -80,23 +109,17 @@ ended on the second stage of a synchronizer. The ECO stage stopped in its legali
 (a trunk buffer off the rows), so `make signoff` built no ECO revision and failed. Both
 causes are fixed in the flow since (commits f00e716 and f069f04): the ECO stage's layout
 step now legalizes on R23's base, and the stitch keeps every synchronizer stage off a
-chain's end; neither fix has been through a full build. **Release 1.1 is not made and
-the design is not signed off.**
+chain's end; both went through R24's full build.
 
 R24 ran `make signoff` again, in a clean clone of commit 6169c4b with both fixes
-(`runs/r24_make_signoff.rst`). Its base was built to its GDS and views: no global-route
-overflow and no congestion marker, 0 router violations in 43.6 min at 37,502 MiB, and every
-scan chain ends off the synchronizers (chain 0 on `load_ack`). Its flow's final report
-(extracted) reads setup -146.1 ps at SS (2,547 endpoints), worse than R23's -87.2 ps,
-since the setup repair at global route, which works on the worst endpoint alone, stuck at
--140 ps on a crossbar select and ended; hold -8.7 ps at FF in func, and `core_rst_n`
-removal in shift -34.2 ps at FF; `make check-clock` fails on core_clk skew (177.1 ps at
-SS), insertion (509.1 ps at SS), SRAM offsets and 141 clock pins over 60 ps at TT. When this was written
-`make signoff` was routing R24's ECO revision, with the ECO stage of commit
-ec0bf54, whose layout step added 73 cells (three of them the new slew repair's buffers)
-and moved none; its route had 0 violations and its own extracted report reads setup
--241.2 ps at SS (base -146.1 ps), through the patch's compare and select in bank 2 with
-the capture clocked 146 ps early. Neither revision of R24 has been judged by sign-off.
+(`runs/r24_make_signoff.rst`), and is release 1.1 (above). Its base had no global-route
+overflow and no congestion marker, 0 router violations in 43.6 min at 37,502 MiB, and
+every scan chain ends off the synchronizers, so crossings passes on both revisions. Setup
+reads -146.1 ps at SS, worse than R23's -87.2 ps, since the setup repair at global route,
+which works on the worst endpoint alone (`setup_repair_tns 0`), stuck at -140 ps on a
+crossbar select and ended. The ECO stage of commit ec0bf54 added 73 cells (three of them
+its slew repair's buffers) and moved none, and no pin of the patch is over the slew limit;
+the patch adds 95 ps of setup in bank 2 (-241.2 ps at SS).
 
 R25 built the ECO revision on R23's base with the legalization fix, to its GDS and views,
 and judged it (`runs/r25_eco_on_r23.rst`): 70 cells added and none of the base's moved,
@@ -106,53 +129,60 @@ crossings fails on R23's chain end; coverage and mutants stop on test=small_rate
 clocks and electrical open). Setup reads -123.4 ps at SS against the base's -87.2 ps, hold
 -17.7 ps at FF, and the new `small_mode` flops' D pins 461.1 ps of slew at SS.
 
-| | R17 base (release 1.0) | R19 base | R23 base (`make signoff` at 126a247) |
-|---|---|---|---|
-| setup at SS (sign-off) | -48.1 ps, 276 endpoints, -3.52 ns | -57.1 ps, 448 endpoints, -6.08 ns: egress's own reset copy to an engine's clock gate | -87.2 ps, 1,131 endpoints, -25.91 ns: bank 2 slot state to batch count, twelve cells |
-| hold (sign-off) | SS -28.1, TT -31.3, FF -39.3 ps (441 at FF) | SS -46.4, TT -62.9, FF -73.6 ps (355 at FF), at lane FIFO scan inputs | SS and TT met, FF -17.5 ps (43), at egress entry registers |
-| removal in shift | `core_rst_n` -28.1 to -39.5 ps | met: +92.4 ps SS, +47.4 TT, +19.8 FF | `core_rst_n` -15.0 ps at FF |
-| signal slew over 320 ps at SS | 792 pins, up to 467 ps | 108 pins, up to 373 ps; one capacitance pin over | 272 pins, up to 404.5 ps; no capacitance pin over |
-| core_clk skew at SS (`make check-clock`) | 112.3 ps | 158.5 ps, lane FIFO registers late and the group table's SRAM early | 162.9 ps, egress entry registers late, bank 2 slot registers early |
-| clock pins over 60 ps at TT (`make check-clock`) | 97, worst 115.3 ps | 73, worst 174.7 ps at a lane FIFO clone | 140, worst 124.0 ps at a leaf buffer input |
-| global-route overflow | 5 edges, at the keep-out's slot | 8 edges, over bank 1's west queue macro; none at the keep-out | 4 (M6), 13 congestion markers |
-| detailed route | 0 violations, 50.8 min, 37,429 MiB | 0 violations, 45.2 min, 35,514 MiB (14 threads) | 0 violations, 70.5 min, 37,820 MiB (14 threads) |
-| cells | 124,770 synthesized, 133,087 routed | 126,217 synthesized, 136,557 routed | 132,185 synthesized, 150,666 routed |
-| keep-out, starting utilization | 64.4 x 131.8 um (9.9%), 47.79% | 57.9 x 131.8 um (8.9%), 47.32% | 57.9 x 131.8 um (8.9%), 48.86% |
-| sign-off verdict | see above | `signoff run --record` at commit ab1b145: SIGNOFF FAIL, 18 checks pass (DRC, LVS, routing, equiv, crossings among them); gatesim, power, ir and goals fail because test=workload fails (their pending rows came after the run); bench, coverage, mutants, slack, clocks and electrical open | SIGNOFF FAIL inside `make signoff`: 24 checks pass (DRC, LVS, routing, equiv, bench, coverage, mutants, gatesim, IR among them); crossings fails (a scan chain ended on a synchronizer's second stage) and record fails (`runs/signoff.csv` holds R19's row); slack, electrical and clocks open (13 register clock pins over 60 ps at TT) |
-| project checks, each with its failing cases | 11 of 12 pass (check-clock fails) | 13 of 14 pass, the ECO patch script's cases among them; check-clock fails (skew, SRAM offset, clock slew) | `make signoff` stopped at the ECO build, before them; `make check-clock` run alone fails (skew, SRAM offset, clock slew) |
+| | R17 base (release 1.0) | R19 base | R23 base (`make signoff` at 126a247) | R24 base (release 1.1, `make signoff` started at 6169c4b) |
+|---|---|---|---|---|
+| setup at SS (sign-off) | -48.1 ps, 276 endpoints, -3.52 ns | -57.1 ps, 448 endpoints, -6.08 ns: egress's own reset copy to an engine's clock gate | -87.2 ps, 1,131 endpoints, -25.91 ns: bank 2 slot state to batch count, twelve cells | -146.1 ps, 2,545 endpoints, -91.87 ns: bank 1's crossbar `second_valid` to `head` through five slew repeaters |
+| hold (sign-off) | SS -28.1, TT -31.3, FF -39.3 ps (441 at FF) | SS -46.4, TT -62.9, FF -73.6 ps (355 at FF), at lane FIFO scan inputs | SS and TT met, FF -17.5 ps (43), at egress entry registers | SS and TT met, FF -8.7 ps (55), at egress arrival registers |
+| removal in shift | `core_rst_n` -28.1 to -39.5 ps | met: +92.4 ps SS, +47.4 TT, +19.8 FF | `core_rst_n` -15.0 ps at FF | `core_rst_n` -7.6 ps at TT, -34.0 ps at FF |
+| signal slew over 320 ps at SS | 792 pins, up to 467 ps | 108 pins, up to 373 ps; one capacitance pin over | 272 pins, up to 404.5 ps; no capacitance pin over | 220 pins, up to 566.3 ps at the egress scan-enable split buffers; no capacitance pin over |
+| core_clk skew at SS (`make check-clock`) | 112.3 ps | 158.5 ps, lane FIFO registers late and the group table's SRAM early | 162.9 ps, egress entry registers late, bank 2 slot registers early | 177.1 ps, egress entry registers late, bank 2 slot registers early |
+| clock pins over 60 ps at TT (`make check-clock`) | 97, worst 115.3 ps | 73, worst 174.7 ps at a lane FIFO clone | 140, worst 124.0 ps at a leaf buffer input | 141, worst 122.5 ps at a leaf buffer input |
+| global-route overflow | 5 edges, at the keep-out's slot | 8 edges, over bank 1's west queue macro; none at the keep-out | 4 (M6), 13 congestion markers | 0, no congestion marker |
+| detailed route | 0 violations, 50.8 min, 37,429 MiB | 0 violations, 45.2 min, 35,514 MiB (14 threads) | 0 violations, 70.5 min, 37,820 MiB (14 threads) | 0 violations, 43.6 min, 37,502 MiB (14 threads) |
+| cells | 124,770 synthesized, 133,087 routed | 126,217 synthesized, 136,557 routed | 132,185 synthesized, 150,666 routed | 132,185 synthesized, 150,577 routed |
+| keep-out, starting utilization | 64.4 x 131.8 um (9.9%), 47.79% | 57.9 x 131.8 um (8.9%), 47.32% | 57.9 x 131.8 um (8.9%), 48.86% | 57.9 x 131.8 um (8.9%), 48.86% |
+| sign-off verdict | see above | `signoff run --record` at commit ab1b145: SIGNOFF FAIL, 18 checks pass (DRC, LVS, routing, equiv, crossings among them); gatesim, power, ir and goals fail because test=workload fails (their pending rows came after the run); bench, coverage, mutants, slack, clocks and electrical open | SIGNOFF FAIL inside `make signoff`: 24 checks pass (DRC, LVS, routing, equiv, bench, coverage, mutants, gatesim, IR among them); crossings fails (a scan chain ended on a synchronizer's second stage) and record fails (`runs/signoff.csv` holds R19's row); slack, electrical and clocks open (13 register clock pins over 60 ps at TT) | SIGNOFF FAIL inside `make signoff` (crossings on its stale row, record); `--record` at commit 939c1bd: SIGNOFF OPEN, 25 checks pass; slack, clocks and electrical open |
+| project checks, each with its failing cases | 11 of 12 pass (check-clock fails) | 13 of 14 pass, the ECO patch script's cases among them; check-clock fails (skew, SRAM offset, clock slew) | `make signoff` stopped at the ECO build, before them; `make check-clock` run alone fails (skew, SRAM offset, clock slew) | 13 of 14 pass on each revision; check-clock fails (skew, insertion, SRAM offset, clock slew) |
 
 ## Targets and measured results
 
-Each figure names its run: R17 is release 1.0 (`make signoff` at commit f58f91a), R15 the
-best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report of
-`make signoff`.
+Each figure names its run: R24 is release 1.1 (`make signoff` started at commit 6169c4b);
+"sign-off" marks a `signoff run` report on R24's databases (the base's inside `make
+signoff`, the ECO revision's `--record` run), and `make check-...` the project checks
+inside `make signoff`. Release 1.0's figures are in `runs/r17_release.rst`, and R23's
+(the best setup toward release 1.1) in `runs/r23_make_signoff.rst`.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| sustained rate, fan-out four | 1.0 update a cycle | 1.0000 (R17 sign-off bench); at commit a84ceb4 1.0000 with the egress idle counter still over the window (sign-off bench of `signoff run --only lock,design,bench,coverage,mutants`) | 1.0000 with the bit clear (R17 sign-off bench; at commit a84ceb4 the ECO sign-off bench passes test=workload) |
-| sustained rate, small batches | (ECO) 1.0 update a cycle | no such mode | **0.9987** at commit a84ceb4, a listed miss (test=small_rate, `make eco-function` coverage run; R17: 0.9118) |
-| burst, full lines to eight banks | 8 destinations a cycle | 7.96 appends a cycle (R17 sign-off bench) | 7.96 (R17 sign-off bench) |
-| cells | about 52,000 (estimate) | 124,770 after synthesis, 133,087 after routing (R17) | base + 64 added, 0 moved (limits 150 and 600), 22 of the new cells sized (R17) |
-| core clock at SS | WNS 0 | WNS -48.1 ps, TNS -3.52 ns, 276 endpoints (R17 sign-off); R15 -30.2 ps | WNS -108.1 ps, TNS -12.69 ns, 461 endpoints (R17 sign-off): the worst paths run through the patch's cells in bank 1's seal compare |
-| hold, func and shift | met at SS, TT and FF | func SS -28.1, TT -31.3, FF -39.3 ps (441 endpoints); `core_rst_n` removal in shift -28.1 to -39.5 ps (R17 sign-off) | func SS -27.0, TT -31.2, FF -39.1 ps (455 endpoints); removal in shift -27.7 to -38.5 ps (R17 sign-off) |
-| clock insertion, skew, slew | the specification's budgets | insertion 445.4 ps at SS (500); skew 112.3 ps SS, 98.1 TT, 92.2 FF (80, 70, 60); SRAM clock pins 36.3 ps at most before the register median (40); 97 clock-network pins over 60 ps at TT, worst 115.3 ps at a lane FIFO register (R17 `make check-clock`; sign-off counts 27 register pins over) | insertion 445.1 ps at SS; skew 113.1 ps SS, 99.1 TT, 93.2 FF; SRAM clock pins 37.5 ps at most before the register median; 92 clock-network pins over 60 ps at TT, worst 118.3 ps; 26,128 core_clk and 150 reg_clk sinks, the twelve new flops among them (R17 `make check-clock`) |
-| signal slew | 320 ps at SS | 792 pins over at SS, up to 467 ps, on the egress split nets (R17 sign-off) | 845 pins over at SS, up to 487 ps, on the same nets; `reg_wdata[1]` reaches the patch's logic with no port buffer (R17 sign-off) |
-| routing | no violation | no violation: 0 router violations, 0 opens and 0 rule violations in sign-off (R17); R16 had one at the keep-out | no violation: the whole block routed again, 0 router violations, 0 opens and 0 rule violations in sign-off (R17) |
-| static IR drop | at most 3% per rail | VDD 2.05%, VSS 2.47% (R17 sign-off) | VDD 2.03%, VSS 2.50% (R17 sign-off) |
-| global-route overflow | none before detailed routing | 5 congestion markers at the keep-out's corner (R17; R16 11) | the base's global route, incremental for the patch |
-| channel routing cells above 90% | at most 1% | 0.01% (M6 over the macros: 0.63% of cells) (R17 `make check-channels`) | 0.02% (M6 over the macros: 0.15% of cells) on its global route, incremental for the patch (R17 `make check-channels`) |
-| detailed route | under 36 GB | 50.8 min on 14 threads, 37,429 MiB (R17) | the whole block routed again from the base's guides: 0 violations, 45.9 min in the router on 14 threads, 37,405 MiB (R17) |
-| SLVT share | at most 32% | 5.67% of cells (R17 `make check-vt`) | 5.68% of cells (R17 `make check-vt`) |
-| scan chains | 16, shift through every chain | 16 chains (15 core_clk, one reg_clk), 26,241 flops, shift passes (R17 `make check-scan`) | 16 chains, 26,253 flops with the twelve new ones (the reg_clk chain 148), shift passes (R17 `make check-scan`) |
-| starting utilization, outline, keep-out | 48%, about 1.6:1, a tenth | 47.79%; 369.8 x 231.1 um (1.600); 64.4 x 131.8 um, 9.9% (R08, frozen) | the same |
-| power (estimate) | | 170.9 mW (R17 sign-off) | 171.0 mW (R17 sign-off) |
+| sustained rate, fan-out four | 1.0 update a cycle | 1.0000 (R24 sign-off bench) | 1.0000 with the bit clear (R24 sign-off bench) |
+| sustained rate, small batches | (ECO) 1.0 update a cycle | no such mode | **0.9987**, a listed miss (test=small_rate in the R24 sign-off coverage run; R17: 0.9118) |
+| burst, full lines to eight banks | 8 destinations a cycle | 7.96 appends a cycle (R24 sign-off bench) | 7.96 (R24 sign-off bench) |
+| cells | about 52,000 (estimate) | 132,185 after synthesis, 150,577 placed after routing (R24 sign-off) | base + 73 added (70 patch cells, 3 slew buffers), 0 moved (limits 150 and 600), 23 of the patch's cells sized (R24) |
+| core clock at SS | WNS 0 | WNS -146.1 ps, TNS -91.87 ns, 2,545 endpoints; output setup -44.1 ps at `out_valid` (R24 sign-off); R23 -87.2 ps | WNS -241.2 ps, TNS -118.8 ns, 2,796 endpoints, through the patch's compare and select in bank 2; output setup -36.4 ps (R24 sign-off) |
+| hold, func and shift | met at SS, TT and FF | SS +9.7, TT +5.7, FF -8.7 ps (55 endpoints) in both modes; `core_rst_n` removal in shift SS +36.5, TT -7.6, FF -34.0 ps (R24 sign-off) | SS +9.7, TT +5.7, FF -7.4 ps (44 endpoints); removal in shift TT -5.8, FF -33.0 ps (R24 sign-off) |
+| clock insertion, skew, slew | the specification's budgets | insertion 509.1 ps at SS (500); skew 177.1 ps SS, 159.1 TT, 150.9 FF (80, 70, 60); SRAM clock pins -63.8 to +44.2 ps from the register median (40); 141 clock-network pins over 60 ps at TT, worst 122.5 ps (R24 `make check-clock`); sign-off: 27 register clock pins over 60 ps at TT, worst 92.1 ps, port skew 62.9 ps (47.15) | insertion 510.1 ps at SS; skew 177.7 ps SS, 159.8 TT, 151.5 FF; SRAM clock pins -63.5 to +45.0 ps; 144 clock-network pins over 60 ps at TT, worst 122.3 ps (R24 `make check-clock`); sign-off: 26 register clock pins over, worst 92.7 ps, port skew 61.7 ps |
+| signal slew | 320 ps at SS | 220 pins over at SS, up to 566.3 ps at the egress scan-enable split buffers; 35 at TT, 36 at FF; no capacitance pin over (R24 sign-off) | 234 pins over at SS, up to 553.5 ps at the same buffers, none at the patch's cells (R24 sign-off) |
+| routing | no violation | 0 router violations, 0 opens and 0 rule violations in sign-off (R24) | the whole block routed again: 0 router violations, 0 opens and 0 rule violations in sign-off (R24) |
+| static IR drop | at most 3% per rail | VDD 2.04%, VSS 2.48% (R24 sign-off) | VDD 2.04%, VSS 2.48% (R24 sign-off) |
+| global-route overflow | none before detailed routing | 0, no congestion marker (R24) | the base's global route; the patch's nets routed again from it |
+| channel routing cells above 90% | at most 1% | 0.02% (M6 over the macros: 1.76% of cells) (R24 `make check-channels`) | 0.07% (M6 over the macros: 0.45% of cells) (R24 `make check-channels`) |
+| detailed route | under 36 GB | 0 violations, 43.6 min in the router on 14 threads, 37,502 MiB (R24) | the whole block routed again from the base's guides: 0 violations, 44.5 min in the router on 14 threads, 37,918 MiB (R24) |
+| SLVT share | at most 32% | 6.96% of cells (R24 `make check-vt`) | 6.97% of cells (R24 `make check-vt`) |
+| scan chains | 16, shift through every chain | 16 chains, 28,413 flops, the four reset synchronizer stages off the chains; shift passes (R24 `make check-scan`) | 16 chains, 28,425 flops with the twelve new ones; shift passes (R24 `make check-scan`) |
+| starting utilization, outline, keep-out | 48%, about 1.6:1, a tenth | 48.86%, over the 48%, with the third batch buffer of each egress engine; 369.8 x 231.1 um (1.600); 57.9 x 131.8 um, 8.9% (R24) | the same |
+| power (estimate) | | 181.8 mW (R24 sign-off) | 181.8 mW (R24 sign-off) |
 
 ## What was run, and what was not
 
-- Run toward release 1.1, R24: `make signoff` at commit 6169c4b from an empty `build/`,
-  to the base's views (the checkout brought to commit ec0bf54 for the ECO stage while the
-  base routed, and its route held stopped for 93 minutes during R25's); not yet run for
-  R24: sign-off, the ECO revision's figures and the project checks.
+- Release 1.1, R24: `make signoff` started at commit 6169c4b from an empty `build/`, with
+  the four interventions listed under Status: every base stage from synthesis to the
+  views, the ECO stage to its GDS and views, `signoff run` on the base (the ECO
+  revision's run beside it was killed out of memory), and the fourteen project checks
+  with their failing cases on both revisions. After it, on the same databases: `signoff
+  run --record` on the ECO revision (commit 89059dd) and on the base (commit 939c1bd),
+  `signoff run --release` on each, `make eco-picture`, and a global-route trial with
+  `setup_repair_tns 5` on R24's tree database (its record). Not run on R24: the timing ECO
+  stage (off), a `--seed` review of the DRC windows or mutants.
 - Run toward release 1.1, R25: `make eco-layout eco-views` on R23's base (commit 126a247
   with the ECO stage of f069f04) and `signoff run --record` on it at commit cb75647; the
   project checks were not run on it.
@@ -190,65 +220,47 @@ best closure attempt (commit fb973a6). "sign-off" marks the `signoff run` report
 
 ## What is open
 
-- R24, the second `make signoff` toward release 1.1 (commit 6169c4b): the base's flow
-  report reads setup -146.1 ps at SS, hold -8.7 ps at FF, `core_rst_n` removal in shift
-  -34.2 ps at FF and 220 slew pins over; not yet judged by sign-off.
-- R25, the ECO revision on R23's base: it fails sign-off on crossings (R23's chain end)
-  and is open on slack (setup -123.4 ps at SS, 36 ps worse than its base, through the
-  patch's compare and select into bank 2's slot state; hold -17.7 ps at FF; removal in
-  shift -14.4 ps), electrical (271 slew pins at SS, worst 461.1 ps at the new `small_mode`
-  flops, whose buffers are sized on placement parasitics only), clocks (13 register clock
-  pins over 60 ps at TT) and, through test=small_rate, coverage and mutants.
-- R23, the one `make signoff` toward release 1.1 (commit 126a247): the base fails sign-off
-  on crossings (a scan chain ended on a synchronizer's second stage; the stitch is fixed
-  since commit f00e716) and is open on slack (setup -87.2 ps at SS, hold -17.5 ps at FF,
-  `core_rst_n` removal in shift -15.0 ps at FF), electrical (272 slew pins at SS) and
-  clocks (13 register clock pins over 60 ps at TT, worst 100.37 ps); its clocks read 162.9 ps of core_clk skew at SS and 140 clock pins over 60 ps at TT (`make
-  check-clock`). The ECO stage stopped in legalization (fixed since commit f069f04, its
-  layout step now passes on R23's base), so no ECO revision of release 1.1 exists. The
-  starting utilization rose to 48.86% with the third batch buffer of each egress engine,
-  over the plan's 48%. The detailed route peaked at 37,820 MiB, over the 36 GB target.
-  Record: `runs/r23_make_signoff.rst`.
+Release 1.1 (R24) is not signed off. Each class below has its row in `signoff/pending`,
+with its best figure and cause; every figure is R24's unless named.
 
-- On R19, the first base toward release 1.1: setup misses by 57.1 ps at SS on the path from
-  egress's one reset copy to an engine's clock gate (each engine has its own copy since
-  commit 84386dd); hold misses by up to 73.6 ps at FF at lane FIFO scan inputs, which no
-  stage after the tree repaired (the global route stage repairs hold since commit e0e2989,
-  with the tree's 8 ps margin since 4e20197); core_clk skew is 158.5 ps at SS, its latest
-  sinks behind one gate buffer whose gates spanned 51 um (clustered by place since commit
-  9c5a2b5), with lane FIFO logic spilled out of the lane column, which fences for global
-  placement did not cure (R18). None of these fixes has been routed: R20 stopped at global
-  route. Each item and its finding is in `doc/design_review.rst` (D1 to D12) and
-  `signoff/pending`.
-
-- Setup, hold and removal (`slack`, both revisions): the base misses setup by 48.1 ps at
-  SS in R17 (R15, the best closure attempt: 30.2 ps) and hold by up to 39.3 ps at FF, and
-  `core_rst_n` removal in shift by up to 39.5 ps; the ECO revision reads -108.1 ps at SS,
-  60 ps worse than its base, on paths through the patch's cells in bank 1's seal compare,
-  whose sizing on placement parasitics (-51.4 ps there) did not hold once routed.
-  Closure ended after three attempts; the causes read from R15 are in `signoff/pending`.
-  The timing ECO stage, which would repair on the routed database, is off: its
-  incremental route did not converge on R15.
-- Clock slew and skew (`clocks` and `make check-clock`, both revisions): 27 register
-  clock pins over 60 ps at TT on R17's base, worst 115.3 ps; core_clk skew 112.3 ps at SS against 80 ps (R17 `make check-clock`, base), 113.1 ps on the ECO revision.
-- Signal slew (`electrical`, both revisions): 792 pins over 320 ps at SS on R17's base, up
-  to 467 ps, on the egress unit's split high-fanout nets (BUFx4 driving 32 sinks).
-- The ECO patch of R17 joins the new `CONTROL` bit's logic to the port `reg_wdata[1]`
-  itself rather than to the net behind the base's port buffer, so sign-off's port_buffers
-  item fails on R17's ECO revision. The patch script reads and drives ports through their
-  buffers since commit eb2a724 (`make check-eco-patch` and its failing case), but the ECO
-  revision has not been built again since.
+- Setup (`slack`, both revisions): -146.1 ps at SS on the base (2,545 endpoints), bank 1's
+  crossbar `second_valid` to `head[16]` through five BUFx16f slew repeaters with the capture
+  clocked 117 ps early; the best toward this release is R23's -87.2 ps. R24's setup repair
+  at global route works on the worst endpoint alone and stuck at -140 ps; a trial on R24's
+  tree database that repairs 5% of the violating endpoints (`runs/r24_make_signoff.rst`)
+  is not in the flow. The ECO revision reads -241.2 ps, 95 ps worse, through the patch's
+  compare and select in bank 2 into the slot state, with the capture clocked 146 ps early.
+- Output setup, removal and port skew (`slack`, `clocks`, both revisions): all three end at
+  the core reset synchronizer, whose clock arrives 101 ps after the ports' reference at FF
+  through three hops of 53 to 57 ps in the tree: `out_valid` -44.1 ps at SS, `core_rst_n`
+  removal in shift -7.6 ps at TT and -34.0 ps at FF, port skew 62.9 ps against 47.15.
+- Hold (`slack`, both revisions): -8.7 ps at FF on the base (55 endpoints), -7.4 ps on the
+  ECO revision, at egress arrival and entry registers; the timing ECO stage, which would
+  repair on extracted parasitics, is off.
+- Clocks (`clocks` and `make check-clock`, both revisions): core_clk skew 177.1 ps at SS
+  against 80, insertion 509.1 ps against 500, an SRAM clock pin 63.8 ps before the register
+  median, 141 clock-network pins over 60 ps at TT (27 register clock pins in sign-off). The
+  egress engines' entry registers arrive about 100 ps later routed than the tree stage's
+  estimate; not traced.
+- Signal slew (`electrical`, both revisions): 220 pins over 320 ps at SS on the base, up to
+  566.3 ps at the egress scan-enable split buffers; 234 on the ECO revision, none at the
+  patch's cells.
 - Small batches (`coverage` and `mutants` of the ECO revision): with the bit set the
-  sustained workload reaches 0.9987 updates a cycle at commit a84ceb4 (0.9118 in R17), and
-  the egress idle counter moves by 19 in the window, so test=small_rate fails as a listed
-  miss and sign-off's coverage and mutant runs stop on it.
+  sustained workload reaches 0.9987 updates a cycle, and the egress idle counter moves by
+  19 in the window, so test=small_rate fails as a listed miss and sign-off's coverage and
+  mutant runs stop on it.
+- Memory: the detailed routes peaked at 37,502 MiB (base) and 37,918 MiB (ECO revision),
+  over the 36 GB target. Two sign-off runs side by side took more than the machine's
+  47 GiB; `make signoff` runs them one after the other since commit 98f7abb, not yet
+  through a full build.
+- Duration: `make signoff` needs about five and a half hours on this machine (R24's
+  steps, without the 93 minutes its route was held: synthesis 6 min, the rest of the base
+  to its views 2 h 55 min, ECO stage about 1 h, a sign-off run about 30 min at 10 to 12
+  cores, the project checks 28 min).
+- Placement against the data flow (design review, finding D6) and the starting
+  utilization of 48.86%, over the specification's 48%, are unchanged since R23.
 - The ECO stage routes the whole block again rather than only the patch's nets: three
   ways of an incremental route failed (specification, section ECO stage).
-- Detailed routing peaked at 37,429 MiB on R17's base and 37,405 MiB in its ECO stage
-  (36 GB target). With fill and decap placed after the route, R19's base peaked at 35,514
-  MiB on 14 threads. The ECO stage takes its fill out for its route since commit 8151830,
-  not yet run. A route and a sign-off run together exceed the machine's memory, and the
-  machine has no swap file.
 - Synthesis wrote netlists that differ in names only from run to run until commit 291e6cc
   (splitnets' wire order); R17 was built before it, so a rebuild at f58f91a does not
   repeat R17's layout. From 291e6cc on, two syntheses of the same inputs are byte-equal.
