@@ -35,13 +35,16 @@ in the same clone, where the stages' content hashes kept everything built; and i
 sign-off runs, side by side, took more than the machine's memory, so the kernel killed the
 ECO revision's run. The ECO revision was judged by a run of its own on the same databases,
 and `make signoff` runs the two sign-off runs one after the other since commit 98f7abb.
+The flow and RTL that built release 1.1 are those of commit 6169c4b for the base and
+ec0bf54 for the ECO stage; later commits change `make signoff`'s order of sign-off runs,
+the records, this README and `signoff/pending`.
 
 | | base revision | ECO revision |
 |---|---|---|
 | `signoff run` inside `make signoff` (commit 89059dd) | SIGNOFF FAIL: 24 checks pass; crossings failed only on its stale pending row (no chain ends on a synchronizer stage; the row was removed in commit 939c1bd), record on R23's figures; slack, clocks and electrical open | killed out of memory beside the base's run: no verdict |
 | `signoff run --record` on the same databases | SIGNOFF OPEN (commit 939c1bd): 25 checks pass; slack, clocks and electrical open, each on its pending row; its figures are in `runs/signoff.csv` | SIGNOFF FAIL (commit 89059dd): 23 checks pass; crossings failed only on its stale pending row (removed in commit 939c1bd); coverage, mutants, slack, clocks and electrical open; its figures are in `runs/signoff.csv` |
 | `signoff run --release` | SIGNOFF FAIL (commit 939c1bd with the base's row of `runs/signoff.csv`): 26 checks pass (record among them); slack, clocks and electrical fail, since the release bars allow no open item | SIGNOFF FAIL (commit 939c1bd with the base's row of `runs/signoff.csv`): 25 checks pass (record among them); slack, clocks and electrical fail, since the release bars allow no open item; coverage (lines 99.54%, branches 99.29%) and mutants (100%, control 90%) ran on the design's own bench alone (twelve tests, test=small_rate not among them), pass every item of their own, and fail only on their pending rows, which have nothing to fail under here while the run without `--release` needs them |
-| project checks (14, each with its failing cases, inside `make signoff`) | 13 of 14 pass, and every failing case fails as it must; `make check-clock` fails on skew (177.1 ps at SS against 80), insertion (509.1 ps against 500), an SRAM clock pin 63.8 ps before the register median and 141 clock pins over 60 ps at TT | 13 of 14 pass, and every failing case fails as it must; `make check-clock` fails as on the base (skew 177.7 ps at SS, insertion 510.1 ps, 144 clock pins over 60 ps at TT) |
+| project checks (seven checks and their failing cases, 14 targets, inside `make signoff`) | 13 of 14 targets pass, and every failing case fails as it must; `make check-clock` fails on skew (177.1 ps at SS against 80), insertion (509.1 ps against 500), an SRAM clock pin 63.8 ps before the register median and 141 clock pins over 60 ps at TT | 13 of 14 targets pass, and every failing case fails as it must; `make check-clock` fails as on the base (skew 177.7 ps at SS, insertion 510.1 ps, 144 clock pins over 60 ps at TT) |
 | open items | setup (-146.1 ps at SS), output setup at `out_valid`, hold at FF, `core_rst_n` removal in shift; clock slew, port skew, core_clk skew and insertion; signal slew at the egress scan-enable split buffers | the base's (it is the base's layout with the patch), the patch's 95 ps of setup in bank 2, and coverage and mutants, which stop on test=small_rate (0.9987 updates a cycle, a listed miss) |
 
 ### Release 1.0 (R17)
