@@ -54,6 +54,14 @@ set setup_repair_passes 300
 set setup_last_gasp 0
 set hold_margin 8
 
+# Setup repair at global route, in percent of the violating endpoints. Working on the
+# worst endpoint alone (0), the repair in R24 stuck at -140 ps on one crossbar select from
+# its 157th pass and ended at -159.4 ps (2,543 endpoints), where R23's same repair had
+# reached -73.4 ps. On R24's own tree database, 5% (172 of 3,456 endpoints) ended at
+# -92.9 ps with 1,406 endpoints failing, hold met at SS and -2.3 ps at FF on 3 endpoints,
+# in 61 instead of 69 minutes (R26). The tree stage keeps the worst endpoint alone.
+set groute_setup_repair_tns 5
+
 # ROUTING
 # Global-route reserve on each layer, against the platform's flat 0.25. The cells' own
 # M2 pins and wiring (99,000 um of shapes on the 131,000-cell netlist) and the landings

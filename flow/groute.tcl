@@ -41,7 +41,7 @@ global_route -end_incremental {*}$congestion_args
 estimate_parasitics -global_routing
 set before_repair [timing_summary]
 set last_gasp [expr {$setup_last_gasp ? {} : {-skip_last_gasp}}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
+repair_timing -setup -setup_margin $setup_margin -repair_tns $groute_setup_repair_tns -max_passes $setup_repair_passes \
   {*}$last_gasp -verbose
 
 # HOLD
