@@ -248,3 +248,12 @@ routing.
      - the base's global route, incremental for the patch
      - 0 router violations; sign-off DRC passes
      - 41,726 with macros, 70 cells added, 0 moved
+   * - R26 global route with repair on 5% of the failing endpoints (``runs/r26_groute_trial.rst``)
+     - a6828eb with ``repair_tns 5`` at global route, on R24's tree database
+     - global route, not routed
+     - -92.9 with global-route parasitics (R24 -159.4)
+     - -39.93 (R24 -91.68)
+     - FF -2.3 (3 endpoints)
+     - 0, no congestion marker
+     - not run
+     - 41,711 with macros

@@ -75,7 +75,7 @@ R17 -48.1 ps): until commit 291e6cc synthesis wrote netlists that differ in name
 from run to run, so each build started from another netlist. The ECO revision exists on R16's and R17's bases; R17's databases
 are the released ones.
 
-### Runs toward release 1.1 (R18 to R25)
+### Runs toward release 1.1 (R18 to R26)
 
 The RTL was frozen again at commit c497ead, and the flow changed in commits 8412d38 and
 ab1b145, each change on a cause read from release 1.0 (`doc/design_review.rst`, findings D1
@@ -132,6 +132,14 @@ crossings fails on R23's chain end; coverage and mutants stop on test=small_rate
 clocks and electrical open). Setup reads -123.4 ps at SS against the base's -87.2 ps, hold
 -17.7 ps at FF, and the new `small_mode` flops' D pins 461.1 ps of slew at SS.
 
+R26 ran the global route stage again on R24's tree database with the setup repair working
+on 5% of the violating endpoints instead of the worst one alone
+(`runs/r26_groute_trial.rst`): setup -92.9 ps at SS with global-route parasitics and
+1,406 endpoints failing, against R24's -159.4 ps and 2,543, no overflow, hold met at SS
+and -2.3 ps at FF on three endpoints, in 61 instead of 69 minutes. It was judged there and
+not routed, since setup is still far from met; the flow takes the setting at global route
+since commit 2e9e3e9.
+
 | | R17 base (release 1.0) | R19 base | R23 base (`make signoff` at 126a247) | R24 base (release 1.1, `make signoff` started at 6169c4b) |
 |---|---|---|---|---|
 | setup at SS (sign-off) | -48.1 ps, 276 endpoints, -3.52 ns | -57.1 ps, 448 endpoints, -6.08 ns: egress's own reset copy to an engine's clock gate | -87.2 ps, 1,131 endpoints, -25.91 ns: bank 2 slot state to batch count, twelve cells | -146.1 ps, 2,545 endpoints, -91.87 ns: bank 1's crossbar `second_valid` to `head` through five slew repeaters |
@@ -183,9 +191,10 @@ inside `make signoff`. Release 1.0's figures are in `runs/r17_release.rst`, and 
   revision's run beside it was killed out of memory), and the fourteen project checks
   with their failing cases on both revisions. After it, on the same databases: `signoff
   run --record` on the ECO revision (commit 89059dd) and on the base (commit 939c1bd),
-  `signoff run --release` on each, `make eco-picture`, and a global-route trial with
-  `setup_repair_tns 5` on R24's tree database (its record). Not run on R24: the timing ECO
-  stage (off), a `--seed` review of the DRC windows or mutants.
+  `signoff run --release` on each, `make eco-picture`, and R26: the global route stage
+  with the setup repair on 5% of the failing endpoints, on R24's tree database, not
+  routed. Not run on R24: the timing ECO stage (off), a `--seed` review of the DRC
+  windows or mutants.
 - Run toward release 1.1, R25: `make eco-layout eco-views` on R23's base (commit 126a247
   with the ECO stage of f069f04) and `signoff run --record` on it at commit cb75647; the
   project checks were not run on it.
@@ -229,9 +238,10 @@ with its best figure and cause; every figure is R24's unless named.
 - Setup (`slack`, both revisions): -146.1 ps at SS on the base (2,545 endpoints), bank 1's
   crossbar `second_valid` to `head[16]` through five BUFx16f slew repeaters with the capture
   clocked 117 ps early; the best toward this release is R23's -87.2 ps. R24's setup repair
-  at global route works on the worst endpoint alone and stuck at -140 ps; a trial on R24's
-  tree database that repairs 5% of the violating endpoints (`runs/r24_make_signoff.rst`)
-  is not in the flow. The ECO revision reads -241.2 ps, 95 ps worse, through the patch's
+  at global route worked on the worst endpoint alone and stuck at -140 ps. R26 ran the
+  stage again on R24's tree database, repairing 5% of the violating endpoints: -92.9 ps
+  with 1,406 endpoints against R24's -159.4 ps with 2,543 (`runs/r26_groute_trial.rst`).
+  The flow does so at global route since commit 2e9e3e9; it has not been routed. The ECO revision reads -241.2 ps, 95 ps worse, through the patch's
   compare and select in bank 2 into the slot state, with the capture clocked 146 ps early.
 - Output setup, removal and port skew (`slack`, `clocks`, both revisions): all three end at
   the core reset synchronizer, whose clock arrives 101 ps after the ports' reference at FF
