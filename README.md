@@ -37,7 +37,8 @@ ECO revision's run. The ECO revision was judged by a run of its own on the same 
 and `make signoff` runs the two sign-off runs one after the other since commit 98f7abb.
 The flow and RTL that built release 1.1 are those of commit 6169c4b for the base and
 ec0bf54 for the ECO stage; later commits change `make signoff`'s order of sign-off runs,
-the records, this README and `signoff/pending`.
+the setup repair at global route (R26, commit 2e9e3e9, not yet through a full build), the
+records, this README and `signoff/pending`.
 
 | | base revision | ECO revision |
 |---|---|---|
