@@ -126,6 +126,38 @@ The latest sinks are again the egress engines' entry registers and the earliest 
 slot registers. At the tree stage the latest register arrived at 407.6 ps (SS, estimate);
 routed and extracted, the egress entry registers arrive about 100 ps later.
 
+Where the clock skew comes from
+-------------------------------
+
+Read afterwards on the base's final database with its SS parasitics (an OpenROAD
+session, ``report_checks -format full_clock_expanded`` to two registers and the sinks'
+places from the database). The worst sign-off path's launch and capture clocks differ
+at the last two stages, below the tree builder's leaves:
+
+=============================================  =====================  =====================
+stage (SS, extracted)                          launch: bank 2 slot    capture: bank 2 slot
+                                               group 1, ``u_icg_9``   group 3, ``u_icg_3``
+=============================================  =====================  =====================
+gate feed, gate buffer                         43.7, 45.2 ps          26.9, 19.5 ps
+clock gate (load)                              67.1 ps (23.2 fF)      20.6 ps (4.9 fF)
+wire to the register's clock pin (slew)        22.9 ps (88.7 ps)      0.2 ps (17.0 ps)
+register clock pin                             439.3 ps               292.6 ps (early)
+gate's registers: count, width + height        10, 27.8 um            9, 7.0 um
+=============================================  =====================  =====================
+
+The path itself (a slot's ``active_q`` through the seal compare into another slot's
+``active_q``) misses by 115.1 ps on this database, with 146.7 ps between its clocks. The
+tree stage clusters each gate's registers within 40 um of width plus height
+(``gate_cluster_extent``) and balances the gates as if each stood where a leaf buffer
+stands; over the 4,327 gates the median cluster spans 8.7 um, the 90th percentile
+25.2 um and the widest 39.9 um. With placement parasitics the tree stage read the gated
+registers at 343.8 to 405.6 ps. Routed, the wide cluster's gate and wire take 69 ps more
+than the tight one's, and its feed and gate buffer 43 ps more; the tree stage does not
+see these differences. The latest sink of
+``make check-clock``, an egress entry register, hangs on a gate whose two registers lie
+30 um apart. A tree-stage trial with the extent halved is the next step; the run that
+tries it has its own record.
+
 ECO revision: layout step
 -------------------------
 
