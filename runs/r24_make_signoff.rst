@@ -155,8 +155,9 @@ registers at 343.8 to 405.6 ps. Routed, the wide cluster's gate and wire take 69
 than the tight one's, and its feed and gate buffer 43 ps more; the tree stage does not
 see these differences. The latest sink of
 ``make check-clock``, an egress entry register, hangs on a gate whose two registers lie
-30 um apart. A tree-stage trial with the extent halved is the next step; the run that
-tries it has its own record.
+30 um apart. R27 halved the extent at the tree stage and made every figure worse,
+since the gate feeds do not scale with 2.6 times the gates
+(``runs/r27_cts_cluster_extent.rst``).
 
 ECO revision: layout step
 -------------------------

@@ -257,3 +257,12 @@ routing.
      - 0, no congestion marker
      - not run
      - 41,711 with macros
+   * - R27 tree stage with the clock-gate clusters halved (``runs/r27_cts_cluster_extent.rst``)
+     - 4ae8f27 with ``gate_cluster_extent`` 20, on R24's placed database
+     - tree stage, stopped in its hold repair
+     - -151.0 with placement parasitics after setup repair (R24 -72.2 in the same report)
+     - endpoint TNS in the repair's report -130.78 (R24 -10.68)
+     - FF -190.0 before repair, 18,059 endpoints
+     - not run
+     - not run
+     - not written
