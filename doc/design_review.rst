@@ -307,7 +307,7 @@ Release 1.0 (run R17) shipped with neither revision signed off. Reading its repo
 layout gave eleven findings, each with the run or test that settles it (D1 to D11). The R18
 runs were made on R17's own databases, and R19 is the base built with the fixes. D12 came
 from the bench after R19, D13 and D14 from ``make signoff`` in R23, D15 from ``make
-signoff`` in R24.
+signoff`` in R24, D16 from reading R24's routed clock network.
 
 .. list-table::
    :header-rows: 1
@@ -509,3 +509,16 @@ signoff`` in R24.
        10 to 12 cores peaked at 30 to 35 GB of the machine's memory in use.
      - R24's ECO revision judged by a run of its own on the same databases
      - fixed in ``make signoff``, not yet through a full build
+   * - D16
+     - core_clk skew reads 177.1 ps at SS on R24's routed base, while the tree stage read
+       the registers within 64 ps on placement parasitics. The worst path's launch gate
+       clone drives 10 registers spread over 27.8 um (67 ps in the gate, 23 ps of wire),
+       its capture gate 9 registers within 7.0 um: 147 ps between the clocks.
+     - high
+     - Not found yet. Clusters of at most 20 um instead of 40 um (R27) made 11,112 gates
+       instead of 4,327, whose feeds overloaded the tree's nets (up to 1,072 ps of slew),
+       and setup at the tree stage fell from -72.2 to -151.0 ps.
+     - R24's clock reading (``runs/r24_make_signoff.rst``); R27
+       (``runs/r27_cts_cluster_extent.rst``)
+     - open: the feeds need a hierarchy that grows with the gates, or the clusters a
+       tighter shape at the present count

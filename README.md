@@ -76,7 +76,7 @@ R17 -48.1 ps): until commit 291e6cc synthesis wrote netlists that differ in name
 from run to run, so each build started from another netlist. The ECO revision exists on R16's and R17's bases; R17's databases
 are the released ones.
 
-### Runs toward release 1.1 (R18 to R26)
+### Runs toward release 1.1 (R18 to R27)
 
 The RTL was frozen again at commit c497ead, and the flow changed in commits 8412d38 and
 ab1b145, each change on a cause read from release 1.0 (`doc/design_review.rst`, findings D1
@@ -140,6 +140,12 @@ on 5% of the violating endpoints instead of the worst one alone
 and -2.3 ps at FF on three endpoints, in 61 instead of 69 minutes. It was judged there and
 not routed, since setup is still far from met; the flow takes the setting at global route
 since commit 2e9e3e9.
+
+R27 ran the tree stage on R24's placement with the clock-gate clusters bounded at 20 um
+instead of 40 (`runs/r27_cts_cluster_extent.rst`), after R24's routed clock network showed
+its skew arising at widely spread gate clones: 11,112 gates instead of 4,327, their feeds
+overloaded the tree's nets, and setup after the stage's repair read -151.0 against -72.2
+ps. It was stopped in its hold repair, and nothing of it is in the flow.
 
 | | R17 base (release 1.0) | R19 base | R23 base (`make signoff` at 126a247) | R24 base (release 1.1, `make signoff` started at 6169c4b) |
 |---|---|---|---|---|
@@ -253,9 +259,13 @@ with its best figure and cause; every figure is R24's unless named.
   repair on extracted parasitics, is off.
 - Clocks (`clocks` and `make check-clock`, both revisions): core_clk skew 177.1 ps at SS
   against 80, insertion 509.1 ps against 500, an SRAM clock pin 63.8 ps before the register
-  median, 141 clock-network pins over 60 ps at TT (27 register clock pins in sign-off). The
-  egress engines' entry registers arrive about 100 ps later routed than the tree stage's
-  estimate; not traced.
+  median, 141 clock-network pins over 60 ps at TT (27 register clock pins in sign-off).
+  Read on the routed base, the skew arises below the tree's leaves, at the clock-gate
+  clones: a gate whose registers spread over 27.8 um clocks them 147 ps after one whose
+  registers lie within 7.0 um, which the tree stage does not see on placement parasitics
+  (design review, finding D16). R27 halved the clusters' extent at the tree stage; the 2.6
+  times as many gates overloaded the tree's nets and setup there fell from -72.2 to -151.0
+  ps (`runs/r27_cts_cluster_extent.rst`), so the extent stays.
 - Signal slew (`electrical`, both revisions): 220 pins over 320 ps at SS on the base, up to
   566.3 ps at the egress scan-enable split buffers; 234 on the ECO revision, none at the
   patch's cells.
