@@ -248,8 +248,9 @@ with its best figure and cause; every figure is R24's unless named.
   at global route worked on the worst endpoint alone and stuck at -140 ps. R26 ran the
   stage again on R24's tree database, repairing 5% of the violating endpoints: -92.9 ps
   with 1,406 endpoints against R24's -159.4 ps with 2,543 (`runs/r26_groute_trial.rst`).
-  The flow does so at global route since commit 2e9e3e9; it has not been routed. The ECO revision reads -241.2 ps, 95 ps worse, through the patch's
-  compare and select in bank 2 into the slot state, with the capture clocked 146 ps early.
+  The flow does so at global route since commit 2e9e3e9; it has not been routed. The ECO
+  revision reads -241.2 ps, 95 ps worse, through the patch's compare and select in bank 2
+  into the slot state, with the capture clocked 146 ps early.
 - Output setup, removal and port skew (`slack`, `clocks`, both revisions): all three end at
   the core reset synchronizer, whose clock arrives 101 ps after the ports' reference at FF
   through three hops of 53 to 57 ps in the tree: `out_valid` -44.1 ps at SS, `core_rst_n`
