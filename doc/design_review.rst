@@ -343,7 +343,9 @@ signoff`` in R24, D16 from reading R24's routed clock network.
      - Splits of 16 sinks, and slew and capacitance repair 20% under the limits at every
        repair.
      - sign-off's electrical check on R19
-     - R19: the flow's final report counts 108 slew pins over at SS (R17: 792)
+     - R19: the flow's final report counts 108 slew pins over at SS (R17: 792); open: R23
+       272 and R24 (release 1.1) 220 pins over at SS in sign-off, the worst now at the
+       egress scan-enable split buffers (566.3 ps)
    * - D3
      - The timing ECO stage is off, so hold misses left by routing (441 endpoints at FF in
        R17) are never repaired.
@@ -378,7 +380,12 @@ signoff`` in R24, D16 from reading R24's routed clock network.
      - medium
      - Six BUFx2 before the clear pins of each synchronizer, put in by the tree stage.
      - sign-off's shift timing on R19
-     - fixed: R19 meets removal at +92.4 ps SS, +47.4 ps TT, +19.8 ps FF
+     - open again: R19 met removal at +92.4 ps SS, +47.4 ps TT, +19.8 ps FF, but R23 reads
+       -15.0 ps at FF and R24 (release 1.1) -7.6 ps at TT and -34.0 ps at FF, with the
+       same chain: the synchronizer's clock branch arrives 101 ps after the ports'
+       reference at FF through three hops of 53 to 57 ps (``runs/r24_make_signoff.rst``),
+       and the same late clock gives output setup at ``out_valid`` -44.1 ps and port skew
+       62.9 ps
    * - D6
      - Banks 3, 4 and 5 have 2 to 4% of their cells in their own channels, and 13% of the
        lane FIFO cells lie in the lane column.
