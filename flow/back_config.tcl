@@ -31,9 +31,13 @@ set gate_cluster_extent 40
 set gate_buffers_per_feed 6
 
 # Buffers in front of each reset synchronizer's asynchronous clears, for their removal
-# check in shift mode: 67 ps at FF and 134 ps at SS on R19's tree (placement parasitics)
+# check in shift mode: 67 ps at FF and 134 ps at SS on R19's tree (placement parasitics).
+# With six, R24 met removal at the tree stage by 12.0 ps at FF but missed it routed by
+# 34.0 ps, since the synchronizer's clock branch arrived later routed; twelve give 78.5 ps
+# at FF and 219.5 ps at SS on R24's placement at the tree stage (R28). The six more add
+# 133 ps at SS to the functional recovery check, which R24 met by 741 ps.
 set reset_delay_buffer BUFx2_ASAP7_75t_R
-set reset_delay_count 6
+set reset_delay_count 12
 
 # A tree buffer whose loads see more slew than this at SS, in ps, gets the root's buffer:
 # 70 ps at SS is about 55 ps at TT, under the 60 ps limit there
