@@ -385,7 +385,8 @@ signoff`` in R24, D16 from reading R24's routed clock network.
        same chain: the synchronizer's clock branch arrives 101 ps after the ports'
        reference at FF through three hops of 53 to 57 ps (``runs/r24_make_signoff.rst``),
        and the same late clock gives output setup at ``out_valid`` -44.1 ps and port skew
-       62.9 ps
+       62.9 ps; twelve delay buffers instead of six since commit c67508e (R28: +78.5
+       ps at FF at the tree stage on R24's placement, where six gave +12.0), not routed
    * - D6
      - Banks 3, 4 and 5 have 2 to 4% of their cells in their own channels, and 13% of the
        lane FIFO cells lie in the lane column.

@@ -266,3 +266,12 @@ routing.
      - not run
      - not run
      - not written
+   * - R28 tree stage with twelve reset delay buffers (``runs/r28_reset_delay.rst``)
+     - 5b7e527 with ``reset_delay_count`` 12, on R24's placed database; in the flow since c67508e
+     - tree stage
+     - -72.1 with placement parasitics, as R24's
+     - -10.67, as R24's
+     - FF +1.0; shift removal at the core clears FF +78.5 (R24 +12.0)
+     - not run
+     - not run
+     - 41,452 with macros

@@ -37,8 +37,9 @@ ECO revision's run. The ECO revision was judged by a run of its own on the same 
 and `make signoff` runs the two sign-off runs one after the other since commit 98f7abb.
 The flow and RTL that built release 1.1 are those of commit 6169c4b for the base and
 ec0bf54 for the ECO stage; later commits change `make signoff`'s order of sign-off runs,
-the setup repair at global route (R26, commit 2e9e3e9, not yet through a full build), the
-records, this README and `signoff/pending`.
+the setup repair at global route (R26, commit 2e9e3e9) and the reset delay buffers (R28,
+commit c67508e), neither yet through a full build, the records, this README and
+`signoff/pending`.
 
 | | base revision | ECO revision |
 |---|---|---|
@@ -76,7 +77,7 @@ R17 -48.1 ps): until commit 291e6cc synthesis wrote netlists that differ in name
 from run to run, so each build started from another netlist. The ECO revision exists on R16's and R17's bases; R17's databases
 are the released ones.
 
-### Runs toward release 1.1 (R18 to R27)
+### Runs toward release 1.1 (R18 to R28)
 
 The RTL was frozen again at commit c497ead, and the flow changed in commits 8412d38 and
 ab1b145, each change on a cause read from release 1.0 (`doc/design_review.rst`, findings D1
@@ -146,6 +147,11 @@ instead of 40 (`runs/r27_cts_cluster_extent.rst`), after R24's routed clock netw
 its skew arising at widely spread gate clones: 11,112 gates instead of 4,327, their feeds
 overloaded the tree's nets, and setup after the stage's repair read -151.0 against -72.2
 ps. It was stopped in its hold repair, and nothing of it is in the flow.
+
+R28 ran the tree stage on R24's placement with twelve reset delay buffers instead of six
+(`runs/r28_reset_delay.rst`): shift removal at the core reset synchronizer reads +78.5 ps
+at FF with placement parasitics against R24's +12.0 ps, every other figure unchanged. The
+flow takes it since commit c67508e.
 
 | | R17 base (release 1.0) | R19 base | R23 base (`make signoff` at 126a247) | R24 base (release 1.1, `make signoff` started at 6169c4b) |
 |---|---|---|---|---|
@@ -255,6 +261,10 @@ with its best figure and cause; every figure is R24's unless named.
   the core reset synchronizer, whose clock arrives 101 ps after the ports' reference at FF
   through three hops of 53 to 57 ps in the tree: `out_valid` -44.1 ps at SS, `core_rst_n`
   removal in shift -7.6 ps at TT and -34.0 ps at FF, port skew 62.9 ps against 47.15.
+  The tree stage puts twelve delay buffers before the clears since commit c67508e instead of
+  six (R28, `runs/r28_reset_delay.rst`: removal +78.5 ps at FF at the tree stage on R24's
+  placement, where six gave +12.0 ps, and R24 missed it routed by 34.0 ps); not routed.
+  The late clock branch itself is not fixed.
 - Hold (`slack`, both revisions): -8.7 ps at FF on the base (55 endpoints), -7.4 ps on the
   ECO revision, at egress arrival and entry registers; the timing ECO stage, which would
   repair on extracted parasitics, is off.
