@@ -206,8 +206,10 @@ inside `make signoff`. Release 1.0's figures are in `runs/r17_release.rst`, and 
   run --record` on the ECO revision (commit 89059dd) and on the base (commit 939c1bd),
   `signoff run --release` on each, `make eco-picture`, and R26: the global route stage
   with the setup repair on 5% of the failing endpoints, on R24's tree database, not
-  routed. Not run on R24: the timing ECO stage (off), a `--seed` review of the DRC
-  windows or mutants.
+  routed; R27 and R28, the tree stage on R24's placement with halved clock-gate clusters
+  (stopped) and with twelve reset delay buffers, with an OpenROAD session reading
+  R24's routed clock network and the removal checks. Not run on R24: the timing ECO
+  stage (off), a `--seed` review of the DRC windows or mutants.
 - Run toward release 1.1, R25: `make eco-layout eco-views` on R23's base (commit 126a247
   with the ECO stage of f069f04) and `signoff run --record` on it at commit cb75647; the
   project checks were not run on it.
