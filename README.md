@@ -27,13 +27,13 @@ both. R23's base reads better setup (-87.2 against -146.1 ps at SS) but fails cr
 scan chain ended on a synchronizer stage), and its ECO revision (R25) was built outside
 `make signoff`.
 
-Four things were done to the run from outside, each in its record: its detailed route was
-held stopped (SIGSTOP) for 93 minutes while R25 routed; its checkout was brought to commit
-ec0bf54 (the ECO stage's slew repair of the patch's nets) while the base routed, before
-its ECO stage; it was ended from outside during the ECO revision's views and started again
-in the same clone, where the stages' content hashes kept everything built; and its two
-sign-off runs, side by side, took more than the machine's memory, so the kernel killed the
-ECO revision's run. The ECO revision was judged by a run of its own on the same databases,
+Three things were done to the run from outside, and one failed inside it, each in its
+record: its detailed route was held stopped (SIGSTOP) for 93 minutes while R25 routed; its
+checkout was brought to commit ec0bf54 (the ECO stage's slew repair of the patch's nets)
+while the base routed, before its ECO stage; it was ended from outside during the ECO
+revision's views and started again in the same clone, where the stages' content hashes
+kept everything built; and its two sign-off runs, side by side, took more than the
+machine's memory, so the kernel killed the ECO revision's run. The ECO revision was judged by a run of its own on the same databases,
 and `make signoff` runs the two sign-off runs one after the other since commit 98f7abb.
 The flow and RTL that built release 1.1 are those of commit 6169c4b for the base and
 ec0bf54 for the ECO stage; later commits change `make signoff`'s order of sign-off runs,
