@@ -61,12 +61,16 @@ if {[info exists stage_corners]} {
 # These need a linked design: the floorplan stage calls the procedure after linking,
 # and every later stage gets it here, after reading its checkpoint.
 proc apply_design_settings {} {
-  global dont_use_cells platform_dir clock_wire_layer upper_layer_resistance signal_layers clock_layers
+  global dont_use_cells platform_dir signal_wire_rc clock_wire_rc upper_layer_resistance signal_layers clock_layers
   set_dont_use [get_lib_cells $dont_use_cells]
 
   # Parasitic estimates
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
+  lassign $signal_wire_rc resistance capacitance
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  lassign $clock_wire_rc h_resistance h_capacitance v_resistance v_capacitance
+  set_wire_rc -clock -h_resistance $h_resistance -h_capacitance $h_capacitance \
+    -v_resistance $v_resistance -v_capacitance $v_capacitance
   foreach {layer resistance} $upper_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
   }

@@ -17,9 +17,20 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Clock wires are estimated on M5, because the platform's average of 51 ohm/um is
-# nearly three times the resistance of the layer that the tree actually uses.
-set clock_wire_layer M5
+# WIRE ESTIMATES
+# Placement and the tree stage time Steiner trees at one resistance (kohm/um) and one
+# capacitance (fF/um) for each kind of net. The signal values are fitted to R24's global
+# route rather than taken from a layer (R29). Global routes reach each pin through a via
+# stack and the gcell centre and run 9% longer than the Steiner trees, so the signal nets
+# there carried 0.213 fF and 45 ohm per micron of Steiner tree. The resistance stays
+# under that total because the vias sit at the pins, and a uniform resistance would
+# charge them against the whole load.
+set signal_wire_rc {0.040 0.205}
+
+# Clock wires, horizontal then vertical, at the global router's layer mix. It put 55% of
+# the clock length on M2 and M3 at the leaves, and the M5 values used before read the
+# clock pins about 30 ps early (R29).
+set clock_wire_rc {0.0315 0.1850 0.0298 0.1605}
 
 # M8 and M9 have no resistance in the platform, which stops the power analysis
 # (PSM-0021). Values are those of the extraction rules.
