@@ -275,3 +275,12 @@ routing.
      - not run
      - not run
      - 41,452 with macros
+   * - R29 placement parasitics against the global route (record "R29: placement parasitics against the global route")
+     - f0ff196 re-timed on R24's tree, global-route and final databases; the fitted wire estimate in the flow since 069a746
+     - tree stage, re-timed only
+     - -150.5 with the fitted placement parasitics (R24's -72.1 with the old ones; its global route -159.4)
+     - -107.92 (-10.46 with the old ones; global route -90.70)
+     - SS +22.4; FF not read
+     - not run
+     - not run
+     - 41,451 with macros, R24's
