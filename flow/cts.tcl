@@ -457,6 +457,11 @@ foreach domain {core reg} {
       -buffer_name reset_delay_${domain}_$index -net_name reset_delay_${domain}_$index
   }
 }
+
+# SCAN ORDER BY CLOCK LEAF
+# Placement stitched the chains by position alone. R26's global route then added 2,486
+# hold buffers, and R20's hold repair stalled on lane FIFO scan inputs.
+source flow/scan_reorder.tcl
 detailed_placement
 estimate_parasitics -placement
 source $func_sdc

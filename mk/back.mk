@@ -24,7 +24,7 @@ views: $(VIEW_DIR)/views.done
 # CONTENT HASHES
 # As for the stages before placement: see stage_hash in mk/pnr.mk
 $(BUILD_DIR)/6_1_cts.hash: FORCE $(BUILD_DIR)/5_place.hash | $(BUILD_DIR)/5_place.odb
-	$(call stage_hash,flow/cts.tcl $(BACK_SETTINGS) constraints/func.sdc $(BUILD_DIR)/5_place.hash)
+	$(call stage_hash,flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl $(BACK_SETTINGS) constraints/func.sdc $(BUILD_DIR)/5_place.hash)
 
 $(BUILD_DIR)/6_2_groute.hash: FORCE $(BUILD_DIR)/6_1_cts.hash | $(BUILD_DIR)/6_1_cts.odb
 	$(call stage_hash,flow/groute.tcl $(BACK_SETTINGS) constraints/func.sdc $(BUILD_DIR)/6_1_cts.hash)

@@ -36,7 +36,7 @@ $(BUILD_DIR)/5_1_gplace.hash: FORCE $(BUILD_DIR)/4_pdn.hash | $(BUILD_DIR)/4_pdn
 	$(call stage_hash,flow/place.tcl $(PNR_SETTINGS) constraints/func.sdc $(BUILD_DIR)/4_pdn.hash)
 
 $(BUILD_DIR)/5_place.hash: FORCE $(BUILD_DIR)/5_1_gplace.hash | $(BUILD_DIR)/5_1_gplace.odb
-	$(call stage_hash,flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(PNR_SETTINGS) constraints/func.sdc $(BUILD_DIR)/5_1_gplace.hash)
+	$(call stage_hash,flow/place.tcl $(wildcard flow/scan_stitch.tcl flow/scan_procs.tcl) $(PNR_SETTINGS) constraints/func.sdc $(BUILD_DIR)/5_1_gplace.hash)
 
 # STAGES
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
