@@ -1107,6 +1107,144 @@ When the seals gather in one or two rows, those engines cannot fill the output h
 early the pick serves them. The other rows hold at most nine one-beat batches in reserve,
 which covers a short backlog only. test=small_rate stays in the testbench as a listed miss.
 
+Shared engines (R33 shared-engine trial). We tried egress engines that take a sealed batch
+from any bank, in scratch copies of ``egress`` and ``egress_engine`` that were not
+committed. The drain data of all eight banks is registered once in egress and reaches
+every engine, and each buffer selects its bank's entries through an 8:1 multiplexer in
+place of the 2:1 of a row. The beats, the output stage and the idle counter are those of
+the committed RTL, and so is the pick, except that its first class is the engines holding
+a batch of a bank that offered. Three forms were built:
+
+- Owner. A bank whose batch is taken or still loading in an engine offers its next batch
+  to that engine only, so a bank drains into one engine at a time and the oldest ready
+  batch of an engine still goes first. Each engine takes one batch a cycle.
+- Any engine. Each engine takes one batch a cycle from any bank. A bank numbers its
+  batches at the take, its entries go to the buffer that holds its next batch to load, and
+  a complete batch may be picked only when it is its bank's next batch to send. Entries of
+  one bank still arrive in one buffer at a time, and the batches of a slot leave in seal
+  order.
+- Any buffer. As any engine, but every free buffer can take a batch in the same cycle.
+
+Each figure below comes from a scratch build of the patched testbench with the options of
+``make eco-sim``, run by hand with ``+seed=N``. The committed column is the same binary
+built on the committed RTL, and its seed 1 repeats ``make eco-sim``. Each cell gives
+``small_batch_updates_per_cycle``, the move of the egress idle counter in the window and
+the banks' stall cycles.
+
+====  ===================  ===================  ===================
+Seed  Engine per row       Any engine           Any buffer
+      (committed)
+====  ===================  ===================  ===================
+1     0.9987, 19, 58       0.9999, 5, 12        0.9999, 5, 12
+2     0.9977, 26, 79       0.9993, 10, 39       0.9993, 11, 45
+3     0.9986, 18, 75       0.9988, 9, 76        0.9993, 7, 56
+4     0.9987, 14, 94       0.9987, 11, 79       0.9987, 10, 77
+5     0.9994, 8, 63        0.9987, 17, 84       0.9984, 12, 47
+6     0.9993, 11, 56       0.9995, 9, 49        0.9995, 10, 41
+7     0.9986, 17, 95       0.9987, 13, 73       0.9991, 14, 54
+8     0.9981, 28, 101      0.9987, 22, 83       0.9990, 17, 66
+====  ===================  ===================  ===================
+
+The owner form was run with seed 1 only and reached 0.9969, with the idle counter moving by
+31 and 104 stall cycles, worse than the committed RTL. No form reaches 1.0 on any seed, and
+on every seed the idle counter moves. test=workload reads 1.0000 on seeds 1 to 8 in every
+form, and its idle counter moves on the seeds where it moves with the committed RTL (3 to
+7 by 1, 1, 4, 1 and 1). Any engine moves it by 1, 1, 3, 0 and 1 there, and any buffer by
+1, 1, 3, 1 and 1. In ``make eco-sim`` with each form, and in ``make sim`` of the base
+revision with the any-buffer form, test=burst (1.0000), test=hot_group (0.8003) and test=random (seed 1) pass as before. test=duplicates
+fails with every form and test=age with the two numbered ones. Both hold the output and
+count on the three buffers of one row filling with the batches of that row, while buffers
+open to every bank take those batches at once.
+
+A probe on a scratch build of the any-buffer form, which was not committed, shows why
+sharing does not help. In steady state a buffer is freed only as a batch leaves for the
+output, one a cycle, so the twelve buffers turn over every twelve cycles whichever engine
+they belong to. In 40 consecutive cycles traced in the window of seed 1, exactly one buffer
+was free in 38 cycles and two in the other two. Over the windows of seeds 1 to 8:
+
+- Some buffer was free in all but 0 to 2 cycles of each window, but rarely more than one,
+  so the banks on offer took turns for it.
+- A bank that still held a sealed batch after a take was taken from again 7.54 to 7.71
+  cycles later on average. In 3.34 to 3.52 of these cycles its offer waited for a free
+  buffer, and 1.31 to 1.34 of its read cycles were lost to appends.
+- The banks held 23.3 to 28.4 sealed batches on average, and at the gaps 0 to 8 banks held
+  sealed batches.
+
+In the any-buffer form the wait therefore sits at the banks' offers, for a free buffer,
+and no longer at a row's engine. We then asked whether the number of buffers is the bound,
+with a scratch build of the committed RTL and four buffers per engine (16 in all), which
+was not committed. It fails too, on every seed (entries as in the table above), so neither
+the assignment of the buffers nor their number alone sets the rate. Its test=workload reads
+1.0000 and moves the idle counter on seeds 3, 4, 5 and 7 (by 1, 1, 3 and 1).
+
+====  ==========================================
+Seed  Four buffers per engine, engine per row
+====  ==========================================
+1     0.9990, 8, 42
+2     0.9992, 14, 32
+3     0.9990, 7, 35
+4     0.9990, 9, 87
+5     0.9990, 13, 56
+6     0.9997, 1, 35
+7     0.9995, 11, 61
+8     0.9979, 27, 76
+====  ==========================================
+
+The bounds that stand are these. A bank drains one batch at a time and passes at most one
+four-entry batch every four cycles (offer, registered take, two read cycles), and in the
+any-buffer form a backlogged bank lost 1.31 to 1.34 read cycles a batch to appends. A form
+restricted to four banks at once was not built, because four banks at that rate give at
+most one beat a cycle with no read conflict at all, which is the rate needed and nothing
+more. The bank's drain is the part not yet tried with three buffers, since the three
+drain changes listed above for two buffers were not repeated.
+
+Shared engines also cost cells and wires east of the banks. Egress alone was mapped by the
+flow's synthesis steps (generic synthesis with the Kogge-Stone map, LVT cells at SS, the ABC
+speed script against 566 ps, tie cells and buffers) with a Yosys script outside the
+repository. Cells include the flops and the clock gates (96, and 128 with four buffers).
+
+======================  ======  ======  ==========
+Egress                  Cells   Flops   Area (um2)
+======================  ======  ======  ==========
+engine per row          22,488  8,461   3,935
+owner                   31,651  8,498   5,150
+any engine              32,673  8,642   5,293
+any buffer              35,148  8,630   5,533
+four buffers, per row   28,362  10,609  4,960
+======================  ======  ======  ==========
+
+Each bank's drain data is 148 wires. Today they run from each bank to its own row's engine.
+Shared, the same 1,184 wires cross the east macro column into egress, so the M6 estimate
+of the floorplan (82% below the keep-out) does not change, but every engine then reads
+all of them.
+
+=================================  ==============  ===============
+Wires                              Engine per row  Shared
+=================================  ==============  ===============
+from the banks into egress         1,184           1,184
+into each engine                   296             1,176
+into the four engines              1,184           4,704
+=================================  ==============  ===============
+
+Each shared engine reads 1,088 entry wires (eight banks, two entries of a 64-bit entry, a
+3-bit index and a valid) and 88 batch wires (valid, slot, count and aged). The numbered
+forms add 64 wires of bank numbers to each engine. Registering the drain data in each engine
+instead, as today, would take each bank's 148 wires to four engines and add 3,264 flops.
+
+The engines stand one per bank row south of the keep-out, in a column of about 58 x 95 um
+(5,500 um2). A bus of 1,176 wires that passes all four engines runs the full height of that
+column, where 58 um holds about 1,200 M5 tracks and 900 M7 tracks, so the bus alone takes
+56% of both vertical layers over the column before the M5 straps and the output stage's
+beat multiplexer. The mapped area of egress grows by 1,215 to 1,598 um2, from 72% of that
+column today to 94% to 101%, which the column cannot hold without widening. These are
+estimates from synthesis and track counts, not from a placement or a global route.
+
+Shared engines are therefore not the fix, and neither is a fourth buffer. The egress stays
+with one engine per bank row and three buffers, and the ECO revision holds open on
+test=small_rate. The small-batch mode reaches 0.9977 to 0.9994 updates a cycle over seeds 1
+to 8 (0.9987 with the testbench's seed 1) against the 1.0 that the run requires, and it
+stays in the testbench as a listed miss.
+
 ECO stage
 ~~~~~~~~~
 
