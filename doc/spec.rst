@@ -58,9 +58,27 @@ Lanes and crossbar
   FIFO entry, so it never pushes into a full FIFO and nothing behind it can stop a line
   half-way. Section `Lane FIFO depth`_ derives the depth.
 - The crossbar has one round-robin arbiter per bank over the lanes whose head word names
-  that bank. The winner is popped and written into the bank's two-entry grant FIFO in the
-  bank's channel. The head of that FIFO is the registered lane grant. A head word names one
-  bank only, so two banks never pop the same lane.
+  that bank. The winner is popped and registered in the bank's stage register beside the
+  lane column, and one edge later it is written into the bank's four-entry grant FIFO in
+  the bank's channel. The head of that FIFO is the registered lane grant. A head word names
+  one bank only, so two banks never pop the same lane.
+- The stage register and the FIFO belong to the bank's slice of the crossbar
+  (``u_crossbar.g_bank[b]``): ``stage`` and ``stage_valid`` beside the lane column, and
+  ``head``, ``second``, ``third``, ``fourth`` with their valid bits, ``head_select``,
+  ``second_select`` and ``credit_return`` in the bank's channel.
+- The arbiter grants only while its bank holds a credit. The lane column keeps four
+  credits per bank (``credits``), one for each place between the arbiter and the bank's
+  decision. A grant takes one, and a retire returns it through ``credit_return``, a flop
+  in the bank's channel. The arbiter's enable is the test of that count, so it comes from
+  a register in the lane column and no wire from the bank's channel reaches the arbiter in
+  the cycle of a grant.
+- Four credits carry one grant a cycle per bank. A credit taken by the grant at edge 7 of
+  the cycle table is returned by the retire decided at edge 9, which ``credit_return``
+  holds from that edge and the count takes at edge 10. The credit is thus out for the
+  arbitrations at edges 7 to 10, three words are on their way, and the fourth credit is
+  free for the next grant. The stage always moves on into the FIFO, and while the bank
+  stalls the FIFO's four entries hold every word that has a credit, so the arbiter never
+  grants into a full path.
 
 Queue banks
 ~~~~~~~~~~~
@@ -154,8 +172,8 @@ Unit              Instance                    Job
 ``lane_fifo``     ``g_lane[l].u_lane_fifo``   six entries of 88 bits, each behind its own
                                               clock gate
 ``crossbar``      ``u_crossbar``              per bank a round-robin arbiter, a
-                                              ``NUM_LANES``:1 multiplexer and a two-entry
-                                              grant FIFO
+                                              ``NUM_LANES``:1 multiplexer, a stage register,
+                                              a four-entry grant FIFO and four credits
 ``queue_bank``    ``g_bank[b].u_bank``        append loop, duplicate window, slot state, age
                                               seal, sealed list, drain reads, macros
                                               ``u_queue_0`` and ``u_queue_1``, five counters
@@ -201,13 +219,20 @@ Edge  Step
 5     lane words rotated and registered for the run to the lane column, unused
       credits returned
 6     lane FIFOs written (an empty FIFO shows the new head at once)
-7     arbitration on the heads, lane grant registered in the bank's channel, entry
-      popped
-8     append decided, write registered beside the macro
-9     entry written into the queue macro
+7     arbitration on the heads, entry popped, grant registered in the stage beside the
+      lane column
+8     stage written into the grant FIFO in the bank's channel (an empty FIFO shows it
+      as the registered lane grant at once)
+9     append decided, write registered beside the macro
+10    entry written into the queue macro
 ====  ==========================================================================
 
-The first destination is written at edge 9, one cycle inside the requirement of ten.
+The first destination is written at edge 10, exactly at the requirement of ten. The stage
+takes the edge that the table had in hand. Without it one cycle arbitrated in the lane
+column, popped the lane FIFO and loaded the grant FIFO in the bank's channel, with the
+FIFO's room in that channel enabling the arbiter, and run R24 missed setup by 146.1 ps at
+SS on that cycle (``second_valid`` to ``head`` through five slew repeaters). The testbench
+checks the decision edge exactly (test=age_phase, ``APPEND_LATENCY`` of 9).
 
 Throughput
 ----------

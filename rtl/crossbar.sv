@@ -1,4 +1,4 @@
-// Lane-to-bank crossbar with a round-robin arbiter and a two-entry grant FIFO per bank.
+// Lane-to-bank crossbar with a round-robin arbiter, a stage register and a four-entry grant FIFO per bank.
 module crossbar
   import yalu_pkg::*;
 #(
@@ -13,8 +13,12 @@ module crossbar
   output logic [NUM_BANKS-1:0]          grant_valid,
   output grant_word_t [NUM_BANKS-1:0]   grant_word,
   output logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] grant_select,   // grant slot, one-hot
+  output grant_word_t [NUM_BANKS-1:0]   next_word,            // entry behind the grant
+  output logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] next_select,    // its slot, one-hot
   input  logic [NUM_BANKS-1:0]          grant_retire
 );
+
+  localparam int GRANT_CREDITS = 4;     // stage and grant FIFO together
 
   logic [NUM_BANKS-1:0][NUM_LANES-1:0] lane_grant;
 
@@ -28,25 +32,20 @@ module crossbar
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     logic [NUM_LANES-1:0] request;
-    logic                 head_loaded;
-    logic                 second_valid;
-    logic                 room;             // free entry by the registered count
-    logic                 write;
-    logic                 retire;
+    logic                 granted;
+    logic [2:0]           credits;          // free places between the arbiter and the bank
+    logic                 credit_return;    // registered retire, in the bank's channel
+    logic                 room;
     logic [$bits(grant_word_t)-1:0] selected;
-    grant_word_t          incoming;
-    grant_word_t          head;
-    grant_word_t          second;
-    logic [NUM_SLOTS-1:0] incoming_select;
-    logic [NUM_SLOTS-1:0] head_select;
-    logic [NUM_SLOTS-1:0] second_select;
 
     // ARBITRATION
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_request
       assign request[lane] = head_valid[lane] & (head_word[lane].bank == 3'(bank));
     end
 
-    assign room = ~second_valid;
+    // The room comes from the lane column's own count, so no wire from the bank's
+    // channel reaches the arbiter in the cycle of its grant
+    assign room = credits != 3'd0;
 
     round_robin_arbiter #(
       .WIDTH (NUM_LANES)
@@ -59,6 +58,8 @@ module crossbar
       .grant   (lane_grant[bank])
     );
 
+    assign granted = |lane_grant[bank];
+
     always_comb begin
       selected = '0;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -68,23 +69,90 @@ module crossbar
       end
     end
 
-    assign incoming = selected;
+    // CREDITS
+    // A credit is taken at the grant and comes back a cycle after the bank retires the
+    // word, so four credits carry one grant a cycle.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits <= 3'(GRANT_CREDITS);
+      end else begin
+        credits <= credits - 3'(granted) + 3'(credit_return);
+      end
+    end
+
+    // STAGE
+    // Registered beside the lane column; the grant FIFO in the bank's channel takes it a
+    // cycle later
+    logic        stage_valid;
+    grant_word_t stage;
+    logic        stage_clock;
+
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (granted),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
+      stage <= selected;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid <= 1'b0;
+      end else begin
+        stage_valid <= granted;
+      end
+    end
+
+    // GRANT FIFO
+    // Four fixed entries, the head first. A retire shifts every entry one place, and the
+    // stage word lands in the first free one. The word registers are steered by the
+    // registered valid bits alone. The bank's retire arrives late in the cycle, so it only
+    // opens clock gates and moves the valid bits.
+    logic                 retire;
+    logic                 head_loaded;
+    logic                 second_valid;
+    logic                 third_valid;
+    logic                 fourth_valid;
+    grant_word_t          head;
+    grant_word_t          second;
+    grant_word_t          third;
+    grant_word_t          fourth;
+    logic [NUM_SLOTS-1:0] head_select;
+    logic [NUM_SLOTS-1:0] second_select;
+    logic [NUM_SLOTS-1:0] stage_select;
+    logic [NUM_SLOTS-1:0] refill_select;
+    grant_word_t          refill;           // next word for the second entry
+
+    assign retire = grant_retire[bank];
+
+    assign refill = third_valid ? third : stage;
 
     // The slot is decoded here, ahead of the bank's one-cycle decision
     for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_decode
-      assign incoming_select[slot] = incoming.slot == 5'(slot);
+      assign stage_select[slot] = stage.slot == 5'(slot);
+      assign refill_select[slot] = refill.slot == 5'(slot);
     end
-    assign write = |lane_grant[bank];
-    assign retire = grant_retire[bank];
 
-    // GRANT FIFO
-    // The word registers ignore the late grant in their load condition. An entry loaded
-    // without a grant stays invalid. The bank's retire arrives late in the cycle, so it
-    // opens the head's clock gate instead of steering a multiplexer on every head bit.
+    assign next_word[bank] = second_valid ? second : stage;
+    assign next_select[bank] = second_valid ? second_select : stage_select;
+
     logic head_load;
+    logic second_load;
+    logic third_load;
+    logic fourth_load;
     logic head_clock;
+    logic second_clock;
+    logic third_clock;
+    logic fourth_clock;
 
     assign head_load = retire | ~head_loaded;
+    assign second_load = (retire & second_valid) | (stage_valid & head_loaded & ~second_valid);
+    assign third_load = (retire & third_valid) | (stage_valid & second_valid & ~third_valid);
+    assign fourth_load = (retire & fourth_valid) | (stage_valid & third_valid & ~fourth_valid);
 
     clock_gate u_head_gate (
       .clk         (clk),
@@ -94,28 +162,69 @@ module crossbar
       .gated_clk   (head_clock)
     );
 
+    clock_gate u_second_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (second_load),
+      .test_enable (scan_en),
+      .gated_clk   (second_clock)
+    );
+
+    clock_gate u_third_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (third_load),
+      .test_enable (scan_en),
+      .gated_clk   (third_clock)
+    );
+
+    clock_gate u_fourth_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (fourth_load),
+      .test_enable (scan_en),
+      .gated_clk   (fourth_clock)
+    );
+
     always_ff @(posedge head_clock) begin
-      head <= second_valid ? second : incoming;
-      head_select <= second_valid ? second_select : incoming_select;
+      head <= next_word[bank];
+      head_select <= next_select[bank];
     end
 
-    always_ff @(posedge clk) begin
-      if (head_loaded & ~second_valid) begin
-        second <= incoming;
-        second_select <= incoming_select;
-      end
+    always_ff @(posedge second_clock) begin
+      second <= refill;
+      second_select <= refill_select;
     end
 
+    always_ff @(posedge third_clock) begin
+      third <= fourth_valid ? fourth : stage;
+    end
+
+    always_ff @(posedge fourth_clock) begin
+      fourth <= stage;
+    end
+
+    // A retire needs a loaded head, and the credits keep the stage from a full FIFO
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_loaded <= 1'b0;
         second_valid <= 1'b0;
-      end else if (retire) begin
-        head_loaded <= second_valid | write;
-        second_valid <= 1'b0;
+        third_valid <= 1'b0;
+        fourth_valid <= 1'b0;
+        credit_return <= 1'b0;
       end else begin
-        head_loaded <= head_loaded | write;
-        second_valid <= second_valid | (write & head_loaded);
+        credit_return <= retire;
+        if (retire) begin
+          head_loaded <= second_valid | stage_valid;
+          second_valid <= third_valid | (stage_valid & second_valid);
+          third_valid <= fourth_valid | (stage_valid & third_valid);
+          fourth_valid <= stage_valid & fourth_valid;
+        end else begin
+          head_loaded <= head_loaded | stage_valid;
+          second_valid <= second_valid | (stage_valid & head_loaded);
+          third_valid <= third_valid | (stage_valid & second_valid);
+          fourth_valid <= fourth_valid | (stage_valid & third_valid);
+        end
       end
     end
 

@@ -282,6 +282,8 @@ module yalu_mbu
     .grant_valid  (grant_valid),
     .grant_word   (grant_word),
     .grant_select (grant_select),
+    .next_word    (),
+    .next_select  (),
     .grant_retire (grant_retire)
   );
 

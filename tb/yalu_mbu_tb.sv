@@ -12,7 +12,7 @@ module yalu_mbu_tb;
   localparam real REG_PERIOD_NS = 4.0;
   localparam real REG_DRIVE_NS = 2.0;           // inputs change with the falling edge
   localparam real EDGE_GUARD_NS = 0.03;
-  localparam int APPEND_LATENCY = 8;            // handshake edge to append decision, no contention
+  localparam int APPEND_LATENCY = 9;            // handshake edge to append decision, no contention
   localparam int AGE_OUTPUT_SLACK = 40;         // age seal decision to first beat, idle egress, at most
   localparam real ENABLE_CLOSE_NS = 24.0;       // reg_rst_n fall to in_ready low, at most
 
@@ -2401,6 +2401,60 @@ module yalu_mbu_tb;
                    what, endpoint / 8, endpoint % 8, seal - release_edge, seal - h - APPEND_LATENCY));
   endtask
 
+  // Updates to one endpoint on consecutive edges. Each one is decided exactly APPEND_LATENCY edges after its
+  // handshake and takes the entry after the previous one, so the first batch holds the first first_size updates in
+  // handshake order and the second batch the rest. With an age seal the seal falls at the decision of the last
+  // update of the first batch. With a full seal the run starts one edge after a visit of the slot, so the first
+  // batch fills before the next visit.
+  task automatic back_to_back_trial(int group, int endpoint, longint release_edge, int count, int first_size, bit full,
+                                    string what);
+    logic [127:0] data [$];
+    longint visit;
+    longint h;
+    int earlier;
+    batch_t batches [2];
+
+    visit = cycle + 40 + APPEND_LATENCY + first_size;
+    while ((visit - release_edge - PHASE_ZERO_EDGE) % 32 != longint'(endpoint / 8)) visit++;
+    h = full ? visit + 1 - APPEND_LATENCY : visit - APPEND_LATENCY - (first_size - 1);
+    earlier = batch_log.size();
+    for (int k = 0; k < count; k++) begin
+      data.push_back(make_update(group));
+      send(data[k], h + k);
+    end
+    wait_sent(int'(h - cycle) + count + 200);
+    for (int k = 0; k < count; k++) begin
+      check(handshake_log[handshake_log.size() - count + k].cycle == h + k,
+            $sformatf("%s: idle unit took update %0d at edge %0d instead of %0d", what, k,
+                      handshake_log[handshake_log.size() - count + k].cycle, h + k));
+    end
+
+    wait_batches(earlier + 2, 2 * 32 + 300);
+    tick(8);
+    check(batch_log.size() == earlier + 2,
+          $sformatf("%s: %0d batches from %0d updates to endpoint %0d, expected 2", what, batch_log.size() - earlier, count,
+                    endpoint));
+    batches[0] = batch_log[earlier];
+    batches[1] = batch_log[earlier + 1];
+    for (int b = 0; b < 2; b++) begin
+      int first;
+      int size;
+      first = b == 0 ? 0 : first_size;
+      size = b == 0 ? first_size : count - first_size;
+      check(batches[b].endpoint == endpoint && batches[b].size == size && batches[b].aged == (b == 1 || !full),
+            $sformatf("%s: batch %0d to endpoint %0d holds %0d entries, aged %0d, expected updates %0d to %0d, aged %0d",
+                      what, b, batches[b].endpoint, batches[b].size, batches[b].aged, first, first + size - 1,
+                      b == 1 || !full));
+      for (int j = 0; j < size && j < 8; j++) begin
+        check(batches[b].entries[j] == entry_of(data[first + j]),
+              $sformatf("%s: entry %0d of batch %0d to endpoint %0d is not update %0d of the run", what, j, b, endpoint,
+                        first + j));
+      end
+    end
+    info($sformatf("%s: slot %0d of bank %0d took %0d updates on consecutive edges as batches of %0d and %0d",
+                   what, endpoint / 8, endpoint % 8, count, first_size, count - first_size));
+  endtask
+
   task automatic test_age_phase();
     localparam int OPEN_EDGES = 200;             // release to the first handshake, past the shadow load
     int endpoints [3];
@@ -2445,6 +2499,10 @@ module yalu_mbu_tb;
     second_release = cycle;
     check((second_release - release_edge) % 32 != 0, "bench: the second core reset released in step with the first");
     age_phase_trial(groups[2], endpoints[2], second_release + OPEN_EDGES + 7, second_release, "second core reset");
+
+    // runs of updates on consecutive edges to one endpoint, across an age seal and across a full seal
+    back_to_back_trial(groups[0], endpoints[0], second_release, 12, 5, 1'b0, "back to back across an age seal");
+    back_to_back_trial(groups[1], endpoints[1], second_release, 10, 8, 1'b1, "back to back across a full seal");
 
     drain("age phase");
     check_counters(STALLS_NONE);
