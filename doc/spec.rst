@@ -100,6 +100,24 @@ Queue banks
 
 - The window includes the previous cycle's append and the fill count is updated in the same
   cycle, so back-to-back appends to one slot land in consecutive entries.
+- The decision starts from flops. Whenever the grant FIFO can move an entry to its head,
+  the bank registers a view of that entry's slot with it: whether the active buffer is
+  busy (sealed or draining) or free, which buffer is active, its fill count, whether the
+  entry matches the duplicate window and whether the age visit falls on its slot. The view
+  is read a cycle ahead from the entry behind the head, which is the stage word while the
+  FIFO holds only the head.
+- The view takes the events of that cycle on the entry's slot from the decision itself,
+  not from the slot registers: an append to the same slot (back-to-back appends to one
+  endpoint), a seal by size or by age that turns the slot to its other buffer, a release
+  of either buffer, and the window's shift and expiry. A take turns a sealed buffer into a
+  draining one, which the view does not need to tell apart. A head that stays is stalled,
+  so only a release can change its view.
+- The view also registers the outcome that reaches the slots: the seal term (by size, the
+  fill count against ``LAST_ENTRY``, or by age) and an append enable for each slot, set for
+  the head's slot when the head will append. The grant's slot is decoded to one-hot when
+  the grant is registered, and the age expiry is registered with the visit lookahead. The
+  slots' next state therefore starts from flops, and the append, the retire and the write
+  register are one or two gates from them.
 - A sealed buffer joins the bank's sealed list, and the slot's other buffer becomes the
   active one. While that buffer is still sealed or draining, appends to the slot stall.
 - The write is registered beside the macro and reaches it one edge later. Each macro is
@@ -222,7 +240,7 @@ Edge  Step
 7     arbitration on the heads, entry popped, grant registered in the stage beside the
       lane column
 8     stage written into the grant FIFO in the bank's channel (an empty FIFO shows it
-      as the registered lane grant at once)
+      as the registered lane grant at once), with the view of its slot
 9     append decided, write registered beside the macro
 10    entry written into the queue macro
 ====  ==========================================================================
@@ -358,6 +376,11 @@ window that starts 3,000 cycles after the traffic can still meet such a gap, and
 test=workload passes with the testbench's seed. No check runs the other seeds, and five of
 them would fail.
 
+The crossbar's stage register and the bank's head view (sections `Lanes and crossbar`_ and
+`Queue banks`_) leave these counts as they were. test=workload reaches 1.0000 with seeds 1
+to 8, and the counter moves by 0, 0, 1, 1, 4, 1, 1 and 0, in a build with the options of
+``make sim`` of that RTL with an added check of the head view, which was not committed.
+
 Lane FIFO depth
 ---------------
 
@@ -456,14 +479,17 @@ edges after ``n``, plus 32(L - 1) (test=age_phase).
 The seal compares "at least", so a buffer whose counter already passes a newly loaded, lower
 ``L`` seals at its next visit. The bank compares the next visit's counter with ``L`` one
 cycle ahead and corrects the result for an append to that slot in between, so a new ``L``
-counts from the visit after next.
+counts from the visit after next. The corrected expiry is registered, and the decision
+reads it from that flop.
 
 Duplicate window
 ----------------
 
 Each bank keeps a window of its last eight appends, each as {slot, tag}, the previous
 cycle's append included. A grant that matches a valid entry is a duplicate. Dropped
-duplicates do not enter the window.
+duplicates do not enter the window. The match is made a cycle ahead, for the entry behind
+the head, against the window as that cycle's append and expiry leave it (section
+`Queue banks`_).
 
 Entries expire by a shared tick every 1,024 cycles. A tick marks every entry old and
 removes the entries that were already old, so an entry lives between 1,024 and 2,048 cycles
@@ -981,21 +1007,23 @@ by size at four entries instead of eight.
   is decided while the core is in reset.
 - Each bank registers the synchronized bit in a flop beside its seal compare, which keeps
   the wire from ``core_access`` off the one-cycle append decision. The flop has no reset and
-  loads every cycle, like the age limit tests.
+  loads every cycle, like the flops of the bank's head view.
 - The bank compares the entry index with ``SMALL_LAST_ENTRY`` (3) and with ``LAST_ENTRY``,
   both as "at least", and the registered bit selects one of the two results in the last
-  gate before ``seal_full``. The count's path is one compare and the select, and the bit
-  joins it only at the select. The base's compare becomes ``seal_full_large``, and the
-  second compare (``seal_compare``) and the select (``seal_select``) are modules that
+  gate before ``seal_full``. The index is the fill count that the bank's head view loads
+  next (section `Queue banks`_), and the view registers the result, so the compare and the
+  select lie on the path that loads the view and add no gate to the append loop. The bit
+  joins that path only at the select. The base's compare becomes ``seal_full_large``, and
+  the second compare (``seal_compare``) and the select (``seal_select``) are modules that
   synthesis maps on their own and then flattens, because ABC folded the select into the
   compares even with both compare wires kept. The select
   takes the bit in both polarities, the complement straight from the flop's inverted
   output, so it maps to one AND-OR gate.
 - Because the compare is "at least", a buffer that holds four to seven entries when the
   bit rises seals on its next append, with five to eight entries (R7).
-- A new value reaches the append decisions within six core_clk cycles of the reg_clk edge
-  that writes it: up to one cycle to the first synchronizer edge, three stages and the
-  bank's flop.
+- A new value reaches the append decisions within seven core_clk cycles of the reg_clk edge
+  that writes it: up to one cycle to the first synchronizer edge, three stages, the bank's
+  flop and the head view.
 - The ECO adds twelve flops: one in ``reg_port``, three in the synchronizer and one in each
   bank. The rest is the compare and the read-back multiplexer.
 
@@ -1340,6 +1368,17 @@ between a bank and its egress engine, and one of the append pipeline cycle by cy
 verifier threads. Four runs find no error in ownership, data, order, deadlock or the wait
 of a sealed batch. The fifth holds the offer rule from before the fair offer and must
 fail on the wait bound, which it does.
+
+The models take the decision from the slot state, as section `Queue banks`_ states it. The
+RTL registers that state a cycle ahead in the bank's head view, with bypasses for the
+events of the cycle in which the view is loaded, and feeds the bank from a stage register
+and a four-entry grant FIFO with credits. The models contain none of these, and they
+were not run again for them. The testbench checks the view. test=age_phase sends runs of
+updates to one endpoint on consecutive edges across an age seal, across a full seal and up
+to a second age visit, and fails on a view that misses the append in flight. test=age ends
+with runs of 24 updates to one slot of every bank while the egress runs, whose seventeenth
+update meets the slot's first buffer still draining, or, in some of the runs, released in
+the cycle of the seal that turns the slot to it.
 
 The models leave out what does not change the life cycle at this size. Slots are
 symmetric, so they are written for exactly two slots, and a slot's buffers are renumbered

@@ -34,7 +34,7 @@
    // a core reset starts stays up, so reg_port always sees it and the core never serves
 --- a/rtl/queue_bank.sv
 +++ b/rtl/queue_bank.sv
-@@ -14,6 +14,7 @@
+@@ -17,6 +17,7 @@
  
    // CONFIGURATION
    input  logic [7:0]  age_limit,          // seal after this many 32-cycle visits, 0 disables
@@ -42,8 +42,8 @@
  
    // DRAIN
    output logic        batch_valid,
-@@ -137,13 +138,43 @@
-     assign slot_append[s] = grant_valid & grant_select[s] & ~duplicate & ~active_state[s][1];
+@@ -595,13 +596,43 @@
+     end
    end
  
 -  // Seal compare, kept as a small cone beside the macros. It is a module of its own
@@ -58,24 +58,24 @@
 +  end
 +
 +  // Seal compare, kept as a small cone beside the macros. Both limits are compared in
-+  // full and the mode picks one result in the last gate, so the count's path is one
-+  // compare and the select. Each compare and the select are modules of their own through
-+  // mapping, because ABC folded the select into the compares, and shared a gate between
-+  // the two compares, even with their wires kept.
++  // full on the next view's index and the mode picks one result in the last gate, so the
++  // index's path is one compare and the select. Each compare and the select are modules
++  // of their own through mapping, because ABC folded the select into the compares, and
++  // shared a gate between the two compares, even with their wires kept.
 +  logic seal_full_small;
 +  logic seal_full_large;
 +
 +  seal_compare #(
 +    .LIMIT (SMALL_LAST_ENTRY)
 +  ) u_compare_small (
-+    .index    (index),
++    .index    (index_next),
 +    .at_limit (seal_full_small)
 +  );
 +
    seal_compare #(
      .LIMIT (LAST_ENTRY)
    ) u_compare_large (
-     .index    (index),
+     .index    (index_next),
 -    .at_limit (seal_full)
 +    .at_limit (seal_full_large)
 +  );
@@ -88,8 +88,8 @@
 +    .result      (seal_full)
    );
  
-   // AGE LIMIT TESTS
-@@ -605,3 +636,19 @@
+   always_ff @(posedge clk) begin
+@@ -700,3 +731,19 @@
    assign at_limit = index >= 3'(LIMIT);
  
  endmodule
@@ -146,7 +146,7 @@
          default: ;
 --- a/rtl/yalu_mbu.sv
 +++ b/rtl/yalu_mbu.sv
-@@ -93,6 +93,7 @@
+@@ -94,6 +94,7 @@
    logic [7:0]  load_age_limit;
    logic        load_ack;
    logic        control_enable;
@@ -154,7 +154,7 @@
  
    reg_port u_reg_port (
      .clk             (reg_clk),
-@@ -114,13 +115,15 @@
+@@ -115,13 +116,15 @@
      .load_group_base (load_group_base),
      .load_age_limit  (load_age_limit),
      .load_ack        (load_ack),
@@ -171,7 +171,7 @@
    logic [2:0]  count_select;
    logic [31:0] ingress_count;
    logic [31:0] lookup_count;
-@@ -156,9 +159,11 @@
+@@ -157,9 +160,11 @@
      .load_age_limit    (load_age_limit),
      .load_ack          (load_ack),
      .control_enable    (control_enable),
@@ -183,8 +183,8 @@
      .table_request     (table_request),
      .table_write       (table_write),
      .table_index       (table_index),
-@@ -304,6 +309,7 @@
-       .grant_select   (grant_select[bank]),
+@@ -314,6 +319,7 @@
+       .next_select    (next_select[bank]),
        .grant_retire   (grant_retire[bank]),
        .age_limit      (age_limit),
 +      .small_batch    (small_batch),

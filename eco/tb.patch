@@ -40,7 +40,7 @@
    endtask
  
    task automatic set_group_base(logic [14:0] value);
-@@ -2211,11 +2214,11 @@
+@@ -2250,11 +2253,11 @@
  
      // field widths
      set_control(32'hFFFF_FFFE);
@@ -55,7 +55,7 @@
      reg_write_word(ADDR_GROUP_BASE, 32'hFFFF_FFFF);
      expect_read(ADDR_GROUP_BASE, 32'h7FFF, "GROUP_BASE width");
      reg_write_word(ADDR_GROUP_BASE, 32'h0001_2345);
-@@ -2237,7 +2240,7 @@
+@@ -2276,7 +2279,7 @@
      reg_write_word(ADDR_BANK_COUNTERS + 16'h0, 32'h0000_0042);
      reg_write_word(ADDR_BANK_COUNTERS + 16'h3C, 32'h0000_0042);
      foreach (unmapped[i]) expect_read(unmapped[i], 0, "unmapped address after a write");
@@ -64,7 +64,7 @@
      expect_read(ADDR_GROUP_BASE, 32'h2345, "GROUP_BASE after unmapped writes");
      expect_read(ADDR_AGE_LIMIT, 32'h0BCD, "AGE_LIMIT after unmapped writes");
      expect_read(ADDR_UNIT_COUNTERS + 0, 0, "ingress counter after a counter write");
-@@ -2285,11 +2288,502 @@
+@@ -2324,11 +2327,502 @@
      join
      drain("base write with the ingress open");
  
@@ -570,7 +570,7 @@
      check_counters(STALLS_IGNORED);
    endtask
  
-@@ -2674,7 +3168,9 @@
+@@ -2819,7 +3313,9 @@
  
      bring_up();
      if (!(test_name inside {"workload", "burst", "hot_group", "tables", "duplicates", "age", "errors", "core_reset",
@@ -581,7 +581,7 @@
        fail($sformatf("unknown test '%s'", test_name));
      end
      started = 1'b1;
-@@ -2774,6 +3270,54 @@
+@@ -2919,6 +3415,54 @@
        finish_run();
      end
    end

@@ -13,6 +13,7 @@ module crossbar
   output logic [NUM_BANKS-1:0]          grant_valid,
   output grant_word_t [NUM_BANKS-1:0]   grant_word,
   output logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] grant_select,   // grant slot, one-hot
+  output logic [NUM_BANKS-1:0]          next_valid,           // an entry behind the grant, or in the stage
   output grant_word_t [NUM_BANKS-1:0]   next_word,            // entry behind the grant
   output logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] next_select,    // its slot, one-hot
   input  logic [NUM_BANKS-1:0]          grant_retire
@@ -81,8 +82,8 @@ module crossbar
     end
 
     // STAGE
-    // Registered beside the lane column; the grant FIFO in the bank's channel takes it a
-    // cycle later
+    // The stage belongs beside the lane column, and the grant FIFO in the bank's channel
+    // takes it one edge later
     logic        stage_valid;
     grant_word_t stage;
     logic        stage_clock;
@@ -137,6 +138,7 @@ module crossbar
       assign refill_select[slot] = refill.slot == 5'(slot);
     end
 
+    assign next_valid[bank] = second_valid | stage_valid;
     assign next_word[bank] = second_valid ? second : stage;
     assign next_select[bank] = second_valid ? second_select : stage_select;
 

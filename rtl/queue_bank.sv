@@ -10,6 +10,9 @@ module queue_bank
   input  logic        grant_valid,
   input  grant_word_t grant_word,
   input  logic [NUM_SLOTS-1:0] grant_select,   // grant slot, one-hot
+  input  logic        next_valid,         // an entry behind the grant, or in the stage
+  input  grant_word_t next_word,          // entry behind the grant
+  input  logic [NUM_SLOTS-1:0] next_select,    // its slot, one-hot
   output logic        grant_retire,
 
   // CONFIGURATION
@@ -66,25 +69,29 @@ module queue_bank
   logic [WINDOW_ENTRIES-1:0]       window_old;
   logic [WINDOW_ENTRIES-1:0][4:0]  window_slot;
   logic [WINDOW_ENTRIES-1:0][15:0] window_tag;
-  logic [WINDOW_ENTRIES-1:0]       window_match;
-  logic                            duplicate;
 
-  for (genvar entry = 0; entry < WINDOW_ENTRIES; entry++) begin : g_window_match
-    assign window_match[entry] = window_valid[entry] & (window_slot[entry] == grant_word.slot) & (window_tag[entry] == grant_word.payload.tag);
-  end
-
-  assign duplicate = |window_match;
+  // HEAD VIEW
+  // The head's slot state is read a cycle ahead, from the entry behind it, and registered
+  // with the events of that cycle, so that the decision starts from these flops and no
+  // 32-way select sits on it. The view also holds the outcome that reaches the slots: the
+  // seal term and an append enable for each slot.
+  logic       head_stall;        // active buffer sealed or draining
+  logic       head_free;         // active buffer free
+  logic       head_buffer;       // active buffer
+  logic [2:0] head_index;        // fill count of the active buffer
+  logic       head_full;         // seal by size
+  logic       head_duplicate;
+  logic       head_visit;        // the age visit is at the head's slot
+  logic [NUM_SLOTS-1:0] slot_append;
 
   // APPEND DECISION
   logic [4:0] slot;
   logic       buffer;
-  logic [1:0] state;
   logic [2:0] index;
-  logic [3:0] slot_fill;
+  logic       duplicate;
   logic       stall;
   logic       append;
-  logic       seal_full;
-  logic       seal_age;
+  logic       seal_full;         // seal by size of the next view
   logic       seal;
   logic       seal_term;
   logic       visit_expired;
@@ -94,6 +101,7 @@ module queue_bank
   // PER-SLOT VIEWS
   logic [NUM_SLOTS-1:0][1:0] active_state;
   logic [NUM_SLOTS-1:0][3:0] active_fill;
+  logic [NUM_SLOTS-1:0]      other_busy;      // the other buffer is sealed or draining
   logic [NUM_SLOTS-1:0]      sealed_buffer;   // buffer to offer next
   logic [NUM_SLOTS-1:0][3:0] sealed_count;
   logic [NUM_SLOTS-1:0]      sealed_aged;
@@ -103,6 +111,7 @@ module queue_bank
 
     assign active_state[s] = active[s] ? buffer_state[s][1] : buffer_state[s][0];
     assign active_fill[s] = active[s] ? buffer_fill[s][1] : buffer_fill[s][0];
+    assign other_busy[s] = active[s] ? buffer_state[s][0][1] : buffer_state[s][1][1];
 
     // The older buffer of a slot leaves first
     assign both_sealed = (buffer_state[s][0] == SEALED) & (buffer_state[s][1] == SEALED);
@@ -111,98 +120,56 @@ module queue_bank
     assign sealed_aged[s] = sealed_buffer[s] ? buffer_aged[s][1] : buffer_aged[s][0];
   end
 
-  // The one-hot slot from the grant register selects the slot's state with an AND-OR
-  // tree, which keeps the binary slot's fan-out off the one-cycle decision.
   assign slot = grant_word.slot;
-
-  always_comb begin
-    buffer = 1'b0;
-    state = '0;
-    slot_fill = '0;
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      buffer = buffer | (grant_select[s] & active[s]);
-      state = state | ({2{grant_select[s]}} & active_state[s]);
-      slot_fill = slot_fill | ({4{grant_select[s]}} & active_fill[s]);
-    end
-  end
-
-  assign index = slot_fill[2:0];
-  assign stall = state[1];
+  assign buffer = head_buffer;
+  assign index = head_index;
+  assign duplicate = head_duplicate;
+  assign stall = head_stall;
   assign append = grant_valid & ~duplicate & ~stall;
   assign grant_retire = grant_valid & (duplicate | ~stall);
-
-  // Each slot judges its own stall, so only the duplicate match is shared
-  logic [NUM_SLOTS-1:0] slot_append;
-  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot_append
-    assign slot_append[s] = grant_valid & grant_select[s] & ~duplicate & ~active_state[s][1];
-  end
-
-  // Seal compare, kept as a small cone beside the macros. It is a module of its own
-  // through mapping, so its output stays a net that the flow gives the ECO margin.
-  seal_compare #(
-    .LIMIT (LAST_ENTRY)
-  ) u_compare_large (
-    .index    (index),
-    .at_limit (seal_full)
-  );
-
-  // AGE LIMIT TESTS
-  // The zero and one tests of AGE_LIMIT are registered beside the lookahead below, which
-  // samples the limit in the same cycle, so the shared register's long wires stay off
-  // the decision. They load in every cycle, reset included.
-  logic       limit_enabled;
-  logic       limit_one;
-
-  always_ff @(posedge clk) begin
-    limit_enabled <= age_limit != 8'd0;
-    limit_one <= age_limit == 8'd1;
-  end
 
   // VISIT LOOKAHEAD
   // The next visit's age step and expiry are read from the slot registers a cycle early,
   // which keeps the 32-way select, the increment and the compare off the decision. Only an
   // append to that slot in the same cycle can change them, and the registered append
-  // flags correct for it.
+  // flags correct for it. The expiry itself is registered with that correction applied.
   logic [4:0] next_visit_slot;
   logic [7:0] next_age;
   logic [7:0] next_age_step;
   logic       next_expired;
+  logic       visit_touched;     // this cycle appends to the next visit's slot
+  logic       expired_next;
   logic [7:0] ahead_age_step;
-  logic       ahead_expired;
   logic       ahead_touched;     // the last cycle appended to this visit's slot
-  logic       ahead_sealed;
   logic       ahead_fresh;       // and that append opened a free buffer
 
   assign next_visit_slot = visit_slot + 5'd1;
   assign next_age = age[next_visit_slot];
   assign next_age_step = (next_age == 8'hff) ? 8'hff : next_age + 8'd1;
   assign next_expired = (active_state[next_visit_slot] == FILL) & (next_age_step >= age_limit);
+  assign visit_touched = append & (slot == next_visit_slot);
+  assign expired_next = (age_limit != 8'd0) & (visit_touched ? (~seal & (head_free ? age_limit == 8'd1 : next_expired)) : next_expired);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahead_age_step <= '0;
-      ahead_expired <= 1'b0;
       ahead_touched <= 1'b0;
-      ahead_sealed <= 1'b0;
       ahead_fresh <= 1'b0;
+      visit_expired <= 1'b0;
     end else begin
       ahead_age_step <= next_age_step;
-      ahead_expired <= next_expired;
-      ahead_touched <= append & (slot == next_visit_slot);
-      ahead_sealed <= seal;
-      ahead_fresh <= state == FREE;
+      ahead_touched <= visit_touched;
+      ahead_fresh <= head_free;
+      visit_expired <= expired_next;
     end
   end
 
   // Visit of one slot: its active buffer ages by one step
   assign visit_age_next = (ahead_touched & ahead_fresh) ? 8'd1 : ahead_age_step;
-  assign visit_expired = limit_enabled & (ahead_touched ? (~ahead_sealed & (ahead_fresh ? limit_one : ahead_expired)) : ahead_expired);
-  assign seal_age = visit_expired & (visit_slot == slot);
-  assign seal_term = seal_full | seal_age;
   assign seal = append & seal_term;
 
   // An age seal with no append to the visited slot takes the slot state this cycle
-  assign idle_age_seal = visit_expired & ~(append & (visit_slot == slot));
+  assign idle_age_seal = visit_expired & ~(append & head_visit);
 
   // WRITE REGISTER
   logic        write_valid;
@@ -501,7 +468,7 @@ module queue_bank
             end
             if (seal_term) begin
               state_q[active_q] <= SEALED;
-              aged_q[active_q] <= ~seal_full;
+              aged_q[active_q] <= ~head_full;
               active_q <= ~active_q;
               older_q <= (state_q[~active_q] == SEALED) ? ~active_q : active_q;
             end else begin
@@ -527,6 +494,134 @@ module queue_bank
             aged_q[drain_buffer] <= 1'b0;
           end
         end
+      end
+    end
+  end
+
+  // HEAD VIEW UPDATE
+  // The view is loaded whenever the FIFO can move its next entry to the head. The next
+  // entry's slot may take an event in this same cycle, and the view takes it from the
+  // decision instead of from the slot registers: an append to the head's slot (back to
+  // back to one endpoint), a seal by size or age that turns the slot to its other buffer,
+  // and a release of either buffer. A take only turns a sealed buffer into a draining
+  // one, which the view does not tell apart. A head that stays is stalled, so only a
+  // release can change its view.
+  logic       advance;
+  logic [4:0] next_slot;
+  logic       next_buffer;
+  logic [1:0] next_state;
+  logic [2:0] next_fill;
+  logic       next_other_busy;
+  logic       same_slot;
+  logic       next_step;         // append to the next entry's slot without a seal
+  logic       next_turn;         // a seal turns that slot to its other buffer
+  logic       next_released;     // release of that slot's active buffer
+  logic       other_released;    // release of its other buffer
+  logic       head_released;     // release of the stalled head's active buffer
+
+  assign advance = ~grant_valid | grant_retire;
+  assign next_slot = next_word.slot;
+
+  always_comb begin
+    next_buffer = 1'b0;
+    next_state = '0;
+    next_fill = '0;
+    next_other_busy = 1'b0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      next_buffer = next_buffer | (next_select[s] & active[s]);
+      next_state = next_state | ({2{next_select[s]}} & active_state[s]);
+      next_fill = next_fill | ({3{next_select[s]}} & active_fill[s][2:0]);
+      next_other_busy = next_other_busy | (next_select[s] & other_busy[s]);
+    end
+  end
+
+  assign same_slot = next_slot == slot;
+  assign next_step = append & same_slot & ~seal_term;
+  assign next_turn = (append & same_slot) ? seal_term : (visit_expired & (visit_slot == next_slot));
+  assign next_released = release_buffer & (drain_slot == next_slot) & (drain_buffer == next_buffer);
+  assign other_released = release_buffer & (drain_slot == next_slot) & (drain_buffer != next_buffer);
+  assign head_released = release_buffer & (drain_slot == slot) & (drain_buffer == head_buffer);
+
+  // The window after this cycle's append and expiry
+  logic [WINDOW_ENTRIES-1:0] next_match;
+  logic [WINDOW_ENTRIES-1:0] window_kept;
+  logic                      next_duplicate;
+
+  for (genvar entry = 0; entry < WINDOW_ENTRIES; entry++) begin : g_window_match
+    assign next_match[entry] = window_valid[entry] & (window_slot[entry] == next_slot) & (window_tag[entry] == next_word.payload.tag);
+  end
+
+  assign window_kept = ~(window_old & {WINDOW_ENTRIES{window_tick}});
+  assign next_duplicate = append ? ((same_slot & (next_word.payload.tag == grant_word.payload.tag))
+                                    | (|(next_match[WINDOW_ENTRIES-2:0] & window_kept[WINDOW_ENTRIES-2:0])))
+                                 : |(next_match & window_kept);
+
+  logic       stall_next;
+  logic       free_next;
+  logic       buffer_next;
+  logic [2:0] index_next;
+  logic       duplicate_next;
+  logic       visit_next;
+
+  always_comb begin
+    if (advance) begin
+      duplicate_next = next_duplicate;
+      visit_next = next_visit_slot == next_slot;
+      buffer_next = next_buffer ^ next_turn;
+      if (next_turn) begin
+        stall_next = next_other_busy & ~other_released;
+        free_next = ~next_other_busy | other_released;
+        index_next = '0;
+      end else if (next_step) begin
+        stall_next = 1'b0;
+        free_next = 1'b0;
+        index_next = head_index + 3'd1;
+      end else if (next_released) begin
+        stall_next = 1'b0;
+        free_next = 1'b1;
+        index_next = '0;
+      end else begin
+        stall_next = next_state[1];
+        free_next = next_state == FREE;
+        index_next = next_fill;
+      end
+    end else begin
+      duplicate_next = 1'b0;
+      visit_next = next_visit_slot == slot;
+      buffer_next = head_buffer;
+      stall_next = head_stall & ~head_released;
+      free_next = head_free | head_released;
+      index_next = head_released ? 3'd0 : head_index;
+    end
+  end
+
+  // Seal compare, kept as a small cone beside the macros. It is a module of its own
+  // through mapping, so its output stays a net that the flow gives the ECO margin.
+  seal_compare #(
+    .LIMIT (LAST_ENTRY)
+  ) u_compare_large (
+    .index    (index_next),
+    .at_limit (seal_full)
+  );
+
+  always_ff @(posedge clk) begin
+    head_stall <= stall_next;
+    head_free <= free_next;
+    head_buffer <= buffer_next;
+    head_index <= index_next;
+    head_full <= seal_full;
+    head_duplicate <= duplicate_next;
+    head_visit <= visit_next;
+    seal_term <= seal_full | (expired_next & visit_next);
+  end
+
+  // A stalled head gets its enable with the release of its buffer
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot_append
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        slot_append[s] <= next_select[s] & next_valid & ~duplicate_next & ~stall_next;
+      end else begin
+        slot_append[s] <= grant_select[s] & head_released;
       end
     end
   end
@@ -566,8 +661,8 @@ module queue_bank
     end else begin
       event_q[0] <= append;
       event_q[1] <= grant_valid & duplicate;
-      event_q[2] <= seal & seal_full;
-      event_q[3] <= (seal & ~seal_full) | idle_age_seal;
+      event_q[2] <= seal & head_full;
+      event_q[3] <= (seal & ~head_full) | idle_age_seal;
       event_q[4] <= grant_valid & ~duplicate & stall;
     end
   end

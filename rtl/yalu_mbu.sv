@@ -268,6 +268,9 @@ module yalu_mbu
   logic [NUM_BANKS-1:0] grant_valid;
   grant_word_t [NUM_BANKS-1:0] grant_word;
   logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] grant_select;
+  logic [NUM_BANKS-1:0] next_valid;
+  grant_word_t [NUM_BANKS-1:0] next_word;
+  logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] next_select;
   logic [NUM_BANKS-1:0] grant_retire;
 
   crossbar #(
@@ -282,8 +285,9 @@ module yalu_mbu
     .grant_valid  (grant_valid),
     .grant_word   (grant_word),
     .grant_select (grant_select),
-    .next_word    (),
-    .next_select  (),
+    .next_valid   (next_valid),
+    .next_word    (next_word),
+    .next_select  (next_select),
     .grant_retire (grant_retire)
   );
 
@@ -305,6 +309,9 @@ module yalu_mbu
       .grant_valid    (grant_valid[bank]),
       .grant_word     (grant_word[bank]),
       .grant_select   (grant_select[bank]),
+      .next_valid     (next_valid[bank]),
+      .next_word      (next_word[bank]),
+      .next_select    (next_select[bank]),
       .grant_retire   (grant_retire[bank]),
       .age_limit      (age_limit),
       .batch_valid    (batch_valid[bank]),

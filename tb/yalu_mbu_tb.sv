@@ -1641,6 +1641,45 @@ module yalu_mbu_tb;
     age_beside_hot_slot('h021, target, 'h028 + target % 8, endpoint_of((9 + 5 * (target % 8)) % 32, target % 8),
                         bank_early[target % 8]);
     check_counters(STALLS_IGNORED);
+
+    draining_buffer_runs();
+    check_counters(STALLS_IGNORED);
+  endtask
+
+  // Runs of 24 updates on consecutive edges to one slot of every bank while the egress runs. The eighth update
+  // seals the first buffer and the sixteenth the second one, so the seventeenth meets the first buffer still
+  // draining: it stalls until the release and then takes entry 0. In slots 0 and 1 a gap before the ninth update
+  // and a hole before the thirteenth move the second seal over the cycles around the first buffer's last read,
+  // so that in one of the runs the seventeenth finds that buffer released in the cycle of the seal. The appends
+  // write the two macros in turn and the drain reads whichever is free, so without the hole the last read never
+  // falls on the seal.
+  task automatic draining_buffer_runs();
+    localparam int RUN = 24;
+    localparam int GAPS = 12;
+    int groups[$];
+    for (int g = 0; g < 32; g++) begin
+      int endpoints[$];
+      for (int j = 0; j < 8; j++) endpoints.push_back(endpoint_of(g, (j + g) % 8));
+      program_list('h100 + g, ((g % 4) << 8) | (64 + g / 4), endpoints);
+      groups.push_back('h100 + g);
+    end
+    set_age_limit(32'h0000);
+    ready_percent = 100;
+    for (int g = 0; g < 32; g++) begin
+      for (int variant = 0; variant < (g < 2 ? 2 * GAPS : 1); variant++) begin
+        longint h;
+        int gap;
+        int hole;
+        gap = variant % GAPS;
+        hole = variant / GAPS;
+        h = cycle + 4;
+        for (int k = 0; k < RUN; k++) send(make_update(groups[g]), h + k + (k >= 8 ? gap : 0) + (k >= 12 ? hole : 0));
+        wait_sent(400);
+        tick(60);
+      end
+    end
+    drain("runs onto a draining buffer");
+    set_age_limit(32'h0020);
   endtask
 
   // A single update ages in one slot while another slot of the same bank is kept at least half full or blocked
@@ -2455,6 +2494,51 @@ module yalu_mbu_tb;
                    what, endpoint / 8, endpoint % 8, count, first_size, count - first_size));
   endtask
 
+  // With L = 2 an update opens a buffer 20 edges before a visit of its slot, and three more are decided back to
+  // back at the two edges before the next visit and at that visit. The age lookahead of that visit sees the
+  // append just before it, whose view comes from the append before, and must not take it for a first append. The
+  // buffer therefore seals by age at that visit with four entries, and a fifth update one edge later opens the
+  // next batch.
+  task automatic second_visit_trial(int group, int endpoint, longint release_edge);
+    logic [127:0] data [5];
+    longint edges [5];
+    longint visit;
+    int earlier;
+    batch_t batches [2];
+
+    visit = cycle + 60;
+    while ((visit - release_edge - PHASE_ZERO_EDGE) % 32 != longint'(endpoint / 8)) visit++;
+    edges = '{visit - 20, visit + 30, visit + 31, visit + 32, visit + 33};
+    earlier = batch_log.size();
+    for (int k = 0; k < 5; k++) begin
+      data[k] = make_update(group);
+      send(data[k], edges[k] - APPEND_LATENCY);
+    end
+    wait_sent(int'(edges[4] - cycle) + 200);
+    for (int k = 0; k < 5; k++) begin
+      check(handshake_log[handshake_log.size() - 5 + k].cycle == edges[k] - APPEND_LATENCY,
+            $sformatf("second visit: idle unit took update %0d at edge %0d instead of %0d", k,
+                      handshake_log[handshake_log.size() - 5 + k].cycle, edges[k] - APPEND_LATENCY));
+    end
+
+    wait_batches(earlier + 2, 4 * 32 + 300);
+    tick(8);
+    check(batch_log.size() == earlier + 2,
+          $sformatf("second visit: %0d batches from five updates to endpoint %0d, expected 2", batch_log.size() - earlier,
+                    endpoint));
+    batches[0] = batch_log[earlier];
+    batches[1] = batch_log[earlier + 1];
+    check(batches[0].endpoint == endpoint && batches[0].aged && batches[0].size == 4
+          && batches[1].endpoint == endpoint && batches[1].aged && batches[1].size == 1
+          && batches[1].entries[0] == entry_of(data[4]),
+          $sformatf("second visit, L 2: batches of %0d and %0d entries to endpoint %0d, aged %0d and %0d, expected 4 and 1 with the seal at the second visit",
+                    batches[0].size, batches[1].size, endpoint, batches[0].aged, batches[1].aged));
+    for (int j = 0; j < 4; j++) begin
+      check(batches[0].entries[j] == entry_of(data[j]),
+            $sformatf("second visit: entry %0d of the aged batch to endpoint %0d is not update %0d", j, endpoint, j));
+    end
+  endtask
+
   task automatic test_age_phase();
     localparam int OPEN_EDGES = 200;             // release to the first handshake, past the shadow load
     int endpoints [3];
@@ -2503,6 +2587,9 @@ module yalu_mbu_tb;
     // runs of updates on consecutive edges to one endpoint, across an age seal and across a full seal
     back_to_back_trial(groups[0], endpoints[0], second_release, 12, 5, 1'b0, "back to back across an age seal");
     back_to_back_trial(groups[1], endpoints[1], second_release, 10, 8, 1'b1, "back to back across a full seal");
+    set_age_limit(32'h0040);
+    second_visit_trial(groups[0], endpoints[0], second_release);
+    set_age_limit(32'h0020);
 
     drain("age phase");
     check_counters(STALLS_NONE);
