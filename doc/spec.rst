@@ -1160,13 +1160,21 @@ When the seals gather in one or two rows, those engines cannot fill the output h
 early the pick serves them. The other rows hold at most nine one-beat batches in reserve,
 which covers a short backlog only. test=small_rate stays in the testbench as a listed miss.
 
-Shared engines (R33 shared-engine trial). We tried egress engines that take a sealed batch
-from any bank, in scratch copies of ``egress`` and ``egress_engine`` that were not
-committed. The drain data of all eight banks is registered once in egress and reaches
-every engine, and each buffer selects its bank's entries through an 8:1 multiplexer in
-place of the 2:1 of a row. The beats, the output stage and the idle counter are those of
-the committed RTL, and so is the pick, except that its first class is the engines holding
-a batch of a bank that offered. Three forms were built:
+With the crossbar's stage register and the bank's head view (section `Queue banks`_) the
+run gives the same rate of 0.9987, with 16,362 updates and 16,357 beats in the window and
+69 stall cycles, and the egress idle counter moves by 17. These figures come from the ECO
+revision's function sign-off run (``signoff run signoff/yalu_mbu-eco.toml`` with the
+groups lock, design, bench, coverage and mutants), whose coverage run of test=small_rate
+stops on this miss.
+
+Shared engines (R33 shared-engine trial, on the RTL before the crossbar's stage register).
+We tried egress engines that take a sealed batch from any bank, in scratch copies of
+``egress`` and ``egress_engine`` that were not committed. The drain data of all eight banks
+is registered once in egress and reaches every engine, and each buffer selects its bank's
+entries through an 8:1 multiplexer in place of the 2:1 of a row. The beats, the output
+stage and the idle counter are those of the committed RTL, and so is the pick, except that
+its first class is the engines holding a batch of a bank that offered. Three forms were
+built:
 
 - Owner. A bank whose batch is taken or still loading in an engine offers its next batch
   to that engine only, so a bank drains into one engine at a time and the oldest ready
