@@ -55,7 +55,11 @@ set core_margin 2.16
 set keepout_fraction 0.10
 set keepout_gap 2.16
 
-# The keep-out then gives up a routing channel along the east macro column, with no
+# From RTL freeze the keep-out is fixed too: 57.888 x 131.760 um from (311.904, 99.360),
+# as run R18 left it, whatever the width budget below.
+set frozen_keepout_origin {311.904 99.360}
+
+# The keep-out then gives up a routing channel along its west edge, with no
 # rows in it. Read and drain wires of the upper bank rows come down to egress there.
 # With the keep-out 2.3 um from the macros that slot overflowed at global route in
 # every run since R14, and 8.8 um cleared it (R17's tree database: 18 congested edges
@@ -81,23 +85,28 @@ set min_ingress_height 25.92
 # West to east, the plan's width budget: adjacency columns and the expander channel
 # between them, the lane transport band with the group table at its foot, bank
 # column 0, the lane column, bank column 1 and the egress zone. Channels grow or
-# shrink in proportion when the outline moves with the cell area. The bank channels
-# are wider than the plan's 30 um: a bank synthesized to about 1,300 um2 with scan,
-# which a 30 um channel of one 43.2 um row could hold only at over 100% density.
+# shrink in proportion when the outline moves with the cell area. A bank channel of
+# 47.2 um with the strip above the pair gives each bank a bay of about 2,800 um2 of
+# rows, 54% full with R24's bank of about 1,490 um2 placed (its crossbar slice and
+# buffers included). The transport band carries wires only and gave up 8 um, and the
+# lane column 5 um, so the egress zone under the keep-out grows to 88.3 um. At 64.5 um
+# it held R24's egress at 75%, and egress spilled into the banks.
 set expander_channel 35.0
-set transport_band 25.0
-set bank_channel 50.0
-set lane_column 35.0
-# The egress zone is wider than the plan's 55 um. Egress synthesized to about 3,200 um2
-# with scan (four times the plan's estimate), and the keep-out above it takes the zone's
-# width, so a wider zone also keeps the keep-out above the second bank row.
-set egress_zone 62.0
+set transport_band 16.0
+set bank_channel 46.0
+set lane_column 29.0
+set egress_zone 85.0
 
-# A 42 um queue macro takes a 43.2 um row, the next step of the macro grid, so the
-# 1.2 um gap between rows holds no standard-cell row.
-set bank_row_pitch 43.2
+# The four bank rows spread over the core height at this pitch, the bottom row flush
+# with the south edge and the top row 16.3 um under the north edge. The 14.2 um strip
+# above each pair belongs to that bank's bay.
+set bank_row_pitch 56.16
 set bank_rows 4
 set min_bank_channel 30.0
+
+# Rows that each bay must hold, in um2: 1,640 um2 of cells (R24's 1,490 and a tenth for
+# the stage register to come) at 60%
+set min_bay_rows 2730.0
 
 # Instance patterns, matched against full instance names, flat or hierarchical
 set adjacency_pattern {u_expander.*u_adjacency_([0-9]+)}

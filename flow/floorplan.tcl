@@ -108,6 +108,14 @@ while 1 {
   set core_height [expr {$core_height + $macro_step_y}]
 }
 
+if {$outline_frozen} {
+  lassign $frozen_keepout_origin keepout_left keepout_bottom
+  set keepout_width [expr {$die_width - $keepout_left}]
+  set keepout_height [expr {$die_height - $keepout_bottom}]
+  set keepout_core_area [expr {($keepout_width - $core_margin) * ($keepout_height - $core_margin)}]
+  set utilization [expr {$planned_area / ($core_width * $core_height - $keepout_core_area)}]
+}
+
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
@@ -134,8 +142,11 @@ puts [format "FLOORPLAN channels: expander %.3f, band %.3f, bank %.3f and %.3f, 
 if {$width(channel_0) < $min_bank_channel || $width(channel_1) < $min_bank_channel} {
   error "FLOORPLAN bank channel under $min_bank_channel um: outline too narrow"
 }
-if {$keepout_bottom < $core_bottom + $bank_rows * $bank_row_pitch / 2 - 1e-6} {
-  error "FLOORPLAN keep-out reaches below the second bank row: outline too narrow"
+if {$keepout_left < $column(egress) + $keepout_channel - 1e-6} {
+  error "FLOORPLAN keep-out less than $keepout_channel um east of bank column 1"
+}
+if {$core_bottom + ($bank_rows - 1) * $bank_row_pitch + 42.0 > $core_top - $macro_edge_clearance} {
+  error "FLOORPLAN top bank row less than $macro_edge_clearance um under the north edge"
 }
 
 initialize_floorplan \
@@ -173,7 +184,9 @@ foreach inst $macros {
     place_macro_at $inst [snap_down [expr {$column(bank_0) - $macro_width}] $macro_step_x] $core_bottom R0
     incr placed
   } elseif {$master eq "fakeram_256x64" && [regexp $queue_pattern $name -> bank half]} {
-    # Bank b at row b/2 of column b%2: queue 0 mirrored on the west, queue 1 on the east
+    # Bank b at row b/2 of column b%2: queue 0 mirrored on the west, queue 1 on the east.
+    # The rows spread over the core height, and each bank's bay takes its channel and
+    # the strip above the pair.
     set y [expr {$core_bottom + ($bank / 2) * $bank_row_pitch}]
     set x $column(bank_[expr {$bank % 2}])
     if {$half == 0} {
@@ -201,8 +214,8 @@ foreach layer [[$db getTech] getLayers] {
 }
 
 # ROWS
-# Rows beside the keep-out end at the east macro column, which leaves the routing
-# channel without rows. The rows are then cut around the macros, and rows too short to
+# Rows beside the keep-out end short of it, which leaves the routing channel along its
+# west edge without rows. The rows are then cut around the macros, and rows too short to
 # hold a tap at each end are dropped.
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -214,7 +227,7 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set origin_x [$box xMin]
   set origin_y [$box yMin]
-  set end_x [expr {round($column(egress) * $dbu)}]
+  set end_x [expr {round(($keepout_left - $keepout_channel) * $dbu)}]
   set sites [expr {($end_x - $origin_x) / [$site getWidth]}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]

@@ -73,10 +73,13 @@ if {$step eq "global"} {
   puts "PLACE $split_count buffers added on high-fanout nets"
 
   # ZONES
-  # Each bank's logic and its grant FIFO go into the channel between its two queue
-  # macros, the lane FIFOs into the lane column and egress east of bank column 1, as
-  # the floorplan draws them. The zones are found from the placed macros. The top row's
-  # channels reach the core's north edge, and the other units stay unconstrained.
+  # Each bank's logic and its crossbar slice go into the channel between its two queue
+  # macros, from its row up to the next row's macros or the north edge. The lane FIFOs
+  # and the rest of the crossbar go into the lane column, and egress under the keep-out.
+  # The zones are found from the placed macros and the keep-out, and the members by
+  # name. Every zone is one rectangle clear of macros and the keep-out: the placer sees
+  # neither inside a region, and it spreads a region of several rectangles over their
+  # bounding box (R32's first try put 5,755 egress cells in the keep-out).
   set core [$block getCoreArea]
   set queue_boxes {}
   foreach inst [$block getInsts] {
@@ -84,49 +87,114 @@ if {$step eq "global"} {
       dict set queue_boxes $bank $half [$inst getBBox]
     }
   }
+  set keepout_boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepout_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set keepout_bottom [tcl::mathfunc::min {*}[lmap box $keepout_boxes {lindex $box 1}]]
+
   set zones {}
-  set top_row [expr {[dict size $queue_boxes] - 2}]
   dict for {bank halves} $queue_boxes {
     set west [dict get $halves 0]
     set east [dict get $halves 1]
-    set y_max [expr {$bank >= $top_row ? [$core yMax] : [$west yMax]}]
+    set y_max [expr {[dict exists $queue_boxes [expr {$bank + 2}]] ?
+      [[dict get $queue_boxes [expr {$bank + 2}] 0] yMin] : [$core yMax]}]
     dict set zones bank_$bank [list [$west xMax] [$west yMin] [$east xMin] $y_max]
   }
   set column_0_east [[dict get $queue_boxes 0 1] xMax]
   set column_1_west [[dict get $queue_boxes 1 0] xMin]
   set column_1_east [[dict get $queue_boxes 1 1] xMax]
   dict set zones lanes [list $column_0_east [$core yMin] $column_1_west [$core yMax]]
-  set keepout_bottom [$core yMax]
-  foreach blockage [$block getBlockages] {
-    set keepout_bottom [expr {min($keepout_bottom, [[$blockage getBBox] yMin])}]
-  }
   dict set zones egress [list $column_1_east [$core yMin] [$core xMax] $keepout_bottom]
 
-  set members {}
+  set zone_of {}
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     if {[regexp {^(?:g_bank|u_crossbar\.g_bank)\\?\[([0-9]+)\\?\]\.} $name -> bank]} {
-      set zone bank_$bank
-    } elseif {[string match g_lane* $name]} {
-      set zone lanes
+      dict set zone_of $name bank_$bank
+    } elseif {[string match g_lane* $name] || [string match u_crossbar.* $name]} {
+      dict set zone_of $name lanes
     } elseif {[string match u_egress.* $name]} {
-      set zone egress
-    } else {
-      continue
+      dict set zone_of $name egress
+    } elseif {[regexp {^u_(ingress|group_lookup|expander|reg_port|core_access|core_reset|reg_reset)\.} $name]} {
+      dict set zone_of $name ""
     }
-    if {[[$inst getMaster] isBlock]} continue
-    dict lappend members $zone $inst
   }
-  dict for {zone box} $zones {
-    puts [format "PLACE zone %-8s %6d cells in (%.1f %.1f) (%.1f %.1f)" $zone [llength [dict get $members $zone]] \
-      {*}[lmap value $box {expr {$value / 1000.0}}]]
+
+  # Every other movable cell joins the zone of most of its sinks: a split buffer the
+  # zone of its run of registers (the leaves were made first, so the buffers above them
+  # find their sinks assigned), a scan tie that of its flop. Ingress, lookup, the
+  # expander and the register block stay free, west of bank column 0. In R32's first try
+  # the 28,429 scan ties were free while tied to fenced flops, and the placer's free
+  # cells never converged.
+  set members {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    set name [$inst getName]
+    if {![dict exists $zone_of $name]} {
+      set votes {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink_iterm [[$iterm getNet] getITerms] {
+          set sink [[$sink_iterm getInst] getName]
+          if {[$sink_iterm isInputSignal] && [dict exists $zone_of $sink]} {
+            dict incr votes [dict get $zone_of $sink]
+          }
+        }
+      }
+      set zone ""
+      if {[dict size $votes]} {
+        set zone [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      }
+      dict set zone_of $name $zone
+    }
+    if {[dict get $zone_of $name] ne ""} {
+      dict lappend members [dict get $zone_of $name] $inst
+    }
   }
 
   # GLOBAL PLACEMENT
-  # The placer's regions count every fixed cell of the core against each region
-  # (GPL-0301 at 1,877% for the lane column), so the zones seed the placement instead.
-  # After the initial placement each member moves to a random point of its zone, and
-  # the Nesterov placement starts from there. The seed is fixed, so runs repeat.
+  # Each zone is a fence region for the global placement alone, so that the repair
+  # buffers and the legalizer later work as on an open floorplan. The placer counts a
+  # placement blockage into every region unclipped (GPL-0301 at 2,047% in R18), so the
+  # keep-out's blockage is taken off while it runs and put back after. The keep-out has
+  # no rows, and the cells that fall into it are moved out below.
+  set groups {}
+  dict for {zone box} $zones {
+    set region [odb::dbRegion_create $block $zone]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $zone]
+    foreach inst [dict get $members $zone] {
+      $group addInst $inst
+    }
+    lappend groups $group $region
+    set rows 0.0
+    lassign $box x1 y1 x2 y2
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set dx [expr {min($x2, [$row_box xMax]) - max($x1, [$row_box xMin])}]
+      set dy [expr {min($y2, [$row_box yMax]) - max($y1, [$row_box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set rows [expr {$rows + $dx * double($dy)}]
+      }
+    }
+    set area 0.0
+    foreach inst [dict get $members $zone] {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    puts [format "PLACE zone %-8s %6d cells, %7.1f um2 in %7.1f um2 of rows (%.0f%%) in (%.1f %.1f) (%.1f %.1f)" \
+      $zone [llength [dict get $members $zone]] [expr {$area / 1e6}] [expr {$rows / 1e6}] [expr {100 * $area / $rows}] \
+      {*}[lmap value $box {expr {$value / 1000.0}}]]
+  }
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+
+  # Each member starts from a random point of its zone, from a fixed seed
   global_placement -skip_nesterov_place
   expr {srand($zone_seed)}
   dict for {zone box} $zones {
@@ -142,6 +210,14 @@ if {$step eq "global"} {
     global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
   } else {
     global_placement -skip_initial_place -routability_driven -density $place_density
+  }
+
+  foreach {group region} $groups {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  foreach box $keepout_boxes {
+    odb::dbBlockage_create $block {*}$box
   }
 
   # Buffers that the timing-driven repair adds late can stay where their Steiner
