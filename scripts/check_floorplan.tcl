@@ -303,7 +303,7 @@ if {$table eq ""} {
 }
 
 # Banks: mirrored pairs around a channel, bank b at row b/2 of column b%2, the rows
-# flush with the south edge and the channels of a column lined up
+# spread from the south edge at the bank row pitch and the channels of a column lined up
 set channels [dict create]
 for {set bank 0} {$bank < 8} {incr bank} {
   if {![dict exists $queue $bank 0] || ![dict exists $queue $bank 1]} {
@@ -333,6 +333,115 @@ foreach column {0 1} {
 if {[dict exists $channels 0] && [dict exists $channels 1] &&
     [lindex [dict get $channels 0] 0 1] >= [lindex [dict get $channels 1] 0 0]} {
   lappend macro_faults "bank column 0 is not west of column 1"
+}
+
+# BANK BAYS
+# A bank's bay runs from its west macro to its east macro and from its row up to the
+# next row's macros, or to the north edge for the top row. It must hold min_bay_rows of
+# rows, and once placed at least 90% of the bank's own cells: those named under
+# g_bank[b] and the crossbar's g_bank[b]. Repair and split buffers carry no unit name
+# and are not counted.
+set bay_faults {}
+set bays [dict create]
+set bay_rows [dict create]
+for {set bank 0} {$bank < 8} {incr bank} {
+  if {![dict exists $queue $bank 0] || ![dict exists $queue $bank 1]} continue
+  set west_box [[dict get $queue $bank 0] getBBox]
+  set east_box [[dict get $queue $bank 1] getBBox]
+  set y_max [expr {[dict exists $queue [expr {$bank + 2}] 0] ?
+    [[dict get $queue [expr {$bank + 2}] 0] getBBox] : ""}]
+  set y_max [expr {$y_max eq "" ? [$core yMax] : [$y_max yMin]}]
+  set bay [list [$west_box xMin] [$west_box yMin] [$east_box xMax] $y_max]
+  dict set bays $bank $bay
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {min([lindex $bay 2], [$box xMax]) - max([lindex $bay 0], [$box xMin])}]
+    set dy [expr {min([lindex $bay 3], [$box yMax]) - max([lindex $bay 1], [$box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set rows [expr {$rows + $dx * double($dy) / ($dbu * $dbu)}]
+    }
+  }
+  dict set bay_rows $bank $rows
+  if {$rows < $min_bay_rows} {
+    lappend bay_faults [format "bank %d: bay holds %.0f um2 of rows, under %.0f" $bank $rows $min_bay_rows]
+  }
+}
+
+set bank_cells [dict create]
+set bank_inside [dict create]
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(?:g_bank|u_crossbar\.g_bank)\[([0-9]+)\]\.} [plain_name $inst] -> bank]} continue
+  if {[[$inst getMaster] isBlock] || ![dict exists $bays $bank]} continue
+  dict incr bank_cells $bank
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    incr unplaced
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [dict get $bays $bank] x1 y1 x2 y2
+  if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+    dict incr bank_inside $bank
+  }
+}
+set shares {}
+if {$unplaced} {
+  lappend bay_faults "$unplaced bank cells are not placed, so no bay share was measured"
+} else {
+  for {set bank 0} {$bank < 8} {incr bank} {
+    if {![dict exists $bank_cells $bank]} {
+      lappend bay_faults "bank $bank: no cells found"
+      continue
+    }
+    set inside [expr {[dict exists $bank_inside $bank] ? [dict get $bank_inside $bank] : 0}]
+    set share [expr {100.0 * $inside / [dict get $bank_cells $bank]}]
+    lappend shares [format "%d %.1f%%" $bank $share]
+    if {$share < 90.0} {
+      lappend bay_faults [format "bank %d: %.1f%% of its %d cells in its bay, under 90%%" $bank $share [dict get $bank_cells $bank]]
+    }
+  }
+}
+# Half-perimeter wire length of the nets on each bank's two macros, a figure only
+if {!$unplaced} {
+  set lengths {}
+  for {set bank 0} {$bank < 8} {incr bank} {
+    if {![dict exists $queue $bank 0] || ![dict exists $queue $bank 1]} continue
+    set total 0
+    set count 0
+    foreach half {0 1} {
+      foreach iterm [[dict get $queue $bank $half] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+        set xs {}
+        set ys {}
+        foreach pin [$net getITerms] {
+          lassign [$pin getAvgXY] found x y
+          if {!$found} {
+            set box [[$pin getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          }
+          lappend xs $x
+          lappend ys $y
+        }
+        set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        incr count
+      }
+    }
+    lappend lengths [format "%d %.0f um (%d nets)" $bank [microns $total] $count]
+  }
+  puts "CHECK info  wire length on each bank's macros (half-perimeter, clock left out): [join $lengths {, }]"
+}
+
+if {[llength $bay_faults] == 0} {
+  pass [format "bank bays hold %.0f to %.0f um2 of rows; cells in their own bay: %s" \
+    [tcl::mathfunc::min {*}[dict values $bay_rows]] [tcl::mathfunc::max {*}[dict values $bay_rows]] [join $shares {, }]]
+} else {
+  foreach fault $bay_faults {
+    fail "bay $fault"
+  }
 }
 
 if {[llength $macro_faults] == 0} {
