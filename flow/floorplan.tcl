@@ -145,7 +145,8 @@ if {$width(channel_0) < $min_bank_channel || $width(channel_1) < $min_bank_chann
 if {$keepout_left < $column(egress) + $keepout_channel - 1e-6} {
   error "FLOORPLAN keep-out less than $keepout_channel um east of bank column 1"
 }
-if {$core_bottom + ($bank_rows - 1) * $bank_row_pitch + 42.0 > $core_top - $macro_edge_clearance} {
+set queue_height [expr {[[$db findMaster fakeram_256x64] getHeight] / double($dbu)}]
+if {$core_bottom + ($bank_rows - 1) * $bank_row_pitch + $queue_height > $core_top - $macro_edge_clearance} {
   error "FLOORPLAN top bank row less than $macro_edge_clearance um under the north edge"
 }
 
