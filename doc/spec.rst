@@ -861,53 +861,109 @@ zone's width and is 57.9 x 131.8 um (8.9% of the outline), and the core less kee
 75,667 um2 (47.26% for the freeze netlist). With the keep-out 2.3 um from the macros, that
 slot overflowed at global route in every run from R14 to R17. Routed again on R17's tree
 database, it gave 18 congested edges with the old keep-out, 60 with the keep-out against
-the macros and none with the channel (run R18).
+the macros and none with the channel (run R18). Since run R32 the keep-out is a setting at
+that place and size, and the width budget below no longer moves it.
 
 Width budget
 ~~~~~~~~~~~~
 
-Data flows west to east, and the columns follow it.
+Data flows west to east, and the columns follow it. The widths are those of the freeze
+outline since run R32.
 
 ===============  ==========================================================  ==========
 Column           Contents                                                    Width (um)
 ===============  ==========================================================  ==========
-west group       adjacency macros in two columns of two (2 x 16.72), the     75
-                 expander channel between them, ingress and lookup in the
-                 29 um strip below them
-transport band   lane word registers on their way east, group table          25
-                 (16.72) at its foot on the south edge, pins facing west
-bank column 0    banks 0, 2, 4 and 6, two macros (2 x 16.72) around a 30 um  63.4
-                 channel
-lane column      eight lane FIFOs, crossbar arbiters and multiplexers        30
-bank column 1    banks 1, 3, 5 and 7                                         63.4
-egress           four engines and the output stage, south of the keep-out    58.2
-total                                                                        315
+west group       adjacency macros in two columns of two (2 x 16.72), the     69.4
+                 36 um expander channel between them, ingress, lookup and
+                 the register block in the 58 um strip below them
+transport band   lane words on their way east, group table (16.72) at its    16.5
+                 foot on the south edge, pins facing west
+bank column 0    banks 0, 2, 4 and 6, each a pair of macros (2 x 16.72)      80.7
+                 around a 47.2 um bay
+lane column      eight lane FIFOs, crossbar arbiters and multiplexers        29.9
+bank column 1    banks 1, 3, 5 and 7                                         80.7
+egress           four engines and the output stage, under the keep-out       88.3
+total                                                                        365.5
 ===============  ==========================================================  ==========
 
-The first width budget gave 55 um to egress and left 4 um spare. Column 1's east macros end
-at 256.9 um, so a 60 um keep-out would overlap them by about 2 um. We give the spare to
-egress and make the keep-out 58 um wide and 105 um high. Egress then has 58 x 92 um below
-it.
+The transport band holds no zone and carries wires, so it keeps only the group table's
+width. The egress zone takes what the band and the lane column gave up. At 64.5 um it held
+R24's egress (about 4,700 um2 placed) at 75% of its rows, and egress spilled into banks 1
+and 3. At 88.3 um it has 8,370 um2 of rows, 59% full at global placement with the scan ties.
 
-Heights. The adjacency macros stack to 168 um against the north edge, leaving 29 um for
-ingress and lookup. The bank columns are four rows of 42 um, 168 um flush with the south
-edge, leaving a 29 um strip to the north.
+Heights. The adjacency macros stack to 168 um against the north edge and leave 58 um for
+ingress, lookup and the register block. The bank rows stand at a pitch of 56.16 um from
+the south edge, so the top row's macros end 16.3 um under the north edge. The 14.2 um gap
+above each pair belongs to that bank's bay, and the top row's bay reaches the north edge.
+No band is left over north of the bank columns.
+
+Bank bays
+~~~~~~~~~
+
+- Each bank is a mirrored pair, MY on the west and R0 on the east, with the pins facing the
+  bay between them. Bank ``b`` sits at row ``b / 2`` in column ``b % 2``.
+- A bank's bay runs from its west macro to its east macro, and from its row up to the next
+  row's macros (the north edge for the top row). It is the channel between the pair and the
+  strip above the pair.
+- Each macro brings 139 signal pins on M4 to the bay's edge, with 875 M4 tracks along its
+  42 um.
+- Each bank's crossbar slice sits on the bay's side nearest the lane column, so the grant and
+  pop loop crosses one macro.
+
+The bay is sized from R24's placement. A bank there has about 9,000 cells and 1,248 um2, its
+crossbar slice 245 cells and 89 um2, and its share of the split and repair buffers about
+150 um2, so about 1,490 um2 in all. With a tenth more for the per-bank stage register, a
+bank needs 1,640 um2, which at 60% is 2,730 um2 of rows. Rows keep 2.16 um from the macros.
+
+===========================================  ========================
+Part of the bay                              Rows (um2)
+===========================================  ========================
+channel, 47.2 x 56.16 um less the halos      2,450 (2,562 top row)
+strips over the two macros                   325 (469 top row)
+bay                                          2,775 (3,031 top row)
+===========================================  ========================
+
+The floorplan check holds every bay to at least 2,730 um2 of rows and, once placed, at
+least 90% of each bank's own cells inside its bay. A bank's own cells are those named under
+``g_bank[b]`` and ``u_crossbar.g_bank[b]``. Split and repair buffers carry no unit name and
+are not counted.
+
+Placement zones
+~~~~~~~~~~~~~~~
+
+Global placement puts each unit into its zone, each zone a fence region for that step
+only. Later repair buffers and the legalizer see an open floorplan. Members are found by
+instance name, so the zones hold for a changed netlist.
+
+===========  ==============================================  ======================================
+Zone         Members                                         Area
+===========  ==============================================  ======================================
+bank ``b``   ``g_bank[b].*``, ``u_crossbar.g_bank[b].*``     channel of the pair, from its row to
+                                                             the next row's macros or the north
+                                                             edge (47.2 x 56.16 um)
+lanes        ``g_lane[*].*``, the rest of ``u_crossbar``     lane column, full height (29.9 x
+                                                             226.8 um)
+egress       ``u_egress.*``                                  under the keep-out, east of bank
+                                                             column 1 (88.3 x 97.2 um)
+none         ingress, lookup, expander, register block,      west of bank column 0
+             core access, reset synchronizers
+===========  ==============================================  ======================================
+
+- A split buffer or a scan tie joins the zone of most of its sinks.
+- A zone is one rectangle clear of macros and the keep-out. The placer sees no fixed cell
+  inside a region, and it spreads a region of several rectangles over their bounding box.
+- The keep-out's placement blockage is lifted while the placer runs, because the placer
+  counts a blockage into every region unclipped (R18). The keep-out has no rows, so no cell
+  can stay there.
+- The strips over the macros are left to the repair buffers, and so are the rows between
+  bank column 1 and the keep-out.
 
 Channels
 ~~~~~~~~
 
-- Each bank is a mirrored pair, MY on the west and R0 on the east, with the pins facing a
-  channel of at least 30 um that holds the bank's logic. The four channels of a column join
-  into one north-south channel. Bank ``b`` sits at row ``b / 2`` in column ``b % 2``.
-- The channel width comes from the bank's logic. At the first estimate's 0.19 um2 a cell,
-  a bank's 3,250 cells take 613 um2, which at 48% needs 1,277 um2, or 30.4 um over a 42 um
-  row. Counted from its flops (about 1,400 scan flops a bank), the logic is nearer 790 um2,
-  63% of a 30 um channel. So 30 um is the floor, and the first placement shows whether the
-  channels must widen. Widening both columns by 5 um costs 10 um of outline width.
-- Each macro brings 139 signal pins on M4 to the channel edge, with 875 M4 tracks along its
-  42 um.
-- Each bank's arbiter and grant register sit in its channel on the side nearest the lane
-  column, so the grant and pop loop crosses one macro.
+- The keep-out stands 32.5 um east of bank column 1. The east 8.6 um along it is a routing
+  channel without rows, and the 21.7 um of rows beside the macros belong to no zone. The read
+  and drain wires of banks 5 and 7 come down to egress there.
 - Egress engine ``r`` sits south of the keep-out, and the north row's engine is placed first.
 - Macros sit flush with the core edge or at least 15 um from it, on the placement grid, in
   R0 and MY only.
@@ -917,28 +973,27 @@ Channels
   90% of their tracks.
 
 Over a macro only M5 to M7 are free, and M6 (64 nm pitch, 656 tracks over a 42 um row) is
-the only east-west layer there. Lane grants to column 1 and drain data from column 0 cross
-the macros on M6, spread over all four rows (R11). Drain data is 148 wires a bank (two
-entries with index and valid, and the batch handshake). The keep-out blocks every layer, so
-all eight banks' drain data must cross column 1's east macros in the 92 um below it, which
-has 1,437 M6 tracks. With about 1,184 drain wires that is about 82%, the tightest margin in
-the floorplan (an estimate). Global routing with the channel-usage script, which has not
-been run, will measure it.
+the only east-west layer there. Between the bank rows the 14.2 um gaps leave every layer
+open, so lane grants to column 1 and drain data from column 0 can cross a column there as
+well as over the macros. Drain data is 148 wires a bank (two entries with index and valid,
+and the batch handshake). Global routing with the channel-usage script measures the
+channels (run R32).
 
 .. code-block:: text
 
-    north                                                   x (um)
-    +------+-----+------+-----+-----------+------+-----------+--------+
-    |      |     |      |     |Q | b6 | Q |      |Q | b7 | Q |keep-out|
-    | ADJ1 | ex- | ADJ3 | tra-|--+----+---| lane |--+----+---|58 x 105|
-    |      | pan-|      | ns- |Q | b4 | Q | FIFOs|Q | b5 | Q |(eFuse) |
-    | ADJ0 | der | ADJ2 | port|--+----+---| and  |--+----+---+--------+
-    |      |     |      |     |Q | b2 | Q | arbi-|Q | b3 | Q | egress |
-    |------+-----+------|     |--+----+---| ters |--+----+---| engines|
-    | ingress, lookup   | GT  |Q | b0 | Q |      |Q | b1 | Q |        |
-    +-------------------+-----+-----------+------+-----------+--------+
-    0                  75    100        163.4  193.4       256.9    315
-    west: in_*          south: reg_*, clocks, resets, scan_*    east: out_*
+    north                                                                  x (um)
+    +------+-----+------+---+-------------+------+-------------+-------+--------+
+    |      |     |      |   |   bay 6     |      |   bay 7     |       |        |
+    | ADJ1 | ex- | ADJ3 | t |Q |  b6   | Q|      |Q |  b7   | Q|       |keep-out|
+    |      | pan-|      | r |   bay 4     | lane |   bay 5     | drain | 57.9 x |
+    |      | der |      | a |Q |  b4   | Q| FIFOs|Q |  b5   | Q|  way  | 131.8  |
+    | ADJ0 |     | ADJ2 | n |   bay 2     | and  |   bay 3     |       |(eFuse) |
+    |      |     |      | s |Q |  b2   | Q| arbi-|Q |  b3   | Q+-------+--------+
+    |------+-----+------| p |   bay 0     | ters |   bay 1     |                |
+    | ingress, lookup   |GT |Q |  b0   | Q|      |Q |  b1   | Q| egress engines |
+    +-------------------+---+-------------+------+-------------+----------------+
+    0                 71.6 88.1        168.8  198.7        279.4            367.6
+    west: in_*          south: reg_*, clocks, resets, scan_*        east: out_*
 
 Power
 -----
