@@ -73,9 +73,10 @@ if {$step eq "global"} {
   puts "PLACE $split_count buffers added on high-fanout nets"
 
   # ZONES
-  # Each bank's logic and its crossbar slice go into the channel between its two queue
-  # macros, from its row up to the next row's macros or the north edge. The lane FIFOs
-  # and the rest of the crossbar go into the lane column, and egress under the keep-out.
+  # Each bank's logic and its grant FIFO go into the channel between its two queue
+  # macros, from its row up to the next row's macros or the north edge. The lane FIFOs,
+  # the arbiters and the stage registers go into the lane column, and egress under the
+  # keep-out.
   # The zones are found from the placed macros and the keep-out, and the members by
   # name. Every zone is one rectangle clear of macros and the keep-out: the placer sees
   # neither inside a region, and it spreads a region of several rectangles over their
@@ -112,9 +113,11 @@ if {$step eq "global"} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    if {[regexp {^(?:g_bank|u_crossbar\.g_bank)\\?\[([0-9]+)\\?\]\.} $name -> bank]} {
+    if {[regexp {^u_crossbar\.g_bank\\?\[[0-9]+\\?\]\.(stage|credits|u_arbiter|u_stage_gate)} $name]} {
+      dict set zone_of $name lanes
+    } elseif {[regexp {^(?:g_bank|u_crossbar\.g_bank)\\?\[([0-9]+)\\?\]\.} $name -> bank]} {
       dict set zone_of $name bank_$bank
-    } elseif {[string match g_lane* $name] || [string match u_crossbar.* $name]} {
+    } elseif {[string match g_lane* $name]} {
       dict set zone_of $name lanes
     } elseif {[string match u_egress.* $name]} {
       dict set zone_of $name egress
@@ -123,7 +126,8 @@ if {$step eq "global"} {
     }
   }
 
-  # Every other movable cell joins the zone of most of its sinks: a split buffer the
+  # Every other movable cell joins the zone of most of its sinks: the crossbar's logic
+  # that of the stage or grant FIFO registers that it feeds, a split buffer the
   # zone of its run of registers (the leaves were made first, so the buffers above them
   # find their sinks assigned), a scan tie that of its flop. Ingress, lookup, the
   # expander and the register block stay free, west of bank column 0. In R32's first try
