@@ -530,3 +530,59 @@ signoff`` in R24, D16 from reading R24's routed clock network.
        (``runs/r27_cts_cluster_extent.rst``)
      - open: the feeds need a hierarchy that grows with the gates, or the clusters a
        tighter shape at the present count
+
+Closure architecture findings
+-----------------------------
+
+Release 1.1 (run R24) ended 146.1 ps short of setup at SS on the base, and eleven runs of
+settings (R18 to R28) did not converge. Reading R24's, R26's and D16's records together gave
+the structural causes below, each judged at placement, the tree stage or global route
+before another full build (D17 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 24 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D17
+     - The placement and tree stages timed wires about 180 ps more kindly than global
+       route: R24 read -72.1 ps after repair at the tree stage and -251.3 ps before repair
+       at global route. On the 200 worst paths, vias and pin access took 74 ps of the 99
+       ps mean, detours 23 ps and netlist changes 2 ps, while layer resistance was not a
+       cause. The clock was estimated on M5, but the router put 55% of its length on M2
+       and M3.
+     - high
+     - The placement estimate is fitted to R24's global route: 0.040 kohm/um and 0.205
+       fF/um for signal nets, and the router's layer mix for the clock (commit 069a746).
+       R24's tree database re-timed then reads -150.5 ps (global route -159.4 ps), and the
+       mean offset of the failing endpoints falls from -66.1 to -6.9 ps.
+     - R29 (``runs/r29_parasitic_correlation.rst``), re-timing only
+     - fixed in the estimate; the spread per endpoint (about 40 ps) stays, and no stage has
+       run with the new values yet
+   * - D18
+     - The scan chains were ordered by position at placement, so consecutive flops often
+       hung on different clock leaves. On R24's placement 19,282 of about 28,400 shifts
+       crossed leaves, the tree stage added 1,376 hold buffers, and R26's global route
+       2,486 more.
+     - medium
+     - The tree stage orders each chain by clock leaf once the tree is built, keeping
+       every chain's flops and ports (commit 2992a03).
+     - R35 (``runs/r35_scan_leaf_order.rst``), ``make check-scan`` on its tree database
+     - fixed at the tree stage: 6,634 shifts cross leaves, 368 hold buffers; at global
+       route 568 hold buffers against R26's 2,486, but the chains' wire doubles (45.5 mm
+       more), and R35's global route on R24's floorplan ended with an overflow of 7 on M6
+   * - D19
+     - Engines shared over all banks were the candidate fix for test=small_rate (0.9987
+       against 1.0). They reach 1.0 on none of seeds 1 to 8, cost 9,163 to 12,660 more
+       egress cells and four times the drain wires into the engines.
+     - medium
+     - None: the egress stays one engine per bank row. The bound is the bank's drain,
+       which passes at most one four-entry batch every four cycles.
+     - R33 (specification, ECO revision section)
+     - open: the ECO revision holds open on test=small_rate, and with it on sign-off's
+       bench, coverage and mutants

@@ -284,3 +284,12 @@ routing.
      - not run
      - not run
      - 41,451 with macros, R24's
+   * - R35 scan chains ordered by clock leaf (``runs/r35_scan_leaf_order.rst``)
+     - 2992a03, on R24's placed database; in the flow since 2992a03
+     - tree stage and global route
+     - -86.7 with global-route parasitics after repair (R26 -92.9)
+     - -18.08 (R26 -39.93)
+     - FF -13.5 (9 endpoints) after 568 hold buffers (R26 -2.3, 2,486 buffers)
+     - 7 on M6, 9 markers (R26 0)
+     - not run
+     - 41,130 with macros
