@@ -479,14 +479,14 @@ puts "CTS [llength $twinned] tree buffers twinned: $twinned"
 # GATE AND SRAM BALANCE
 # The builder balances each gate's subtree and each SRAM's branch against the free
 # registers from its own delay estimate. On R24's placement the gates' register medians
-# came out from 80 ps early to 44 ps late at SS, and the SRAM pins from 52 ps early to
-# 72 ps late, at the end of a private chain of six delay buffers (R30). Gate-aware, a gate
-# (by its registers' median) or an SRAM clock pin more than half a buffer stage from the
-# free registers' median is moved by one stage for each gate_balance_step: tree buffers
-# go in front of an early pin, and a late pin skips a buffer that drives it alone. A late
-# gate on a shared net (the builder's delay buffers drove up to 34 gates) gets a buffer
-# of its own, fed from further up. Moving such gates onto the net above was tried and
-# left them late (R30).
+# came out from 80 ps early to 44 ps late at SS, and the SRAM pins from 51 ps early to
+# 49 ps late, the latest at the end of a private chain of six delay buffers (R30).
+# Gate-aware, a gate (by its registers' median) or an SRAM clock pin more than half a
+# buffer stage from the free registers' median is moved by one stage for each
+# gate_balance_step: tree buffers go in front of an early pin, and a late pin skips a
+# buffer that drives it alone. A late gate on a shared net (the builder's delay buffers
+# drove up to 34 gates) gets a buffer of its own, fed from further up. Moving such gates
+# onto the net above was tried and left them late (R30).
 proc balance_arrivals {} {
   global clock_ports
   set block [ord::get_db_block]

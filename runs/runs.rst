@@ -284,6 +284,17 @@ routing.
      - not run
      - not run
      - 41,451 with macros, R24's
+   * - R30 tree builder's own gate-aware tree (``runs/r30_cts_gate_aware.rst``)
+     - 312c89f with ``CTS_STYLE=gate_aware``, on R24's placed database
+     - tree stage; global route stopped in its hold repair, no database written
+     - tree stage -62.5 with placement parasitics (R24 -72.1); global route -83.5 in the
+       setup repair's report, before hold repair (R26 -78.4)
+     - tree stage -12.49 (R24 -10.67); global route -20.87 in the repair's report
+     - tree stage FF -52.4 (2,342 endpoints) after 10,228 hold buffers; global route 8,764
+       endpoints, worst -115.3, not repaired
+     - 14 at global route
+     - not run
+     - 40,948 with macros
    * - R35 scan chains ordered by clock leaf (``runs/r35_scan_leaf_order.rst``)
      - 2992a03, on R24's placed database; in the flow since 2992a03
      - tree stage and global route
