@@ -242,6 +242,10 @@ What failed or was not checked
 - The balance step is judged at SS with placement parasitics alone. Its late gates on
   shared nets were moved by whole stages and not checked one by one.
 - The registered enables were not written or simulated.
+- The default style, ``clones``, was run with the same code through its tree, joins and
+  slow-net pass on R24's placement (a scratch copy that stops before repair): its clock
+  arrival lines equal R24's tree stage (free registers 353.8 to 407.5 ps, gated 343.7 to
+  405.8 ps, SRAM pins 346.4 to 396.2 ps). Its repairs and later stages were not rerun.
 
 .. image:: img/r30_cts.png
    :alt: R30's tree-stage database: cells coloured by unit, the 194 clock gates and 125 balance buffers ringed (R24's placement)
