@@ -8,20 +8,6 @@
 set cts_buffers {BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 
-# Tree style. With "clones" the SRAM clock pins and the gates are taken off the clock
-# nets, each gate is cloned over clusters of its registers, and gates and SRAMs are
-# joined to the builder's register tree afterwards. With "gate_aware" (R30) every sink
-# stays on the clock nets, the builder makes its own tree below each gate and balances
-# the latencies with delay buffers, and the tree stage corrects what is left over by
-# whole buffer stages. CTS_STYLE in the environment selects the style for a trial run.
-set cts_style [expr {[info exists ::env(CTS_STYLE)] ? $::env(CTS_STYLE) : "clones"}]
-
-# Gate-aware tree: a gate's subtree or an SRAM clock pin is moved by one tree buffer
-# stage (BUFx12, about 28 ps at SS with placement parasitics) for each step of offset
-# from the free registers' median, in this many passes
-set gate_balance_step 28
-set gate_balance_passes 2
-
 # Clock gate clones. A gate of 236 registers got two levels of buffers below it and was
 # clocked 130 ps ahead of them, which its enable path lost. Each clone of ICGx5 drives
 # at most this many registers, within about 15 um, without buffers: 12 clock pins of

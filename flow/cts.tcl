@@ -5,32 +5,22 @@ set stage_corners {SS FF}
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 set block [ord::get_db_block]
 
-# TREE STYLE
-# Gate-aware: the builder sees every sink, SRAM clock pins and clock gates included, and
-# builds its own tree below each gate. Clones: see the sections below.
-if {$cts_style ni {clones gate_aware}} {
-  error "CTS unknown tree style $cts_style, clones or gate_aware expected"
-}
-puts "CTS tree style $cts_style"
-
 # MACRO CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead
-# of the registers around them, which costs hold buffers on every SRAM input. With clones
-# their clock pins are cut off here, before the timer sees the netlist, and joined to the
-# register tree after it is built.
+# of the registers around them, which costs hold buffers on every SRAM input. Their clock
+# pins are cut off here, before the timer sees the netlist, and joined to the register
+# tree after it is built.
 set macro_clock_pins {}
-if {$cts_style eq "clones"} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL"} continue
-      lappend macro_clock_pins [list $iterm [$net getName]]
-      $iterm disconnect
-    }
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL"} continue
+    lappend macro_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
   }
-  puts "CTS [llength $macro_clock_pins] macro clock pins taken off the tree"
 }
+puts "CTS [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 read_sdc $func_sdc
 constrain_eco_margin
@@ -44,316 +34,291 @@ constrain_eco_margin
 # gate whose registers lie along a row is cut across the row. A cluster whose bounding
 # box is wider plus taller than gate_cluster_extent is split further: in R14 clusters
 # strung along a lane FIFO entry gave 124 ps of clock slew at TT (review finding C3).
+proc split_points {points groups} {
+  set count [llength $points]
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set width [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
+  set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
+  set columns [expr {max(1, min($groups, int(round(sqrt($groups * double($width) / $height)))))}]
+  set per_group [expr {($count + $groups - 1) / $groups}]
+  set points [lsort -integer -index 0 $points]
+  set per_column [expr {($count + $columns - 1) / $columns}]
+  set clusters {}
+  for {set start 0} {$start < $count} {incr start $per_column} {
+    set column [lsort -integer -index 1 [lrange $points $start [expr {$start + $per_column - 1}]]]
+    set column_groups [expr {([llength $column] + $per_group - 1) / $per_group}]
+    set per_run [expr {([llength $column] + $column_groups - 1) / $column_groups}]
+    for {set first 0} {$first < [llength $column]} {incr first $per_run} {
+      lappend clusters [lrange $column $first [expr {$first + $per_run - 1}]]
+    }
+  }
+  return $clusters
+}
+
+proc cluster_extent {cluster} {
+  set xs [lsort -integer [lmap point $cluster {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $cluster {lindex $point 1}]]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc point_clusters {points size max_extent} {
+  set count [llength $points]
+  if {$count == 0} {
+    return {}
+  }
+  for {set groups [expr {($count + $size - 1) / $size}]} {$groups <= $count} {incr groups} {
+    set clusters [split_points $points $groups]
+    set widest [tcl::mathfunc::max 0 {*}[lmap cluster $clusters {cluster_extent $cluster}]]
+    if {$widest <= $max_extent} break
+  }
+  return $clusters
+}
+
+proc sink_clusters {sinks size max_extent} {
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] -> x y
+    lappend points [list $x $y $iterm]
+  }
+  return [point_clusters $points $size $max_extent]
+}
+
+# The first cluster keeps the gate itself. Each clone shares the gate's clock, enable and
+# test enable, and is placed at its cluster's centre for the legalizer to settle.
 set clone_master [[ord::get_db] findMaster $gate_clone_master]
-set gate_clock_pins {}
-if {$cts_style eq "clones"} {
-  proc split_points {points groups} {
-    set count [llength $points]
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-    set width [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
-    set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
-    set columns [expr {max(1, min($groups, int(round(sqrt($groups * double($width) / $height)))))}]
-    set per_group [expr {($count + $groups - 1) / $groups}]
-    set points [lsort -integer -index 0 $points]
-    set per_column [expr {($count + $columns - 1) / $columns}]
-    set clusters {}
-    for {set start 0} {$start < $count} {incr start $per_column} {
-      set column [lsort -integer -index 1 [lrange $points $start [expr {$start + $per_column - 1}]]]
-      set column_groups [expr {([llength $column] + $per_group - 1) / $per_group}]
-      set per_run [expr {([llength $column] + $column_groups - 1) / $column_groups}]
-      for {set first 0} {$first < [llength $column]} {incr first $per_run} {
-        lappend clusters [lrange $column $first [expr {$first + $per_run - 1}]]
+set max_extent [expr {round($gate_cluster_extent * [$block getDbUnitsPerMicron])}]
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  set index 0
+  foreach cluster [sink_clusters $sinks $gate_cluster_size $max_extent] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $cluster {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    if {$index == 0} {
+      set gate $inst
+      set net $gated_net
+      $gate swapMaster $clone_master
+    } else {
+      set gate [odb::dbInst_create $block $clone_master [$inst getName]_$index]
+      set net [odb::dbNet_create $block [$gated_net getName]_$index]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
-    }
-    return $clusters
-  }
-
-  proc cluster_extent {cluster} {
-    set xs [lsort -integer [lmap point $cluster {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $cluster {lindex $point 1}]]
-    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-  }
-
-  proc point_clusters {points size max_extent} {
-    set count [llength $points]
-    if {$count == 0} {
-      return {}
-    }
-    for {set groups [expr {($count + $size - 1) / $size}]} {$groups <= $count} {incr groups} {
-      set clusters [split_points $points $groups]
-      set widest [tcl::mathfunc::max 0 {*}[lmap cluster $clusters {cluster_extent $cluster}]]
-      if {$widest <= $max_extent} break
-    }
-    return $clusters
-  }
-
-  proc sink_clusters {sinks size max_extent} {
-    set points {}
-    foreach iterm $sinks {
-      lassign [$iterm getAvgXY] -> x y
-      lappend points [list $x $y $iterm]
-    }
-    return [point_clusters $points $size $max_extent]
-  }
-
-  # The first cluster keeps the gate itself. Each clone shares the gate's clock, enable and
-  # test enable, and is placed at its cluster's centre for the legalizer to settle.
-  set max_extent [expr {round($gate_cluster_extent * [$block getDbUnitsPerMicron])}]
-  set gate_nets {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated_net [[$inst findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gated_net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        lappend sinks $iterm
-      }
-    }
-    set index 0
-    foreach cluster [sink_clusters $sinks $gate_cluster_size $max_extent] {
-      set sum_x 0
-      set sum_y 0
+      [$gate findITerm GCLK] connect $net
       foreach point $cluster {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
       }
-      if {$index == 0} {
-        set gate $inst
-        set net $gated_net
-        $gate swapMaster $clone_master
-      } else {
-        set gate [odb::dbInst_create $block $clone_master [$inst getName]_$index]
-        set net [odb::dbNet_create $block [$gated_net getName]_$index]
-        foreach pin {CLK ENA SE} {
-          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-        }
-        [$gate findITerm GCLK] connect $net
-        foreach point $cluster {
-          set iterm [lindex $point 2]
-          $iterm disconnect
-          $iterm connect $net
-        }
-      }
-      $gate setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
-      $gate setPlacementStatus PLACED
-      lappend gate_nets [$net getName]
-      incr index
     }
+    $gate setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $gate setPlacementStatus PLACED
+    lappend gate_nets [$net getName]
+    incr index
   }
-  global_connect
-  puts "CTS [llength $gate_nets] clock gates after cloning"
-
-  # GATE CLOCK PINS
-  # Left on the clock nets, the gates become sinks of the builder's macro tree, which
-  # clocked them about 100 ps ahead of the free registers (R12). Their clock pins are cut
-  # off like the macros' and each gate joins the register tree after it is built.
-  set gate_clock_pins {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set iterm [$inst findITerm CLK]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
-    lappend gate_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
-  }
-  puts "CTS [llength $gate_clock_pins] clock gate pins taken off the tree"
 }
+global_connect
+puts "CTS [llength $gate_nets] clock gates after cloning"
 
-# GATES OF THE GATE-AWARE TREE
-# The RTL gates are ICGx1 LVT. Each drives a subtree here, so it takes the clone's
-# stronger SLVT master, which cuts the gate's own delay and with it the gate's lead over
-# its registers.
-if {$cts_style eq "gate_aware"} {
-  set gates 0
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      $inst swapMaster $clone_master
-      incr gates
-    }
-  }
-  puts "CTS $gates clock gates on $gate_clone_master, left on the clock nets"
+# GATE CLOCK PINS
+# Left on the clock nets, the gates become sinks of the builder's macro tree, which
+# clocked them about 100 ps ahead of the free registers (R12). Their clock pins are cut
+# off like the macros' and each gate joins the register tree after it is built.
+set gate_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+  lappend gate_clock_pins [list $iterm [$net getName]]
+  $iterm disconnect
 }
+puts "CTS [llength $gate_clock_pins] clock gate pins taken off the tree"
 
 # TREE
-# With clones the builder sees the free registers alone. Gate-aware, it puts the gates
-# and SRAMs on a macro tree of their own and inserts delay buffers to balance it and the
-# trees below the gates against the register tree (CTS-0033). This OpenROAD accepts
-# -balance_levels but calls it obsolete (CTS-0132). Dummy loads are left out: with two
-# corners loaded the builder takes them from the fast corner's libraries, whose cells
-# have no master in the database, and stops (CTS-0118).
-set tree_options [expr {$cts_style eq "gate_aware" ? {-balance_levels} : {}}]
+# The builder sees the free registers alone. Dummy loads are left out: with two corners
+# loaded the builder takes them from the fast corner's libraries, whose cells have no
+# master in the database, and stops (CTS-0118).
 repair_clock_inverters
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$tree_options
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # LEAVES
-# With clones, the gates and SRAM clock pins are joined to the built tree. A leaf is a
-# net of the tree that drives registers, found from the clock's root net through tree
-# buffers alone. Each leaf keeps its buffer and the net that feeds it.
-if {$cts_style eq "clones"} {
-  proc clock_leaves {net_name} {
-    global cts_buffer_pattern
-    set block [ord::get_db_block]
-    set leaves {}
-    set nets [list [$block findNet $net_name]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      set registers 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set master [[$iterm getInst] getMaster]
-        if {[string match $cts_buffer_pattern [$master getName]]} {
-          lappend nets [[[$iterm getInst] findITerm Y] getNet]
-        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-          incr registers
-        }
-      }
-      set driver [$net getFirstOutput]
-      if {$registers && $driver ne "NULL"} {
-        set feed [[[$driver getInst] findITerm A] getNet]
-        lappend leaves [list $driver $net $feed]
+# A leaf is a net of the built tree that drives registers, found from the clock's root
+# net through tree buffers alone. Each leaf keeps its buffer and the net that feeds it.
+proc clock_leaves {net_name} {
+  global cts_buffer_pattern
+  set block [ord::get_db_block]
+  set leaves {}
+  set nets [list [$block findNet $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match $cts_buffer_pattern [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
       }
     }
-    return $leaves
-  }
-
-  # The leaves of a clock sorted by distance from a point, in um
-  proc nearest_leaves {leaves x y} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set ranked {}
-    foreach leaf $leaves {
-      lassign [[lindex $leaf 0] getAvgXY] -> leaf_x leaf_y
-      lappend ranked [list [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}] {*}$leaf]
-    }
-    return [lsort -real -index 0 $ranked]
-  }
-
-  # CLOCK GATES ON THE TREE
-  # Gates are driven from new buffers beside the tree's own: each buffer belongs to the net
-  # above the feed of the gates' nearest leaf and stands at the depth of that feed's
-  # driver (it is fed through a gate feed, below). A gate then comes where a leaf buffer comes, and its registers see the gate's
-  # delay where free registers see the leaf buffer's. The gates of one feed are shared among
-  # buffers of at most gates_per_buffer gates each, in clusters like the registers' with
-  # the same extent. Sorted by x alone, one buffer's gates in R19 spanned 51 um in y, and
-  # its net gave 174.7 ps of slew at TT and clocked a lane FIFO entry 100 ps after the
-  # register median.
-  set gate_groups [dict create]
-  foreach pin $gate_clock_pins {
-    lassign $pin iterm old_net
-    if {![info exists leaves($old_net)]} {
-      set leaves($old_net) [clock_leaves $old_net]
-    }
-    lassign [$iterm getAvgXY] -> x y
-    set nearest [lindex [nearest_leaves $leaves($old_net) $x $y] 0]
-    if {$nearest eq ""} {
-      error "CTS no register on $old_net for [[$iterm getInst] getName]"
-    }
-    set feed [lindex $nearest 3]
-    dict lappend gate_groups [$feed getName] [list $x $y $iterm]
-  }
-  set gate_buffer_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
-  set gate_buffers 0
-  set gate_buffers_at [dict create]
-  dict for {feed_name gates} $gate_groups {
-    set feed [$block findNet $feed_name]
-    set feed_driver [$feed getFirstOutput]
-    set source [expr {$feed_driver eq "NULL" ? $feed : [[[$feed_driver getInst] findITerm A] getNet]}]
-    foreach chunk [point_clusters $gates $gates_per_buffer $max_extent] {
-      set sum_x 0
-      set sum_y 0
-      foreach gate $chunk {
-        incr sum_x [lindex $gate 0]
-        incr sum_y [lindex $gate 1]
-      }
-      set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_$gate_buffers]
-      set net [odb::dbNet_create $block clknet_gate_$gate_buffers]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      foreach gate $chunk {
-        [lindex $gate 2] connect $net
-      }
-      $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
-      $buffer setPlacementStatus PLACED
-      dict lappend gate_buffers_at [$source getName] [list {*}[$buffer getLocation] $buffer]
-      incr gate_buffers
+    set driver [$net getFirstOutput]
+    if {$registers && $driver ne "NULL"} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+      lappend leaves [list $driver $net $feed]
     }
   }
-
-  # GATE FEEDS
-  # In R14 the 288 gate buffers hung on only 30 of the builder's nets, up to 19 on one and
-  # about 40 um from its driver, a BUFx12 that the builder had sized for two buffers beside
-  # it: 167 ps of slew at their inputs and the gated registers clocked up to 120 ps after
-  # the free ones (review finding C1). Each group of at most gate_buffers_per_feed gate
-  # buffers now gets a feed buffer of its own, hung on the net above that driver and placed
-  # beside the driver, so the driver's net keeps the builder's load and the gates stay at
-  # the depth of the leaf buffers: feed, gate buffer, gate against the builder's driver,
-  # feed driver and leaf buffer. Where the driver is the clock port, the buffers stay on it.
-  set gate_feeds 0
-  dict for {source_name buffers} $gate_buffers_at {
-    set source [$block findNet $source_name]
-    set driver [$source getFirstOutput]
-    set parent "NULL"
-    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
-      set parent [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$parent eq "NULL"} {
-      foreach item $buffers {
-        [[lindex $item 2] findITerm A] connect $source
-      }
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    foreach chunk [point_clusters $buffers $gate_buffers_per_feed $max_extent] {
-      set feed [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_feed_$gate_feeds]
-      set feed_net [odb::dbNet_create $block clknet_gate_feed_$gate_feeds]
-      $feed_net setSigType CLOCK
-      [$feed findITerm A] connect $parent
-      [$feed findITerm Y] connect $feed_net
-      foreach item $chunk {
-        [[lindex $item 2] findITerm A] connect $feed_net
-      }
-      $feed setLocation $driver_x $driver_y
-      $feed setPlacementStatus PLACED
-      incr gate_feeds
-    }
-  }
-  global_connect
-  puts "CTS [llength $gate_clock_pins] clock gates on $gate_buffers gate buffers below [dict size $gate_groups] feed nets, \
-    $gate_feeds gate feeds on [dict size $gate_buffers_at] nets above them"
-
-  # MACRO CLOCK PINS ON THE TREE
-  # Each SRAM clock pin gets a buffer of its own at the pin, hung like the gate buffers on
-  # the net above the feed of its nearest leaf. The SRAM is then clocked about a leaf
-  # buffer's delay ahead of the registers around it, which eases the hold of its inputs
-  # (about 50 ps each) and gives its read data the time.
-  set dbu [$block getDbUnitsPerMicron]
-  set macro_buffers 0
-  foreach pin $macro_clock_pins {
-    lassign $pin iterm old_net
-    if {![info exists leaves($old_net)]} {
-      set leaves($old_net) [clock_leaves $old_net]
-    }
-    lassign [$iterm getAvgXY] -> x y
-    set best [lindex [nearest_leaves $leaves($old_net) $x $y] 0]
-    if {$best eq ""} {
-      error "CTS no register on $old_net for [[$iterm getInst] getName]"
-    }
-    lassign $best distance driver leaf_net feed
-    set feed_driver [$feed getFirstOutput]
-    set source [expr {$feed_driver eq "NULL" ? $feed : [[[$feed_driver getInst] findITerm A] getNet]}]
-    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    connect_pin [$source getName] $pin_name
-    insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $pin_name] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clkbuf_macro_$macro_buffers -net_name clknet_macro_$macro_buffers
-    puts [format "CTS %s on a buffer of its own fed from %s, %.1f um from the nearest leaf buffer" \
-      $pin_name [$source getName] $distance]
-    incr macro_buffers
-  }
-  detailed_placement
+  return $leaves
 }
+
+# The leaves of a clock sorted by distance from a point, in um
+proc nearest_leaves {leaves x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ranked {}
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getAvgXY] -> leaf_x leaf_y
+    lappend ranked [list [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}] {*}$leaf]
+  }
+  return [lsort -real -index 0 $ranked]
+}
+
+# CLOCK GATES ON THE TREE
+# Gates are driven from new buffers beside the tree's own: each buffer belongs to the net
+# above the feed of the gates' nearest leaf and stands at the depth of that feed's
+# driver (it is fed through a gate feed, below). A gate then comes where a leaf buffer comes, and its registers see the gate's
+# delay where free registers see the leaf buffer's. The gates of one feed are shared among
+# buffers of at most gates_per_buffer gates each, in clusters like the registers' with
+# the same extent. Sorted by x alone, one buffer's gates in R19 spanned 51 um in y, and
+# its net gave 174.7 ps of slew at TT and clocked a lane FIFO entry 100 ps after the
+# register median.
+set gate_groups [dict create]
+foreach pin $gate_clock_pins {
+  lassign $pin iterm old_net
+  if {![info exists leaves($old_net)]} {
+    set leaves($old_net) [clock_leaves $old_net]
+  }
+  lassign [$iterm getAvgXY] -> x y
+  set nearest [lindex [nearest_leaves $leaves($old_net) $x $y] 0]
+  if {$nearest eq ""} {
+    error "CTS no register on $old_net for [[$iterm getInst] getName]"
+  }
+  set feed [lindex $nearest 3]
+  dict lappend gate_groups [$feed getName] [list $x $y $iterm]
+}
+set gate_buffer_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set gate_buffers 0
+set gate_buffers_at [dict create]
+dict for {feed_name gates} $gate_groups {
+  set feed [$block findNet $feed_name]
+  set feed_driver [$feed getFirstOutput]
+  set source [expr {$feed_driver eq "NULL" ? $feed : [[[$feed_driver getInst] findITerm A] getNet]}]
+  foreach chunk [point_clusters $gates $gates_per_buffer $max_extent] {
+    set sum_x 0
+    set sum_y 0
+    foreach gate $chunk {
+      incr sum_x [lindex $gate 0]
+      incr sum_y [lindex $gate 1]
+    }
+    set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_$gate_buffers]
+    set net [odb::dbNet_create $block clknet_gate_$gate_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach gate $chunk {
+      [lindex $gate 2] connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+    $buffer setPlacementStatus PLACED
+    dict lappend gate_buffers_at [$source getName] [list {*}[$buffer getLocation] $buffer]
+    incr gate_buffers
+  }
+}
+
+# GATE FEEDS
+# In R14 the 288 gate buffers hung on only 30 of the builder's nets, up to 19 on one and
+# about 40 um from its driver, a BUFx12 that the builder had sized for two buffers beside
+# it: 167 ps of slew at their inputs and the gated registers clocked up to 120 ps after
+# the free ones (review finding C1). Each group of at most gate_buffers_per_feed gate
+# buffers now gets a feed buffer of its own, hung on the net above that driver and placed
+# beside the driver, so the driver's net keeps the builder's load and the gates stay at
+# the depth of the leaf buffers: feed, gate buffer, gate against the builder's driver,
+# feed driver and leaf buffer. Where the driver is the clock port, the buffers stay on it.
+set gate_feeds 0
+dict for {source_name buffers} $gate_buffers_at {
+  set source [$block findNet $source_name]
+  set driver [$source getFirstOutput]
+  set parent "NULL"
+  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$parent eq "NULL"} {
+    foreach item $buffers {
+      [[lindex $item 2] findITerm A] connect $source
+    }
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach chunk [point_clusters $buffers $gate_buffers_per_feed $max_extent] {
+    set feed [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_feed_$gate_feeds]
+    set feed_net [odb::dbNet_create $block clknet_gate_feed_$gate_feeds]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $parent
+    [$feed findITerm Y] connect $feed_net
+    foreach item $chunk {
+      [[lindex $item 2] findITerm A] connect $feed_net
+    }
+    $feed setLocation $driver_x $driver_y
+    $feed setPlacementStatus PLACED
+    incr gate_feeds
+  }
+}
+global_connect
+puts "CTS [llength $gate_clock_pins] clock gates on $gate_buffers gate buffers below [dict size $gate_groups] feed nets, \
+  $gate_feeds gate feeds on [dict size $gate_buffers_at] nets above them"
+
+# MACRO CLOCK PINS ON THE TREE
+# Each SRAM clock pin gets a buffer of its own at the pin, hung like the gate buffers on
+# the net above the feed of its nearest leaf. The SRAM is then clocked about a leaf
+# buffer's delay ahead of the registers around it, which eases the hold of its inputs
+# (about 50 ps each) and gives its read data the time.
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers 0
+foreach pin $macro_clock_pins {
+  lassign $pin iterm old_net
+  if {![info exists leaves($old_net)]} {
+    set leaves($old_net) [clock_leaves $old_net]
+  }
+  lassign [$iterm getAvgXY] -> x y
+  set best [lindex [nearest_leaves $leaves($old_net) $x $y] 0]
+  if {$best eq ""} {
+    error "CTS no register on $old_net for [[$iterm getInst] getName]"
+  }
+  lassign $best distance driver leaf_net feed
+  set feed_driver [$feed getFirstOutput]
+  set source [expr {$feed_driver eq "NULL" ? $feed : [[[$feed_driver getInst] findITerm A] getNet]}]
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  connect_pin [$source getName] $pin_name
+  insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $pin_name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_macro_$macro_buffers -net_name clknet_macro_$macro_buffers
+  puts [format "CTS %s on a buffer of its own fed from %s, %.1f um from the nearest leaf buffer" \
+    $pin_name [$source getName] $distance]
+  incr macro_buffers
+}
+detailed_placement
 
 # TIMING WITH THE TREE
 # The port budgets now count from the registers' mean clock arrival, so the constraints
@@ -476,171 +441,6 @@ foreach pass {swap twin} {
 puts "CTS [llength $upsized] tree buffers swapped for $cts_root_buffer: $upsized"
 puts "CTS [llength $twinned] tree buffers twinned: $twinned"
 
-# GATE AND SRAM BALANCE
-# The builder balances each gate's subtree and each SRAM's branch against the free
-# registers from its own delay estimate. On R24's placement the gates' register medians
-# came out from 80 ps early to 44 ps late at SS, and the SRAM pins from 51 ps early to
-# 49 ps late, the latest at the end of a private chain of six delay buffers (R30).
-# Gate-aware, a gate (by its registers' median) or an SRAM clock pin more than half a
-# buffer stage from the free registers' median is moved by one stage for each
-# gate_balance_step: tree buffers go in front of an early pin, and a late pin skips a
-# buffer that drives it alone. A late gate on a shared net (the builder's delay buffers
-# drove up to 34 gates) gets a buffer of its own, fed from further up. Moving such gates
-# onto the net above was tried and left them late (R30).
-proc balance_arrivals {} {
-  global clock_ports
-  set block [ord::get_db_block]
-  set free {}
-  set gated [dict create]
-  set macros [dict create]
-  set nets {}
-  foreach port $clock_ports {
-    lappend nets [list [[$block findBTerm $port] getNet] ""]
-  }
-  while {[llength $nets]} {
-    lassign [lindex $nets 0] net gate
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-      if {[string match ICG* [$master getName]]} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend nets [list [[$inst findITerm GCLK] getNet] $inst]
-        }
-        continue
-      }
-      if {[string match BUF* [$master getName]]} {
-        lappend nets [list [[$inst findITerm Y] getNet] $gate]
-        continue
-      }
-      if {![$master isSequential] && ![$master isBlock]} continue
-      set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-      if {![string is double -strict $arrival]} continue
-      if {[$master isBlock]} {
-        dict set macros $pin_name $arrival
-      } elseif {$gate eq ""} {
-        lappend free $arrival
-      } else {
-        dict lappend gated [$gate getName] $arrival
-      }
-    }
-  }
-  return [list $free $gated $macros]
-}
-
-proc median_of {values} {
-  set values [lsort -real $values]
-  return [lindex $values [expr {[llength $values] / 2}]]
-}
-
-# Offsets from the free registers' median: a gate's register median, an SRAM clock pin
-proc balance_offsets {} {
-  lassign [balance_arrivals] free gated macros
-  set target [median_of $free]
-  set offsets {}
-  dict for {gate_name arrivals} $gated {
-    lappend offsets [list $gate_name/CLK [expr {[median_of $arrivals] - $target}]]
-  }
-  dict for {pin_name arrival} $macros {
-    lappend offsets [list $pin_name [expr {$arrival - $target}]]
-  }
-  return [list $target $offsets]
-}
-
-# The pin's driver, when it is a buffer that drives this pin alone and is not fed from a port
-proc private_buffer {iterm} {
-  set net [$iterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  set loads [lmap load [$net getITerms] {expr {[$load getIoType] eq "INPUT" ? $load : [continue]}}]
-  set parent [[[$driver getInst] findITerm A] getNet]
-  if {[llength $loads] != 1 || $parent eq "NULL" || [llength [$parent getBTerms]]} {
-    return ""
-  }
-  return [$driver getInst]
-}
-
-if {$cts_style eq "gate_aware"} {
-  set balance_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
-  set balance_buffers 0
-  set skipped_buffers 0
-  for {set pass 1} {$pass <= $gate_balance_passes} {incr pass} {
-    lassign [balance_offsets] target offsets
-    set early 0
-    set late 0
-    foreach entry $offsets {
-      lassign $entry pin_name offset
-      set stages [expr {int(round(abs($offset) / $gate_balance_step))}]
-      if {$stages == 0} continue
-      if {$offset < 0} {
-        for {set index 0} {$index < $stages} {incr index} {
-          insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $pin_name] \
-            -buffer_name clkbuf_balance_$balance_buffers -net_name clknet_balance_$balance_buffers
-          incr balance_buffers
-        }
-        incr early
-        continue
-      }
-      set slash [string last / $pin_name]
-      set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
-      while {$stages > 0} {
-        set buffer [private_buffer $iterm]
-        if {$buffer eq ""} break
-        set net [$iterm getNet]
-        set parent [[$buffer findITerm A] getNet]
-        $iterm disconnect
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm Y] disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        $iterm connect $parent
-        incr skipped_buffers
-        incr stages -1
-      }
-
-      # A late pin on a shared net gets a buffer of its own, fed from the net as many
-      # stages further up as it is late, and placed at the pin
-      set source [$iterm getNet]
-      set levels 0
-      while {$levels <= $stages} {
-        set driver [$source getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-        set above [[[$driver getInst] findITerm A] getNet]
-        if {$above eq "NULL" || [llength [$above getBTerms]]} break
-        set source $above
-        incr levels
-      }
-      if {$levels >= 2} {
-        set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_$balance_buffers]
-        set net [odb::dbNet_create $block clknet_balance_$balance_buffers]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $iterm disconnect
-        $iterm connect $net
-        lassign [$iterm getAvgXY] -> x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr balance_buffers
-      }
-      incr late
-    }
-    set values [lsort -real [lmap entry $offsets {lindex $entry 1}]]
-    puts [format "CTS balance pass %d: free register median %.1f ps, gates and SRAMs %+.1f to %+.1f ps, %d delayed, %d late" \
-      $pass $target [lindex $values 0] [lindex $values end] $early $late]
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  lassign [balance_offsets] target offsets
-  set values [lsort -real [lmap entry $offsets {lindex $entry 1}]]
-  puts [format "CTS balance: %d buffers added, %d skipped, gates and SRAMs %+.1f to %+.1f ps from the free register median" \
-    $balance_buffers $skipped_buffers [lindex $values 0] [lindex $values end]]
-}
-
 # RESET RELEASE IN SHIFT
 # With scan_mode high the tester's reset edge, timed at the registers' mean clock
 # arrival, reaches the synchronizers' asynchronous clears through the port buffer alone,
@@ -674,7 +474,6 @@ puts "CTS clock arrivals:\n[join $arrivals \n]"
 
 # REPAIR
 # The clones joined their gates' enable and test enable nets, which need buffering again
-# (gate-aware, this repair finds the placement's nets as they were)
 repair_design_all
 set before [timing_summary]
 puts "CTS before timing repair:\n[join $before \n]"
