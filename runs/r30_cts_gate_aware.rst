@@ -10,10 +10,11 @@ below each of the 194 RTL gates and balances the latencies, and no gate is clone
 
 R30 ran the tree stage (``flow/cts.tcl``) with ``CTS_STYLE=gate_aware`` on R24's placed
 database and the global route stage (``flow/groute.tcl``) on its tree database, in a
-clone of its own, with the code of commit 312c89f (its comments were edited after the
-run). Against R24 the tree stage also has twelve reset delay buffers instead of six
-(R28), and the global route stage repairs setup on 5% of the failing endpoints instead of
-the worst alone (R26)::
+clone of its own, with the code of commit b88e2b8 (its comments were edited after the
+run). The style lost on every figure but skew, and commit 03da120 takes it out of the
+flow again, so the code stays in the history only. Against R24 the tree stage also has
+twelve reset delay buffers instead of six (R28), and the global route stage repairs setup
+on 5% of the failing endpoints instead of the worst alone (R26)::
 
   CTS_STYLE=gate_aware BUILD_DIR=build/flow openroad -exit -no_init -threads 4 \
     -log build/flow/6_1_cts.log flow/cts.tcl

@@ -285,7 +285,7 @@ routing.
      - not run
      - 41,451 with macros, R24's
    * - R30 tree builder's own gate-aware tree (``runs/r30_cts_gate_aware.rst``)
-     - 312c89f with ``CTS_STYLE=gate_aware``, on R24's placed database
+     - b88e2b8 with ``CTS_STYLE=gate_aware``, on R24's placed database; out of the flow again since 03da120
      - tree stage; global route stopped in its hold repair, no database written
      - tree stage -62.5 with placement parasitics (R24 -72.1); global route -83.5 in the
        setup repair's report, before hold repair (R26 -78.4)
