@@ -295,6 +295,16 @@ routing.
      - 14 at global route
      - not run
      - 40,948 with macros
+   * - R32 a bay for each bank (``runs/r32_bank_bays.rst``)
+     - 3facc34 on R24's netlist; placement rebuilt at 2a3cb6c with the same figures
+     - global route, not routed
+     - placement -57.0 (R24 -132.0); tree -41.5; global route -154.2 (R24 -159.4, R26
+       -92.9)
+     - placement -4.58 (R24 -24.30); global route -94.88
+     - tree FF +2.6; global route FF -14.9 (13 endpoints)
+     - 48 at global route (M2 3, M4 20, M6 25), 30 markers; channel cells over 90% 0.22%
+     - not run
+     - 40,778 with macros at global route
    * - R35 scan chains ordered by clock leaf (``runs/r35_scan_leaf_order.rst``)
      - 2992a03, on R24's placed database; in the flow since 2992a03
      - tree stage and global route
