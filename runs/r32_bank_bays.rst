@@ -190,6 +190,28 @@ reads 313.8 ps. Why the figure rose by 108 ps in the incremental route was not r
 .. image:: img/r32_groute.png
    :alt: R32 at global route: the same zones with the tree and hold buffers
 
+A trial on the worst path's cause
+---------------------------------
+
+The lane column's fence holds all of ``u_crossbar`` outside its ``g_bank[b]`` slices,
+8,448 flattened cells, among them gates that serve one bank alone. A trial placement let
+those cells join the zone of most of their sinks, falling back to the lane column, with no
+other change (``flow/place.tcl`` of commit 3facc34 with two lines changed, run on
+``4_pdn.odb`` into ``h_fp_build/trial``, 4 threads). About 360 such cells went to each bank.
+
+=========================================  ======================  ======================
+figure at placement                        R32                     trial
+=========================================  ======================  ======================
+setup WNS, TNS after placement repair      -57.0 ps, -4.58 ns      -50.7 ps, -2.74 ns
+endpoints failing after the repair         267                     151
+legalized half-perimeter                   1,154,731 um            1,114,117 um
+own cells in own bay                       99.8 to 100.0%          99.8 to 100.0%
+wire on the macros, all banks              71,645 um               70,501 um
+=========================================  ======================  ======================
+
+The trial was not carried to the tree stage or global route, so its effect on the overflow
+by bank 0 is not known, and the flow keeps the committed form.
+
 The accidental rebuild
 ----------------------
 
@@ -212,6 +234,7 @@ What failed or was not checked
   cases also read a bay under 2,730 um2, because the spoiled macro moves 16.72 um when its
   orientation changes in place; the cases already read a channel misaligned for the same
   reason before R32.
+- The trial of the crossbar's flattened cells stopped at placement.
 - The detailed route, the final reports, sign-off and the power grid's drop were not run.
 - The per-bank stage register and the restructured bank loop are not in this netlist. The
   bays hold 1,640 um2 at 60%, against 1,337 um2 of a bank's own logic today.
