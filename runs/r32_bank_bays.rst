@@ -197,7 +197,7 @@ The lane column's fence holds all of ``u_crossbar`` outside its ``g_bank[b]`` sl
 8,448 flattened cells, among them gates that serve one bank alone. A trial placement let
 those cells join the zone of most of their sinks, falling back to the lane column, with no
 other change (``flow/place.tcl`` of commit 3facc34 with two lines changed, run on
-``4_pdn.odb`` into ``h_fp_build/trial``, 4 threads). About 360 such cells went to each bank.
+``4_pdn.odb`` into a scratch build folder, 4 threads). About 360 such cells went to each bank.
 
 =========================================  ======================  ======================
 figure at placement                        R32                     trial
