@@ -7,7 +7,7 @@ macros. Egress covered the south of the lane column and bank 3's channel. R18 ha
 cause: a bank's own cells filled its channel to 75%, so the placer pushed the banks out, and
 no fence tried then gave a usable placement. R32 makes the room in the floorplan and then
 fences each unit into it. It runs on R24's synthesized netlist (``1_synth.v``, copied from
-R24's build with its hash), on 4 threads, in this clone from commit 3facc34.
+R24's build with its hash), on 4 threads, in a clone of its own at commit 3e96d82.
 
 We ran::
 
@@ -20,7 +20,7 @@ We ran::
   CHANNEL_ODB=build/flow/6_2_groute.odb openroad -exit -no_init -threads 1 scripts/check_channels.tcl
   make picture PICTURE_ODB=build/flow/6_2_groute.odb PICTURE_PNG=runs/img/r32_groute.png
 
-The global route stage ran as a plain command because commit 2a3cb6c changed
+The global route stage ran as a plain command because commit 599cf95 changed
 ``flow/floorplan.tcl`` after the tree stage had started, and ``make groute`` would have
 rebuilt every stage from the floorplan. That commit reads the queue macro's height from
 its master instead of a literal 42 um. Its floorplan, run again into a scratch folder, has
@@ -196,7 +196,7 @@ A trial on the worst path's cause
 The lane column's fence holds all of ``u_crossbar`` outside its ``g_bank[b]`` slices,
 8,448 flattened cells, among them gates that serve one bank alone. A trial placement let
 those cells join the zone of most of their sinks, falling back to the lane column, with no
-other change (``flow/place.tcl`` of commit 3facc34 with two lines changed, run on
+other change (``flow/place.tcl`` of commit 3e96d82 with two lines changed, run on
 ``4_pdn.odb`` into a scratch build folder, 4 threads). About 360 such cells went to each bank.
 
 =========================================  ======================  ======================
@@ -216,10 +216,10 @@ The accidental rebuild
 ----------------------
 
 ``make check-channels CHANNEL_ODB=build/flow/6_2_groute.odb`` has the database as a
-prerequisite, so after commit 2a3cb6c it rebuilt the floorplan, scan, power grid and
+prerequisite, so after commit 599cf95 it rebuilt the floorplan, scan, power grid and
 placement stages on one thread and had started the tree stage when it was stopped, 30
 minutes in. We stopped it and ran the check as the plain command above.
-``2_floorplan.odb`` to ``5_place.odb`` are therefore that rebuild at commit 2a3cb6c. Its placement reads the same figures as R32's first one (WNS -57.0 ps, TNS
+``2_floorplan.odb`` to ``5_place.odb`` are therefore that rebuild at commit 599cf95. Its placement reads the same figures as R32's first one (WNS -57.0 ps, TNS
 -4,575.3 ps, 42,537 um of scan chains). ``6_1_cts.odb`` and ``6_2_groute.odb`` are the
 original run's, while ``6_1_cts.hash`` now records the rebuild.
 

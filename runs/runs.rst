@@ -296,7 +296,7 @@ routing.
      - not run
      - 40,948 with macros
    * - R32 a bay for each bank (``runs/r32_bank_bays.rst``)
-     - 3facc34 on R24's netlist; placement rebuilt at 2a3cb6c with the same figures
+     - 3e96d82 on R24's netlist; placement rebuilt at 599cf95 with the same figures
      - global route, not routed
      - placement -57.0 (R24 -132.0); tree -41.5; global route -154.2 (R24 -159.4, R26
        -92.9)
