@@ -1038,8 +1038,12 @@ it.
   output ``seal_full`` stays a net of the flat netlist. Each bank channel and the register
   block keep white space for the new cells.
 - The flow's repairs hold every path through the eight ``seal_full`` nets to the core_clk
-  period less 30 ps, room for the select that the ECO puts behind the compare. Sign-off
-  judges the base against the period alone. Mapping the compare on its own added 171
+  period less 40 ps, room for the select that the ECO puts behind the compare. Sign-off
+  judges the base against the period alone. With the bank's head view the compare and the
+  select sit on the path that loads the view, not on the append loop. R34 placed the ECO
+  revision's RTL with the base flow and read the select (``u_seal_select``, AO22x2) at
+  37.5 ps on bank 2's worst path through it, at SS on the placement estimate of R29, so
+  the margin is 40 ps. Mapping the compare on its own added 171
   cells and 9.5 um2 to each bank in synthesis (126,127 cells in all, against 124,749).
 - The new flops are scan flops that join existing clock leaves and chains. Up to 150 cells
   may be added and 600 moved.

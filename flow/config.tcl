@@ -210,9 +210,10 @@ set place_repair_tns 0
 set place_repair_passes 200
 
 # The seal compares' nets, kept by synthesis, and the setup margin that paths through them
-# keep for the small-batch ECO's select (one AO22 at SS with its wire)
+# keep for the small-batch ECO's select. R34 placed the ECO revision's RTL and read the
+# select, one AO22x2 with its wire, at 37.5 ps on the worst of these paths.
 set eco_seal_nets {g_bank*.u_bank.seal_full}
-set eco_seal_margin 30
+set eco_seal_margin 40
 
 # Nets with more sinks than this are split before placement, 16 sinks a buffer. With 32
 # sinks, the BUFx4 leaves of the egress output selects spanned 61 um (median, half-perimeter) and
