@@ -305,6 +305,15 @@ routing.
      - 48 at global route (M2 3, M4 20, M6 25), 30 markers; channel cells over 90% 0.22%
      - not run
      - 40,778 with macros at global route
+   * - R34 the ECO revision's RTL placed with the base flow (``runs/r34_eco_placed_trial.rst``)
+     - 0763040 (flow and RTL of c22a056) with the ECO patches, to placement
+     - placement
+     - -59.1 with placement parasitics (R36 base -56.1); the seal select adds 37.5 ps
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
    * - R35 scan chains ordered by clock leaf (``runs/r35_scan_leaf_order.rst``)
      - 2992a03, on R24's placed database; in the flow since 2992a03
      - tree stage and global route
