@@ -16,6 +16,19 @@ set cts_root_buffer BUFx24_ASAP7_75t_SL
 set gate_cluster_size 12
 set gate_clone_master ICGx5_ASAP7_75t_SL
 
+# Clone style. "extent" cuts each gate's registers into runs by count and splits the runs
+# wider than gate_cluster_extent (R24's tree). "equal" halves them into clusters of
+# near-equal count within gate_equal_cluster_extent, shares gates and gate buffers out the
+# same way, sizes each clone from gate_clone_masters by its own delay and puts splitters
+# above the gate feeds where a net of the builder's would take more than
+# gate_feeds_per_net of them (R31). On R24's placement the equal clusters make 4,885
+# clones at 15 um and 3,973 at 20 um, where the runs made 4,327 at 40 um.
+set gate_clone_style equal
+set gate_equal_cluster_extent 15
+set gate_clone_masters {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL
+  ICGx8DC_ASAP7_75t_SL}
+set gate_feeds_per_net 6
+
 # A gate buffer of the tree's kind drives at most this many gates, about 25 fF with wire
 set gates_per_buffer 8
 

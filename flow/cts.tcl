@@ -75,20 +75,56 @@ proc point_clusters {points size max_extent} {
   return $clusters
 }
 
+# Equal clusters. The points are halved across their longer side, the halves taking
+# counts in proportion to the clusters that each must hold, until every cluster holds at
+# most the size and lies within the extent. Unless the extent splits one further, a
+# gate's clusters differ by at most one register, where runs cut by count could leave a
+# last cluster of one or two registers beside full ones.
+proc bisect_points {points groups max_extent} {
+  set count [llength $points]
+  if {$count <= 1 || ($groups <= 1 && [cluster_extent $points] <= $max_extent)} {
+    return [list $points]
+  }
+  set groups [expr {max(2, $groups)}]
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set low_groups [expr {$groups / 2}]
+  set low_count [expr {min($count - 1, max(1, int(round($count * double($low_groups) / $groups))))}]
+  return [concat [bisect_points [lrange $points 0 $low_count-1] $low_groups $max_extent] \
+    [bisect_points [lrange $points $low_count end] [expr {$groups - $low_groups}] $max_extent]]
+}
+
+proc style_clusters {points size max_extent} {
+  global gate_clone_style
+  if {$gate_clone_style eq "equal" && [llength $points]} {
+    return [bisect_points $points [expr {([llength $points] + $size - 1) / $size}] $max_extent]
+  }
+  return [point_clusters $points $size $max_extent]
+}
+
 proc sink_clusters {sinks size max_extent} {
   set points {}
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] -> x y
     lappend points [list $x $y $iterm]
   }
-  return [point_clusters $points $size $max_extent]
+  return [style_clusters $points $size $max_extent]
 }
 
 # The first cluster keeps the gate itself. Each clone shares the gate's clock, enable and
 # test enable, and is placed at its cluster's centre for the legalizer to settle.
 set clone_master [[ord::get_db] findMaster $gate_clone_master]
 set max_extent [expr {round($gate_cluster_extent * [$block getDbUnitsPerMicron])}]
+set register_extent $max_extent
+if {$gate_clone_style eq "equal"} {
+  set register_extent [expr {round($gate_equal_cluster_extent * [$block getDbUnitsPerMicron])}]
+} elseif {$gate_clone_style ne "extent"} {
+  error "CTS unknown gate_clone_style $gate_clone_style"
+}
 set gate_nets {}
+set cluster_shapes {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated_net [[$inst findITerm GCLK] getNet]
@@ -99,7 +135,7 @@ foreach inst [$block getInsts] {
     }
   }
   set index 0
-  foreach cluster [sink_clusters $sinks $gate_cluster_size $max_extent] {
+  foreach cluster [sink_clusters $sinks $gate_cluster_size $register_extent] {
     set sum_x 0
     set sum_y 0
     foreach point $cluster {
@@ -126,11 +162,18 @@ foreach inst [$block getInsts] {
     $gate setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
     $gate setPlacementStatus PLACED
     lappend gate_nets [$net getName]
+    lappend cluster_shapes [list [llength $cluster] [expr {[cluster_extent $cluster] / double([$block getDbUnitsPerMicron])}]]
     incr index
   }
 }
 global_connect
 puts "CTS [llength $gate_nets] clock gates after cloning"
+foreach {field label} {0 registers 1 extent_um} {
+  set values [lsort -real [lmap shape $cluster_shapes {lindex $shape $field}]]
+  set count [llength $values]
+  puts [format "CTS clone %s: min %.1f median %.1f p90 %.1f max %.1f" $label [lindex $values 0] \
+    [lindex $values [expr {$count / 2}]] [lindex $values [expr {$count * 9 / 10}]] [lindex $values end]]
+}
 
 # GATE CLOCK PINS
 # Left on the clock nets, the gates become sinks of the builder's macro tree, which
@@ -226,7 +269,7 @@ dict for {feed_name gates} $gate_groups {
   set feed [$block findNet $feed_name]
   set feed_driver [$feed getFirstOutput]
   set source [expr {$feed_driver eq "NULL" ? $feed : [[[$feed_driver getInst] findITerm A] getNet]}]
-  foreach chunk [point_clusters $gates $gates_per_buffer $max_extent] {
+  foreach chunk [style_clusters $gates $gates_per_buffer $max_extent] {
     set sum_x 0
     set sum_y 0
     foreach gate $chunk {
@@ -257,6 +300,7 @@ dict for {feed_name gates} $gate_groups {
 # the depth of the leaf buffers: feed, gate buffer, gate against the builder's driver,
 # feed driver and leaf buffer. Where the driver is the clock port, the buffers stay on it.
 set gate_feeds 0
+set feeds_at [dict create]
 dict for {source_name buffers} $gate_buffers_at {
   set source [$block findNet $source_name]
   set driver [$source getFirstOutput]
@@ -271,11 +315,15 @@ dict for {source_name buffers} $gate_buffers_at {
     continue
   }
   lassign [[$driver getInst] getLocation] driver_x driver_y
-  foreach chunk [point_clusters $buffers $gate_buffers_per_feed $max_extent] {
+  foreach chunk [style_clusters $buffers $gate_buffers_per_feed $max_extent] {
     set feed [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_feed_$gate_feeds]
     set feed_net [odb::dbNet_create $block clknet_gate_feed_$gate_feeds]
     $feed_net setSigType CLOCK
-    [$feed findITerm A] connect $parent
+    if {$gate_clone_style eq "equal"} {
+      dict lappend feeds_at [$parent getName] [list $driver_x $driver_y $feed]
+    } else {
+      [$feed findITerm A] connect $parent
+    }
     [$feed findITerm Y] connect $feed_net
     foreach item $chunk {
       [[lindex $item 2] findITerm A] connect $feed_net
@@ -284,6 +332,51 @@ dict for {source_name buffers} $gate_buffers_at {
     $feed setPlacementStatus PLACED
     incr gate_feeds
   }
+}
+
+# FEED LEVELS
+# With equal clones a builder's net takes at most gate_feeds_per_net gate feeds. More
+# are shared among splitters, each placed beside the net's driver and hung on the net
+# above it, so a feed keeps its depth under the splitter as under the driver. The same
+# rule then applies to the splitters one level up, towards the root. R27's 2,394 feeds on
+# 31 nets read up to 1,072 ps of slew at SS without it.
+set gate_splitters 0
+if {$gate_clone_style eq "equal"} {
+  set pending $feeds_at
+  while {[dict size $pending]} {
+    set next [dict create]
+    dict for {net_name items} $pending {
+      set net [$block findNet $net_name]
+      set driver [$net getFirstOutput]
+      set above "NULL"
+      if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+        set above [[[$driver getInst] findITerm A] getNet]
+      }
+      if {[llength $items] <= $gate_feeds_per_net || $above eq "NULL"} {
+        foreach item $items {
+          [[lindex $item 2] findITerm A] connect $net
+        }
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set groups [expr {([llength $items] + $gate_feeds_per_net - 1) / $gate_feeds_per_net}]
+      foreach chunk [bisect_points $items $groups 1000000000] {
+        set splitter [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_split_$gate_splitters]
+        set splitter_net [odb::dbNet_create $block clknet_gate_split_$gate_splitters]
+        $splitter_net setSigType CLOCK
+        [$splitter findITerm Y] connect $splitter_net
+        foreach item $chunk {
+          [[lindex $item 2] findITerm A] connect $splitter_net
+        }
+        $splitter setLocation $x $y
+        $splitter setPlacementStatus PLACED
+        dict lappend next [$above getName] [list $x $y $splitter]
+        incr gate_splitters
+      }
+    }
+    set pending $next
+  }
+  puts "CTS gate feeds on [dict size $feeds_at] nets, $gate_splitters splitters above them"
 }
 global_connect
 puts "CTS [llength $gate_clock_pins] clock gates on $gate_buffers gate buffers below [dict size $gate_groups] feed nets, \
@@ -345,6 +438,103 @@ foreach port $clock_ports {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# CLONE SIZES
+# Each equal clone is timed with every master of gate_clone_masters in turn, all clones
+# at once, and keeps the one whose own delay (gate and output wire, placement parasitics
+# at SS) brings its latest register nearest the free registers' median. Only a master
+# within tree_slew_limit at every register is taken. The clone's clock pin is read with
+# the default master, because the strong masters' larger clock pins slow the gate buffers
+# while all clones carry them.
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+if {$gate_clone_style eq "equal"} {
+  set clones {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [pin_of $iterm]
+      }
+    }
+    set clock_pin [pin_of [$inst findITerm CLK]]
+    set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
+    lappend clones [list $inst $clock_pin $loads $clock]
+  }
+  set targets [dict create]
+  foreach line [clock_arrival_summary] {
+    if {[regexp {clock_arrival (\S+) free sinks [0-9]+ min_ps \S+ median_ps (\S+)} $line -> clock median]} {
+      dict set targets $clock $median
+    }
+  }
+
+  set masters [concat [list $gate_clone_master] [lsearch -all -inline -not -exact $gate_clone_masters $gate_clone_master]]
+  set own [dict create]
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "CTS no master $master_name"
+    }
+    foreach clone $clones {
+      [lindex $clone 0] swapMaster $master
+    }
+    estimate_parasitics -placement
+    foreach clone $clones {
+      lassign $clone inst clock_pin loads clock
+      set start [get_property $clock_pin arrival_max_rise]
+      set latest -1e9
+      set slew 0.0
+      foreach pin $loads {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        foreach property {slew_max_rise slew_max_fall} {
+          set slew [expr {max($slew, [get_property $pin $property])}]
+        }
+      }
+      if {$master_name eq $gate_clone_master} {
+        dict set own [$inst getName] start $start
+      }
+      dict set own [$inst getName] $master_name [list [expr {$latest - $start}] $slew]
+    }
+  }
+
+  set chosen [dict create]
+  set errors {}
+  foreach clone $clones {
+    set name [[lindex $clone 0] getName]
+    set start [dict get $own $name start]
+    set clock [lindex $clone 3]
+    if {![dict exists $targets $clock]} {
+      error "CTS no free register arrival for $clock at $name"
+    }
+    set target [dict get $targets $clock]
+    set best ""
+    set best_error 1e9
+    set best_slew 1e9
+    foreach master_name $masters {
+      lassign [dict get $own $name $master_name] delay slew
+      set error [expr {abs($start + $delay - $target)}]
+      if {$slew > $tree_slew_limit} {
+        if {$best eq "" || ($best_slew > $tree_slew_limit && $slew < $best_slew)} {
+          lassign [list $master_name $error $slew] best best_error best_slew
+        }
+        continue
+      }
+      if {$best_slew > $tree_slew_limit || $error < $best_error - 1.0} {
+        lassign [list $master_name $error $slew] best best_error best_slew
+      }
+    }
+    [lindex $clone 0] swapMaster [[ord::get_db] findMaster $best]
+    dict incr chosen $best
+    lappend errors $best_error
+  }
+  estimate_parasitics -placement
+  set errors [lsort -real $errors]
+  puts [format "CTS clone masters for the free registers' medians (%s): %s, error median %.1f max %.1f ps" $targets \
+    $chosen [lindex $errors [expr {[llength $errors] / 2}]] [lindex $errors end]]
+}
 
 # SLOW TREE NETS
 # The builder left a few of its own nets with up to 23 leaf buffers and over 100 ps of
