@@ -295,6 +295,15 @@ routing.
      - 14 at global route
      - not run
      - 40,948 with macros
+   * - R31 tree stage with equal clock-gate clones and feed splitters (``runs/r31_cts_equal_clones.rst``)
+     - fd930c8 with ``gate_clone_style equal``, on R24's placed database
+     - global route
+     - -60.8 with global-route parasitics (R26 -92.9 on R24's tree)
+     - -20.55 (R26 -39.93)
+     - FF +5.1; core_clk skew at SS 120.5 ps on global-route parasitics (R24 112.0)
+     - 3 edges one track over (congestion markers)
+     - not run
+     - 42,298 with macros
    * - R32 a bay for each bank (``runs/r32_bank_bays.rst``)
      - 3e96d82 on R24's netlist; placement rebuilt at 599cf95 with the same figures
      - global route, not routed
