@@ -142,13 +142,43 @@ The feed stands beside the builder's driver, as in R24, and its six gate buffers
 slew at the gate buffers' inputs at TT. Its clones were already the latest at the tree
 stage, so the sizing gave them ICGx5p33DC, whose 5.9 fF clock pins load the gate buffers
 further. Below the clones the equal clusters hold, and no register clock pin is over the
-slew limit. The skew now comes from the feed nets above them. The
-next step is to place each gate feed at its gate buffers' centre (or bound its net's
-extent), which was not run.
+slew limit. The skew now comes from the feed nets above them. A feed
+placed halfway to its gate buffers was tried at the tree stage (below) and did not help.
 
 The register median at SS moved from 399.9 to 412.0 ps, and six SRAM pins now stand more
 than 40 ps ahead of it (R24 none). Their buffers are placed as before, and why they did not
 move with the registers was not read.
+
+Feeds halfway to their gate buffers (tree stage only)
+-----------------------------------------------------
+
+The tree stage then ran once more on R24's placement, into a build folder of its own, with
+one change to ``flow/cts.tcl`` of commit fd930c8 (not committed): an equal clone's gate
+feed stood halfway between the builder's driver and its gate buffers' centre. It did not
+go through the global route stage. Both tree databases were routed again by the scratch
+script and read by the clock check, so the figures compare the clock networks before the
+global route stage's repairs.
+
+=========================================  =========================  =========================
+figure (tree database, global-route RC)    feeds beside the driver    feeds halfway
+=========================================  =========================  =========================
+core_clk skew SS, TT, FF                   129.8, 116.2, 110.0 ps     131.7, 115.6, 110.7 ps
+insertion at SS (median)                   353.8 to 483.6 (410.9) ps  352.1 to 483.8 (400.5) ps
+register and SRAM clock pins over 60 ps,   0, worst 49.1 ps           0, worst 55.0 ps
+TT
+SRAM pins over 40 ps from the median, SS   7                          6
+tree: setup after repair, SS               -75.8 ps, 438 endp.        -69.1 ps, 547 endp.
+tree: hold buffers                         10,047                     9,704
+=========================================  =========================  =========================
+
+Neither tree bounds the tail. Routed again, the first tree's latest sinks are other
+egress registers (483.6 ps) rather than those under ``clkbuf_gate_feed_9``. On the second
+the egress entry registers reach 482.8 ps and bank 3's slot registers 483.8 ps, and the
+free registers' latest estimate rose from 410.6 to 421.6 ps with the longer nets from the
+builder's drivers to the feeds. The change does not reduce the skew, so it stays out of
+the flow. The first tree reads 129.8 ps of skew at SS on its own database and 120.5 ps
+after the global route stage, whose repairs and routes move the tail by about 10 ps, so
+differences of that size between the two trees mean little.
 
 Not checked
 -----------
