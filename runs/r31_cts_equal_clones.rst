@@ -5,7 +5,7 @@ R24's routed clock skew arises below the builder's leaves: a clone whose registe
 over 27.8 um takes far more gate and wire delay than one over 7.0 um, and the tree stage
 does not see it (design review, finding D16). R27 halved the extent and overloaded the
 gate feeds. R31 tries clones of equal load and extent, each sized for its own delay, with
-a feed level that grows with the clones. It ran ``flow/cts.tcl`` of commit fd930c8 with
+a feed level that grows with the clones. It ran ``flow/cts.tcl`` of commit cfb0485 with
 ``gate_clone_style equal`` on R24's ``5_place.odb``, then ``flow/groute.tcl`` unchanged on
 its ``6_1_cts.odb``, each on 4 threads with other flows running on the machine::
 
@@ -153,7 +153,7 @@ Feeds halfway to their gate buffers (tree stage only)
 -----------------------------------------------------
 
 The tree stage then ran once more on R24's placement, into a build folder of its own, with
-one change to ``flow/cts.tcl`` of commit fd930c8 (not committed): an equal clone's gate
+one change to ``flow/cts.tcl`` of commit cfb0485 (not committed): an equal clone's gate
 feed stood halfway between the builder's driver and its gate buffers' centre. It did not
 go through the global route stage. Both tree databases were routed again by the scratch
 script and read by the clock check, so the figures compare the clock networks before the

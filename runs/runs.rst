@@ -296,7 +296,7 @@ routing.
      - not run
      - 40,948 with macros
    * - R31 tree stage with equal clock-gate clones and feed splitters (``runs/r31_cts_equal_clones.rst``)
-     - fd930c8 with ``gate_clone_style equal``, on R24's placed database
+     - cfb0485 with ``gate_clone_style equal``, on R24's placed database
      - global route
      - -60.8 with global-route parasitics (R26 -92.9 on R24's tree)
      - -20.55 (R26 -39.93)
