@@ -23,18 +23,27 @@ $(MODEL_BUILD_DIR)/bank_pipeline.m: $(MODEL_SOURCE_DIR)/bank_pipeline.m
 	mkdir -p $(@D)
 	cp $< $@
 
+# The wait runs have no duplicates, which only remove appends, and so lose the
+# covers that need one. With them the wait run passes 280 s.
+PIPELINE_NO_DUPLICATES = -e 's/^  DUPLICATES: true;/  DUPLICATES: false;/' \
+	-e '/^  -- DUPLICATE CASES$$/,/^  -- SLOT TABLE$$/{/^  -- SLOT TABLE$$/!d}'
+PIPELINE_NO_DUPLICATES_CHECK = grep -q '^  DUPLICATES: false;' $@ && ! grep -q 'DUPLICATE CASES' $@ \
+	&& grep -q '^  -- SLOT TABLE$$' $@
+
 $(MODEL_BUILD_DIR)/bank_pipeline_wait.m: $(MODEL_SOURCE_DIR)/bank_pipeline.m
 	mkdir -p $(@D)
-	sed 's/^  WAIT_CHECK: false;/  WAIT_CHECK: true;/' $< > $@
+	sed -e 's/^  WAIT_CHECK: false;/  WAIT_CHECK: true;/' $(PIPELINE_NO_DUPLICATES) $< > $@
 	grep -q '^  WAIT_CHECK: true;' $@
+	$(PIPELINE_NO_DUPLICATES_CHECK)
 
 # The offer rule before finding 5, fair only when no slot is urgent
 $(MODEL_BUILD_DIR)/bank_pipeline_unfair.m: $(MODEL_SOURCE_DIR)/bank_pipeline.m
 	mkdir -p $(@D)
-	sed -e 's/^  WAIT_CHECK: false;/  WAIT_CHECK: true;/' \
+	sed -e 's/^  WAIT_CHECK: false;/  WAIT_CHECK: true;/' $(PIPELINE_NO_DUPLICATES) \
 	    -e 's/^  fair_offer := priority_run = PRIORITY_RUN | !any_urgent;/  fair_offer := !any_urgent;/' \
 	    -e 's/^    priority_run := priority_run + 1;/    priority_run := 0;/' $< > $@
 	grep -q '^  WAIT_CHECK: true;' $@
+	$(PIPELINE_NO_DUPLICATES_CHECK)
 	grep -q '^  fair_offer := !any_urgent;' $@
 	! grep -q 'priority_run := priority_run + 1;' $@
 

@@ -4,11 +4,13 @@ const
   LAST_ENTRY: 1;
   HALF_FILL: 1;                 -- fill[2] of the eight-entry buffer, scaled
   WAIT_CHECK: false;
+  DUPLICATES: true;             -- a new word may repeat a tag
   PRIORITY_RUN: 3;              -- priority offers in a row before a fair offer
   WAIT_BOUND: (PRIORITY_RUN + 1) * (NUM_SLOTS - 1) + PRIORITY_RUN;
 
 type
   slot_t: scalarset(NUM_SLOTS);
+  match_t: enum {NEW_TAG, WINDOW_TAG, HEAD_TAG};    -- tag of a new word
   buffer_t: 0..1;
   index_t: 0..BATCH_ENTRIES-1;
   count_t: 0..BATCH_ENTRIES;
@@ -36,10 +38,27 @@ type
   slot_table_t: array[slot_t] of slot_r;
 
   -- REGISTERS
+  -- Tags only matter through their comparisons, and the window holds one entry, so
+  -- a word keeps whether its tag repeats the window entry and the head, and only
+  -- while that entry or head has its slot
   grant_r: record
     valid: boolean;
     slot: slot_t;
-    repeat: boolean;            -- same tag as the window entry of its slot
+    repeat: boolean;            -- same tag as the window entry
+    echo: boolean;              -- next word only, same tag as the head
+  end;
+
+  -- head_stall, head_free, head_buffer, head_index, head_full, head_duplicate,
+  -- head_visit and seal_term
+  view_r: record
+    stall: boolean;
+    free: boolean;
+    buffer: buffer_t;
+    index: index_t;             -- defined while the head can append
+    full: boolean;              -- defined while the head can append
+    duplicate: boolean;
+    visit: boolean;
+    seal_term: boolean;         -- defined while the head can append
   end;
 
   window_r: record
@@ -79,9 +98,13 @@ type
 
 var
   slots: slot_table_t;
-  grant: grant_r;
+  grant: grant_r;                        -- grant_valid, grant_word
+  following: grant_r;                    -- next_valid, next_word
+  view: view_r;                          -- defined while grant.valid
+  slot_append: array[slot_t] of boolean;
   window: window_r;
   visit_slot: slot_t;
+  visit_expired: boolean;
   write: write_r;
   priority_last: slot_t;                 -- last slot of a priority offer
   fair_last: slot_t;                     -- last slot of a fair offer
@@ -102,6 +125,11 @@ var
 function is_busy(state: buffer_state_t): boolean;
 begin
   return state = SEALED | state = DRAIN;
+end;
+
+function active_state(s: slot_t): buffer_state_t;
+begin
+  return slots[s].buffers[slots[s].active].state;
 end;
 
 function has_sealed(s: slot_t): boolean;
@@ -127,34 +155,54 @@ begin
   error "no other slot";
 end;
 
-function grant_duplicate(): boolean;
+-- DIRECT READS
+-- What a decision without the view reads from the slot registers and the window
+function direct_stall(): boolean;
+begin
+  return is_busy(active_state(grant.slot));
+end;
+
+function direct_duplicate(): boolean;
 begin
   return window.valid & window.slot = grant.slot & grant.repeat;
 end;
 
-
-function grant_stalled(): boolean;
+function direct_fill(): count_t;
 begin
-  return is_busy(slots[grant.slot].buffers[slots[grant.slot].active].state);
+  return slots[grant.slot].buffers[slots[grant.slot].active].fill;
 end;
 
-function grant_retires(): boolean;
+function direct_append(s: slot_t): boolean;
 begin
-  return !grant.valid | grant_duplicate() | !grant_stalled();
+  return grant.valid & grant.slot = s & !direct_duplicate() & !direct_stall();
 end;
 
--- The window entry after this cycle, which a repeated tag of the next grant refers to
+function advance(): boolean;
+begin
+  return !grant.valid | view.duplicate | !view.stall;
+end;
+
+-- A tag relation of a new word that nothing after this cycle compares is fixed,
+-- so that each cycle fires once
+function head_appends(): boolean;
+begin
+  return grant.valid & !view.duplicate & !view.stall;
+end;
+
 function window_after(expire: boolean; s: slot_t): boolean;
 begin
-  if grant.valid & !grant_duplicate() & !grant_stalled() then
+  if head_appends() then
     return grant.slot = s;
   endif;
   return !expire & window.valid & window.slot = s;
 end;
 
-function visit_filling(): boolean;
+function head_after(s: slot_t): boolean;
 begin
-  return slots[visit_slot].buffers[slots[visit_slot].active].state = FILL;
+  if advance() then
+    return following.valid & following.slot = s;
+  endif;
+  return grant.slot = s;
 end;
 
 -- The two buffers of a slot are interchangeable, so a slot is stored with its
@@ -176,6 +224,9 @@ begin
       slots[s].older := 1 - slots[s].older;
       first_sealed[s] := 1 - first_sealed[s];
     endif;
+    if grant.valid & grant.slot = s then
+      view.buffer := 1 - view.buffer;
+    endif;
     if write.valid & write.slot = s then
       write.buffer := 1 - write.buffer;
     endif;
@@ -194,6 +245,20 @@ begin
   r.valid := false;
 end;
 
+procedure forget_tags();
+begin
+  if !(grant.valid & window.valid & window.slot = grant.slot) then
+    undefine grant.repeat;
+  endif;
+  undefine grant.echo;
+  if !(following.valid & window.valid & window.slot = following.slot) then
+    undefine following.repeat;
+  endif;
+  if !(following.valid & grant.valid & grant.slot = following.slot & !view.duplicate) then
+    undefine following.echo;
+  endif;
+end;
+
 -- START
 startstate
 begin
@@ -210,6 +275,7 @@ begin
     end;
     undefine first_sealed[s];
     passed[s] := 0;
+    slot_append[s] := false;
     visit_slot := s;
   end;
   priority_last := other_slot(visit_slot);
@@ -217,8 +283,12 @@ begin
   priority_run := 0;
   undefine grant;
   grant.valid := false;
+  undefine following;
+  following.valid := false;
+  undefine view;
   undefine window;
   window.valid := false;
+  visit_expired := false;
   undefine write;
   write.valid := false;
   undefine batch;
@@ -238,32 +308,22 @@ begin
 end;
 
 -- CLOCK CYCLE
--- Inputs of a cycle: the next grant when the current one retires (or none),
--- window expiry, whether the visited slot's age reaches the limit, and
--- whether egress registers a take of the batch on offer. A cycle without a
--- new grant names the visited slot, so that it fires once.
-ruleset next_slot: slot_t; next_grant: boolean; next_repeat: boolean;
-        expire: boolean; age_reached: boolean; take_in: boolean do
-rule "cycle"
-  (!grant_retires() -> !next_grant)
-  & (!next_grant -> next_slot = visit_slot & !next_repeat)
-  & (next_repeat -> window_after(expire, next_slot))
-  & (expire -> window.valid)
-  & (age_reached -> visit_filling())
-  & (take_in -> batch.valid & !batch_take)
-==>
+-- Inputs of a cycle: window expiry, whether the next visit's age reaches the
+-- limit, and whether egress registers a take of the batch on offer. The rule
+-- "cycle with a new word" also brings the next word from the stage or the
+-- grant FIFO. The age input is free in every cycle, because a slot keeps its
+-- age while it is not filling, so the lookahead's own state terms are checked.
+procedure clock(expire: boolean; age_reached: boolean; take_in: boolean);
 var
   old: slot_table_t;
-  duplicate: boolean;
-  stall: boolean;
   append: boolean;
   retire: boolean;
-  append_buffer: buffer_t;
-  append_index: index_t;
-  seal_full: boolean;
-  seal_age: boolean;
+  moving: boolean;
   seal: boolean;
   idle_age_seal: boolean;
+  next_visit: slot_t;
+  visit_touched: boolean;
+  expired_next: boolean;
   request: array[slot_t] of boolean;
   any_urgent: boolean;
   fair_offer: boolean;
@@ -277,34 +337,39 @@ var
   winner: slot_t;
   offer_buffer: buffer_t;
   changes: array[slot_t] of array[buffer_t] of 0..4;
+  next_slot: slot_t;
+  next_buffer: buffer_t;
+  next_state: buffer_state_t;
+  next_other_busy: boolean;
+  same_slot: boolean;
+  next_step: boolean;
+  next_turn: boolean;
+  next_released: boolean;
+  other_released: boolean;
+  head_released: boolean;
+  loaded: view_r;
   k: index_t;
   u: buffer_t;
-  s: slot_t;
 begin
   old := slots;
 
   -- APPEND DECISION
-  duplicate := false;
-  stall := false;
-  append := false;
-  retire := false;
-  seal_full := false;
-  if grant.valid then
-    duplicate := grant_duplicate();
-    stall := grant_stalled();
-    append := !duplicate & !stall;
-    retire := duplicate | !stall;
-    if append then
-      append_buffer := slots[grant.slot].active;
-      append_index := slots[grant.slot].buffers[append_buffer].fill;
-      seal_full := append_index >= LAST_ENTRY;
-    endif;
-  endif;
+  append := grant.valid & !view.duplicate & !view.stall;
+  retire := grant.valid & (view.duplicate | !view.stall);
+  moving := advance();
+  seal := append & view.seal_term;
+  idle_age_seal := visit_expired & !(append & view.visit);
 
-  -- AGE VISIT
-  seal_age := age_reached & append & grant.slot = visit_slot;
-  seal := append & (seal_full | seal_age);
-  idle_age_seal := age_reached & !(append & grant.slot = visit_slot);
+  -- VISIT LOOKAHEAD
+  -- The age of the next visit is a free input, so the lookahead keeps only the
+  -- state terms and the correction for an append to that slot
+  next_visit := other_slot(visit_slot);
+  visit_touched := append & grant.slot = next_visit;
+  if visit_touched then
+    expired_next := age_reached & !seal & (view.free | active_state(next_visit) = FILL);
+  else
+    expired_next := age_reached & active_state(next_visit) = FILL;
+  endif;
 
   -- SEALED BATCH OFFER
   -- After PRIORITY_RUN offers to urgent slots, and whenever no slot is urgent, the
@@ -445,27 +510,97 @@ begin
     endif;
   end;
 
+  -- HEAD VIEW UPDATE
+  -- The RTL loads the view from next_word in every cycle that advances. Without a
+  -- next word the head empties and the loaded view is never read.
+  undefine loaded;
+  head_released := false;
+  next_step := false;
+  next_turn := false;
+  next_released := false;
+  other_released := false;
+  same_slot := false;
+  if moving & following.valid then
+    next_slot := following.slot;
+    next_buffer := old[next_slot].active;
+    next_state := old[next_slot].buffers[next_buffer].state;
+    next_other_busy := is_busy(old[next_slot].buffers[1 - next_buffer].state);
+    same_slot := grant.valid & grant.slot = next_slot;
+    next_step := append & same_slot & !view.seal_term;
+    if append & same_slot then
+      next_turn := view.seal_term;
+    else
+      next_turn := visit_expired & visit_slot = next_slot;
+    endif;
+    next_released := last_read & drain.slot = next_slot & drain.buffer = next_buffer;
+    other_released := last_read & drain.slot = next_slot & drain.buffer != next_buffer;
+
+    -- The window after this cycle's append and expiry
+    if append then
+      loaded.duplicate := same_slot & following.echo;
+    else
+      loaded.duplicate := window.valid & !expire & window.slot = next_slot
+                          & following.repeat;
+    endif;
+    loaded.visit := next_visit = next_slot;
+    if next_turn then
+      loaded.buffer := 1 - next_buffer;
+      loaded.stall := next_other_busy & !other_released;
+      loaded.free := !next_other_busy | other_released;
+      loaded.index := 0;
+    elsif next_step then
+      loaded.buffer := next_buffer;
+      loaded.stall := false;
+      loaded.free := false;
+      loaded.index := view.index + 1;
+    elsif next_released then
+      loaded.buffer := next_buffer;
+      loaded.stall := false;
+      loaded.free := true;
+      loaded.index := 0;
+    else
+      loaded.buffer := next_buffer;
+      loaded.stall := is_busy(next_state);
+      loaded.free := next_state = FREE;
+      if !loaded.stall then
+        loaded.index := old[next_slot].buffers[next_buffer].fill;
+      endif;
+    endif;
+  elsif !moving then
+    -- A stalled head keeps its view, and only a release of its buffer changes it
+    head_released := last_read & drain.slot = grant.slot & drain.buffer = view.buffer;
+    loaded.duplicate := false;
+    loaded.visit := next_visit = grant.slot;
+    loaded.buffer := view.buffer;
+    loaded.stall := view.stall & !head_released;
+    loaded.free := view.free | head_released;
+    if head_released then
+      loaded.index := 0;
+    endif;
+  endif;
+  -- The fill count of a stalled view is not read until a release clears it, and
+  -- the same holds for the seal by size and the seal term made from it
+  if !isundefined(loaded.stall) then
+    if loaded.stall then
+      undefine loaded.index;
+    else
+      loaded.full := loaded.index >= LAST_ENTRY;
+      loaded.seal_term := loaded.full | (expired_next & loaded.visit);
+    endif;
+  endif;
+
   -- CASES THAT MUST OCCUR
   if append & write.valid & write.slot = grant.slot then
     cover "back-to-back appends to one slot" true;
   endif;
-  if grant.valid & duplicate & write.valid & write.slot = grant.slot then
-    cover "duplicate of the previous cycle's append" true;
-  endif;
-  if grant.valid & duplicate & stall then
-    cover "duplicate of a stalled slot dropped" true;
-  endif;
-  if grant.valid & !duplicate & stall then
+  if grant.valid & !view.duplicate & view.stall then
     cover "append stalled" true;
   endif;
-  if seal_age & seal_full then
+  if seal & view.full & visit_expired & view.visit then
     cover "age seal and full seal together" true;
   endif;
   if idle_age_seal & seal then
     cover "age seal and full seal of two slots" true;
-  endif;
-  if idle_age_seal & grant.valid & grant.slot = visit_slot then
-    cover "age seal of a slot with a stalled or dropped grant" true;
   endif;
   if exists m: macro_t do drain.active & drain.left[m] != 0 & written[m] end then
     cover "read held off by the write register" true;
@@ -491,61 +626,105 @@ begin
   if take & exists m: macro_t do entry[m].valid end then
     cover "last entry leaves in the cycle of the next take" true;
   endif;
+  if next_step then
+    cover "view takes an append to its slot" true;
+  endif;
+  if next_turn & seal then
+    cover "view takes a seal of the head's append to its slot" true;
+  endif;
+  if next_turn & idle_age_seal then
+    cover "view takes an age seal of its slot without an append" true;
+  endif;
+  if next_turn & other_released then
+    cover "view turns to a buffer released in the same cycle" true;
+  endif;
+  if next_turn & next_other_busy & !other_released then
+    cover "view turns to a busy buffer" true;
+  endif;
+  if next_released then
+    cover "view takes a release of its active buffer" true;
+  endif;
+  if head_released then
+    cover "stalled head released" true;
+  endif;
+  if moving & following.valid & take & batch.slot = following.slot then
+    cover "view of a slot whose buffer is taken" true;
+  endif;
+  if moving & following.valid & !grant.valid then
+    cover "view loaded with no head ahead" true;
+  endif;
+
+  -- DUPLICATE CASES
+  if grant.valid & view.duplicate & write.valid & write.slot = grant.slot then
+    cover "duplicate of the previous cycle's append" true;
+  endif;
+  if grant.valid & view.duplicate & direct_stall() then
+    cover "duplicate of a stalled slot dropped" true;
+  endif;
+  if idle_age_seal & grant.valid & grant.slot = visit_slot then
+    cover "age seal of a slot with a stalled or dropped grant" true;
+  endif;
+  if append & same_slot & following.echo then
+    cover "next word repeats the appending head" true;
+  endif;
+  if moving & following.valid & !append & expire & window.slot = following.slot
+     & following.repeat then
+    cover "next word matches a window entry that expires" true;
+  endif;
 
   -- SLOT TABLE
+  -- The slots update from the registered append enables and seal term, with the
+  -- fill count and buffer taken from their own registers
   for t: slot_t do
     for v: buffer_t do
       changes[t][v] := 0;
     end;
   end;
-  if append then
-    s := grant.slot;
-    u := append_buffer;
-    slots[s].buffers[u].fill := append_index + 1;
-    changes[s][u] := changes[s][u] + 1;
-    if seal then
-      slots[s].buffers[u].state := SEALED;
-      slots[s].buffers[u].aged := !seal_full;
-      slots[s].active := 1 - u;
-      if old[s].buffers[1 - u].state = SEALED then
-        slots[s].older := 1 - u;
-        first_sealed[s] := 1 - u;
+  for t: slot_t do
+    u := old[t].active;
+    if slot_append[t] then
+      slots[t].buffers[u].fill := old[t].buffers[u].fill + 1;
+      changes[t][u] := changes[t][u] + 1;
+      if view.seal_term then
+        slots[t].buffers[u].state := SEALED;
+        slots[t].buffers[u].aged := !view.full;
+        slots[t].active := 1 - u;
+        if old[t].buffers[1 - u].state = SEALED then
+          slots[t].older := 1 - u;
+          first_sealed[t] := 1 - u;
+        endif;
+      else
+        slots[t].buffers[u].state := FILL;
       endif;
-    else
-      slots[s].buffers[u].state := FILL;
     endif;
-  endif;
-  if idle_age_seal then
-    s := visit_slot;
-    u := old[s].active;
-    slots[s].buffers[u].state := SEALED;
-    slots[s].buffers[u].aged := true;
-    slots[s].active := 1 - u;
-    changes[s][u] := changes[s][u] + 1;
-    if old[s].buffers[1 - u].state = SEALED then
-      slots[s].older := 1 - u;
-      first_sealed[s] := 1 - u;
+    if visit_expired & visit_slot = t & !slot_append[t] then
+      slots[t].buffers[u].state := SEALED;
+      slots[t].buffers[u].aged := true;
+      slots[t].active := 1 - u;
+      changes[t][u] := changes[t][u] + 1;
+      if old[t].buffers[1 - u].state = SEALED then
+        slots[t].older := 1 - u;
+        first_sealed[t] := 1 - u;
+      endif;
     endif;
-  endif;
+  end;
   -- The RTL keeps the fill count and aged flag of a draining buffer, and the order
   -- bit of a slot with one sealed buffer, which nothing reads
   if take then
-    s := batch.slot;
     u := batch.buffer;
-    slots[s].buffers[u].state := DRAIN;
-    undefine slots[s].buffers[u].fill;
-    undefine slots[s].buffers[u].aged;
-    changes[s][u] := changes[s][u] + 1;
-    undefine slots[s].older;
-    undefine first_sealed[s];
+    slots[batch.slot].buffers[u].state := DRAIN;
+    undefine slots[batch.slot].buffers[u].fill;
+    undefine slots[batch.slot].buffers[u].aged;
+    changes[batch.slot][u] := changes[batch.slot][u] + 1;
+    undefine slots[batch.slot].older;
+    undefine first_sealed[batch.slot];
   endif;
   if last_read then
-    s := drain.slot;
     u := drain.buffer;
-    slots[s].buffers[u].state := FREE;
-    slots[s].buffers[u].fill := 0;
-    slots[s].buffers[u].aged := false;
-    changes[s][u] := changes[s][u] + 1;
+    slots[drain.slot].buffers[u].state := FREE;
+    slots[drain.slot].buffers[u].fill := 0;
+    slots[drain.slot].buffers[u].aged := false;
+    changes[drain.slot][u] := changes[drain.slot][u] + 1;
   endif;
   if exists t: slot_t do exists v: buffer_t do changes[t][v] > 1 end end then
     error "two updates of one buffer in one cycle";
@@ -625,13 +804,14 @@ begin
   batch_take := take_in;
 
   -- WRITE REGISTER
+  -- Address from the view, as in the RTL
   undefine write;
   write.valid := append;
   if append then
-    write.macro := append_index % 2;
+    write.macro := view.index % 2;
     write.slot := grant.slot;
-    write.buffer := append_buffer;
-    write.word := append_index / 2;
+    write.buffer := view.buffer;
+    write.word := view.index / 2;
   endif;
 
   -- WINDOW
@@ -639,34 +819,80 @@ begin
     undefine window;
     window.valid := false;
   endif;
-  if append then
+  if append & DUPLICATES then
     window.valid := true;
     window.slot := grant.slot;
   endif;
 
   -- AGE VISIT
-  visit_slot := other_slot(visit_slot);
+  visit_slot := next_visit;
+  visit_expired := expired_next;
 
-  -- GRANT FROM THE CROSSBAR
-  -- Tags are only compared with the window entry, so a grant keeps whether its tag
-  -- repeats that entry, and only while the entry is there
-  if retire | !grant.valid then
+  -- APPEND ENABLES
+  for t: slot_t do
+    if moving then
+      slot_append[t] := following.valid & following.slot = t
+                        & !loaded.duplicate & !loaded.stall;
+    else
+      slot_append[t] := grant.slot = t & head_released;
+    endif;
+  end;
+
+  -- HEAD OF THE GRANT FIFO
+  -- The new head's match is taken from the window register, not from the view
+  if moving then
+    grant := following;
+    if append & same_slot then
+      grant.repeat := following.echo;
+    elsif append then
+      undefine grant.repeat;
+    endif;
+    undefine following;
+    following.valid := false;
+  endif;
+  view := loaded;
+  if !grant.valid then
     undefine grant;
     grant.valid := false;
-    if next_grant then
-      grant.valid := true;
-      grant.slot := next_slot;
-      grant.repeat := next_repeat;
-    endif;
+    undefine view;
   endif;
-  if grant.valid & !(window.valid & window.slot = grant.slot) then
-    undefine grant.repeat;
-  endif;
+  forget_tags();
 
   -- SLOT ORDER
   for t: slot_t do
     put_active_first(t);
   end;
+end;
+
+-- A word becomes the next one when it enters the stage, or when the FIFO moves
+-- it up behind the head. It stays there until the head advances, so a new word
+-- comes only when there is none or the head advances. Credits and the third and
+-- fourth entries only decide in which cycle a word comes, which is free here.
+ruleset expire: boolean; age_reached: boolean; take_in: boolean do
+rule "cycle"
+  (expire -> window.valid)
+  & (take_in -> batch.valid & !batch_take)
+==>
+begin
+  clock(expire, age_reached, take_in);
+end;
+
+ruleset word_slot: slot_t; word_match: match_t do
+rule "cycle with a new word"
+  (expire -> window.valid)
+  & (take_in -> batch.valid & !batch_take)
+  & (!following.valid | advance())
+  & (word_match = WINDOW_TAG -> DUPLICATES & window_after(expire, word_slot))
+  & (word_match = HEAD_TAG -> DUPLICATES & head_after(word_slot))
+==>
+begin
+  clock(expire, age_reached, take_in);
+  following.valid := true;
+  following.slot := word_slot;
+  following.repeat := word_match = WINDOW_TAG;
+  following.echo := word_match = HEAD_TAG;
+  forget_tags();
+end;
 end;
 end;
 
@@ -692,6 +918,36 @@ invariant "one draining buffer per bank"
 invariant "offered buffer is sealed"
   batch.valid -> (!drain.active & slots[batch.slot].buffers[batch.buffer].state = SEALED);
 
+-- HEAD VIEW
+-- The view must equal what a read of the slot registers and the window gives at
+-- the decision
+invariant "head view: busy"
+  grant.valid -> view.stall = direct_stall();
+
+invariant "head view: duplicate"
+  grant.valid -> view.duplicate = direct_duplicate();
+
+invariant "head view: active buffer"
+  grant.valid -> view.buffer = slots[grant.slot].active;
+
+invariant "head view: free buffer and fill count"
+  (grant.valid & !view.stall)
+  -> (view.free = (active_state(grant.slot) = FREE) & view.index = direct_fill());
+
+invariant "head view: age visit"
+  grant.valid -> view.visit = (visit_slot = grant.slot);
+
+invariant "head view: seal terms"
+  (grant.valid & !view.stall)
+  -> (view.full = (direct_fill() >= LAST_ENTRY)
+      & view.seal_term = (direct_fill() >= LAST_ENTRY | (visit_expired & visit_slot = grant.slot)));
+
+invariant "append enables"
+  forall s: slot_t do slot_append[s] = direct_append(s) end;
+
+invariant "age expiry names a filling buffer"
+  visit_expired -> active_state(visit_slot) = FILL;
+
 -- A batch left sealed for good would also stall the next append to its slot
 liveness "stalled append moves"
-  !(grant.valid & !grant_duplicate() & grant_stalled());
+  !(grant.valid & !view.duplicate & view.stall);
