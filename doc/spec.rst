@@ -1431,27 +1431,53 @@ Model checking
 The bank's batch-buffer life cycle (append, seal by size or by age, drain, free, duplicate
 window) is checked in Murphi at two slots and two-entry buffers: one model of the messages
 between a bank and its egress engine, and one of the append pipeline cycle by cycle.
-``make model`` runs them outside CI in five runs, which took 3 min 43 s together with two
+``make model`` runs them outside CI in five runs, which took 6 min 42 s together with two
 verifier threads. Four runs find no error in ownership, data, order, deadlock or the wait
 of a sealed batch. The fifth holds the offer rule from before the fair offer and must
 fail on the wait bound, which it does.
 
-The models take the decision from the slot state, as section `Queue banks`_ states it. The
-RTL registers that state a cycle ahead in the bank's head view, with bypasses for the
-events of the cycle in which the view is loaded, and feeds the bank from a stage register
-and a four-entry grant FIFO with credits. The models contain none of these, and they
-were not run again for them. The testbench checks the view. test=age_phase sends runs of
-updates to one endpoint on consecutive edges across an age seal, across a full seal and up
-to a second age visit, and fails on a view that misses the append in flight. test=age ends
-with runs of 24 updates to one slot of every bank while the egress runs, whose seventeenth
-update meets the slot's first buffer still draining, or, in some of the runs, released in
-the cycle of the seal that turns the slot to it.
+The pipeline model follows the bank as section `Queue banks`_ describes it: the head of
+the grant FIFO and the word behind it, the head view loaded a cycle ahead with its
+bypasses, the append enables and seal term that reach the slots, and the registered age
+expiry. Its main property is that in every reachable state the view equals what the
+decision would read directly from the slot registers and the window. The ``bank_pipeline``
+run of ``make model`` found no error in 799,107 states (157 s). On a copy of the model
+without the bypass for an append to the same slot, the property fails after 26 states: two
+words for one slot come back to back, the first appends, and the view of the second still
+shows a free buffer at fill count 0 while the slot holds one entry. Each of the other
+bypasses, removed in the same way, is reported too.
+
+We had to decide the following when writing the pipeline model.
+
+- The grant FIFO is its head and the word behind it. The third and fourth entries, the
+  stage and the credits only decide in which cycle a word comes behind the head, so the
+  model lets it come in any cycle in which there is none or the head advances.
+- A stalled view keeps a fill count that the slot registers do not give. After a turn
+  onto a busy buffer ``head_index`` is 0 while that buffer holds entries. The decision
+  does not read it while the head is stalled, and the release that ends the stall clears
+  it, so the model compares the fill count, the seal by size and the seal term only for a
+  head that can append.
+- The ``~seal_term`` term of ``next_step`` is redundant, because a seal of the head's
+  append takes the turn branch first. A copy of the model without it finds no error.
+- The age compare of the next visited slot is a free input in every cycle, because a
+  slot keeps its age while it is not filling. The lookahead's state terms are checked,
+  its arithmetic is not.
+- The two wait runs have no duplicates, which keeps them well inside the time limit. A
+  duplicate only gives a cycle without an append, and the offers do not read the window.
+  The ``bank_pipeline`` run keeps them.
 
 The models leave out what does not change the life cycle at this size. Slots are
 symmetric, so they are written for exactly two slots, and a slot's buffers are renumbered
-each cycle so that the active buffer is always buffer 0. The duplicate window has one
-entry and tags are kept as equal or not. Counterexample traces therefore show renumbered
-slots and buffers. The models' notes give each run's settings, state count and time.
+each cycle so that the active buffer is always buffer 0. Counterexample traces therefore
+show renumbered slots and buffers. The duplicate window has one entry and tags are kept as
+equal or not, so the view's match against the older entries that an append keeps is not
+checked. The testbench checks the window depth (test=duplicates) and the view at full
+size. test=age_phase sends runs of updates to one endpoint on consecutive edges across an
+age seal, across a full seal and up to a second age visit, and fails on a view that misses
+the append in flight. test=age ends with runs of 24 updates to one slot of every bank
+while the egress runs, whose seventeenth update meets the slot's first buffer still
+draining, or, in some of the runs, released in the cycle of the seal that turns the slot
+to it. The models' notes give each run's settings, state count and time.
 
 The models forced one change to the RTL. With urgent offers always first, a sealed
 batch of a slot that never became urgent could wait without bound. Every fourth offer
