@@ -332,3 +332,21 @@ routing.
      - 7 on M6, 9 markers (R26 0)
      - not run
      - 41,130 with macros
+   * - R36 the re-frozen RTL in the bank bays (``runs/r36_new_rtl_groute.rst``)
+     - c22a056, ``make groute`` on 4 threads
+     - global route, stopped in its repair
+     - -22.5 after the tree stage's repair (placement estimate of R29)
+     - -0.95 at the tree stage
+     - FF +4.3 at the tree stage, 2,796 hold buffers
+     - 18,696 (M2 1,284, M4 8,803, M6 8,504), crossbar nets
+     - not run
+     - 41,751 with macros at the tree stage
+   * - R37 equal clock-gate clones on R36's placement (``runs/r36_new_rtl_groute.rst``)
+     - c22a056 with cfb0485's tree stage
+     - global route, stopped with R36
+     - -21.3 after the tree stage's repair
+     - -1.08 at the tree stage
+     - FF -7.3 (2 endpoints) at the tree stage, 280 hold buffers
+     - R36's congestion
+     - not run
+     - 43,143 with macros at the tree stage
