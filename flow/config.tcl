@@ -181,10 +181,7 @@ set stack_cut_pitch 0.078
 set mesh_cut_pitch 0.114
 
 # PLACEMENT
-# With each grant FIFO's logic in its bank's zone the banks' zones fill to 61 to 63% of
-# their rows at global placement, scan ties included, and a zone filled above the target
-# density diverges (GPL-0307 at 0.62 on R36's netlist).
-set place_density 0.66
+set place_density 0.62
 
 # A buffer at each data port, as an integrating top expects of a block
 set port_buffer BUFx4_ASAP7_75t_R
