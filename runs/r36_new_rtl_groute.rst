@@ -67,9 +67,14 @@ same congestion and was stopped with R36's.
 Fix
 ---
 
-Commit 4d47d15 lets the crossbar's unnamed logic follow the registers that it feeds again,
-and raises the placer's target density to 0.66, above the banks' zones' fill. R38 is the
-build with it.
+Commit 4d47d15 let the crossbar's unnamed logic follow the registers that it feeds again
+and raised the placer's target density to 0.66, above the banks' zones' fill. Global
+placement diverged again (GPL-0307): the placer's own congestion estimate read 1.45 for
+its most congested cells, where R36's zones had read 1.05, and inflating cells did not
+lower it. Commit 6bdae36 returns to R36's zones and density, so the flow as committed
+reaches global placement, and the bays need a floorplan that gives the grant FIFOs room
+beside the lane column. R38 built the same RTL in R24's floorplan instead, to separate
+the RTL's effect from the floorplan's.
 
 What was not checked: anything after the global route's first pass, and the shift mode.
 
