@@ -586,3 +586,56 @@ before another full build (D17 on).
      - R33 (specification, ECO revision section)
      - open: the ECO revision holds open on test=small_rate, and with it on sign-off's
        bench, coverage and mutants
+   * - D20
+     - The bank's one-cycle append loop was deeper than the period. At R26's global route
+       it ran from the registered grant's one-hot slot through the 32-way slot read, the
+       seal compare and a fan-out of 17 into slot state: 900 ps of data path in 943 ps.
+     - high
+     - A registered head view, loaded a cycle ahead from the grant FIFO's next entry with
+       bypasses for every event on that slot in the same cycle, so the loop starts at the
+       view's flops (commit b878a22). Unplaced, the worst loop path fell from 20 cells
+       (657.3 ps) to 9 (325.3 ps). The ECO's seal select moved with the compare onto the
+       view's load path, where R34 read it at 37.5 ps, and the margin is now 40 ps.
+     - test=age_phase (back-to-back appends across an age seal and a full seal, exact
+       decision edges), test=age; the pipeline model's view invariants (a copy without
+       the same-slot bypass fails); R34; R36's placement, where the loop is no longer
+       among the worst paths
+     - fixed in the RTL; no routed figure yet
+   * - D21
+     - One cycle arbitrated in the lane column and loaded the grant FIFO in the bank's
+       channel. R24's setup repair stuck at -140 ps on a crossbar ``second_select``, and
+       its worst routed path ran ``second_valid`` to ``head`` through five BUFx16f.
+     - high
+     - A stage register beside the lane column per bank, a four-entry grant FIFO in the
+       bank's channel and four credits (commit 062009f). The first write moves from edge 9
+       to edge 10, the requirement's limit.
+     - the bench's latency checks at the new edge; R36's placement
+     - open: at R36's placement the view's load from the stage across a macro column is
+       the worst path after the bank's offer (-43.1 ps), and the 47 ps of slack asked of
+       crossbar paths at global route is not measured
+   * - D22
+     - Banks 3 to 7 sat away from their macros (R24), because a bank's cells filled its
+       30 um channel to 75%.
+     - high
+     - Bank rows spread over the core height and a bay of 2,450 to 2,560 um2 of rows for
+       each bank, fenced at global placement (commit 3e96d82).
+     - R32 (``runs/r32_bank_bays.rst``), the floorplan check's bay rules and their two
+       failing cases; R36 (``runs/r36_new_rtl_groute.rst``)
+     - open: 99.8 to 100% of each bank's cells in its bay, but global route overflowed
+       on 48 edges with R24's netlist and on 18,696 with the new one, on crossbar nets
+       between the lane column and the bays; the grant FIFOs' logic voted into the bays
+       made global placement diverge
+   * - D23
+     - Neither new tree meets the skew. The builder's own gate-aware tree (R30) led each
+       gate by 87 ps, put 712 clock pins over 60 ps at TT and did not meet hold at the
+       tree stage. Equal clones with sized gates and feed splitters (R31) took every
+       register clock pin under 60 ps and setup at global route from -92.9 to -60.8 ps,
+       but core_clk skew read 120.5 ps at SS against R24's 112.0 on the same parasitics.
+     - high
+     - Equal clones are the flow's style (commit cfb0485); the gate-aware style was taken
+       out again (commit 03da120).
+     - R30 (``runs/r30_cts_gate_aware.rst``), R31 (``runs/r31_cts_equal_clones.rst``),
+       R37
+     - open: the latest sinks of R31 hang under one egress gate feed placed 50 um from
+       its gate buffers; no sink class is within 15 ps of its estimate
+
