@@ -49,6 +49,39 @@ commit c67508e), neither yet through a full build, the records, this README and
 | project checks (seven checks and their failing cases, 14 targets, inside `make signoff`) | 13 of 14 targets pass, and every failing case fails as it must; `make check-clock` fails on skew (177.1 ps at SS against 80), insertion (509.1 ps against 500), an SRAM clock pin 63.8 ps before the register median and 141 clock pins over 60 ps at TT | 13 of 14 targets pass, and every failing case fails as it must; `make check-clock` fails as on the base (skew 177.7 ps at SS, insertion 510.1 ps, 144 clock pins over 60 ps at TT) |
 | open items | setup (-146.1 ps at SS), output setup at `out_valid`, hold at FF, `core_rst_n` removal in shift; clock slew, port skew, core_clk skew and insertion; signal slew at the egress scan-enable split buffers | the base's (it is the base's layout with the patch), the patch's 95 ps of setup in bank 2, and coverage and mutants, which stop on test=small_rate (0.9987 updates a cycle, a listed miss) |
 
+### Since release 1.1: closure architecture (R29 to R38)
+
+Release 1.1 missed setup by 146.1 ps on the base, and eleven runs of settings did not
+converge. The work since then fixes the structure at its source and judges each change at
+placement, the tree stage or global route. **No full build has been made with it yet, and
+release 1.1 (R24) is still the release.** The RTL was frozen again at commit b878a22:
+
+- The crossbar gets a stage register beside the lane column for each bank, a four-entry
+  grant FIFO in the bank's channel and four credits (commit 062009f, for R24's crossbar
+  paths). The first destination is written at edge 10, the requirement's limit.
+- Each bank decides its append from a registered head view, loaded a cycle ahead with
+  bypasses for the slot's events in that cycle (commit b878a22, for R26's 900 ps loop).
+  Unplaced, the loop fell from 20 cells to 9. The bench checks back-to-back appends across
+  both seals at exact edges, and the Murphi pipeline model checks the view against the
+  slot registers (`make model`, five runs as required).
+
+Flow and floorplan:
+
+| run | change | result |
+|---|---|---|
+| R29 | placement estimate fitted to R24's global route | the tree stage's offset to global route falls from -66 to -7 ps on the failing endpoints (re-timing of R24) |
+| R30 | the builder's gate-aware tree | lost: 712 clock pins over 60 ps, insertion 529.6 ps, hold not met; taken out again |
+| R31 | equal clock-gate clones, sized, with feed splitters | every register clock pin under 60 ps at TT and setup -60.8 ps at global route (R26 -92.9), skew 120.5 ps at SS (R24 112.0); the flow's style |
+| R32 | a bay for each bank, fenced at global placement | 99.8 to 100% of each bank's cells in its bay, but 48 overflowed edges at global route |
+| R33 | egress engines shared over all banks | test=small_rate reaches 1.0 on no seed; not taken |
+| R34 | the ECO revision's RTL placed | its seal select costs 37.5 ps, and the ECO margin is 40 ps |
+| R35 | scan chains ordered by clock leaf | hold buffers 2,486 to 568 at global route, chain wire doubled |
+| R36 | the new RTL in the bays | tree stage -22.5 ps of setup on the fitted estimate, but 18,696 overflowed edges on crossbar nets |
+
+The bays do not yet route with the new RTL, so the flow as committed reaches global
+placement with R36's zones, and R38 builds the new RTL in R24's floorplan. What stays open
+is in the design review (findings D17 to D23).
+
 ### Release 1.0 (R17)
 
 **Release 1.0 is run R17 (record `runs/r17_release.rst`), made from commit f58f91a.
@@ -319,8 +352,11 @@ core's internal reset for each unit, lane FIFO and bank; the egress idle counter
 to count output restarts while a chosen batch waits; and each bank's seal compare mapped
 as a module of its own, so that its net carries the ECO margin. It was frozen again at
 commit a84ceb4 after two more: a core reset copy for each egress engine (commit 84386dd),
-and three batches per egress engine with the offer-first pick. From there on an RTL
-change needs a reason from a report, a review or a failing test, named in its commit. The
+and three batches per egress engine with the offer-first pick. It was frozen again at
+commit b878a22 after two more: the crossbar's stage register with a four-entry grant FIFO
+(commit 062009f, for R24's crossbar paths) and the bank's head view (commit b878a22, for
+R26's append loop). From there on an RTL change needs a reason from a report, a review or
+a failing test, named in its commit. The
 outline is fixed by its core height in `flow/config.tcl`, and CI runs coverage.
 
 ## Use
