@@ -852,7 +852,10 @@ keep-out's width to the egress zone's and its height to a tenth of the outline.
   less gives a utilization over 48%.
 
 From freeze the core height (226.8 um) is a setting, and the floorplan check holds later
-netlists to 48% within one point.
+netlists to 48% within one point. The RTL frozen again at commit b878a22 reads 50.13% at
+the scan checkpoint of CI's global placement, since the crossbar's stage registers and
+four-entry grant FIFOs add about 2,100 flops. The outline stays, and the miss stands in
+signoff/pending under ``floorplan-utilization``, which the check reports as open.
 
 Since run R18 the keep-out stands 8.6 um east of the east macro column. The strip between
 them is a routing channel without rows, where the read and drain wires of banks 5 and 7

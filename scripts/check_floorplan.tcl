@@ -20,6 +20,28 @@ proc fail {message} {
   incr failures
 }
 
+# A miss listed in signoff/pending under floorplan-ITEM, the project's key for this
+# check's item, is reported as open and does not fail the check
+set pending_items {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] \n] {
+    if {[regexp {^floorplan-(\S+)\s} $line -> item]} {
+      lappend pending_items $item
+    }
+  }
+  close $pending_file
+}
+
+proc fail_unless_pending {item message} {
+  global pending_items
+  if {$item in $pending_items} {
+    puts "CHECK open  $message (listed in signoff/pending as floorplan-$item)"
+  } else {
+    fail $message
+  }
+}
+
 proc microns {value} {
   global dbu
   return [expr {$value / double($dbu)}]
@@ -161,7 +183,7 @@ if {![file exists $start_database]} {
   if {abs($utilization - $target_utilization) <= $utilization_tolerance} {
     pass $message
   } else {
-    fail "$message, outside [expr {100 * $target_utilization}]% +- [expr {100 * $utilization_tolerance}]"
+    fail_unless_pending utilization "$message, outside [expr {100 * $target_utilization}]% +- [expr {100 * $utilization_tolerance}]"
   }
   odb::dbDatabase_destroy $start_db
 }

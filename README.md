@@ -79,7 +79,10 @@ Flow and floorplan:
 | R36 | the new RTL in the bays | tree stage -22.5 ps of setup on the fitted estimate, but 18,696 overflowed edges on crossbar nets |
 
 The bays do not yet route with the new RTL, so the flow as committed reaches global
-placement with R36's zones, and R38 builds the new RTL in R24's floorplan. What stays open
+placement with R36's zones, and R38 builds the new RTL in R24's floorplan. The new RTL's
+starting utilization is 50.13% in the frozen outline, over the specification's 48% within
+one point. The floorplan check reports it as open, since it is listed in
+`signoff/pending`. What stays open
 is in the design review (findings D17 to D23).
 
 ### Release 1.0 (R17)
