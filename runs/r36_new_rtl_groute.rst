@@ -76,7 +76,23 @@ reaches global placement, and the bays need a floorplan that gives the grant FIF
 beside the lane column. R38 built the same RTL in R24's floorplan instead, to separate
 the RTL's effect from the floorplan's.
 
+R39 tried the voted logic once more in a scratch clone, with global placement's
+routability inflation off, first at a target density of 0.62 and then at 0.66. Neither
+converged: at iteration 2,290 the first read an overflow of 0.65 with the wire length at
+6.1 m against about 1.1 m, and the second 0.54 and 5.9 m at iteration 1,890. Both were
+stopped. So the divergence does not come from the target density or the inflation alone,
+and its cause was not found.
+
+The congestion map below comes from a global route of R36's tree database alone (the
+stage's layer settings, no repair; 18,787 overflowed edges, 2,064,639 um). The macros on
+either side of the lane column are saturated over their whole height, and the lane column
+is congested at its middle. Over a macro M6 is the only east-west layer, and every bus
+between the lane column and a bay must cross one of these macros.
+
 What was not checked: anything after the global route's first pass, and the shift mode.
 
 .. image:: img/r36_place.png
    :alt: R36's placed database: banks in their bays, the lane column between the bank columns, egress under the keep-out
+
+.. image:: img/r36_congestion.png
+   :alt: R36's global route without repair: routing cells coloured by usage over capacity, saturated over the macros beside the lane column
