@@ -350,3 +350,13 @@ routing.
      - R36's congestion
      - not run
      - 43,143 with macros at the tree stage
+   * - R39 crossbar logic voted into the bays, no routability inflation (``runs/r36_new_rtl_groute.rst``)
+     - c22a056's flow with 4d47d15's zones, target density 0.62 and then 0.66
+     - global placement, stopped: did not converge
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not written
+
