@@ -314,6 +314,15 @@ routing.
      - 48 at global route (M2 3, M4 20, M6 25), 30 markers; channel cells over 90% 0.22%
      - not run
      - 40,778 with macros at global route
+   * - R33 egress engines shared over all banks (specification, section ECO revision)
+     - scratch copies of the egress RTL on f0ff196, not committed
+     - simulation of the ECO revision's bench and egress synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - egress 31,651 to 35,148 cells against 22,488
    * - R34 the ECO revision's RTL placed with the base flow (``runs/r34_eco_placed_trial.rst``)
      - 0763040 (flow and RTL of c22a056) with the ECO patches, to placement
      - placement
@@ -350,6 +359,15 @@ routing.
      - R36's congestion
      - not run
      - 43,143 with macros at the tree stage
+   * - R38 the re-frozen RTL in R24's floorplan (``runs/r38_new_rtl_old_floorplan.rst``)
+     - 4d47d15 with 03a9961's floorplan, placement and settings, margin 40 ps, stages seeded in the lane column; ``make groute`` on 8 threads
+     - global route
+     - -54.3 with global-route parasitics after the stage (R26 -92.9)
+     - -3.08 (R26 -39.93)
+     - FF +5.2
+     - 15 (M6 11), 8 markers
+     - not run
+     - 43,457 with macros
    * - R39 crossbar logic voted into the bays, no routability inflation (``runs/r36_new_rtl_groute.rst``)
      - c22a056's flow with 4d47d15's zones, target density 0.62 and then 0.66
      - global placement, stopped: did not converge
@@ -359,4 +377,3 @@ routing.
      - not reached
      - not run
      - not written
-
