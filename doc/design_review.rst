@@ -600,7 +600,8 @@ before another full build (D17 on).
        decision edges), test=age; the pipeline model's view invariants (a copy without
        the same-slot bypass fails); R34; R36's placement, where the loop is no longer
        among the worst paths
-     - fixed in the RTL; no routed figure yet
+     - fixed in the RTL: at R38's global route (R24's floorplan) the worst paths are the
+       bank's offer and the age visit decode into the append enables, at -54.3 to -49.6 ps
    * - D21
      - One cycle arbitrated in the lane column and loaded the grant FIFO in the bank's
        channel. R24's setup repair stuck at -140 ps on a crossbar ``second_select``, and
@@ -611,8 +612,9 @@ before another full build (D17 on).
        to edge 10, the requirement's limit.
      - the bench's latency checks at the new edge; R36's placement
      - open: at R36's placement the view's load from the stage across a macro column is
-       the worst path after the bank's offer (-43.1 ps), and the 47 ps of slack asked of
-       crossbar paths at global route is not measured
+       the worst path after the bank's offer (-43.1 ps). In R24's floorplan (R38) the worst
+       crossbar paths read -18.0 ps into a stage register and -38.4 ps from one, on the
+       global-route database with the fitted placement estimate, against the 47 ps asked
    * - D22
      - Banks 3 to 7 sat away from their macros (R24), because a bank's cells filled its
        30 um channel to 75%.

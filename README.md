@@ -49,7 +49,7 @@ commit c67508e), neither yet through a full build, the records, this README and
 | project checks (seven checks and their failing cases, 14 targets, inside `make signoff`) | 13 of 14 targets pass, and every failing case fails as it must; `make check-clock` fails on skew (177.1 ps at SS against 80), insertion (509.1 ps against 500), an SRAM clock pin 63.8 ps before the register median and 141 clock pins over 60 ps at TT | 13 of 14 targets pass, and every failing case fails as it must; `make check-clock` fails as on the base (skew 177.7 ps at SS, insertion 510.1 ps, 144 clock pins over 60 ps at TT) |
 | open items | setup (-146.1 ps at SS), output setup at `out_valid`, hold at FF, `core_rst_n` removal in shift; clock slew, port skew, core_clk skew and insertion; signal slew at the egress scan-enable split buffers | the base's (it is the base's layout with the patch), the patch's 95 ps of setup in bank 2, and coverage and mutants, which stop on test=small_rate (0.9987 updates a cycle, a listed miss) |
 
-### Since release 1.1: closure architecture (R29 to R38)
+### Since release 1.1: closure architecture (R29 to R39)
 
 Release 1.1 missed setup by 146.1 ps on the base, and eleven runs of settings did not
 converge. The work since then fixes the structure at its source and judges each change at
@@ -77,6 +77,8 @@ Flow and floorplan:
 | R34 | the ECO revision's RTL placed | its seal select costs 37.5 ps, and the ECO margin is 40 ps |
 | R35 | scan chains ordered by clock leaf | hold buffers 2,486 to 568 at global route, chain wire doubled |
 | R36 | the new RTL in the bays | tree stage -22.5 ps of setup on the fitted estimate, but 18,696 overflowed edges on crossbar nets |
+| R37, R39 | equal clones on R36's placement; the grant FIFOs' logic voted into the bays | tree stage -21.3 ps; global placement did not converge |
+| R38 | the new RTL in R24's floorplan | setup -54.3 ps at global route (R26 -92.9), FF hold met, 15 overflowed edges; worst paths are the bank's offer and the age visit decode |
 
 The bays do not yet route with the new RTL, so the flow as committed reaches global
 placement with R36's zones, and R38 builds the new RTL in R24's floorplan. The new RTL's
