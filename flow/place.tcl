@@ -75,10 +75,12 @@ if {$step eq "global"} {
   # ZONES
   # Each bank's logic and its grant FIFO go into the channel between its two queue
   # macros, from its row up to the next row's macros or the north edge. The lane FIFOs,
-  # the arbiters, the stage registers and the crossbar's logic go into the lane column,
-  # and egress under the keep-out. With the crossbar's logic voted into the zones of the
-  # registers that it feeds, the banks' zones filled to 63% of their rows against the
-  # placer's target density of 62%, and the global placement diverged (GPL-0307).
+  # the arbiters and the stage registers go into the lane column, and egress under the
+  # keep-out. The crossbar's logic follows the registers that it feeds, and goes into the
+  # lane column where none of its sinks has a zone. Held in the lane column, the grant
+  # FIFOs' multiplexers sent every FIFO bit across the macros and back (R36: 18,696
+  # overflowed edges at global route). Left outside every zone, the crossbar cells whose
+  # sinks had none made global placement diverge (GPL-0307, R39).
   # The zones are found from the placed macros and the keep-out, and the members by
   # name. Every zone is one rectangle clear of macros and the keep-out: the placer sees
   # neither inside a region, and it spreads a region of several rectangles over their
@@ -119,7 +121,7 @@ if {$step eq "global"} {
       dict set zone_of $name lanes
     } elseif {[regexp {^(?:g_bank|u_crossbar\.g_bank)\\?\[([0-9]+)\\?\]\.} $name -> bank]} {
       dict set zone_of $name bank_$bank
-    } elseif {[string match g_lane* $name] || [string match u_crossbar.* $name]} {
+    } elseif {[string match g_lane* $name]} {
       dict set zone_of $name lanes
     } elseif {[string match u_egress.* $name]} {
       dict set zone_of $name egress
@@ -128,7 +130,8 @@ if {$step eq "global"} {
     }
   }
 
-  # Every other movable cell joins the zone of most of its sinks: a split buffer the
+  # Every other movable cell joins the zone of most of its sinks: the crossbar's logic
+  # that of the stage or grant FIFO registers that it feeds, a split buffer the
   # zone of its run of registers (the leaves were made first, so the buffers above them
   # find their sinks assigned), a scan tie that of its flop. Ingress, lookup, the
   # expander and the register block stay free, west of bank column 0. In R32's first try
@@ -153,6 +156,8 @@ if {$step eq "global"} {
       set zone ""
       if {[dict size $votes]} {
         set zone [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      } elseif {[string match u_crossbar.* $name]} {
+        set zone lanes
       }
       dict set zone_of $name $zone
     }
