@@ -624,9 +624,11 @@ before another full build (D17 on).
      - R32 (``runs/r32_bank_bays.rst``), the floorplan check's bay rules and their two
        failing cases; R36 (``runs/r36_new_rtl_groute.rst``)
      - open: 99.8 to 100% of each bank's cells in its bay, but global route overflowed
-       on 48 edges with R24's netlist and on 18,696 with the new one, on crossbar nets
-       between the lane column and the bays; the grant FIFOs' logic voted into the bays
-       made global placement diverge
+       on 48 edges with R24's netlist and on 18,696 with the new one (R36), on crossbar
+       nets between the lane column and the bays. With the grant FIFOs' logic voted into
+       the bays and the lane column where no sink has a zone (R40, commit 23429ec), a
+       global route of the placement overflows on 46 edges; the tree stage and global
+       route stage have not run on it
    * - D23
      - Neither new tree meets the skew. The builder's own gate-aware tree (R30) led each
        gate by 87 ps, put 712 clock pins over 60 ps at TT and did not meet hold at the

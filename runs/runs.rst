@@ -377,3 +377,13 @@ routing.
      - not reached
      - not run
      - not written
+   * - R40 the grant FIFOs' logic in the bank bays (``runs/r40_bays_fifo_logic.rst``)
+     - 959d32b with the crossbar's logic voted, the lane column where no sink has a zone; in the flow since 23429ec
+     - placement, then a global route without repair
+     - -74.9 with placement parasitics
+     - -10.18 at placement
+     - not read
+     - 46 (M2 12, M4 17, M6 17) without repair (R36 18,787)
+     - not run
+     - not read
+

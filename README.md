@@ -49,7 +49,7 @@ commit c67508e), neither yet through a full build, the records, this README and
 | project checks (seven checks and their failing cases, 14 targets, inside `make signoff`) | 13 of 14 targets pass, and every failing case fails as it must; `make check-clock` fails on skew (177.1 ps at SS against 80), insertion (509.1 ps against 500), an SRAM clock pin 63.8 ps before the register median and 141 clock pins over 60 ps at TT | 13 of 14 targets pass, and every failing case fails as it must; `make check-clock` fails as on the base (skew 177.7 ps at SS, insertion 510.1 ps, 144 clock pins over 60 ps at TT) |
 | open items | setup (-146.1 ps at SS), output setup at `out_valid`, hold at FF, `core_rst_n` removal in shift; clock slew, port skew, core_clk skew and insertion; signal slew at the egress scan-enable split buffers | the base's (it is the base's layout with the patch), the patch's 95 ps of setup in bank 2, and coverage and mutants, which stop on test=small_rate (0.9987 updates a cycle, a listed miss) |
 
-### Since release 1.1: closure architecture (R29 to R39)
+### Since release 1.1: closure architecture (R29 to R40)
 
 Release 1.1 missed setup by 146.1 ps on the base, and eleven runs of settings did not
 converge. The work since then fixes the structure at its source and judges each change at
@@ -78,10 +78,12 @@ Flow and floorplan:
 | R35 | scan chains ordered by clock leaf | hold buffers 2,486 to 568 at global route, chain wire doubled |
 | R36 | the new RTL in the bays | tree stage -22.5 ps of setup on the fitted estimate, but 18,696 overflowed edges on crossbar nets |
 | R37, R39 | equal clones on R36's placement; the grant FIFOs' logic voted into the bays | tree stage -21.3 ps; global placement did not converge |
+| R40 | the grant FIFOs' logic voted into the bays, the lane column where no sink has a zone | global placement converges; a global route of the placement overflows on 46 edges against R36's 18,787; the flow's zones |
 | R38 | the new RTL in R24's floorplan | setup -54.3 ps at global route (R26 -92.9), FF hold met, 15 overflowed edges; worst paths are the bank's offer and the age visit decode |
 
-The bays do not yet route with the new RTL, so the flow as committed reaches global
-placement with R36's zones, and R38 builds the new RTL in R24's floorplan. The new RTL's
+With R40's zones the new RTL places in the bays and its first global route overflows on
+46 edges, near the gap above the first row of macros. No tree stage or global route stage
+has run on them yet, and R38 gives the new RTL's timing in R24's floorplan. The new RTL's
 starting utilization is 50.13% in the frozen outline, over the specification's 48% within
 one point. The floorplan check reports it as open, since it is listed in
 `signoff/pending`. What stays open
