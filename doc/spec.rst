@@ -941,18 +941,22 @@ instance name, so the zones hold for a changed netlist.
 ===========  ==============================================  ======================================
 Zone         Members                                         Area
 ===========  ==============================================  ======================================
-bank ``b``   ``g_bank[b].*``, ``u_crossbar.g_bank[b].*``     channel of the pair, from its row to
-                                                             the next row's macros or the north
+bank ``b``   ``g_bank[b].*``, the grant FIFO's registers     channel of the pair, from its row to
+             in ``u_crossbar.g_bank[b]``                     the next row's macros or the north
                                                              edge (47.2 x 56.16 um)
-lanes        ``g_lane[*].*``, the rest of ``u_crossbar``     lane column, full height (29.9 x
-                                                             226.8 um)
+lanes        ``g_lane[*].*``, each bank's ``stage``,         lane column, full height (29.9 x
+             ``credits`` and arbiter                         226.8 um)
 egress       ``u_egress.*``                                  under the keep-out, east of bank
                                                              column 1 (88.3 x 97.2 um)
 none         ingress, lookup, expander, register block,      west of bank column 0
              core access, reset synchronizers
 ===========  ==============================================  ======================================
 
-- A split buffer or a scan tie joins the zone of most of its sinks.
+- The crossbar's logic, a split buffer or a scan tie joins the zone of most of its sinks. A
+  crossbar cell none of whose sinks has a zone goes into the lane column: left outside
+  every zone, such cells made global placement diverge (R39), and with the crossbar's logic
+  held in the lane column the grant FIFOs' multiplexers overflowed the global route over
+  the macros beside it (R36, against R40).
 - A zone is one rectangle clear of macros and the keep-out. The placer sees no fixed cell
   inside a region, and it spreads a region of several rectangles over their bounding box.
 - The keep-out's placement blockage is lifted while the placer runs, because the placer
