@@ -551,7 +551,9 @@ module queue_bank
     assign next_match[entry] = window_valid[entry] & (window_slot[entry] == next_slot) & (window_tag[entry] == next_word.payload.tag);
   end
 
-  assign window_kept = ~(window_old & {WINDOW_ENTRIES{window_tick}});
+  // The view is formed a cycle before the decision, so the old entries are masked when the tick falls in this cycle
+  // or in the decision cycle (timebase at 1,022 or 1,023)
+  assign window_kept = ~(window_old & {WINDOW_ENTRIES{&timebase[9:1]}});
   assign next_duplicate = append ? ((same_slot & (next_word.payload.tag == grant_word.payload.tag))
                                     | (|(next_match[WINDOW_ENTRIES-2:0] & window_kept[WINDOW_ENTRIES-2:0])))
                                  : |(next_match & window_kept);

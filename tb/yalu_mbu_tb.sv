@@ -1252,6 +1252,32 @@ module yalu_mbu_tb;
     foreach (endpoints[i]) model.expect_copies(endpoints[i], count);
   endfunction
 
+  // Window expiry at the tick. The bank's shared tick falls in the cycles that end at edges release + 4 + 1,024k.
+  // An update decided in a tick cycle is taken again so that its copy is decided exactly 2,048 cycles later, in a
+  // tick cycle too, where the window no longer holds the first append: the copy is appended. Another update with the
+  // same tag, decided exactly 1,024 cycles after that append, still finds it in the window and is dropped.
+  task automatic window_tick_trial(int group, int endpoint);
+    localparam int TICK_EDGE = 4;
+    logic [127:0] data;
+    longint release_edge;
+    longint first;
+
+    core_reset_assert();
+    core_reset_release();
+    release_edge = cycle;
+    first = release_edge + 1024 + TICK_EDGE - APPEND_LATENCY;
+    data = make_update(group);
+    model.expect_copies(endpoint, 1);
+    send_at(data, first);
+    model.expect_copies(endpoint, 1);
+    send_at(data, first + 2048);
+    model.expect_copies(endpoint, 0);
+    send_at(with_tag(make_update(group), data[103:88]), first + 3072);
+    tick(24);
+    info($sformatf("window tick: endpoint %0d, copies decided 2,048 and 3,072 cycles after the first append at edge %0d after the release",
+                   endpoint, first + APPEND_LATENCY - release_edge));
+  endtask
+
   task automatic test_duplicates();
     localparam int SETTLE = 24;
     int targets[$];
@@ -1372,6 +1398,12 @@ module yalu_mbu_tb;
     set_age_limit(32'h0040);
 
     drain("duplicates");
+    check_counters(STALLS_NONE);
+
+    // window expiry at the tick, after a core reset that fixes the tick's phase
+    program_list('h04C, 'h06C, '{endpoint_of(12, 2)});
+    window_tick_trial('h04C, endpoint_of(12, 2));
+    drain("window tick");
     check_counters(STALLS_NONE);
   endtask
 
