@@ -21,8 +21,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # TEST CONTROLS
 # Shift mode: the reset pins drive the domains' resets past their synchronizers
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode: flops load SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held. At 1 the timer would take the clock gates' conditional arc, which
+# passes only the falling edge, and no register behind a gate would be timed. Left free,
+# every gated register has its rising clock, and both its SI and D pins are timed.
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -63,3 +64,11 @@ set_input_delay {*}$reg_outside -max 4000 $reg_inputs
 set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# SCAN ENABLE
+# scan_en feeds the scan flops and clock gates of both clocks, so it has the tester's
+# budget against each
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$reg_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]

@@ -51,11 +51,6 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 source [expr {$step eq "func" ? $func_sdc : $shift_sdc}]
-# The clock gates' conditional arc with scan_en at 1 passes only the falling edge, which
-# would leave the gated registers untimed in shift; the enable stays free here
-if {$step eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 foreach corner $corners {
   read_spef -corner $corner $build_dir/6_final.$corner.spef
 }

@@ -29,13 +29,6 @@ if {$step eq "func"} {
   constrain_eco_margin
 }
 
-# With scan_en held at 1 the timer passes only the falling edge through the clock gates
-# (their conditional arc), which would leave every gated register out of the shift
-# repair. The enable stays free here, so those registers get their rising clock.
-if {$step eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Fill comes out first, so that new and resized cells find room and the parasitics
 # below see the netlist that repair starts from
 remove_fillers

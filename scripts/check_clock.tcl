@@ -51,13 +51,6 @@ proc measure {mode corner} {
   set ::clock_tree_built 1
   uplevel #0 [list source [expr {$mode eq "func" ? $::func_sdc : $::shift_sdc}]]
 
-  # With scan_en held at 1 the timer takes the clock gates' conditional arc, which passes
-  # only the falling edge, and the gated registers would have no rising arrival. The
-  # enable does not change a clock arrival, so shift mode leaves it free here.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-
   # The constraints set port loads, which the timer only takes into account for
   # parasitics read after them
   read_spef -corner $corner $spef
