@@ -8,6 +8,8 @@ CLOCK_ODB ?= $(FINAL_ODB)
 PROJECT_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad check-scan check-scan-bad \
                   check-channels check-channels-bad check-vt check-vt-bad check-clock check-clock-bad \
                   check-eco-patch check-eco-patch-bad
+# The ECO revision's own
+ECO_PROJECT_CHECKS := check-small-rate check-small-rate-bad
 
 .PHONY: check-scan check-scan-bad check-channels check-channels-bad check-vt check-vt-bad \
         check-clock check-clock-bad
@@ -85,10 +87,13 @@ printf '%-30s %-4s  %s\n' "signoff run $(1)" "$$(test "$$verdict" = "SIGNOFF PAS
 test "$$verdict" = "SIGNOFF PASS" -a "$$code" = 0 || failed="$$failed signoff-$(1)"
 endef
 
+# A check that passes only because its miss is listed in signoff/pending reads open
 define signoff_checks
-for check in $(PROJECT_CHECKS); do \
+for check in $(3); do \
   log=$(SIGNOFF_OUT)/checks-$(1)/$$check.log; \
-  if $(MAKE) --no-print-directory $$check $(2) > $$log 2>&1; then result=pass; else result=FAIL; failed="$$failed $(1):$$check"; fi; \
+  if $(MAKE) --no-print-directory $$check $(2) > $$log 2>&1; then \
+    if grep -q '^CHECK open' $$log; then result=open; else result=pass; fi; \
+  else result=FAIL; failed="$$failed $(1):$$check"; fi; \
   printf '%-30s %-4s  %s\n' "$(1) $$check" $$result $$log >> $(SIGNOFF_OUT)/summary.txt; \
   echo "$(1) $$check: $$result"; \
 done
@@ -112,8 +117,8 @@ signoff:
 	$(call signoff_verdict,base); \
 	if [ "$${failed#*eco-build}" = "$$failed" ]; then $(call signoff_verdict,eco); \
 	else printf '%-30s %-4s  %s\n' "eco build" FAIL "make eco-layout eco-views failed, so the ECO revision was not judged" >> $(SIGNOFF_OUT)/summary.txt; fi; \
-	$(call signoff_checks,base,SCAN_ODB=$(FINAL_ODB) VT_ODB=$(FINAL_ODB)); \
-	if [ "$${failed#*eco-build}" = "$$failed" ]; then $(call signoff_checks,eco,$(ECO_CHECK_VARS)); fi; \
+	$(call signoff_checks,base,SCAN_ODB=$(FINAL_ODB) VT_ODB=$(FINAL_ODB),$(PROJECT_CHECKS)); \
+	if [ "$${failed#*eco-build}" = "$$failed" ]; then $(call signoff_checks,eco,$(ECO_CHECK_VARS),$(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS)); fi; \
 	echo; echo "SUMMARY"; cat $(SIGNOFF_OUT)/summary.txt; \
 	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff PASSED"

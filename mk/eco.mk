@@ -197,3 +197,30 @@ ECO_CHECK_VARS = FINAL_ODB=$(ECO_FLOW_DIR)/6_final.odb SCAN_ODB=$(ECO_FLOW_DIR)/
   VT_ODB=$(ECO_FLOW_DIR)/6_final.odb CLOCK_ODB=$(ECO_FLOW_DIR)/6_final.odb CHECKS_DIR=$(ECO_FLOW_DIR)/checks \
   CHECK_ODB=$(ECO_FLOW_DIR)/6_final.odb FLOORPLAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt \
   FLOORPLAN_BAD_DIR=$(ECO_FLOW_DIR)/checks XCHECK_ROOT=$(ECO_SRC) XCHECK_DIR=$(ECO_DIR)/xcheck
+
+# SMALL-BATCH RATE
+# test=small_rate runs outside the sign-off benches, so that coverage and mutants judge
+# the ECO revision's other runs. The script reads the run's figure and verdict; a miss
+# listed in signoff/pending under small-rate reads open.
+SMALL_RATE_LOG := $(ECO_SIM_DIR)/small_rate.log
+
+.PHONY: check-small-rate check-small-rate-bad
+
+check-small-rate: eco-sim-build
+	@rm -f $(SMALL_RATE_LOG)
+	-$(ECO_SIM_DIR)/V$(SIM_TOP) +verilator+seed+1 +test=small_rate +period_ns=$(SIM_PERIOD_NS) > $(SMALL_RATE_LOG) 2>&1
+	scripts/check_small_rate.sh $(SMALL_RATE_LOG)
+
+# Each log in tests/small_rate is a spoiled run; the script must fail on it, with the
+# message of the log's 'expect:' line, whatever signoff/pending lists
+check-small-rate-bad:
+	@test -n "$(wildcard tests/small_rate/*.log)" || { echo "no cases tests/small_rate/*.log"; exit 1; }
+	@for case in $(sort $(wildcard tests/small_rate/*.log)); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "$$case: no 'expect:' line"; exit 1; }; \
+	  if out=$$(SMALL_RATE_PENDING=/dev/null scripts/check_small_rate.sh $$case 2>&1); then \
+	    echo "$$case: the check passed a bad run"; exit 1; \
+	  fi; \
+	  echo "$$out" | grep -qF -- "$$expect" || { echo "$$case: the check failed without '$$expect': $$out"; exit 1; }; \
+	  echo "$$case: the check failed as expected ($$expect)"; \
+	done

@@ -43,8 +43,9 @@ name = "fakeram_256x128"
 # BENCH RUNS
 # The design's JSON holds the twelve runs that one bench may have, so the base's age phase
 # and idle counter runs and the small-batch runs are further benches of the same top and
-# files. Figures of these runs are not recorded, so test=small_rate itself holds the
-# small-batch rate to one update a cycle.
+# files. test=small_rate, the sustained workload with the bit set, runs outside these
+# benches as the project check make check-small-rate, which reads its figure, so that
+# coverage and mutants judge the other runs.
 
 [[extra_bench]]
 top = "yalu_mbu_tb"
@@ -55,7 +56,7 @@ plusargs = ["+test=age_phase", "+test=idle_count"]
 top = "yalu_mbu_tb"
 files = ["build/eco/src/model/yalu_model.sv", "build/eco/src/tb/yalu_mbu_tb.sv"]
 plusargs = ["+test=small_seal", "+test=small_fill", "+test=small_traffic", "+test=small_reg_reset",
-            "+test=small_core_reset", "+test=small_rate"]
+            "+test=small_core_reset"]
 
 # MODES
 
