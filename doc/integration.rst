@@ -175,8 +175,7 @@ Resets
 - The two resets may come in any order or overlap.
 - After a core reset alone the configuration is kept, and the ingress reopens by itself once
   the core has reloaded its shadows. After a register-port reset, software writes
-  ``GROUP_BASE`` and ``AGE_LIMIT`` again where they differ from their reset values, then sets
-  ``CONTROL.ENABLE``.
+  ``GROUP_BASE`` and ``AGE_LIMIT`` again, then sets ``CONTROL.ENABLE``.
 - In scan mode the reset pins reach the flops directly, without the synchronizers.
 
 The interface document gives what each port does in reset.

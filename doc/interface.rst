@@ -46,7 +46,8 @@ Port              Dir  Width  Clock     Meaning
 ================  ===  =====  ========  ========================================================
 
 A transfer on either stream happens at a ``core_clk`` edge at which valid and ready are both
-high. ``in_ready`` does not depend on ``in_valid``, and ``out_valid`` does not depend on
+high. The sender may drop ``in_valid`` before a handshake. Only a handshake transfers an
+update. ``in_ready`` does not depend on ``in_valid``, and ``out_valid`` does not depend on
 ``out_ready``, in the same cycle. In functional mode ``scan_en`` and ``scan_mode`` are low.
 
 Ingress
@@ -157,11 +158,13 @@ The register port is a four-phase handshake. Inputs are sampled on rising edges 
      - may raise ``reg_req`` again once it has seen ``reg_ack`` low
      -
 
-- ``reg_ack`` rises at least one ``reg_clk`` cycle after ``reg_req`` is sampled high. The
-  latency is not fixed. It includes the crossings into the core and back for every address
+- ``reg_ack`` rises, at the earliest, after the ``reg_clk`` edge that first samples
+  ``reg_req`` high. The latency is not fixed. It includes the crossings into the core and back for every address
   from 0x0100 up, and a shadow load for a write to ``GROUP_BASE`` or ``AGE_LIMIT``.
 - With both domains out of reset and the core loaded, every access completes within 32
-  ``reg_clk`` cycles. A testbench may treat a longer access as hung.
+  ``reg_clk`` cycles, from the edge that first samples ``reg_req`` high to the rise of
+  ``reg_ack``. ``reg_ack`` falls after the first edge that samples ``reg_req`` low. A
+  testbench may treat a longer access as hung.
 - The unit serves one access at a time, so accesses complete in the order issued.
 - A table write is in its macro before its ``reg_ack`` rises, so a later read returns the
   new value, and a list walk that reads the line after the acknowledge uses it.
@@ -170,7 +173,8 @@ The register port is a four-phase handshake. Inputs are sampled on rising edges 
 - A write to ``CONTROL`` is acknowledged without waiting for the core. ``in_ready`` follows a
   change of ENABLE within six ``core_clk`` cycles of the ``reg_clk`` edge that made it.
 - Every access from 0x0100 up waits, with ``reg_ack`` low, while the core is in reset or has
-  not loaded its shadows since its reset. Accesses below 0x0100 are served in the reg_clk
+  not loaded its shadows since its reset. The core has loaded its shadows within 12
+  ``reg_clk`` cycles of the later release. Accesses below 0x0100 are served in the reg_clk
   domain, apart from the load that a ``GROUP_BASE`` or ``AGE_LIMIT`` write waits for.
 
 Register map
@@ -284,7 +288,7 @@ Where requests meet
        eighth entry, it is a full seal and ``out_aged`` is 0.
    * - An append to a slot whose two buffers are both sealed or draining
      - The copy waits in its grant, and the bank takes nothing new until it moves. Nothing
-       is lost.
+       is lost. A duplicate is dropped even when both buffers of its slot are busy.
    * - A ``GROUP_BASE`` write, acknowledged, then ENABLE set (S4)
      - Every update accepted after ENABLE has taken effect is checked against the new
        ``GROUP_BASE``.
@@ -317,9 +321,11 @@ No port completes a transfer at an edge where the logic behind it is in reset.
      - While in reset
      - After release
    * - ``in_ready``
-     - falls with ``core_rst_n``, and within the ENABLE crossing after ``reg_rst_n``
+     - falls with ``core_rst_n``, and within six ``core_clk`` cycles of the third ``reg_clk``
+       edge after ``reg_rst_n`` falls
      - low
-     - low until ENABLE is 1 and the core has loaded its shadows
+     - low until ENABLE is 1 and the core has loaded its shadows. The core has loaded its
+       shadows within 12 ``reg_clk`` cycles of the later release.
    * - ``out_valid``
      - falls with ``core_rst_n``. A batch that was cut is lost, and no beat with
        ``out_last`` follows.
@@ -385,7 +391,9 @@ read returns correct data, or stays pending and completes after the reset.
    * - reg
      - any, ``reg_req`` dropped during the reset
      - A table write is performed completely or not at all. Read data is not returned.
-       ``CONTROL``, ``GROUP_BASE`` and ``AGE_LIMIT`` hold their reset values.
+       ``CONTROL``, ``GROUP_BASE`` and ``AGE_LIMIT`` hold their reset values. Until the
+       shadows reload, the core keeps the ``GROUP_BASE`` and ``AGE_LIMIT`` of before the
+       reset.
    * - both
      - any
      - As a register-port reset, and accesses from 0x0100 up wait until the core is loaded.

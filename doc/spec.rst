@@ -91,7 +91,8 @@ Queue banks
   bank matches the grant's {slot, tag} against its duplicate window, reads the slot's fill
   count and buffer states, and takes one of three outcomes.
 
-  - A duplicate is dropped and counted, and the grant retires.
+  - A duplicate is dropped and counted, and the grant retires. A duplicate is dropped even
+    when both buffers of its slot are busy.
   - A stall leaves the grant in place, because the slot's active buffer is sealed or
     draining and both buffers are busy. The cycle counts as a stall cycle.
   - An append writes entry ``k`` (the fill count) into the active buffer, and the fill count
@@ -109,7 +110,9 @@ Queue banks
 - The view takes the events of that cycle on the entry's slot from the decision itself,
   not from the slot registers: an append to the same slot (back-to-back appends to one
   endpoint), a seal by size or by age that turns the slot to its other buffer, a release
-  of either buffer, and the window's shift and expiry. A take turns a sealed buffer into a
+  of either buffer, and the window's shift and expiry. The expiry is that of both the load
+  cycle and the decision cycle, since the timebase tells a cycle ahead when the tick falls.
+  A take turns a sealed buffer into a
   draining one, which the view does not need to tell apart. A head that stays is stalled,
   so only a release can change its view.
 - The view also registers the outcome that reaches the slots: the seal term (by size, the
@@ -276,16 +279,34 @@ appends, so the engine falls behind and the banks stall. A stream to one hot gro
 the first condition and runs below one update a cycle (test=hot_group). The README repeats
 this bound.
 
-Bursts of eight destinations a cycle (a full line to eight banks) pass at one word per lane
-per cycle.
+A burst of full lines passes at eight destinations a cycle while no slot receives more
+entries than its two buffers hold. test=burst sends such a burst, 512 lines over 32 groups,
+each line naming one slot in every bank. A long burst of random full lines stalls once a
+slot has both buffers sealed.
 
-The workload run (test=workload) sends lists of four destinations in four different banks,
-endpoints otherwise random, with ``in_valid`` and ``out_ready`` held high. It prints
-``FIGURE updates_per_cycle X``, counted as handshakes over cycles in a window of at least
-16,384 cycles that starts once the batch store has reached steady state. The egress idle
-counter, read over the register port at both ends of the window, must not move in it, so
-the output stream must have no gap in the window. The specification's limit for this
-figure is at least 1.0.
+The workload run (test=workload) programs 64 groups. Each group's list names four endpoints
+in four different banks. Groups 2k and 2k + 1 share one shuffled order of the eight banks,
+four banks each, and every bank hands out its 32 slots in a shuffled order, so each
+endpoint belongs to exactly one group. ``AGE_LIMIT`` is 0x0800 (L = 64), ``in_valid`` and
+``out_ready`` are held high, and each update names a group drawn at random. The window
+starts 3,000 cycles after the traffic and lasts 16,384 cycles. The run prints ``FIGURE
+updates_per_cycle X``, the handshakes in the window over its cycles, and reads the egress
+idle counter over the register port at both ends of the window. It fails unless the rate is
+at least 1.0 and the counter has not moved. The seed decides the shuffles and the draws.
+The specification's limit for this figure is at least 1.0.
+
+Over seeds 1 to 18 the design meets the bounds below (the binary of ``make sim`` at commit
+7a4ac19, run by hand with ``+seed=N``; seed 1 is the testbench's own). The idle counter
+therefore may move in the window, by up to 6 on this workload. It moves on 9 of the 18
+seeds, so the run passes with seed 1 and fails on those nine. The gaps are gaps of supply,
+described below.
+
+============================  ======================  ======
+Figure                        Seeds 1 to 18           Seed 1
+============================  ======================  ======
+``updates_per_cycle``         1.0000 on every seed    1.0000
+egress idle counter moves by  0 to 6                  0
+============================  ======================  ======
 
 With two buffers per engine the unit did not meet the idle counter's part of this check.
 In ``make sim`` (seed 1) test=workload reached 1.0000, and the counter moved by 10 in the
@@ -351,8 +372,8 @@ it is meant to keep, so they wait longer for their turn. A probe on the wait of 
 complete batch for its pick, in a scratch build that was not committed, read a longest wait
 of 45 to 56 cycles over test=workload's seeds 1 to 8 with the offer first, against 14 to 15
 with the round robin. The pick gives no bound on this wait while other engines keep
-offering. The idle-egress latency is unchanged (test=age, 9 cycles from the age seal
-decision to the first beat).
+offering. The idle-egress latency is unchanged (test=age). From the age seal decision to
+the first beat it takes 9 cycles for one or two entries, one more for each further two.
 
 The gaps that remain are of another kind than those the pick removed. Before each of the
 eight remaining gaps of seeds 3 to 7, the engines had a free buffer and nothing on offer in
@@ -373,13 +394,6 @@ did not send, so the gaps thin out as a run goes on. In the long window every ga
 the round-robin run, and all three of the offer-first run, fall before cycle 51,652. A
 window that starts 3,000 cycles after the traffic can still meet such a gap, and seeds 3 to
 7 do. Closing them would need more seals early in a run, which is outside egress.
-test=workload passes with the testbench's seed. No check runs the other seeds, and five of
-them would fail.
-
-The crossbar's stage register and the bank's head view (sections `Lanes and crossbar`_ and
-`Queue banks`_) leave these counts as they were. test=workload reaches 1.0000 with seeds 1
-to 8, and the counter moves by 0, 0, 1, 1, 4, 1, 1 and 0, in a build with the options of
-``make sim`` of that RTL with an added check of the head view, which was not committed.
 
 Lane FIFO depth
 ---------------
@@ -662,6 +676,19 @@ state except for the tables. After both have ended the register side loads the d
 shadows, the core marks them loaded, and the ingress stays closed until software sets
 ENABLE. The testbench applies both at the minimum length from a random state and in each
 cycle of a register transfer (test=reset_xfer).
+
+Shadow load bound. The core has loaded its shadows within 12 ``reg_clk`` cycles of the later
+release. We take ``reg_clk`` at 4.0 ns and ``core_clk`` at 0.943 ns. A crossing into the
+core is seen within four core edges (three stages and one edge that may miss), and one into
+the register side within three reg edges. The worst case is a core release while a load
+request is already up. The core then serves that request without marking it loaded, since
+it did not see it rise after the reset, and one more full handshake follows. The core's
+internal reset ends four edges after its pin, and the core acknowledges one edge later (6
+core cycles). The acknowledge crosses and drops the request (4 reg cycles). The core sees
+the drop and lowers the acknowledge, which crosses so that the request rises again (5 reg
+cycles), and the core loads one edge after seeing it (5 core cycles). That sums to 9 reg
+cycles and 11 core cycles, 46.4 ns or 11.6 ``reg_clk`` cycles. After a register-port
+release the request rises at the fifth reg edge and loads within 6.2 cycles.
 
 Clock gating
 ------------
@@ -1087,9 +1114,10 @@ by size at four entries instead of eight.
   output, so it maps to one AND-OR gate.
 - Because the compare is "at least", a buffer that holds four to seven entries when the
   bit rises seals on its next append, with five to eight entries (R7).
-- A new value reaches the append decisions within seven core_clk cycles of the reg_clk edge
-  that writes it: up to one cycle to the first synchronizer edge, three stages, the bank's
-  flop and the head view.
+- A new value reaches the append decisions within six core_clk cycles of the reg_clk edge
+  that writes it. The first core_clk edge after the write (within one cycle) loads the
+  synchronizer's first stage, two more edges its other stages, the next the bank's flop and
+  the next the head view, and the decision follows in the sixth cycle.
 - The ECO adds twelve flops: one in ``reg_port``, three in the synchronizer and one in each
   bank. The rest is the compare and the read-back multiplexer.
 
@@ -1502,7 +1530,9 @@ cell count                                             R08 synthesis            
                                                                                        R01: 110,503)
 ``NUM_LANES``                                          R01                             8, see below
 ``updates_per_cycle``                                  test=workload, commit 2ea38be   1.0000
-age seal decision to first beat, idle egress (cycles)  test=age, commit 2ea38be        9
+age seal decision to first beat, idle egress (cycles)  test=age, commit 2ea38be        9 for one or two
+                                                                                       entries, one more for
+                                                                                       each further two
 outline and keep-out                                   R08 floorplan (freeze)          369.8 x 231.1 um,
                                                                                        keep-out 64.4 x 131.8
 scan chain lengths                                     R08 stitch                      15 core_clk chains and
