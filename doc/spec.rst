@@ -1467,21 +1467,22 @@ Model checking
 The bank's batch-buffer life cycle (append, seal by size or by age, drain, free, duplicate
 window) is checked in Murphi at two slots and two-entry buffers: one model of the messages
 between a bank and its egress engine, and one of the append pipeline cycle by cycle.
-``make model`` runs them outside CI in five runs, which took 6 min 42 s together with two
+``make model`` runs them outside CI in five runs, which took 7 min 25 s together with two
 verifier threads. Four runs find no error in ownership, data, order, deadlock or the wait
 of a sealed batch. The fifth holds the offer rule from before the fair offer and must
 fail on the wait bound, which it does.
 
 The pipeline model follows the bank as section `Queue banks`_ describes it: the head of
 the grant FIFO and the word behind it, the head view loaded a cycle ahead with its
-bypasses, the append enables and seal term that reach the slots, and the registered age
-expiry. Its main property is that in every reachable state the view equals what the
-decision would read directly from the slot registers and the window. The ``bank_pipeline``
-run of ``make model`` found no error in 799,107 states (157 s). On a copy of the model
-without the bypass for an append to the same slot, the property fails after 26 states: two
-words for one slot come back to back, the first appends, and the view of the second still
-shows a free buffer at fill count 0 while the slot holds one entry. Each of the other
-bypasses, removed in the same way, is reported too.
+bypasses, the append enables and seal term that reach the slots, the registered age
+expiry, and the duplicate window with its old bit and tick. Its main property is that in
+every reachable state the view equals what the decision would read directly from the slot
+registers and the window. The ``bank_pipeline`` run of ``make model`` found no error in
+896,604 states (153 s). On a copy of the model without the bypass for an append to the
+same slot, the property fails after 26 states: two words for one slot come back to back,
+the first appends, and the view of the second still shows a free buffer at fill count 0
+while the slot holds one entry. Each of the other bypasses, removed in the same way, is
+reported too.
 
 We had to decide the following when writing the pipeline model.
 
@@ -1501,6 +1502,14 @@ We had to decide the following when writing the pipeline model.
 - The two wait runs have no duplicates, which keeps them well inside the time limit. A
   duplicate only gives a cycle without an append, and the offers do not read the window.
   The ``bank_pipeline`` run keeps them.
+- Each cycle chooses whether the next one ticks, in any cycle but the one after a tick,
+  because the view, loaded a cycle ahead, masks an old entry at the tick of its load
+  cycle or of the decision cycle. On a copy that masks only at the tick of the load
+  cycle, as the view did before its mend, the property fails after 878 states.
+- The tick made the ``bank_pipeline`` run too long (2,061,116 states in 383 s). That run
+  therefore keeps no entries past the read, and the entries that leave the bank are
+  checked in the two wait runs only. The read and entry registers feed nothing back into
+  the bank.
 
 The models leave out what does not change the life cycle at this size. Slots are
 symmetric, so they are written for exactly two slots, and a slot's buffers are renumbered

@@ -19,9 +19,17 @@ model: $(MODEL_LOGS)
 # RUN COPIES
 # Each run checks a copy of a model with some constants set by sed. A grep after
 # the sed stops the run when a constant or section was not found.
+
+# The duplicate run leaves the entries that leave the bank to the wait runs, which
+# check them without duplicates. Kept beside the window tick, they take this run
+# past 280 s.
 $(MODEL_BUILD_DIR)/bank_pipeline.m: $(MODEL_SOURCE_DIR)/bank_pipeline.m
 	mkdir -p $(@D)
-	cp $< $@
+	grep -q '^  -- ENTRY CASES$$' $<
+	sed -e 's/^  ENTRIES: true;/  ENTRIES: false;/' \
+	    -e '/^  -- ENTRY CASES$$/,/^  -- DUPLICATE CASES$$/{/^  -- DUPLICATE CASES$$/!d}' $< > $@
+	grep -q '^  ENTRIES: false;' $@ && ! grep -q 'ENTRY CASES' $@ \
+	  && grep -q '^  -- DUPLICATE CASES$$' $@
 
 # The wait runs have no duplicates, which only remove appends, and so lose the
 # covers that need one. With them the wait run passes 280 s.

@@ -5,6 +5,7 @@ const
   HALF_FILL: 1;                 -- fill[2] of the eight-entry buffer, scaled
   WAIT_CHECK: false;
   DUPLICATES: true;             -- a new word may repeat a tag
+  ENTRIES: true;                -- egress checks the entries that leave the bank
   PRIORITY_RUN: 3;              -- priority offers in a row before a fair offer
   WAIT_BOUND: (PRIORITY_RUN + 1) * (NUM_SLOTS - 1) + PRIORITY_RUN;
 
@@ -64,6 +65,7 @@ type
   window_r: record
     valid: boolean;
     slot: slot_t;
+    old: boolean;               -- passed one tick
   end;
 
   write_r: record
@@ -103,6 +105,7 @@ var
   view: view_r;                          -- defined while grant.valid
   slot_append: array[slot_t] of boolean;
   window: window_r;
+  window_tick: boolean;                  -- this cycle ticks
   visit_slot: slot_t;
   visit_expired: boolean;
   write: write_r;
@@ -162,9 +165,15 @@ begin
   return is_busy(active_state(grant.slot));
 end;
 
+-- An old entry no longer matches in a tick cycle
+function window_matches(s: slot_t): boolean;
+begin
+  return window.valid & !(window.old & window_tick) & window.slot = s;
+end;
+
 function direct_duplicate(): boolean;
 begin
-  return window.valid & window.slot = grant.slot & grant.repeat;
+  return window_matches(grant.slot) & grant.repeat;
 end;
 
 function direct_fill(): count_t;
@@ -189,12 +198,19 @@ begin
   return grant.valid & !view.duplicate & !view.stall;
 end;
 
-function window_after(expire: boolean; s: slot_t): boolean;
+function window_after(s: slot_t): boolean;
 begin
   if head_appends() then
     return grant.slot = s;
   endif;
-  return !expire & window.valid & window.slot = s;
+  return window_matches(s);
+end;
+
+-- A tick of an empty window changes nothing, so the next cycle ticks only while
+-- the window keeps an entry after this one
+function window_held(): boolean;
+begin
+  return (DUPLICATES & head_appends()) | (window.valid & !(window.old & window_tick));
 end;
 
 function head_after(s: slot_t): boolean;
@@ -247,7 +263,7 @@ end;
 
 procedure forget_tags();
 begin
-  if !(grant.valid & window.valid & window.slot = grant.slot) then
+  if !(grant.valid & window_matches(grant.slot)) then
     undefine grant.repeat;
   endif;
   undefine grant.echo;
@@ -288,6 +304,7 @@ begin
   undefine view;
   undefine window;
   window.valid := false;
+  window_tick := false;
   visit_expired := false;
   undefine write;
   write.valid := false;
@@ -308,12 +325,12 @@ begin
 end;
 
 -- CLOCK CYCLE
--- Inputs of a cycle: window expiry, whether the next visit's age reaches the
--- limit, and whether egress registers a take of the batch on offer. The rule
+-- Inputs of a cycle: whether the next cycle ticks, whether the next visit's age
+-- reaches the limit, and whether egress registers a take of the batch on offer. The rule
 -- "cycle with a new word" also brings the next word from the stage or the
 -- grant FIFO. The age input is free in every cycle, because a slot keeps its
 -- age while it is not filling, so the lookahead's own state terms are checked.
-procedure clock(expire: boolean; age_reached: boolean; take_in: boolean);
+procedure clock(tick_next: boolean; age_reached: boolean; take_in: boolean);
 var
   old: slot_table_t;
   append: boolean;
@@ -535,12 +552,13 @@ begin
     next_released := last_read & drain.slot = next_slot & drain.buffer = next_buffer;
     other_released := last_read & drain.slot = next_slot & drain.buffer != next_buffer;
 
-    -- The window after this cycle's append and expiry
+    -- The window after this cycle's append and tick. An old entry is masked when
+    -- this cycle or the decision cycle ticks, as the RTL does.
     if append then
       loaded.duplicate := same_slot & following.echo;
     else
-      loaded.duplicate := window.valid & !expire & window.slot = next_slot
-                          & following.repeat;
+      loaded.duplicate := window.valid & !(window.old & (window_tick | tick_next))
+                          & window.slot = next_slot & following.repeat;
     endif;
     loaded.visit := next_visit = next_slot;
     if next_turn then
@@ -623,9 +641,6 @@ begin
   if last_read & append & grant.slot = drain.slot then
     cover "append to a slot in the cycle of its last read" true;
   endif;
-  if take & exists m: macro_t do entry[m].valid end then
-    cover "last entry leaves in the cycle of the next take" true;
-  endif;
   if next_step then
     cover "view takes an append to its slot" true;
   endif;
@@ -654,6 +669,11 @@ begin
     cover "view loaded with no head ahead" true;
   endif;
 
+  -- ENTRY CASES
+  if take & exists m: macro_t do entry[m].valid end then
+    cover "last entry leaves in the cycle of the next take" true;
+  endif;
+
   -- DUPLICATE CASES
   if grant.valid & view.duplicate & write.valid & write.slot = grant.slot then
     cover "duplicate of the previous cycle's append" true;
@@ -667,9 +687,16 @@ begin
   if append & same_slot & following.echo then
     cover "next word repeats the appending head" true;
   endif;
-  if moving & following.valid & !append & expire & window.slot = following.slot
-     & following.repeat then
-    cover "next word matches a window entry that expires" true;
+  if moving & following.valid & !append & window.valid & window.old & window_tick
+     & window.slot = following.slot & following.repeat then
+    cover "next word matches an old entry that this cycle's tick removes" true;
+  endif;
+  if moving & following.valid & !append & window.valid & window.old & tick_next
+     & window.slot = following.slot & following.repeat then
+    cover "next word matches an old entry that the decision cycle's tick removes" true;
+  endif;
+  if grant.valid & view.duplicate & window.valid & window.old then
+    cover "duplicate of an old window entry" true;
   endif;
 
   -- SLOT TABLE
@@ -734,7 +761,7 @@ begin
   for m: macro_t do
     entry[m] := pending[m];
     clear_read(pending[m]);
-    if issue[m] then
+    if issue[m] & ENTRIES then
       pending[m].valid := true;
       pending[m].index := drain.word[m] * 2 + m;
       pending[m].turn := NEWEST;
@@ -757,7 +784,7 @@ begin
     end;
     for j: index_t do
       expect[PREVIOUS][j] := expect[NEWEST][j];
-      expect[NEWEST][j] := j < batch.count;
+      expect[NEWEST][j] := ENTRIES & j < batch.count;
     end;
     for m: macro_t do
       if entry[m].valid then
@@ -815,14 +842,20 @@ begin
   endif;
 
   -- WINDOW
-  if expire then
-    undefine window;
-    window.valid := false;
-  endif;
+  -- An entry appended in a tick cycle starts not old
   if append & DUPLICATES then
     window.valid := true;
     window.slot := grant.slot;
+    window.old := false;
+  elsif window_tick & window.valid then
+    if window.old then
+      undefine window;
+      window.valid := false;
+    else
+      window.old := true;
+    endif;
   endif;
+  window_tick := tick_next;
 
   -- AGE VISIT
   visit_slot := next_visit;
@@ -868,25 +901,27 @@ end;
 -- it up behind the head. It stays there until the head advances, so a new word
 -- comes only when there is none or the head advances. Credits and the third and
 -- fourth entries only decide in which cycle a word comes, which is free here.
-ruleset expire: boolean; age_reached: boolean; take_in: boolean do
+-- The RTL ticks every 1,024 cycles. Here a tick comes in any cycle but the one
+-- after a tick, and is chosen a cycle ahead because the view load reads it.
+ruleset tick_next: boolean; age_reached: boolean; take_in: boolean do
 rule "cycle"
-  (expire -> window.valid)
+  (tick_next -> !window_tick & window_held())
   & (take_in -> batch.valid & !batch_take)
 ==>
 begin
-  clock(expire, age_reached, take_in);
+  clock(tick_next, age_reached, take_in);
 end;
 
 ruleset word_slot: slot_t; word_match: match_t do
 rule "cycle with a new word"
-  (expire -> window.valid)
+  (tick_next -> !window_tick & window_held())
   & (take_in -> batch.valid & !batch_take)
   & (!following.valid | advance())
-  & (word_match = WINDOW_TAG -> DUPLICATES & window_after(expire, word_slot))
+  & (word_match = WINDOW_TAG -> DUPLICATES & window_after(word_slot))
   & (word_match = HEAD_TAG -> DUPLICATES & head_after(word_slot))
 ==>
 begin
-  clock(expire, age_reached, take_in);
+  clock(tick_next, age_reached, take_in);
   following.valid := true;
   following.slot := word_slot;
   following.repeat := word_match = WINDOW_TAG;
