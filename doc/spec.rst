@@ -1478,8 +1478,8 @@ bypasses, the append enables and seal term that reach the slots, the registered 
 expiry, and the duplicate window with its old bit and tick. Its main property is that in
 every reachable state the view equals what the decision would read directly from the slot
 registers and the window. The ``bank_pipeline`` run of ``make model`` found no error in
-896,604 states (153 s). On a copy of the model without the bypass for an append to the
-same slot, the property fails after 26 states: two words for one slot come back to back,
+896,604 states (153 s). On a copy of the model before the tick was added, without the
+bypass for an append to the same slot, the property failed after 26 states: two words for one slot come back to back,
 the first appends, and the view of the second still shows a free buffer at fill count 0
 while the slot holds one entry. Each of the other bypasses, removed in the same way, is
 reported too.
