@@ -101,6 +101,7 @@ module queue_bank
   // PER-SLOT VIEWS
   logic [NUM_SLOTS-1:0][1:0] active_state;
   logic [NUM_SLOTS-1:0][3:0] active_fill;
+  logic [NUM_SLOTS-1:0][2:0] active_fill_low; // its three low bits, a vector Icarus can index
   logic [NUM_SLOTS-1:0]      other_busy;      // the other buffer is sealed or draining
   logic [NUM_SLOTS-1:0]      sealed_buffer;   // buffer to offer next
   logic [NUM_SLOTS-1:0][3:0] sealed_count;
@@ -111,6 +112,7 @@ module queue_bank
 
     assign active_state[s] = active[s] ? buffer_state[s][1] : buffer_state[s][0];
     assign active_fill[s] = active[s] ? buffer_fill[s][1] : buffer_fill[s][0];
+    assign active_fill_low[s] = active_fill[s][2:0];
     assign other_busy[s] = active[s] ? buffer_state[s][0][1] : buffer_state[s][1][1];
 
     // The older buffer of a slot leaves first
@@ -530,7 +532,7 @@ module queue_bank
     for (int s = 0; s < NUM_SLOTS; s++) begin
       next_buffer = next_buffer | (next_select[s] & active[s]);
       next_state = next_state | ({2{next_select[s]}} & active_state[s]);
-      next_fill = next_fill | ({3{next_select[s]}} & active_fill[s][2:0]);
+      next_fill = next_fill | ({3{next_select[s]}} & active_fill_low[s]);
       next_other_busy = next_other_busy | (next_select[s] & other_busy[s]);
     end
   end
