@@ -295,11 +295,10 @@ idle counter over the register port at both ends of the window. It fails unless 
 at least 1.0 and the counter has not moved. The seed decides the shuffles and the draws.
 The specification's limit for this figure is at least 1.0.
 
-Over seeds 1 to 18 the design meets the bounds below (the binary of ``make sim`` at commit
-7a4ac19, run by hand with ``+seed=N``; seed 1 is the testbench's own). The idle counter
-therefore may move in the window, by up to 6 on this workload. It moves on 9 of the 18
-seeds, so the run passes with seed 1 and fails on those nine. The gaps are gaps of supply,
-described below.
+The table gives the readings of seeds 1 to 18 (the binary of ``make sim`` at commit
+7a4ac19, run by hand with ``+seed=N``; seed 1 is the testbench's own). They are readings,
+not bounds of the workload: the idle counter moves on 9 of the 18 seeds, so the run passes
+with seed 1 and fails on those nine. The gaps are gaps of supply, described below.
 
 ============================  ======================  ======
 Figure                        Seeds 1 to 18           Seed 1
@@ -307,6 +306,11 @@ Figure                        Seeds 1 to 18           Seed 1
 ``updates_per_cycle``         1.0000 on every seed    1.0000
 egress idle counter moves by  0 to 6                  0
 ============================  ======================  ======
+
+The figures are those of seeds 1 to 18. On other seeds a window can read less than 1.0 and
+the counter can move by more than 6 (0.9989 and 9 at worst over 480 seeds). The input runs
+at exactly the output's capacity, so a random draw can leave the output without a sealed
+batch, or a slot with both buffers sealed, for a few cycles; no entry is lost.
 
 With two buffers per engine the unit did not meet the idle counter's part of this check.
 In ``make sim`` (seed 1) test=workload reached 1.0000, and the counter moved by 10 in the
@@ -1394,10 +1398,11 @@ estimates from synthesis and track counts, not from a placement or a global rout
 Shared engines are therefore not the fix, and neither is a fourth buffer. The egress stays
 with one engine per bank row and three buffers, and the ECO revision holds open on
 test=small_rate. On the workload of section Throughput with SMALL_BATCH set, the
-small-batch mode reaches 0.9982 to 0.9997 updates a cycle over seeds 1 to 18, and the egress
+small-batch mode reads 0.9982 to 0.9997 updates a cycle over seeds 1 to 18, and the egress
 idle counter moves by 8 to 27 in the window (seed 1: 0.9987 and 17), against the 1.0 and
 the still counter that the run requires (the binary of ``make eco-sim`` at commit 7a4ac19,
-run by hand with ``+seed=N``). The run stays in the testbench as a listed miss. It runs as
+run by hand with ``+seed=N``). Other seeds read lower and move the counter by more (0.9968
+and 40 at worst over 480 seeds). The run stays in the testbench as a listed miss. It runs as
 the project check ``make check-small-rate``, outside sign-off's benches, so that coverage
 and mutants judge the ECO revision's other runs.
 
