@@ -42,9 +42,11 @@ tree.
      - ``signoff/yalu_mbu-eco.toml``
 
 Take the ECO revision where software may use small batches, and the base revision
-otherwise. Software that never sets bit 1 sees the same behaviour from both. Neither
-revision is signed off: setup, hold, clock slew and skew, and signal slew are open on the
-base's layout, which the ECO revision inherits (the README gives the verdicts and figures).
+otherwise. Software that never sets bit 1 sees the same behaviour from both. The layout
+that ships is run R42's base revision, which is not signed off (the README gives its
+verdict and open items). The ECO revision of the current RTL, with the duplicate window's
+mend, has not been laid out yet: its last layout, run R24's, is of the RTL before that
+mend. The figures below are R42's base unless named.
 
 Pins
 ----
@@ -108,10 +110,10 @@ Clock arrivals
 
 Each clock port drives its own tree inside the block, so a port's budget counts from the
 clock's arrival at the block's registers, not from the port. The table gives the arrivals
-at the register clock pins of run R17's base, release 1.0 (``make check-clock``, func
-mode, extracted); the ECO revision keeps that tree and adds twelve sinks to it. The hand-off
-constraints tie every port budget to one register whose arrival lies nearest the median,
-named with ``-reference_pin``, and the Liberty models carry the arrivals of each corner.
+at the register clock pins of run R42's base (``make check-clock``, func mode, extracted;
+shift reads the same). The hand-off constraints tie every port budget to one register
+whose arrival lies nearest the median, named with ``-reference_pin``, and the Liberty
+models carry the arrivals of each corner.
 
 .. list-table::
    :header-rows: 1
@@ -125,39 +127,39 @@ named with ``-reference_pin``, and the Liberty models carry the arrivals of each
      - SRAM clock pins (ps)
    * - ``core_clk``
      - SS
-     - 333.1
-     - 369.6
-     - 445.4
-     - 333.3 to 356.6
+     - 350.9
+     - 382.0
+     - 440.8
+     - 344.3 to 375.2
    * - ``core_clk``
      - TT
-     - 260.4
-     - 290.2
-     - 358.5
-     - 260.4 to 281.2
+     - 272.6
+     - 297.9
+     - 353.7
+     - 267.4 to 293.7
    * - ``core_clk``
      - FF
-     - 221.0
-     - 247.9
-     - 313.3
-     - 221.0 to 242.9
+     - 230.5
+     - 253.1
+     - 308.4
+     - 225.2 to 250.6
    * - ``reg_clk``
      - SS
-     - 115.2
-     - 119.3
-     - 122.5
+     - 113.7
+     - 117.0
+     - 122.1
      - none
    * - ``reg_clk``
      - TT
-     - 85.3
-     - 89.8
-     - 92.5
+     - 84.4
+     - 87.5
+     - 92.2
      - none
 
 A chip that balances its clock to several instances, or clocks its own logic that talks to
-the block, should count on about 370 ps of ``core_clk`` insertion at SS and 248 ps at FF.
-The core clock's skew inside the block (112.3 ps at SS) is over the specification's budget
-and open.
+the block, should count on about 382 ps of ``core_clk`` insertion at SS and 253 ps at FF
+(R42's medians). The core clock's skew inside the block (96.5 ps at SS, 86.3 at TT and
+83.1 at FF, against the specification's 80, 70 and 60) is over its budget and open.
 
 Resets
 ------
@@ -209,8 +211,8 @@ Power
   pitch and alignment over the block, or the block's IR result does not hold.
 - The 3% is the block's share from those bumps to its cells. Drops add between levels, so
   the chip's budget from the package to the bumps is set apart from it. The block takes
-  2.05% on VDD (14.4 mV) and 2.47% on VSS (17.3 mV) of it on run R17's base layout
-  (release 1.0), and 2.03% and 2.50% on its ECO revision.
+  1.91% on VDD (13.4 mV) and 2.53% on VSS (17.7 mV) of it on run R42's base layout
+  (release 1.2, its sign-off run).
 - The bank array in the south-centre carries about 1.5 W/mm2 from its macros alone and is
   the densest part of the block.
 
@@ -230,7 +232,7 @@ has 16 chains from ``scan_in[i]`` to ``scan_out[i]``:
      - ECO revision
    * - 0 to 14
      - ``core_clk``
-     - 1,739 or 1,740 each (26,094 in all, runs R16 and R17)
+     - 2,044 or 2,045 each (30,674 in all, run R42)
      - the eleven new core_clk flops each join the chain of the nearest base flop of the
        same clock
    * - 15
