@@ -643,3 +643,37 @@ before another full build (D17 on).
      - open: the latest sinks of R31 hang under one egress gate feed placed 50 um from
        its gate buffers; no sink class is within 15 ps of its estimate
 
+   * - D24
+     - A copy decided exactly 2,048 cycles after an append of its {endpoint, tag} made in a
+       tick cycle was dropped, against the interface's rule. The head view masked the old
+       window entries only for the tick of its load cycle, not for that of the decision
+       cycle a cycle later.
+     - medium
+     - The view masks old entries when the tick falls in the load cycle or the next one
+       (timebase at 1,022 or 1,023), in both revisions (commit 7a4ac19).
+     - test=duplicates: a copy decided 2,048 cycles after an append at the tick phase must
+       append, another update with the tag 1,024 cycles later must be dropped (the
+       unmended RTL fails it); the pipeline model with the window's old bit and tick (a
+       copy that masks only at the load cycle's tick fails the view invariant)
+     - fixed in the RTL
+   * - D25
+     - The shift constraints held ``scan_en`` at 1, so the timer took the clock gates'
+       conditional arc, which passes only the falling edge, and no register behind a gate
+       was timed in shift by sign-off or in the hand-off SDC.
+     - high
+     - ``scan_en`` is free in the shift constraints, with the tester's 4.0 ns budget against
+       both clocks (commit e517d8c).
+     - R42's sign-off, shift mode: 102,664 hold endpoints at FF against 67,646 in func;
+       shift setup +1,477.4 ps at SS; hold -0.4 ps at FF at one scan input, as in func
+     - fixed in the constraints
+   * - D26
+     - Pending rows named whole checks (slack, clocks, electrical), so a new failure of
+       another item of those checks would read open. The ECO revision's coverage and
+       mutants were waived for the one failing run test=small_rate.
+     - medium
+     - test=small_rate runs as the project check ``make check-small-rate`` outside the
+       sign-off benches (commit 5966c5e), and each timing row names its items.
+     - R42's base sign-off (slack and electrical read open on their item rows alone); the
+       ECO revision's coverage and mutants on its own bench without test=small_rate
+     - fixed for the base; the ECO revision's timing items are unjudged until it is laid
+       out
