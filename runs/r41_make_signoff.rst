@@ -23,7 +23,7 @@ stages and views. It did not finish, and R41 judged the base in part only:
   revision was judged, and the base's sign-off run gave no verdict line.
 
 R42 repeats the run from an empty ``build/`` at commit 7177d42 (the same layout inputs but
-one line of the bank written for Icarus), and is the run that is judged in full.
+one line of the bank written for Icarus), and its base is judged in full.
 
 Stage by stage, base revision
 -----------------------------
@@ -81,8 +81,8 @@ Sign-off
 Read from the base's sign-off run before it ended (no verdict line): lock, size,
 structure, grid, placement, design, bench (16 of 16), equiv, coverage, crossings, lvs,
 power, parasitics, corners, rtl, gatesim (24 of 24), macros, ir and mutants passed; slack
-(42 of 45 items) and electrical (7 of 13) were open on their pending rows; drc failed 3 of
-its 7 items, which were not read before the results were lost. An earlier ``--only`` run
+(42 of 45 items) and electrical (7 of 13) were open on their pending rows; drc failed, with 3
+of its 7 items passing; the failing rules were not read before the results were lost. An earlier ``--only`` run
 of clocks, sdc and constrained on the same database passed all three (clocks 16 of 16
 items).
 

@@ -387,3 +387,21 @@ routing.
      - not run
      - not read
 
+   * - R41 ``make signoff`` with the mended duplicate window (``runs/r41_make_signoff.rst``)
+     - e517d8c from an empty ``build/``, 8 threads, 14 for the route; sign-off at 448865a
+     - base to its views and part of its sign-off; the ECO stage's route did not end
+     - -141.2 extracted at SS (323 endpoints)
+     - -12.17
+     - SS +24.5, FF -14.7 (3 endpoints)
+     - 70 (M2 10, M4 23, M6 37), 102 markers
+     - 0 router violations; sign-off drc failed, 3 of 7 items passing (the rules not read)
+     - not read
+   * - R42 ``make signoff``, release 1.2 (``runs/r42_make_signoff.rst``)
+     - 7177d42 from an empty ``build/``, 8 threads, 14 for the route; sign-off at d5c5a40
+     - the base to its views; stopped at the start of the ECO stage; its sign-off lost with the machine before its verdict (drc failed)
+     - -119.0 extracted at SS (402 endpoints)
+     - -15.28
+     - SS +21.2, FF -0.4 (1 endpoint)
+     - 65 (M2 13, M4 24, M5 1, M6 27), 67 markers
+     - 0 router violations; sign-off drc fails 4 rules (V5, V6, V7 spacing in the power grid's via stacks, V1 corner spacing)
+     - 43,094 with macros
