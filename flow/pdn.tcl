@@ -39,6 +39,61 @@ add_pdn_connect -grid macro -layers [list $strap_layer M8] -cut_pitch $stack_cut
 
 pdngen
 
+# DUPLICATE STACKS
+# Where a core strap on M5 ends under an M8 strap at a macro grid's edge, both grids
+# put a via stack on the same crossing: the core grid's of three rows and the macro
+# grid's of two, at the same 78 nm pitch but 39 nm apart in phase, so that their V5, V6
+# and V7 cuts stand 30 to 40 nm apart (V5.S, V6.S and V7.S; sign-off's drc on R42's
+# base found eight markers of each at one such crossing). Of two stacks of one net whose
+# cut layers overlap, the one with fewer cuts goes; the other joins the same shapes.
+proc remove_duplicate_stacks {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    array unset stacks
+    array unset cuts
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        set cut ""
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+            set cut [$layer getName]
+            lappend cuts($box) $via_box
+          }
+        }
+        if {$cut eq ""} continue
+        lappend stacks($cut) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [llength $cuts($box)] $box]
+      }
+    }
+    foreach cut [array names stacks] {
+      set list [lsort -integer -index 0 $stacks($cut)]
+      set count [llength $list]
+      set gone {}
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $list $i] ax0 ay0 ax1 ay1 an abox
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+          lassign [lindex $list $j] bx0 by0 bx1 by1 bn bbox
+          if {$bx0 > $ax1} break
+          if {$by0 > $ay1 || $by1 < $ay0} continue
+          lappend gone [expr {$an < $bn ? $abox : $bbox}]
+        }
+      }
+      foreach box [lsort -unique $gone] {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "PDN duplicate via stacks removed: $removed"
+  return $removed
+}
+remove_duplicate_stacks
+
 # CHECKS
 foreach net {VDD VSS} {
   check_power_grid -net $net
