@@ -677,3 +677,24 @@ before another full build (D17 on).
        ECO revision's coverage and mutants on its own bench without test=small_rate
      - fixed for the base; the ECO revision's timing items are unjudged until it is laid
        out
+   * - D27
+     - Where a core M5 strap ends under an M8 strap at a macro grid's edge, the core and
+       macro grids each put a via stack on the crossing, three rows and two rows at the
+       same 78 nm pitch but 39 nm out of phase, so that V5, V6 and V7 cuts stood 30 to 40
+       nm apart (R41's and R42's base failed drc on V5.S, V6.S and V7.S).
+     - high
+     - The power grid stage removes, of two overlapping stacks of one net on one cut
+       layer, the one with fewer cuts (commit e5e6216): 93 stacks at 31 crossings of this
+       floorplan, both nets still connected.
+     - R43's sign-off drc on the base
+     - fixed: R43's drc passes V5, V6 and V7 spacing on its 178 sampled windows
+   * - D28
+     - The detailed router does not model V1.S.2 (corner-to-corner spacing of two V1 cuts
+       that both have a 5 nm M2 end-cap, 23 nm), so signal vias break it where they fall:
+       2 markers on R42's sampled windows, 3 on R43's, all at signal vias.
+     - high
+     - none yet; a scripted ECO of the routed database that reroutes the nets at each
+       marker, or via definitions that avoid the 5 nm end-cap, are the candidates
+     - R43's sign-off drc (3 markers at (311.10, 19.27), (346.68, 13.33) and (340.15,
+       17.45) um)
+     - open

@@ -43,10 +43,10 @@ tree.
 
 Take the ECO revision where software may use small batches, and the base revision
 otherwise. Software that never sets bit 1 sees the same behaviour from both. The layout
-that ships is run R42's base revision, which is not signed off (the README gives its
+that ships is run R43's base revision, which is not signed off (the README gives its
 verdict and open items). The ECO revision of the current RTL, with the duplicate window's
 mend, has not been laid out yet: its last layout, run R24's, is of the RTL before that
-mend. The figures below are R42's base unless named.
+mend. The figures below are R43's base unless named.
 
 Pins
 ----
@@ -110,7 +110,7 @@ Clock arrivals
 
 Each clock port drives its own tree inside the block, so a port's budget counts from the
 clock's arrival at the block's registers, not from the port. The table gives the arrivals
-at the register clock pins of run R42's base (``make check-clock``, func mode, extracted;
+at the register clock pins of run R43's base (``make check-clock``, func mode, extracted;
 shift reads the same). The hand-off constraints tie every port budget to one register
 whose arrival lies nearest the median, named with ``-reference_pin``, and the Liberty
 models carry the arrivals of each corner.
@@ -127,39 +127,41 @@ models carry the arrivals of each corner.
      - SRAM clock pins (ps)
    * - ``core_clk``
      - SS
-     - 350.9
-     - 382.0
-     - 440.8
-     - 344.3 to 375.2
+     - 345.8
+     - 380.1
+     - 452.4
+     - 339.8 to 372.0
    * - ``core_clk``
      - TT
-     - 272.6
-     - 297.9
-     - 353.7
-     - 267.4 to 293.7
+     - 268.1
+     - 296.4
+     - 361.6
+     - 263.8 to 293.7
    * - ``core_clk``
      - FF
-     - 230.5
-     - 253.1
-     - 308.4
-     - 225.2 to 250.6
+     - 226.2
+     - 251.7
+     - 314.1
+     - 222.8 to 252.0
    * - ``reg_clk``
      - SS
-     - 113.7
-     - 117.0
-     - 122.1
+     - 114.1
+     - 116.9
+     - 121.0
      - none
    * - ``reg_clk``
      - TT
-     - 84.4
+     - 84.6
      - 87.5
-     - 92.2
+     - 91.1
      - none
 
 A chip that balances its clock to several instances, or clocks its own logic that talks to
-the block, should count on about 382 ps of ``core_clk`` insertion at SS and 253 ps at FF
-(R42's medians). The core clock's skew inside the block (96.5 ps at SS, 86.3 at TT and
-83.1 at FF, against the specification's 80, 70 and 60) is over its budget and open.
+the block, should count on about 380 ps of ``core_clk`` insertion at SS and 252 ps at FF
+(R43's medians). The core clock's skew inside the block (112.6 ps at SS, 97.9 at TT and
+91.3 at FF, against the specification's 80, 70 and 60) is over its budget and open, and
+the group lookup table's clock pin lies 40.3 ps before the register median at SS, just
+over its 40 ps.
 
 Resets
 ------
@@ -211,8 +213,8 @@ Power
   pitch and alignment over the block, or the block's IR result does not hold.
 - The 3% is the block's share from those bumps to its cells. Drops add between levels, so
   the chip's budget from the package to the bumps is set apart from it. The block takes
-  1.91% on VDD (13.4 mV) and 2.53% on VSS (17.7 mV) of it on run R42's base layout
-  (release 1.2, its sign-off run).
+  1.91% on VDD (13.4 mV) and 2.53% on VSS (17.7 mV) of it on run R43's base layout
+  (release 1.3, its sign-off run).
 - The bank array in the south-centre carries about 1.5 W/mm2 from its macros alone and is
   the densest part of the block.
 
@@ -232,7 +234,7 @@ has 16 chains from ``scan_in[i]`` to ``scan_out[i]``:
      - ECO revision
    * - 0 to 14
      - ``core_clk``
-     - 2,044 or 2,045 each (30,674 in all, run R42)
+     - 2,044 or 2,045 each (30,674 in all, runs R42 and R43)
      - the eleven new core_clk flops each join the chain of the nearest base flop of the
        same clock
    * - 15

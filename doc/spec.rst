@@ -1541,7 +1541,7 @@ Each figure names the run that made it. The run records are in the runs folder.
 =====================================================  ==============================  ======================
 Figure                                                 Run                             Value
 =====================================================  ==============================  ======================
-cell count                                             R42 synthesis                   134,517 (R08: 124,749,
+cell count                                             R43 synthesis                   134,517 (R08: 124,749,
                                                                                        R01: 110,503)
 ``NUM_LANES``                                          R01                             8, see below
 ``updates_per_cycle``                                  test=workload, commit 2ea38be   1.0000
@@ -1550,14 +1550,14 @@ age seal decision to first beat, idle egress (cycles)  test=age, commit 2ea38be 
                                                                                        each further two
 outline and keep-out                                   R08 floorplan (freeze)          369.8 x 231.1 um,
                                                                                        keep-out 64.4 x 131.8
-scan chain lengths                                     R42 stitch                      15 core_clk chains of
+scan chain lengths                                     R43 stitch                      15 core_clk chains of
                                                                                        2,044 or 2,045 flops,
                                                                                        one reg_clk chain of 147
 M6 usage over the macros, channel usage                R15 global route                0.64% of cells above
                                                                                        90%, channels 0.00%
-core_clk skew at SS, registers and SRAM clock pins     R42, ``make check-clock``       96.5 ps (budget 80)
-detailed-route peak memory                             R42 route, 14 threads           37,409 MiB
-static IR drop per rail                                R42, ``signoff run --record``   VDD 1.91%, VSS 2.53%
+core_clk skew at SS, registers and SRAM clock pins     R43, ``make check-clock``       112.6 ps (budget 80)
+detailed-route peak memory                             R43 route, 14 threads           37,493 MiB
+static IR drop per rail                                R43, ``signoff run --record``   VDD 1.91%, VSS 2.53%
 =====================================================  ==============================  ======================
 
 The cell count is about 2.5 times the plan's estimate. The banks, the crossbar and egress
