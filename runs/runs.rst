@@ -405,3 +405,12 @@ routing.
      - 65 (M2 13, M4 24, M5 1, M6 27), 67 markers
      - 0 router violations; sign-off drc fails 4 rules (V5, V6, V7 spacing in the power grid's via stacks, V1 corner spacing)
      - 43,094 with macros
+   * - R43 the base rebuilt with the power grid's duplicate stacks removed, release 1.3 (``runs/r43_base_rebuild.rst``)
+     - e5e6216 from an empty ``build/``, 8 threads, 14 for the route; sign-off at e5e6216
+     - the base to its views and its sign-off; the ECO revision's function checks
+     - -111.8 extracted at SS (409 endpoints)
+     - -12.47
+     - SS +20.1, FF -13.6 (5 endpoints)
+     - 71 (M2 10, M4 19, M6 41, M7 1), 69 markers
+     - 0 router violations; sign-off drc fails V1.S.2 alone (3 markers at signal vias)
+     - 43,124 with macros

@@ -13,113 +13,110 @@ revision** is built from the frozen RTL. The **ECO revision** adds the small-bat
 (`CONTROL` bit 1: every bank seals a batch at four entries while it is set) as a scripted
 ECO on the base's routed database. The integration notes say which to take.
 
-![Base revision of run R42 (release 1.2), routed: macros labelled, cells coloured by unit, keep-out hatched](runs/img/r42_base.png)
+![Base revision of run R43 (release 1.3), routed: macros labelled, cells coloured by unit, keep-out hatched](runs/img/r43_base.png)
 
-## Status: release 1.2 (run R42), base revision, not signed off
+## Status: release 1.3 (run R43), base revision, not signed off
 
-**Release 1.2 is run R42: `make signoff` from an empty `build/` in a clean clone of commit
-7177d42, with the duplicate window's mend and the shift constraints that time every
-register behind a clock gate. It built the base revision to its views; the base was then
-judged by hand with the commands that `make signoff` uses. Neither revision is signed
-off, and the ECO revision of this RTL has no layout yet.** The run record (run R42 in the
-runs folder) gives each stage's figures, the worst paths and what was done by hand:
+**Release 1.3 is run R43: the base revision built again from an empty `build/` at commit
+e5e6216, whose power grid stage removes the duplicate via stacks that failed drc on
+releases before it, and judged by `signoff run --record` and the project checks. Neither
+revision is signed off, and the ECO revision of this RTL has no layout yet.** The run
+record (run R43 in the runs folder) gives each stage's figures and the worst paths.
 
-- `make signoff` was stopped when the base's views were written, at the start of its ECO
-  stage. A full run takes about eight hours on this machine at R42's pace (base to its
-  views 4 h 36 min, of which the detailed route 125 min), more than the time left for the
-  ECO revision's stage, its route and both sign-off runs one after the other.
-- The base's sign-off run, `signoff run signoff/yalu_mbu.toml -j 12 --record`, ran at
-  commit d5c5a40 (pending rows narrowed; no stage input changed). About an hour in, the
-  machine was replaced and the run, its output and R42's databases were lost; the
-  results below are those read from its log before then. drc had failed, so its verdict
-  is FAIL. The base's project checks had run beside it, one after the other, with the
-  variables that `make signoff` gives them.
-- The ECO revision's synthesis of the patched RTL and its project checks that need no
-  layout (xcheck, the ECO patch script's cases, check-small-rate, each with its failing
-  cases) ran by hand in the same clone while the base was built.
+- R42's databases (release 1.2, the same RTL) were lost with the machine before its
+  sign-off ended; its figures stay in its record.
+- R43 ran the base's stages by make one after the other (`make scan pdn`, then `make place
+  cts groute route finish gds views`: 3 h 28 min from synthesis to the views), then the
+  base's sign-off run and its fourteen project checks, rather than `make signoff`, whose
+  ECO stage and second sign-off run would have ended after the time left for the run.
+- The ECO revision's `signoff run --only lock,design,bench,coverage,mutants` and its
+  synthesis ran beside the base's global route.
 
-| | base revision (R42) | ECO revision |
+| | base revision (R43) | ECO revision |
 |---|---|---|
-| `signoff run` | **FAIL** on drc (not listed), read from its log before the verdict line: the run's output was lost when the machine was replaced, about an hour in, with routing, antenna, clocks, sdc, constrained, exceptions, levels, goals, faults, record and lock not yet reported; 18 checks had passed and slack and electrical were open on their item rows | not run on a layout of this RTL: its last layout, R24's (release 1.1), predates the mend; its `signoff run --only lock,design,bench,coverage,mutants` on R42's clone read design 14 of 14, bench 16 of 16 and coverage pass before it was lost with the machine, mutants not yet reported |
-| project checks (each with its failing cases) | 12 of 14 targets pass, and every failing case fails as it must; `make check-floorplan` is open on its listed utilization (49.98%); `make check-clock` fails on core_clk skew (96.5, 86.3 and 83.1 ps at SS, TT and FF against 80, 70 and 60) and on 62 clock-network pins over 60 ps at TT | xcheck, check-eco-patch and check-small-rate with their failing cases: every check passes but check-small-rate, which is open on its listed miss; the layout checks need its layout |
-| open items | drc (fails, not listed); setup, hold and signal slew on their item rows; check-clock (skew); starting utilization; the sign-off checks not reported before the run was lost | the layout and its sign-off; small batches (check-small-rate) |
+| `signoff run` | **SIGNOFF FAIL: 25 checks pass, drc fails on V1.S.2 alone (3 markers), slack and electrical are open on their item rows** | not run on a layout of this RTL: its last layout, R24's (release 1.1), predates the mend; `signoff run --only lock,design,bench,coverage,mutants` at commit e5e6216 passes all five checks (design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2) on its own benches without test=small_rate |
+| project checks (each with its failing cases) | 12 of 14 targets pass, and every failing case fails as it must; `make check-floorplan` is open on its listed utilization (49.98%); `make check-clock` fails on core_clk skew (112.6, 97.9 and 91.3 ps at SS, TT and FF against 80, 70 and 60), on the group lookup table's clock pin at -40.3 ps from the register median (40), and on 84 clock-network pins over 60 ps at TT | xcheck, check-eco-patch and check-small-rate with their failing cases: every check passes but check-small-rate, which is open on its listed miss (0.9987, seed 1) (R43's tree, at commit e5e6216); the layout checks need its layout |
+| open items | drc V1.S.2 (fails, not listed); setup, hold and signal slew on their item rows; check-clock; starting utilization | the layout and its sign-off; small batches (check-small-rate) |
 
 ## Targets and measured results
 
-Each figure names its run. "R42 sign-off" is the base's `signoff run` on R42's databases,
-"R42 `make check-...`" a project check on them; bench figures name the binary that made
-them. The ECO revision's last layout figures, R24's, are in the history of releases and
-runs.
+Each figure names its run. "R43 sign-off" is the base's `signoff run --record` on R43's
+databases, "R43 `make check-...`" a project check on them; bench figures name the binary
+that made them. The ECO revision's last layout figures, R24's, are in the history of
+releases and runs.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
 | sustained rate, fan-out four (test=workload: 64 groups of four endpoints in four banks, each endpoint in one group, random group order, `AGE_LIMIT` 0x0800, window of 16,384 cycles from 3,000 after the traffic) | 1.0 update a cycle, idle counter still | 1.0000 on each of seeds 1 to 18, the idle counter moving by 0 to 6 in the window (0 with seed 1, the one that the bench and sign-off run); readings of those seeds, not a bound: other seeds read lower and move it by more (0.9989 and 9 at worst over 480 seeds) (`make sim` binary at commit 7a4ac19, `+seed=N`) | the same with the bit clear (`make eco-sim` binary) |
-| sustained rate, small batches (test=small_rate: the same workload with SMALL_BATCH set) | (ECO) 1.0 update a cycle | no such mode | **0.9982 to 0.9997** over seeds 1 to 18, the idle counter moving by 8 to 27 (seed 1: 0.9987 and 17, R42 `make check-small-rate`); other seeds read lower and move it by more (0.9968 and 40 at worst over 480 seeds); a listed miss (`make eco-sim` binary at commit 7a4ac19, `+seed=N`) |
-| burst of full lines to eight banks, while no slot receives more entries than its two buffers hold (test=burst: 512 lines over 32 groups, each line naming one slot in every bank) | 8 destinations a cycle | 512 lines taken in 512 cycles, eight destinations a cycle, which the run checks; its figure of 7.96 appends a cycle is an estimate from two banks' append counters read about 300 cycles apart (R42 sign-off bench) | the same (ECO revision's bench) |
-| cells | about 52,000 (estimate) | 134,517 after synthesis, 145,176 placed after routing (R42) | 135,011 after synthesis of the patched RTL (R42's ECO synthesis); not laid out |
-| core clock at SS | WNS 0 | WNS -119.0 ps, TNS -15.28 ns, 402 endpoints, from the crossbar's retimed core reset copy to the grant FIFO clock-gate enables of banks 2 and 3 (R42 sign-off) | not laid out |
-| hold, func and shift | met at SS, TT and FF | met at SS and TT; FF -0.4 ps at one lane FIFO scan input in func and in shift, where every register behind a clock gate is now timed (102,664 endpoints) (R42 sign-off) | not laid out |
-| clock insertion, skew, slew | the specification's budgets | insertion 440.8 ps at SS (500); core_clk skew 96.5 ps SS, 86.3 TT, 83.1 FF (80, 70, 60); SRAM clock pins -37.8 to -6.8 ps from the register median (40); 62 clock-network pins over 60 ps at TT, worst 136.0 ps at the input of clock-gate buffer clkbuf_gate_94 (R42 `make check-clock`); sign-off's clocks check had not reported when R42's sign-off run was lost | not laid out |
-| signal slew | 320 ps at SS | 42 pins over at SS, up to 470.0 ps at a crossbar net; 3 at TT and 2 at FF, at the scan-enable split buffers; no capacitance pin over (R42 sign-off) | not laid out |
-| routing | no violation | 0 router violations (R42 route); sign-off's routing and antenna checks had not reported when the run was lost | not laid out |
-| static IR drop | at most 3% per rail | VDD 1.91% (13.4 mV), VSS 2.53% (17.7 mV) (R42 sign-off) | not laid out |
-| global-route overflow | none before detailed routing | 65 overflowed edges (M2 13, M4 24, M5 1, M6 27), 67 congestion markers, routed without violation (R42) | not laid out |
-| detailed route | under 36 GB | 0 violations, 125.5 min for the step on 14 threads, 37,409 MiB (R42) | not laid out |
-| SLVT share, channels | at most 32%; at most 1% of channel cells above 90% | SLVT 6.55% of cells (R42 `make check-vt`); 0.14% of the routing cells in macro channels above 90% (M6 over the macros: 3.69% of its cells) (R42 `make check-channels`) | not laid out |
-| scan chains | 16, shift through every chain | 16 chains, 30,821 flops (15 of 2,044 or 2,045 on core_clk, 147 on reg_clk); shift passes through every chain (R42 `make check-scan`) | not laid out |
-| starting utilization, outline, keep-out | 48%, about 1.6:1, a tenth | 49.98% at global placement (50.42% placed), over the 48% within one point, a listed miss (R42 `make check-floorplan`); 369.8 x 231.1 um (1.600); 57.9 x 131.8 um, 8.9% (R42) | the same outline |
-| power (estimate) | | sign-off's power check passed (R42); its figure was lost with the run's output before it was read | not laid out |
+| sustained rate, small batches (test=small_rate: the same workload with SMALL_BATCH set) | (ECO) 1.0 update a cycle | no such mode | **0.9982 to 0.9997** over seeds 1 to 18, the idle counter moving by 8 to 27 (seed 1: 0.9987 and 17, `make check-small-rate` at commit e5e6216); other seeds read lower and move it by more (0.9968 and 40 at worst over 480 seeds); a listed miss (`make eco-sim` binary at commit 7a4ac19, `+seed=N`) |
+| burst of full lines to eight banks, while no slot receives more entries than its two buffers hold (test=burst: 512 lines over 32 groups, each line naming one slot in every bank) | 8 destinations a cycle | 512 lines taken in 512 cycles, eight destinations a cycle, which the run checks; its figure of 7.96 appends a cycle is an estimate from two banks' append counters read about 300 cycles apart (R43 sign-off bench) | the same (ECO revision's bench) |
+| cells | about 52,000 (estimate) | 134,517 after synthesis, 145,395 placed after routing (R43) | 135,011 after synthesis of the patched RTL (R43's `make eco-synth`); not laid out |
+| core clock at SS | WNS 0 | WNS -111.8 ps, TNS -12.47 ns, 409 endpoints, from lane 5's FIFO head bank select through the crossbar's select logic to bank 6's stage register; the crossbar's reset copy to bank 2's grant FIFO clock gates -78.8 ps (R43 sign-off) | not laid out |
+| hold, func and shift | met at SS, TT and FF | met at SS and TT; FF -13.6 ps at 5 endpoints in func and in shift, worst a chain hop inside bank 3's crossbar stage (R43 sign-off) | not laid out |
+| clock insertion, skew, slew | the specification's budgets | insertion 452.4 ps at SS (500); core_clk skew 112.6 ps SS, 97.9 TT, 91.3 FF (80, 70, 60); SRAM clock pins -40.3 to -8.1 ps from the register median (40); 84 clock-network pins over 60 ps at TT, worst 157.6 ps at the input of clock-gate buffer clkbuf_gate_103 (R43 `make check-clock`); sign-off's clocks check passes its 16 items (R43 sign-off) | not laid out |
+| signal slew | 320 ps at SS | 107 pins over at SS, 25 at TT and 26 at FF, worst the scan-enable inputs of bank 3's crossbar clock gates (381.2 ps at SS); no capacitance pin over (R43 sign-off) | not laid out |
+| routing | no violation | 0 router violations (R43 route); sign-off's routing check passes its 5 items (R43 sign-off) | not laid out |
+| DRC | no marker | V5, V6 and V7 spacing pass; V1.S.2 fails with 3 markers at signal vias on 178 sampled windows of 888 (R43 sign-off) | not laid out |
+| static IR drop | at most 3% per rail | VDD 1.91% (13.4 mV), VSS 2.53% (17.7 mV) (R43 sign-off) | not laid out |
+| global-route overflow | none before detailed routing | 71 overflowed edges (M2 10, M4 19, M6 41, M7 1), 69 congestion markers, routed without violation (R43) | not laid out |
+| detailed route | under 36 GB | 0 violations, 85.8 min for the step on 14 threads, 37,493 MiB (R43) | not laid out |
+| SLVT share, channels | at most 32%; at most 1% of channel cells above 90% | SLVT 6.71% of cells (R43 `make check-vt`); 0.18% of the routing cells in macro channels above 90% (M6 over the macros: 3.61% of its cells) (R43 `make check-channels`) | not laid out |
+| scan chains | 16, shift through every chain | 16 chains, 30,821 flops (15 of 2,044 or 2,045 on core_clk, 147 on reg_clk); shift passes through every chain (R43 `make check-scan`) | not laid out |
+| starting utilization, outline, keep-out | 48%, about 1.6:1, a tenth | 49.98% at global placement (50.42% placed), over the 48% within one point, a listed miss (R43 `make check-floorplan`); 369.8 x 231.1 um (1.600); 57.9 x 131.8 um, 8.9% | the same outline |
+| power (estimate) | | 186.6 mW at sign-off's corner, with the SRAMs' stated power and no glitch power (R43 sign-off) | not laid out |
 
 ## What was run, and what was not
 
-- Run R42 (release 1.2): `make signoff` at commit 7177d42 from an empty `build/`, every
-  base stage from synthesis to the views, stopped at the start of the ECO stage; the
-  base's `signoff run --record` and its fourteen project checks by hand (above); the ECO
-  revision's synthesis and its layout-free project checks by hand; `make picture`.
-- Run R41: `make signoff` at commit e517d8c; its base was built and judged in part, and
-  its databases were lost with the machine's cache before its ECO stage ended (its record).
+- Run R43 (release 1.3): the base's stages by make at commit e5e6216 from an empty
+  `build/`, from synthesis to the views; the base's `signoff run --record` and its
+  fourteen project checks; the ECO revision's synthesis and its `signoff run --only
+  lock,design,bench,coverage,mutants`; `make picture`.
+- Run R42 (release 1.2): `make signoff` at commit 7177d42, base to its views; its sign-off
+  read FAIL on drc before the machine was replaced and its output and databases were lost
+  (its record). Run R41: the same at commit e517d8c, also lost.
 - Not run on this RTL: the ECO revision's layout, views, sign-off and layout checks;
-  `signoff run --release`; the timing ECO stage (off); `make model` after commit 66e2345;
-  a `--seed` review of the DRC windows or mutants. ASAP7 has no LVS deck: sign-off's LVS
-  traces metal and vias to the cells' pins and extracts no device. The SRAMs have typical
-  timing views only, so every path through a macro is an estimate at SS and FF.
+  `make signoff` as one command; `signoff run --release`; the timing ECO stage (off);
+  `make model` after commit 66e2345; a `--seed` review of the DRC windows or mutants.
+  ASAP7 has no LVS deck: sign-off's LVS traces metal and vias to the cells' pins and
+  extracts no device. The SRAMs have typical timing views only, so every path through a
+  macro is an estimate at SS and FF.
 
 ## What is open
 
-Release 1.2 (R42) is not signed off. Each item below that sign-off judges has its row in
-`signoff/pending` with its figure and cause; every figure is R42's base unless named.
+Release 1.3 (R43) is not signed off. Each item below that sign-off judges has its row in
+`signoff/pending` with its figure and cause; every figure is R43's base unless named.
 
-- DRC (`drc`, not listed, so the verdict is FAIL): 4 of the 7 rules that sign-off judges
-  fail in its 178 sampled windows of 888. V5, V6 and V7 spacing (8 markers each) lie in
-  the power grid's via stacks at (202.3 to 207.7, 113.2 to 113.3) um, where three cuts of
-  each layer stand 30 to 40 nm apart, against 33 and 45 nm; sign-off points at the cut
-  pitch of the grid's `add_pdn_connect` via arrays. V1.S.2 (corner-to-corner spacing of
-  V1) has 2 markers at signal vias. R41's base failed as many rules (which ones was not
-  read). The power grid stage and the route must run again, or a scripted
-  ECO of the routed database must remove the cuts; neither was run.
-- Setup (`slack`, row setup/func/SS): -119.0 ps at SS, 402 endpoints, -15.28 ns. Every
-  listed path runs from the crossbar's retimed core reset copy through six wire buffers
-  and two AO21x1 at 168 ps of slew to the enables of the grant FIFO clock-gate clones of
-  banks 2 and 3, whose clock arrives 93.5 ps before the launch. The global route stage
-  ended at -34.7 ps with placement-estimated wires; the detailed route and extraction
-  added the rest.
-- Hold (`slack`, rows hold/func/FF and hold/shift/FF): -0.4 ps at FF at one lane FIFO
-  scan input in both modes; met at SS and TT.
-- Signal slew (`electrical`, rows slew/func and slew/shift at SS, TT and FF): 42 pins over
-  320 ps at SS (worst 470.0 ps at a crossbar net), 3 at TT and 2 at FF at the scan-enable
-  split buffers; no capacitance pin over.
-- Clocks (`make check-clock`, a project check that fails): core_clk skew 96.5 ps at SS,
-  86.3 at TT and 83.1 at FF against 80, 70 and 60 (R41: 149.3 ps at SS), from the
-  earliest SRAM clock pins to the latest registers, bank 4's grant FIFO; 62 clock-network pins over 60 ps
-  at TT, worst 136.0 ps at a clock-gate buffer's input. Insertion (440.8 ps at SS) and
-  the SRAM clock pins' offsets (-37.8 ps at worst) meet their budgets. Sign-off's own clocks check had not reported when R42's sign-off run was lost.
+- DRC (`drc`, not listed, so the verdict is FAIL): V1.S.2, the corner-to-corner spacing of
+  two V1 cuts that both have a 5 nm M2 end-cap, has 3 markers at signal vias in the egress
+  region on the 178 sampled windows of 888 (R42: 2). The detailed router does not model the
+  rule, so the other windows may hold more. No repair was run (design review finding D28).
+  V5, V6 and V7 spacing, R42's other failures, pass since the power grid stage removes its
+  duplicate via stacks.
+- Setup (`slack`, row setup/func/SS): -111.8 ps at SS, 409 endpoints, -12.47 ns. The worst
+  paths run from lane 5's FIFO head bank select through the crossbar's select logic and
+  nine wire and slew buffers to bank 6's stage register; the crossbar's reset copy to the
+  grant FIFO clock-gate enables, R42's worst, reads -78.8 ps. The global route stage ended
+  at -44.4 ps with placement-estimated wires.
+- Hold (`slack`, rows hold/func/FF and hold/shift/FF): -13.6 ps at FF at 5 endpoints in
+  both modes, worst a chain hop inside bank 3's crossbar stage whose two registers hang on
+  different clock-gate clones (212.8 against 283.6 ps); the global route stage's repair
+  read -17.6 ps there and inserted no buffer on it. Met at SS and TT.
+- Signal slew (`electrical`, rows slew/func and slew/shift at SS, TT and FF): 107 pins over
+  320 ps at SS, 25 at TT and 26 at FF, worst the scan-enable inputs of bank 3's crossbar
+  clock gates (381.2 ps at SS); no capacitance pin over.
+- Clocks (`make check-clock`, a project check that fails): core_clk skew 112.6 ps at SS,
+  97.9 at TT and 91.3 at FF against 80, 70 and 60 (R42: 96.5 at SS), from the group lookup
+  table's clock pin to lane 2's FIFO entry 4; the group lookup table's clock pin 40.3 ps
+  before the register median at SS (40); 84 clock-network pins over 60 ps at TT, worst
+  157.6 ps at a clock-gate buffer's input. Insertion (452.4 ps at SS) meets its budget. The
+  tree stage's result is R42's within one endpoint; the spread grew with the detailed
+  routes. Sign-off's own clocks check passes its 16 items.
 - Starting utilization (`make check-floorplan`, project key `floorplan-utilization`):
   49.98%, over the specification's 48% within one point; the outline is fixed.
-- Sign-off record: R42's `--record` run was lost before it wrote the record, so the
-  record's rows of both revisions still hold R24's figures.
+- Sign-off record: the base's rows of the sign-off record hold R43's figures, written by its `--record` run; the ECO revision's rows still hold R24's.
 - ECO revision: the current RTL's ECO revision (with the duplicate window's mend) has not
-  been laid out or judged on a layout. It needs a routed base of this RTL: R42's databases
-  were lost with the machine, so the base must be built again first.
+  been laid out or judged on a layout. `make eco-layout eco-views` runs on R43's routed
+  base, which stays in this machine's build cache (`build/flow`), then its sign-off run.
 - Small batches (`make check-small-rate`, project key `small-rate`): with the bit set the
   sustained workload reads 0.9982 to 0.9997 updates a cycle over seeds 1 to 18, and the
   egress idle counter moves by 8 to 27 in the window (seed 1: 0.9987 and 17); other seeds
@@ -131,9 +128,10 @@ Release 1.2 (R42) is not signed off. Each item below that sign-off judges has it
   by up to 9, at a rate down to 0.9989, over 480 seeds), in gaps where almost nothing was
   sealed (specification, section Throughput). A complete batch of a row without an offer
   can wait up to 56 cycles for its pick in that run, and the pick gives no bound.
-- Memory and duration: the detailed route peaked at 37,409 MiB, over the 36 GB target, and
-  took 125.5 minutes; `make signoff` runs its stages and its two sign-off runs one after
-  the other, so that a full run takes about eight hours at R42's pace.
+- Memory and duration: the detailed route peaked at 37,493 MiB, over the 36 GB target;
+  the base takes about 3.5 hours to its views and its sign-off run about 40 minutes,
+  so that `make signoff`, which runs both revisions' stages and sign-off runs one after the
+  other, takes about eight hours.
 - The ECO stage routes the whole block again rather than only the patch's nets: three
   ways of an incremental route failed (specification, section ECO stage).
 
@@ -182,15 +180,15 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 A base stage is redone when the content of its inputs changes; the ECO stage's steps follow
 their inputs' dates. `NUM_THREADS` (default 8) and `ROUTE_THREADS` (default 14, for the
-detailed routes) are fixed for repeatable runs. Detailed routing peaked at 37,409 MiB in
-R42 on 14 threads (47.8 GB in R13 before the rail cuts were thinned), so it fits the 48 GB
+detailed routes) are fixed for repeatable runs. Detailed routing peaked at 37,493 MiB in
+R43 on 14 threads (47.8 GB in R13 before the rail cuts were thinned), so it fits the 48 GB
 machine with little to spare and runs alone: `make signoff` runs its stages one after the other, its
 two sign-off runs too (side by side, as up to commit 89059dd, they took more than the
 machine's memory in R24, and the kernel killed the ECO revision's run).
 A `make signoff` from an empty `build/` took 4 h 53 min in R17 (base to views 2 h 21 min,
-ECO stage 1 h 14 min, the two sign-off runs 40 min, the project checks 38 min); in R42 the
-base alone took 4 h 36 min to its views (the tree stage 23 min, global route 62 min, the
-detailed route 125 min), with a CI trial beside its synthesis and placement. `build/` may be a link to a
+ECO stage 1 h 14 min, the two sign-off runs 40 min, the project checks 38 min); in R43 the
+base took 3 h 28 min from synthesis to its views (the tree stage 15 min, global route 49
+min, the detailed route 86 min). `build/` may be a link to a
 cache folder.
 
 ## History
