@@ -691,7 +691,9 @@ before another full build (D17 on).
    * - D28
      - The detailed router does not model V1.S.2 (corner-to-corner spacing of two V1 cuts
        that both have a 5 nm M2 end-cap, 23 nm), so signal vias break it where they fall:
-       2 markers on R42's sampled windows, 3 on R43's, all at signal vias.
+       2 markers on R42's sampled windows, 3 on R43's. Each of R43's lies on an
+       ICGx5p33DC clock-gate clone of an egress entry, at the V1 by which its gated clock
+       net leaves the cell, within 0.2 um of the M1 to M2 rail cuts of its row.
      - high
      - none yet; a scripted ECO of the routed database that reroutes the nets at each
        marker, or via definitions that avoid the 5 nm end-cap, are the candidates

@@ -88,8 +88,10 @@ Release 1.3 (R43) is not signed off. Each item below that sign-off judges has it
 
 - DRC (`drc`, not listed, so the verdict is FAIL): V1.S.2, the corner-to-corner spacing of
   two V1 cuts that both have a 5 nm M2 end-cap, has 3 markers at signal vias in the egress
-  region on the 178 sampled windows of 888 (R42: 2). The detailed router does not model the
-  rule, so the other windows may hold more. No repair was run (design review finding D28).
+  region on the 178 sampled windows of 888 (R42: 2), each at the V1 by which the gated
+  clock leaves an ICGx5p33DC clock-gate clone of an egress entry, beside its row's rail
+  cuts (a query of the routed database at the three places). The detailed router does not
+  model the rule, so the other windows may hold more. No repair was run (design review finding D28).
   V5, V6 and V7 spacing, R42's other failures, pass since the power grid stage removes its
   duplicate via stacks.
 - Setup (`slack`, row setup/func/SS): -111.8 ps at SS, 409 endpoints, -12.47 ns. The worst
