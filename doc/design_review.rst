@@ -691,12 +691,14 @@ before another full build (D17 on).
    * - D28
      - The detailed router does not model V1.S.2 (corner-to-corner spacing of two V1 cuts
        that both have a 5 nm M2 end-cap, 23 nm), so signal vias break it where they fall:
-       2 markers on R42's sampled windows, 3 on R43's. Each of R43's lies on an
-       ICGx5p33DC clock-gate clone of an egress entry, at the V1 by which its gated clock
-       net leaves the cell, within 0.2 um of the M1 to M2 rail cuts of its row.
+       2 markers on R42's sampled windows, 3 on R43's and a fourth in a window's margin.
+       Each lies on an ICGx5p33DC clock-gate clone: the router's V1 onto the gate's CLK
+       pin stands 10 nm across and 18 nm up from the cell's own V1 on that pin, 20.6 nm
+       apart at the corners. The block has 2,133 of these clones.
      - high
-     - none yet; a scripted ECO of the routed database that reroutes the nets at each
-       marker, or via definitions that avoid the 5 nm end-cap, are the candidates
+     - none yet; the candidates are leaving ICGx5p33DC out of the clone masters in the
+       next build of the tree, or a scripted ECO of the routed database that moves the
+       router's V1 on each such CLK pin
      - R43's sign-off drc (3 markers at (311.10, 19.27), (346.68, 13.33) and (340.15,
-       17.45) um)
+       17.45) um, and (190.25, 47.69) um in a window's margin)
      - open

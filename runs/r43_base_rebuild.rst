@@ -75,10 +75,14 @@ build/signoff/base`` at commit e5e6216, from 17:50. It ended at 18:31 (41 min) w
   the scan-enable inputs of bank 3's crossbar clock gates at 381.2 ps at SS).
 - Fail: drc, on 178 sampled windows of 888: V5, V6 and V7 spacing pass; V1.S.2
   (corner-to-corner spacing of two V1 cuts that both have a 5 nm M2 end-cap, 23 nm) fails
-  with 3 markers at (311.10, 19.27), (346.68, 13.33) and (340.15, 17.45) um, in the egress
-  region: a query of the routed database finds at each the V1 by which the gated clock
-  leaves an ICGx5p33DC clock-gate clone of an egress entry, within 0.2 um of its row's M1
-  to M2 rail cuts. The 101,834 markers of the 15 rules that stock blocks break too are
+  with 3 markers at (311.10, 19.27), (346.68, 13.33) and (340.15, 17.45) um, and a window's
+  margin holds a fourth at (190.25, 47.69) um that the count leaves out. The windows' GDS
+  and a query of the routed database put each on an ICGx5p33DC clock-gate clone (three of
+  egress entries, one of lane 7's FIFO entry 1): the router's V1 onto the gate's CLK pin,
+  at (2.304, 0.180) um in the cell, stands 10 nm across and 18 nm up from the cell's own
+  V1 on that pin at (2.332, 0.144), 20.6 nm apart at the corners. Both cuts are on the
+  clock feed (clknet_gate_5, 80, 514 and 49). The block has 2,133 ICGx5p33DC clones. The
+  101,834 markers of the 15 rules that stock blocks break too are
   not judged.
 
 Project checks (base, with ``SCAN_ODB`` and ``VT_ODB`` at the final database):

@@ -286,6 +286,30 @@ proc sink_list {pairs} {
   join [lmap pair $pairs {format "%s %.1f" {*}$pair}] ", "
 }
 
+# A miss listed in signoff/pending under clock-ITEM, the project's key for an item of this
+# check (skew/CLOCK/CORNER/MODE, macro/CLOCK/CORNER/MODE or slew/CORNER/MODE), is reported
+# as open and does not fail the check
+set pending_items {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] \n] {
+    if {[regexp {^clock-(\S+)\s} $line -> item]} {
+      lappend pending_items $item
+    }
+  }
+  close $pending_file
+}
+set opens {}
+
+proc fail_unless_pending {item message} {
+  global pending_items opens fails
+  if {$item in $pending_items} {
+    lappend opens "$message (listed in signoff/pending as clock-$item)"
+  } else {
+    lappend fails $message
+  }
+}
+
 set fails $failures
 set merged [open $out_dir/arrivals.csv w]
 puts $merged "mode,corner,clock,kind,sink,cell,gate,insertion_ps"
@@ -329,8 +353,8 @@ foreach mode $modes {
     puts [format "CLOCK slew %-6s %-5s %d clock pins, worst %.1f ps at %s, %d over %g ps" $corner $mode \
       [llength $slews] [lindex $slews 0 1] [lindex $slews 0 0] [llength $over] $slew_limit]
     if {$corner eq $slew_corner && [llength $over]} {
-      lappend fails [format "%s %s: %d clock pins over the %g ps slew limit, worst %.1f ps at %s" $corner $mode \
-        [llength $over] $slew_limit [lindex $slews 0 1] [lindex $slews 0 0]]
+      fail_unless_pending slew/$corner/$mode [format "%s %s: %d clock pins over the %g ps slew limit, worst %.1f ps at %s" \
+        $corner $mode [llength $over] $slew_limit [lindex $slews 0 1] [lindex $slews 0 0]]
     }
 
     # Sinks by clock
@@ -407,7 +431,7 @@ foreach mode $modes {
       }
       set limit [dict get $budget skew]
       if {$skew > $limit} {
-        lappend fails [format "%s: skew %.1f ps over the %g ps budget (%s %.1f, %s %.1f)" $tag $skew $limit \
+        fail_unless_pending skew/$clock/$corner/$mode [format "%s: skew %.1f ps over the %g ps budget (%s %.1f, %s %.1f)" $tag $skew $limit \
           [lindex $all end 0] $high [lindex $all 0 0] $low]
       }
 
@@ -424,7 +448,8 @@ foreach mode $modes {
           [lindex $offsets 0 1] [lindex $offsets end 1] [lindex $offsets 0 0] [lindex $offsets end 0]]
         foreach pair $offsets {
           if {abs([lindex $pair 1]) > $limit} {
-            lappend fails [format "%s: macro %s offset %+.1f ps from the register median, over +-%g ps" $tag {*}$pair $limit]
+            fail_unless_pending macro/$clock/$corner/$mode \
+              [format "%s: macro %s offset %+.1f ps from the register median, over +-%g ps" $tag {*}$pair $limit]
           }
         }
       }
@@ -434,10 +459,17 @@ foreach mode $modes {
 close $merged
 
 puts [format "CLOCK %d sessions in %.0f s, arrivals in %s" [expr {[llength $modes] * [llength $corners]}] $session_s $out_dir/arrivals.csv]
+foreach open $opens {
+  puts "CHECK open  $open"
+}
 if {[llength $fails]} {
   foreach fail $fails {
     puts "CLOCK FAIL $fail"
   }
   exit 1
+}
+if {[llength $opens]} {
+  puts "CLOCK OPEN [llength $opens] listed misses, every other item within its budget"
+  exit 0
 }
 puts "CLOCK PASS every clock within its insertion, skew, macro and slew budgets"

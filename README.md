@@ -34,9 +34,9 @@ record (run R43 in the runs folder) gives each stage's figures and the worst pat
 
 | | base revision (R43) | ECO revision |
 |---|---|---|
-| `signoff run` | **SIGNOFF FAIL: 25 checks pass, drc fails on V1.S.2 alone (3 markers), slack and electrical are open on their item rows** | not run on a layout of this RTL: its last layout, R24's (release 1.1), predates the mend; `signoff run --only lock,design,bench,coverage,mutants` at commit e5e6216 passes all five checks (design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2) on its own benches without test=small_rate |
-| project checks (each with its failing cases) | 12 of 14 targets pass, and every failing case fails as it must; `make check-floorplan` is open on its listed utilization (49.98%); `make check-clock` fails on core_clk skew (112.6, 97.9 and 91.3 ps at SS, TT and FF against 80, 70 and 60), on the group lookup table's clock pin at -40.3 ps from the register median (40), and on 84 clock-network pins over 60 ps at TT | xcheck, check-eco-patch and check-small-rate with their failing cases: every check passes but check-small-rate, which is open on its listed miss (0.9987, seed 1) (R43's tree, at commit e5e6216); the layout checks need its layout |
-| open items | drc V1.S.2 (fails, not listed); setup, hold and signal slew on their item rows; check-clock; starting utilization | the layout and its sign-off; small batches (check-small-rate) |
+| `signoff run` | **SIGNOFF FAIL: 25 checks pass, drc fails on V1.S.2 alone (3 markers), slack and electrical are open on their item rows**; the V1.S.2 item has had its row since that run | not run on a layout of this RTL: its last layout, R24's (release 1.1), predates the mend; `signoff run --only lock,design,bench,coverage,mutants` at commit e5e6216 passes all five checks (design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2) on its own benches without test=small_rate |
+| project checks (each with its failing cases) | 12 of 14 targets pass, and every failing case fails as it must; `make check-floorplan` is open on its listed utilization (49.98%); `make check-clock` misses on core_clk skew (112.6, 97.9 and 91.3 ps at SS, TT and FF against 80, 70 and 60), on the group lookup table's clock pin at -40.3 ps from the register median (40), and on 84 clock-network pins over 60 ps at TT, each now on its item row: run again on R43's base with the rows, the check reads open on its 10 listed misses and check-clock-bad still fails both cases | xcheck, check-eco-patch and check-small-rate with their failing cases: every check passes but check-small-rate, which is open on its listed miss (0.9987, seed 1) (R43's tree, at commit e5e6216); the layout checks need its layout |
+| open items | drc V1.S.2, setup, hold and signal slew on their item rows; check-clock's skew, macro and slew items; starting utilization | the layout and its sign-off; small batches (check-small-rate) |
 
 ## Targets and measured results
 
@@ -86,12 +86,15 @@ releases and runs.
 Release 1.3 (R43) is not signed off. Each item below that sign-off judges has its row in
 `signoff/pending` with its figure and cause; every figure is R43's base unless named.
 
-- DRC (`drc`, not listed, so the verdict is FAIL): V1.S.2, the corner-to-corner spacing of
-  two V1 cuts that both have a 5 nm M2 end-cap, has 3 markers at signal vias in the egress
-  region on the 178 sampled windows of 888 (R42: 2), each at the V1 by which the gated
-  clock leaves an ICGx5p33DC clock-gate clone of an egress entry, beside its row's rail
-  cuts (a query of the routed database at the three places). The detailed router does not
-  model the rule, so the other windows may hold more. No repair was run (design review finding D28).
+- DRC (`drc`, row rule/V1.S.2): V1.S.2, the corner-to-corner spacing of two V1 cuts that
+  both have a 5 nm M2 end-cap, has 3 markers on the 178 sampled windows of 888 (R42: 2),
+  and a fourth lies in the margin of a sampled window, which the count leaves out. Each is
+  on an ICGx5p33DC clock-gate clone (three of egress entries, one of a lane FIFO entry):
+  the router's V1 onto the gate's CLK pin, where the clock feed enters, stands 10 nm
+  across and 18 nm up from the cell's own V1 on that pin, 20.6 nm apart at the corners
+  against 23 (the sign-off run's DRC windows and a query of the routed database). The
+  detailed router does not model the rule. The block has 2,133 such clones, so the other
+  windows may hold more. No repair was run (design review finding D28).
   V5, V6 and V7 spacing, R42's other failures, pass since the power grid stage removes its
   duplicate via stacks.
 - Setup (`slack`, row setup/func/SS): -111.8 ps at SS, 409 endpoints, -12.47 ns. The worst
@@ -106,7 +109,8 @@ Release 1.3 (R43) is not signed off. Each item below that sign-off judges has it
 - Signal slew (`electrical`, rows slew/func and slew/shift at SS, TT and FF): 107 pins over
   320 ps at SS, 25 at TT and 26 at FF, worst the scan-enable inputs of bank 3's crossbar
   clock gates (381.2 ps at SS); no capacitance pin over.
-- Clocks (`make check-clock`, a project check that fails): core_clk skew 112.6 ps at SS,
+- Clocks (`make check-clock`, project keys `clock-skew/...`, `clock-macro/...` and
+  `clock-slew/...` for each clock, corner and mode that misses): core_clk skew 112.6 ps at SS,
   97.9 at TT and 91.3 at FF against 80, 70 and 60 (R42: 96.5 at SS), from the group lookup
   table's clock pin to lane 2's FIFO entry 4; the group lookup table's clock pin 40.3 ps
   before the register median at SS (40); 84 clock-network pins over 60 ps at TT, worst
