@@ -700,5 +700,6 @@ before another full build (D17 on).
        next build of the tree, or a scripted ECO of the routed database that moves the
        router's V1 on each such CLK pin
      - R43's sign-off drc (3 markers at (311.10, 19.27), (346.68, 13.33) and (340.15,
-       17.45) um, and (190.25, 47.69) um in a window's margin)
+       17.45) um, and (190.25, 47.69) um in a window's margin); R44's on the ECO revision
+       (2 markers, at (311.10, 19.27) and (341.23, 13.33) um, of the same cause)
      - open

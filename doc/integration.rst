@@ -43,10 +43,10 @@ tree.
 
 Take the ECO revision where software may use small batches, and the base revision
 otherwise. Software that never sets bit 1 sees the same behaviour from both. The layout
-that ships is run R43's base revision, which is not signed off (the README gives its
-verdict and open items). The ECO revision of the current RTL, with the duplicate window's
-mend, has not been laid out yet: its last layout, run R24's, is of the RTL before that
-mend. The figures below are R43's base unless named.
+that ships is run R43's base revision and run R44's ECO revision, built on R43's routed
+base. Neither is signed off (the README gives the verdicts and open items). The figures
+below are R43's base unless named. R44's clock arrivals are within 1 ps of R43's medians,
+its core clock skew is 110.6 ps at SS, and its IR drop 1.92% on VDD and 2.54% on VSS.
 
 Pins
 ----
@@ -236,7 +236,7 @@ has 16 chains from ``scan_in[i]`` to ``scan_out[i]``:
      - ``core_clk``
      - 2,044 or 2,045 each (30,674 in all, runs R42 and R43)
      - the eleven new core_clk flops each join the chain of the nearest base flop of the
-       same clock
+       same clock (2,045 to 2,048 each in run R44)
    * - 15
      - ``reg_clk``
      - 147

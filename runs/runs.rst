@@ -414,3 +414,12 @@ routing.
      - 71 (M2 10, M4 19, M6 41, M7 1), 69 markers
      - 0 router violations; sign-off drc fails V1.S.2 alone (3 markers at signal vias)
      - 43,124 with macros
+   * - R44 the ECO revision laid out on R43's base, release 1.3 (``runs/r44_eco_on_r43.rst``)
+     - e5e6216's RTL, patches and flow on R43's build, 8 threads, 14 for the route; sign-off and checks with the pending rows of d6324da
+     - the ECO revision to its views and its sign-off
+     - -107.2 extracted at SS (438 endpoints)
+     - -13.09
+     - SS +20.8, FF -12.4 (4 endpoints)
+     - not reported by the incremental global route
+     - 0 router violations; sign-off drc fails V1.S.2 alone (2 markers at the base's cause)
+     - 43,135 with macros
