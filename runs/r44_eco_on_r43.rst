@@ -90,8 +90,10 @@ What was not run
 ----------------
 
 ``make signoff`` as one command; ``signoff run --release``; a ``--seed`` draw of other DRC
-windows; a sign-off run with the ECO revision's item rows in place, which would read OPEN
-where this one read FAIL; any repair of the V1.S.2 markers, of the hold hop or of the slew.
+windows; a whole sign-off run with the ECO revision's item rows in place. With them,
+``signoff run --only slack,electrical`` on the same database reads ``SIGNOFF PARTIAL ...
+open: slack, electrical`` (setup -107.22 ps, hold -12.41 ps); drc was not run again. Not
+run either: any repair of the V1.S.2 markers, of the hold hop or of the slew.
 
 .. image:: img/r44_eco.png
    :alt: R44's routed ECO revision: the base's layout with the 68 ECO cells ringed beside the banks' seal logic, the new synchronizer and control bit in the south-west corner

@@ -80,9 +80,9 @@ revision's databases.
   with the RTL and flow of commit e5e6216; its `signoff run --record`; its sixteen project
   checks; `make eco-picture`. R43's base `make check-clock` and `check-clock-bad` ran
   again at commit d6324da, whose pending rows list that check's items.
-- Not run on this RTL: `make signoff` as one command; a sign-off run of either revision
-  with the drc rows and the ECO revision's rows in place (each would read OPEN where its
-  `--record` run read FAIL); `signoff run --release`; the timing ECO stage (off);
+- Not run on this RTL: `make signoff` as one command; a whole sign-off run of either
+  revision with the drc rows and the ECO revision's rows in place (with its rows, the ECO
+  revision's `signoff run --only slack,electrical` reads open on both); `signoff run --release`; the timing ECO stage (off);
   `make model` after commit 66e2345; a `--seed` review of the DRC windows or mutants.
   ASAP7 has no LVS deck: sign-off's LVS traces metal and vias to the cells' pins and
   extracts no device. The SRAMs have typical timing views only, so every path through a
