@@ -16,7 +16,7 @@ all: place
 include $(sort $(wildcard mk/*.mk))
 
 # CONTINUOUS INTEGRATION
-ci: ci-function ci-flow ci-early xcheck xcheck-bad check-floorplan check-floorplan-bad check-eco-patch check-eco-patch-bad
+ci: ci-function ci-flow ci-early xcheck xcheck-bad check-floorplan check-floorplan-bad check-eco-patch check-eco-patch-bad check-v1-spacing-bad
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

@@ -5,14 +5,15 @@ SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 CHANNEL_ODB ?= $(BUILD_DIR)/6_2_groute.odb
 VT_ODB ?= $(FINAL_ODB)
 CLOCK_ODB ?= $(FINAL_ODB)
+V1_GDS ?= $(BUILD_DIR)/6_final.gds
 PROJECT_CHECKS := check-floorplan check-floorplan-bad xcheck xcheck-bad check-scan check-scan-bad \
                   check-channels check-channels-bad check-vt check-vt-bad check-clock check-clock-bad \
-                  check-eco-patch check-eco-patch-bad
+                  check-eco-patch check-eco-patch-bad check-v1-spacing check-v1-spacing-bad
 # The ECO revision's own
 ECO_PROJECT_CHECKS := check-small-rate check-small-rate-bad
 
 .PHONY: check-scan check-scan-bad check-channels check-channels-bad check-vt check-vt-bad \
-        check-clock check-clock-bad
+        check-clock check-clock-bad check-v1-spacing check-v1-spacing-bad
 
 # BAD INPUTS
 # Each case in tests/cases/NAME_*.tcl writes a spoiled copy of a checkpoint (and may
@@ -68,6 +69,27 @@ check-clock: $(CLOCK_ODB)
 
 check-clock-bad: $(CLOCK_ODB)
 	$(call bad_cases,clock,$(CLOCK_ODB),CLOCK_ODB=$$bad.odb CLOCK_SPEF=$(basename $(CLOCK_ODB)) CLOCK_DIR=$$bad $(PNR_OPENROAD) scripts/check_clock.tcl)
+
+# V1 CUT SPACING
+# The deck's V1.S.2 rule over the whole GDS, where sign-off's drc samples windows
+check-v1-spacing: $(V1_GDS)
+	$(PYTHON_EXE) scripts/check_v1_spacing.py $(V1_GDS) $(CHECKS_DIR)/v1_spacing
+
+# One clock gate alone must pass, and the same gate with the router's cut beside its own
+# on the CLK pin must fail
+check-v1-spacing-bad:
+	@rm -rf $(CHECKS_DIR)/v1_spacing_bad && mkdir -p $(CHECKS_DIR)/v1_spacing_bad
+	@set -e; dir=$(CHECKS_DIR)/v1_spacing_bad; \
+	for variant in clean fault; do \
+	  $(PYTHON_EXE) tests/cases/v1_spacing_clk_pin.py $$dir/$$variant.gds $$variant; \
+	done; \
+	$(PYTHON_EXE) scripts/check_v1_spacing.py $$dir/clean.gds $$dir/clean > $$dir/clean.log 2>&1 \
+	  || { echo "check-v1-spacing failed a clean clock gate, see $$dir/clean.log"; exit 1; }; \
+	if $(PYTHON_EXE) scripts/check_v1_spacing.py $$dir/fault.gds $$dir/fault > $$dir/fault.log 2>&1; then \
+	  echo "check-v1-spacing passed a cut 20.6 nm from the gate's own, see $$dir/fault.log"; exit 1; fi; \
+	grep -q "^V1 SPACING FAIL 1 V1.S.2 markers" $$dir/fault.log \
+	  || { echo "check-v1-spacing failed without its one marker, see $$dir/fault.log"; exit 1; }; \
+	echo "check-v1-spacing passes the clean gate and fails the fault with one V1.S.2 marker, as it must"
 
 # SIGN-OFF
 # Both revisions are brought up to date: every stage of the base to its views, then the

@@ -196,7 +196,7 @@ ECO_CHECK_VARS = FINAL_ODB=$(ECO_FLOW_DIR)/6_final.odb SCAN_ODB=$(ECO_FLOW_DIR)/
   SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt CHANNEL_ODB=$(ECO_FLOW_DIR)/eco_placed.odb \
   VT_ODB=$(ECO_FLOW_DIR)/6_final.odb CLOCK_ODB=$(ECO_FLOW_DIR)/6_final.odb CHECKS_DIR=$(ECO_FLOW_DIR)/checks \
   CHECK_ODB=$(ECO_FLOW_DIR)/6_final.odb FLOORPLAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt \
-  FLOORPLAN_BAD_DIR=$(ECO_FLOW_DIR)/checks XCHECK_ROOT=$(ECO_SRC) XCHECK_DIR=$(ECO_DIR)/xcheck
+  FLOORPLAN_BAD_DIR=$(ECO_FLOW_DIR)/checks V1_GDS=$(ECO_FLOW_DIR)/6_final.gds XCHECK_ROOT=$(ECO_SRC) XCHECK_DIR=$(ECO_DIR)/xcheck
 
 # SMALL-BATCH RATE
 # test=small_rate runs outside the sign-off benches, so that coverage and mutants judge
