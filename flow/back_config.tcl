@@ -25,8 +25,11 @@ set gate_clone_master ICGx5_ASAP7_75t_SL
 # clones at 15 um and 3,973 at 20 um, where the runs made 4,327 at 40 um.
 set gate_clone_style equal
 set gate_equal_cluster_extent 15
-set gate_clone_masters {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL
-  ICGx8DC_ASAP7_75t_SL}
+
+# ICGx5p33DC and ICGx8DC, whose cuts are the same, are left out. The detailed router puts
+# its V1 onto their CLK pin 20.6 nm at the corners from the cell's own V1 there, and the
+# deck's V1.S.2 wants 23 nm (7 markers on R43's ICGx5p33DC clones)
+set gate_clone_masters {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set gate_feeds_per_net 6
 
 # A gate buffer of the tree's kind drives at most this many gates, about 25 fF with wire
