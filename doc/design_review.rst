@@ -690,16 +690,14 @@ before another full build (D17 on).
      - fixed: R43's drc passes V5, V6 and V7 spacing on its 178 sampled windows
    * - D28
      - The detailed router does not model V1.S.2 (corner-to-corner spacing of two V1 cuts
-       that both have a 5 nm M2 end-cap, 23 nm), so signal vias break it where they fall:
-       2 markers on R42's sampled windows, 3 on R43's and a fourth in a window's margin.
-       Each lies on an ICGx5p33DC clock-gate clone: the router's V1 onto the gate's CLK
-       pin stands 10 nm across and 18 nm up from the cell's own V1 on that pin, 20.6 nm
-       apart at the corners. The block has 2,133 of these clones.
+       that both have a 5 nm M2 end-cap, 23 nm). On ICGx5p33DC clock-gate clones its V1
+       onto the CLK pin stands 10 nm across and 18 nm up from the cell's own V1 on that pin,
+       20.6 nm apart at the corners: 3 markers on R43's sampled windows and 7 in its whole
+       GDS, all on such clones (2,133 in the block). ICGx8DC has the same cuts.
      - high
-     - none yet; the candidates are leaving ICGx5p33DC out of the clone masters in the
-       next build of the tree, or a scripted ECO of the routed database that moves the
-       router's V1 on each such CLK pin
-     - R43's sign-off drc (3 markers at (311.10, 19.27), (346.68, 13.33) and (340.15,
-       17.45) um, and (190.25, 47.69) um in a window's margin); R44's on the ECO revision
-       (2 markers, at (311.10, 19.27) and (341.23, 13.33) um, of the same cause)
-     - open
+     - The tree stage leaves ICGx5p33DC and ICGx8DC out of the clone masters (commit
+       88aab7d), and ``make check-v1-spacing`` runs the deck's V1.S.2 rule over the whole GDS
+       of each revision.
+     - ``make check-v1-spacing`` and its failing case; R45's sign-off drc on the base
+     - fixed in the base: R45 has no V1.S.2 marker on the sampled windows or in the whole
+       GDS

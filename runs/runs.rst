@@ -423,3 +423,12 @@ routing.
      - not reported by the incremental global route
      - 0 router violations; sign-off drc fails V1.S.2 alone (2 markers at the base's cause)
      - 43,135 with macros
+   * - R45 the base laid out without the DC clock-gate masters (``runs/r45_base_v1_mend.rst``)
+     - 88aab7d; placement of R43's empty build (equal to a clean ``make place`` at 88aab7d), 8 threads, 14 for the route; sign-off at 88aab7d with R43's rows
+     - the base to its views and its sign-off
+     - -91.7 extracted at SS (314 endpoints)
+     - -11.59
+     - SS +18.1, FF +1.9
+     - 53 (M2 11, M4 19, M6 23), 52 markers
+     - 0 router violations; sign-off drc passes V1.S.2 (fails on its stale row alone); ``make check-v1-spacing`` 0 markers in the whole GDS (R43 7)
+     - 42,117 with macros

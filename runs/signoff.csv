@@ -6,19 +6,19 @@ yalu_mbu,bench_cycles,16384
 yalu_mbu,bench_hot_group_updates_per_cycle,0.8003
 yalu_mbu,bench_hot_pair_updates_per_cycle,1
 yalu_mbu,bench_updates_per_cycle,1
-yalu_mbu,cell_area_um2,25240.6
+yalu_mbu,cell_area_um2,24233.6
 yalu_mbu,core_area_um2,82889
 yalu_mbu,die_area_um2,85466.3
 yalu_mbu,excepted_endpoints,70496
 yalu_mbu,exceptions,15
-yalu_mbu,hold_slack_ns,-0.013602
+yalu_mbu,hold_slack_ns,0.00194
 yalu_mbu,max_delays_ns,14.943
 yalu_mbu,period_ns,0.943
-yalu_mbu,power_mw,186.584
-yalu_mbu,setup_slack_ns,-0.111796
+yalu_mbu,power_mw,178.357
+yalu_mbu,setup_slack_ns,-0.091668
 yalu_mbu,synth_cells,134496
 yalu_mbu,timed_endpoints,170972
-yalu_mbu,wire_length_um,1.58475e+06
+yalu_mbu,wire_length_um,1.56564e+06
 yalu_mbu-eco,bench_age_seal_to_beat_cycles,9
 yalu_mbu-eco,bench_burst_appends_per_cycle,7.96
 yalu_mbu-eco,bench_burst_updates_per_cycle,1

@@ -178,7 +178,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement, `signoff run --early` on the placed database, the four-state power-up run and its spoiled copy, the floorplan and scan check and its failing cases, and the ECO patch script's cases with the one that must fail |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement, `signoff run --early` on the placed database, the four-state power-up run and its spoiled copy, the floorplan and scan check and its failing cases, the ECO patch script's cases with the one that must fail, and the V1 spacing check's two cases |
 | `make sim` | the fourteen bench runs in Verilator, as signoff runs them |
 | `make xcheck`, `make xcheck-bad` | four-state power-up run in Icarus, and the same on a spoiled copy that must fail |
 | `make model` | the Murphi models of the queue bank (outside CI) |
@@ -187,6 +187,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make timing-eco`, `TIMING_ECO=1` | setup and hold repair on the routed database (once per mode) between the route and `finish`; off by default, since its route did not converge on R15 |
 | `make signoff` | both revisions: every base stage to its views, then the ECO revision on the base's final database to its views; `signoff run` in full on each (one after the other), then every project check on each; it fails unless both verdicts are SIGNOFF PASS and every check passes, and `build/signoff/summary.txt` lists each result |
 | `make check-scan`, `check-channels`, `check-vt`, `check-clock` and their `-bad` targets | scan shift simulation of every chain with the off-chain flop query, channel usage from global routing, SLVT share, clock insertion delay, skew and slew of every sink in each mode and corner; each with its failing cases |
+| `make check-v1-spacing`, `make check-v1-spacing-bad` | the platform deck's V1.S.2 rule (corner spacing of two V1 cuts with 5 nm M2 end-caps) over the whole GDS (`V1_GDS`, default the base's), where sign-off's drc reads a sample of windows; and one ICGx5p33DC gate, alone and with the router's cut 20.6 nm from its own, which must pass and fail |
 | `make picture` | the final layout drawn with macros labelled, cells coloured by unit and the keep-out hatched |
 | `make eco-src`, `eco-sim`, `eco-function` | the ECO revision: the patched RTL, model and bench under `build/eco/src`, its bench runs, and `signoff run --only lock,design,bench,coverage,mutants` on `signoff/yalu_mbu-eco.toml` |
 | `make eco-layout`, `eco-views`, `eco-picture` | the ECO stage on the base's final database (`ECO_BASE_DIR`, default `build/flow`): synthesis of the patched RTL, the patch against the base netlist, its cells placed and sized among the locked base cells, the block routed again from its global route, extraction, GDS; then its views in `build/eco/flow/views/` and its layout picture with the new cells ringed |
