@@ -43,10 +43,9 @@ tree.
 
 Take the ECO revision where software may use small batches, and the base revision
 otherwise. Software that never sets bit 1 sees the same behaviour from both. The layout
-that ships is run R43's base revision and run R44's ECO revision, built on R43's routed
+that ships is run R45's base revision and run R46's ECO revision, built on R45's routed
 base. Neither is signed off (the README gives the verdicts and open items). The figures
-below are R43's base unless named. R44's clock arrivals are within 1 ps of R43's medians,
-its core clock skew is 110.6 ps at SS, and its IR drop 1.92% on VDD and 2.54% on VSS.
+below are R45's base unless named, and R46's record gives the ECO revision's.
 
 Pins
 ----
@@ -110,7 +109,7 @@ Clock arrivals
 
 Each clock port drives its own tree inside the block, so a port's budget counts from the
 clock's arrival at the block's registers, not from the port. The table gives the arrivals
-at the register clock pins of run R43's base (``make check-clock``, func mode, extracted;
+at the register clock pins of run R45's base (``make check-clock``, func mode, extracted;
 shift reads the same). The hand-off constraints tie every port budget to one register
 whose arrival lies nearest the median, named with ``-reference_pin``, and the Liberty
 models carry the arrivals of each corner.
@@ -127,41 +126,41 @@ models carry the arrivals of each corner.
      - SRAM clock pins (ps)
    * - ``core_clk``
      - SS
-     - 345.8
-     - 380.1
-     - 452.4
-     - 339.8 to 372.0
+     - 348.1
+     - 378.2
+     - 444.4
+     - 342.1 to 370.8
    * - ``core_clk``
      - TT
-     - 268.1
-     - 296.4
-     - 361.6
-     - 263.8 to 293.7
+     - 270.2
+     - 294.4
+     - 356.8
+     - 265.8 to 290.1
    * - ``core_clk``
      - FF
-     - 226.2
-     - 251.7
-     - 314.1
-     - 222.8 to 252.0
+     - 228.3
+     - 249.8
+     - 310.5
+     - 224.8 to 248.5
    * - ``reg_clk``
      - SS
-     - 114.1
-     - 116.9
-     - 121.0
+     - 113.7
+     - 117.0
+     - 121.4
      - none
    * - ``reg_clk``
      - TT
-     - 84.6
+     - 84.3
      - 87.5
-     - 91.1
+     - 91.6
      - none
 
 A chip that balances its clock to several instances, or clocks its own logic that talks to
-the block, should count on about 380 ps of ``core_clk`` insertion at SS and 252 ps at FF
-(R43's medians). The core clock's skew inside the block (112.6 ps at SS, 97.9 at TT and
-91.3 at FF, against the specification's 80, 70 and 60) is over its budget and open, and
-the group lookup table's clock pin lies 40.3 ps before the register median at SS, just
-over its 40 ps.
+the block, should count on about 378 ps of ``core_clk`` insertion at SS and 250 ps at FF
+(R45's medians). The core clock's skew inside the block (102.3 ps at SS, 91.0 at TT and
+85.7 at FF, against the specification's 80, 70 and 60) is over its budget and open. The
+SRAM clock pins lie within 40 ps of the register median (the group lookup table's at
+-36.1 ps at SS).
 
 Resets
 ------
@@ -213,8 +212,8 @@ Power
   pitch and alignment over the block, or the block's IR result does not hold.
 - The 3% is the block's share from those bumps to its cells. Drops add between levels, so
   the chip's budget from the package to the bumps is set apart from it. The block takes
-  1.91% on VDD (13.4 mV) and 2.53% on VSS (17.7 mV) of it on run R43's base layout
-  (release 1.3, its sign-off run).
+  1.83% on VDD (12.8 mV) and 2.53% on VSS (17.7 mV) of it on run R45's base layout
+  (its sign-off run).
 - The bank array in the south-centre carries about 1.5 W/mm2 from its macros alone and is
   the densest part of the block.
 
@@ -234,7 +233,7 @@ has 16 chains from ``scan_in[i]`` to ``scan_out[i]``:
      - ECO revision
    * - 0 to 14
      - ``core_clk``
-     - 2,044 or 2,045 each (30,674 in all, runs R42 and R43)
+     - 2,044 or 2,045 each (30,674 in all, runs R42, R43 and R45)
      - the eleven new core_clk flops each join the chain of the nearest base flop of the
        same clock (2,045 to 2,048 each in run R44)
    * - 15

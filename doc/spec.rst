@@ -1555,9 +1555,9 @@ scan chain lengths                                     R43 stitch               
                                                                                        one reg_clk chain of 147
 M6 usage over the macros, channel usage                R15 global route                0.64% of cells above
                                                                                        90%, channels 0.00%
-core_clk skew at SS, registers and SRAM clock pins     R43, ``make check-clock``       112.6 ps (budget 80)
-detailed-route peak memory                             R43 route, 14 threads           37,493 MiB
-static IR drop per rail                                R43, ``signoff run --record``   VDD 1.91%, VSS 2.53%
+core_clk skew at SS, registers and SRAM clock pins     R45, ``make check-clock``       102.3 ps (budget 80)
+detailed-route peak memory                             R45 route, 14 threads           36,830 MiB
+static IR drop per rail                                R45, ``signoff run --record``   VDD 1.83%, VSS 2.53%
 =====================================================  ==============================  ======================
 
 The cell count is about 2.5 times the plan's estimate. The banks, the crossbar and egress

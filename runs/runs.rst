@@ -432,3 +432,12 @@ routing.
      - 53 (M2 11, M4 19, M6 23), 52 markers
      - 0 router violations; sign-off drc passes V1.S.2 (fails on its stale row alone); ``make check-v1-spacing`` 0 markers in the whole GDS (R43 7)
      - 42,117 with macros
+   * - R46 the ECO revision laid out on R45's base (``runs/r46_eco_on_r45.rst``)
+     - 88aab7d's RTL, patches and flow on R45's build (checkout at 3034793), 8 threads, 14 for the route
+     - the ECO revision to its views; its sign-off run
+     - -78.8 extracted at SS (298 endpoints)
+     - -10.40
+     - SS +19.5, FF +2.9
+     - not reported by the incremental global route
+     - 0 router violations; ``make check-v1-spacing`` 0 markers in the whole GDS (R44 5)
+     - 68 cells added to the base

@@ -1,0 +1,49 @@
+R46: ECO revision on R45's base
+===============================
+
+R46 lays out the ECO revision of the same RTL on R45's final database, so that both
+revisions carry the tree stage without the DC clock-gate masters. It ran ``make
+eco-layout eco-views ECO_BASE_DIR=build/flow`` on R45's build at commit 3034793 (the RTL,
+patches and flow of commit 88aab7d), from 04:37 to 06:05, 8 threads and 14 for the route.
+The ECO revision's synthesis (``make eco-synth``, 135,011 cells) ran beside R45's global
+route.
+
+Patch and layout
+----------------
+
+From ``eco_patch.rpt`` and ``eco.summary.txt``::
+
+  endpoints: 33412 compared, 29 changed or new
+  patch: 59 cells (12 registers), 17 pins moved, 42 base nets read, 0 nets rebuilt from base nets
+  cells_added 68
+  cells_moved 0
+  cells_resized 4
+  peak_memory_mb 37494
+  router_violations 0
+
+The stage routed the whole block again (64.5 min in the router step).
+
+============================  ===========================  ===========================
+Figure (flow, extracted)      R45 base                     R46 ECO revision
+============================  ===========================  ===========================
+setup at SS                   -91.7 ps, 314 endpoints,     -78.8 ps, 298 endpoints,
+                              -11.59 ns                    -10.40 ns
+hold                          +18.1 ps SS, +1.9 ps FF      +19.5 ps SS, +2.9 ps FF
+cells                         144,653                      144,721
+============================  ===========================  ===========================
+
+V1 spacing
+----------
+
+``make check-v1-spacing`` on the ECO revision's GDS (``V1_GDS=build/eco/flow/6_final.gds``)
+finds no V1.S.2 marker. R44 had 5.
+
+Sign-off
+--------
+
+``signoff run signoff/yalu_mbu-eco.toml -j 12 --record -D build=build/eco/flow --out
+build/signoff/eco`` started at 06:09, beside a CI trial of ``.ci/run``. It had not ended
+when this record was written.
+
+.. image:: img/r46_eco.png
+   :alt: R46's routed ECO revision: R45's layout with the 68 ECO cells ringed

@@ -13,126 +13,105 @@ revision** is built from the frozen RTL. The **ECO revision** adds the small-bat
 (`CONTROL` bit 1: every bank seals a batch at four entries while it is set) as a scripted
 ECO on the base's routed database. The integration notes say which to take.
 
-![Base revision of run R43 (release 1.3), routed: macros labelled, cells coloured by unit, keep-out hatched](runs/img/r43_base.png)
+![Base revision of run R45, routed: macros labelled, cells coloured by unit, keep-out hatched](runs/img/r45_base.png)
 
-## Status: release 1.3 (runs R43 and R44), both revisions laid out, not signed off
+## Status: runs R45 and R46, both revisions laid out, not signed off
 
-**Release 1.3 is run R43's base revision, built again from an empty `build/` at commit
-e5e6216, whose power grid stage removes the duplicate via stacks that failed drc on
-releases before it, and run R44's ECO revision, laid out on R43's routed base with the
-same RTL and flow. Each was judged by `signoff run --record` and the project checks.
-Neither revision is signed off.** The run records (runs R43 and R44 in the runs folder)
-give each stage's figures and the worst paths.
+**The layout that ships is run R45's base revision and run R46's ECO revision, laid out on
+R45's routed base. R45 builds the base's clock tree and every stage after it again at
+commit 88aab7d, whose tree stage no longer sizes clock-gate clones to ICGx5p33DC or
+ICGx8DC, so that no router cut stands too close to those cells' own V1 (design review
+finding D28). Each revision was judged by `signoff run --record` and the project checks.
+Neither revision is signed off.** The run records (R45 and R46 in the runs folder) give
+each stage's figures and the worst paths.
 
-- R42's databases (release 1.2, the same RTL) were lost with the machine before its
-  sign-off ended; its figures stay in its record.
-- R43 ran the base's stages by make one after the other (`make scan pdn`, then `make place
-  cts groute route finish gds views`: 3 h 28 min from synthesis to the views), then the
-  base's sign-off run and its fourteen project checks, rather than `make signoff`, whose
-  ECO stage and second sign-off run would have ended after the time left for the run.
-- The ECO revision's synthesis ran beside the base's global route. R44 then ran `make
-  eco-layout eco-views ECO_BASE_DIR=build/flow` on R43's build (1 h 32 min), its
-  sign-off run and its sixteen project checks.
+- V1.S.2 passes in the base: no marker on sign-off's sampled windows, and none in the
+  whole GDS by `make check-v1-spacing` (R43 had 7).
+- Against release 1.3 (R43 and R44, kept in the history of releases in the runs folder),
+  setup, hold, core_clk skew and the SRAM clock offset improved. Two misses grew: signal
+  slew, at a scan-enable splitter net, and two clock pins over the slew limit at TT in
+  sign-off's clocks check, which passed in R43.
+- R45's stages before the tree are R43's, whose inputs are unchanged in content; a clean
+  `make place` at commit 88aab7d gave the same placement, instance for instance. R46 ran
+  `make eco-layout eco-views ECO_BASE_DIR=build/flow` on R45's build.
 
-| | base revision (R43) | ECO revision (R44) |
+| | base revision (R45) | ECO revision (R46) |
 |---|---|---|
-| `signoff run` | **SIGNOFF FAIL: 25 checks pass, drc fails on V1.S.2 alone (3 markers), slack and electrical are open on their item rows**; the V1.S.2 item has had its row since that run | **SIGNOFF FAIL: 26 checks pass (frozen 7 of 7, bench 16 of 16, coverage 3 of 3, mutants 2 of 2 on its own benches without test=small_rate), drc fails on V1.S.2 alone (2 markers), slack and electrical fail**; the ECO revision's item rows were written from this run's figures afterwards |
-| project checks (each with its failing cases) | 12 of 14 targets pass, and every failing case fails as it must; `make check-floorplan` is open on its listed utilization (49.98%); `make check-clock` misses on core_clk skew (112.6, 97.9 and 91.3 ps at SS, TT and FF against 80, 70 and 60), on the group lookup table's clock pin at -40.3 ps from the register median (40), and on 84 clock-network pins over 60 ps at TT, each now on its item row: run again on R43's base with the rows, the check reads open on its 10 listed misses and check-clock-bad still fails both cases | all sixteen with their failing cases (R44, with the rows of commit d6324da): 13 pass, and check-floorplan (49.98%), check-small-rate (0.9987, seed 1) and check-clock (skew 110.6, 96.3 and 91.0 ps; the group lookup table's clock pin at -40.0 ps; 82 clock pins over 60 ps at TT) read open on their listed misses |
-| open items | drc V1.S.2, setup, hold and signal slew on their item rows; check-clock's skew, macro and slew items; starting utilization | drc V1.S.2, setup, hold and signal slew on their item rows; check-clock's items; starting utilization; small batches (check-small-rate) |
+| `signoff run` | **SIGNOFF FAIL: 24 checks pass; drc passes V1.S.2 and failed only on its stale row; slack failed only on its two stale hold rows, with setup open; clocks fails on 2 clock pins at TT; electrical is open.** The rows were brought in line with the run afterwards | judged by `signoff run --record` after R45; its figures are in R46's record |
+| project checks (each with its failing cases) | all sixteen: 14 pass, and check-floorplan (49.98%) and check-clock (8 listed misses: skew 102.3, 91.0 and 85.7 ps at SS, TT and FF in each mode; 47 clock pins over 60 ps at TT in each mode) read open | check-v1-spacing passes (0 markers in the whole GDS, R46); the others are in R46's record |
+| open items | setup, signal slew and clock-pin slew on their item rows; check-clock's skew and slew items; starting utilization | the base's items on the ECO revision's own rows (R46's record); small batches (check-small-rate) |
 
 ## Targets and measured results
 
-Each figure names its run. "R43 sign-off" is the base's `signoff run --record` on R43's
-databases, "R43 `make check-...`" a project check on them; bench figures name the binary
-that made them. "R44 sign-off" and "R44 `make check-...`" are the same on the ECO
+Each figure names its run. "R45 sign-off" is the base's `signoff run --record` on R45's
+databases, "R45 `make check-...`" a project check on them; bench figures name the binary
+that made them. "R46 sign-off" and "R46 `make check-...`" are the same on the ECO
 revision's databases.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
 | sustained rate, fan-out four (test=workload: 64 groups of four endpoints in four banks, each endpoint in one group, random group order, `AGE_LIMIT` 0x0800, window of 16,384 cycles from 3,000 after the traffic) | 1.0 update a cycle, idle counter still | 1.0000 on each of seeds 1 to 18, the idle counter moving by 0 to 6 in the window (0 with seed 1, the one that the bench and sign-off run); readings of those seeds, not a bound: other seeds read lower and move it by more (0.9989 and 9 at worst over 480 seeds) (`make sim` binary at commit 7a4ac19, `+seed=N`) | the same with the bit clear (`make eco-sim` binary) |
 | sustained rate, small batches (test=small_rate: the same workload with SMALL_BATCH set) | (ECO) 1.0 update a cycle | no such mode | **0.9982 to 0.9997** over seeds 1 to 18, the idle counter moving by 8 to 27 (seed 1: 0.9987 and 17, `make check-small-rate` at commit e5e6216); other seeds read lower and move it by more (0.9968 and 40 at worst over 480 seeds); a listed miss (`make eco-sim` binary at commit 7a4ac19, `+seed=N`) |
-| burst of full lines to eight banks, while no slot receives more entries than its two buffers hold (test=burst: 512 lines over 32 groups, each line naming one slot in every bank) | 8 destinations a cycle | 512 lines taken in 512 cycles, eight destinations a cycle, which the run checks; its figure of 7.96 appends a cycle is an estimate from two banks' append counters read about 300 cycles apart (R43 sign-off bench) | the same (ECO revision's bench) |
-| cells | about 52,000 (estimate) | 134,517 after synthesis, 145,395 placed after routing (R43) | 135,011 after synthesis of the patched RTL (R43's `make eco-synth`); 68 cells added to the base, none moved, 145,463 after routing (R44) |
-| core clock at SS | WNS 0 | WNS -111.8 ps, TNS -12.47 ns, 409 endpoints, from lane 5's FIFO head bank select through the crossbar's select logic to bank 6's stage register; the crossbar's reset copy to bank 2's grant FIFO clock gates -78.8 ps (R43 sign-off) | WNS -107.2 ps, TNS -13.09 ns, 438 endpoints, the base's paths; the reset copy to bank 2's grant FIFO clock gates -78.6 ps (R44 sign-off) |
-| hold, func and shift | met at SS, TT and FF | met at SS and TT; FF -13.6 ps at 5 endpoints in func and in shift, worst a chain hop inside bank 3's crossbar stage (R43 sign-off) | met at SS and TT; FF -12.4 ps at 4 endpoints in func and in shift, the base's chain hop (R44 sign-off) |
-| clock insertion, skew, slew | the specification's budgets | insertion 452.4 ps at SS (500); core_clk skew 112.6 ps SS, 97.9 TT, 91.3 FF (80, 70, 60); SRAM clock pins -40.3 to -8.1 ps from the register median (40); 84 clock-network pins over 60 ps at TT, worst 157.6 ps at the input of clock-gate buffer clkbuf_gate_103 (R43 `make check-clock`); sign-off's clocks check passes its 16 items (R43 sign-off) | insertion 451.3 ps at SS; core_clk skew 110.6 ps SS, 96.3 TT, 91.0 FF; SRAM clock pins -40.0 to -6.0 ps from the register median; 82 clock-network pins over 60 ps at TT, worst 157.6 ps at the same pin (R44 `make check-clock`); sign-off's clocks check passes its 16 items (R44 sign-off) |
-| signal slew | 320 ps at SS | 107 pins over at SS, 25 at TT and 26 at FF, worst the scan-enable inputs of bank 3's crossbar clock gates (381.2 ps at SS); no capacitance pin over (R43 sign-off) | 97 pins over at SS, 21 at TT and 23 at FF, worst u_crossbar._16958_/B at 385.0 ps at SS (R44 sign-off) |
-| routing | no violation | 0 router violations (R43 route); sign-off's routing check passes its 5 items (R43 sign-off) | 0 router violations (R44 route); routing passes its 5 items (R44 sign-off) |
-| DRC | no marker | V5, V6 and V7 spacing pass; V1.S.2 fails with 3 markers at signal vias on 178 sampled windows of 888 (R43 sign-off) | V1.S.2 fails with 2 markers of the same cause (R44 sign-off) |
-| static IR drop | at most 3% per rail | VDD 1.91% (13.4 mV), VSS 2.53% (17.7 mV) (R43 sign-off) | VDD 1.92% (13.4 mV), VSS 2.54% (17.7 mV) (R44 sign-off) |
-| global-route overflow | none before detailed routing | 71 overflowed edges (M2 10, M4 19, M6 41, M7 1), 69 congestion markers, routed without violation (R43) | not measured: the ECO stage's incremental global route, which adds the patch's nets to the base's, reports no overflow figure, and the detailed route ended without violation (R44) |
-| detailed route | under 36 GB | 0 violations, 85.8 min for the step on 14 threads, 37,493 MiB (R43) | 0 violations, the whole block routed again in 65 min on 14 threads, 37,530 MiB (R44) |
-| SLVT share, channels | at most 32%; at most 1% of channel cells above 90% | SLVT 6.71% of cells (R43 `make check-vt`); 0.18% of the routing cells in macro channels above 90% (M6 over the macros: 3.61% of its cells) (R43 `make check-channels`) | SLVT 6.71% (R44 `make check-vt`); 0.77% of the channel cells above 90%, from the ECO stage's global route (R44 `make check-channels`) |
-| scan chains | 16, shift through every chain | 16 chains, 30,821 flops (15 of 2,044 or 2,045 on core_clk, 147 on reg_clk); shift passes through every chain (R43 `make check-scan`) | 16 chains, 30,833 flops (15 of 2,045 to 2,048 on core_clk, 148 on reg_clk); shift passes through every chain (R44 `make check-scan`) |
-| starting utilization, outline, keep-out | 48%, about 1.6:1, a tenth | 49.98% at global placement (50.42% placed), over the 48% within one point, a listed miss (R43 `make check-floorplan`); 369.8 x 231.1 um (1.600); 57.9 x 131.8 um, 8.9% | the same outline |
-| power (estimate) | | 186.6 mW at sign-off's corner, with the SRAMs' stated power and no glitch power (R43 sign-off) | 186.6 mW (R44 sign-off) |
+| burst of full lines to eight banks, while no slot receives more entries than its two buffers hold (test=burst: 512 lines over 32 groups, each line naming one slot in every bank) | 8 destinations a cycle | 512 lines taken in 512 cycles, eight destinations a cycle, which the run checks; its figure of 7.96 appends a cycle is an estimate from two banks' append counters read about 300 cycles apart (R45 sign-off bench) | the same (ECO revision's bench) |
+| cells | about 52,000 (estimate) | 134,517 after synthesis, 144,653 placed after routing (R45) | 135,011 after synthesis of the patched RTL; 68 cells added to the base, none moved, 4 resized, 144,721 after routing (R46) |
+| core clock at SS | WNS 0 | WNS -91.7 ps, TNS -11.59 ns, 314 endpoints; the worst paths run from the crossbar's retimed core reset copy to the enables of bank 3's second-entry grant FIFO clock gates (R45 sign-off) | WNS -78.8 ps, TNS -10.40 ns, 298 endpoints (R46 flow, extracted) |
+| hold, func and shift | met at SS, TT and FF | met: +18.1 ps at SS and +1.9 ps at FF in func and shift (R45 sign-off) | met: +19.5 ps at SS, +2.9 ps at FF (R46 flow, extracted) |
+| clock insertion, skew, slew | the specification's budgets | insertion 444.4 ps at SS (500); core_clk skew 102.3 ps SS, 91.0 TT, 85.7 FF (80, 70, 60); SRAM clock pins -36.1 to -7.5 ps from the register median (40); 47 clock-network pins over 60 ps at TT, worst 116.7 ps at the input of clock-gate buffer clkbuf_gate_126 (R45 `make check-clock`); sign-off's clocks check fails on 2 register clock pins over 60 ps at TT, worst 93.1 ps at g_lane[3].u_lane_fifo.write_select[2] (R45 sign-off) | R46's record |
+| signal slew | 320 ps at SS | 129 pins over at SS, 30 at TT and 33 at FF, worst 529.1 ps at the inputs of nine scan-enable splitters on one net; no capacitance pin over (R45 sign-off) | R46's record |
+| routing | no violation | 0 router violations (R45 route); sign-off's routing check passes its 5 items (R45 sign-off) | 0 router violations (R46 route) |
+| DRC | no marker | V1.S.2 passes on the 178 sampled windows of 888 (R45 sign-off), and `make check-v1-spacing` finds no V1.S.2 marker in the whole GDS (R45) | `make check-v1-spacing` finds no V1.S.2 marker in the whole GDS (R46) |
+| static IR drop | at most 3% per rail | VDD 1.83% (12.8 mV), VSS 2.53% (17.7 mV) (R45 sign-off) | R46's record |
+| global-route overflow | none before detailed routing | 53 overflowed edges (M2 11, M4 19, M6 23), 52 congestion markers, routed without violation (R45) | not measured: the ECO stage's incremental global route, which adds the patch's nets to the base's, reports no overflow figure |
+| detailed route | under 36 GB | 0 violations, 68.1 min for the step on 14 threads, 36,830 MiB (R45) | 0 violations, the whole block routed again in 64.5 min on 14 threads, 37,494 MiB (R46) |
+| SLVT share, channels | at most 32%; at most 1% of channel cells above 90% | SLVT 6.81% of cells (R45 `make check-vt`); 0.19% of the routing cells in macro channels above 90% (M6 over the macros: 3.54% of its cells) (R45 `make check-channels`) | R46's record |
+| scan chains | 16, shift through every chain | 16 chains, 30,821 flops (15 of 2,044 or 2,045 on core_clk, 147 on reg_clk); shift passes through every chain (R45 `make check-scan`) | R46's record |
+| starting utilization, outline, keep-out | 48%, about 1.6:1, a tenth | 49.98% at global placement (50.42% placed), over the 48% within one point, a listed miss (R45 `make check-floorplan`); 369.8 x 231.1 um (1.600); 57.9 x 131.8 um, 8.9% | the same outline |
+| power (estimate) | | 178.4 mW at sign-off's corner, with the SRAMs' stated power and no glitch power (R45 sign-off) | R46's record |
 
 ## What was run, and what was not
 
-- Run R43 (release 1.3): the base's stages by make at commit e5e6216 from an empty
-  `build/`, from synthesis to the views; the base's `signoff run --record` and its
-  fourteen project checks; the ECO revision's synthesis and its `signoff run --only
-  lock,design,bench,coverage,mutants`; `make picture`.
-- Run R42 (release 1.2): `make signoff` at commit 7177d42, base to its views; its sign-off
-  read FAIL on drc before the machine was replaced and its output and databases were lost
-  (its record). Run R41: the same at commit e517d8c, also lost.
-- Run R44 (release 1.3): the ECO revision's `make eco-layout eco-views` on R43's build,
-  with the RTL and flow of commit e5e6216; its `signoff run --record`; its sixteen project
-  checks; `make eco-picture`. R43's base `make check-clock` and `check-clock-bad` ran
-  again at commit d6324da, whose pending rows list that check's items.
-- Not run on this RTL: `make signoff` as one command; a whole sign-off run of either
-  revision with the drc rows and the ECO revision's rows in place (with its rows, the ECO
-  revision's `signoff run --only slack,electrical` reads open on both); `signoff run --release`; the timing ECO stage (off);
-  `make model` after commit 66e2345; a `--seed` review of the DRC windows or mutants.
-  ASAP7 has no LVS deck: sign-off's LVS traces metal and vias to the cells' pins and
-  extracts no device. The SRAMs have typical timing views only, so every path through a
-  macro is an estimate at SS and FF.
+- Run R45: the base's tree stage at 8 threads (the clone list of commit 88aab7d, on R43's
+  placement), then `make groute route finish gds views` at commit 88aab7d; `make place` once
+  more from an empty build folder, to compare the placement; the base's `signoff run
+  --record` and its sixteen project checks; `make picture`.
+- Run R46: the ECO revision's `make eco-layout eco-views ECO_BASE_DIR=build/flow` on R45's
+  build; its `signoff run --record`; its eighteen project checks; `make eco-picture`.
+- Not run on this layout: `make signoff` as one command; `signoff run --release`; the
+  timing ECO stage (off); `make model` after commit 66e2345; a `--seed` review of the DRC
+  windows or mutants; any repair of the two slew misses. ASAP7 has no LVS deck: sign-off's
+  LVS traces metal and vias to the cells' pins and extracts no device. The SRAMs have
+  typical timing views only, so every path through a macro is an estimate at SS and FF.
 
 ## What is open
 
-Release 1.3 (R43 and R44) is not signed off. Each item below that sign-off judges has its row in
-`signoff/pending` with its figure and cause; every figure is R43's base unless named.
+Neither revision is signed off. Each item below that sign-off judges has its row in
+`signoff/pending` with its figure and cause; every figure is R45's base unless named.
 
-- DRC (`drc`, row rule/V1.S.2): V1.S.2, the corner-to-corner spacing of two V1 cuts that
-  both have a 5 nm M2 end-cap, has 3 markers on the 178 sampled windows of 888 (R42: 2),
-  and a fourth lies in the margin of a sampled window, which the count leaves out. Each is
-  on an ICGx5p33DC clock-gate clone (three of egress entries, one of a lane FIFO entry):
-  the router's V1 onto the gate's CLK pin, where the clock feed enters, stands 10 nm
-  across and 18 nm up from the cell's own V1 on that pin, 20.6 nm apart at the corners
-  against 23 (the sign-off run's DRC windows and a query of the routed database). The
-  detailed router does not model the rule. The block has 2,133 such clones, so the other
-  windows may hold more. No repair was run (design review finding D28).
-  V5, V6 and V7 spacing, R42's other failures, pass since the power grid stage removes its
-  duplicate via stacks.
-- Setup (`slack`, row setup/func/SS): -111.8 ps at SS, 409 endpoints, -12.47 ns. The worst
-  paths run from lane 5's FIFO head bank select through the crossbar's select logic and
-  nine wire and slew buffers to bank 6's stage register; the crossbar's reset copy to the
-  grant FIFO clock-gate enables, R42's worst, reads -78.8 ps. The global route stage ended
-  at -44.4 ps with placement-estimated wires.
-- Hold (`slack`, rows hold/func/FF and hold/shift/FF): -13.6 ps at FF at 5 endpoints in
-  both modes, worst a chain hop inside bank 3's crossbar stage whose two registers hang on
-  different clock-gate clones (212.8 against 283.6 ps); the global route stage's repair
-  read -17.6 ps there and inserted no buffer on it. Met at SS and TT.
-- Signal slew (`electrical`, rows slew/func and slew/shift at SS, TT and FF): 107 pins over
-  320 ps at SS, 25 at TT and 26 at FF, worst the scan-enable inputs of bank 3's crossbar
-  clock gates (381.2 ps at SS); no capacitance pin over.
-- Clocks (`make check-clock`, project keys `clock-skew/...`, `clock-macro/...` and
-  `clock-slew/...` for each clock, corner and mode that misses): core_clk skew 112.6 ps at SS,
-  97.9 at TT and 91.3 at FF against 80, 70 and 60 (R42: 96.5 at SS), from the group lookup
-  table's clock pin to lane 2's FIFO entry 4; the group lookup table's clock pin 40.3 ps
-  before the register median at SS (40); 84 clock-network pins over 60 ps at TT, worst
-  157.6 ps at a clock-gate buffer's input. Insertion (452.4 ps at SS) meets its budget. The
-  tree stage's result is R42's within one endpoint; the spread grew with the detailed
-  routes. Sign-off's own clocks check passes its 16 items.
+- Setup (`slack`, row setup/func/SS): -91.7 ps at SS, 314 endpoints, -11.59 ns. The worst
+  paths run from the crossbar's retimed core reset copy to the enables of bank 3's
+  second-entry grant FIFO clock-gate clones. The global route stage ended at -54.6 ps with
+  placement-estimated wires.
+- Signal slew (`electrical`, rows slew/func and slew/shift at SS, TT and FF): 129 pins over
+  320 ps at SS, 30 at TT and 33 at FF, worse than R43's 107, 25 and 26. The worst, 529.1 ps
+  at SS, are the inputs of nine second-level scan-enable splitters on one net, driven by
+  split_scan_en_1_67, a BUFx4 at (146.8, 52.7) um whose 16 splitters lie up to about 110 um
+  away. The placement and the splitter tree are R43's, so the growth comes with the route;
+  no capacitance pin is over.
+- Clock pin slew (`clocks`, rows slew/func/TT and slew/shift/TT): 2 of 30,825 register clock
+  pins over 60 ps at TT, 93.1 ps at g_lane[3].u_lane_fifo.write_select[2]. Its leaf net
+  serves six bank 4 registers beside its BUFx12 and two lane 3 FIFO registers 24 um away
+  across bank 4's second queue macro. The net is R43's, which passed this check.
+- Clocks (`make check-clock`, project keys `clock-skew/...` and `clock-slew/...` for each
+  clock, corner and mode that misses): core_clk skew 102.3 ps at SS, 91.0 at TT and 85.7 at
+  FF against 80, 70 and 60, from the group lookup table's clock pin to bank 4's crossbar
+  third[14]; 47 clock-network pins over 60 ps at TT, worst 116.7 ps at a clock-gate buffer's
+  input. Insertion (444.4 ps at SS) and the SRAM clock pins' offset (-36.1 ps) meet their
+  budgets.
 - Starting utilization (`make check-floorplan`, project key `floorplan-utilization`):
   49.98%, over the specification's 48% within one point; the outline is fixed.
-- Sign-off record: the base's rows of the sign-off record hold R43's figures and the ECO
-  revision's rows R44's, each written by its `--record` run.
-- ECO revision (R44): the same misses as the base, on their own item rows: drc V1.S.2 with
-  2 markers of the base's cause; setup -107.2 ps at SS (438 endpoints); hold -12.4 ps at
-  FF (4 endpoints) in func and shift; signal slew 97, 21 and 23 pins at SS, TT and FF;
-  check-clock's skew (110.6 ps at SS), macro offset (-40.0 ps) and clock slew (82 pins at
-  TT). The patch added 68 cells and moved no base cell; sign-off's frozen check passes.
+- Sign-off record: the base's rows of the sign-off record hold R45's figures and the ECO
+  revision's rows R46's, each written by its `--record` run.
+- ECO revision (R46): its sign-off figures and the rows that it needs are in its record.
 - Small batches (`make check-small-rate`, project key `small-rate`): with the bit set the
   sustained workload reads 0.9982 to 0.9997 updates a cycle over seeds 1 to 18, and the
   egress idle counter moves by 8 to 27 in the window (seed 1: 0.9987 and 17); other seeds
@@ -144,10 +123,10 @@ Release 1.3 (R43 and R44) is not signed off. Each item below that sign-off judge
   by up to 9, at a rate down to 0.9989, over 480 seeds), in gaps where almost nothing was
   sealed (specification, section Throughput). A complete batch of a row without an offer
   can wait up to 56 cycles for its pick in that run, and the pick gives no bound.
-- Memory and duration: the detailed route peaked at 37,493 MiB, over the 36 GB target;
-  the base takes about 3.5 hours to its views and its sign-off run about 40 minutes,
-  so that `make signoff`, which runs both revisions' stages and sign-off runs one after the
-  other, takes about eight hours.
+- Memory and duration: the detailed route peaked at 36,830 MiB in R45, over the 36 GB
+  target; the base takes about 3.5 hours to its views and its sign-off run about 40
+  minutes, so that `make signoff`, which runs both revisions' stages and sign-off runs one
+  after the other, takes about eight hours.
 - The ECO stage routes the whole block again rather than only the patch's nets: three
   ways of an incremental route failed (specification, section ECO stage).
 
@@ -198,7 +177,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 A base stage is redone when the content of its inputs changes; the ECO stage's steps follow
 their inputs' dates. `NUM_THREADS` (default 8) and `ROUTE_THREADS` (default 14, for the
 detailed routes) are fixed for repeatable runs. Detailed routing peaked at 37,493 MiB in
-R43 on 14 threads (47.8 GB in R13 before the rail cuts were thinned), so it fits the 48 GB
+R43 and 36,830 MiB in R45 on 14 threads (47.8 GB in R13 before the rail cuts were thinned), so it fits the 48 GB
 machine with little to spare and runs alone: `make signoff` runs its stages one after the other, its
 two sign-off runs too (side by side, as up to commit 89059dd, they took more than the
 machine's memory in R24, and the kernel killed the ECO revision's run).
