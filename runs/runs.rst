@@ -434,7 +434,7 @@ routing.
      - 42,117 with macros
    * - R46 the ECO revision laid out on R45's base (``runs/r46_eco_on_r45.rst``)
      - 88aab7d's RTL, patches and flow on R45's build (checkout at 3034793), 8 threads, 14 for the route
-     - the ECO revision to its views; its sign-off run
+     - the ECO revision to its views and its sign-off (FAIL: drc and slack on stale rows, clocks 2 pins, electrical open)
      - -78.8 extracted at SS (298 endpoints)
      - -10.40
      - SS +19.5, FF +2.9

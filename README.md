@@ -37,9 +37,9 @@ each stage's figures and the worst paths.
 
 | | base revision (R45) | ECO revision (R46) |
 |---|---|---|
-| `signoff run` | **SIGNOFF FAIL: 24 checks pass; drc passes V1.S.2 and failed only on its stale row; slack failed only on its two stale hold rows, with setup open; clocks fails on 2 clock pins at TT; electrical is open.** The rows were brought in line with the run afterwards | judged by `signoff run --record` after R45; its figures are in R46's record |
-| project checks (each with its failing cases) | all sixteen: 14 pass, and check-floorplan (49.98%) and check-clock (8 listed misses: skew 102.3, 91.0 and 85.7 ps at SS, TT and FF in each mode; 47 clock pins over 60 ps at TT in each mode) read open | check-v1-spacing passes (0 markers in the whole GDS, R46); the others are in R46's record |
-| open items | setup, signal slew and clock-pin slew on their item rows; check-clock's skew and slew items; starting utilization | the base's items on the ECO revision's own rows (R46's record); small batches (check-small-rate) |
+| `signoff run` | **SIGNOFF FAIL: 24 checks pass; drc passes V1.S.2 and failed only on its stale row; slack failed only on its two stale hold rows, with setup open; clocks fails on 2 clock pins at TT; electrical is open.** The rows were brought in line with the run afterwards, and `signoff run --only slack,electrical,clocks` then read open on all three | **SIGNOFF FAIL: 25 checks pass (frozen 7 of 7); drc passes V1.S.2 and failed only on its stale row; slack failed on its stale hold rows, with setup open; clocks fails on 2 clock pins at TT; electrical is open.** The rows were brought in line afterwards and not run again |
+| project checks (each with its failing cases) | all sixteen: 14 pass, and check-floorplan (49.98%) and check-clock (8 listed misses: skew 102.3, 91.0 and 85.7 ps at SS, TT and FF in each mode; 47 clock pins over 60 ps at TT in each mode) read open | check-v1-spacing passes (0 markers in the whole GDS, R46); the others were not run on R46 |
+| open items | setup, signal slew and clock-pin slew on their item rows; check-clock's skew and slew items; starting utilization | setup, signal slew and clock-pin slew on the ECO revision's own rows; small batches (check-small-rate), not run on R46 |
 
 ## Targets and measured results
 
@@ -54,19 +54,19 @@ revision's databases.
 | sustained rate, small batches (test=small_rate: the same workload with SMALL_BATCH set) | (ECO) 1.0 update a cycle | no such mode | **0.9982 to 0.9997** over seeds 1 to 18, the idle counter moving by 8 to 27 (seed 1: 0.9987 and 17, `make check-small-rate` at commit e5e6216); other seeds read lower and move it by more (0.9968 and 40 at worst over 480 seeds); a listed miss (`make eco-sim` binary at commit 7a4ac19, `+seed=N`) |
 | burst of full lines to eight banks, while no slot receives more entries than its two buffers hold (test=burst: 512 lines over 32 groups, each line naming one slot in every bank) | 8 destinations a cycle | 512 lines taken in 512 cycles, eight destinations a cycle, which the run checks; its figure of 7.96 appends a cycle is an estimate from two banks' append counters read about 300 cycles apart (R45 sign-off bench) | the same (ECO revision's bench) |
 | cells | about 52,000 (estimate) | 134,517 after synthesis, 144,653 placed after routing (R45) | 135,011 after synthesis of the patched RTL; 68 cells added to the base, none moved, 4 resized, 144,721 after routing (R46) |
-| core clock at SS | WNS 0 | WNS -91.7 ps, TNS -11.59 ns, 314 endpoints; the worst paths run from the crossbar's retimed core reset copy to the enables of bank 3's second-entry grant FIFO clock gates (R45 sign-off) | WNS -78.8 ps, TNS -10.40 ns, 298 endpoints (R46 flow, extracted) |
-| hold, func and shift | met at SS, TT and FF | met: +18.1 ps at SS and +1.9 ps at FF in func and shift (R45 sign-off) | met: +19.5 ps at SS, +2.9 ps at FF (R46 flow, extracted) |
-| clock insertion, skew, slew | the specification's budgets | insertion 444.4 ps at SS (500); core_clk skew 102.3 ps SS, 91.0 TT, 85.7 FF (80, 70, 60); SRAM clock pins -36.1 to -7.5 ps from the register median (40); 47 clock-network pins over 60 ps at TT, worst 116.7 ps at the input of clock-gate buffer clkbuf_gate_126 (R45 `make check-clock`); sign-off's clocks check fails on 2 register clock pins over 60 ps at TT, worst 93.1 ps at g_lane[3].u_lane_fifo.write_select[2] (R45 sign-off) | R46's record |
-| signal slew | 320 ps at SS | 129 pins over at SS, 30 at TT and 33 at FF, worst 529.1 ps at the inputs of nine scan-enable splitters on one net; no capacitance pin over (R45 sign-off) | R46's record |
+| core clock at SS | WNS 0 | WNS -91.7 ps, TNS -11.59 ns, 314 endpoints; the worst paths run from the crossbar's retimed core reset copy to the enables of bank 3's second-entry grant FIFO clock gates (R45 sign-off) | WNS -78.8 ps, TNS -10.40 ns, 298 endpoints, worst from bank 2's crossbar stage to its slot append register (R46 sign-off) |
+| hold, func and shift | met at SS, TT and FF | met: +18.1 ps at SS and +1.9 ps at FF in func and shift (R45 sign-off) | met at SS and FF in func and shift (R46 sign-off; +2.9 ps at FF in the flow) |
+| clock insertion, skew, slew | the specification's budgets | insertion 444.4 ps at SS (500); core_clk skew 102.3 ps SS, 91.0 TT, 85.7 FF (80, 70, 60); SRAM clock pins -36.1 to -7.5 ps from the register median (40); 47 clock-network pins over 60 ps at TT, worst 116.7 ps at the input of clock-gate buffer clkbuf_gate_126 (R45 `make check-clock`); sign-off's clocks check fails on 2 register clock pins over 60 ps at TT, worst 93.1 ps at g_lane[3].u_lane_fifo.write_select[2] (R45 sign-off) | sign-off's clocks check fails on 2 clock pins over 60 ps at TT, 91.6 ps at the same pin (R46 sign-off); `make check-clock` not run on R46 |
+| signal slew | 320 ps at SS | 129 pins over at SS, 30 at TT and 33 at FF, worst 529.1 ps at the inputs of nine scan-enable splitters on one net; no capacitance pin over (R45 sign-off) | 141, 31 and 33 pins, worst 534.5 ps at the same splitters (R46 sign-off) |
 | routing | no violation | 0 router violations (R45 route); sign-off's routing check passes its 5 items (R45 sign-off) | 0 router violations (R46 route) |
 | DRC | no marker | V1.S.2 passes on the 178 sampled windows of 888 (R45 sign-off), and `make check-v1-spacing` finds no V1.S.2 marker in the whole GDS (R45) | `make check-v1-spacing` finds no V1.S.2 marker in the whole GDS (R46) |
-| static IR drop | at most 3% per rail | VDD 1.83% (12.8 mV), VSS 2.53% (17.7 mV) (R45 sign-off) | R46's record |
+| static IR drop | at most 3% per rail | VDD 1.83% (12.8 mV), VSS 2.53% (17.7 mV) (R45 sign-off) | VDD 1.83%, VSS 2.53% (R46 sign-off) |
 | global-route overflow | none before detailed routing | 53 overflowed edges (M2 11, M4 19, M6 23), 52 congestion markers, routed without violation (R45) | not measured: the ECO stage's incremental global route, which adds the patch's nets to the base's, reports no overflow figure |
 | detailed route | under 36 GB | 0 violations, 68.1 min for the step on 14 threads, 36,830 MiB (R45) | 0 violations, the whole block routed again in 64.5 min on 14 threads, 37,494 MiB (R46) |
-| SLVT share, channels | at most 32%; at most 1% of channel cells above 90% | SLVT 6.81% of cells (R45 `make check-vt`); 0.19% of the routing cells in macro channels above 90% (M6 over the macros: 3.54% of its cells) (R45 `make check-channels`) | R46's record |
-| scan chains | 16, shift through every chain | 16 chains, 30,821 flops (15 of 2,044 or 2,045 on core_clk, 147 on reg_clk); shift passes through every chain (R45 `make check-scan`) | R46's record |
+| SLVT share, channels | at most 32%; at most 1% of channel cells above 90% | SLVT 6.81% of cells (R45 `make check-vt`); 0.19% of the routing cells in macro channels above 90% (M6 over the macros: 3.54% of its cells) (R45 `make check-channels`) | not run on R46 |
+| scan chains | 16, shift through every chain | 16 chains, 30,821 flops (15 of 2,044 or 2,045 on core_clk, 147 on reg_clk); shift passes through every chain (R45 `make check-scan`) | not run on R46 |
 | starting utilization, outline, keep-out | 48%, about 1.6:1, a tenth | 49.98% at global placement (50.42% placed), over the 48% within one point, a listed miss (R45 `make check-floorplan`); 369.8 x 231.1 um (1.600); 57.9 x 131.8 um, 8.9% | the same outline |
-| power (estimate) | | 178.4 mW at sign-off's corner, with the SRAMs' stated power and no glitch power (R45 sign-off) | R46's record |
+| power (estimate) | | 178.4 mW at sign-off's corner, with the SRAMs' stated power and no glitch power (R45 sign-off) | 178.4 mW (R46 sign-off) |
 
 ## What was run, and what was not
 
@@ -111,7 +111,9 @@ Neither revision is signed off. Each item below that sign-off judges has its row
   49.98%, over the specification's 48% within one point; the outline is fixed.
 - Sign-off record: the base's rows of the sign-off record hold R45's figures and the ECO
   revision's rows R46's, each written by its `--record` run.
-- ECO revision (R46): its sign-off figures and the rows that it needs are in its record.
+- ECO revision (R46): the base's misses on its own item rows: setup -78.8 ps at SS (298
+  endpoints), signal slew 141, 31 and 33 pins, 2 clock pins over 60 ps at TT. Its project
+  checks other than check-v1-spacing were not run on R46.
 - Small batches (`make check-small-rate`, project key `small-rate`): with the bit set the
   sustained workload reads 0.9982 to 0.9997 updates a cycle over seeds 1 to 18, and the
   egress idle counter moves by 8 to 27 in the window (seed 1: 0.9987 and 17); other seeds
