@@ -11,7 +11,7 @@ set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "func"}]
 if {$step ni {func shift}} {
   error "ECO_STEP must be func or shift, not $step"
 }
-set input [expr {$step eq "func" ? "6_3_route.odb" : "6_4_timing_func.odb"}]
+set input [expr {$step eq "func" ? "6_3_repair.odb" : "6_4_timing_func.odb"}]
 read_db $build_dir/$input
 set stage_corners {SS FF}
 source [file join [file dirname [file normalize [info script]]] common.tcl]

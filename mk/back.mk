@@ -11,11 +11,12 @@ export ROUTE_THREADS
 # The SRAMs have one typical view, which serves every corner's model
 VIEW_CORNERS := SS TT FF
 
-.PHONY: cts groute route timing-eco finish gds views
+.PHONY: cts groute route route-repair timing-eco finish gds views
 
 cts: $(BUILD_DIR)/6_1_cts.odb
 groute: $(BUILD_DIR)/6_2_groute.odb
 route: $(BUILD_DIR)/6_3_route.odb
+route-repair: $(BUILD_DIR)/6_3_repair.odb
 timing-eco: $(BUILD_DIR)/6_4_timing_shift.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
@@ -32,8 +33,11 @@ $(BUILD_DIR)/6_2_groute.hash: FORCE $(BUILD_DIR)/6_1_cts.hash | $(BUILD_DIR)/6_1
 $(BUILD_DIR)/6_3_route.hash: FORCE $(BUILD_DIR)/6_2_groute.hash | $(BUILD_DIR)/6_2_groute.odb
 	$(call stage_hash,flow/route.tcl $(BACK_SETTINGS) $(BUILD_DIR)/6_2_groute.hash)
 
-$(BUILD_DIR)/6_4_timing.hash: FORCE $(BUILD_DIR)/6_3_route.hash | $(BUILD_DIR)/6_3_route.odb
-	$(call stage_hash,flow/timing_eco.tcl flow/route_procs.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/6_3_route.hash)
+$(BUILD_DIR)/6_3_repair.hash: FORCE $(BUILD_DIR)/6_3_route.hash | $(BUILD_DIR)/6_3_route.odb
+	$(call stage_hash,flow/route_repair.tcl flow/route_procs.tcl $(BACK_SETTINGS) constraints/func.sdc $(BUILD_DIR)/6_3_route.hash)
+
+$(BUILD_DIR)/6_4_timing.hash: FORCE $(BUILD_DIR)/6_3_repair.hash | $(BUILD_DIR)/6_3_repair.odb
+	$(call stage_hash,flow/timing_eco.tcl flow/route_procs.tcl $(BACK_SETTINGS) constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/6_3_repair.hash)
 
 # TIMING_ECO=1 puts the setup and hold repair on the routed database between the detailed
 # route and the final database. It is off by default: its incremental route did not
@@ -43,8 +47,8 @@ ifeq ($(TIMING_ECO),1)
 FINISH_INPUT := 6_4_timing_shift
 FINISH_AFTER := 6_4_timing
 else
-FINISH_INPUT := 6_3_route
-FINISH_AFTER := 6_3_route
+FINISH_INPUT := 6_3_repair
+FINISH_AFTER := 6_3_repair
 endif
 export FINISH_INPUT
 
@@ -68,6 +72,10 @@ $(BUILD_DIR)/6_2_groute.odb: $(BUILD_DIR)/6_2_groute.hash
 
 $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_3_route.hash
 	openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_DIR)/6_3_route.log flow/route.tcl
+
+# Slew repair on the extracted routes, with an incremental route of what it changed
+$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_3_repair.hash
+	openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_DIR)/6_3_repair.log flow/route_repair.tcl
 
 # Setup and hold repair on the routed database, a session for each mode
 $(BUILD_DIR)/6_4_timing_shift.odb: $(BUILD_DIR)/6_4_timing.hash
