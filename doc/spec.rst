@@ -753,6 +753,14 @@ nets before it runs and joined to its tree afterwards.
   of slew at SS (about 55 ps at TT) is swapped for ``BUFx24``, and one that is already
   a ``BUFx24`` is twinned: a second buffer on the same input takes the half of its loads
   farther from it.
+- Placement parasitics do not see a leaf wire led round a macro (in R45 one leaf reached
+  two lane 3 registers across bank 4's second queue macro and read 93.1 ps at TT). After
+  the detailed route, the route repair stage extracts the wires and holds every
+  clock-network pin to the same 70 ps at SS. A tree buffer or gate clone with a load over
+  it takes ``BUFx24`` or ``ICGx5``, and a register clock pin still over moves to the
+  nearest leaf buffer within 30 um with the same source (the port or the same gate), an
+  arrival within 15 ps of its own driver's, no macro between them and no load within 15
+  ps of the limit.
 - ``reg_clk`` has 149 sinks and a two-level tree.
 
 Clone fan-out. A register clock pin is 0.51 fF. Twelve of them within about 15 um come

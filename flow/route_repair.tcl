@@ -1,6 +1,16 @@
 set start_ms [clock milliseconds]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
-read_db $build_dir/6_3_route.odb
+
+# The base revision repairs its detailed route, the ECO revision its final database, with
+# every base cell untouchable
+set mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "base"}]
+if {$mode ni {base eco}} {
+  error "REPAIR_MODE must be base or eco, not $mode"
+}
+set input [expr {$mode eq "base" ? "6_3_route" : "6_final"}]
+set output [expr {$mode eq "base" ? "6_3_repair" : "6_final"}]
+set stem [expr {$mode eq "base" ? "6_3_repair" : "eco_repair"}]
+read_db $build_dir/$input.odb
 set stage_corners {SS FF}
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join [file dirname [file normalize [info script]]] route_procs.tcl]
@@ -21,7 +31,7 @@ source $func_sdc
 constrain_eco_margin
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-set spef [file join $build_dir 6_3_repair.before.spef]
+set spef [file join $build_dir $stem.spef]
 write_spef $spef
 foreach corner $stage_corners {
   read_spef -corner $corner $spef
@@ -114,161 +124,179 @@ foreach inst [$block getInsts] {
 # sign-off's, and the new nets' own routes.
 set repair_slew_margin 10
 set repair_cap_margin 10
+set held_cells {}
+if {$mode eq "eco"} {
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+}
 repair_design_all
-
-# CLOCK SLEW
-# A tree buffer whose loads read over tree_slew_limit on the routed wires takes the root's
-# buffer, and a clock gate the strongest clone master. A register clock pin still over
-# then moves to the nearest leaf of the same clock and gate on its side of any macro,
-# whose driver arrives within clock_move_arrival of its own.
-set clock_move_reach 30.0
-set clock_move_arrival 15.0
-set strong_buffer [[ord::get_db] findMaster $cts_root_buffer]
-set strong_gate [[ord::get_db] findMaster [lindex $gate_clone_masters end]]
-
-proc clock_over_pins {block net limit} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set slew [worst_slew [pin_of $iterm]]
-    if {$slew > $limit} {
-      lappend pins [list $iterm $slew]
-    }
-  }
-  return $pins
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
 }
 
+# The ECO revision keeps the base's clock tree and cells, so only the signal repair runs there
 set swapped {}
-foreach name [dict keys $clock_nets] {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [llength [clock_over_pins $block $net $tree_slew_limit]] == 0} continue
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match BUF* $master] && $master ne $cts_root_buffer} {
-    $inst swapMaster $strong_buffer
-    lappend swapped [list [$inst getName] $master]
-  } elseif {[string match ICG* $master] && $master ne [$strong_gate getName]} {
-    $inst swapMaster $strong_gate
-    lappend swapped [list [$inst getName] $master]
-  }
-}
-puts "ROUTE REPAIR [llength $swapped] clock drivers swapped for stronger masters: $swapped"
-
-# The source of a clock net: the first clock gate above it, or the clock port
-proc clock_source {net} {
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set bterms [$net getBTerms]
-      return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : ""}]
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-}
-
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-proc crosses_macro {x1 y1 x2 y2 macro_boxes} {
-  set lx [expr {min($x1, $x2)}]
-  set hx [expr {max($x1, $x2)}]
-  set ly [expr {min($y1, $y2)}]
-  set hy [expr {max($y1, $y2)}]
-  foreach box $macro_boxes {
-    lassign $box bx1 by1 bx2 by2
-    if {$lx < $bx2 && $hx > $bx1 && $ly < $by2 && $hy > $by1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set leaves {}
-foreach name [dict keys $clock_nets] {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
-      incr registers
-    }
-  }
-  if {$registers == 0} continue
-  lassign [$driver getAvgXY] -> x y
-  set arrival [get_property [pin_of $driver] arrival_max_rise]
-  lappend leaves [list $net [clock_source $net] $x $y $arrival]
-}
-
 set moved_sinks {}
-set unmoved_sinks {}
-foreach name [dict keys $clock_nets] {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set over [clock_over_pins $block $net $tree_slew_limit]
-  if {[llength $over] == 0} continue
-  set source [clock_source $net]
-  set own_arrival [get_property [pin_of $driver] arrival_max_rise]
-  foreach entry $over {
-    lassign $entry iterm slew
-    set sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set sink_master [[$iterm getInst] getMaster]
-    if {![$sink_master isSequential] || [string match ICG* [$sink_master getName]]} {
-      lappend unmoved_sinks [list $sink [format %.1f $slew] "not a register"]
-      continue
-    }
-    lassign [$iterm getAvgXY] -> sink_x sink_y
-    set best ""
-    set best_distance 1e12
-    foreach leaf $leaves {
-      lassign $leaf leaf_net leaf_source x y arrival
-      if {$leaf_net eq $net || $leaf_source ne $source} continue
-      if {abs($arrival - $own_arrival) > $clock_move_arrival} continue
-      set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
-      if {$distance > $clock_move_reach || $distance >= $best_distance} continue
-      if {[crosses_macro $x $y $sink_x $sink_y $macro_boxes]} continue
-      if {[llength [clock_over_pins $block $leaf_net [expr {$tree_slew_limit - $clock_move_arrival}]]]} continue
-      set best $leaf_net
-      set best_distance $distance
-    }
-    if {$best eq ""} {
-      lappend unmoved_sinks [list $sink [format %.1f $slew] "no leaf within reach"]
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $best
-    lappend moved_sinks [list $sink [format %.1f $slew] [$net getName] [$best getName] [format %.1f $best_distance]]
-  }
-}
-puts "ROUTE REPAIR [llength $moved_sinks] clock pins moved to another leaf: $moved_sinks"
-puts "ROUTE REPAIR [llength $unmoved_sinks] clock pins left over the limit: $unmoved_sinks"
+set repaired {}
+if {$mode eq "base"} {
+  # CLOCK SLEW
+  # A tree buffer whose loads read over tree_slew_limit on the routed wires takes the root's
+  # buffer, and a clock gate the strongest clone master. A register clock pin still over
+  # then moves to the nearest leaf of the same clock and gate on its side of any macro,
+  # whose driver arrives within clock_move_arrival of its own.
+  set clock_move_reach 30.0
+  set clock_move_arrival 15.0
+  set strong_buffer [[ord::get_db] findMaster $cts_root_buffer]
+  set strong_gate [[ord::get_db] findMaster [lindex $gate_clone_masters end]]
 
-# SETUP AND HOLD
-# The global route stage's setup repair reported -29.2 ps in R47, and the stage's own
-# timing after its last incremental route read -128.6 ps, on a crossbar bank select. Setup
-# is repaired again on the extracted wires by sizing alone, which changes no net, and
-# hold then by buffers, at the global route stage's margin.
-set last_gasp [expr {$setup_last_gasp ? {} : {-skip_last_gasp}}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns $groute_setup_repair_tns -max_passes $setup_repair_passes \
-  {*}$last_gasp -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $groute_hold_margin -skip_pin_swap -skip_buffer_removal -verbose
-set repaired [timing_summary]
-puts "ROUTE REPAIR after repair, before the new routes:\n[join $repaired \n]"
+  proc clock_over_pins {block net limit} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set slew [worst_slew [pin_of $iterm]]
+      if {$slew > $limit} {
+        lappend pins [list $iterm $slew]
+      }
+    }
+    return $pins
+  }
+
+  set swapped {}
+  foreach name [dict keys $clock_nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [clock_over_pins $block $net $tree_slew_limit]] == 0} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && $master ne $cts_root_buffer} {
+      $inst swapMaster $strong_buffer
+      lappend swapped [list [$inst getName] $master]
+    } elseif {[string match ICG* $master] && $master ne [$strong_gate getName]} {
+      $inst swapMaster $strong_gate
+      lappend swapped [list [$inst getName] $master]
+    }
+  }
+  puts "ROUTE REPAIR [llength $swapped] clock drivers swapped for stronger masters: $swapped"
+
+  # The source of a clock net: the first clock gate above it, or the clock port
+  proc clock_source {net} {
+    while 1 {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set bterms [$net getBTerms]
+        return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : ""}]
+      }
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst getName]
+      }
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL"} {
+        return ""
+      }
+    }
+  }
+
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  proc crosses_macro {x1 y1 x2 y2 macro_boxes} {
+    set lx [expr {min($x1, $x2)}]
+    set hx [expr {max($x1, $x2)}]
+    set ly [expr {min($y1, $y2)}]
+    set hy [expr {max($y1, $y2)}]
+    foreach box $macro_boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$lx < $bx2 && $hx > $bx1 && $ly < $by2 && $hy > $by1} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach name [dict keys $clock_nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} continue
+    lassign [$driver getAvgXY] -> x y
+    set arrival [get_property [pin_of $driver] arrival_max_rise]
+    lappend leaves [list $net [clock_source $net] $x $y $arrival]
+  }
+
+  set moved_sinks {}
+  set unmoved_sinks {}
+  foreach name [dict keys $clock_nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set over [clock_over_pins $block $net $tree_slew_limit]
+    if {[llength $over] == 0} continue
+    set source [clock_source $net]
+    set own_arrival [get_property [pin_of $driver] arrival_max_rise]
+    foreach entry $over {
+      lassign $entry iterm slew
+      set sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set sink_master [[$iterm getInst] getMaster]
+      if {![$sink_master isSequential] || [string match ICG* [$sink_master getName]]} {
+        lappend unmoved_sinks [list $sink [format %.1f $slew] "not a register"]
+        continue
+      }
+      lassign [$iterm getAvgXY] -> sink_x sink_y
+      set best ""
+      set best_distance 1e12
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_source x y arrival
+        if {$leaf_net eq $net || $leaf_source ne $source} continue
+        if {abs($arrival - $own_arrival) > $clock_move_arrival} continue
+        set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
+        if {$distance > $clock_move_reach || $distance >= $best_distance} continue
+        if {[crosses_macro $x $y $sink_x $sink_y $macro_boxes]} continue
+        if {[llength [clock_over_pins $block $leaf_net [expr {$tree_slew_limit - $clock_move_arrival}]]]} continue
+        set best $leaf_net
+        set best_distance $distance
+      }
+      if {$best eq ""} {
+        lappend unmoved_sinks [list $sink [format %.1f $slew] "no leaf within reach"]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      lappend moved_sinks [list $sink [format %.1f $slew] [$net getName] [$best getName] [format %.1f $best_distance]]
+    }
+  }
+  puts "ROUTE REPAIR [llength $moved_sinks] clock pins moved to another leaf: $moved_sinks"
+  puts "ROUTE REPAIR [llength $unmoved_sinks] clock pins left over the limit: $unmoved_sinks"
+
+  # SETUP AND HOLD
+  # The global route stage's setup repair reported -29.2 ps in R47, and the stage's own
+  # timing after its last incremental route read -128.6 ps, on a crossbar bank select. Setup
+  # is repaired again on the extracted wires by sizing alone, which changes no net, and
+  # hold then by buffers, at the global route stage's margin.
+  set last_gasp [expr {$setup_last_gasp ? {} : {-skip_last_gasp}}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $groute_setup_repair_tns -max_passes $setup_repair_passes \
+    {*}$last_gasp -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $groute_hold_margin -skip_pin_swap -skip_buffer_removal -verbose
+  set repaired [timing_summary]
+  puts "ROUTE REPAIR after repair, before the new routes:\n[join $repaired \n]"
+}
 
 # LEGALIZE
 # The global route is built afresh for the guides of the changed nets, and every cell
@@ -345,7 +373,7 @@ puts "ROUTE REPAIR $added cells added, [llength $changed] cells new, resized or 
 # ROUTE AND FILL
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
 set_thread_count $route_threads
-set retries [route_with_retries $block $build_dir/6_3_repair.route.txt $build_dir/6_3_repair.drc.rpt "ROUTE REPAIR" 1]
+set retries [route_with_retries $block $build_dir/$stem.route.txt $build_dir/$stem.drc.rpt "ROUTE REPAIR" 1]
 set violations [drt::detailed_route_num_drvs]
 set fill_cells {}
 foreach flavor $vt_flavors {
@@ -353,18 +381,29 @@ foreach flavor $vt_flavors {
     lappend fill_cells ${master}_ASAP7_75t_$flavor
   }
 }
-filler_placement $fill_cells
+filler_placement -prefix [expr {$mode eq "base" ? "FILLER_" : "ECO_FILL_"}] $fill_cells
 check_placement -verbose
 global_connect
-check_antennas -report_file $build_dir/6_3_repair.antenna.rpt
+check_antennas -report_file $build_dir/$stem.antenna.rpt
 set antenna_nets [ant::antenna_violation_count]
-write_db $build_dir/6_3_repair.odb
-stage_done route_repair $start_ms
+
+# Written before extraction, which drops the router's patches from the database
+write_db $build_dir/$output.odb
+if {$mode eq "eco"} {
+  write_def $build_dir/6_final.def
+  write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
+}
+stage_done $stem $start_ms
 
 # REPORTS
 # The same census on the new routes, extracted
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $spef
+if {$mode eq "eco"} {
+  foreach corner $extraction_corners {
+    file copy -force $spef $build_dir/6_final.$corner.spef
+  }
+}
 foreach corner $stage_corners {
   read_spef -corner $corner $spef
 }
@@ -381,5 +420,5 @@ set lines [concat [list "before:"] $before [list "repaired (new nets unrouted):"
 lappend lines "cells_added $added cells_changed [llength $changed] threshold_swaps $flavour_swaps clock_drivers_swapped [llength $swapped]\
   clock_pins_moved [llength $moved_sinks] nets_rerouted [dict size $touched] router_violations $violations\
   route_retries $retries antenna_nets $antenna_nets"
-write_summary 6_3_repair $start_ms [concat $lines [design_summary]]
+write_summary $stem $start_ms [concat $lines [design_summary]]
 file delete $spef

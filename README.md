@@ -164,8 +164,8 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make xcheck`, `make xcheck-bad` | four-state power-up run in Icarus, and the same on a spoiled copy that must fail |
 | `make model` | the Murphi models of the queue bank (outside CI) |
 | `make synth floorplan scan pdn place` | the flow stages to placement, each with its checkpoint in `build/flow/` |
-| `make cts groute route finish gds views` | clock trees, global routing with repair, detailed routing and fill, extraction and final timing, GDS, and the base revision's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) in `build/flow/views/` |
-| `make timing-eco`, `TIMING_ECO=1` | setup and hold repair on the routed database (once per mode) between the route and `finish`; off by default, since its route did not converge on R15 |
+| `make cts groute route route-repair finish gds views` | clock trees, global routing with repair, detailed routing and fill, the repair of slew, setup and hold on the extracted routes with an incremental route of the nets that it changed, extraction and final timing, GDS, and the base revision's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) in `build/flow/views/` |
+| `make timing-eco`, `TIMING_ECO=1` | setup and hold repair on the global-route parasitics of the repaired database (once per mode) before `finish`; off by default, since its route did not converge on R15 |
 | `make signoff` | both revisions: every base stage to its views, then the ECO revision on the base's final database to its views; `signoff run` in full on each (one after the other), then every project check on each; it fails unless both verdicts are SIGNOFF PASS and every check passes, and `build/signoff/summary.txt` lists each result |
 | `make check-scan`, `check-channels`, `check-vt`, `check-clock` and their `-bad` targets | scan shift simulation of every chain with the off-chain flop query, channel usage from global routing, SLVT share, clock insertion delay, skew and slew of every sink in each mode and corner; each with its failing cases |
 | `make check-v1-spacing`, `make check-v1-spacing-bad` | the platform deck's V1.S.2 rule (corner spacing of two V1 cuts with 5 nm M2 end-caps) over the whole GDS (`V1_GDS`, default the base's), where sign-off's drc reads a sample of windows; and one ICGx5p33DC gate, alone and with the router's cut 20.6 nm from its own, which must pass and fail |
