@@ -10,7 +10,52 @@ if {$mode ni {base eco}} {
 set input [expr {$mode eq "base" ? "6_3_route" : "6_final"}]
 set output [expr {$mode eq "base" ? "6_3_repair" : "6_final"}]
 set stem [expr {$mode eq "base" ? "6_3_repair" : "eco_repair"}]
-read_db $build_dir/$input.odb
+
+# The stage runs as three sessions: the repair, which leaves the changed nets without
+# wires, then the detailed route, then the census of the new routes. The router holds 37
+# GB for this block, and beside the repair's timer and parasitics it took the machine's
+# 47 GB (R47, killed in its first pass).
+set step [expr {[info exists ::env(REPAIR_STEP)] ? $::env(REPAIR_STEP) : "repair"}]
+if {$step ni {repair route report}} {
+  error "REPAIR_STEP must be repair, route or report, not $step"
+}
+
+# ROUTE AND FILL
+if {$step eq "route"} {
+  read_db $build_dir/${stem}_unrouted.odb
+  source [file join [file dirname [file normalize [info script]]] common.tcl]
+  source [file join [file dirname [file normalize [info script]]] route_procs.tcl]
+  set block [ord::get_db_block]
+  set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
+  set_thread_count $route_threads
+  set retries [route_with_retries $block $build_dir/$stem.router.txt $build_dir/$stem.drc.rpt "ROUTE REPAIR" 0]
+  set violations [drt::detailed_route_num_drvs]
+  set fill_cells {}
+  foreach flavor $vt_flavors {
+    foreach master $fill_masters {
+      lappend fill_cells ${master}_ASAP7_75t_$flavor
+    }
+  }
+  filler_placement -prefix [expr {$mode eq "base" ? "FILLER_" : "ECO_FILL_"}] $fill_cells
+  check_placement -verbose
+  global_connect
+  check_antennas -report_file $build_dir/$stem.antenna.rpt
+  set antenna_nets [ant::antenna_violation_count]
+
+  # Written before extraction, which drops the router's patches from the database
+  write_db $build_dir/$output.odb
+  if {$mode eq "eco"} {
+    write_def $build_dir/6_final.def
+    write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
+  }
+  stage_done $stem $start_ms
+  set file [open $build_dir/$stem.route.txt w]
+  puts $file "router_violations $violations route_retries $retries antenna_nets $antenna_nets"
+  close $file
+  exit
+}
+
+read_db $build_dir/[expr {$step eq "report" ? $output : $input}].odb
 set stage_corners {SS FF}
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join [file dirname [file normalize [info script]]] route_procs.tcl]
@@ -22,20 +67,6 @@ set block [ord::get_db_block]
 # on placement parasitics, which do not see a leaf wire led round a macro (93 ps at TT at
 # g_lane[3].u_lane_fifo.write_select[2] in R45). This stage repairs both on the routed
 # wires, extracted, and routes again only the nets that it changed.
-
-# ROUTED PARASITICS
-# Fill comes out first, so that new and resized cells find room
-remove_fillers
-set ::clock_tree_built 1
-source $func_sdc
-constrain_eco_margin
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-set spef [file join $build_dir $stem.spef]
-write_spef $spef
-foreach corner $stage_corners {
-  read_spef -corner $corner $spef
-}
 
 # Signal pins over a slew target at any loaded corner, and clock-network pins over the
 # tree's limit at SS
@@ -84,6 +115,60 @@ proc slew_census {block clock_nets signal_limit clock_limit} {
 }
 
 set signal_slew_limit 320
+
+# REPORTS
+# The same census on the new routes, extracted
+if {$step eq "report"} {
+  set ::clock_tree_built 1
+  source $func_sdc
+  constrain_eco_margin
+  define_process_corner -ext_model_index 0 X
+  set spef [file join $build_dir $stem.spef]
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  if {$mode eq "eco"} {
+    foreach corner $extraction_corners {
+      file copy -force $spef $build_dir/6_final.$corner.spef
+    }
+  }
+  foreach corner $stage_corners {
+    read_spef -corner $corner $spef
+  }
+  set clock_nets [clock_net_names $block]
+  lassign [slew_census $block $clock_nets $signal_slew_limit $tree_slew_limit] signal_over signal_worst clock_over clock_worst clock_pins
+  set after [list [format "routed signal_pins_over_%d_ps %d worst_ps %.1f clock_pins_over_%d_ps %d worst_ps %.1f" \
+    $signal_slew_limit $signal_over $signal_worst $tree_slew_limit $clock_over $clock_worst]]
+  foreach entry $clock_pins {
+    lassign $entry iterm slew
+    lappend after [format "clock_pin_over %s/%s %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+  }
+  set after [concat $after [timing_summary]]
+  set lines {}
+  foreach name {repair route} {
+    set file [open $build_dir/$stem.$name.txt r]
+    lappend lines {*}[split [string trim [read $file]] \n]
+    close $file
+  }
+  lappend lines "after:" {*}$after
+  write_summary $stem $start_ms [concat $lines [design_summary]]
+  file delete $spef
+  exit
+}
+
+# ROUTED PARASITICS
+# Fill comes out first, so that new and resized cells find room
+remove_fillers
+set ::clock_tree_built 1
+source $func_sdc
+constrain_eco_margin
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+set spef [file join $build_dir $stem.spef]
+write_spef $spef
+foreach corner $stage_corners {
+  read_spef -corner $corner $spef
+}
+
 set clock_nets [clock_net_names $block]
 lassign [slew_census $block $clock_nets $signal_slew_limit $tree_slew_limit] signal_over signal_worst clock_over clock_worst
 set before [list [format "routed signal_pins_over_%d_ps %d worst_ps %.1f clock_pins_over_%d_ps %d worst_ps %.1f" \
@@ -369,56 +454,12 @@ foreach inst [$block getInsts] {
 }
 puts "ROUTE REPAIR $added cells added, [llength $changed] cells new, resized or moved, $flavour_swaps threshold swaps,\
   [dict size $touched] nets to route again ($neighbour_nets of them at row neighbours)"
-
-# ROUTE AND FILL
-set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $num_threads}]
-set_thread_count $route_threads
-set retries [route_with_retries $block $build_dir/$stem.route.txt $build_dir/$stem.drc.rpt "ROUTE REPAIR" 1]
-set violations [drt::detailed_route_num_drvs]
-set fill_cells {}
-foreach flavor $vt_flavors {
-  foreach master $fill_masters {
-    lappend fill_cells ${master}_ASAP7_75t_$flavor
-  }
-}
-filler_placement -prefix [expr {$mode eq "base" ? "FILLER_" : "ECO_FILL_"}] $fill_cells
-check_placement -verbose
-global_connect
-check_antennas -report_file $build_dir/$stem.antenna.rpt
-set antenna_nets [ant::antenna_violation_count]
-
-# Written before extraction, which drops the router's patches from the database
-write_db $build_dir/$output.odb
-if {$mode eq "eco"} {
-  write_def $build_dir/6_final.def
-  write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
-}
-stage_done $stem $start_ms
-
-# REPORTS
-# The same census on the new routes, extracted
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $spef
-if {$mode eq "eco"} {
-  foreach corner $extraction_corners {
-    file copy -force $spef $build_dir/6_final.$corner.spef
-  }
-}
-foreach corner $stage_corners {
-  read_spef -corner $corner $spef
-}
-set clock_nets [clock_net_names $block]
-lassign [slew_census $block $clock_nets $signal_slew_limit $tree_slew_limit] signal_over signal_worst clock_over clock_worst clock_pins
-set after [list [format "routed signal_pins_over_%d_ps %d worst_ps %.1f clock_pins_over_%d_ps %d worst_ps %.1f" \
-  $signal_slew_limit $signal_over $signal_worst $tree_slew_limit $clock_over $clock_worst]]
-foreach entry $clock_pins {
-  lassign $entry iterm slew
-  lappend after [format "clock_pin_over %s/%s %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
-}
-set after [concat $after [timing_summary]]
-set lines [concat [list "before:"] $before [list "repaired (new nets unrouted):"] $repaired [list "after:"] $after]
-lappend lines "cells_added $added cells_changed [llength $changed] threshold_swaps $flavour_swaps clock_drivers_swapped [llength $swapped]\
-  clock_pins_moved [llength $moved_sinks] nets_rerouted [dict size $touched] router_violations $violations\
-  route_retries $retries antenna_nets $antenna_nets"
-write_summary $stem $start_ms [concat $lines [design_summary]]
 file delete $spef
+write_db $build_dir/${stem}_unrouted.odb
+set lines [concat [list "before:"] $before [list "repaired (new nets unrouted):"] $repaired]
+lappend lines "cells_added $added cells_changed [llength $changed] threshold_swaps $flavour_swaps\
+  clock_drivers_swapped [llength $swapped] clock_pins_moved [llength $moved_sinks] nets_rerouted [dict size $touched]"
+set file [open $build_dir/$stem.repair.txt w]
+puts $file [join $lines \n]
+close $file
+stage_done ${stem}_repair $start_ms

@@ -73,9 +73,13 @@ $(BUILD_DIR)/6_2_groute.odb: $(BUILD_DIR)/6_2_groute.hash
 $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_3_route.hash
 	openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_DIR)/6_3_route.log flow/route.tcl
 
-# Slew repair on the extracted routes, with an incremental route of what it changed
+# Slew, setup and hold repair on the extracted routes, the route of what it changed, and a
+# census of the new routes, each in a session of its own
 $(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_3_repair.hash
-	openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_DIR)/6_3_repair.log flow/route_repair.tcl
+	for step in repair route report; do \
+	  REPAIR_STEP=$$step openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_DIR)/6_3_repair.$$step.log \
+	    flow/route_repair.tcl || { rm -f $@; exit 1; }; \
+	done
 
 # Setup and hold repair on the routed database, a session for each mode
 $(BUILD_DIR)/6_4_timing_shift.odb: $(BUILD_DIR)/6_4_timing.hash

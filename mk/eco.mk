@@ -161,8 +161,10 @@ $(ECO_FLOW_DIR)/eco_placed.odb: $(ECO_FLOW_DIR)/eco_patch.txt flow/eco_revision.
 $(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_DIR)/eco_placed.odb flow/route_procs.tcl flow/route_repair.tcl
 	ECO_STEP=route $(ECO_OPENROAD) -threads $(ROUTE_THREADS) -log $(ECO_FLOW_DIR)/eco_route.log flow/eco_revision.tcl \
 	  || { rm -f $@; exit 1; }
-	REPAIR_MODE=eco $(ECO_OPENROAD) -threads $(ROUTE_THREADS) -log $(ECO_FLOW_DIR)/eco_repair.log flow/route_repair.tcl \
-	  || { rm -f $@; exit 1; }
+	for step in repair route report; do \
+	  REPAIR_MODE=eco REPAIR_STEP=$$step $(ECO_OPENROAD) -threads $(ROUTE_THREADS) -log $(ECO_FLOW_DIR)/eco_repair.$$step.log \
+	    flow/route_repair.tcl || { rm -f $@; exit 1; }; \
+	done
 	ECO_STEP=timing $(ECO_OPENROAD) -threads $(NUM_THREADS) -log $(ECO_FLOW_DIR)/eco_timing.log flow/eco_revision.tcl \
 	  || { rm -f $@; exit 1; }
 
