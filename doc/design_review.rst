@@ -701,3 +701,17 @@ before another full build (D17 on).
      - ``make check-v1-spacing`` and its failing case; R45's sign-off drc on the base
      - fixed in the base: R45 has no V1.S.2 marker on the sampled windows or in the whole
        GDS
+   * - D29
+     - The base flow repairs slew for the last time at global route, on global-route
+       parasitics, and the tree stage judges a leaf's slew on placement parasitics. A net
+       or a leaf wire that the detailed router lays longer stays over its limit: R45 read
+       129 signal pins over 320 ps at SS (529.1 ps at scan-enable splitters) and two
+       register clock pins over 60 ps at TT, on a leaf led round a queue macro.
+     - medium
+     - The route repair stage (commits 935d192 to d6767ec) repairs slew, setup by sizing
+       and hold on the extracted routes and routes again only what it changed; the ECO
+       revision runs its signal repair after its own route.
+     - R47's route repair on the base, then sign-off's electrical and clocks checks on
+       both revisions
+     - open: R47's first attempt ran out of memory in its route and its second had not
+       finished; R45 and R46 ship without the stage

@@ -441,3 +441,12 @@ routing.
      - not reported by the incremental global route
      - 0 router violations; ``make check-v1-spacing`` 0 markers in the whole GDS (R44 5)
      - 68 cells added to the base
+   * - R47 the base with a repair on its routed wires (``runs/r47_route_repair.rst``)
+     - 474dee3 from an empty build folder to the detailed route, 8 threads, 14 for the route; the route repair stage at 76ce24d, then d6767ec
+     - the detailed route; the route repair's first attempt killed for memory in its route, its second not finished when recorded
+     - -135.1 extracted by the flow at SS before the repair (368 endpoints); -75.2 after it with the new nets unrouted
+     - -18.35 before the repair
+     - SS +20.6, FF -4.6 (1 endpoint) before the repair; met after it, unrouted
+     - 65 (M2 15, M4 25, M6 25), 78 markers
+     - 0 router violations in the detailed route; 80 signal pins over 320 ps on the flow's extraction before the repair
+     - 42,120 with macros at the detailed route

@@ -34,6 +34,12 @@ each stage's figures and the worst paths.
 - R45's stages before the tree are R43's, whose inputs are unchanged in content; a clean
   `make place` at commit 88aab7d gave the same placement, instance for instance. R46 ran
   `make eco-layout eco-views ECO_BASE_DIR=build/flow` on R45's build.
+- The flow now has a route repair stage, which repairs slew, setup by sizing and hold on
+  the extracted routes and routes again only what it changed (`make route-repair`, commit
+  d6767ec). Neither shipped layout ran it. Run R47, the base built again from an empty
+  folder with the stage, has not finished: the stage's first attempt ran out of memory
+  in its route, and its second was running when this was written. The last finished
+  layouts are R45 and R46, at commit 88aab7d, and they ship.
 
 | | base revision (R45) | ECO revision (R46) |
 |---|---|---|
@@ -76,8 +82,13 @@ revision's databases.
   --record` and its sixteen project checks; `make picture`.
 - Run R46: the ECO revision's `make eco-layout eco-views ECO_BASE_DIR=build/flow` on R45's
   build; its `signoff run --record`; its eighteen project checks; `make eco-picture`.
+- Run R47: `make place cts groute route` from an empty build folder at commit 474dee3,
+  then `make route-repair` at commit 76ce24d (killed for memory in its route) and again at
+  commit d6767ec (not finished when this was written). Before its repair, the flow's
+  extraction of R47's route read 80 signal pins over 320 ps at SS (worst 457.7 ps), setup
+  -135.1 ps at SS and no register clock pin over the tree's 70 ps at SS.
 - Not run on this layout: `make signoff` as one command; `signoff run --release`; the
-  timing ECO stage (off); `make model` after commit 66e2345; a `--seed` review of the DRC
+  timing ECO stage (off); the route repair stage, which came after them; `make model` after commit 66e2345; a `--seed` review of the DRC
   windows or mutants; any repair of the two slew misses. ASAP7 has no LVS deck: sign-off's
   LVS traces metal and vias to the cells' pins and extracts no device. The SRAMs have
   typical timing views only, so every path through a macro is an estimate at SS and FF.
@@ -131,6 +142,10 @@ Neither revision is signed off. Each item below that sign-off judges has its row
   after the other, takes about eight hours.
 - The ECO stage routes the whole block again rather than only the patch's nets: three
   ways of an incremental route failed (specification, section ECO stage).
+- Route repair: the stage has not yet completed on any layout, so its incremental route,
+  the slew it leaves and its effect on setup, hold and skew are unmeasured. R47's global
+  route ended at -128.6 ps of setup, against R45's -54.6 ps on the same flow, so R47 may
+  end worse than R45 on setup whatever the stage repairs.
 
 ## RTL freeze
 
