@@ -99,7 +99,11 @@ Second attempt
 --------------
 
 ``make route-repair finish gds views`` at commit d6767ec started at 21:38 on R47's route.
-It had not finished when this record was written.
+Its repair session gave the same figures as the first attempt. At 22:22 its route
+session alone held 46 GB in its first pass, against 37 GB for the whole route of the base
+and 37.5 GB for the ECO stage's, so keeping the untouched nets' wires costs the router
+memory rather than saving it, and this attempt may be killed as the first was. It had not
+finished when this record was written.
 
 What was not run
 ----------------
